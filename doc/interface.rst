@@ -1,0 +1,784 @@
+Barberry-TL interface
+=====================
+
+Every top-level port of ``barberry_tl`` is listed below. In the tables, n is
+the port number, 0 to 3, and a budget is the external delay allowed outside
+the block, for input and output alike. A clamp value is the value that an
+output holds while VDD_SW is isolated. Outputs driven from the always-on band
+need no clamp and keep working in every mode. The design behind these ports is
+described in *Barberry-TL specification*.
+
+Ports
+-----
+
+Clocks, resets and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 10 22 10 28
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Clamp
+     - Meaning
+   * - ``clk_tl``
+     - in
+     - 1
+     -
+     - 740.7 ps period
+     -
+     - every port and the SRAMs
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - 4.0 ns period
+     -
+     - ``tl_aon``, asynchronous to ``clk_tl``
+   * - ``rst_tl_n``
+     - in
+     - 1
+     - async
+     - asynchronous
+     -
+     - active low, resets all four ports
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - asynchronous
+     -
+     - active low, resets ``tl_aon`` and, through it, the ports
+   * - ``pwr_sw_req``
+     - in
+     - 1
+     - async
+     - 1.8 ns on ``clk_cfg``
+     -
+     - 1 asks for VDD_SW on, a fall starts power-down
+   * - ``pwr_sw_good``
+     - in
+     - 1
+     - async
+     - 1.8 ns on ``clk_cfg``
+     -
+     - 1 when VDD_SW is up and stable
+   * - ``pwr_sw_ack``
+     - out
+     - 1
+     - ``clk_cfg``
+     - 1.8 ns
+     - none
+     - 1 when the ports are stopped, isolated and in reset
+
+The ``pwr_`` inputs are asynchronous and synchronized inside, and the platform
+synchronizes ``pwr_sw_ack``. Their budget only bounds the paths for timing.
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 10 22 10 28
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Clamp
+     - Meaning
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - held
+     -
+     - 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - 3.0 ns in ``shift``
+     -
+     - 1 while shifting
+   * - ``scan_in_tl``
+     - in
+     - 16
+     - ``clk_tl``
+     - 3.0 ns in ``shift``
+     -
+     - chains of the ports, bits 4n to 4n + 3 for port n
+   * - ``scan_out_tl``
+     - out
+     - 16
+     - ``clk_tl``
+     - 3.0 ns in ``shift``
+     - 0
+     - chain outputs of the ports
+   * - ``scan_in_cfg``
+     - in
+     - 5
+     - ``clk_cfg``
+     - 3.0 ns in ``shift``
+     -
+     - chains of ``tl_aon``
+   * - ``scan_out_cfg``
+     - out
+     - 5
+     - ``clk_cfg``
+     - 3.0 ns in ``shift``
+     - none
+     - chain outputs of ``tl_aon``
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 10 22 10 28
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Clamp
+     - Meaning
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``clk_cfg``
+     - 1.8 ns
+     -
+     - request
+   * - ``cfg_write``
+     - in
+     - 1
+     - ``clk_cfg``
+     - 1.8 ns
+     -
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 16
+     - ``clk_cfg``
+     - 1.8 ns
+     -
+     - byte address, bits 1 and 0 ignored
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``clk_cfg``
+     - 1.8 ns
+     -
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``clk_cfg``
+     - 1.8 ns
+     - none
+     - acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``clk_cfg``
+     - 1.8 ns
+     - none
+     - read data, valid while ``cfg_ack`` is 1 after a read
+
+Lanes, per port
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 10 22 10 28
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Clamp
+     - Meaning
+   * - ``ln<n>_rx_data``
+     - in
+     - 32
+     - ``clk_tl``
+     - 296 ps
+     -
+     - lane 0 in bits 15 to 0, lane 1 in bits 31 to 16
+   * - ``ln<n>_rx_bvalid``
+     - in
+     - 4
+     - ``clk_tl``
+     - 296 ps
+     -
+     - bit k marks byte ``data[8k+7:8k]`` valid
+   * - ``ln<n>_rx_mark``
+     - in
+     - 2
+     - ``clk_tl``
+     - 296 ps
+     -
+     - deskew mark, bit 0 for lane 0
+   * - ``ln<n>_cg_valid``
+     - in
+     - 1
+     - ``clk_tl``
+     - 296 ps
+     -
+     - credit grant from the partner's receiver
+   * - ``ln<n>_cg_sync``
+     - in
+     - 1
+     - ``clk_tl``
+     - 296 ps
+     -
+     - grant is a sync
+   * - ``ln<n>_cg_hopid``
+     - in
+     - 11
+     - ``clk_tl``
+     - 296 ps
+     -
+     - partner's input HopID
+   * - ``ln<n>_cg_limit``
+     - in
+     - 8
+     - ``clk_tl``
+     - 296 ps
+     -
+     - partner's cumulative limit, modulo 256
+   * - ``ln<n>_tx_data``
+     - out
+     - 32
+     - ``clk_tl``
+     - 296 ps
+     - 0
+     - same mapping as ``ln<n>_rx_data``
+   * - ``ln<n>_tx_bvalid``
+     - out
+     - 4
+     - ``clk_tl``
+     - 296 ps
+     - 0
+     - valid per byte
+   * - ``ln<n>_cr_valid``
+     - out
+     - 1
+     - ``clk_tl``
+     - 296 ps
+     - 0
+     - credit return from this port's receiver
+   * - ``ln<n>_cr_sync``
+     - out
+     - 1
+     - ``clk_tl``
+     - 296 ps
+     - 0
+     - return is a sync
+   * - ``ln<n>_cr_hopid``
+     - out
+     - 11
+     - ``clk_tl``
+     - 296 ps
+     - 0
+     - input HopID of the path (index + 8)
+   * - ``ln<n>_cr_limit``
+     - out
+     - 8
+     - ``clk_tl``
+     - 296 ps
+     - 0
+     - cumulative limit, modulo 256
+
+Adapters, per port
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 10 22 10 28
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Clamp
+     - Meaning
+   * - ``ad<n>_tx_valid``
+     - in
+     - 1
+     - ``clk_tl``
+     - 370 ps
+     -
+     - word offered
+   * - ``ad<n>_tx_ready``
+     - out
+     - 1
+     - ``clk_tl``
+     - 370 ps
+     -
+     - word taken when valid and ready are 1
+   * - ``ad<n>_tx_data``
+     - in
+     - 32
+     - ``clk_tl``
+     - 370 ps
+     -
+     - byte k in bits 8k + 7 to 8k, byte 0 first on the stream
+   * - ``ad<n>_tx_last``
+     - in
+     - 1
+     - ``clk_tl``
+     - 370 ps
+     -
+     - last word of the packet
+   * - ``ad<n>_tx_bytes``
+     - in
+     - 2
+     - ``clk_tl``
+     - 370 ps
+     -
+     - valid bytes in the last word, 0 for 4
+   * - ``ad<n>_tx_path``
+     - in
+     - 6
+     - ``clk_tl``
+     - 370 ps
+     -
+     - path index, sampled on the first word
+   * - ``ad<n>_tx_pdf``
+     - in
+     - 4
+     - ``clk_tl``
+     - 370 ps
+     -
+     - PDF, sampled on the first word
+   * - ``ad<n>_rx_valid``
+     - out
+     - 1
+     - ``clk_tl``
+     - 370 ps
+     -
+     - word offered
+   * - ``ad<n>_rx_ready``
+     - in
+     - 1
+     - ``clk_tl``
+     - 370 ps
+     -
+     - word taken when valid and ready are 1
+   * - ``ad<n>_rx_data``
+     - out
+     - 32
+     - ``clk_tl``
+     - 370 ps
+     -
+     - same byte order as ``ad<n>_tx_data``
+   * - ``ad<n>_rx_last``
+     - out
+     - 1
+     - ``clk_tl``
+     - 370 ps
+     -
+     - last word of the packet
+   * - ``ad<n>_rx_bytes``
+     - out
+     - 2
+     - ``clk_tl``
+     - 370 ps
+     -
+     - valid bytes in the last word, 0 for 4
+   * - ``ad<n>_rx_adapter``
+     - out
+     - 6
+     - ``clk_tl``
+     - 370 ps
+     -
+     - adapter field of the path entry
+   * - ``ad<n>_rx_hopid``
+     - out
+     - 11
+     - ``clk_tl``
+     - 370 ps
+     -
+     - received HopID
+   * - ``ad<n>_rx_pdf``
+     - out
+     - 4
+     - ``clk_tl``
+     - 370 ps
+     -
+     - received PDF
+
+The adapter ports sit on VDD_SW, like the adapters themselves, and have no
+clamp.
+
+Adapter protocol
+----------------
+
+Both adapter links are valid/ready links. A word transfers on a rising edge of
+``clk_tl`` at which valid and ready are both 1. Once valid is 1 it stays 1 until
+the transfer, and data and sidebands are stable while valid is 1 and ready is
+0. Valid may be 0 between the words of a packet. A packet is 1 to 64 words,
+and its last word has ``last`` 1. Its payload length is 4 (words - 1) plus the
+byte count of the last word. Bytes of a last word beyond its count carry no
+meaning.
+
+On transmit, ``ad<n>_tx_ready`` is 1 at the first word of a packet only when
+the port is filled, not stopping, out of reset and has a free TX slot. Within a
+packet it stays 1 except in the cycle after a last word is taken, when the
+header is written. The path tag and PDF are sampled on the first word. A packet
+whose path index is ``PATHS`` or more, or whose path is not valid at its first
+word or at its last word, is taken at full rate, dropped and counted in
+``tx_drop_invalid``. A packet that reaches a 65th word is dropped and counted
+in ``tx_drop_invalid`` at that word, and its remaining words are taken and
+discarded up to its last. On stop, ready falls at once, even within a packet.
+
+On receive, a packet is offered in arrival order. ``ad<n>_rx_adapter``,
+``ad<n>_rx_hopid`` and ``ad<n>_rx_pdf`` are stable for the whole packet. The
+adapter field is the one in the path's copy when the header passed R3, so a
+packet of a path that was cleared afterwards is still delivered with its old
+adapter. Because delivery is cut-through, valid can be 0 between the words of
+a packet when the lanes bring it with gaps.
+
+After a reset of the port, the first word taken is the first word of a packet.
+An adapter that was within a packet when the reset began must start that
+packet again, and a receive packet that was cut by the reset is never
+completed.
+
+Lane protocol
+-------------
+
+Stream format
+~~~~~~~~~~~~~
+
+Stream bytes travel in time order, up to four in a cycle (s0 to s3). Lane 0
+carries s0 in ``data[7:0]`` and s2 in ``data[15:8]``, and lane 1 carries s1 in
+``data[23:16]`` and s3 in ``data[31:24]``. Even stream bytes of a cycle go to
+lane 0 and odd ones to lane 1. The valid bytes of a cycle are a prefix in
+stream order, so only these ``bvalid`` patterns occur:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 40
+
+   * - Stream bytes
+     - ``bvalid[3:0]``
+     - Valid bytes
+   * - 0
+     - 0000
+     - none
+   * - 1
+     - 0001
+     - s0
+   * - 2
+     - 0101
+     - s0, s1
+   * - 3
+     - 0111
+     - s0, s1, s2
+   * - 4
+     - 1111
+     - s0 to s3
+
+The transmitter never sends a gap inside a cycle and drives every byte whose
+valid bit is 0 to 0. An idle lane output is ``bvalid`` 0 and data 0. A
+receiver given a pattern outside the table takes the valid bytes in the stream
+order of their valid bits (bits 0, 2, 1, 3), which is a protocol error of the
+partner and not checked.
+
+A packet on the stream is its 4-byte header followed by its payload. Payload
+byte j is adapter word j/4, byte j mod 4. The header format and HEC are given
+in *Barberry-TL specification*, section Stream and header.
+
+Deskew
+~~~~~~
+
+Each lane carries a mark bit per cycle. The lane layer raises the mark on both
+lanes in the same stream cycle at the far transmitter, and at the pins the two
+lanes may be skewed by up to 3 cycles. Marks arrive at least every 64 and at
+most every 4,096 cycles, and a cycle with a mark can also carry data. After
+reset the deskew FIFO discards data until it has seen a mark on both lanes
+within 3 cycles of each other, then passes data with that alignment and
+realigns on every later mark pair. A mark pair more than 3 cycles apart is
+ignored and the current alignment kept. With lanes aligned, deskew adds no
+cycle beyond its fixed two.
+
+Credit message
+~~~~~~~~~~~~~~
+
+``ln<n>_cr_*`` (sent) and ``ln<n>_cg_*`` (received) carry the same message.
+It is taken in any cycle in which valid is 1, and there is no ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Field
+     - Width
+     - Meaning
+   * - valid
+     - 1
+     - a message is present in this cycle
+   * - sync
+     - 1
+     - the sending receiver's path has restarted, or has seen no packet since
+       it last did
+   * - hopid
+     - 11
+     - the sending receiver's input HopID (its path index + 8)
+   * - limit
+     - 8
+     - that path's cumulative limit, modulo 256
+
+The block sends at most one message per cycle, and grants may arrive in
+every cycle. The rules that send and take these messages are in
+*Barberry-TL specification*, section Credit protocol.
+
+Register port protocol
+----------------------
+
+The register port is a four-phase handshake on ``clk_cfg``. The host raises
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, the
+block raises ``cfg_ack`` (with ``cfg_rdata`` valid while it is 1 after a
+read), the host drops ``cfg_req``, and the block drops ``cfg_ack``. The host
+starts a new request only after it has seen ``cfg_ack`` at 0. Accesses are 32
+bits wide.
+
+The block acknowledges a write, and a read of anything but a status word,
+within 4 ``clk_cfg`` cycles of seeing the request, unless the write is held by
+a pending clear. A status read is acknowledged within 16 ``clk_cfg`` cycles
+while the port is running and out of reset, and at once with 0 while the port
+is isolated. The exact number of cycles within these bounds is free.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Address
+     - Access
+     - Contents
+   * - 0x0000
+     - RO
+     - ID, 0x4254_00PP with PP = ``PATHS`` (0x4254_0020 at 32 paths)
+   * - 0x0004
+     - RO
+     - power state, below
+   * - 0x0008
+     - RO
+     - copy state, below
+   * - 0x1000 + 0x100 port + 4 path
+     - RW
+     - path entry, bits 28 to 0, bits 31 to 29 read 0. A path of ``PATHS``
+       or more reads 0 and ignores writes.
+   * - 0x2000 + 0x100 port + 4 index
+     - RO
+     - port status word ``index`` (0 to 15) through the status handshake, 0
+       while the port is isolated
+   * - any other
+     - RO
+     - reads 0, writes are ignored and acknowledged
+
+Port numbers run 0 to 3, so the path entries fill 0x1000 to 0x13FC and the
+status words 0x2000 to 0x233C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Register
+     - Bits
+     - Field
+   * - power (0x0004)
+     - 0
+     - ports on, isolation released and reset released
+   * -
+     - 1
+     - isolated
+   * -
+     - 2
+     - ``sw_rst_n`` asserted
+   * -
+     - 6:4
+     - controller state, 0 OFF, 1 POWERUP, 2 ON, 3 STOPPING
+   * - copy (0x0008)
+     - 3:0
+     - engine busy, bit n for port n (dirty bits set or a send in flight)
+   * -
+     - 7:4
+     - port filled, bit 4 + n for port n. Set when the engine answers the
+       port's refill, cleared at its next ``fill_req`` and at isolation.
+
+Other bits read 0. The path entry's fields are given in *Barberry-TL
+specification*, section Path configuration, together with the rules of a
+write.
+
+Status words and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Index
+     - Name
+     - Contents
+   * - 0
+     - port status
+     - bit 0 filled, bit 1 shares over 15 (shares of valid paths add up to
+       more than 15), bit 2 receiver locked, bit 3 transmitter idle, bit 4
+       stopping
+   * - 1
+     - ``tx_drop_invalid``
+     - adapter packets dropped for an invalid path or more than 64 words
+   * - 2
+     - ``tx_drop_clear``
+     - queued packets dropped by a clear of their path
+   * - 3
+     - ``tx_packets``
+     - packets whose last byte has left on the lanes
+   * - 4
+     - ``rx_hec_errors``
+     - bad HEC while locked
+   * - 5
+     - ``rx_drop_hop``
+     - packets with an unknown HopID or an invalid path
+   * - 6
+     - ``rx_drop_credit``
+     - packets of a path whose whole share was outstanding
+   * - 7
+     - ``rx_drop_slot``
+     - packets that found no free RX slot
+   * - 8
+     - ``rx_packets``
+     - packets written into the RX buffer
+   * - 9 to 15
+     -
+     - 0
+
+Counters are 16 bits in bits 15 to 0, saturate at 0xFFFF, and are cleared only
+by the port's reset, so they read 0 after power-up. Packets discarded while the
+receiver hunts, or before the refill is answered, are not counted. A dropped
+receive packet is counted once, in the order given in *Barberry-TL
+specification*, section Receive path.
+
+Power handshake
+---------------
+
+The platform lowers ``pwr_sw_req`` to ask for power-down. The block stops the
+ports, isolates them, asserts their reset and raises ``pwr_sw_ack``, after
+which the platform may remove VDD_SW. To power up, the platform restores the
+rail, then raises ``pwr_sw_good`` and ``pwr_sw_req``. The block holds
+isolation and reset for 16 ``clk_cfg`` cycles, releases isolation, releases
+reset 4 cycles later, and lowers ``pwr_sw_ack``. The platform may remove
+VDD_SW only while ``pwr_sw_req`` is 0 and ``pwr_sw_ack`` is 1. ``pwr_sw_ack``
+is also 1 after a reset of ``clk_cfg`` until the power-up sequence has run,
+which does not by itself allow removal. ``pwr_sw_good`` must fall before or as
+the rail goes down. The sequence is described in *Barberry-TL specification*,
+section Power-down and power-up.
+
+Scan
+----
+
+In ``test_mode`` the reset pins drive every flop's reset directly, isolation
+is 0 and ``sw_rst_n`` is 1. With ``scan_en`` 1, every flop shifts on its own
+domain's clock at 100 MHz. The 16 ``clk_tl`` chains run from ``scan_in_tl`` to
+``scan_out_tl`` through the ports (four per port) and leave through clamps in
+``tl_aon``. The 5 ``clk_cfg`` chains run from ``scan_in_cfg`` to
+``scan_out_cfg`` within ``tl_aon``. Each chain has at most about 1,000 flops,
+and the order of flops within a chain is set by placement.
+
+Concurrent requests
+-------------------
+
+Where requests can meet on one address or resource, the outcome is as below.
+Where the table says that the order is free, both outcomes are correct and the
+testbench must accept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two writes to one entry
+     - The master holds the second. Both set the dirty bit, so the port's copy
+       ends with the second value, and it may or may not have held the first
+       in between. Reads return the master.
+   * - A write during a copy send of the same entry
+     - The send finishes with the value captured at its start. The write sets
+       the dirty bit again, and a later send brings the new value.
+   * - A clear racing traffic on that path
+     - On transmit, a packet already picked is finished, complete queued
+       packets are dropped into ``tx_drop_clear``, and a packet still
+       arriving from the adapter is dropped into ``tx_drop_invalid`` at its
+       last word. On receive, a packet whose header passed R3 before the copy
+       changed is delivered and returns no credit, and a later one is counted
+       in ``rx_drop_hop``. For a packet at the boundary cycle the order is
+       free.
+   * - A clear, then a rewrite of the same entry
+     - The rewrite is held without ``cfg_ack`` until the port acknowledges
+       the clear, then stored in full. The port sees the clear and then the
+       new path, whose receiver sends its sync only when no packet of the old
+       path is left in the RX buffer.
+   * - A write while the port is off
+     - Stored in the master and acknowledged at once, with the dirty bit set.
+       A clear to an isolated port holds nothing. The port receives the value
+       in its refill after power-up.
+   * - A reset of ``clk_tl`` alone during a copy send
+     - The port clears its copy and drops ``cp_ack``. ``cp<n>_req`` stays 1,
+       and after the reset the port takes the send as new and acknowledges
+       it. A pending clear then releases its held write.
+   * - A reset of ``clk_tl`` alone during a refill
+     - ``fill_req`` falls. The engine keeps its dirty bits, does not answer,
+       and sets all the port's dirty bits again at the next ``fill_req``,
+       which the port raises once ``fill<n>_ack`` is 0.
+   * - A reset of ``clk_tl`` alone during a status read
+     - The read is answered after the reset ends, with the reset values.
+       While ``rst_tl_n`` is held low the register port waits.
+   * - A reset of ``clk_cfg`` alone during any handshake
+     - Every request of ``tl_aon`` falls, the ports are reset through
+       ``sw_rst_n`` and isolated, and ``cfg_ack`` is 0. Every handshake
+       restarts from idle, and a register request still raised after the
+       reset is served as a new one against the cleared table.
+   * - A status read of an off port
+     - Answered at once with 0, without a handshake. A read in flight when
+       the port is isolated ends with 0.
+   * - A grant matching two paths
+     - Every valid path whose output HopID matches is updated by the same
+       rules, independently.
+   * - A read of an unmapped or out-of-range address
+     - Returns 0 and is acknowledged. A write there is ignored and
+       acknowledged. A path of ``PATHS`` or more and a status index of 9 to
+       15 are out of range in this sense.
+   * - A packet for an invalid path
+     - On transmit, taken, dropped and counted in ``tx_drop_invalid``. On
+       receive, dropped and counted in ``rx_drop_hop``, with no credit
+       message.
+   * - A packet longer than 64 words
+     - Dropped and counted in ``tx_drop_invalid`` at its 65th word, and the
+       rest taken and discarded up to its last word. The receive side cannot
+       see one, because the length field allows at most 256 bytes.
+   * - Simultaneous credit events of one path
+     - At the receiver, all events of a cycle apply together, a clear wins
+       over a freed slot, and one message with the resulting limit leaves.
+       At the transmitter, a grant applies before a pick of the same cycle,
+       and a clear or a path becoming valid wins over a grant.
+   * - A weight or priority change on a live path
+     - Weight takes effect at the next reload of its priority's counters,
+       priority at the next pick. Credit and queued packets are kept.
+   * - Isolation during traffic
+     - Isolation rises only after every port reports idle, or at the
+       timeout, so the lane outputs are idle when the clamps close. After a
+       timeout or a reset of ``clk_cfg`` they may be cut within a word.

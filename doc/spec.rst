@@ -1,0 +1,953 @@
+Barberry-TL specification
+=========================
+
+Barberry-TL is the transport layer of a four-port USB4 host router, built in
+ASAP7 for 1.35 GHz. On transmit, each port takes tunneled packets of up to 256
+bytes from the protocol adapters, holds them in a TX buffer, picks the next
+path by priority and weighted round robin against the link partner's credits,
+prepends a 4-byte header with its HEC, and interleaves the stream over two
+bonded lanes. On receive, it deskews the lanes, finds packet boundaries by the
+HEC, looks up the HopID, writes the packet into an RX buffer, returns credit
+and delivers the packet to the adapters. Every port moves one 32-bit word per
+cycle in each direction, so a maximum-size packet takes 65 cycles.
+
+The lane logical layers (64b/66b or 128b/132b framing, scrambling and FEC) lie
+outside the block to the west and stay powered. The adapters lie to the east
+and share the switched supply. Path configuration, the register port and the
+power controller sit in an always-on band along the west edge, so the
+configuration survives while the platform has the switched rail off.
+
+The signals, registers and handshakes seen at the block's pins are specified in
+*Barberry-TL interface*. What the chip must provide is in *Barberry-TL
+integration notes*, and the faults found in the plan's review are in
+*Barberry-TL design review*.
+
+Levels and partition
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 12
+
+   * - Level
+     - Supply
+     - Contents
+     - Own cells (estimate)
+   * - ``barberry_tl`` (top)
+     - VDD_SW, plus a VDD_AON strip
+     - four ``tl_port`` instances laid out flat, 24 SRAM macros, the
+       ``tl_aon`` instance, top port buffers
+     - 74,000
+   * - ``tl_aon`` (hardened)
+     - VDD_AON
+     - register port, master path table, copy engines, status read, power
+       controller, isolation clamps
+     - 8,000
+
+``tl_port`` is a soft module instantiated four times (``u_port0`` to
+``u_port3``) and placed flat with the top. Inside it, ``tl_path_copy`` holds
+the port's copy of the path table, ``tl_tx`` the transmit path, ``tl_rx`` the
+receive path and ``tl_status`` the status read. Only the always-on band is
+hardened, because a second supply is cleanest as a block of its own.
+
+The sizing parameter ``PATHS`` (paths per port, default 32, accepted 8 to 40)
+lives in ``tl_pkg``. It is set once after the first synthesis, to bring the
+total of both levels nearest 82,000 cells. Every path index port is 6 bits wide
+whatever ``PATHS`` is. With 8 paths the block is about a third smaller.
+
+Port datapath
+-------------
+
+Transmit path
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Stage
+     - Unit
+     - Work
+   * - T1
+     - ``tx_ingress``
+     - Accepts ``ad<n>_tx`` words with the path tag and PDF. Allocates a TX
+       slot at the first word and writes each word as a half-entry. Drops and
+       counts a packet whose path is invalid or that runs past 64 words.
+   * - T2
+     - ``tx_ingress``
+     - In the cycle after the last word, builds the header (output HopID from
+       the port's path copy, length, HEC) into half 0 of the slot's first
+       entry, and queues the slot on its path.
+   * - T3, T4
+     - ``tx_sched``
+     - Two-stage pick over ``PATHS`` paths. T3 forms the eligible set and the
+       best priority present, T4 makes the weighted round-robin choice within
+       that priority and counts the packet as sent.
+   * - T5 to T7
+     - ``tx_read``
+     - Reads the chosen slot through a small prefetch queue, header first, one
+       entry (two words) per read.
+   * - T8
+     - ``tx_packer``
+     - A 2-bit offset register steers a 32-bit byte rotator and a 3-byte
+       carry. This is the one-cycle loop of the transmit path.
+   * - T9
+     - ``tx_lanes``
+     - Maps stream bytes to the lanes and registers the lane outputs with a
+       valid per byte.
+
+The TX buffer is store-and-forward. A packet becomes eligible only when its
+header has been written, and its slot is freed after its last word is read.
+Ingress stalls for one cycle after each last word (the header write), so it
+takes a maximum-size packet in exactly 65 cycles, matching the lane side.
+
+The packer's offset and byte counts are computed from the slot descriptor (the
+packet length known at T2), never from read data, and the rotator is two mux
+levels deep. This keeps the loop from the offset register through the rotator
+and back within one cycle.
+
+The scheduler decides once per packet and overlaps the packet on the lanes, so
+it has two cycles per decision. A port therefore starts at most one packet
+every two cycles. Packets of 4 or more payload bytes leave back to back with
+no idle byte between them, and packets of 1 to 3 payload bytes leave with idle
+bytes between them. Only maximum-size packets carry a throughput target.
+
+Receive path
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Stage
+     - Unit
+     - Work
+   * - R1
+     - ``rx_deskew``
+     - Input register, then a depth-4 FIFO per lane aligned on
+       ``ln<n>_rx_mark``.
+   * - R2
+     - ``rx_align``
+     - Compacts the valid bytes, finds packet boundaries by the HEC, extracts
+       the header into a per-packet register and realigns payload words.
+   * - R3
+     - ``rx_header``
+     - Looks up the path numbered HopID minus 8 in the port's copy, alongside
+       R2. Drops
+       and counts a packet whose HopID is out of range or whose path is
+       invalid, whose path has its whole credit share outstanding, or that
+       finds no free slot.
+   * - R4
+     - ``rx_write``
+     - The wrapper's input register. Writes the header beside payload word 0
+       in entry 0, then the payload words as half-entries as they arrive.
+   * - R5
+     - ``rx_deliver``
+     - Cut-through read of the head slot, read data register, output register
+       to ``ad<n>_rx`` with the header fields as sideband.
+   * - R6
+     - ``rx_credit``
+     - When a slot's last word leaves, returns the path's credit on
+       ``ln<n>_cr``.
+
+The header is never a word of the internal stream. A packet of n payload bytes
+becomes ceil(n/4) words, which arrive in (n+4)/4 cycles, so the receive side
+keeps up with any mix of lengths without lane backpressure. At most one header
+starts in a cycle, since a header is 4 bytes long.
+
+R3 checks its drop conditions in this order, and a dropped packet is counted
+once, under the first that holds: unknown HopID or invalid path
+(``rx_drop_hop``), outstanding count equal to the share (``rx_drop_credit``),
+no free slot (``rx_drop_slot``). Accepted packets take slots as they arrive and
+are delivered in arrival order across all paths.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+Receive latency counts from the cycle that carries the header's first byte at
+the lane pins (cycle 0) to the cycle in which ``ad<n>_rx_valid`` is 1 with the
+first payload word, with lanes aligned and the adapter ready. Payload word 0
+ends at stream byte b + 7, where b is the header's byte offset in cycle 0, so
+it is complete at the pins in cycle 1 for b = 0 and in cycle 2 for b = 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles
+   * - Payload word 0 complete at the pins (worst offset)
+     - 2
+   * - Input register and deskew FIFO
+     - 2
+   * - Realign (R3 works on the header in parallel)
+     - 1
+   * - Write register
+     - 1
+   * - Macro write, then cut-through read
+     - 2
+   * - Read data register
+     - 1
+   * - Output register
+     - 1
+   * - Total, worst case
+     - 10
+
+The requirement is 12 cycles, so 2 cycles remain. No stage may be added
+between the lane pins and the buffer without removing one. Lane skew adds its
+own cycles and is outside this figure.
+
+Stream and header
+-----------------
+
+A packet on the stream is its 4-byte header followed by its payload bytes,
+back to back. Stream bytes travel in time order, up to four per cycle, and the
+mapping of stream bytes to lane bits is given in *Barberry-TL interface*,
+section Stream format.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Byte
+     - Bits 7 to 0
+     - Meaning
+   * - 0
+     - PDF[3:0], reserved, HopID[10:8]
+     - PDF from the adapter, reserved bit sent as 0
+   * - 1
+     - HopID[7:0]
+     - output HopID of the path (input HopID at the receiver)
+   * - 2
+     - Length[7:0]
+     - payload bytes, 0 stands for 256
+   * - 3
+     - HEC
+     - CRC-8 of bytes 0 to 2, XOR 0x55
+
+The HEC is the CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07) and initial
+value 0, taken over bytes 0, 1 and 2 in that order, each byte most significant
+bit first, with no reflection. The result is XORed with the coset 0x55, so an
+all-zero header does not pass. The receiver ignores the value of the reserved
+bit, which the HEC still covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 40
+
+   * - PDF
+     - HopID
+     - Length
+     - Header bytes 0 to 3
+   * - 0x0
+     - 0x000
+     - 0
+     - 0x00 0x00 0x00 0x55
+   * - 0x1
+     - 0x008
+     - 0 (256)
+     - 0x10 0x08 0x00 0x5F
+   * - 0x2
+     - 0x008
+     - 1
+     - 0x20 0x08 0x01 0xB9
+   * - 0x3
+     - 0x123
+     - 64
+     - 0x31 0x23 0x40 0x89
+   * - 0xF
+     - 0x7FF
+     - 255
+     - 0xF7 0xFF 0xFF 0x0B
+
+Framing by HEC
+~~~~~~~~~~~~~~
+
+Framing follows cell delineation by HEC. While hunting, R2 checks the HEC at
+each of the four byte positions of the compacted stream in every cycle. A
+position whose HEC passes is a candidate, and the receiver locks only when the
+header that the candidate's length predicts also passes. The candidate packet
+is discarded, and the packet whose header confirmed the lock is the first one
+received. Once locked, every header is checked, and a bad HEC counts
+``rx_hec_errors`` and restarts the hunt. The receiver hunts after reset, after
+power-up and after every HEC fault. Bytes received while hunting are
+discarded and not counted. The lane mark serves deskew only.
+
+Buffers and slot layout
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 18 40
+
+   * - Buffer
+     - Macros
+     - Entries
+     - Slots
+     - Use
+   * - TX
+     - 2 x ``fakeregfile_128x64``
+     - 256
+     - 7 (231 entries)
+     - store-and-forward, any order across paths, in order within a path
+   * - RX
+     - 4 x ``fakeregfile_128x64``
+     - 512
+     - 15 (495 entries)
+     - one slot per credit, delivered in arrival order, cut-through
+
+A slot holds one maximum-size packet, 65 words in 33 entries of 64 bits, and
+slot s starts at entry 33s. Both buffers use the same layout. Slot word w is
+written to entry base + w/2, half w mod 2 (half 0 is bits 31 to 0). Word 0 is
+the header and word k + 1 is payload word k, so the header sits beside payload
+word 0 in entry 0. Entry e lies in macro e/128 of its buffer, at row e mod 128.
+
+The macro is the kit's 1R1W 128x64 register file, 8.36 x 33.6 um, with every
+pin on its west edge in M4 and a typical timing view only, so it carries the
+10% derate. Each macro sits behind ``ram_1r1w_128x64``, which registers the
+address, write data and two-bit half-entry mask at the macro, gates ``rclk``
+and ``wclk`` with ``clock_gate`` on their registered enables, and leaves read
+data to the next edge. The macro clock gates do not open in reset. The
+project's own simulation model of the macro is used because the kit's has the
+wrong ports.
+
+Scheduler
+---------
+
+A path is eligible when it is valid, has at least one complete packet queued,
+is synchronized with the partner, and has credit between 1 and 15. The
+scheduler picks among eligible paths of the best priority (priority 0 is the
+highest). Within a priority it uses weighted round robin. Each path has a
+counter loaded with its weight (weight 0 counts as 1). The pick is the next
+eligible path after the last one picked, in index order with wrap, whose
+counter is nonzero, and that counter is decremented. When every eligible path
+of the priority has counter 0, all counters of that priority are reloaded with
+their weights before the pick.
+
+Packets of one path leave in ingress order. Across paths the order is free
+apart from these rules. The sent count of a path increments when its packet is
+picked. A weight change on a live path takes effect at the next reload of its
+priority, and a priority change at the next pick.
+
+Credit protocol
+---------------
+
+Credits travel as absolute counts, so a lost or repeated message does no harm.
+A credit message carries valid, sync, an 11-bit HopID and an 8-bit limit. It
+names the receiver's input HopID (path i + 8) and carries that path's
+cumulative limit modulo 256. Grants from the partner arrive on ``ln<n>_cg``
+and this port's receiver sends on ``ln<n>_cr``. A grant names the partner's
+input HopID, so it is matched against the output HopID of every valid path,
+and every match is updated.
+
+Receiver rules
+~~~~~~~~~~~~~~
+
+Per path, the receiver keeps a limit L (8 bits), an outstanding count O (4
+bits) and a flag ``seen``, which records that a packet was accepted, or dropped
+with its credit returned, since the last sync.
+
+- When a path becomes valid, including the refill after a reset, the receiver
+  waits until O is 0, then sets L to the share, clears ``seen`` and sends L
+  with sync 1. O is nonzero only while packets of an earlier configuration of
+  the path are still in the buffer. While the path waits, neither drops nor
+  freed slots change L or send anything.
+- A packet accepted into a slot increments O and sets ``seen``.
+- A packet dropped at R3 for credit or for want of a slot on a valid path
+  increments L, sets ``seen`` and sends L. The partner counted the packet as
+  sent, so its credit comes back at once.
+- When a slot's last word is delivered, O decrements. If the path is valid, L
+  increments and is sent. If the path has been cleared, nothing is sent.
+- A clear zeroes L and ``seen`` and keeps O, which counts down as the old
+  packets leave. They are still delivered.
+- Every 32 cycles the next valid path, in round-robin order, is queued for a
+  resend of L, with sync 1 while ``seen`` is 0 and sync 0 otherwise.
+- At most one message leaves per cycle, and paths with a message pending are
+  served round robin. A pending message always carries the current L, so
+  several events of one path before it leaves produce one message.
+- After the port sees stop, no new message is started.
+
+Transmitter rules
+~~~~~~~~~~~~~~~~~
+
+Per path, the transmitter keeps the partner's limit P, its sent count S and a
+flag ``synced``.
+
+- When the path becomes valid, is cleared, or the port is reset, P and S are 0
+  and ``synced`` is 0, so the path has no credit.
+- A grant with sync 1 is accepted when ``synced`` is 0 or S is 0. It sets P to
+  the limit, S to 0 and ``synced`` to 1. A grant with sync 1 while ``synced``
+  is 1 and S is nonzero means that the partner's receiver restarted, so
+  ``synced`` is cleared and the path waits for the next sync, which that
+  receiver repeats while it has seen nothing.
+- A grant with sync 0 sets P to the limit when ``synced`` is 1 and is ignored
+  otherwise.
+- Credit is (P - S) modulo 256. The path is eligible only when ``synced`` is 1
+  and the credit is between 1 and 15, so a credit count that has wrapped never
+  lets a path send.
+
+Events of one path in the same cycle combine as follows. At the receiver, O
+changes by the packets accepted less the slots freed, and L by the slots freed
+on a valid path plus the drops that return credit. A clear in the same cycle as
+other events wins, and the freed slot returns nothing. At the transmitter a
+grant is applied first and a pick of the same cycle then adds 1 to S, so a pick
+in the cycle of an accepted sync leaves S at 1. A clear or a path becoming
+valid wins over a grant of the same cycle, and the grant is lost.
+
+Cases that stay open are listed in *Barberry-TL integration notes*, section
+Known limitations. In short, a path that is re-created at one end only, or a
+transmitter that restarts alone, gets credit again only when the partner's
+receiver sends a sync, and packets lost while the receiver hunts never return
+their credit.
+
+Path configuration
+------------------
+
+The master table, four ports by ``PATHS`` entries of 29 bits, lives in
+``tl_aon`` on ``clk_cfg`` and survives power-off. Each port holds a copy on
+``clk_tl``, so schedulers and lookups read local flops and only a narrow bus
+crosses the domain boundary (about 80 signals per port in place of about 930).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 28
+     - the path is set up
+   * - out_hopid
+     - 27:17
+     - HopID written into transmitted headers
+   * - adapter
+     - 16:11
+     - adapter number given with received packets
+   * - share
+     - 10:7
+     - RX slots (credits) the path may hold, 0 to 15
+   * - weight
+     - 6:3
+     - weighted round-robin weight, 0 counts as 1
+   * - priority
+     - 2:0
+     - 0 is the highest
+
+The input HopID of path i is i + 8. The shares of valid paths must add up to
+15 or less, and a copy that breaks this is flagged in port status word 0 but
+still used.
+
+Register writes
+~~~~~~~~~~~~~~~
+
+A write to an entry whose master valid bit is 0 stores all 29 bits. A write
+with valid 1 to a valid entry changes only weight and priority, so output
+HopID, adapter and share change only while valid is 0. A write with valid 0 to
+a valid entry is a clear. It stores all 29 bits written and sets the entry's
+``clear_pending`` bit. Until the port has acknowledged the send of that clear,
+a later write to the same entry is held without ``cfg_ack``. The hold ends at
+once if the port is isolated, and ``clear_pending`` is not set for a port that
+is isolated when the clear is written. Reads of the table return the master.
+
+Copy protocol
+~~~~~~~~~~~~~
+
+Every entry has a dirty bit, set by every write to it. A copy engine per port
+sends the current master value of a dirty entry over a four-phase handshake
+(``cp<n>_req`` with ``cp<n>_index`` and ``cp<n>_data`` held stable while the
+request is 1) and clears the dirty bit when it starts the send. A write that
+lands during a send sets the bit again, so the last value always arrives, and
+a repeated send is harmless. The order in which dirty entries of a port are
+sent is free.
+
+The port synchronizes the request, updates its copy entry and raises
+``cp_ack``. If the send turns valid from 1 to 0, the port first performs the
+clear. The transmit side drops the path's queued packets, frees their slots,
+counts them in ``tx_drop_clear`` and zeroes the path's transmit state, while a
+packet already picked for the lanes is finished. The receive side zeroes L and
+``seen``. Only then is ``cp_ack`` raised. Because a later write to the
+entry is held until this acknowledgement, a clear is never merged with a
+rewrite.
+
+Refill
+~~~~~~
+
+After every reset of its domain, including power-up, a port waits until
+``fill<n>_ack`` is 0, raises ``fill_req`` and accepts no traffic. The engine
+sets all of that port's dirty bits, sends them, and raises ``fill<n>_ack`` only
+when none is left and no send is in flight. The port then drops ``fill_req``
+and starts, and the engine drops ``fill<n>_ack``. If ``fill_req`` falls before
+the answer, the engine keeps the dirty bits and answers only a later request.
+While a port is isolated its engine sends nothing. A send in flight at
+isolation is abandoned and its dirty bit stays set.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The credit protocol and the copy protocol are model-checked in Murphi
+(``make model``), at the smallest size at which requests collide. Their
+findings, and the size and scope of each model, are not yet recorded.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 34 38
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk_tl``
+     - top port
+     - 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C
+     - every port and the SRAMs
+   * - ``clk_cfg``
+     - top port
+     - 4.0 ns, asynchronous to ``clk_tl``
+     - ``tl_aon`` only
+   * - shift
+     - both clock ports
+     - 10 ns in ``shift``
+     - each domain shifts on its own clock
+
+Setup uncertainty is 22 ps and hold uncertainty 8 ps in every mode, with 5%
+OCV. Every crossing goes through ``sync_2ff`` or ``reset_sync``, and every
+multi-bit crossing is qualified by a synchronized request or acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signals
+     - Direction
+     - Method and constraint
+   * - ``cp<n>_req``, ``fill<n>_ack``, ``st<n>_req``, ``pw<n>_stop``
+     - cfg to tl
+     - ``sync_2ff`` in the port, max delay of one ``clk_tl`` period
+   * - ``cp<n>_index``, ``cp<n>_data``, ``st<n>_index``
+     - cfg to tl
+     - stable while the request is 1, max delay of one ``clk_tl`` period,
+       datapath only
+   * - ``sw_rst_n``
+     - cfg to tl
+     - ``reset_sync`` in each port
+   * - ``cp_ack``, ``fill_req``, ``st_ack``, ``pw_idle``
+     - tl to cfg
+     - through the clamps, ``sync_2ff`` in ``tl_aon``, max delay of one
+       ``clk_cfg`` period
+   * - ``st_data``
+     - tl to cfg
+     - stable while ``st_ack`` is 1, max delay of one ``clk_cfg`` period,
+       datapath only
+   * - ``pwr_sw_req``, ``pwr_sw_good``
+     - pins to cfg
+     - ``sync_2ff`` in ``tl_aon``
+
+The data of a handshake is stable from before its request rises until after
+the acknowledge is seen, and it is sampled no earlier than two destination
+edges after the request arrives. A max delay of one destination period on the
+data therefore keeps it ahead of its qualifier. No false path is used inside a
+clock. The only false paths are from the reset pins and ``sw_rst_n`` to the
+asynchronous clear of the ``reset_sync`` flops, whose release the synchronizer
+retimes.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_tl`` enters on the east edge between ports 1 and 2 and is balanced from
+the middle of the logic region to the registers of all four ports and the
+clock gates of the 24 macros. The macro clock pins are hung on the tree about
+40 ps early, for hold (see Budgets). ``clk_cfg`` enters on the north edge over
+the band and serves only ``tl_aon``, whose tree is built inside the hardened
+block. Clock gates sit beside the groups they gate, and the macro clock gates
+in the channels beside the macro pins.
+
+Resets
+------
+
+``rst_tl_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and
+released through ``reset_sync`` in each domain, two edges after the pin
+rises. Every other flop has a synchronous reset from its domain's synchronized
+reset. Each port's reset is ``rst_tl_n`` AND ``sw_rst_n`` from the power
+controller. ``clock_gate`` ORs the synchronized reset into its enable, so gated
+registers take their reset value. No port accepts a transfer while the logic
+behind it is in reset. The ready of every adapter port is gated by its
+synchronized reset, whose assertion is asynchronous, so no transfer is taken
+on the edge where reset first acts.
+
+A reset of ``clk_tl`` alone resets all four ports and leaves ``tl_aon`` as it
+is. The ports lose the contents of both buffers, their counters, their copies
+and every per-path credit state. Lane outputs and credit returns go idle at
+the next edge, which can cut a packet on the lanes, and ``ad<n>_rx_valid``
+falls, which can cut a packet to the adapter. A send of the copy engine that
+was in flight stays requested and is served by the port after the reset ends.
+Each port then refills its copy, sends a sync for every valid path, hunts for
+framing and accepts adapter traffic once the refill is answered. A status read
+in flight is answered after the reset ends, with the counters at 0.
+
+A reset of ``clk_cfg`` alone clears the master table, the dirty and
+``clear_pending`` bits and the copy engines, and sets the power controller to
+its off state. Within one ``clk_cfg`` cycle isolation is 1 and ``sw_rst_n`` is
+asserted, so every port is reset and its lane outputs are clamped at once,
+without the stop sequence. When ``pwr_sw_req`` and ``pwr_sw_good`` are 1 the
+controller then runs the power-up sequence, and every port restarts with no
+valid path. Every handshake restarts from idle on both sides, since the ports
+are reset with ``tl_aon``.
+
+An access in the first cycle after a reset ends is defined for every port. A
+register request seen in the first ``clk_cfg`` cycle after ``rst_cfg_n`` is
+released is served normally, against the cleared table. An adapter word
+offered in the first ``clk_tl`` cycle after a port's reset ends waits, because
+ready stays 0 until the refill is answered. Lane bytes in that cycle enter the
+deskew FIFO and framing hunt, but packets are dropped without counting until
+the refill is answered. A grant in that cycle matches no valid path and is
+ignored. A status read in that cycle is answered with the reset values.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mode
+     - Conditions
+     - Timed
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, isolation 0
+     - both clocks at their functional periods, every port budget
+   * - ``pdown``
+     - VDD_SW off, isolation 1, ``test_mode`` 0, ``scan_en`` 0
+     - ``tl_aon`` and the always-on strip on ``clk_cfg``, clamped outputs at
+       their values
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - both clocks at 100 MHz, each chain on its own clock
+
+In ``test_mode`` the reset synchronizers pass the pin resets straight through,
+the power controller holds isolation at 0 and ``sw_rst_n`` at 1, and
+``pw<n>_stop`` is 0.
+
+Power domains
+-------------
+
+VDD_AON feeds ``tl_aon`` and the top's always-on strip. VDD_SW feeds the rest,
+the SRAMs included. VSS is shared and joined in metal. Both supplies have the
+same nominal voltage, so no level shifters are needed. Signals from VDD_AON
+into VDD_SW need no clamp. The power intent is written in UPF
+(``upf/barberry_tl.upf``) and agrees with the netlist.
+
+Clamps
+~~~~~~
+
+Every signal from VDD_SW to an always-on receiver passes a clamp built from an
+ordinary gate on VDD_AON inside ``tl_aon``, an AND with the inverted isolation
+for a value of 0 and an OR with isolation for a value of 1. Every clamp value
+is the idle value of its signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - Signals
+     - Count
+     - Value
+   * - ``ln<n>_tx_*``, ``ln<n>_cr_*`` (four ports)
+     - 228
+     - 0
+   * - ``cp_ack``, ``fill_req``, ``st_ack``, ``st_data`` (four ports)
+     - 140
+     - 0
+   * - ``pw_idle`` (four ports)
+     - 4
+     - 1
+   * - ``scan_out_tl``
+     - 16
+     - 0
+
+Power-down and power-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The power controller in ``tl_aon`` runs on ``clk_cfg`` with synchronized
+``pwr_sw_req`` and ``pwr_sw_good``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - State
+     - Outputs
+     - Leaves when
+   * - OFF
+     - ``pwr_sw_ack`` 1, isolation 1, ``sw_rst_n`` 0
+     - ``pwr_sw_req`` and ``pwr_sw_good`` are 1, to POWERUP
+   * - POWERUP
+     - after 16 cycles isolation 0, 4 cycles later ``sw_rst_n`` 1 and
+       ``pwr_sw_ack`` 0
+     - at the release of ``sw_rst_n``, to ON
+   * - ON
+     - ``pwr_sw_ack`` 0, isolation 0, ``sw_rst_n`` 1
+     - ``pwr_sw_req`` is 0, to STOPPING
+   * - STOPPING
+     - ``pw<n>_stop`` 1 to every port
+     - all four ``pw_idle`` are 1, or 256 cycles have passed, then isolation
+       1, next cycle ``sw_rst_n`` 0, next cycle ``pwr_sw_ack`` 1, to OFF
+
+A port that sees stop drops its adapter ready at once, even within a packet,
+picks no new packet, finishes the packet on its lanes (65 cycles at most),
+drives its lane outputs and credit returns idle and then reports idle.
+Delivery to the adapters goes on until the rail is removed. Isolation follows
+idle, so the clamps close on idle outputs and never cut a word. The timeout
+(1,024 ns) covers a port whose clock has stopped and is far longer than the
+65 cycles (48 ns) of a packet.
+
+At power-up the ports are held in reset for 16 ``clk_cfg`` cycles (64 ns,
+about 86 ``clk_tl`` cycles) before isolation is released, and 4 more before
+reset is released, so every flop of VDD_SW has been reset and every output is
+idle when the clamps open. Each port then refills its copy and resynchronizes
+its credits before it accepts traffic. Packets held in the buffers at
+power-off are lost.
+
+Floorplan
+---------
+
+The outline below is a first estimate, to be replaced by the synthesized area
+of both levels before it is fixed at RTL freeze.
+
+Area estimate
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 16
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Registers, all scan flops at 0.36 um2
+     - 18,300
+     - 6,600
+   * - Other cells at 0.07 um2
+     - 64,000
+     - 4,500
+   * - Repair, clock tree and hold buffers, 10%
+     -
+     - 1,200
+   * - Standard cells of both levels
+     -
+     - 12,300
+   * - 24 macros at 8.36 x 33.6 um
+     - 24
+     - 6,740
+
+The register count is about 4,300 in ``tl_aon`` (the master table with its
+dirty and ``clear_pending`` bits is 3,968) and about 3,500 in each port (copy
+928, per-path credit, queue and round-robin state about 1,250, macro wrappers
+492, datapath, counters and handshakes about 830). Utilization is the cell
+area of both levels plus the macro area over the core area, so 66% gives a
+core of 19,040 / 0.66 = 28,850 um2. At 1.6:1 with the long side east-west the
+outline is 215.0 x 134.4 um.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - always-on strip
+     - x 0 to 3.0, full height, and y 131.4 to 134.4 for x 0 to 25.0
+     - port buffers of every west-edge and north-edge pin, on VDD_AON
+   * - band
+     - x 3.0 to 25.0, y 0 to 131.4
+     - ``tl_aon``, register port at its north end, each port's clamps beside
+       its lane pins
+   * - macro rows
+     - x 27.0 to 209.3, y 100.8 to 134.4 and 0 to 33.6
+     - ports 0 and 1 north, 2 and 3 south, TX macros in the west part, RX
+       macros in the east part
+   * - logic
+     - x 27.0 to 215.0, y 33.6 to 100.8
+     - ports stacked north to south, 16.8 um each, lane-side stages west,
+       adapter-side stages east, scheduler and path copy in the middle
+
+The strip is 11 rows (2.97 um) wide. It holds only port buffers, placed by
+script, and repair adds nothing to it. The buffers of the lane inputs are
+always-on as well, which is harmless, because an always-on driver into
+VDD_SW needs no clamp.
+
+The band holds about 2,000 um2 of cells (4,300 flops at 0.36 um2, 3,700 other
+cells at 0.07 um2, 10% for repair). At about 70% density that needs 2,860 um2,
+which over its 131.4 um height is 21.8 um, so the band is 22.0 um wide. If the
+synthesized band exceeds 2,020 um2 it widens toward 25 um, and the macro
+channels narrow to keep the row within the core.
+
+Macro rows
+~~~~~~~~~~
+
+Each row holds twelve macros as six mirrored pairs whose pins face a shared
+channel of 12 um. From west to east the north row holds the TX pairs of ports 0
+and 1, then two RX pairs of port 0 and two of port 1, and the south row does
+the same for ports 3 and 2. TX macros sit west because the packer that reads
+them is at the lane side, and RX macros sit east because delivery reads them
+at the adapter side. The wrapper registers of each pair are placed in its
+channel, beside the pins.
+
+A row is 6 x (16.72 + 12) um of pairs, 5 gaps of 2 um between pairs and a 2 um
+halo at each end, 186.3 um in all. The core width must be at least the strip,
+the band and the row with its halos, 3.0 + 22.0 + 186.3 = 211.3 um, against
+215.0 um. The rows are 33.6 um tall, flush with the north and south
+edges, which leaves 67.2 um of height for the logic.
+
+The port logic, about 10,300 um2, has the logic region (12,630 um2) and the
+twelve channels (4,840 um2), so its density is about 59%.
+
+Routing and pins
+~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry power only. ``tl_aon`` routes on M1
+to M5. The macros block M1 to M4, so nets pass over them on M5 to M7. The
+lane inputs and the ``clk_tl`` scan inputs, 252 nets, cross the band east to
+west on M6, the only horizontal signal layer above it, between the power
+straps. Per port that is 63 nets in a 16.8 um strip of 262 M6 tracks, under a
+quarter of them. M7 is vertical in the kit and runs parallel to the band's
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 16 28
+
+   * - Edge
+     - Pins
+     - Count
+     - Place (um)
+   * - west
+     - ``ln<n>_*`` of port n, 59 in and 57 out
+     - 4 x 116
+     - y 100.8 - 16.8(n+1) to 100.8 - 16.8n
+   * - west
+     - ``pwr_*``
+     - 3
+     - y 101 to 131, beside the band
+   * - west
+     - ``scan_*``, ``test_mode``
+     - 44
+     - y 3 to 33, beside the band
+   * - north
+     - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
+     - 85
+     - x 0 to 25, over the band
+   * - east
+     - ``ad<n>_*`` of port n, 47 for transmit and 58 for receive
+     - 4 x 105
+     - same y as the port's lane pins
+   * - east
+     - ``clk_tl``, ``rst_tl_n``
+     - 2
+     - y 67.2, between ports 1 and 2
+
+Ports are ordered north to south, port 0 northmost, on both edges, and the
+pins of a port lie in the 16.8 um strip that its logic occupies. West and east
+pins use M4 and M6, north pins M5 and M7. There are 1,018 pins in all.
+
+Power grid and bumps
+--------------------
+
+Bumps are on a 50 um grid whose first column is centered on the band. The
+columns are at x = 14, 64, 114, 164 and 214 um and the rows at y = 17.2, 67.2
+and 117.2 um. The band's column carries VDD_AON at the outer rows and VSS in
+the middle. The other twelve sites alternate VDD_SW and VSS in a checkerboard.
+
+The grid is M1 and M2 rails, M5 and M6 straps (M5 over the macros down to
+their M4 pins), M7, and an M8 and M9 mesh fed at each bump's footprint. The
+rails split at the band's east edge, where the M6 and M8 straps and the rails
+of the strip's north rows are cut. M7 and M9 run parallel to the split. VSS is
+continuous. Strap widths and pitches are sized from the power that sign-off
+reports, which is not measured yet. Sign-off is given the bumps as power
+sources.
+
+The SRAM share of the power drives the grid over the macro rows. The kit's
+view charges 1.345 pJ on every edge of each clock pin, so a free-running macro
+would draw 2 pins x 2 edges x 1.345 pJ x 1.35 GHz = 7.3 mW, and 24 of them 174
+mW before the 60 mW (2.5 mW each) that sign-off adds. With both clocks gated,
+a port writes one half-entry per cycle and reads a whole entry every two
+cycles in each buffer, 3 clock pulses per cycle, so four ports draw about 44
+mW, and the SRAM share at peak is about 104 mW. These are estimates from the
+typical-only view.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Budget
+   * - ``clk_tl`` setup
+     - 740.7 ps less 22 ps uncertainty, 718.7 ps, with 5% OCV. Placed timing
+       of the trial netlist within 37 ps (5% of the period).
+   * - lane ports
+     - 296 ps outside, 422 ps inside from the mean clock arrival, clamp
+       included
+   * - adapter ports
+     - 370 ps outside, 348 ps inside
+   * - register port
+     - 1.8 ns outside, 2.18 ns inside, on ``clk_cfg``
+   * - clamp paths in ``tl_aon``
+     - 100 ps from ``sw<n>_ln_*`` to ``ln<n>_*``
+   * - SLVT
+     - under 25% of cells
+   * - throughput
+     - 65 cycles per maximum-size packet, each port and direction, all four
+       ports running both ways
+   * - receive latency
+     - 12 cycles, 10 planned
+   * - static IR at peak
+     - 2.1% at the top, 0.3% inside ``tl_aon``
+
+The inside budget of a port is the period less the uncertainty and the
+outside delay: 740.7 - 22 - 296 = 422 ps for the lanes and 740.7 - 22 - 370 =
+348 ps for the adapters. A lane output runs from the T9 register into the band,
+through its clamp and out through a strip buffer. The 422 ps are split so that
+the band's own constraints give its clamp feedthrough 100 ps, with the inputs
+arriving 200 ps after ``clk_tl`` and 122 ps left for the strip buffer and the
+pin route.
+
+Static IR must be 3% or less on each rail at 1.25 times the peak power. Drop
+scales with current, so at the peak workload that sign-off simulates the limit
+is 3% / 1.25 = 2.4%. A cell in the band sees the top's drop to the band's
+supply pins plus the band's own, so the limit is shared out. The band draws
+little current and has bumps straight above it, so it takes 0.3% and the top
+2.1%.
+
+The macro's hold time, 50 ps (55 ps with the derate), plus 8 ps of uncertainty
+exceeds a flop's clock-to-output at the fast corner (about 32 ps) on every
+input pin, which would need about 3,500 hold buffers (24 macros of about 145
+input pins). The macro clock pins are therefore hung on the tree about 40 ps
+early. The paths from the wrapper registers into the macro are short, with over
+400 ps of slack, and pay for it. The remaining hold buffers are budgeted after
+the clock tree.
+
+Test
+----
+
+Scan is full, with mux-D flops and synchronous functional resets, because the
+kit's scan flops have no asynchronous reset. Chains stay within one clock and
+one supply domain. The ``clk_tl`` chains are four per port in VDD_SW
+(``scan_in_tl`` bits 4n to 4n + 3 for port n), about 870 flops each, and their
+outputs reach the pins through clamps that are open in ``test_mode``. The
+``clk_cfg`` chains are five in ``tl_aon``, about 860 flops each. Every chain is
+at most about 1,000 flops and is stitched by placement. A load takes about
+8.7 us at 100 MHz.
+
+Clock gates are the kit's ICG behind ``clock_gate``, with ``scan_en`` on its
+test enable. The gated groups are the table entries (master and copies), the
+per-path counters, pipeline stages and the macro clocks. Synchronizers sit
+behind ``sync_2ff`` and reset synchronizers behind ``reset_sync``.
