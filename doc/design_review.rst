@@ -32,7 +32,7 @@ Findings of the plan review
        1-byte packets were worse, at 1.6 words per lane cycle.
      - serious
      - The header travels in a per-packet register beside the stream and is
-       written beside payload word 0, so a packet of n bytes is ceil(n/4)
+       written beside payload word 0. A packet of n bytes is then ceil(n/4)
        words in (n+4)/4 cycles.
      - ``linerate``
      - not run yet
@@ -134,7 +134,7 @@ Findings of the plan review
      - not run yet
    * - DR12
      - The drop counters sit on ``clk_tl`` and VDD_SW, and register reads
-       returned only the master, so they could not be read.
+       returned only the master. They could not be read.
      - minor
      - A status read handshake per port, with clamped read data.
      - ``errors`` (each counter after a provoked drop), ``power`` (read while
@@ -175,7 +175,7 @@ Findings of the plan review
        after)
      - not run yet
    * - DR17
-     - M7 is vertical in the kit, so it cannot carry the lane inputs across
+     - M7 is vertical in the kit and cannot carry the lane inputs across
        the band.
      - minor
      - The lane inputs cross on M6 between the straps.

@@ -31,7 +31,7 @@ Supplies and bumps
 Bumps lie on the chip's 50 um grid, with the block's first column centered on
 the band. Both supplies have the same nominal voltage. The platform regulator
 switches VDD_SW, and VDD_AON stays up whenever the processor is powered. LVS
-keeps VDD_SW and VDD_AON as separate nets, so the chip must not join them.
+keeps VDD_SW and VDD_AON as separate nets, and the chip must not join them.
 The static IR budget is 2.1% at the top level and 0.3% inside ``tl_aon`` at
 the peak workload, which together are the 3% at 1.25 times peak power. The
 chip's own grid drop to the bumps is outside these figures.
@@ -73,9 +73,9 @@ shift. There are no generated or divided clocks in the block.
 asynchronously. The clock of the domain must be running while its reset is
 released, and the release is synchronized inside. ``rst_tl_n`` resets all four
 ports and ``rst_cfg_n`` resets ``tl_aon`` and, through the power controller,
-the ports as well. A reset of ``clk_cfg`` clears the path configuration, so
-software must reprogram it afterwards. Either reset can cut a packet on the
-lanes and on the adapter links, so the adapters must be reset with
+the ports as well. A reset of ``clk_cfg`` clears the path configuration, which
+software must then reprogram. Either reset can cut a packet on the
+lanes and on the adapter links. The adapters must be reset with
 ``rst_tl_n``, or must restart a cut packet and discard a cut receive packet.
 
 Lane layer
@@ -107,9 +107,9 @@ Adapters
 --------
 
 The adapters share VDD_SW and ``clk_tl``. Each must follow the valid/ready
-rules of *Barberry-TL interface*, section Adapter protocol, tag every packet
+rules of *Barberry-TL interface*, section Adapter protocol, tag each packet
 with a path index below ``PATHS``, and accept receive packets whose words have
-gaps. The receive link of a port has one ready for every path, so an adapter
+gaps. The receive link of a port has one ready for all paths, and an adapter
 that holds ready low stalls every path of that port. An adapter must therefore
 not wait on another port's traffic or on software before it takes a packet.
 
@@ -135,8 +135,8 @@ Pin sides
      - port 0 northmost, in the same strips as on the west edge
 
 Pin positions are given in *Barberry-TL specification*, section Routing and
-pins. Signals use M1 to M7, and M8 and M9 carry the block's power mesh, so
-chip-level signals must not cross the block.
+pins. Signals use M1 to M7, and M8 and M9 carry the block's power mesh.
+Chip-level signals must not cross the block.
 
 Hardened band
 -------------
@@ -213,7 +213,7 @@ Constraints by mode
        ``sw_rst_n`` are false paths into the ``reset_sync`` clears only.
    * - ``pdown``
      - As ``func`` for ``tl_aon`` and the always-on strip, with isolation held
-       at 1, so every clamp is at its value and nothing from VDD_SW is timed.
+       at 1. Every clamp is then at its value and nothing from VDD_SW is timed.
    * - ``shift``
      - Both clocks at 10 ns, same uncertainties. ``test_mode`` and
        ``scan_en`` held at 1. Scan ports 3.0 ns, and the other ports keep
@@ -240,12 +240,12 @@ Known limitations
   Packets that find no slot are dropped, counted in ``rx_drop_slot``, and
   their credit returns at once.
 - A reset of ``clk_cfg``, or a power-down timeout, closes the clamps without
-  the stop sequence, so the lane layer can see a word cut.
+  the stop sequence, and the lane layer can see a word cut.
 - A status read waits while ``rst_tl_n`` is held low, which holds the
   register port.
 - A port starts at most one packet every two cycles, so packets of 1 to 3
   payload bytes leave with idle bytes between them. Only maximum-size
   packets carry a throughput target.
 - The outline, power and IR figures are estimates until the first synthesis
-  and the first routed top. The SRAM has a typical-only timing view, so every
+  and the first routed top. The SRAM has a typical-only timing view, and any
   figure that rests on it is an estimate.

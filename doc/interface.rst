@@ -444,7 +444,7 @@ discarded up to its last. On stop, ready falls at once, even within a packet.
 
 On receive, a packet is offered in arrival order. ``ad<n>_rx_adapter``,
 ``ad<n>_rx_hopid`` and ``ad<n>_rx_pdf`` are stable for the whole packet. The
-adapter field is the one in the path's copy when the header passed R3, so a
+adapter field is the one in the path's copy when the header passed R3. A
 packet of a path that was cleared afterwards is still delivered with its old
 adapter. Because delivery is cut-through, valid can be 0 between the words of
 a packet when the lanes bring it with gaps.
@@ -464,7 +464,7 @@ Stream bytes travel in time order, up to four in a cycle (s0 to s3). Lane 0
 carries s0 in ``data[7:0]`` and s2 in ``data[15:8]``, and lane 1 carries s1 in
 ``data[23:16]`` and s3 in ``data[31:24]``. Even stream bytes of a cycle go to
 lane 0 and odd ones to lane 1. The valid bytes of a cycle are a prefix in
-stream order, so only these ``bvalid`` patterns occur:
+stream order, and only these ``bvalid`` patterns occur:
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +489,7 @@ stream order, so only these ``bvalid`` patterns occur:
      - 1111
      - s0 to s3
 
-The transmitter never sends a gap inside a cycle and drives every byte whose
+The transmitter never sends a gap inside a cycle and drives each byte whose
 valid bit is 0 to 0. An idle lane output is ``bvalid`` 0 and data 0. A
 receiver given a pattern outside the table takes the valid bytes in the stream
 order of their valid bits (bits 0, 2, 1, 3), which is a protocol error of the
@@ -590,7 +590,7 @@ Register map
      - RO
      - reads 0, writes are ignored and acknowledged
 
-Port numbers run 0 to 3, so the path entries fill 0x1000 to 0x13FC and the
+Port numbers run 0 to 3. The path entries fill 0x1000 to 0x13FC and the
 status words 0x2000 to 0x233C.
 
 .. list-table::
@@ -668,7 +668,7 @@ Status words and counters
      - 0
 
 Counters are 16 bits in bits 15 to 0, saturate at 0xFFFF, and are cleared only
-by the port's reset, so they read 0 after power-up. Packets discarded while the
+by the port's reset. They read 0 after power-up. Packets discarded while the
 receiver hunts, or before the refill is answered, are not counted. A dropped
 receive packet is counted once, in the order given in *Barberry-TL
 specification*, section Receive path.
@@ -691,8 +691,8 @@ section Power-down and power-up.
 Scan
 ----
 
-In ``test_mode`` the reset pins drive every flop's reset directly, isolation
-is 0 and ``sw_rst_n`` is 1. With ``scan_en`` 1, every flop shifts on its own
+In ``test_mode`` the reset pins drive the flops' resets directly, isolation
+is 0 and ``sw_rst_n`` is 1. With ``scan_en`` 1, each flop shifts on its own
 domain's clock at 100 MHz. The 16 ``clk_tl`` chains run from ``scan_in_tl`` to
 ``scan_out_tl`` through the ports (four per port) and leave through clamps in
 ``tl_aon``. The 5 ``clk_cfg`` chains run from ``scan_in_cfg`` to
@@ -779,6 +779,6 @@ testbench must accept either.
      - Weight takes effect at the next reload of its priority's counters,
        priority at the next pick. Credit and queued packets are kept.
    * - Isolation during traffic
-     - Isolation rises only after every port reports idle, or at the
+     - Isolation rises only after all ports report idle, or at the
        timeout, so the lane outputs are idle when the clamps close. After a
        timeout or a reset of ``clk_cfg`` they may be cut within a word.

@@ -9,12 +9,12 @@ prepends a 4-byte header with its HEC, and interleaves the stream over two
 bonded lanes. On receive, it deskews the lanes, finds packet boundaries by the
 HEC, looks up the HopID, writes the packet into an RX buffer, returns credit
 and delivers the packet to the adapters. Every port moves one 32-bit word per
-cycle in each direction, so a maximum-size packet takes 65 cycles.
+cycle in each direction, and a maximum-size packet takes 65 cycles.
 
 The lane logical layers (64b/66b or 128b/132b framing, scrambling and FEC) lie
 outside the block to the west and stay powered. The adapters lie to the east
 and share the switched supply. Path configuration, the register port and the
-power controller sit in an always-on band along the west edge, so the
+power controller sit in an always-on band along the west edge, where the
 configuration survives while the platform has the switched rail off.
 
 The signals, registers and handshakes seen at the block's pins are specified in
@@ -98,7 +98,7 @@ Transmit path
 
 The TX buffer is store-and-forward. A packet becomes eligible only when its
 header has been written, and its slot is freed after its last word is read.
-Ingress stalls for one cycle after each last word (the header write), so it
+Ingress stalls for one cycle after each last word (the header write) and
 takes a maximum-size packet in exactly 65 cycles, matching the lane side.
 
 The packer's offset and byte counts are computed from the slot descriptor (the
@@ -106,8 +106,8 @@ packet length known at T2), never from read data, and the rotator is two mux
 levels deep. This keeps the loop from the offset register through the rotator
 and back within one cycle.
 
-The scheduler decides once per packet and overlaps the packet on the lanes, so
-it has two cycles per decision. A port therefore starts at most one packet
+The scheduler decides once per packet and overlaps the packet on the lanes,
+which gives it two cycles per decision. A port therefore starts at most one packet
 every two cycles. Packets of 4 or more payload bytes leave back to back with
 no idle byte between them, and packets of 1 to 3 payload bytes leave with idle
 bytes between them. Only maximum-size packets carry a throughput target.
@@ -151,7 +151,7 @@ Receive path
        ``ln<n>_cr``.
 
 The header is never a word of the internal stream. A packet of n payload bytes
-becomes ceil(n/4) words, which arrive in (n+4)/4 cycles, so the receive side
+becomes ceil(n/4) words, which arrive in (n+4)/4 cycles. The receive side therefore
 keeps up with any mix of lengths without lane backpressure. At most one header
 starts in a cycle, since a header is 4 bytes long.
 
@@ -193,7 +193,7 @@ it is complete at the pins in cycle 1 for b = 0 and in cycle 2 for b = 1 to 3.
    * - Total, worst case
      - 10
 
-The requirement is 12 cycles, so 2 cycles remain. No stage may be added
+The requirement is 12 cycles, which leaves 2 cycles. No stage may be added
 between the lane pins and the buffer without removing one. Lane skew adds its
 own cycles and is outside this figure.
 
@@ -268,9 +268,9 @@ each of the four byte positions of the compacted stream in every cycle. A
 position whose HEC passes is a candidate, and the receiver locks only when the
 header that the candidate's length predicts also passes. The candidate packet
 is discarded, and the packet whose header confirmed the lock is the first one
-received. Once locked, every header is checked, and a bad HEC counts
+received. Once locked, each header is checked, and a bad HEC counts
 ``rx_hec_errors`` and restarts the hunt. The receiver hunts after reset, after
-power-up and after every HEC fault. Bytes received while hunting are
+power-up and after each HEC fault. Bytes received while hunting are
 discarded and not counted. The lane mark serves deskew only.
 
 Buffers and slot layout
@@ -299,11 +299,11 @@ Buffers and slot layout
 A slot holds one maximum-size packet, 65 words in 33 entries of 64 bits, and
 slot s starts at entry 33s. Both buffers use the same layout. Slot word w is
 written to entry base + w/2, half w mod 2 (half 0 is bits 31 to 0). Word 0 is
-the header and word k + 1 is payload word k, so the header sits beside payload
-word 0 in entry 0. Entry e lies in macro e/128 of its buffer, at row e mod 128.
+the header and word k + 1 is payload word k, which puts the header beside
+payload word 0 in entry 0. Entry e lies in macro e/128 of its buffer, at row e mod 128.
 
-The macro is the kit's 1R1W 128x64 register file, 8.36 x 33.6 um, with every
-pin on its west edge in M4 and a typical timing view only, so it carries the
+The macro is the kit's 1R1W 128x64 register file, 8.36 x 33.6 um, with all
+pins on its west edge in M4 and a typical timing view only, for which it carries the
 10% derate. Each macro sits behind ``ram_1r1w_128x64``, which registers the
 address, write data and two-bit half-entry mask at the macro, gates ``rclk``
 and ``wclk`` with ``clock_gate`` on their registered enables, and leaves read
@@ -337,8 +337,8 @@ A credit message carries valid, sync, an 11-bit HopID and an 8-bit limit. It
 names the receiver's input HopID (path i + 8) and carries that path's
 cumulative limit modulo 256. Grants from the partner arrive on ``ln<n>_cg``
 and this port's receiver sends on ``ln<n>_cr``. A grant names the partner's
-input HopID, so it is matched against the output HopID of every valid path,
-and every match is updated.
+input HopID and is matched against the output HopID of every valid path,
+and all matches are updated.
 
 Receiver rules
 ~~~~~~~~~~~~~~
@@ -363,7 +363,7 @@ with its credit returned, since the last sync.
 - Every 32 cycles the next valid path, in round-robin order, is queued for a
   resend of L, with sync 1 while ``seen`` is 0 and sync 0 otherwise.
 - At most one message leaves per cycle, and paths with a message pending are
-  served round robin. A pending message always carries the current L, so
+  served round robin. A pending message always carries the current L, and
   several events of one path before it leaves produce one message.
 - After the port sees stop, no new message is started.
 
@@ -374,7 +374,7 @@ Per path, the transmitter keeps the partner's limit P, its sent count S and a
 flag ``synced``.
 
 - When the path becomes valid, is cleared, or the port is reset, P and S are 0
-  and ``synced`` is 0, so the path has no credit.
+  and ``synced`` is 0. The path then has no credit.
 - A grant with sync 1 is accepted when ``synced`` is 0 or S is 0. It sets P to
   the limit, S to 0 and ``synced`` to 1. A grant with sync 1 while ``synced``
   is 1 and S is nonzero means that the partner's receiver restarted, so
@@ -383,14 +383,14 @@ flag ``synced``.
 - A grant with sync 0 sets P to the limit when ``synced`` is 1 and is ignored
   otherwise.
 - Credit is (P - S) modulo 256. The path is eligible only when ``synced`` is 1
-  and the credit is between 1 and 15, so a credit count that has wrapped never
-  lets a path send.
+  and the credit is between 1 and 15. A credit count that has wrapped
+  therefore never lets a path send.
 
 Events of one path in the same cycle combine as follows. At the receiver, O
 changes by the packets accepted less the slots freed, and L by the slots freed
 on a valid path plus the drops that return credit. A clear in the same cycle as
 other events wins, and the freed slot returns nothing. At the transmitter a
-grant is applied first and a pick of the same cycle then adds 1 to S, so a pick
+grant is applied first and a pick of the same cycle then adds 1 to S. A pick
 in the cycle of an accepted sync leaves S at 1. A clear or a path becoming
 valid wins over a grant of the same cycle, and the grant is lost.
 
@@ -405,7 +405,7 @@ Path configuration
 
 The master table, four ports by ``PATHS`` entries of 29 bits, lives in
 ``tl_aon`` on ``clk_cfg`` and survives power-off. Each port holds a copy on
-``clk_tl``, so schedulers and lookups read local flops and only a narrow bus
+``clk_tl``. Schedulers and lookups read local flops and only a narrow bus
 crosses the domain boundary (about 80 signals per port in place of about 930).
 
 .. list-table::
@@ -442,7 +442,7 @@ Register writes
 ~~~~~~~~~~~~~~~
 
 A write to an entry whose master valid bit is 0 stores all 29 bits. A write
-with valid 1 to a valid entry changes only weight and priority, so output
+with valid 1 to a valid entry changes only weight and priority. Output
 HopID, adapter and share change only while valid is 0. A write with valid 0 to
 a valid entry is a clear. It stores all 29 bits written and sets the entry's
 ``clear_pending`` bit. Until the port has acknowledged the send of that clear,
@@ -453,7 +453,7 @@ is isolated when the clear is written. Reads of the table return the master.
 Copy protocol
 ~~~~~~~~~~~~~
 
-Every entry has a dirty bit, set by every write to it. A copy engine per port
+Every entry has a dirty bit, set by each write to it. A copy engine per port
 sends the current master value of a dirty entry over a four-phase handshake
 (``cp<n>_req`` with ``cp<n>_index`` and ``cp<n>_data`` held stable while the
 request is 1) and clears the dirty bit when it starts the send. A write that
@@ -473,7 +473,7 @@ rewrite.
 Refill
 ~~~~~~
 
-After every reset of its domain, including power-up, a port waits until
+After each reset of its domain, including power-up, a port waits until
 ``fill<n>_ack`` is 0, raises ``fill_req`` and accepts no traffic. The engine
 sets all of that port's dirty bits, sends them, and raises ``fill<n>_ack`` only
 when none is left and no send is in flight. The port then drops ``fill_req``
@@ -514,7 +514,7 @@ Clocks and crossings
      - each domain shifts on its own clock
 
 Setup uncertainty is 22 ps and hold uncertainty 8 ps in every mode, with 5%
-OCV. Every crossing goes through ``sync_2ff`` or ``reset_sync``, and every
+OCV. Every crossing goes through ``sync_2ff`` or ``reset_sync``, and each
 multi-bit crossing is qualified by a synchronized request or acknowledge.
 
 .. list-table::
@@ -572,32 +572,32 @@ Resets
 released through ``reset_sync`` in each domain, two edges after the pin
 rises. Every other flop has a synchronous reset from its domain's synchronized
 reset. Each port's reset is ``rst_tl_n`` AND ``sw_rst_n`` from the power
-controller. ``clock_gate`` ORs the synchronized reset into its enable, so gated
+controller. ``clock_gate`` ORs the synchronized reset into its enable, and gated
 registers take their reset value. No port accepts a transfer while the logic
-behind it is in reset. The ready of every adapter port is gated by its
+behind it is in reset. The ready of each adapter port is gated by its
 synchronized reset, whose assertion is asynchronous, so no transfer is taken
 on the edge where reset first acts.
 
 A reset of ``clk_tl`` alone resets all four ports and leaves ``tl_aon`` as it
 is. The ports lose the contents of both buffers, their counters, their copies
-and every per-path credit state. Lane outputs and credit returns go idle at
+and all per-path credit state. Lane outputs and credit returns go idle at
 the next edge, which can cut a packet on the lanes, and ``ad<n>_rx_valid``
 falls, which can cut a packet to the adapter. A send of the copy engine that
 was in flight stays requested and is served by the port after the reset ends.
-Each port then refills its copy, sends a sync for every valid path, hunts for
+Each port then refills its copy, sends a sync for each valid path, hunts for
 framing and accepts adapter traffic once the refill is answered. A status read
 in flight is answered after the reset ends, with the counters at 0.
 
 A reset of ``clk_cfg`` alone clears the master table, the dirty and
 ``clear_pending`` bits and the copy engines, and sets the power controller to
 its off state. Within one ``clk_cfg`` cycle isolation is 1 and ``sw_rst_n`` is
-asserted, so every port is reset and its lane outputs are clamped at once,
+asserted. Every port is then reset and its lane outputs are clamped at once,
 without the stop sequence. When ``pwr_sw_req`` and ``pwr_sw_good`` are 1 the
-controller then runs the power-up sequence, and every port restarts with no
+controller then runs the power-up sequence, and all ports restart with no
 valid path. Every handshake restarts from idle on both sides, since the ports
 are reset with ``tl_aon``.
 
-An access in the first cycle after a reset ends is defined for every port. A
+An access in the first cycle after a reset ends is defined for each port. A
 register request seen in the first ``clk_cfg`` cycle after ``rst_cfg_n`` is
 released is served normally, against the cleared table. An adapter word
 offered in the first ``clk_tl`` cycle after a port's reset ends waits, because
@@ -618,7 +618,7 @@ Modes
      - Timed
    * - ``func``
      - ``test_mode`` 0, ``scan_en`` 0, isolation 0
-     - both clocks at their functional periods, every port budget
+     - both clocks at their functional periods, all port budgets
    * - ``pdown``
      - VDD_SW off, isolation 1, ``test_mode`` 0, ``scan_en`` 0
      - ``tl_aon`` and the always-on strip on ``clk_cfg``, clamped outputs at
@@ -636,7 +636,7 @@ Power domains
 
 VDD_AON feeds ``tl_aon`` and the top's always-on strip. VDD_SW feeds the rest,
 the SRAMs included. VSS is shared and joined in metal. Both supplies have the
-same nominal voltage, so no level shifters are needed. Signals from VDD_AON
+same nominal voltage and need no level shifters. Signals from VDD_AON
 into VDD_SW need no clamp. The power intent is written in UPF
 (``upf/barberry_tl.upf``) and agrees with the netlist.
 
@@ -692,7 +692,7 @@ The power controller in ``tl_aon`` runs on ``clk_cfg`` with synchronized
      - ``pwr_sw_ack`` 0, isolation 0, ``sw_rst_n`` 1
      - ``pwr_sw_req`` is 0, to STOPPING
    * - STOPPING
-     - ``pw<n>_stop`` 1 to every port
+     - ``pw<n>_stop`` 1 to all ports
      - all four ``pw_idle`` are 1, or 256 cycles have passed, then isolation
        1, next cycle ``sw_rst_n`` 0, next cycle ``pwr_sw_ack`` 1, to OFF
 
@@ -706,8 +706,8 @@ idle, so the clamps close on idle outputs and never cut a word. The timeout
 
 At power-up the ports are held in reset for 16 ``clk_cfg`` cycles (64 ns,
 about 86 ``clk_tl`` cycles) before isolation is released, and 4 more before
-reset is released, so every flop of VDD_SW has been reset and every output is
-idle when the clamps open. Each port then refills its copy and resynchronizes
+reset is released. That is long enough for every flop of VDD_SW to take its
+reset and for the outputs to be idle when the clamps open. Each port then refills its copy and resynchronizes
 its credits before it accepts traffic. Packets held in the buffers at
 power-off are lost.
 
@@ -747,7 +747,7 @@ The register count is about 4,300 in ``tl_aon`` (the master table with its
 dirty and ``clear_pending`` bits is 3,968) and about 3,500 in each port (copy
 928, per-path credit, queue and round-robin state about 1,250, macro wrappers
 492, datapath, counters and handshakes about 830). Utilization is the cell
-area of both levels plus the macro area over the core area, so 66% gives a
+area of both levels plus the macro area over the core area, and 66% gives a
 core of 19,040 / 0.66 = 28,850 um2. At 1.6:1 with the long side east-west the
 outline is 215.0 x 134.4 um.
 
@@ -763,7 +763,7 @@ Regions
      - Contents
    * - always-on strip
      - x 0 to 3.0, full height, and y 131.4 to 134.4 for x 0 to 25.0
-     - port buffers of every west-edge and north-edge pin, on VDD_AON
+     - port buffers of all west-edge and north-edge pins, on VDD_AON
    * - band
      - x 3.0 to 25.0, y 0 to 131.4
      - ``tl_aon``, register port at its north end, each port's clamps beside
@@ -806,13 +806,13 @@ the band and the row with its halos, 3.0 + 22.0 + 186.3 = 211.3 um, against
 edges, which leaves 67.2 um of height for the logic.
 
 The port logic, about 10,300 um2, has the logic region (12,630 um2) and the
-twelve channels (4,840 um2), so its density is about 59%.
+twelve channels (4,840 um2), a density of about 59%.
 
 Routing and pins
 ~~~~~~~~~~~~~~~~
 
 Signals use M1 to M7, and M8 and M9 carry power only. ``tl_aon`` routes on M1
-to M5. The macros block M1 to M4, so nets pass over them on M5 to M7. The
+to M5. Nets pass over the macros, which block M1 to M4, on M5 to M7. The
 lane inputs and the ``clk_tl`` scan inputs, 252 nets, cross the band east to
 west on M6, the only horizontal signal layer above it, between the power
 straps. Per port that is 63 nets in a 16.8 um strip of 262 M6 tracks, under a
@@ -877,7 +877,7 @@ view charges 1.345 pJ on every edge of each clock pin, so a free-running macro
 would draw 2 pins x 2 edges x 1.345 pJ x 1.35 GHz = 7.3 mW, and 24 of them 174
 mW before the 60 mW (2.5 mW each) that sign-off adds. With both clocks gated,
 a port writes one half-entry per cycle and reads a whole entry every two
-cycles in each buffer, 3 clock pulses per cycle, so four ports draw about 44
+cycles in each buffer, 3 clock pulses per cycle. Four ports then draw about 44
 mW, and the SRAM share at peak is about 104 mW. These are estimates from the
 typical-only view.
 
@@ -923,7 +923,7 @@ pin route.
 Static IR must be 3% or less on each rail at 1.25 times the peak power. Drop
 scales with current, so at the peak workload that sign-off simulates the limit
 is 3% / 1.25 = 2.4%. A cell in the band sees the top's drop to the band's
-supply pins plus the band's own, so the limit is shared out. The band draws
+supply pins plus the band's own, and the limit is shared out between them. The band draws
 little current and has bumps straight above it, so it takes 0.3% and the top
 2.1%.
 
