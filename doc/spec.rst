@@ -107,10 +107,10 @@ levels deep. This keeps the loop from the offset register through the rotator
 and back within one cycle.
 
 The scheduler decides once per packet and overlaps the packet on the lanes,
-which gives it two cycles per decision. A port therefore starts at most one packet
-every two cycles. Packets of 4 or more payload bytes leave back to back with
-no idle byte between them, and packets of 1 to 3 payload bytes leave with idle
-bytes between them. Only maximum-size packets carry a throughput target.
+which gives it two cycles per decision. A port therefore starts at most one
+packet every two cycles. Packets of 4 or more payload bytes leave back to back
+with no idle byte between them, and packets of 1 to 3 payload bytes leave with
+idle bytes between them. Only maximum-size packets carry a throughput target.
 
 Receive path
 ~~~~~~~~~~~~
@@ -151,9 +151,9 @@ Receive path
        ``ln<n>_cr``.
 
 The header is never a word of the internal stream. A packet of n payload bytes
-becomes ceil(n/4) words, which arrive in (n+4)/4 cycles. The receive side therefore
-keeps up with any mix of lengths without lane backpressure. At most one header
-starts in a cycle, since a header is 4 bytes long.
+becomes ceil(n/4) words, which arrive in (n+4)/4 cycles. The receive side
+therefore keeps up with any mix of lengths without lane backpressure. At most
+one header starts in a cycle, since a header is 4 bytes long.
 
 R3 checks its drop conditions in this order, and a dropped packet is counted
 once, under the first that holds: unknown HopID or invalid path
@@ -300,10 +300,11 @@ A slot holds one maximum-size packet, 65 words in 33 entries of 64 bits, and
 slot s starts at entry 33s. Both buffers use the same layout. Slot word w is
 written to entry base + w/2, half w mod 2 (half 0 is bits 31 to 0). Word 0 is
 the header and word k + 1 is payload word k, which puts the header beside
-payload word 0 in entry 0. Entry e lies in macro e/128 of its buffer, at row e mod 128.
+payload word 0 in entry 0. Entry e lies in macro e/128 of its buffer, at row e
+mod 128.
 
-The macro is the kit's 1R1W 128x64 register file, 8.36 x 33.6 um, with all
-pins on its west edge in M4 and a typical timing view only, for which it carries the
+The macro is the kit's 1R1W 128x64 register file, 8.36 x 33.6 um, with all pins
+on its west edge in M4 and a typical timing view only, for which it carries the
 10% derate. Each macro sits behind ``ram_1r1w_128x64``, which registers the
 address, write data and two-bit half-entry mask at the macro, gates ``rclk``
 and ``wclk`` with ``clock_gate`` on their registered enables, and leaves read
@@ -704,12 +705,12 @@ idle, so the clamps close on idle outputs and never cut a word. The timeout
 (1,024 ns) covers a port whose clock has stopped and is far longer than the
 65 cycles (48 ns) of a packet.
 
-At power-up the ports are held in reset for 16 ``clk_cfg`` cycles (64 ns,
-about 86 ``clk_tl`` cycles) before isolation is released, and 4 more before
-reset is released. That is long enough for every flop of VDD_SW to take its
-reset and for the outputs to be idle when the clamps open. Each port then refills its copy and resynchronizes
-its credits before it accepts traffic. Packets held in the buffers at
-power-off are lost.
+At power-up the ports are held in reset for 16 ``clk_cfg`` cycles (64 ns, about
+86 ``clk_tl`` cycles) before isolation is released, and 4 more before reset is
+released. That is long enough for every flop of VDD_SW to take its reset and
+for the outputs to be idle when the clamps open. Each port then refills its
+copy and resynchronizes its credits before it accepts traffic. Packets held in
+the buffers at power-off are lost.
 
 Floorplan
 ---------
@@ -923,9 +924,9 @@ pin route.
 Static IR must be 3% or less on each rail at 1.25 times the peak power. Drop
 scales with current, so at the peak workload that sign-off simulates the limit
 is 3% / 1.25 = 2.4%. A cell in the band sees the top's drop to the band's
-supply pins plus the band's own, and the limit is shared out between them. The band draws
-little current and has bumps straight above it, so it takes 0.3% and the top
-2.1%.
+supply pins plus the band's own, and the limit is shared out between them. The
+band draws little current and has bumps straight above it, so it takes 0.3% and
+the top 2.1%.
 
 The macro's hold time, 50 ps (55 ps with the derate), plus 8 ps of uncertainty
 exceeds a flop's clock-to-output at the fast corner (about 32 ps) on every
