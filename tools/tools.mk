@@ -1,0 +1,17 @@
+# tool commands for the rest of the flow; versions and steps are in tools/README.rst
+
+# threads per run, pinned so that runs repeat on a shared machine
+THREADS := 4
+
+# synthesis: $(SYNTH) -top MODULE -sdc FILE -out DIR [-blackbox MODULE] SOURCES
+SYNTH := gatesyn tools/synth.tcl -threads $(THREADS)
+
+# place and route, OpenROAD's command line and Tcl: $(PNR) SCRIPT
+PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# four-state simulation: $(SIM) -f FILES --top TOP
+SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
+
+# equivalence: $(EQUIV) --config JOB, with threads: $(EQUIV_THREADS) in the job file
+EQUIV := eqcheck
+EQUIV_THREADS := $(THREADS)
