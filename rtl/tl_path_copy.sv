@@ -17,4 +17,125 @@ module tl_path_copy
   input  logic        tx_clear_done
 );
 
+  typedef enum logic [1:0] {
+    COPY_IDLE,
+    COPY_CLEAR,
+    COPY_ACK
+  } copy_state_t;
+
+  copy_state_t state;
+  logic req_sync;
+  logic fill_ack_sync;
+  logic [PATHS-1:0] hit;
+  logic [PATHS-1:0] valid;
+  logic update;
+  logic clearing;
+  logic [3:0] quiet_count;
+  logic quiet;
+
+  // synchronizers
+  sync_2ff u_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(cp_req),
+    .q(req_sync)
+  );
+
+  sync_2ff u_fill_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(fill_ack),
+    .q(fill_ack_sync)
+  );
+
+  // index and data are held by the sender while the request is high
+  assign update = state == COPY_IDLE && req_sync;
+  assign clearing = |(valid & hit) && !cp_data[E_VALID];
+
+  // copy table, one clock gate per entry
+  for (genvar i = 0; i < PATHS; i++) begin : g_entry
+    logic gclk;
+    logic [ENTRY_W-1:0] value;
+
+    assign hit[i] = cp_index == PATH_W'(i);
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(update && hit[i]),
+      .rst_n(rst_n),
+      .test_en(test_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= cp_data;
+      end
+    end
+
+    assign valid[i] = value[E_VALID];
+    assign path_table[ENTRY_W*i +: ENTRY_W] = value;
+  end
+
+  // update, then a clear waits for the transmitter before the acknowledge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= COPY_IDLE;
+      cp_ack <= 1'b0;
+      clear_valid <= 1'b0;
+      clear_index <= '0;
+    end else begin
+      clear_valid <= 1'b0;
+      case (state)
+        COPY_IDLE: begin
+          if (update && clearing) begin
+            clear_valid <= 1'b1;
+            clear_index <= cp_index;
+            state <= COPY_CLEAR;
+          end else if (update) begin
+            cp_ack <= 1'b1;
+            state <= COPY_ACK;
+          end
+        end
+        COPY_CLEAR: begin
+          if (tx_clear_done) begin
+            cp_ack <= 1'b1;
+            state <= COPY_ACK;
+          end
+        end
+        default: begin
+          if (!req_sync) begin
+            cp_ack <= 1'b0;
+            state <= COPY_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // refill after reset
+  // fill_req stays low for 16 cycles (about three clk_cfg periods) after reset,
+  // so that the engine sees every port reset even within a refill
+  assign quiet = &quiet_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+      fill_req <= 1'b0;
+      filled <= 1'b0;
+    end else begin
+      if (!quiet) begin
+        quiet_count <= quiet_count + 1'b1;
+      end
+      if (fill_req && fill_ack_sync) begin
+        fill_req <= 1'b0;
+        filled <= 1'b1;
+      end else if (!filled && quiet && !fill_ack_sync) begin
+        fill_req <= 1'b1;
+      end
+    end
+  end
+
 endmodule

@@ -1,4 +1,6 @@
-module tl_status (
+module tl_status
+  import tl_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        st_req,
@@ -19,5 +21,55 @@ module tl_status (
   input  logic [15:0] rx_drop_slot,
   input  logic [15:0] rx_packets
 );
+
+  logic req_sync;
+  logic loaded;
+  logic [15:0] word;
+  logic [15:0] word_hold;
+
+  sync_2ff u_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(st_req),
+    .q(req_sync)
+  );
+
+  // status words, counters fill the low half
+  always_comb begin
+    case (st_index)
+      4'(ST_PORT): word = {11'd0, stopping, tx_idle, rx_locked, shares_over, filled};
+      4'(ST_TX_DROP_INVALID): word = tx_drop_invalid;
+      4'(ST_TX_DROP_CLEAR): word = tx_drop_clear;
+      4'(ST_TX_PACKETS): word = tx_packets;
+      4'(ST_RX_HEC_ERRORS): word = rx_hec_errors;
+      4'(ST_RX_DROP_HOP): word = rx_drop_hop;
+      4'(ST_RX_DROP_CREDIT): word = rx_drop_credit;
+      4'(ST_RX_DROP_SLOT): word = rx_drop_slot;
+      4'(ST_RX_PACKETS): word = rx_packets;
+      default: word = '0;
+    endcase
+  end
+
+  // data is taken a cycle ahead of the acknowledge and held through it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+      st_ack <= 1'b0;
+      word_hold <= '0;
+    end else begin
+      loaded <= 1'b0;
+      if (req_sync && !st_ack && !loaded) begin
+        word_hold <= word;
+        loaded <= 1'b1;
+      end
+      if (loaded) begin
+        st_ack <= 1'b1;
+      end else if (!req_sync) begin
+        st_ack <= 1'b0;
+      end
+    end
+  end
+
+  assign st_data = {16'd0, word_hold};
 
 endmodule

@@ -1,0 +1,69 @@
+module tl_status_read (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       iso,
+  input  logic       start,
+  input  logic [3:0] index,
+  output logic       capture,
+  output logic       st_req,
+  output logic [3:0] st_index,
+  input  logic       st_ack
+);
+
+  typedef enum logic [1:0] {
+    STATUS_IDLE,
+    STATUS_SETUP,
+    STATUS_REQUEST,
+    STATUS_RELEASE
+  } status_state_t;
+
+  status_state_t state;
+  logic ack_sync;
+
+  sync_2ff u_ack_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(st_ack),
+    .q(ack_sync)
+  );
+
+  // read data is taken from the clamps while the request is still high
+  assign capture = state == STATUS_REQUEST && ack_sync && !iso;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATUS_IDLE;
+      st_req <= 1'b0;
+      st_index <= '0;
+    end else begin
+      case (state)
+        STATUS_IDLE: begin
+          if (start && !iso) begin
+            st_index <= index;
+            state <= STATUS_SETUP;
+          end
+        end
+        STATUS_SETUP: begin
+          if (iso) begin
+            state <= STATUS_RELEASE;
+          end else begin
+            st_req <= 1'b1;
+            state <= STATUS_REQUEST;
+          end
+        end
+        STATUS_REQUEST: begin
+          if (iso || ack_sync) begin
+            st_req <= 1'b0;
+            state <= STATUS_RELEASE;
+          end
+        end
+        default: begin
+          if (!ack_sync) begin
+            state <= STATUS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
