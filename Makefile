@@ -1,0 +1,13 @@
+# barberry-tl build: make <target>, see README.rst
+
+SHELL := /bin/bash
+BUILD := build
+
+.PHONY: all
+all: place
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/flow.mk
+include model/model.mk
+include tb/tb.mk
