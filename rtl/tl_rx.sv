@@ -38,4 +38,194 @@ module tl_rx
   output logic [15:0] packets
 );
 
+  logic [31:0] lane_data;
+  logic [3:0]  lane_bvalid;
+
+  logic        word_valid;
+  logic        word_first;
+  logic        word_last;
+  logic [31:0] word_data;
+  logic        word_pop;
+  logic        header_valid;
+  logic [23:0] header;
+
+  logic        decision_valid;
+  logic        decision_accept;
+  logic [8:0]  decision_base;
+  logic [31:0] decision_record;
+  logic        decision_pop;
+  logic        arrival_write;
+  logic        arrival_push;
+  logic [3:0]  arrival_slot;
+  logic [PATH_W-1:0] arrival_path;
+  logic [5:0]  arrival_last_word;
+  logic [1:0]  arrival_bytes;
+  logic        event_accept;
+  logic        event_drop;
+  logic [PATH_W-1:0] event_path;
+  logic [PATHS*4-1:0] outstanding;
+
+  logic [3:0]  wr_en;
+  logic [6:0]  wr_addr;
+  logic [1:0]  wr_half;
+  logic [63:0] wr_data;
+  logic [3:0]  write_index;
+  logic [6:0]  write_count;
+
+  logic [3:0]  rd_en;
+  logic [6:0]  rd_addr;
+  logic [255:0] rd_data;
+  logic        free_valid;
+  logic [3:0]  free_slot;
+  logic [PATH_W-1:0] free_path;
+
+  // r1, lane deskew
+  rx_deskew u_deskew (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ln_rx_data(ln_rx_data),
+    .ln_rx_bvalid(ln_rx_bvalid),
+    .ln_rx_mark(ln_rx_mark),
+    .data(lane_data),
+    .bvalid(lane_bvalid)
+  );
+
+  // r2, framing and realignment
+  rx_align u_align (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lane_data(lane_data),
+    .lane_bvalid(lane_bvalid),
+    .word_valid(word_valid),
+    .word_first(word_first),
+    .word_last(word_last),
+    .word_data(word_data),
+    .word_pop(word_pop),
+    .header_valid(header_valid),
+    .header(header),
+    .locked(locked),
+    .hec_errors(hec_errors)
+  );
+
+  // r3, path lookup and drops
+  rx_header u_header (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable),
+    .path_table(path_table),
+    .outstanding(outstanding),
+    .header_valid(header_valid),
+    .header(header),
+    .decision_valid(decision_valid),
+    .decision_accept(decision_accept),
+    .decision_base(decision_base),
+    .decision_record(decision_record),
+    .decision_pop(decision_pop),
+    .arrival_write(arrival_write),
+    .arrival_push(arrival_push),
+    .arrival_slot(arrival_slot),
+    .arrival_path(arrival_path),
+    .arrival_last_word(arrival_last_word),
+    .arrival_bytes(arrival_bytes),
+    .free_valid(free_valid),
+    .free_slot(free_slot),
+    .event_accept(event_accept),
+    .event_drop(event_drop),
+    .event_path(event_path),
+    .drop_hop(drop_hop),
+    .drop_credit(drop_credit),
+    .drop_slot(drop_slot),
+    .packets(packets)
+  );
+
+  // r4, buffer write
+  rx_write u_write (
+    .clk(clk),
+    .rst_n(rst_n),
+    .word_valid(word_valid),
+    .word_first(word_first),
+    .word_last(word_last),
+    .word_data(word_data),
+    .word_pop(word_pop),
+    .decision_valid(decision_valid),
+    .decision_accept(decision_accept),
+    .decision_base(decision_base),
+    .decision_record(decision_record),
+    .decision_pop(decision_pop),
+    .wr_en(wr_en),
+    .wr_addr(wr_addr),
+    .wr_half(wr_half),
+    .wr_data(wr_data),
+    .write_index(write_index),
+    .write_count(write_count)
+  );
+
+  // receive buffer, 15 slots of 33 entries over four macros
+  for (genvar m = 0; m < 4; m++) begin : g_buffer
+    ram_1r1w_128x64 u_ram (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_en(test_en),
+      .wr_en(wr_en[m]),
+      .wr_addr(wr_addr),
+      .wr_half(wr_half),
+      .wr_data(wr_data),
+      .rd_en(rd_en[m]),
+      .rd_addr(rd_addr),
+      .rd_data(rd_data[m*64 +: 64])
+    );
+  end
+
+  // r5, delivery to the adapters
+  rx_deliver u_deliver (
+    .clk(clk),
+    .rst_n(rst_n),
+    .arrival_write(arrival_write),
+    .arrival_push(arrival_push),
+    .arrival_slot(arrival_slot),
+    .arrival_path(arrival_path),
+    .arrival_last_word(arrival_last_word),
+    .arrival_bytes(arrival_bytes),
+    .write_index(write_index),
+    .write_count(write_count),
+    .rd_en(rd_en),
+    .rd_addr(rd_addr),
+    .rd_data(rd_data),
+    .ad_rx_valid(ad_rx_valid),
+    .ad_rx_ready(ad_rx_ready),
+    .ad_rx_data(ad_rx_data),
+    .ad_rx_last(ad_rx_last),
+    .ad_rx_bytes(ad_rx_bytes),
+    .ad_rx_adapter(ad_rx_adapter),
+    .ad_rx_hopid(ad_rx_hopid),
+    .ad_rx_pdf(ad_rx_pdf),
+    .free_valid(free_valid),
+    .free_slot(free_slot),
+    .free_path(free_path)
+  );
+
+  // r6, credit returns
+  rx_credit u_credit (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_en(test_en),
+    .enable(enable),
+    .stop(stop),
+    .path_table(path_table),
+    .clear_valid(clear_valid),
+    .clear_index(clear_index),
+    .event_accept(event_accept),
+    .event_drop(event_drop),
+    .event_path(event_path),
+    .free_valid(free_valid),
+    .free_path(free_path),
+    .outstanding(outstanding),
+    .ln_cr_valid(ln_cr_valid),
+    .ln_cr_sync(ln_cr_sync),
+    .ln_cr_hopid(ln_cr_hopid),
+    .ln_cr_limit(ln_cr_limit),
+    .idle(idle),
+    .shares_over(shares_over)
+  );
+
 endmodule

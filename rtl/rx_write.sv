@@ -1,0 +1,90 @@
+module rx_write
+  import tl_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        word_valid,
+  input  logic        word_first,
+  input  logic        word_last,
+  input  logic [31:0] word_data,
+  output logic        word_pop,
+
+  input  logic        decision_valid,
+  input  logic        decision_accept,
+  input  logic [8:0]  decision_base,
+  input  logic [31:0] decision_record,
+  output logic        decision_pop,
+
+  // buffer write, one wrapper per quarter of the entries
+  output logic [3:0]  wr_en,
+  output logic [6:0]  wr_addr,
+  output logic [1:0]  wr_half,
+  output logic [63:0] wr_data,
+
+  // progress of the packet being written, by arrival index
+  output logic [3:0]  write_index,
+  output logic [6:0]  write_count
+);
+
+  logic go;
+  logic accept;
+  logic write;
+  logic [8:0] entry;
+  logic packet_accept;
+  logic [8:0] next_entry;
+  logic next_half;
+
+  assign go = word_valid && (!word_first || decision_valid);
+  assign word_pop = go;
+  assign decision_pop = go && word_first;
+
+  assign accept = word_first ? decision_accept : packet_accept;
+  assign write = go && accept;
+  assign entry = word_first ? decision_base : next_entry;
+
+  // header beside payload word 0 in entry 0, later words as half-entries
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      wr_en[m] = write && (entry[8:7] == 2'(m));
+    end
+  end
+
+  assign wr_addr = entry[6:0];
+  assign wr_half = word_first ? 2'b11 : (next_half ? 2'b10 : 2'b01);
+  assign wr_data = {word_data, word_first ? decision_record : word_data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_accept <= 1'b0;
+    end else if (go) begin
+      packet_accept <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      if (word_first || next_half) begin
+        next_entry <= entry + 9'd1;
+        next_half <= 1'b0;
+      end else begin
+        next_half <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      write_count <= '0;
+    end else if (write) begin
+      if (word_last) begin
+        write_index <= write_index + 4'd1;
+        write_count <= '0;
+      end else begin
+        write_count <= write_count + 7'd1;
+      end
+    end
+  end
+
+endmodule
