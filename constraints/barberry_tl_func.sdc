@@ -1,0 +1,17 @@
+# clocks
+create_clock -name clk_tl -period 740.7 [get_ports clk_tl]
+create_clock -name clk_cfg -period 4000 [get_ports clk_cfg]
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan is off and resets come from their synchronizers in normal operation
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] barberry_tl_ports.sdc]
+
+# resets
+# the reset pins are asynchronous and reach only the reset synchronizers' clear pins, so they get a bound and no hold check
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_tl_n]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_cfg_n]
+set_false_path -hold -from [get_ports {rst_tl_n rst_cfg_n}]

@@ -1,0 +1,16 @@
+# clocks, both at the 100 MHz shift rate
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+# the lane clock has no pin on the band; it times the clamps between the ports' registers and the lane pins of the top
+create_clock -name clk_tl -period 10000
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan shifts, isolation is off, and the reset pin drives every register's reset directly
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] tl_aon_ports.sdc]
+
+# reset, driven by the tester on the shift clock
+set_input_delay {*}$cfg_outside -max 3000 [get_ports rst_cfg_n]
+set_input_delay {*}$cfg_outside -min 0 [get_ports rst_cfg_n]

@@ -1,0 +1,81 @@
+include = "signoff/tl_aon.limits.toml"
+design = "designs/tl_aon.json"
+
+[files]
+synth = "build/tl_aon/1_synth.v"
+def = "build/tl_aon/6_final.def"
+gds = "build/tl_aon/6_final.gds"
+
+# The band's share of the top's budgets. The register port gets the top's 1.8 ns outside plus 100 ps through the
+# top's always-on port buffers. Of the top's 422 ps from the ports' registers to the lane pins, 250 ps reach the
+# band and 60 ps the top's port buffers, which leaves 112 ps for the clamps.
+[[timing.port]]
+name = ["cfg_*", "scan_in_cfg", "scan_out_cfg"]
+input_ns = [0.0, 1.9]
+output_ns = [0.0, 1.9]
+
+[[timing.port]]
+name = ["sw*_ln_*", "sw_scan_out_tl"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["ln*", "scan_out_tl"]
+output_ns = [0.0, 0.356]
+
+# in shift the tester drives the reset on the shift clock
+[[timing.port]]
+name = ["rst_cfg_n"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tl_aon_func.sdc"]
+
+[[mode]]
+name = "pdown"
+sdc = ["constraints/tl_aon_pdown.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl_aon_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in_cfg", "scan_out_cfg"]
+stage = "layout"
+reason = "the register clock's chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+modes = ["func", "pdown"]
+reason = "the register port's reset pin, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_cfg_n"]
+modes = ["shift"]
+reason = "in test mode reset_sync passes the pin straight to the registers, and the tester drives it on the shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_sw_req", "pwr_sw_good"]
+reason = "the platform's power request and supply-good pins, asynchronous to both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sw*_cp_ack", "sw*_fill_req", "sw*_st_ack", "sw*_pw_idle"]
+gated_by = ["u_power.iso_hold*"]
+reason = "copy acknowledgements, fill requests, status acknowledgements and idle flags from the ports on the lane clock, each behind an isolation clamp"
+
+[[crossing]]
+scheme = "qualified"
+from = ["sw*_st_data"]
+gated_by = ["u_power.iso_hold*"]
+reason = "status words held by the port while its synchronized acknowledgement is high"
