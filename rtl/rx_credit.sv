@@ -44,12 +44,15 @@ module rx_credit
   logic [PATHS-1:0] clear;
   logic [PATHS-1:0] start;
   logic [PATHS-1:0] resend;
-  logic [PATHS-1:0] picked;
+  logic [PATHS-1:0] request;
+  logic [PATHS-1:0] request_above;
+  logic [PATHS-1:0] chosen;
+  logic [PATHS-1:0] grant;
+  logic [PATHS-1:0] above;
 
   logic running;
   logic pick_found;
   logic [PATH_W-1:0] pick_index;
-  logic [PATH_W-1:0] last_pick;
   logic pick_valid;
   logic [PATH_W-1:0] send_index;
   logic send_live;
@@ -57,38 +60,15 @@ module rx_credit
   logic [7:0] send_limit;
 
   logic [4:0] resend_timer;
-  logic resend_found;
+  logic resend_armed;
+  logic resend_live;
   logic [PATH_W-1:0] resend_index;
-  logic [PATH_W-1:0] last_resend;
 
-  logic [PATH_W-1:0] scan_index;
+  logic [PATH_W-1:0] share_index;
   logic [4:0] share_sum;
   logic [4:0] share_add;
-  logic scan_valid;
-  logic [3:0] scan_share;
-
-  // first requester after the previous winner, wrapping
-  function automatic logic [PATH_W:0] round_robin(input logic [PATHS-1:0] request, input logic [PATH_W-1:0] previous);
-    logic found;
-    logic [PATH_W-1:0] index;
-    found = 1'b0;
-    index = '0;
-    for (int i = PATHS - 1; i >= 0; i--) begin
-      if (request[i] && PATH_W'(i) > previous) begin
-        found = 1'b1;
-        index = PATH_W'(i);
-      end
-    end
-    if (!found) begin
-      for (int i = PATHS - 1; i >= 0; i--) begin
-        if (request[i]) begin
-          found = 1'b1;
-          index = PATH_W'(i);
-        end
-      end
-    end
-    return {found, index};
-  endfunction
+  logic share_valid;
+  logic [3:0] share_value;
 
   assign running = enable && !stop;
 
@@ -150,31 +130,50 @@ module rx_credit
     assign live[i] = path_live;
   end
 
-  // periodic resend of the next live path
+  // periodic resend, the scan steps one path per cycle from the previous one
   always_comb begin
-    {resend_found, resend_index} = round_robin(live, last_resend);
+    resend_live = 1'b0;
     for (int i = 0; i < PATHS; i++) begin
-      resend[i] = running && (resend_timer == 5'(RESEND_PERIOD - 1)) && resend_found && (resend_index == PATH_W'(i));
+      if (resend_index == PATH_W'(i)) begin
+        resend_live = live[i];
+      end
+    end
+    for (int i = 0; i < PATHS; i++) begin
+      resend[i] = running && resend_armed && resend_live && (resend_index == PATH_W'(i));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resend_timer <= '0;
-      last_resend <= '0;
+      resend_armed <= 1'b0;
+      resend_index <= '0;
     end else begin
       resend_timer <= resend_timer + 5'd1;
-      if (resend != '0) begin
-        last_resend <= resend_index;
+      if (!running || (resend_armed && resend_live)) begin
+        resend_armed <= 1'b0;
+      end else if (resend_timer == 5'(RESEND_PERIOD - 1)) begin
+        resend_armed <= 1'b1;
+      end
+      if (running && resend_armed) begin
+        resend_index <= (resend_index == PATH_W'(PATHS - 1)) ? '0 : resend_index + 1'b1;
       end
     end
   end
 
-  // message pick, one per cycle
+  // message pick, round robin from above the previous winner
+  assign request = pending & live;
+  assign request_above = request & above;
+  assign chosen = (request_above != '0) ? request_above : request;
+  assign grant = chosen & ~(chosen - 1'b1);
+  assign pick_found = running && (request != '0);
+
   always_comb begin
-    {pick_found, pick_index} = round_robin(pending & live, last_pick);
+    pick_index = '0;
     for (int i = 0; i < PATHS; i++) begin
-      picked[i] = running && pick_found && (pick_index == PATH_W'(i));
+      if (grant[i]) begin
+        pick_index = pick_index | PATH_W'(i);
+      end
     end
   end
 
@@ -182,26 +181,26 @@ module rx_credit
     if (!rst_n) begin
       pending <= '0;
       pick_valid <= 1'b0;
-      last_pick <= '0;
+      above <= '0;
     end else begin
       for (int i = 0; i < PATHS; i++) begin
         if (clear[i]) begin
           pending[i] <= 1'b0;
         end else if (start[i] || resend[i] || (live[i] && (drop[i] || free[i]))) begin
           pending[i] <= 1'b1;
-        end else if (picked[i]) begin
+        end else if (pick_found && grant[i]) begin
           pending[i] <= 1'b0;
         end
       end
-      pick_valid <= running && pick_found;
-      if (running && pick_found) begin
-        last_pick <= pick_index;
+      pick_valid <= pick_found;
+      if (pick_found) begin
+        above <= ~(grant | (grant - 1'b1));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (running && pick_found) begin
+    if (pick_found) begin
       send_index <= pick_index;
     end
   end
@@ -243,29 +242,29 @@ module rx_credit
 
   // shares of valid paths, summed one path per cycle
   always_comb begin
-    scan_valid = 1'b0;
-    scan_share = '0;
+    share_valid = 1'b0;
+    share_value = '0;
     for (int i = 0; i < PATHS; i++) begin
-      if (scan_index == PATH_W'(i)) begin
-        scan_valid = path_table[i*ENTRY_W + E_VALID];
-        scan_share = path_table[i*ENTRY_W + E_SHARE_LSB +: 4];
+      if (share_index == PATH_W'(i)) begin
+        share_valid = path_table[i*ENTRY_W + E_VALID];
+        share_value = path_table[i*ENTRY_W + E_SHARE_LSB +: 4];
       end
     end
   end
 
-  assign share_add = scan_valid ? {1'b0, scan_share} : 5'd0;
+  assign share_add = share_valid ? {1'b0, share_value} : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_index <= '0;
+      share_index <= '0;
       share_sum <= '0;
       shares_over <= 1'b0;
-    end else if (scan_index == PATH_W'(PATHS - 1)) begin
-      scan_index <= '0;
+    end else if (share_index == PATH_W'(PATHS - 1)) begin
+      share_index <= '0;
       share_sum <= '0;
       shares_over <= (share_sum + share_add) > 5'd15;
     end else begin
-      scan_index <= scan_index + 1'b1;
+      share_index <= share_index + 1'b1;
       share_sum <= ((share_sum + share_add) > 5'd15) ? 5'd16 : share_sum + share_add;
     end
   end

@@ -16,9 +16,8 @@ module rx_deskew (
   logic [1:0]  lane1_valid [DEPTH];
   logic [DEPTH-1:0] lane0_mark;
   logic [DEPTH-1:0] lane1_mark;
-  logic [1:0] lane0_delay;
-  logic [1:0] lane1_delay;
-  logic aligned;
+  logic [DEPTH-1:0] lane0_delay;
+  logic [DEPTH-1:0] lane1_delay;
   logic lane0_pair;
   logic lane1_pair;
   logic [1:0] lane0_skew;
@@ -74,24 +73,34 @@ module rx_deskew (
     end
   end
 
+  // delays are one-hot, and all zero until the first mark pair
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aligned <= 1'b0;
       lane0_delay <= '0;
       lane1_delay <= '0;
     end else if (lane0_pair) begin
-      aligned <= 1'b1;
-      lane0_delay <= '0;
-      lane1_delay <= lane1_skew;
+      lane0_delay <= DEPTH'(1);
+      lane1_delay <= DEPTH'(1) << lane1_skew;
     end else if (lane1_pair) begin
-      aligned <= 1'b1;
-      lane0_delay <= lane0_skew;
-      lane1_delay <= '0;
+      lane0_delay <= DEPTH'(1) << lane0_skew;
+      lane1_delay <= DEPTH'(1);
     end
   end
 
   // aligned output
-  assign data = {lane1_data[lane1_delay], lane0_data[lane0_delay]};
-  assign bvalid = aligned ? {lane1_valid[lane1_delay], lane0_valid[lane0_delay]} : 4'b0000;
+  always_comb begin
+    data = '0;
+    bvalid = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (lane0_delay[i]) begin
+        data[15:0] = data[15:0] | lane0_data[i];
+        bvalid[1:0] = bvalid[1:0] | lane0_valid[i];
+      end
+      if (lane1_delay[i]) begin
+        data[31:16] = data[31:16] | lane1_data[i];
+        bvalid[3:2] = bvalid[3:2] | lane1_valid[i];
+      end
+    end
+  end
 
 endmodule
