@@ -1,0 +1,70 @@
+# layout of both levels: make floorplan, pdn, place (or floorplan-LEVEL and so on)
+#
+# Each stage reads the last stage's database and saves its own (build/LEVEL/2_floorplan, 3_pdn, 4_place; .odb for the
+# next stage, .def for sign-off and pictures). A stage runs again only when the content of its inputs changes: its
+# stamp holds the checksum of every input, the previous stage's stamp among them, and is rewritten only when that text
+# differs.
+
+FLOW_LEVELS := tl_aon barberry_tl
+FLOW_STAGES := 2_floorplan 3_pdn 4_place
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+CI_PLACED_tl_aon := $(BUILD)/tl_aon/4_place.def
+CI_PLACED_barberry_tl := $(BUILD)/barberry_tl/4_place.def
+
+# the top places the band from its abstract and times it by its model
+FLOW_VIEWS_barberry_tl := $(BUILD)/tl_aon/tl_aon.lef $(BUILD)/tl_aon/tl_aon_SS.lib
+FLOW_ENV_barberry_tl := BLOCK_VIEWS=$(BUILD)/tl_aon
+
+FLOW_COMMON := flow/flow.mk flow/load.tcl flow/outline.tcl
+flow_inputs_2_floorplan = flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.sdc \
+  $(filter %.lef,$(FLOW_VIEWS_$(1)))
+flow_inputs_3_pdn = flow/pdn.tcl flow/bumps.tcl $(BUILD)/$(1)/2_floorplan.stamp
+flow_inputs_4_place = flow/place.tcl flow/scan_stitch.tcl flow/strip_buffers.tcl $(BUILD)/$(1)/3_pdn.stamp \
+  $(FLOW_VIEWS_$(1))
+
+flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$(BUILD)/$(1)/1_synth.sdc $(FLOW_ENV_$(1))
+
+.PHONY: floorplan pdn place views pictures
+floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
+pdn: $(addprefix pdn-,$(FLOW_LEVELS))
+place: $(addprefix place-,$(FLOW_LEVELS))
+pictures: $(addprefix picture-,$(FLOW_LEVELS))
+
+# stamp and run of one stage of one level
+define flow_stage
+$(BUILD)/$(1)/$(2).stamp: FORCE | $(call flow_inputs_$(2),$(1))
+	@mkdir -p $$(@D)
+	@{ echo '$(call flow_env,$(1))'; sha256sum $(FLOW_COMMON) flow/$(1).tcl $(call flow_inputs_$(2),$(1)); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(2) inputs of $(1) changed"; fi
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp | $(patsubst %.stamp,%.odb,$(filter %.stamp,$(call flow_inputs_$(2),$(1))))
+	$(call flow_env,$(1)) $(PNR) flow/$(lastword $(subst _, ,$(2))).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+define flow_level
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) picture-$(1)
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
+place-$(1): $(BUILD)/$(1)/4_place.odb
+$(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb
+
+picture-$(1): $(BUILD)/$(1)/4_place.png
+$(BUILD)/$(1)/4_place.png: $(BUILD)/$(1)/4_place.odb
+	$(call flow_env,$(1)) PICTURE_DEF=$(BUILD)/$(1)/4_place.def PICTURE=$$@ PICTURE_GRID=false PICTURE_RESOLUTION=0.1 \
+	  $(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/4_place_picture.log 2>&1
+
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(1),$(stage))))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# the band's abstract and slow-corner model, from its placed layout until it is routed
+views: $(BUILD)/tl_aon/tl_aon.lef
+$(BUILD)/tl_aon/tl_aon_SS.lib: $(BUILD)/tl_aon/tl_aon.lef
+$(BUILD)/tl_aon/tl_aon.lef: $(BUILD)/tl_aon/4_place.odb flow/views.tcl
+	$(call flow_env,tl_aon) VIEW_STAGE=4_place $(PNR) flow/views.tcl > $(BUILD)/tl_aon/views.log 2>&1 \
+	  || { tail -20 $(BUILD)/tl_aon/views.log; exit 1; }

@@ -1,0 +1,71 @@
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set platform $::env(PLATFORM_DIR)
+source [file join $::env(FLOW_DIR) $level.tcl]
+
+# kit: three threshold flavours at the slow corner, and the register file
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# hardened always-on band
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  read_lef $::env(BLOCK_VIEWS)/tl_aon.lef
+  if {[file exists $::env(BLOCK_VIEWS)/tl_aon_SS.lib]} {
+    read_liberty $::env(BLOCK_VIEWS)/tl_aon_SS.lib
+  }
+}
+
+proc load_design {stage} {
+  global results level
+  if {$stage eq "netlist"} {
+    read_verilog $::env(NETLIST)
+    link_design $level
+  } else {
+    read_db [file join $results $stage.odb]
+  }
+  if {[info exists ::env(SDC)] && [file exists $::env(SDC)]} {
+    read_sdc $::env(SDC)
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+proc save_stage {stage} {
+  global results
+  write_db [file join $results $stage.odb]
+  write_def [file join $results $stage.def]
+}
+
+# cells west of the split (taps, endcaps and port buffers of the strip) take VDD_AON; a region rule
+# of add_global_connection would leave them on the first rule's net without a word
+proc connect_strip_supply {} {
+  global aon_power_net split_x
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set aon_net [$block findNet $aon_power_net]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set supply [$inst findITerm VDD]
+    if {$x < $split_x * $dbu && [$supply getNet] ne $aon_net} {
+      $supply connect $aon_net
+      incr moved
+    }
+  }
+  puts "strip supply: $moved cells on $aon_power_net"
+  return $moved
+}

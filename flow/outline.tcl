@@ -1,0 +1,67 @@
+# placement grid of the kit
+set site_width 0.054
+set row_height 0.27
+
+# top core, sized for 66% utilization: synthesized cell area of both levels with their scan twins,
+# 10% on top for repair, the clock tree and hold, and the register files' area
+set cell_area 16309
+set sram_area 6742
+set utilization 0.66
+set core_target [expr {($cell_area * 1.10 + $sram_area) / $utilization}]
+
+# 1.6:1, long side east-west; whole multiples of eight rows keep the north macros' pins on M4 tracks
+set core_rows [expr {8 * round(sqrt($core_target / 1.6) / $row_height / 8)}]
+set core_sites [expr {round($core_target / ($core_rows * $row_height) / $site_width)}]
+set core_margin_x 1.08
+set core_margin_y 2.16
+
+set core_llx $core_margin_x
+set core_lly $core_margin_y
+set core_urx [expr {$core_llx + $core_sites * $site_width}]
+set core_ury [expr {$core_lly + $core_rows * $row_height}]
+set die_urx [expr {$core_urx + $core_margin_x}]
+set die_ury [expr {$core_ury + $core_margin_y}]
+
+# always-on strip along the west edge, and over the band at the north edge
+set strip_sites 50
+set north_strip_rows 8
+set strip_urx [expr {$core_llx + $strip_sites * $site_width}]
+set north_strip_lly [expr {$core_ury - $north_strip_rows * $row_height}]
+
+# band holding tl_aon; its corner sits on the 0.432 um grid shared by sites and M4/M5 tracks
+set band_halo 0.54
+set block_llx [expr {$strip_urx + $band_halo}]
+set block_lly $core_lly
+set block_width 22.464
+set block_height [expr {$north_strip_lly - $band_halo - $block_lly}]
+set block_urx [expr {$block_llx + $block_width}]
+set block_ury [expr {$block_lly + $block_height}]
+
+# domain split, halfway across the halo east of the band
+set split_x [expr {$block_urx + $band_halo / 2}]
+
+# each port owns a quarter of the west and east edges, port 0 northmost
+set quarter [expr {($core_ury - $core_lly) / 4}]
+proc port_span {port} {
+  global core_ury quarter
+  set top [expr {$core_ury - $port * $quarter}]
+  return [list [expr {$top - $quarter}] $top]
+}
+
+# west edge: power handshake at the north end, test at the south end
+set pwr_span [list [expr {$block_ury - 3.0}] $block_ury]
+set test_span [list $block_lly [expr {$block_lly + 6.0}]]
+proc lane_span {port} {
+  global pwr_span test_span
+  lassign [port_span $port] low high
+  if {$port == 0} {
+    set high [expr {[lindex $pwr_span 0] - 0.5}]
+  }
+  if {$port == 3} {
+    set low [expr {[lindex $test_span 1] + 0.5}]
+  }
+  return [list $low $high]
+}
+
+# north edge over the band: register port
+set cfg_span [list [expr {$block_llx + 0.5}] [expr {$block_urx - 0.5}]]

@@ -1,0 +1,48 @@
+source [file join $::env(FLOW_DIR) load.tcl]
+load_design 3_pdn
+set block [ord::get_db_block]
+
+# first placement, for the chains' order
+global_placement -timing_driven -density $place_density
+
+source [file join $::env(FLOW_DIR) scan_stitch.tcl]
+
+# port buffers; those of always-on ports stand in the strip, on VDD_AON, untouched by repair
+buffer_ports
+if {[info exists aon_power_net]} {
+  source [file join $::env(FLOW_DIR) strip_buffers.tcl]
+}
+
+# timing-driven placement with the chains and port buffers, then repair and legalization
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+if {[info exists aon_power_net]} {
+  connect_strip_supply
+  check_strip
+}
+
+check_placement -verbose
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $results 4_place_paths.txt]
+report_tns > [file join $results 4_place_timing.txt]
+report_wns >> [file join $results 4_place_timing.txt]
+report_design_area >> [file join $results 4_place_timing.txt]
+
+# cell area for the top's utilization
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set figures [open [file join $results 4_place_figures.txt] w]
+puts $figures [format "cell_area_um2 %.1f" [expr {$cell_area / $dbu / $dbu}]]
+close $figures
+
+save_stage 4_place

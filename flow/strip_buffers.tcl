@@ -1,0 +1,118 @@
+# an always-on port is one whose net reaches the band; its buffer stands in the strip beside the pin,
+# on VDD_AON, and is kept from repair, so that no switched cell ever drives or loads the band's pins
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set band [$block findInst u_aon]
+set aon_group [$block findGroup AON]
+
+proc on_band {net} {
+  global band
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $band} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set strip_buffers {}
+foreach bterm [$block getBTerms] {
+  set outer [$bterm getNet]
+  if {$outer eq "NULL" || [$outer getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set buffer [port_buffer $outer]
+  if {$buffer eq ""} {
+    if {[on_band $outer]} {
+      puts "strip: [$bterm getName] reaches the band without a port buffer"
+    }
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set inner [[$buffer findITerm Y] getNet]
+  } else {
+    set inner [[$buffer findITerm A] getNet]
+  }
+  if {![on_band $inner]} {
+    continue
+  }
+
+  # switched loads of a shared input (test_mode, scan_en) get a buffer of their own on the switched side
+  set switched {}
+  foreach iterm [$inner getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst ne $band && $inst ne $buffer} {
+      lappend switched [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {[llength $switched] > 0} {
+    set name [$bterm getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $switched -buffer_name ${name}_sw_buffer -net_name ${name}_sw
+  }
+
+  $aon_group addInst $buffer
+  lappend strip_buffers $buffer $bterm [list $outer $inner]
+}
+
+# beside the pin: west pins in the west strip, north pins in the strip over the band
+foreach {buffer bterm nets} $strip_buffers {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set pin_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  if {$pin_y > $north_strip_lly && $pin_x > $strip_urx} {
+    set x $pin_x
+    set y [expr {($north_strip_lly + $core_ury) / 2}]
+  } else {
+    set x [expr {($core_llx + $strip_urx) / 2}]
+    set y [expr {min(max($pin_y, $core_lly + 0.3), $core_ury - 0.3)}]
+  }
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+connect_strip_supply
+foreach {buffer bterm nets} $strip_buffers {
+  foreach net $nets {
+    set_dont_touch [get_nets [$net getName]]
+  }
+  set_dont_touch [get_cells [$buffer getName]]
+}
+puts "strip: [expr {[llength $strip_buffers] / 3}] port buffers on VDD_AON"
+
+# the strip must hold nothing else once legalized
+proc check_strip {} {
+  global block dbu split_x aon_group
+  set members [dict create]
+  foreach inst [$aon_group getInsts] {
+    dict set members [$inst getName] 1
+  }
+  set strays 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set inside [expr {$x < $split_x * $dbu}]
+    if {$inside != [dict exists $members [$inst getName]]} {
+      puts "strip: [$inst getName] is on the wrong side of the split"
+      incr strays
+    }
+  }
+  if {$strays > 0} {
+    error "strip: $strays cells on the wrong side of the split"
+  }
+  foreach inst [$aon_group getInsts] {
+    $inst setPlacementStatus FIRM
+  }
+}
