@@ -21,7 +21,10 @@ module rx_align
   output logic [15:0] hec_errors
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  // a double push, a full word and a short last word, is never followed by a
+  // push in the next cycle, since the next header takes four bytes, so two
+  // entries are enough while the writer pops every cycle
+  localparam int QUEUE_DEPTH = 2;
 
   typedef enum logic [1:0] {
     HUNT,
@@ -86,8 +89,8 @@ module rx_align
   logic [31:0] queue_data [QUEUE_DEPTH];
   logic queue_first [QUEUE_DEPTH];
   logic queue_last [QUEUE_DEPTH];
-  logic [2:0] queue_count;
-  logic [2:0] queue_base;
+  logic [1:0] queue_count;
+  logic [1:0] queue_base;
 
   function automatic logic [7:0] crc(input logic [7:0] byte0, input logic [7:0] byte1, input logic [7:0] byte2);
     return header_hec(byte0, byte1, byte2) ^ HEC_COSET;
@@ -326,15 +329,15 @@ module rx_align
   end
 
   // word queue, entry 0 is the head
-  assign queue_base = queue_count - 3'(word_pop);
+  assign queue_base = queue_count - 2'(word_pop);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push0 && queue_base == 3'(i)) begin
+      if (push0 && queue_base == 2'(i)) begin
         queue_data[i] <= word0_data;
         queue_first[i] <= fresh;
         queue_last[i] <= word0_last;
-      end else if (push1 && queue_base + 3'd1 == 3'(i)) begin
+      end else if (push1 && queue_base + 2'd1 == 2'(i)) begin
         queue_data[i] <= word1_data;
         queue_first[i] <= 1'b0;
         queue_last[i] <= 1'b1;
@@ -350,7 +353,7 @@ module rx_align
     if (!rst_n) begin
       queue_count <= '0;
     end else begin
-      queue_count <= queue_base + 3'(push0) + 3'(push1);
+      queue_count <= queue_base + 2'(push0) + 2'(push1);
     end
   end
 

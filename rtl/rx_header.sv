@@ -66,11 +66,6 @@ module rx_header
   logic count_credit_q;
   logic count_slot_q;
 
-  logic [1:0] queue_count;
-  logic queue_accept [2];
-  logic [8:0] queue_base [2];
-  logic [31:0] queue_record [2];
-  logic [1:0] queue_tail;
 
   function automatic logic [8:0] slot_base(input logic [3:0] index);
     return 9'(index) * 9'(SLOT_ENTRIES);
@@ -146,35 +141,26 @@ module rx_header
     end
   end
 
-  // decision queue, entry 0 is the head
-  assign queue_tail = queue_count - 2'(decision_pop);
-
+  // decision register
+  // a packet's decision comes at the earliest on the edge that takes word 0 of
+  // the packet before, so one entry is enough
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (header_valid && queue_tail == 2'(i)) begin
-        queue_accept[i] <= accept;
-        queue_base[i] <= base;
-        queue_record[i] <= {header, 2'b00, entry.adapter};
-      end else if (decision_pop && i == 0) begin
-        queue_accept[i] <= queue_accept[i+1];
-        queue_base[i] <= queue_base[i+1];
-        queue_record[i] <= queue_record[i+1];
-      end
+    if (header_valid) begin
+      decision_accept <= accept;
+      decision_base <= base;
+      decision_record <= {header, 2'b00, entry.adapter};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_tail + 2'(header_valid);
+      decision_valid <= 1'b0;
+    end else if (header_valid) begin
+      decision_valid <= 1'b1;
+    end else if (decision_pop) begin
+      decision_valid <= 1'b0;
     end
   end
-
-  assign decision_valid = (queue_count != '0);
-  assign decision_accept = queue_accept[0];
-  assign decision_base = queue_base[0];
-  assign decision_record = queue_record[0];
 
   // arrival order for delivery
   assign arrival_write = header_valid;
