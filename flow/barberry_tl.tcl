@@ -29,8 +29,10 @@ for {set port 0} {$port < 4} {incr port} {
   lappend pin_plan [list right M6 $side ad${port}_tx_ready ad${port}_rx_valid ad${port}_rx_data* \
     ad${port}_rx_last ad${port}_rx_bytes* ad${port}_rx_adapter* ad${port}_rx_hopid* ad${port}_rx_pdf*]
 }
+# the lane clock enters mid-east; its reset enters beside the band's switched reset, since one gate joins the two
 set middle [expr {($core_lly + $core_ury) / 2}]
-lappend pin_plan [list right M4 [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]] clk_tl rst_tl_n]
+lappend pin_plan [list right M4 [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]] clk_tl]
+lappend pin_plan [list left M6 [list [expr {$middle - 0.3}] [expr {$middle + 0.3}]] rst_tl_n]
 lappend pin_plan [list left M4 $pwr_span pwr_*]
 lappend pin_plan [list left M6 $test_span scan_in_tl*]
 lappend pin_plan [list left M4 $test_span scan_out_tl* scan_in_cfg* scan_out_cfg* scan_en test_mode]

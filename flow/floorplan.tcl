@@ -23,19 +23,6 @@ foreach inst [$block getInsts] {
 }
 
 # register files by port and direction, in name order within each group
-proc macro_owner {name} {
-  if {![regexp {u_port(\d)} $name -> port]} {
-    error "register file $name belongs to no port"
-  }
-  if {[regexp {(^|[./])u_tx[./]} $name]} {
-    return "$port tx"
-  }
-  if {[regexp {(^|[./])u_rx[./]} $name]} {
-    return "$port rx"
-  }
-  error "register file $name is neither in u_tx nor in u_rx"
-}
-
 set register_files [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
@@ -104,8 +91,9 @@ proc strap_bands {layer} {
   return $bands
 }
 
+set used_tracks [dict create]
 proc place_pin_row {edge layer_name span patterns} {
-  global block tech dbu
+  global block tech dbu used_tracks
   set names {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -144,7 +132,7 @@ proc place_pin_row {edge layer_name span patterns} {
         break
       }
     }
-    if {!$blocked} {
+    if {!$blocked && ![dict exists $used_tracks "$edge $layer_name $position"]} {
       lappend free $micron
     }
   }
@@ -171,6 +159,7 @@ proc place_pin_row {edge layer_name span patterns} {
       bottom { set location [list $position 0] }
     }
     place_pin -pin_name [lindex $names $i] -layer $layer_name -location $location -force_to_die_boundary
+    dict set used_tracks "$edge $layer_name [expr {round($position * $dbu)}]" 1
   }
 }
 

@@ -68,3 +68,27 @@ $(BUILD)/tl_aon/tl_aon_SS.lib: $(BUILD)/tl_aon/tl_aon.lef
 $(BUILD)/tl_aon/tl_aon.lef: $(BUILD)/tl_aon/4_place.odb flow/views.tcl
 	$(call flow_env,tl_aon) VIEW_STAGE=4_place $(PNR) flow/views.tcl > $(BUILD)/tl_aon/views.log 2>&1 \
 	  || { tail -20 $(BUILD)/tl_aon/views.log; exit 1; }
+
+# floorplan and scan rules on each placed level, and on a small bad layout that the check must refuse
+FLOORPLAN_CASE := tests/cases/floorplan_bad
+.PHONY: check-floorplan check-floorplan-bad $(addprefix check-floorplan-,$(FLOW_LEVELS))
+check-floorplan: check-floorplan-bad $(addprefix check-floorplan-,$(FLOW_LEVELS))
+
+define check_level
+check-floorplan-$(1): $(BUILD)/$(1)/4_place.odb
+	$(call flow_env,$(1)) CHECK_LAYOUT=$(BUILD)/$(1)/4_place.odb $(PNR) flow/check_floorplan.tcl \
+	  > $(BUILD)/$(1)/check_floorplan.log 2>&1 || { grep -E '^(FAIL|floorplan check)' $(BUILD)/$(1)/check_floorplan.log; exit 1; }
+	@grep -E '^(utilization|chain|floorplan check)' $(BUILD)/$(1)/check_floorplan.log
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call check_level,$(level))))
+
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/floorplan_bad
+	@if LEVEL=floorplan_bad RESULTS=$(BUILD)/floorplan_bad FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SETTINGS=$(FLOORPLAN_CASE)/settings.tcl SDC=$(FLOORPLAN_CASE)/case.sdc CHECK_LAYOUT=$(FLOORPLAN_CASE)/layout.def \
+	    $(PNR) flow/check_floorplan.tcl > $(BUILD)/floorplan_bad/check_floorplan.log 2>&1; then \
+	  echo "the floorplan check passed the bad layout in $(FLOORPLAN_CASE)"; exit 1; fi
+	@while read -r line; do \
+	  grep -qxF -- "$$line" $(BUILD)/floorplan_bad/check_floorplan.log || { echo "the floorplan check missed: $$line"; exit 1; }; \
+	done < $(FLOORPLAN_CASE)/expected.txt
+	@echo "the floorplan check refuses the bad layout in $(FLOORPLAN_CASE), as it should"

@@ -1,7 +1,11 @@
 set level $::env(LEVEL)
 set results $::env(RESULTS)
 set platform $::env(PLATFORM_DIR)
-source [file join $::env(FLOW_DIR) $level.tcl]
+if {[info exists ::env(SETTINGS)]} {
+  source $::env(SETTINGS)
+} else {
+  source [file join $::env(FLOW_DIR) $level.tcl]
+}
 
 # kit: three threshold flavours at the slow corner, and the register file
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,6 +28,20 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
   if {[file exists $::env(BLOCK_VIEWS)/tl_aon_SS.lib]} {
     read_liberty $::env(BLOCK_VIEWS)/tl_aon_SS.lib
   }
+}
+
+# a register file's port and direction, from its instance name
+proc macro_owner {name} {
+  if {![regexp {u_port(\d)} $name -> port]} {
+    error "register file $name belongs to no port"
+  }
+  if {[regexp {(^|[./])u_tx[./]} $name]} {
+    return "$port tx"
+  }
+  if {[regexp {(^|[./])u_rx[./]} $name]} {
+    return "$port rx"
+  }
+  error "register file $name is neither in u_tx nor in u_rx"
 }
 
 proc load_design {stage} {

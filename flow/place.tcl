@@ -18,6 +18,11 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair at the slow corner on the legal placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 if {[info exists aon_power_net]} {
   connect_strip_supply
   check_strip

@@ -32,10 +32,19 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set buffer [port_buffer $outer]
-  if {$buffer eq ""} {
-    if {[on_band $outer]} {
-      puts "strip: [$bterm getName] reaches the band without a port buffer"
+  if {$buffer eq "" && [on_band $outer]} {
+    # inputs held by case analysis (test_mode, scan_en) get no buffer from buffer_ports
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [llength [get_clocks -quiet $name]] > 0} {
+      puts "strip: $name reaches the band without a port buffer"
+      continue
     }
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::db_to_sta_net $outer] -buffer_name ${name}_port_buffer \
+      -net_name ${name}_buffered
+    set buffer [port_buffer $outer]
+  }
+  if {$buffer eq ""} {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
