@@ -1,0 +1,644 @@
+-- credit protocol of one direction: transmitter side T sends on its paths,
+-- receiver side R returns credit; model.mk sets the sizes,
+-- RULES and BREAK
+
+const
+  PATHS: 1;
+  SHARE: 2;
+  MODULUS: 8;
+  DEPTH: 2;
+  SLOTS: PATHS * SHARE;
+  CREDIT_MAX: SHARE + 1;
+  PROGRESS: 1;
+
+  -- faults allowed, a sum of: 1 transmitter reset, 2 receiver reset,
+  -- 4 transmitter path change, 8 receiver path change, 16 lost packet,
+  -- 32 lost or repeated grant
+  FAULTS: 63;
+
+  -- 0: overruns are dropped as R3 does, to look for progress faults alone
+  SAFETY: 1;
+
+  -- 1: a transmitter takes only a sync sent after its own packets landed,
+  -- to look for faults other than that race (RULES 0)
+  QUIET_SYNC: 0;
+
+  -- 0: rules as specified, 1: transmitter count messages
+  RULES: 1;
+
+  -- 0: none, 1: sync without O == 0 (RULES 0) or limit without O (RULES 1),
+  -- 2: unsynced transmitter takes any grant, 3: no periodic count message,
+  -- 4: one slot fewer than the shares, 5: lanes swap two items,
+  -- 6: transmitter sends one packet beyond its credit
+  BREAK: 0;
+
+type
+  path_t: scalarset(PATHS);
+  count_t: 0..MODULUS-1;
+  outstanding_t: 0..SHARE;
+  side_t: enum { RUN, FILL };
+  rx_path_t: enum { OFF, WAIT, ON };
+  item_kind_t: enum { PACKET, COUNT };
+
+  data_item_t: record
+    kind: item_kind_t;
+    path: path_t;
+    count: count_t;
+    request: boolean;
+  end;
+
+  grant_t: record
+    path: path_t;
+    sync: boolean;
+    limit: count_t;
+    fresh: boolean;
+  end;
+
+  tx_path_t: record
+    valid: boolean;
+    synced: boolean;
+    partner: count_t;
+    sent: count_t;
+  end;
+
+  rx_state_t: record
+    state: rx_path_t;
+    limit: count_t;
+    outstanding: outstanding_t;
+    seen: boolean;
+    based: boolean;
+    arrived: count_t;
+    answer: boolean;
+    lost: boolean;
+  end;
+
+var
+  tx_side: side_t;
+  rx_side: side_t;
+  tx: array [path_t] of tx_path_t;
+  rx: array [path_t] of rx_state_t;
+  tx_config: array [path_t] of boolean;
+  rx_config: array [path_t] of boolean;
+  offered: array [path_t] of boolean;
+  calm: boolean;
+
+  data: array [0..DEPTH-1] of data_item_t;
+  data_count: 0..DEPTH;
+  grants: array [0..DEPTH-1] of grant_t;
+  grant_count: 0..DEPTH;
+
+function plus(a: count_t; b: count_t): count_t;
+begin
+  return (a + b) % MODULUS;
+end;
+
+function minus(a: count_t; b: count_t): count_t;
+begin
+  return (a + MODULUS - b) % MODULUS;
+end;
+
+function on_lanes(p: path_t): boolean;
+begin
+  for i: 0..DEPTH-1 do
+    if i < data_count then
+      if data[i].kind = PACKET & data[i].path = p then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function held(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for p: path_t do
+    n := n + rx[p].outstanding;
+  end;
+  return n;
+end;
+
+-- channels
+
+procedure push_data(kind: item_kind_t; p: path_t; c: count_t; r: boolean);
+begin
+  assert data_count < DEPTH "data channel overrun";
+  data[data_count].kind := kind;
+  data[data_count].path := p;
+  if kind = COUNT | RULES = 1 then
+    data[data_count].count := c;
+  end;
+  if kind = COUNT then
+    data[data_count].request := r;
+  end;
+  data_count := data_count + 1;
+end;
+
+procedure pop_data();
+begin
+  for i: 0..DEPTH-2 do
+    data[i] := data[i+1];
+  end;
+  undefine data[DEPTH-1];
+  data_count := data_count - 1;
+end;
+
+procedure push_grant(p: path_t; s: boolean; l: count_t);
+begin
+  assert grant_count < DEPTH "grant channel overrun";
+  grants[grant_count].path := p;
+  grants[grant_count].sync := s;
+  grants[grant_count].limit := l;
+  if QUIET_SYNC = 1 then
+    grants[grant_count].fresh := s & !on_lanes(p);
+  end;
+  grant_count := grant_count + 1;
+end;
+
+procedure pop_grant();
+begin
+  for i: 0..DEPTH-2 do
+    grants[i] := grants[i+1];
+  end;
+  undefine grants[DEPTH-1];
+  grant_count := grant_count - 1;
+end;
+
+-- counts of one path move together, so with the count messages every count
+-- of a path is shifted to put the transmitter's sent count at 0
+procedure shift(p: path_t; d: count_t);
+begin
+  if !isundefined(tx[p].partner) then
+    tx[p].partner := minus(tx[p].partner, d);
+  end;
+  if !isundefined(tx[p].sent) then
+    tx[p].sent := minus(tx[p].sent, d);
+  end;
+  if !isundefined(rx[p].limit) then
+    rx[p].limit := minus(rx[p].limit, d);
+  end;
+  if !isundefined(rx[p].arrived) then
+    rx[p].arrived := minus(rx[p].arrived, d);
+  end;
+  for i: 0..DEPTH-1 do
+    if i < data_count then
+      if (data[i].kind = COUNT | RULES = 1) & data[i].path = p then
+        data[i].count := minus(data[i].count, d);
+      end;
+    end;
+    if i < grant_count then
+      if grants[i].path = p then
+        grants[i].limit := minus(grants[i].limit, d);
+      end;
+    end;
+  end;
+end;
+
+procedure normalize();
+begin
+  if RULES = 1 then
+    for p: path_t do
+      if !isundefined(tx[p].sent) then
+        shift(p, tx[p].sent);
+      elsif !isundefined(rx[p].arrived) then
+        shift(p, rx[p].arrived);
+      end;
+    end;
+  end;
+end;
+
+-- transmitter path state
+
+procedure tx_open(p: path_t; c: count_t);
+begin
+  tx[p].valid := true;
+  tx[p].synced := false;
+  undefine tx[p].partner;
+  if RULES = 0 | isundefined(tx[p].sent) then
+    tx[p].sent := c;
+  end;
+end;
+
+procedure tx_close(p: path_t);
+begin
+  tx[p].valid := false;
+  tx[p].synced := false;
+  undefine tx[p].partner;
+  if RULES = 0 then
+    undefine tx[p].sent;
+  end;
+end;
+
+-- receiver path state
+
+procedure rx_open(p: path_t);
+begin
+  rx[p].state := WAIT;
+  rx[p].based := false;
+  rx[p].answer := false;
+  undefine rx[p].limit;
+  undefine rx[p].arrived;
+  rx[p].seen := false;
+  rx[p].lost := false;
+end;
+
+procedure rx_close(p: path_t);
+begin
+  rx[p].state := OFF;
+  rx[p].based := false;
+  rx[p].answer := false;
+  undefine rx[p].limit;
+  undefine rx[p].arrived;
+  rx[p].seen := false;
+  rx[p].lost := false;
+end;
+
+startstate
+begin
+  tx_side := RUN;
+  rx_side := RUN;
+  calm := false;
+  data_count := 0;
+  grant_count := 0;
+  undefine data;
+  undefine grants;
+  for p: path_t do
+    tx_config[p] := true;
+    rx_config[p] := true;
+    offered[p] := PROGRESS = 0;
+    undefine tx[p];
+    tx_open(p, 0);
+    rx[p].outstanding := 0;
+    rx_open(p);
+  end;
+end;
+
+-- adapter
+
+ruleset p: path_t do
+  rule "offer packet"
+    !offered[p]
+  ==>
+  begin
+    offered[p] := true;
+    normalize();
+  end;
+end;
+
+-- transmitter
+
+ruleset p: path_t do
+  rule "send packet"
+    tx_side = RUN & tx[p].valid & tx[p].synced & offered[p] & data_count < DEPTH
+    & (minus(tx[p].partner, tx[p].sent) >= 1 | BREAK = 6)
+    & minus(tx[p].partner, tx[p].sent) <= CREDIT_MAX
+  ==>
+  begin
+    push_data(PACKET, p, tx[p].sent, false);
+    tx[p].sent := plus(tx[p].sent, 1);
+    if QUIET_SYNC = 1 then
+      for i: 0..DEPTH-1 do
+        if i < grant_count then
+          if grants[i].path = p then
+            grants[i].fresh := false;
+          end;
+        end;
+      end;
+    end;
+    if PROGRESS = 1 then
+      offered[p] := false;
+    end;
+    normalize();
+  end;
+
+  rule "send count"
+    RULES = 1 & tx_side = RUN & tx[p].valid & data_count < DEPTH
+    & (BREAK != 3 | !tx[p].synced)
+  ==>
+  begin
+    push_data(COUNT, p, tx[p].sent, !tx[p].synced);
+    normalize();
+  end;
+end;
+
+procedure take_grant(g: grant_t);
+var p: path_t;
+begin
+  p := g.path;
+  if tx_side = FILL | !tx[p].valid then
+    return;
+  end;
+
+  if RULES = 0 then
+    if g.sync & QUIET_SYNC = 1 & !g.fresh then
+      return;
+    end;
+    if g.sync then
+      if !tx[p].synced | tx[p].sent = 0 then
+        tx[p].partner := g.limit;
+        tx[p].sent := 0;
+        tx[p].synced := true;
+      else
+        tx[p].synced := false;
+        undefine tx[p].partner;
+      end;
+    elsif tx[p].synced | BREAK = 2 then
+      tx[p].partner := g.limit;
+      tx[p].synced := true;
+    end;
+  else
+    if g.sync | tx[p].synced | BREAK = 2 then
+      tx[p].partner := g.limit;
+      tx[p].synced := true;
+    end;
+  end;
+end;
+
+rule "take grant"
+  grant_count > 0
+==>
+begin
+  take_grant(grants[0]);
+  pop_grant();
+  normalize();
+end;
+
+rule "take repeated grant"
+  (FAULTS / 32) % 2 = 1 & grant_count > 0 & !calm
+==>
+begin
+  take_grant(grants[0]);
+  normalize();
+end;
+
+rule "lose grant"
+  (FAULTS / 32) % 2 = 1 & grant_count > 0 & !calm
+==>
+begin
+  pop_grant();
+  normalize();
+end;
+
+-- receiver
+
+procedure take_packet(p: path_t; c: count_t);
+begin
+  if rx_side = FILL | rx[p].state = OFF then
+    return;
+  end;
+  if RULES = 1 & !rx[p].based then
+    return;
+  end;
+
+  if RULES = 1 then
+    if rx[p].lost then
+      assert minus(c, rx[p].arrived) < MODULUS / 2 "packet overtakes a later one of its path";
+    else
+      assert c = rx[p].arrived "packet out of order on its path";
+    end;
+  end;
+
+  if SAFETY = 1 then
+    assert rx[p].outstanding < SHARE "packet sent within credit finds its share full";
+    assert held() < SLOTS - (BREAK = 4 ? 1 : 0) "packet sent within credit finds no free slot";
+  elsif rx[p].outstanding = SHARE | held() = SLOTS then
+    if rx[p].state = ON then
+      rx[p].limit := plus(rx[p].limit, 1);
+    end;
+    rx[p].seen := RULES = 0;
+    if RULES = 1 then
+      rx[p].arrived := plus(c, 1);
+    end;
+    return;
+  end;
+  rx[p].outstanding := rx[p].outstanding + 1;
+  if RULES = 0 then
+    rx[p].seen := true;
+  end;
+  if RULES = 1 then
+    rx[p].arrived := plus(c, 1);
+  end;
+end;
+
+procedure take_count(p: path_t; c: count_t; r: boolean);
+begin
+  if rx_side = FILL | rx[p].state = OFF then
+    return;
+  end;
+
+  rx[p].arrived := c;
+  rx[p].lost := false;
+  if BREAK = 1 then
+    rx[p].limit := plus(c, SHARE);
+  else
+    rx[p].limit := plus(c, SHARE - rx[p].outstanding);
+  end;
+  rx[p].based := true;
+  rx[p].state := ON;
+  if r then
+    rx[p].answer := true;
+  end;
+end;
+
+rule "take data"
+  data_count > 0
+==>
+begin
+  if data[0].kind = PACKET then
+    take_packet(data[0].path, data[0].count);
+  else
+    take_count(data[0].path, data[0].count, data[0].request);
+  end;
+  pop_data();
+  normalize();
+end;
+
+rule "lose data"
+  (FAULTS / 16) % 2 = 1 & data_count > 0 & !calm
+==>
+begin
+  if RULES = 1 & data[0].kind = PACKET then
+    rx[data[0].path].lost := true;
+  end;
+  pop_data();
+  normalize();
+end;
+
+ruleset p: path_t do
+  rule "free slot"
+    rx_side = RUN & rx[p].outstanding > 0
+  ==>
+  begin
+    rx[p].outstanding := rx[p].outstanding - 1;
+    if rx[p].state = ON then
+      rx[p].limit := plus(rx[p].limit, 1);
+    end;
+    normalize();
+  end;
+
+  rule "sync path"
+    RULES = 0 & rx_side = RUN & rx[p].state = WAIT
+    & (rx[p].outstanding = 0 | BREAK = 1)
+  ==>
+  begin
+    rx[p].limit := SHARE;
+    rx[p].seen := false;
+    rx[p].state := ON;
+    normalize();
+  end;
+
+  rule "send grant"
+    rx_side = RUN & rx[p].state = ON & grant_count < DEPTH
+  ==>
+  begin
+    if RULES = 0 then
+      push_grant(p, !rx[p].seen, rx[p].limit);
+    else
+      push_grant(p, rx[p].answer, rx[p].limit);
+      rx[p].answer := false;
+    end;
+    normalize();
+  end;
+end;
+
+-- resets, power-down and configuration
+
+rule "reset transmitter side"
+  (FAULTS / 1) % 2 = 1 & !calm
+==>
+begin
+  tx_side := FILL;
+  for p: path_t do
+    undefine tx[p];
+    tx[p].valid := false;
+    tx[p].synced := false;
+  end;
+  normalize();
+end;
+
+-- the refill takes longer than a round trip on the lanes, so the old side's
+-- packets have landed and every answer to them has been discarded; the new
+-- sent count starts at any offset from the receiver's old count
+ruleset c: count_t do
+  rule "refill transmitter side"
+    tx_side = FILL & data_count = 0 & grant_count = 0
+    & forall p: path_t do !rx[p].answer end
+    & (RULES = 1 | c = 0)
+  ==>
+  begin
+    tx_side := RUN;
+    for p: path_t do
+      if tx_config[p] then
+        tx_open(p, c);
+      end;
+    end;
+    normalize();
+  end;
+end;
+
+rule "reset receiver side"
+  (FAULTS / 2) % 2 = 1 & !calm
+==>
+begin
+  rx_side := FILL;
+  for p: path_t do
+    rx[p].outstanding := 0;
+    rx_close(p);
+  end;
+  normalize();
+end;
+
+rule "refill receiver side"
+  rx_side = FILL
+==>
+begin
+  rx_side := RUN;
+  for p: path_t do
+    if rx_config[p] then
+      rx_open(p);
+    end;
+  end;
+  normalize();
+end;
+
+ruleset p: path_t do
+  rule "clear transmitter path"
+    (FAULTS / 4) % 2 = 1 & !calm & tx_config[p]
+  ==>
+  begin
+    tx_config[p] := false;
+    if tx_side = RUN then
+      tx_close(p);
+    end;
+    normalize();
+  end;
+
+  rule "set transmitter path"
+    (FAULTS / 4) % 2 = 1 & !calm & !tx_config[p]
+  ==>
+  begin
+    tx_config[p] := true;
+    if tx_side = RUN then
+      tx_open(p, 0);
+    end;
+    normalize();
+  end;
+
+  rule "clear receiver path"
+    (FAULTS / 8) % 2 = 1 & !calm & rx_config[p]
+  ==>
+  begin
+    rx_config[p] := false;
+    if rx_side = RUN then
+      rx_close(p);
+    end;
+    normalize();
+  end;
+
+  rule "set receiver path"
+    (FAULTS / 8) % 2 = 1 & !calm & !rx_config[p]
+  ==>
+  begin
+    rx_config[p] := true;
+    if rx_side = RUN then
+      rx_open(p);
+    end;
+    normalize();
+  end;
+end;
+
+rule "swap items on the lanes"
+  BREAK = 5 & data_count = DEPTH & !calm
+==>
+var item: data_item_t;
+begin
+  item := data[0];
+  data[0] := data[1];
+  data[1] := item;
+  normalize();
+end;
+
+rule "stop faults"
+  PROGRESS = 1 & !calm
+==>
+begin
+  calm := true;
+  normalize();
+end;
+
+-- properties
+
+invariant "credit never exceeds the share"
+  SAFETY = 0 | forall p: path_t do
+    (tx[p].valid & tx[p].synced)
+    -> (minus(tx[p].partner, tx[p].sent) <= SHARE
+        | minus(tx[p].partner, tx[p].sent) >= MODULUS - SHARE)
+  end;
+
+-- only states after the faults stop need to reach the goal, because that is
+-- irreversible and any state before it can stop the faults
+liveness "offered packet goes"
+  !calm | forall p: path_t do
+    !offered[p] | !tx_config[p] | !rx_config[p]
+  end;
