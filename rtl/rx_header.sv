@@ -66,7 +66,6 @@ module rx_header
   logic count_credit_q;
   logic count_slot_q;
 
-
   function automatic logic [8:0] slot_base(input logic [3:0] index);
     return 9'(index) * 9'(SLOT_ENTRIES);
   endfunction
