@@ -12,14 +12,11 @@ module tl_power_ctrl (
   output logic [2:0] state_code
 );
 
-  typedef enum logic [2:0] {
-    POWER_OFF      = 3'd0,
-    POWER_UP       = 3'd1,
-    POWER_RELEASE  = 3'd2,
-    POWER_ON       = 3'd3,
-    POWER_STOPPING = 3'd4,
-    POWER_ISOLATE  = 3'd5,
-    POWER_RESET    = 3'd6
+  typedef enum logic [1:0] {
+    POWER_OFF      = 2'd0,
+    POWER_UP       = 2'd1,
+    POWER_ON       = 2'd2,
+    POWER_STOPPING = 2'd3
   } power_state_t;
 
   power_state_t state;
@@ -58,8 +55,6 @@ module tl_power_ctrl (
   end
 
   // sequence
-  // the acknowledge falls as the clamps open, since the rail must stay up from
-  // then on, and a request withdrawn during the hold goes back to off
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= POWER_OFF;
@@ -69,7 +64,6 @@ module tl_power_ctrl (
       stop_hold <= 1'b0;
       pwr_sw_ack <= 1'b1;
     end else begin
-      count <= count + 1'b1;
       case (state)
         POWER_OFF: begin
           if (req_sync && good_sync) begin
@@ -78,18 +72,12 @@ module tl_power_ctrl (
           end
         end
         POWER_UP: begin
-          if (!req_sync || !good_sync) begin
-            state <= POWER_OFF;
-          end else if (count == 8'd15) begin
+          count <= count + 1'b1;
+          if (count == 8'd15) begin
             iso_hold <= 1'b0;
-            pwr_sw_ack <= 1'b0;
-            count <= '0;
-            state <= POWER_RELEASE;
-          end
-        end
-        POWER_RELEASE: begin
-          if (count == 8'd3) begin
+          end else if (count == 8'd19) begin
             reset_hold_n <= 1'b1;
+            pwr_sw_ack <= 1'b0;
             state <= POWER_ON;
           end
         end
@@ -100,20 +88,19 @@ module tl_power_ctrl (
             state <= POWER_STOPPING;
           end
         end
-        POWER_STOPPING: begin
-          if (&idle_sync || &count) begin
-            iso_hold <= 1'b1;
-            state <= POWER_ISOLATE;
-          end
-        end
-        POWER_ISOLATE: begin
-          reset_hold_n <= 1'b0;
-          state <= POWER_RESET;
-        end
         default: begin
-          pwr_sw_ack <= 1'b1;
-          stop_hold <= 1'b0;
-          state <= POWER_OFF;
+          count <= count + 1'b1;
+          if (!iso_hold) begin
+            if (&idle_sync || &count) begin
+              iso_hold <= 1'b1;
+            end
+          end else if (reset_hold_n) begin
+            reset_hold_n <= 1'b0;
+          end else begin
+            pwr_sw_ack <= 1'b1;
+            stop_hold <= 1'b0;
+            state <= POWER_OFF;
+          end
         end
       endcase
     end
@@ -123,6 +110,6 @@ module tl_power_ctrl (
   assign iso = iso_hold & ~test_mode;
   assign sw_rst_n = reset_hold_n | test_mode;
   assign stop = stop_hold & ~test_mode;
-  assign state_code = state;
+  assign state_code = {1'b0, state};
 
 endmodule
