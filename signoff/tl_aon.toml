@@ -51,17 +51,14 @@ ports = ["scan_in_cfg", "scan_out_cfg"]
 stage = "layout"
 reason = "the register clock's chains are stitched after placement"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_cfg_n"]
-modes = ["func", "pdown"]
-reason = "the register port's reset pin, asserted asynchronously and released through reset_sync"
-
+# reset_sync clears its two stages asynchronously and releases them on the register clock. Every register takes the
+# synchronized reset at its data pin, because the kit's scan flops have no asynchronous reset, and clock_gate opens
+# on it, so the structural reset check, which traces the assertion through the stages' clear pins, finds the raw pin
+# at every register. The release is timed as an ordinary path of the register clock.
 [[crossing]]
 scheme = "other"
 from = ["rst_cfg_n"]
-modes = ["shift"]
-reason = "in test mode reset_sync passes the pin straight to the registers, and the tester drives it on the shift clock"
+reason = "asserted asynchronously through reset_sync's clear pins and released on the register clock; in test mode reset_sync passes the pin straight through and the tester drives it on the shift clock"
 
 [[crossing]]
 scheme = "synchroniser"
