@@ -84,7 +84,13 @@ module rx_deliver
   logic queue_last [QUEUE_DEPTH];
   logic [1:0] queue_bytes [QUEUE_DEPTH];
   logic [2:0] queue_count;
-  logic [2:0] queue_tail;
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [31:0] head_word;
+  logic [SIDE_W-1:0] head_side;
+  logic head_first;
+  logic head_last;
+  logic [1:0] head_bytes;
 
   logic transfer;
   logic out_free;
@@ -203,38 +209,40 @@ module rx_deliver
   end
 
   // output queue and register
+  // the queue is written at its tail on every read word and the tail moves
+  // only when the word stays, so ready steers just the pointers and the
+  // output register
   assign transfer = ad_rx_valid && ad_rx_ready;
   assign out_free = !ad_rx_valid || ad_rx_ready;
   assign take_queue = out_free && (queue_count != '0);
   assign take_data = out_free && (queue_count == '0) && data_valid;
   assign to_queue = data_valid && !take_data;
-  assign queue_tail = queue_count - 3'(take_queue);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (to_queue && queue_tail == 3'(i)) begin
-        queue_word[i] <= data_word;
-        queue_side[i] <= data_side;
-        queue_first[i] <= data_first;
-        queue_last[i] <= data_last;
-        queue_bytes[i] <= data_bytes;
-      end else if (take_queue && i < QUEUE_DEPTH - 1) begin
-        queue_word[i] <= queue_word[i+1];
-        queue_side[i] <= queue_side[i+1];
-        queue_first[i] <= queue_first[i+1];
-        queue_last[i] <= queue_last[i+1];
-        queue_bytes[i] <= queue_bytes[i+1];
-      end
+    if (data_valid) begin
+      queue_word[queue_tail] <= data_word;
+      queue_side[queue_tail] <= data_side;
+      queue_first[queue_tail] <= data_first;
+      queue_last[queue_tail] <= data_last;
+      queue_bytes[queue_tail] <= data_bytes;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
       ad_rx_valid <= 1'b0;
       outstanding <= '0;
     end else begin
-      queue_count <= queue_tail + 3'(to_queue);
+      queue_count <= queue_count + 3'(to_queue) - 3'(take_queue);
+      if (take_queue) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      if (to_queue) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
       if (out_free) begin
         ad_rx_valid <= take_queue || take_data;
       end
@@ -242,13 +250,19 @@ module rx_deliver
     end
   end
 
+  assign head_word = queue_word[queue_head];
+  assign head_side = queue_side[queue_head];
+  assign head_first = queue_first[queue_head];
+  assign head_last = queue_last[queue_head];
+  assign head_bytes = queue_bytes[queue_head];
+
   always_ff @(posedge clk) begin
     if (take_queue) begin
-      ad_rx_data <= queue_word[0];
-      ad_rx_last <= queue_last[0];
-      ad_rx_bytes <= queue_bytes[0];
-      if (queue_first[0]) begin
-        {ad_rx_pdf, ad_rx_hopid, ad_rx_adapter} <= queue_side[0];
+      ad_rx_data <= head_word;
+      ad_rx_last <= head_last;
+      ad_rx_bytes <= head_bytes;
+      if (head_first) begin
+        {ad_rx_pdf, ad_rx_hopid, ad_rx_adapter} <= head_side;
       end
     end else if (take_data) begin
       ad_rx_data <= data_word;
