@@ -3,6 +3,7 @@ module rx_align
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        enable,
   input  logic [31:0] lane_data,
   input  logic [3:0]  lane_bvalid,
 
@@ -236,7 +237,7 @@ module rx_align
       state <= state_next;
       distance <= distance_next;
       header_valid <= expected && header_ok;
-      hec_fault_q <= hec_fault;
+      hec_fault_q <= hec_fault && enable;
     end
   end
 

@@ -94,6 +94,7 @@ module tl_rx
   rx_align u_align (
     .clk(clk),
     .rst_n(rst_n),
+    .enable(enable),
     .lane_data(lane_data),
     .lane_bvalid(lane_bvalid),
     .word_valid(word_valid),
