@@ -157,7 +157,7 @@ module tl_aon
   logic [3:0] port_cp_ack;
   logic [3:0] port_fill_req;
   logic [3:0] port_st_ack;
-  logic [3:0][31:0] port_st_data;
+  logic [3:0][15:0] port_st_data;
   logic [3:0] table_select;
   logic [INDEX_W-1:0] table_index;
   logic [3:0] write_enable;
@@ -169,14 +169,15 @@ module tl_aon
   logic [3:0] copy_filled;
   logic [3:0] status_start;
   logic [3:0] status_index;
-  logic [3:0] status_capture;
+  logic [3:0] status_done;
+  logic [3:0][15:0] status_word;
   logic [3:0] cp_req;
   logic [3:0][PATH_W-1:0] cp_index;
   logic [3:0][ENTRY_W-1:0] cp_data;
   logic [3:0] fill_ack;
   logic [3:0] st_req;
   logic [3:0][3:0] st_index;
-  logic unused_scan;
+  logic unused_inputs;
 
   // reset
   reset_sync u_reset_sync (
@@ -188,7 +189,9 @@ module tl_aon
 
   // chains are stitched after synthesis
   assign scan_out_cfg = '0;
-  assign unused_scan = ^scan_in_cfg;
+
+  // status words use only the low half of st_data
+  assign unused_inputs = ^{scan_in_cfg, sw0_st_data[31:16], sw1_st_data[31:16], sw2_st_data[31:16], sw3_st_data[31:16]};
 
   // port 0 clamps
   iso_clamp #(
@@ -201,11 +204,11 @@ module tl_aon
   );
 
   iso_clamp #(
-    .WIDTH(35),
+    .WIDTH(19),
     .VALUE(1'b0)
   ) u_clamp_handshake0 (
     .iso(iso),
-    .d({sw0_cp_ack, sw0_fill_req, sw0_st_ack, sw0_st_data}),
+    .d({sw0_cp_ack, sw0_fill_req, sw0_st_ack, sw0_st_data[15:0]}),
     .q({port_cp_ack[0], port_fill_req[0], port_st_ack[0], port_st_data[0]})
   );
 
@@ -229,11 +232,11 @@ module tl_aon
   );
 
   iso_clamp #(
-    .WIDTH(35),
+    .WIDTH(19),
     .VALUE(1'b0)
   ) u_clamp_handshake1 (
     .iso(iso),
-    .d({sw1_cp_ack, sw1_fill_req, sw1_st_ack, sw1_st_data}),
+    .d({sw1_cp_ack, sw1_fill_req, sw1_st_ack, sw1_st_data[15:0]}),
     .q({port_cp_ack[1], port_fill_req[1], port_st_ack[1], port_st_data[1]})
   );
 
@@ -257,11 +260,11 @@ module tl_aon
   );
 
   iso_clamp #(
-    .WIDTH(35),
+    .WIDTH(19),
     .VALUE(1'b0)
   ) u_clamp_handshake2 (
     .iso(iso),
-    .d({sw2_cp_ack, sw2_fill_req, sw2_st_ack, sw2_st_data}),
+    .d({sw2_cp_ack, sw2_fill_req, sw2_st_ack, sw2_st_data[15:0]}),
     .q({port_cp_ack[2], port_fill_req[2], port_st_ack[2], port_st_data[2]})
   );
 
@@ -285,11 +288,11 @@ module tl_aon
   );
 
   iso_clamp #(
-    .WIDTH(35),
+    .WIDTH(19),
     .VALUE(1'b0)
   ) u_clamp_handshake3 (
     .iso(iso),
-    .d({sw3_cp_ack, sw3_fill_req, sw3_st_ack, sw3_st_data}),
+    .d({sw3_cp_ack, sw3_fill_req, sw3_st_ack, sw3_st_data[15:0]}),
     .q({port_cp_ack[3], port_fill_req[3], port_st_ack[3], port_st_data[3]})
   );
 
@@ -351,8 +354,8 @@ module tl_aon
     .clear_pending(clear_pending),
     .status_start(status_start),
     .status_index(status_index),
-    .status_capture(status_capture),
-    .status_data(port_st_data)
+    .status_done(status_done),
+    .status_word(status_word)
   );
 
   // master table, copy engine and status read per port
@@ -400,10 +403,12 @@ module tl_aon
       .iso(iso),
       .start(status_start[n]),
       .index(status_index),
-      .capture(status_capture[n]),
+      .done(status_done[n]),
+      .word(status_word[n]),
       .st_req(st_req[n]),
       .st_index(st_index[n]),
-      .st_ack(port_st_ack[n])
+      .st_ack(port_st_ack[n]),
+      .st_data(port_st_data[n])
     );
   end
 

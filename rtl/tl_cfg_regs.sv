@@ -33,8 +33,8 @@ module tl_cfg_regs
   // status reads
   output logic [3:0]                    status_start,
   output logic [3:0]                    status_index,
-  input  logic [3:0]                    status_capture,
-  input  logic [3:0][31:0]              status_data
+  input  logic [3:0]                    status_done,
+  input  logic [3:0][15:0]              status_word
 );
 
   typedef enum logic [1:0] {
@@ -130,8 +130,8 @@ module tl_cfg_regs
             cfg_rdata <= '0;
             cfg_ack <= 1'b1;
             state <= CFG_DONE;
-          end else if (|(status_capture & port_select)) begin
-            cfg_rdata <= status_data[port];
+          end else if (|(status_done & port_select)) begin
+            cfg_rdata <= 32'(status_word[port]);
             cfg_ack <= 1'b1;
             state <= CFG_DONE;
           end

@@ -19,6 +19,7 @@ module tl_path_copy
 
   typedef enum logic [1:0] {
     COPY_IDLE,
+    COPY_UPDATE,
     COPY_CLEAR,
     COPY_ACK
   } copy_state_t;
@@ -26,6 +27,8 @@ module tl_path_copy
   copy_state_t state;
   logic req_sync;
   logic fill_ack_sync;
+  logic [PATH_W-1:0] index;
+  logic [ENTRY_W-1:0] data;
   logic [PATHS-1:0] hit;
   logic [PATHS-1:0] valid;
   logic update;
@@ -48,16 +51,27 @@ module tl_path_copy
     .q(fill_ack_sync)
   );
 
-  // index and data are held by the sender while the request is high
-  assign update = state == COPY_IDLE && req_sync;
-  assign clearing = |(valid & hit) && !cp_data[E_VALID];
+  // index and data are held by the sender while the request is high, and
+  // are taken into local registers first to keep the crossing path short
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index <= '0;
+      data <= '0;
+    end else if (state == COPY_IDLE && req_sync) begin
+      index <= cp_index;
+      data <= cp_data;
+    end
+  end
+
+  assign update = state == COPY_UPDATE;
+  assign clearing = |(valid & hit) && !data[E_VALID];
 
   // copy table, one clock gate per entry
   for (genvar i = 0; i < PATHS; i++) begin : g_entry
     logic gclk;
     logic [ENTRY_W-1:0] value;
 
-    assign hit[i] = cp_index == PATH_W'(i);
+    assign hit[i] = index == PATH_W'(i);
 
     clock_gate u_clock_gate (
       .clk(clk),
@@ -71,7 +85,7 @@ module tl_path_copy
       if (!rst_n) begin
         value <= '0;
       end else begin
-        value <= cp_data;
+        value <= data;
       end
     end
 
@@ -90,11 +104,16 @@ module tl_path_copy
       clear_valid <= 1'b0;
       case (state)
         COPY_IDLE: begin
-          if (update && clearing) begin
+          if (req_sync) begin
+            state <= COPY_UPDATE;
+          end
+        end
+        COPY_UPDATE: begin
+          clear_index <= index;
+          if (clearing) begin
             clear_valid <= 1'b1;
-            clear_index <= cp_index;
             state <= COPY_CLEAR;
-          end else if (update) begin
+          end else begin
             cp_ack <= 1'b1;
             state <= COPY_ACK;
           end

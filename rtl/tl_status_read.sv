@@ -2,12 +2,14 @@ module tl_status_read (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       iso,
-  input  logic       start,
-  input  logic [3:0] index,
-  output logic       capture,
-  output logic       st_req,
-  output logic [3:0] st_index,
-  input  logic       st_ack
+  input  logic        start,
+  input  logic [3:0]  index,
+  output logic        done,
+  output logic [15:0] word,
+  output logic        st_req,
+  output logic [3:0]  st_index,
+  input  logic        st_ack,
+  input  logic [15:0] st_data
 );
 
   typedef enum logic [1:0] {
@@ -19,6 +21,7 @@ module tl_status_read (
 
   status_state_t state;
   logic ack_sync;
+  logic capture;
 
   sync_2ff u_ack_sync (
     .clk(clk),
@@ -27,8 +30,21 @@ module tl_status_read (
     .q(ack_sync)
   );
 
-  // read data is taken from the clamps while the request is still high
+  // read data is taken beside the clamps while the request is still high,
+  // which keeps the crossing path short, and passed on in the next cycle
   assign capture = state == STATUS_REQUEST && ack_sync && !iso;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      word <= '0;
+    end else begin
+      done <= capture;
+      if (capture) begin
+        word <= st_data;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
