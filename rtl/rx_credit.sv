@@ -118,7 +118,7 @@ module rx_credit
           path_seen <= accept[i] || drop[i];
           path_live <= 1'b1;
         end else begin
-          path_limit <= path_limit + 8'(path_live && drop[i]) + 8'(path_live && free[i]);
+          path_limit <= path_limit + 8'(drop[i]) + 8'(free[i]);
           path_seen <= path_seen || accept[i] || drop[i];
         end
       end
