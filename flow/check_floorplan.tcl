@@ -244,16 +244,31 @@ if {[info exists macro_rows]} {
 
 # scan chains: walked from each scan input through buffers and inverters, one clock and one supply each,
 # no synchronizer first stage last
+proc single_output {inst} {
+  set inputs 0
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [expr {$inputs == 1 ? $output : ""}]
+}
+
 proc next_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $cell]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend loads {*}[next_loads $out]
+      set out [single_output $inst]
+      if {$out ne ""} {
+        if {[$out getNet] ne "NULL"} {
+          lappend loads {*}[next_loads [$out getNet]]
         }
       } else {
         lappend loads $iterm

@@ -56,6 +56,10 @@ proc load_design {stage} {
     read_sdc $::env(SDC)
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # the platform gives M8 and M9 no resistance, which stops the grid's analysis; these are the extraction rules'
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
@@ -65,25 +69,27 @@ proc save_stage {stage} {
   write_def [file join $results $stage.def]
 }
 
-# cells west of the split (taps, endcaps and port buffers of the strip) take VDD_AON; a region rule
-# of add_global_connection would leave them on the first rule's net without a word
+# cells west of the split (taps, endcaps and port buffers of the strip) take VDD_AON and all others VDD_SW, by
+# where they stand once legal; a region rule of add_global_connection would leave the strip's cells on the first
+# rule's net without a word
 proc connect_strip_supply {} {
-  global aon_power_net split_x
+  global aon_power_net power_net split_x
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set aon_net [$block findNet $aon_power_net]
+  set switched_net [$block findNet $power_net]
   set moved 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
-    lassign [$inst getLocation] x y
     set supply [$inst findITerm VDD]
-    if {$x < $split_x * $dbu && [$supply getNet] ne $aon_net} {
-      $supply connect $aon_net
+    set wanted [expr {[[$inst getBBox] xMax] <= $split_x * $dbu ? $aon_net : $switched_net}]
+    if {[$supply getNet] ne $wanted} {
+      $supply connect $wanted
       incr moved
     }
   }
-  puts "strip supply: $moved cells on $aon_power_net"
+  puts "strip supply: $moved cells changed supply"
   return $moved
 }

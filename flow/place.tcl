@@ -23,6 +23,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+if {[info exists aon_power_net] && [clear_strip] > 0} {
+  detailed_placement
+}
 if {[info exists aon_power_net]} {
   connect_strip_supply
   check_strip
@@ -36,6 +39,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_tns > [file join $results 4_place_timing.txt]
 report_wns >> [file join $results 4_place_timing.txt]
 report_design_area >> [file join $results 4_place_timing.txt]
+report_failing_paths -bits -format tsv -file [file join $results 4_place_failing.tsv]
 
 # cell area for the top's utilization
 set cell_area 0.0

@@ -89,14 +89,46 @@ foreach {buffer bterm nets} $strip_buffers {
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
 }
-connect_strip_supply
+set aon_net [$block findNet $aon_power_net]
 foreach {buffer bterm nets} $strip_buffers {
+  [$buffer findITerm VDD] connect $aon_net
   foreach net $nets {
     set_dont_touch [get_nets [$net getName]]
   }
   set_dont_touch [get_cells [$buffer getName]]
 }
 puts "strip: [expr {[llength $strip_buffers] / 3}] port buffers on VDD_AON"
+
+# repair can leave other cells in the strip (tie cells for the band's tied inputs, fixed where they were made):
+# they move to the switched side at the same height and are legalized there
+proc clear_strip {} {
+  global block dbu split_x aon_group block_urx macro_halo strip_buffers
+  set members [dict create]
+  foreach {buffer bterm nets} $strip_buffers {
+    dict set members [$buffer getName] 1
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE} || [dict exists $members [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $split_x * $dbu} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      if {[$inst getRegion] ne "NULL"} {
+        [$inst getRegion] removeInst $inst
+      }
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {round(($block_urx + $macro_halo + 1.0) * $dbu)}] $y
+      incr moved
+    }
+  }
+  puts "strip: $moved other cells moved out of the strip"
+  return $moved
+}
 
 # the strip must hold nothing else once legalized
 proc check_strip {} {
