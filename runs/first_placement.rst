@@ -1,0 +1,73 @@
+First placement of both levels
+==============================
+
+Both levels were placed at full size from their first synthesized netlists
+(``make place``), on the floorplan of ``flow/outline.tcl``. Timing is the
+placement estimate at the slow corner (SS, 0.63 V, 100 C) with the functional
+constraints; the top times the band by the band's own placed model.
+
+.. image:: first_placement_barberry_tl.png
+
+The band sits at the west edge behind the always-on strip, and the register
+files stand in mirrored pairs flush with the north and south edges, TX pairs
+west of RX pairs.
+
+Results
+-------
+
+=========================  ================  ================
+Figure                     ``tl_aon``        ``barberry_tl``
+=========================  ================  ================
+Die (um)                   22.464 x 150.66   246.024 x 157.68
+Core (um)                  21.384 x 149.58   243.864 x 153.36
+Synthesized cells          9,270             87,060
+Scan flops                 4,337             20,352
+Utilization                72.6%             63.6%
+WNS at SS (ps)             0                 -0.3
+TNS at SS (ps)             0                 -0.3
+Global route overflow      not run           40 tracks on 40 edges
+Scan chains                5 of 867 to 868   16 of 1,272
+=========================  ================  ================
+
+The top's utilization counts the cells of both levels and the register files
+over the top's core, as the plan defines it. After global routing the top's
+estimate is -19.7 ps WNS and -85 ps TNS, all on the lane clock, and the
+routes use 24% of the tracks. The overflow sits over the south macro row near
+x = 120 um, where only M5 and M6 cross the macros, and every such edge still
+has free tracks.
+
+Causes and fixes
+----------------
+
+The first placement of the band missed by 98 ps on the clamped scan outputs:
+the chains' ends entered the band in each port's quarter of its east edge and
+crossed up to 115 um inside the band to the scan pins at the south end. The
+band's ``sw_scan_out_tl`` pins moved beside the scan outputs, so the switched
+side carries that wire on the lane clock's larger share, and the band met
+timing.
+
+The top then missed by 356 ps from the band's ``sw_rst_n`` to the adapters'
+ready outputs and the ports' reset synchronizers. Synthesis shares one gate
+for ``rst_tl_n & sw_rst_n`` across the four ports, and with ``rst_tl_n`` on
+the east edge that gate sat at the east edge, so the switched reset crossed
+the die twice. ``rst_tl_n`` moved to the west edge beside the band's
+``sw_rst_n`` pin, which took 190 ps off the path. The rest lay through the
+reset synchronizers' test bypass, which synthesis had merged with a hazard
+cover so that the timer still saw it with ``test_mode`` at 0; the functional
+constraints now cut the raw resets' setup paths through the synchronizers'
+outputs, and the paths that remain meet with 107 ps to spare.
+
+Setup repair after legalization took the lane clock from -50 ps to -0.3 ps,
+with no growth in cell area.
+
+Open
+----
+
+* Each lane-clock chain holds 1,272 flops against the plan's limit of about
+  1,000. The ports hold 20,352 flops, and the sixteen ``scan_in_tl`` chains
+  cannot carry them within the limit; the floorplan check reports it.
+* The core is 243.9 x 153.4 um against the plan's first estimate of 215 x
+  134 um, because the synthesized cell area of both levels (about 16,300 um2
+  with scan twins) exceeds the plan's 12,300 um2.
+* No clock tree, hold repair or routing has been run, and the grid's IR drop
+  has not been analysed.
