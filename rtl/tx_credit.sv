@@ -1,0 +1,118 @@
+module tx_credit
+  import tl_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic [PATHS*ENTRY_W-1:0] path_table,
+
+  input  logic        ln_cg_valid,
+  input  logic        ln_cg_sync,
+  input  logic [10:0] ln_cg_hopid,
+  input  logic [7:0]  ln_cg_limit,
+
+  input  logic        pick_valid,
+  input  logic [PATHS-1:0] pick_path,
+  input  logic        clear_apply,
+  input  logic [PATHS-1:0] clear_path,
+
+  output logic [PATHS-1:0] credit_ok,
+  output logic [PATHS-1:0] credit_changed
+);
+
+  logic grant_valid_q;
+  logic grant_sync_q;
+  logic [10:0] grant_hopid_q;
+  logic [7:0] grant_limit_q;
+  logic [PATHS-1:0] match;
+  logic [PATHS-1:0] match_q;
+  logic match_sync_q;
+  logic [7:0] match_limit_q;
+
+  // grant input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid_q <= 1'b0;
+    end else begin
+      grant_valid_q <= ln_cg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_sync_q <= ln_cg_sync;
+    grant_hopid_q <= ln_cg_hopid;
+    grant_limit_q <= ln_cg_limit;
+  end
+
+  // every valid path with this output hopid takes the grant
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      match[p] = grant_valid_q && path_table[p*ENTRY_W + E_VALID] && path_table[p*ENTRY_W + E_HOPID_LSB +: 11] == grant_hopid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_q <= '0;
+      credit_changed <= '0;
+    end else begin
+      match_q <= match;
+      credit_changed <= match_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_sync_q <= grant_sync_q;
+    match_limit_q <= grant_limit_q;
+  end
+
+  // per-path limit, sent count and sync; a pick in the same cycle counts before the grant
+  for (genvar p = 0; p < PATHS; p++) begin : g_path
+    logic path_clk;
+    logic [7:0] partner_limit_q;
+    logic [7:0] sent_q;
+    logic synced_q;
+    logic pick;
+    logic clear;
+    logic [7:0] sent_next;
+    logic [7:0] credit;
+
+    assign pick = pick_valid && pick_path[p];
+    assign clear = clear_apply && clear_path[p];
+    assign sent_next = sent_q + {7'd0, pick};
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(match_q[p] || pick || clear),
+      .rst_n(rst_n),
+      .test_en(test_en),
+      .gclk(path_clk)
+    );
+
+    always_ff @(posedge path_clk) begin
+      if (!rst_n || clear) begin
+        partner_limit_q <= '0;
+        sent_q <= '0;
+        synced_q <= 1'b0;
+      end else if (match_q[p] && match_sync_q) begin
+        if (!synced_q || sent_next == 8'd0) begin
+          partner_limit_q <= match_limit_q;
+          sent_q <= '0;
+          synced_q <= 1'b1;
+        end else begin
+          sent_q <= sent_next;
+          synced_q <= 1'b0;
+        end
+      end else begin
+        if (match_q[p] && synced_q) begin
+          partner_limit_q <= match_limit_q;
+        end
+        sent_q <= sent_next;
+      end
+    end
+
+    assign credit = partner_limit_q - sent_q;
+    assign credit_ok[p] = synced_q && credit[7:4] == 4'd0 && credit[3:0] != 4'd0;
+  end
+
+endmodule

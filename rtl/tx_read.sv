@@ -1,0 +1,180 @@
+module tx_read
+  import tl_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        stop,
+
+  input  logic        desc_valid,
+  input  logic [2:0]  desc_slot,
+  input  logic [7:0]  desc_length,
+  output logic        desc_take,
+  output logic        release_valid,
+  output logic [2:0]  release_slot,
+
+  output logic        rd_en0,
+  output logic        rd_en1,
+  output logic [6:0]  rd_addr,
+  input  logic [63:0] rd_data0,
+  input  logic [63:0] rd_data1,
+
+  output logic        word_valid,
+  output logic [31:0] word_data,
+  output logic [1:0]  word_bytes,
+  output logic        busy
+);
+
+  localparam int DEPTH = 4;
+
+  logic cur_valid_q;
+  logic [2:0] cur_slot_q;
+  logic [7:0] entry_q;
+  logic [5:0] index_q;
+  logic [5:0] last_index_q;
+  logic odd_q;
+  logic [1:0] tail_bytes_q;
+  logic [6:0] desc_words;
+  logic at_last;
+  logic issue;
+  logic last_issue;
+  logic [2:0] used_q;
+
+  logic issue_upper;
+  logic issue_second;
+  logic [1:0] issue_bytes0;
+  logic [1:0] issue_bytes1;
+  logic [1:0] pipe_valid_q;
+  logic [1:0] pipe_upper_q;
+  logic [1:0] pipe_second_q;
+  logic [1:0] pipe_bytes0_q [2];
+  logic [1:0] pipe_bytes1_q [2];
+
+  logic [63:0] fifo_data [DEPTH];
+  logic [DEPTH-1:0] fifo_second;
+  logic [1:0] fifo_bytes0 [DEPTH];
+  logic [1:0] fifo_bytes1 [DEPTH];
+  logic [1:0] write_ptr_q;
+  logic [1:0] read_ptr_q;
+  logic [2:0] count_q;
+  logic half_q;
+  logic pop;
+
+  // descriptor: payload words, last entry and whether it holds two words
+  assign desc_words = (desc_length == 8'd0) ? 7'd64 : {1'b0, desc_length[7:2]} + {6'd0, |desc_length[1:0]};
+
+  assign at_last = index_q == last_index_q;
+  assign issue = cur_valid_q && (used_q != 3'(DEPTH));
+  assign last_issue = issue && at_last;
+  assign desc_take = desc_valid && !stop && (!cur_valid_q || last_issue);
+  assign release_valid = last_issue;
+  assign release_slot = cur_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid_q <= 1'b0;
+    end else if (desc_take) begin
+      cur_valid_q <= 1'b1;
+    end else if (last_issue) begin
+      cur_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_take) begin
+      cur_slot_q <= desc_slot;
+      entry_q <= 8'(SLOT_ENTRIES) * {5'd0, desc_slot};
+      index_q <= '0;
+      last_index_q <= desc_words[6:1];
+      odd_q <= desc_words[0];
+      tail_bytes_q <= desc_length[1:0];
+    end else if (issue) begin
+      entry_q <= entry_q + 8'd1;
+      index_q <= index_q + 6'd1;
+    end
+  end
+
+  // entry read
+  assign rd_en0 = issue && !entry_q[7];
+  assign rd_en1 = issue && entry_q[7];
+  assign rd_addr = entry_q[6:0];
+
+  // byte counts of the two words, 0 meaning 4
+  assign issue_upper = entry_q[7];
+  assign issue_second = !at_last || odd_q;
+  assign issue_bytes0 = (at_last && !odd_q && index_q != 6'd0) ? tail_bytes_q : 2'd0;
+  assign issue_bytes1 = at_last ? tail_bytes_q : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_valid_q <= '0;
+    end else begin
+      pipe_valid_q <= {pipe_valid_q[0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_upper_q <= {pipe_upper_q[0], issue_upper};
+    pipe_second_q <= {pipe_second_q[0], issue_second};
+    pipe_bytes0_q[0] <= issue_bytes0;
+    pipe_bytes0_q[1] <= pipe_bytes0_q[0];
+    pipe_bytes1_q[0] <= issue_bytes1;
+    pipe_bytes1_q[1] <= pipe_bytes1_q[0];
+  end
+
+  // prefetch queue, written with the macro's read data
+  for (genvar i = 0; i < DEPTH; i++) begin : g_fifo
+    logic entry_clk;
+    logic [63:0] data_q;
+    logic second_q;
+    logic [1:0] bytes0_q;
+    logic [1:0] bytes1_q;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(pipe_valid_q[1] && write_ptr_q == 2'(i)),
+      .rst_n(rst_n),
+      .test_en(test_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= pipe_upper_q[1] ? rd_data1 : rd_data0;
+      second_q <= pipe_second_q[1];
+      bytes0_q <= pipe_bytes0_q[1];
+      bytes1_q <= pipe_bytes1_q[1];
+    end
+
+    assign fifo_data[i] = data_q;
+    assign fifo_second[i] = second_q;
+    assign fifo_bytes0[i] = bytes0_q;
+    assign fifo_bytes1[i] = bytes1_q;
+  end
+
+  // one word per cycle to the packer
+  assign word_valid = count_q != 3'd0;
+  assign word_data = half_q ? fifo_data[read_ptr_q][63:32] : fifo_data[read_ptr_q][31:0];
+  assign word_bytes = half_q ? fifo_bytes1[read_ptr_q] : fifo_bytes0[read_ptr_q];
+  assign pop = word_valid && (half_q || !fifo_second[read_ptr_q]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      read_ptr_q <= '0;
+      count_q <= '0;
+      used_q <= '0;
+      half_q <= 1'b0;
+    end else begin
+      write_ptr_q <= write_ptr_q + {1'b0, pipe_valid_q[1]};
+      read_ptr_q <= read_ptr_q + {1'b0, pop};
+      count_q <= count_q + {2'd0, pipe_valid_q[1]} - {2'd0, pop};
+      used_q <= used_q + {2'd0, issue} - {2'd0, pop};
+      if (word_valid) begin
+        half_q <= !pop;
+      end
+    end
+  end
+
+  assign busy = cur_valid_q || (used_q != 3'd0);
+
+endmodule
