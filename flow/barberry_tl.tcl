@@ -46,8 +46,8 @@ set grid_straps {
   M5 {width 0.12 spacing 0.6 pitch 4.32 offset 0.9}
   M6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.5}
   M7 {width 0.544 spacing 0.16 pitch 8.64 offset 2.0}
-  M8 {width 1.6 spacing 1.0 pitch 8.0 offset 1.0}
-  M9 {width 1.6 spacing 1.0 pitch 8.0 offset 1.0}
+  M8 {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
+  M9 {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
 }
 set grid_pin_layer M9
 set bump_pitch 50.0

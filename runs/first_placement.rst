@@ -60,6 +60,28 @@ outputs, and the paths that remain meet with 107 ps to spare.
 Setup repair after legalization took the lane clock from -50 ps to -0.3 ps,
 with no growth in cell area.
 
+Power grid
+----------
+
+A first static analysis of VDD_SW on the placed top, at the slow corner's
+0.63 V with 0.2 input and 0.15 global activity (368 mW, half of it in the
+register files' clock pins, and without sign-off's 2.5 mW a macro), fed from
+the six VDD_SW bumps as 16 um sources:
+
+=====================================  ==========  ==========
+Grid                                   Average     Worst
+=====================================  ==========  ==========
+M8 and M9 at 1.6 um on an 8 um pitch   24.0 mV     89.1 mV
+M8 and M9 at 2.0 um on a 6 um pitch    13.8 mV     76.0 mV
+Fed over every M9 strap instead        2.5 mV      60.4 mV
+=====================================  ==========  ==========
+
+Most of the average drop is spread from the sparse bumps across M8 and M9,
+so those straps were widened to the layers' 2 um limit. The worst drop stays
+nearly the same when every M9 strap is fed, so it is local: it sits among the
+read data registers at the north end of a south-row pin channel (x = 153 um,
+y = 34 um), where the rows end just short of the channel's eastern M5 strap.
+
 Open
 ----
 
@@ -69,5 +91,6 @@ Open
 * The core is 243.9 x 153.4 um against the plan's first estimate of 215 x
   134 um, because the synthesized cell area of both levels (about 16,300 um2
   with scan twins) exceeds the plan's 12,300 um2.
-* No clock tree, hold repair or routing has been run, and the grid's IR drop
-  has not been analysed.
+* No clock tree, hold repair or routing has been run. The grid's drop above
+  rests on guessed activity and has no sign-off power behind it; the local
+  drop in the pin channels is not mended yet.
