@@ -1,0 +1,99 @@
+module tb_cfg_driver
+  import tl_model_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        judge,
+  output logic        req,
+  output logic        write,
+  output logic [15:0] addr,
+  output logic [31:0] wdata,
+  input  logic        ack,
+  input  logic [31:0] rdata
+);
+
+  localparam int TIMEOUT = 4000;
+
+  bit busy;
+  int reset_cycles;
+
+  initial begin
+    req = 0;
+    write = 0;
+    addr = '0;
+    wdata = '0;
+    busy = 0;
+    reset_cycles = 0;
+  end
+
+  // raise a request at the next edge, or at once when called on an edge
+  task automatic start(input bit is_write, input logic [15:0] address, input logic [31:0] data);
+    busy = 1;
+    req <= 1;
+    write <= is_write;
+    addr <= address;
+    wdata <= data;
+  endtask
+
+  task automatic complete(output logic [31:0] read_data, output bit ok);
+    int count;
+    ok = 1;
+    count = 0;
+    read_data = '0;
+    do begin
+      @(posedge clk);
+      count++;
+    end while (!ack && count < TIMEOUT);
+    if (!ack) begin
+      fail($sformatf("register port: no acknowledge for address 0x%04h", addr));
+      ok = 0;
+    end
+    read_data = rdata;
+    req <= 0;
+    write <= 1'($urandom);
+    wdata <= $urandom;
+    count = 0;
+    do begin
+      @(posedge clk);
+      count++;
+    end while (ack && count < TIMEOUT);
+    if (ack) begin
+      fail("register port: acknowledge stays high after the request fell");
+      ok = 0;
+    end
+    busy = 0;
+  endtask
+
+  task automatic access(input bit is_write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data);
+    bit ok;
+    @(posedge clk);
+    start(is_write, address, data);
+    complete(read_data, ok);
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    access(1, address, data, unused);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    access(0, address, '0, data);
+  endtask
+
+  // the acknowledge only ever answers a request, and rests while the band is in reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles++;
+    end else begin
+      reset_cycles = 0;
+    end
+    if (judge && ack && !req && !busy) begin
+      fail("register port: acknowledge without a request");
+    end
+    if (judge && reset_cycles >= 2 && ack) begin
+      fail("register port: acknowledge while rst_cfg_n is low");
+    end
+  end
+
+endmodule

@@ -1,0 +1,481 @@
+module tb_link_partner
+  import tl_model_pkg::*;
+  import tb_bench_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic        clk,
+  input  logic        port_down,
+  input  logic        judge,
+
+  output logic [31:0] rx_data,
+  output logic [3:0]  rx_bvalid,
+  output logic [1:0]  rx_mark,
+  output logic        cg_valid,
+  output logic        cg_sync,
+  output logic [10:0] cg_hopid,
+  output logic [7:0]  cg_limit,
+
+  input  logic [31:0] tx_data,
+  input  logic [3:0]  tx_bvalid,
+  input  logic        cr_valid,
+  input  logic        cr_sync,
+  input  logic [10:0] cr_hopid,
+  input  logic [7:0]  cr_limit
+);
+
+  // transmit state
+  logic [7:0] stream_data [$];
+  tl_packet stream_start [$];
+  int mark_timer;
+  int filler_cursor;
+  logic [18:0] lane_history [2][4];
+  longint last_mark_cycle;
+  bit down_seen;
+
+  // receive state
+  logic [7:0] header [4];
+  int header_count;
+  int payload_left;
+  logic [7:0] payload [$];
+  int frame_hop;
+  int frame_path;
+  int frame_length;
+  logic [3:0] frame_pdf;
+  bit frame_broken;
+  longint release_cycle [$];
+  int release_hop [$];
+  int held_hop [$];
+
+  initial begin
+    mark_timer = 5;
+    filler_cursor = 0;
+    last_mark_cycle = 0;
+    down_seen = 0;
+    header_count = 0;
+    payload_left = 0;
+    frame_broken = 0;
+    frame_hop = 0;
+    frame_path = -1;
+    frame_length = 0;
+    frame_pdf = 0;
+    for (int l = 0; l < 2; l++) begin
+      for (int d = 0; d < 4; d++) begin
+        lane_history[l][d] = '0;
+      end
+    end
+    rx_data = '0;
+    rx_bvalid = '0;
+    rx_mark = '0;
+    cg_valid = 0;
+    cg_sync = 0;
+    cg_hopid = '0;
+    cg_limit = '0;
+  end
+
+  function automatic bit credited_hop(int hop);
+    int path;
+    path = model.path_of_input_hop(hop);
+    return path >= 0 && model.master[PORT][path].valid;
+  endfunction
+
+  function automatic bit sendable(tl_packet packet);
+    tb_partner_control control;
+    control = partner[PORT];
+    if (packet.ignore_credit || !credited_hop(packet.hopid)) begin
+      return 1;
+    end
+    return control.transmitter.may_send(packet.hopid);
+  endfunction
+
+  function automatic int filler_hop();
+    filler_cursor = (filler_cursor + 1) % 4;
+    case (filler_cursor)
+      0: return 5;
+      1: return HOPID_BASE + PATHS;
+      2: return 2047;
+      default: return HOPID_BASE + PATHS - 1;
+    endcase
+  endfunction
+
+  function automatic void append(tl_packet packet);
+    tb_partner_control control;
+    control = partner[PORT];
+    if (control.transmitter.synced[packet.hopid]) begin
+      control.transmitter.count_sent(packet.hopid);
+    end
+    for (int i = 0; i < packet.length + 4; i++) begin
+      stream_data.push_back(packet.stream_byte(i));
+      stream_start.push_back(i == 0 ? packet : null);
+    end
+    control.committed++;
+  endfunction
+
+  function automatic tl_packet flow_packet(tb_flow flow, int hop);
+    tl_packet packet;
+    packet = new(PORT, model.path_of_input_hop(hop), 11'(hop), flow.pdf, flow.next_length());
+    packet.avoid_false_headers();
+    flow.pdf = 4'((int'(flow.pdf) + 1) % 16);
+    flow.sent++;
+    if (flow.remaining > 0) begin
+      flow.remaining--;
+    end
+    return packet;
+  endfunction
+
+  // new packets join the stream while less than two cycles of bytes are waiting
+  function automatic void commit_packets();
+    tb_partner_control control;
+    control = partner[PORT];
+    while (stream_data.size() < 8) begin
+      tl_packet packet;
+      packet = null;
+      if (control.queue.size() > 0) begin
+        tl_packet head;
+        head = control.queue[0];
+        if (head.glued) begin
+          if (control.queue.size() >= 2 && sendable(head) && sendable(control.queue[1])) begin
+            append(control.queue.pop_front());
+            packet = control.queue.pop_front();
+          end
+        end else if (sendable(head)) begin
+          packet = control.queue.pop_front();
+        end
+        if (packet == null) begin
+          break;
+        end
+      end else begin
+        int count;
+        count = control.flows.size();
+        for (int k = 0; k < count; k++) begin
+          tb_flow flow;
+          int index;
+          index = (control.flow_cursor + 1 + k) % count;
+          flow = control.flows[index];
+          if (flow.remaining == 0) begin
+            continue;
+          end
+          if (flow.credited && !control.transmitter.may_send(flow.hop)) begin
+            continue;
+          end
+          control.flow_cursor = index;
+          packet = flow_packet(flow, flow.hop);
+          break;
+        end
+        if (packet == null && control.filler_on) begin
+          packet = flow_packet(control.filler, filler_hop());
+        end
+        if (packet == null) begin
+          break;
+        end
+      end
+      append(packet);
+    end
+  endfunction
+
+  // the receive path's verdict on a header that has just reached the pins
+  function automatic void header_sent(tl_packet packet);
+    tb_partner_control control;
+    verdict_e verdict;
+    bit uncertain;
+    control = partner[PORT];
+    packet.start_cycle = cycle;
+    uncertain = control.is_lossy();
+    if (control.lossy_packets > 0) begin
+      control.lossy_packets--;
+    end
+    if (packet.bad_hec) begin
+      if (uncertain) begin
+        model.counters.maybe(PORT, ST_RX_HEC_ERRORS);
+      end else begin
+        model.counters.exact(PORT, ST_RX_HEC_ERRORS);
+      end
+      control.lossy_packets = 3;
+      return;
+    end
+    verdict = model.rx_verdict(PORT, packet.hopid);
+    if (packet.path >= 0) begin
+      packet.adapter = model.master[PORT][packet.path].adapter;
+    end
+    if (uncertain || verdict == UNKNOWN) begin
+      packet.droppable = 1;
+      packet.corruptible = cycle < control.lossy_until;
+      if (packet.path >= 0) begin
+        model.rx_expect.push(packet);
+      end
+      case (verdict)
+        DROP_CREDIT: model.counters.maybe(PORT, ST_RX_DROP_CREDIT);
+        DROP_SLOT: model.counters.maybe(PORT, ST_RX_DROP_SLOT);
+        ACCEPT: model.counters.maybe(PORT, ST_RX_PACKETS);
+        default: begin
+          model.counters.maybe(PORT, ST_RX_DROP_HOP);
+          model.counters.maybe(PORT, ST_RX_PACKETS);
+        end
+      endcase
+      return;
+    end
+    model.rx_count(PORT, verdict);
+    if (verdict == ACCEPT) begin
+      packet.counted = 1;
+      model.rx_accepted(PORT, packet.path);
+      model.rx_expect.push(packet);
+    end
+  endfunction
+
+  // grant and return bookkeeping of the far receiver
+  function automatic void release_due();
+    tb_partner_control control;
+    control = partner[PORT];
+    while (release_cycle.size() > 0 && release_cycle[0] <= cycle) begin
+      void'(release_cycle.pop_front());
+      control.receiver.release_slot(release_hop.pop_front());
+    end
+    if (!control.hold) begin
+      while (held_hop.size() > 0) begin
+        control.receiver.release_slot(held_hop.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void schedule_release(int hop);
+    tb_partner_control control;
+    control = partner[PORT];
+    if (control.hold) begin
+      held_hop.push_back(hop);
+    end else begin
+      release_cycle.push_back(cycle + longint'(control.drain_delay));
+      release_hop.push_back(hop);
+    end
+  endfunction
+
+  function automatic void frame_reset();
+    if (header_count > 0 || payload_left > 0) begin
+      if (!partner[PORT].cut_allowed && judge) begin
+        fail($sformatf("port %0d: a packet on the lanes was cut off (hop 0x%03h, %0d bytes missing)", PORT, frame_hop, payload_left));
+      end
+      if (payload_left > 0 && !frame_broken) begin
+        schedule_release(frame_hop);
+      end
+    end
+    header_count = 0;
+    payload_left = 0;
+    payload.delete();
+    frame_broken = 0;
+  endfunction
+
+  function automatic void header_received();
+    tb_partner_control control;
+    logic [7:0] expected_hec;
+    control = partner[PORT];
+    expected_hec = header_hec(header[0], header[1], header[2]);
+    frame_hop = {header[0][2:0], header[1]};
+    frame_pdf = header[0][7:4];
+    frame_length = header[2] == 0 ? 256 : int'(header[2]);
+    frame_path = model.out_hop_owner(PORT, frame_hop);
+    frame_broken = 0;
+    checks++;
+    if (header[3] != expected_hec) begin
+      fail($sformatf("port %0d lanes: header %02h %02h %02h carries HEC %02h, expected %02h", PORT, header[0], header[1], header[2], header[3], expected_hec));
+      frame_broken = 1;
+    end
+    if (header[0][3] != 1'b0) begin
+      fail($sformatf("port %0d lanes: reserved header bit set", PORT));
+    end
+    if (frame_path < 0) begin
+      fail($sformatf("port %0d lanes: packet on hop 0x%03h that no path sends", PORT, frame_hop));
+      frame_broken = 1;
+    end else if (!control.receiver.can_accept(frame_hop)) begin
+      fail($sformatf("port %0d lanes: packet on hop 0x%03h beyond the credit granted (outstanding %0d of %0d, open %0d, starting %0d)",
+                     PORT, frame_hop, control.receiver.outstanding[frame_hop], control.receiver.share[frame_hop],
+                     control.receiver.valid[frame_hop], control.receiver.starting[frame_hop]));
+      frame_broken = 1;
+    end else begin
+      control.receiver.accept(frame_hop);
+    end
+    control.headers.push_back(cycle);
+    payload_left = frame_length;
+    payload.delete();
+  endfunction
+
+  function automatic void packet_received();
+    tb_partner_control control;
+    logic [7:0] bytes [];
+    tl_packet match;
+    control = partner[PORT];
+    if (!frame_broken) begin
+      bytes = new[payload.size()];
+      foreach (payload[j]) begin
+        bytes[j] = payload[j];
+      end
+      match = model.tx_expect.deliver(PORT, frame_path, frame_length, frame_pdf, bytes);
+      if (match != null) begin
+        if (!match.droppable && match.hopid != 11'(frame_hop)) begin
+          fail($sformatf("port %0d lanes: %s went out on hop 0x%03h", PORT, match.describe(), frame_hop));
+        end
+        model.counters.exact(PORT, ST_TX_PACKETS);
+        if (match.path >= 0 && adapter[PORT].in_flight[match.path] > 0) begin
+          adapter[PORT].in_flight[match.path]--;
+        end
+      end
+      schedule_release(frame_hop);
+      control.received_path.push_back(frame_path);
+      control.received++;
+    end
+    payload.delete();
+  endfunction
+
+  function automatic void take_byte(logic [7:0] value);
+    if (payload_left == 0) begin
+      header[header_count] = value;
+      header_count++;
+      if (header_count == 4) begin
+        header_count = 0;
+        header_received();
+      end
+    end else begin
+      payload.push_back(value);
+      payload_left--;
+      if (payload_left == 0) begin
+        packet_received();
+      end
+    end
+  endfunction
+
+  // credit messages from the port's receive side
+  function automatic void credit_return();
+    tb_partner_control control;
+    int path;
+    int value;
+    control = partner[PORT];
+    path = model.path_of_input_hop(cr_hopid);
+    checks++;
+    if (path < 0) begin
+      fail($sformatf("port %0d credit return names hop 0x%03h, which is no path's", PORT, cr_hopid));
+      return;
+    end
+    if (!model.master[PORT][path].valid && !model.unsettled[PORT][path]) begin
+      fail($sformatf("port %0d credit return for path %0d, which is not valid", PORT, path));
+      return;
+    end
+    control.transmitter.grant(cr_sync, cr_hopid, cr_limit);
+    value = control.transmitter.credit(cr_hopid);
+    if (!model.unsettled[PORT][path] && value > int'(model.master[PORT][path].share) && value < 256 - MAX_SHARE) begin
+      fail($sformatf("port %0d path %0d advertises %0d credits with a share of %0d", PORT, path, value, model.master[PORT][path].share));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    tb_partner_control control;
+    logic [3:0] order_valid;
+    logic [7:0] order_data [4];
+    logic [31:0] data;
+    logic [3:0] bvalid;
+    logic mark;
+    int count;
+    bit grant;
+    bit sync;
+    logic [10:0] hop;
+    logic [7:0] limit;
+
+    control = partner[PORT];
+
+    // link down: the far end drops its framing and restarts its credit state
+    if (port_down && !down_seen) begin
+      frame_reset();
+      control.receiver.restart(0);
+      control.transmitter.reset_all();
+      control.lossy = 1;
+    end
+    down_seen = port_down;
+
+    // receive: bytes in stream order, then framing
+    order_valid = {tx_bvalid[3], tx_bvalid[1], tx_bvalid[2], tx_bvalid[0]};
+    order_data[0] = tx_data[7:0];
+    order_data[1] = tx_data[23:16];
+    order_data[2] = tx_data[15:8];
+    order_data[3] = tx_data[31:24];
+    if (judge && !port_down) begin
+      if (!(order_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111})) begin
+        fail($sformatf("port %0d lanes: byte valids %b are not a prefix in stream order", PORT, tx_bvalid));
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (order_valid[k]) begin
+          take_byte(order_data[k]);
+        end
+      end
+      if (cr_valid) begin
+        credit_return();
+      end
+    end
+    release_due();
+
+    // grants
+    grant = control.receiver.message(sync, hop, limit);
+    cg_valid <= grant;
+    cg_sync <= grant ? sync : 1'($urandom);
+    cg_hopid <= grant ? hop : 11'($urandom);
+    cg_limit <= grant ? limit : 8'($urandom);
+
+    // transmit: prefix-valid bytes, byte k of the stream cycle to its lane position
+    commit_packets();
+    count = stream_data.size() < 4 ? stream_data.size() : 4;
+    if (control.idle_percent > 0 && int'($urandom % 100) < control.idle_percent) begin
+      count = 0;
+    end else if (control.partial_percent > 0 && int'($urandom % 100) < control.partial_percent) begin
+      count = int'($urandom % (count + 1));
+    end
+    data = $urandom;
+    bvalid = '0;
+    for (int k = 0; k < count; k++) begin
+      logic [7:0] value;
+      tl_packet start;
+      value = stream_data.pop_front();
+      start = stream_start.pop_front();
+      if (start != null) begin
+        header_sent(start);
+      end
+      case (k)
+        0: begin data[7:0] = value; bvalid[0] = 1; end
+        1: begin data[23:16] = value; bvalid[2] = 1; end
+        2: begin data[15:8] = value; bvalid[1] = 1; end
+        default: begin data[31:24] = value; bvalid[3] = 1; end
+      endcase
+    end
+    control.waiting = stream_data.size();
+
+    // lane marks about every 64 cycles, on both lanes in one stream cycle
+    mark = 0;
+    mark_timer--;
+    if (mark_timer <= 0) begin
+      mark = 1;
+      mark_timer = 64 + int'($urandom % 8);
+      last_mark_cycle = cycle;
+    end
+
+    // skew: each lane through its own delay of 0 to 3 cycles
+    for (int d = 3; d > 0; d--) begin
+      lane_history[0][d] = lane_history[0][d - 1];
+      lane_history[1][d] = lane_history[1][d - 1];
+    end
+    lane_history[0][0] = {mark, bvalid[1:0], data[15:0]};
+    lane_history[1][0] = {mark, bvalid[3:2], data[31:16]};
+    begin
+      logic [18:0] lane0;
+      logic [18:0] lane1;
+      lane0 = lane_history[0][control.skew[0]];
+      lane1 = lane_history[1][control.skew[1]];
+      rx_data <= {lane1[15:0], lane0[15:0]};
+      rx_bvalid <= {lane1[17:16], lane0[17:16]};
+      rx_mark <= {lane1[18], lane0[18]};
+    end
+  end
+
+  function automatic int stream_waiting();
+    return stream_data.size();
+  endfunction
+
+  function automatic longint mark_cycle();
+    return last_mark_cycle;
+  endfunction
+
+endmodule

@@ -1,0 +1,810 @@
+  // runs, selected by +test=NAME
+
+  function automatic bit flows_done();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < adapter[p].flows.size(); i++) begin
+        if (adapter[p].flows[i].remaining != 0) begin
+          return 0;
+        end
+      end
+      for (int i = 0; i < partner[p].flows.size(); i++) begin
+        if (partner[p].flows[i].remaining != 0) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_flows(input int limit);
+    int waited;
+    waited = 0;
+    while (!flows_done() && waited < limit) begin
+      tl_cycles(32);
+      waited += 32;
+    end
+    if (!flows_done()) begin
+      fail($sformatf("traffic of a phase did not finish within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic wait_streams_empty(input int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        busy |= partner[p].waiting > 0 || partner[p].queue.size() > 0;
+      end
+      if (busy) begin
+        tl_cycles(4);
+        waited += 4;
+      end
+    end while (busy && waited < limit);
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      tl_cycles(16);
+      waited += 16;
+    end
+    if (!quiet()) begin
+      fail($sformatf("traffic did not settle within %0d cycles", limit));
+    end
+  endtask
+
+  // a lead packet on an unknown hop puts the next header at byte offset (4 + length) % 4
+  function automatic int lead_length(int offset);
+    return offset == 0 ? 4 : offset;
+  endfunction
+
+  task automatic run_workload();
+    real worst;
+    int enough;
+    int waited;
+    int packets;
+    if (!$value$plusargs("packets=%d", packets)) begin
+      packets = 60;
+    end
+    // the first grants wait until the transmit buffers hold a few packets, so that the lanes
+    // run from the buffer and not in step with ingress
+    grants_held = 1;
+    two_paths_per_port(8, 7, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      add_adapter_flow(p, 0, 256, 256, -1);
+      add_adapter_flow(p, 1, 256, 256, -1);
+      add_partner_flow(p, 0, 256, 256, -1);
+      add_partner_flow(p, 1, 256, 256, -1);
+    end
+    tl_cycles(300);
+    grants_held = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].receiver.arm_all();
+    end
+    waited = 0;
+    do begin
+      tl_cycles(65);
+      waited += 65;
+      enough = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (partner[p].headers.size() < packets || adapter[p].deliveries.size() < packets) begin
+          enough = 0;
+        end
+      end
+    end while (!enough && waited < packets * 200);
+    worst = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      real lanes;
+      real adapters;
+      lanes = steady_rate(partner[p].headers, 12);
+      adapters = steady_rate(adapter[p].deliveries, 12);
+      $display("port %0d: %0.2f cycles per packet on the lanes, %0.2f at the adapter", p, lanes, adapters);
+      for (int i = 1; i < partner[p].headers.size(); i++) begin
+        if (verbose && partner[p].headers[i] - partner[p].headers[i - 1] != 65) begin
+          note($sformatf("port %0d lanes: packet %0d came %0d cycles after the one before", p, i, partner[p].headers[i] - partner[p].headers[i - 1]));
+        end
+      end
+      if (lanes > worst) begin
+        worst = lanes;
+      end
+      if (adapters > worst) begin
+        worst = adapters;
+      end
+    end
+    $display("FIGURE packet_cycles %0.2f", worst);
+    if (worst > 65.01) begin
+      fail($sformatf("sustained rate %0.2f cycles per maximum-size packet, the specification asks 65", worst));
+    end
+    drain(8000);
+    check_all_counters();
+  endtask
+
+  task automatic run_latency();
+    int lengths [9] = '{1, 2, 3, 4, 5, 8, 64, 255, 256};
+    int expected;
+    int worst;
+    for (int p = 0; p < PORTS; p++) begin
+      open_path(p, 0, out_hop(p, 0, 0), 15, 1, 0);
+    end
+    settle_all();
+    for (int p = 0; p < PORTS; p++) begin
+      add_partner_flow(p, 0, 16, 16, 8);
+    end
+    wait_flows(4000);
+    wait_quiet(4000);
+    clear_flows();
+    tl_cycles(100);
+    expected = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      foreach (lengths[i]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          tl_packet lead;
+          tl_packet measured;
+          lead = partner_packet(p, 5, lead_length(offset));
+          lead.glued = 1;
+          lead.ignore_credit = 1;
+          measured = partner_packet(p, HOPID_BASE, lengths[i]);
+          measured.measure = 1;
+          partner[p].queue.push_back(lead);
+          partner[p].queue.push_back(measured);
+        end
+        expected++;
+        wait_quiet(2000);
+        tl_cycles(24);
+      end
+    end
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      checks++;
+      if (adapter[p].latency_samples != expected) begin
+        fail($sformatf("port %0d: %0d latency samples, expected %0d", p, adapter[p].latency_samples, expected));
+      end
+      if (adapter[p].worst_latency > worst) begin
+        worst = adapter[p].worst_latency;
+      end
+    end
+    $display("FIGURE rx_latency_cycles %0d", worst);
+    if (worst > 12) begin
+      fail($sformatf("receive latency %0d cycles, the specification allows 12", worst));
+    end
+    drain(4000);
+    check_all_counters();
+  endtask
+
+  task automatic run_linerate();
+    two_paths_per_port(8, 7, 0);
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int low;
+        int high;
+        int count;
+        low = phase == 0 ? 255 : phase == 1 ? 1 : 1;
+        high = phase == 0 ? 255 : phase == 1 ? 1 : 256;
+        count = phase == 0 ? 14 : phase == 1 ? 150 : 24;
+        partner[p].filler.min_length = low;
+        partner[p].filler.max_length = high;
+        partner[p].filler_on = 1;
+        partner[p].partial_percent = phase == 2 ? 20 : 0;
+        adapter[p].gap_percent = phase == 2 ? 10 : 0;
+        add_partner_flow(p, 0, low, high, count);
+        add_partner_flow(p, 1, low, high, count);
+        add_adapter_flow(p, 0, low, high, count);
+        add_adapter_flow(p, 1, low, high, count);
+      end
+      wait_flows(20000);
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].filler_on = 0;
+      end
+      wait_quiet(6000);
+      clear_flows();
+    end
+    drain(4000);
+    check_all_counters();
+  endtask
+
+  task automatic run_reset_tl();
+    logic [31:0] data;
+    bit ok;
+    int delivered [PORTS];
+    two_paths_per_port(8, 7, 0);
+    random_traffic(1, 256);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].filler_on = 1;
+    end
+    tl_cycles(1500 + int'($urandom % 500));
+
+    // the adapters start a packet in the first cycle after the reset, and the register port reads
+    tl_reset_pulse(6);
+    @(posedge clk_cfg);
+    u_cfg.start(0, status_address(0, ST_TX_PACKETS), 0);
+    u_cfg.complete(data, ok);
+    checks++;
+    if (data != 0) begin
+      fail($sformatf("tx_packets reads %0d just after rst_tl_n", data));
+    end
+
+    // a second reset 30 ns later, during the refill
+    tl_cycles(40);
+    tl_reset_pulse(4);
+    settle_all();
+    check_table();
+    for (int p = 0; p < PORTS; p++) begin
+      delivered[p] = model.rx_expect.delivered[p] + model.tx_expect.delivered[p];
+    end
+    tl_cycles(2500);
+    for (int p = 0; p < PORTS; p++) begin
+      checks++;
+      if (model.rx_expect.delivered[p] + model.tx_expect.delivered[p] < delivered[p] + 8) begin
+        fail($sformatf("port %0d: traffic did not resume after rst_tl_n", p));
+      end
+    end
+    drain(10000);
+    check_all_counters();
+  endtask
+
+  task automatic cfg_reset_pulse(input int low_cycles, input bit read_after);
+    logic [31:0] data;
+    bit ok;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 1;
+    end
+    @(posedge clk_cfg);
+    rst_cfg_n <= 0;
+    @(posedge clk_cfg);
+    model.reset_master();
+    for (int p = 0; p < PORTS; p++) begin
+      model.port_reset(p);
+    end
+    cfg_cycles(low_cycles - 2);
+    @(posedge clk_cfg);
+    rst_cfg_n <= 1;
+    if (read_after) begin
+      u_cfg.start(0, REG_ID, 0);
+      u_cfg.complete(data, ok);
+      checks++;
+      if (data != (32'h4254_0000 | 32'(PATHS))) begin
+        fail($sformatf("identity reads 0x%08h in the first access after rst_cfg_n", data));
+      end
+    end
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] data;
+    two_paths_per_port(8, 7, 0);
+    random_traffic(1, 256);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].filler_on = 1;
+    end
+    tl_cycles(1500 + int'($urandom % 500));
+
+    // the band restarts with an empty table and powers the ports up again
+    cfg_reset_pulse(6, 1);
+    u_power.wait_on(400);
+    settle_all();
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 0;
+    end
+    check_table();
+    tl_cycles(1200);
+    check_all_counters();
+
+    // traffic comes back once the table is written again
+    two_paths_per_port(8, 7, 1);
+    tl_cycles(1500);
+
+    // a band reset while the ports are stopping leaves them off until the platform asks again
+    @(posedge clk_cfg);
+    u_power.pwr_sw_req <= 0;
+    cfg_cycles(3);
+    cfg_reset_pulse(6, 0);
+    cfg_cycles(60);
+    checks++;
+    if (!pwr_sw_ack) begin
+      fail("ports came back on after rst_cfg_n while pwr_sw_req was low");
+    end
+    reg_read(REG_POWER, data);
+    checks++;
+    if (data[0] || !data[1]) begin
+      fail($sformatf("power register 0x%08h after rst_cfg_n during power-down", data));
+    end
+    begin
+      int cycles;
+      u_power.power_up(cycles);
+    end
+    settle_all();
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 0;
+    end
+    two_paths_per_port(8, 7, 2);
+    tl_cycles(1500);
+    drain(10000);
+    check_all_counters();
+    check_table();
+  endtask
+
+  task automatic run_power();
+    int delivered [PORTS];
+    two_paths_per_port(8, 7, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      add_adapter_flow(p, 0, 256, 256, -1);
+      add_adapter_flow(p, 1, 1, 256, -1);
+      add_partner_flow(p, 0, 1, 256, -1);
+      add_partner_flow(p, 1, 1, 256, -1);
+      partner[p].filler_on = 1;
+      adapter[p].ready_percent = 80;
+    end
+    for (int round = 0; round < 3; round++) begin
+      tl_cycles(400 + int'($urandom % 1300));
+      if (round == 1) begin
+        // full receive slots and no transmit credit when the supply goes
+        for (int p = 0; p < PORTS; p++) begin
+          adapter[p].ready_percent = 0;
+          partner[p].hold = 1;
+        end
+        tl_cycles(1500);
+      end
+      power_cycle(60, round != 1);
+      for (int p = 0; p < PORTS; p++) begin
+        adapter[p].ready_percent = 80;
+        partner[p].hold = 0;
+      end
+      check_power_on();
+      for (int p = 0; p < PORTS; p++) begin
+        delivered[p] = model.rx_expect.delivered[p] + model.tx_expect.delivered[p];
+      end
+      tl_cycles(1500);
+      for (int p = 0; p < PORTS; p++) begin
+        checks++;
+        if (model.rx_expect.delivered[p] + model.tx_expect.delivered[p] < delivered[p] + 8) begin
+          fail($sformatf("port %0d: traffic did not resume after power-up %0d", p, round));
+        end
+      end
+    end
+    drain(12000);
+    check_all_counters();
+    check_table();
+  endtask
+
+  task automatic run_config_race();
+    two_paths_per_port(7, 7, 0);
+    random_traffic(1, 128);
+    tl_cycles(800);
+
+    // a clear and a rewrite of one entry, back to back
+    for (int p = 0; p < 2; p++) begin
+      close_path(p, 1);
+      open_path(p, 1, out_hop(p, 1, 1), 7, 2, 0);
+    end
+    settle(0);
+    settle(1);
+    check_table();
+    tl_cycles(800);
+
+    // weight and priority change on live paths; nothing may be lost
+    reg_write(table_address(2, 0), 32'(pack_entry(1, 'h7FF, 63, 15, 9, 5)));
+    reg_expect(table_address(2, 0), 32'(model.master[2][0]), "weight change");
+    for (int i = 0; i < 8; i++) begin
+      reg_write(table_address(3, i % 2), 32'(pack_entry(1, 0, 0, 0, i, i % 3)));
+    end
+    settle(2);
+    settle(3);
+    check_table();
+    tl_cycles(800);
+
+    // a clear and a rewrite while the engine refills after a reset
+    tl_reset_pulse(4);
+    close_path(2, 1);
+    open_path(2, 1, out_hop(2, 1, 2), 7, 1, 0);
+    settle_all();
+    check_table();
+
+    // an entry past the table is ignored
+    if (PATHS < 64) begin
+      reg_write(table_address(0, PATHS), 32'h1FFF_FFFF);
+      reg_expect(table_address(0, PATHS), 0, "entry past the table");
+    end
+    tl_cycles(1500);
+    drain(10000);
+    check_all_counters();
+  endtask
+
+  task automatic run_errors();
+    int path_hops [5];
+    two_paths_per_port(6, 6, 0);
+    random_traffic(1, 64);
+    tl_cycles(800);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].stop_flows();
+    end
+    wait_streams_empty(2000);
+    tl_cycles(50);
+
+    // a bad header at each byte offset, on an unknown hop so that no credit is lost
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        tl_packet lead;
+        tl_packet bad;
+        lead = partner_packet(p, 5, lead_length(offset));
+        lead.glued = 1;
+        lead.ignore_credit = 1;
+        bad = partner_packet(p, 6, 8);
+        bad.bad_hec = 1;
+        bad.ignore_credit = 1;
+        partner[p].queue.push_back(lead);
+        partner[p].queue.push_back(bad);
+        for (int k = 0; k < 2; k++) begin
+          tl_packet filler;
+          filler = partner_packet(p, 5, 12);
+          filler.ignore_credit = 1;
+          partner[p].queue.push_back(filler);
+        end
+        add_partner_flow(p, 0, 1, 64, 6);
+        add_partner_flow(p, 1, 1, 64, 6);
+      end
+      wait_flows(6000);
+      wait_streams_empty(2000);
+      tl_cycles(50);
+    end
+
+    // unknown hops and a path that is not valid
+    path_hops = '{0, 7, HOPID_BASE + PATHS, 2047, HOPID_BASE + PATHS - 1};
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (path_hops[i]) begin
+        tl_packet packet;
+        packet = partner_packet(p, path_hops[i], 1 + int'($urandom % 40));
+        packet.ignore_credit = 1;
+        partner[p].queue.push_back(packet);
+      end
+    end
+    wait_streams_empty(2000);
+    wait_quiet(4000);
+    clear_flows();
+
+    // a partner that sends one packet past its credit
+    for (int p = 0; p < PORTS; p++) begin
+      adapter[p].ready_percent = 0;
+      add_partner_flow(p, 0, 32, 32, 6);
+    end
+    wait_flows(4000);
+    wait_streams_empty(2000);
+    tl_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      tl_packet extra;
+      extra = partner_packet(p, HOPID_BASE, 32);
+      extra.ignore_credit = 1;
+      partner[p].queue.push_back(extra);
+    end
+    wait_streams_empty(2000);
+    tl_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      adapter[p].ready_percent = 100;
+    end
+    wait_quiet(4000);
+    clear_flows();
+
+    // shares over 15: the port flags them and drops for want of a slot
+    for (int p = 0; p < PORTS; p++) begin
+      close_path(p, 0);
+      close_path(p, 1);
+      open_path(p, 0, out_hop(p, 0, 1), 10, 1, 0);
+      open_path(p, 1, out_hop(p, 1, 1), 10, 1, 0);
+    end
+    settle_all();
+    check_all_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      adapter[p].ready_percent = 0;
+      add_partner_flow(p, 0, 16, 16, 10);
+      add_partner_flow(p, 1, 16, 16, 10);
+    end
+    tl_cycles(300);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].transmitter.careful = 0;
+    end
+    wait_flows(6000);
+    wait_streams_empty(2000);
+    tl_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      adapter[p].ready_percent = 100;
+      partner[p].transmitter.careful = 1;
+    end
+    wait_quiet(4000);
+    clear_flows();
+
+    // ingress drops: a path past the table, a path that is not valid, a packet of 70 words
+    for (int p = 0; p < PORTS; p++) begin
+      tl_packet packet;
+      if (PATHS < 64) begin
+        packet = new(p, PATHS, 0, 4'h1, 20);
+        adapter[p].queue.push_back(packet);
+      end
+      packet = new(p, PATHS - 1, 0, 4'h2, 40);
+      adapter[p].queue.push_back(packet);
+      packet = new(p, 0, 0, 4'h3, 256);
+      packet.extra_words = 6;
+      adapter[p].queue.push_back(packet);
+      packet = new(p, 0, 0, 4'h4, 13);
+      adapter[p].queue.push_back(packet);
+    end
+    wait_quiet(4000);
+
+    // shares back within 15, then a bad header on a credited path
+    for (int p = 0; p < PORTS; p++) begin
+      close_path(p, 0);
+      close_path(p, 1);
+      open_path(p, 0, out_hop(p, 0, 2), 8, 1, 0);
+      open_path(p, 1, out_hop(p, 1, 2), 7, 1, 0);
+    end
+    settle_all();
+    random_traffic(1, 64);
+    tl_cycles(600);
+    for (int p = 0; p < PORTS; p++) begin
+      tl_packet bad;
+      bad = partner_packet(p, HOPID_BASE, 20);
+      bad.bad_hec = 1;
+      partner[p].queue.push_back(bad);
+    end
+    tl_cycles(1000);
+    drain(8000);
+    check_all_counters();
+  endtask
+
+  task automatic run_teardown();
+    int first_header;
+    real rate;
+    logic [31:0] data;
+    for (int k = 0; k < 3; k++) begin
+      no_credit_hop[0][out_hop(0, k, 0)] = 1;
+      open_path(0, k, out_hop(0, k, 0), 3, 1, 0);
+    end
+    open_path(0, 3, out_hop(0, 3, 0), 4, 1, 0);
+    for (int p = 1; p < PORTS; p++) begin
+      open_path(p, 0, out_hop(p, 0, 0), 8, 1, 0);
+      open_path(p, 1, out_hop(p, 1, 0), 7, 2, 0);
+      add_adapter_flow(p, 0, 1, 256, -1);
+      add_adapter_flow(p, 1, 1, 256, -1);
+      add_partner_flow(p, 0, 1, 256, -1);
+      add_partner_flow(p, 1, 1, 256, -1);
+    end
+    settle_all();
+
+    // three paths without credit fill all seven transmit slots
+    for (int k = 0; k < 7; k++) begin
+      tl_packet packet;
+      packet = new(0, k < 3 ? 0 : k < 5 ? 1 : 2, 0, 4'(k), 256);
+      adapter[0].queue.push_back(packet);
+    end
+    add_adapter_flow(0, 3, 256, 256, -1);
+    add_partner_flow(0, 3, 1, 256, -1);
+    tl_cycles(1200);
+    checks++;
+    if (ad_tx_ready[0] || partner[0].received != 0) begin
+      fail("port 0: ingress still open with seven packets held for want of credit");
+    end
+
+    // tearing them down frees the slots; their packets are dropped and counted
+    for (int k = 0; k < 3; k++) begin
+      close_path(0, k);
+    end
+    settle(0);
+    model.tx_expect.forget_droppable(0);
+    reg_read(status_address(0, ST_TX_DROP_CLEAR), data);
+    checks++;
+    if (data != 7) begin
+      fail($sformatf("port 0: tx_drop_clear reads %0d after tearing down 7 queued packets", data));
+    end
+    model.counters.low[0][ST_TX_DROP_CLEAR] = 7;
+    model.counters.high[0][ST_TX_DROP_CLEAR] = 7;
+    first_header = partner[0].headers.size();
+    tl_cycles(30 * 65);
+    begin
+      longint times [$];
+      for (int i = first_header; i < partner[0].headers.size(); i++) begin
+        times.push_back(partner[0].headers[i]);
+      end
+      rate = steady_rate(times, 4);
+    end
+    $display("port 0: %0.2f cycles per packet on the remaining path", rate);
+    if (rate > 66.0) begin
+      fail($sformatf("port 0: remaining path runs at %0.2f cycles per packet after the teardown", rate));
+    end
+
+    // the torn-down index comes back with a new HopID
+    open_path(0, 0, out_hop(0, 0, 1), 4, 1, 0);
+    settle(0);
+    add_adapter_flow(0, 0, 1, 256, 20);
+    wait_flows(8000);
+    drain(8000);
+    check_all_counters();
+  endtask
+
+  task automatic mark_window(input int port);
+    for (int path = 0; path < PATHS; path++) begin
+      for (int i = 0; i < model.rx_expect.queue[port][path].size(); i++) begin
+        if (model.rx_expect.queue[port][path][i].start_cycle < 0 || model.rx_expect.queue[port][path][i].start_cycle > cycle - 80) begin
+          model.rx_expect.queue[port][path][i].droppable = 1;
+          model.rx_expect.queue[port][path][i].corruptible = 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_skew();
+    longint flip;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].skew[1] = p % 4;
+      partner[p].skew[0] = 0;
+    end
+    tl_cycles(160);
+    two_paths_per_port(8, 7, 0);
+    random_traffic(1, 256);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].partial_percent = 10;
+    end
+    tl_cycles(2000);
+
+    // flip the skew with the lanes idle, and resume after the next mark: nothing may be lost
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].stop_flows();
+    end
+    wait_streams_empty(2000);
+    tl_cycles(8);
+    flip = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].skew[0] = 3 - p % 4;
+      partner[p].skew[1] = 0;
+    end
+    tl_cycles(80);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].flows.delete();
+      add_partner_flow(p, 0, 1, 256, -1);
+      add_partner_flow(p, 1, 1, 256, -1);
+    end
+    tl_cycles(2000);
+
+    // flip it in mid-traffic: packets around the flip may be lost or damaged until the next mark
+    for (int p = 0; p < PORTS; p++) begin
+      mark_window(p);
+      partner[p].lossy_until = cycle + 160;
+      partner[p].skew[0] = partner[p].skew[1];
+      partner[p].skew[1] = (p + 2) % 4;
+      model.counters.high[p][ST_RX_HEC_ERRORS] += 8;
+      model.counters.high[p][ST_RX_DROP_HOP] += 8;
+    end
+    tl_cycles(2500);
+    drain(10000);
+    check_all_counters();
+  endtask
+
+  task automatic count_paths(input int port, input int skip, input int window, output int counts [3]);
+    int start;
+    int waited;
+    start = partner[port].received_path.size() + skip;
+    waited = 0;
+    while (partner[port].received_path.size() < start + window && waited < 20000) begin
+      tl_cycles(32);
+      waited += 32;
+    end
+    counts = '{0, 0, 0};
+    for (int i = start; i < start + window && i < partner[port].received_path.size(); i++) begin
+      if (partner[port].received_path[i] < 3) begin
+        counts[partner[port].received_path[i]]++;
+      end
+    end
+    $display("port %0d picks over %0d packets: path 0 %0d, path 1 %0d, path 2 %0d", port, window, counts[0], counts[1], counts[2]);
+  endtask
+
+  task automatic expect_share(input int counts [3], input int expected [3], input string what);
+    for (int i = 0; i < 3; i++) begin
+      checks++;
+      if (counts[i] < expected[i] - 3 || counts[i] > expected[i] + 3) begin
+        fail($sformatf("%s: path %0d got %0d of 40 picks, expected about %0d", what, i, counts[i], expected[i]));
+      end
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] others [8] = '{16'h000C, 16'h0010, 16'h0FFC, 16'h1400, 16'h17FC, 16'h2400, 16'h3000, 16'hFFFC};
+    int counts [3];
+    check_power_on();
+    reg_expect(REG_COPY, 32'h0000_00F0, "copy status with the ports filled");
+
+    // entry fields, the bits above them, and writes to a valid entry
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(table_address(p, 3), 32'hFFFF_FFFF);
+      reg_expect(table_address(p, 3), 32'h1FFF_FFFF, "entry with every bit written");
+      reg_write(table_address(p, 3), 32'(pack_entry(1, 'h123, 5, 2, 6, 3)));
+      reg_expect(table_address(p, 3), 32'(model.master[p][3]), "valid entry rewritten");
+      reg_expect(table_address(p, 3) | 16'h0003, 32'(model.master[p][3]), "entry at an unaligned address");
+      close_path(p, 3);
+      reg_expect(table_address(p, 3), 0, "entry cleared");
+    end
+    foreach (others[i]) begin
+      reg_write(others[i], 32'hFFFF_FFFF);
+      reg_expect(others[i], 0, "unused address");
+    end
+    if (PATHS < 64) begin
+      reg_write(table_address(1, 63), 32'h1FFF_FFFF);
+      reg_expect(table_address(1, 63), 0, "entry past the table");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = COUNTERS; i < 16; i++) begin
+        reg_expect(status_address(p, i), 0, "unused status word");
+      end
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h4254_0000 | 32'(PATHS), "identity after a write");
+    settle_all();
+
+    // priority first, then weighted round robin within a priority
+    open_path(0, 0, out_hop(0, 0, 0), 5, 1, 0);
+    open_path(0, 1, out_hop(0, 1, 0), 5, 3, 0);
+    open_path(0, 2, out_hop(0, 2, 0), 5, 1, 1);
+    for (int p = 1; p < PORTS; p++) begin
+      open_path(p, 0, out_hop(p, 0, 0), 8, 1, 0);
+      open_path(p, 1, out_hop(p, 1, 0), 7, 1, 0);
+      add_adapter_flow(p, 0, 1, 128, -1);
+      add_partner_flow(p, 1, 1, 128, -1);
+    end
+    partner[0].receive_share = 15;
+    partner[0].drain_delay = 0;
+    settle_all();
+    adapter[0].balance = 1;
+    for (int k = 0; k < 3; k++) begin
+      add_adapter_flow(0, k, 64, 64, -1);
+    end
+    count_paths(0, 12, 40, counts);
+    expect_share(counts, '{10, 30, 0}, "weights 1 and 3");
+
+    // weights swapped on the live paths
+    reg_write(table_address(0, 0), 32'(pack_entry(1, 0, 0, 0, 3, 0)));
+    reg_write(table_address(0, 1), 32'(pack_entry(1, 0, 0, 0, 1, 0)));
+    count_paths(0, 12, 40, counts);
+    expect_share(counts, '{30, 10, 0}, "weights 3 and 1");
+
+    // the third path now has the best priority
+    reg_write(table_address(0, 2), 32'(pack_entry(1, 0, 0, 0, 1, 0)));
+    reg_write(table_address(0, 0), 32'(pack_entry(1, 0, 0, 0, 3, 2)));
+    reg_write(table_address(0, 1), 32'(pack_entry(1, 0, 0, 0, 1, 2)));
+    count_paths(0, 12, 40, counts);
+    expect_share(counts, '{0, 0, 40}, "priority");
+    adapter[0].balance = 0;
+    drain(10000);
+    check_all_counters();
+    check_table();
+  endtask
+
+  // the credit protocol exactly as written, with a repeated sync meeting a packet in flight
+  task automatic run_credit_sync();
+    partner[0].transmitter.careful = 0;
+    partner[1].receiver.repeat_sync = 1;
+    partner[0].filler.min_length = 256;
+    partner[0].filler.max_length = 256;
+    partner[0].filler_on = 1;
+    open_path(0, 0, out_hop(0, 0, 0), 8, 1, 0);
+    open_path(1, 0, out_hop(1, 0, 0), 8, 1, 0);
+    open_path(1, 1, out_hop(1, 1, 0), 7, 1, 0);
+    settle_all();
+
+    // receive side: the partner's first packet waits behind a long packet while the port repeats its sync
+    begin
+      tl_packet ahead;
+      ahead = partner_packet(0, 5, 256);
+      ahead.glued = 1;
+      ahead.ignore_credit = 1;
+      partner[0].queue.push_back(ahead);
+      partner[0].queue.push_back(partner_packet(0, HOPID_BASE, 64));
+    end
+    add_partner_flow(0, 0, 64, 64, 20);
+
+    // transmit side: the port's first packet on path 0 waits behind a long one on path 1
+    add_adapter_flow(1, 1, 256, 256, 30);
+    add_adapter_flow(1, 0, 64, 64, 20);
+    tl_cycles(4000);
+    partner[0].filler_on = 0;
+    $display("partner 0 desynchronised %0d times", partner[0].transmitter.desyncs);
+    drain(8000);
+    check_all_counters();
+  endtask

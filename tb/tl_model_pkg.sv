@@ -1,0 +1,835 @@
+package tl_model_pkg;
+
+  localparam int PORTS = 4;
+  localparam int PATHS = tl_pkg::PATHS;
+  localparam int HOPID_BASE = 8;
+  localparam int HOPS = 2048;
+  localparam int RX_SLOTS = 15;
+  localparam int TX_SLOTS = 7;
+  localparam int MAX_WORDS = 64;
+  localparam int MAX_SHARE = 15;
+  localparam int RESEND_PERIOD = 32;
+
+  // status word indices
+  localparam int ST_PORT = 0;
+  localparam int ST_TX_DROP_INVALID = 1;
+  localparam int ST_TX_DROP_CLEAR = 2;
+  localparam int ST_TX_PACKETS = 3;
+  localparam int ST_RX_HEC_ERRORS = 4;
+  localparam int ST_RX_DROP_HOP = 5;
+  localparam int ST_RX_DROP_CREDIT = 6;
+  localparam int ST_RX_DROP_SLOT = 7;
+  localparam int ST_RX_PACKETS = 8;
+  localparam int COUNTERS = 9;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_POWER = 16'h0004;
+  localparam logic [15:0] REG_COPY = 16'h0008;
+  localparam logic [15:0] REG_TABLE = 16'h1000;
+  localparam logic [15:0] REG_STATUS = 16'h2000;
+
+  typedef enum int {
+    ACCEPT,
+    DROP_HOP,
+    DROP_CREDIT,
+    DROP_SLOT,
+    DROP_INVALID,
+    UNKNOWN
+  } verdict_e;
+
+  typedef struct packed {
+    logic        valid;
+    logic [10:0] out_hopid;
+    logic [5:0]  adapter;
+    logic [3:0]  share;
+    logic [3:0]  weight;
+    logic [2:0]  prio;
+  } entry_t;
+
+  longint cycle = 0;
+  int errors = 0;
+  int checks = 0;
+  bit verbose = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("BENCH ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("note cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic string counter_name(int index);
+    case (index)
+      ST_PORT: return "port_status";
+      ST_TX_DROP_INVALID: return "tx_drop_invalid";
+      ST_TX_DROP_CLEAR: return "tx_drop_clear";
+      ST_TX_PACKETS: return "tx_packets";
+      ST_RX_HEC_ERRORS: return "rx_hec_errors";
+      ST_RX_DROP_HOP: return "rx_drop_hop";
+      ST_RX_DROP_CREDIT: return "rx_drop_credit";
+      ST_RX_DROP_SLOT: return "rx_drop_slot";
+      ST_RX_PACKETS: return "rx_packets";
+      default: return "reserved";
+    endcase
+  endfunction
+
+  // header check sequence
+
+  function automatic logic [7:0] crc8_step(logic [7:0] crc, logic [7:0] data);
+    logic [7:0] value;
+    value = crc;
+    for (int i = 7; i >= 0; i--) begin
+      if (value[7] ^ data[i]) begin
+        value = {value[6:0], 1'b0} ^ 8'h07;
+      end else begin
+        value = {value[6:0], 1'b0};
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [7:0] header_hec(logic [7:0] byte0, logic [7:0] byte1, logic [7:0] byte2);
+    logic [7:0] crc;
+    crc = crc8_step(8'h00, byte0);
+    crc = crc8_step(crc, byte1);
+    crc = crc8_step(crc, byte2);
+    return crc ^ 8'h55;
+  endfunction
+
+  // the plain crc-8 with this polynomial gives 0xF4 over "123456789"
+  function automatic bit hec_self_test();
+    string text;
+    logic [7:0] crc;
+    text = "123456789";
+    crc = 8'h00;
+    for (int i = 0; i < text.len(); i++) begin
+      crc = crc8_step(crc, text[i]);
+    end
+    return crc == 8'hF4 && header_hec(8'h00, 8'h00, 8'h00) != 8'h00;
+  endfunction
+
+  function automatic logic [28:0] pack_entry(bit valid, int out_hopid, int adapter, int share, int weight, int prio);
+    entry_t entry;
+    entry.valid = valid;
+    entry.out_hopid = 11'(out_hopid);
+    entry.adapter = 6'(adapter);
+    entry.share = 4'(share);
+    entry.weight = 4'(weight);
+    entry.prio = 3'(prio);
+    return entry;
+  endfunction
+
+  function automatic logic [15:0] table_address(int port, int path);
+    return REG_TABLE + 16'(port * 'h100) + 16'(path * 4);
+  endfunction
+
+  function automatic logic [15:0] status_address(int port, int index);
+    return REG_STATUS + 16'(port * 'h100) + 16'(index * 4);
+  endfunction
+
+  // packet
+
+  class tl_packet;
+    static int next_id = 0;
+    int id;
+    int port;
+    int path;
+    logic [3:0] pdf;
+    logic [10:0] hopid;
+    int length;
+    logic [7:0] payload [];
+    bit bad_hec;
+    bit ignore_credit;
+    bit droppable;
+    bit corruptible;
+    bit measure;
+    bit glued;
+    bit counted;
+    int extra_words;
+    int adapter;
+    longint start_cycle;
+    longint done_cycle;
+
+    function new(int port, int path, logic [10:0] hopid, logic [3:0] pdf, int length);
+      this.id = next_id;
+      next_id++;
+      this.port = port;
+      this.path = path;
+      this.hopid = hopid;
+      this.pdf = pdf;
+      this.length = length;
+      this.bad_hec = 0;
+      this.ignore_credit = 0;
+      this.droppable = 0;
+      this.corruptible = 0;
+      this.measure = 0;
+      this.glued = 0;
+      this.counted = 0;
+      this.extra_words = 0;
+      this.adapter = -1;
+      this.start_cycle = -1;
+      this.done_cycle = -1;
+      payload = new[length];
+      for (int j = 0; j < length; j++) begin
+        payload[j] = 8'($urandom);
+      end
+    endfunction
+
+    function logic [7:0] header_byte(int index);
+      logic [7:0] byte0;
+      logic [7:0] byte1;
+      logic [7:0] byte2;
+      byte0 = {pdf, 1'b0, hopid[10:8]};
+      byte1 = hopid[7:0];
+      byte2 = 8'(length);
+      case (index)
+        0: return byte0;
+        1: return byte1;
+        2: return byte2;
+        default: return header_hec(byte0, byte1, byte2) ^ (bad_hec ? 8'h01 : 8'h00);
+      endcase
+    endfunction
+
+    function logic [7:0] stream_byte(int index);
+      if (index < 4) begin
+        return header_byte(index);
+      end
+      return payload[index - 4];
+    endfunction
+
+    // no four bytes inside the packet, other than its header, pass as a header
+    function void avoid_false_headers();
+      for (int j = 0; j < length; j++) begin
+        int position;
+        position = j + 4;
+        while (header_hec(stream_byte(position - 3), stream_byte(position - 2), stream_byte(position - 1)) == payload[j]) begin
+          payload[j] = payload[j] + 8'd1;
+        end
+      end
+    endfunction
+
+    function int words();
+      return (length + 3) / 4;
+    endfunction
+
+    function logic [31:0] word(int index);
+      logic [31:0] value;
+      value = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (index * 4 + k < length) begin
+          value[8*k +: 8] = payload[index * 4 + k];
+        end
+      end
+      return value;
+    endfunction
+
+    function string describe();
+      return $sformatf("packet %0d (port %0d path %0d hop 0x%03h pdf %0d length %0d)", id, port, path, hopid, pdf, length);
+    endfunction
+  endclass
+
+  // expected deliveries of one direction, in order per path
+
+  class tl_expect;
+    string name;
+    tl_packet queue [PORTS][PATHS][$];
+    int delivered [PORTS];
+    int lost [PORTS];
+
+    function new(string name);
+      this.name = name;
+      for (int p = 0; p < PORTS; p++) begin
+        delivered[p] = 0;
+        lost[p] = 0;
+      end
+    endfunction
+
+    function void push(tl_packet packet);
+      queue[packet.port][packet.path].push_back(packet);
+    endfunction
+
+    function void make_droppable(int port, int path);
+      for (int i = 0; i < queue[port][path].size(); i++) begin
+        queue[port][path][i].droppable = 1;
+      end
+    endfunction
+
+    function void make_port_droppable(int port);
+      for (int path = 0; path < PATHS; path++) begin
+        make_droppable(port, path);
+      end
+    endfunction
+
+    function bit same(tl_packet expected, int length, logic [3:0] pdf, logic [7:0] payload []);
+      if (expected.length != length || expected.pdf != pdf) begin
+        return 0;
+      end
+      for (int j = 0; j < length; j++) begin
+        if (expected.payload[j] != payload[j]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // the oldest matching entry is taken; droppable entries ahead of it count as lost
+    function tl_packet deliver(int port, int path, int length, logic [3:0] pdf, logic [7:0] payload []);
+      int match;
+      match = -1;
+      for (int i = 0; i < queue[port][path].size(); i++) begin
+        tl_packet candidate;
+        candidate = queue[port][path][i];
+        if (same(candidate, length, pdf, payload)) begin
+          match = i;
+          break;
+        end
+        if (candidate.corruptible && candidate.length == length) begin
+          match = i;
+          break;
+        end
+        if (!candidate.droppable) begin
+          break;
+        end
+      end
+      if (match < 0) begin
+        string head;
+        head = queue[port][path].size() > 0 ? queue[port][path][0].describe() : "nothing";
+        fail($sformatf("%s port %0d path %0d: unexpected packet of length %0d pdf %0d, expected %s",
+                       name, port, path, length, pdf, head));
+        return null;
+      end
+      for (int i = 0; i < match; i++) begin
+        void'(queue[port][path].pop_front());
+        lost[port]++;
+      end
+      delivered[port]++;
+      checks++;
+      return queue[port][path].pop_front();
+    endfunction
+
+    function int pending_required(int port);
+      int count;
+      count = 0;
+      for (int path = 0; path < PATHS; path++) begin
+        for (int i = 0; i < queue[port][path].size(); i++) begin
+          if (!queue[port][path][i].droppable) begin
+            count++;
+          end
+        end
+      end
+      return count;
+    endfunction
+
+    function int pending(int port);
+      int count;
+      count = 0;
+      for (int path = 0; path < PATHS; path++) begin
+        count += queue[port][path].size();
+      end
+      return count;
+    endfunction
+
+    function void forget_droppable(int port);
+      for (int path = 0; path < PATHS; path++) begin
+        tl_packet kept [$];
+        for (int i = 0; i < queue[port][path].size(); i++) begin
+          if (!queue[port][path][i].droppable) begin
+            kept.push_back(queue[port][path][i]);
+          end else begin
+            lost[port]++;
+          end
+        end
+        queue[port][path] = kept;
+      end
+    endfunction
+
+    function void report_missing(int port);
+      for (int path = 0; path < PATHS; path++) begin
+        for (int i = 0; i < queue[port][path].size(); i++) begin
+          if (!queue[port][path][i].droppable) begin
+            fail($sformatf("%s: %s never delivered", name, queue[port][path][i].describe()));
+            return;
+          end
+        end
+      end
+    endfunction
+  endclass
+
+  // counter expectations as a range: exact events raise both ends, uncertain ones the top
+
+  class tl_counters;
+    int low [PORTS][COUNTERS];
+    int high [PORTS][COUNTERS];
+
+    function new();
+      for (int p = 0; p < PORTS; p++) begin
+        clear(p);
+      end
+    endfunction
+
+    function void clear(int port);
+      for (int i = 0; i < COUNTERS; i++) begin
+        low[port][i] = 0;
+        high[port][i] = 0;
+      end
+    endfunction
+
+    function void exact(int port, int index);
+      low[port][index]++;
+      high[port][index]++;
+    endfunction
+
+    function void maybe(int port, int index);
+      high[port][index]++;
+    endfunction
+
+    function void check(int port, int index, logic [31:0] value);
+      int low_sat;
+      int high_sat;
+      low_sat = low[port][index] > 'hFFFF ? 'hFFFF : low[port][index];
+      high_sat = high[port][index] > 'hFFFF ? 'hFFFF : high[port][index];
+      checks++;
+      if (value[31:16] != 0 || int'(value[15:0]) < low_sat || int'(value[15:0]) > high_sat) begin
+        fail($sformatf("port %0d %s reads %0d, expected %0d..%0d", port, counter_name(index), value, low_sat, high_sat));
+      end
+    endfunction
+  endclass
+
+  // receiver end of the credit protocol, one entry per input hop
+
+  class tl_credit_receiver;
+    string name;
+    bit valid [HOPS];
+    bit starting [HOPS];
+    bit armed [HOPS];
+    bit pending [HOPS];
+    bit pending_sync [HOPS];
+    bit seen [HOPS];
+    logic [7:0] limit [HOPS];
+    int outstanding [HOPS];
+    int share [HOPS];
+    int hops [$];
+    bit repeat_sync;
+    int resend_timer;
+    int resend_cursor;
+    int send_cursor;
+
+    function new(string name);
+      this.name = name;
+      repeat_sync = 0;
+      resend_timer = 0;
+      resend_cursor = 0;
+      send_cursor = 0;
+      for (int h = 0; h < HOPS; h++) begin
+        valid[h] = 0;
+        starting[h] = 0;
+        armed[h] = 0;
+        pending[h] = 0;
+        pending_sync[h] = 0;
+        seen[h] = 0;
+        limit[h] = 0;
+        outstanding[h] = 0;
+        share[h] = 0;
+      end
+    endfunction
+
+    function void open(int hop, int path_share, bit arm);
+      bit known;
+      known = 0;
+      foreach (hops[i]) begin
+        if (hops[i] == hop) begin
+          known = 1;
+        end
+      end
+      if (!known) begin
+        hops.push_back(hop);
+      end
+      valid[hop] = 1;
+      starting[hop] = 1;
+      armed[hop] = arm;
+      share[hop] = path_share;
+      limit[hop] = 0;
+      seen[hop] = 0;
+      pending[hop] = 0;
+    endfunction
+
+    function void close(int hop);
+      valid[hop] = 0;
+      starting[hop] = 0;
+      limit[hop] = 0;
+      seen[hop] = 0;
+      pending[hop] = 0;
+    endfunction
+
+    function void arm_all();
+      foreach (hops[i]) begin
+        armed[hops[i]] = 1;
+      end
+    endfunction
+
+    // the far end restarted: every open hop begins again once its buffer is empty
+    function void restart(bit arm);
+      foreach (hops[i]) begin
+        if (valid[hops[i]]) begin
+          starting[hops[i]] = 1;
+          armed[hops[i]] = arm;
+          pending[hops[i]] = 0;
+        end
+      end
+    endfunction
+
+    function bit can_accept(int hop);
+      return valid[hop] && !starting[hop] && outstanding[hop] < share[hop];
+    endfunction
+
+    function void accept(int hop);
+      outstanding[hop]++;
+      seen[hop] = 1;
+    endfunction
+
+    function void drop_with_credit(int hop);
+      limit[hop]++;
+      seen[hop] = 1;
+      pending[hop] = 1;
+      pending_sync[hop] = 0;
+    endfunction
+
+    function void release_slot(int hop);
+      outstanding[hop]--;
+      if (valid[hop] && !starting[hop]) begin
+        limit[hop]++;
+        pending[hop] = 1;
+        pending_sync[hop] = 0;
+      end
+    endfunction
+
+    // one message per cycle at most
+    function bit message(output bit sync, output logic [10:0] hop, output logic [7:0] value);
+      int count;
+      count = hops.size();
+      sync = 0;
+      hop = 0;
+      value = 0;
+      if (count == 0) begin
+        return 0;
+      end
+      foreach (hops[i]) begin
+        int h;
+        h = hops[i];
+        if (valid[h] && starting[h] && armed[h] && outstanding[h] == 0) begin
+          starting[h] = 0;
+          limit[h] = 8'(share[h]);
+          seen[h] = 0;
+          pending[h] = 1;
+          pending_sync[h] = 1;
+        end
+      end
+      resend_timer++;
+      if (resend_timer >= RESEND_PERIOD) begin
+        resend_timer = 0;
+        for (int k = 0; k < count; k++) begin
+          int h;
+          resend_cursor = (resend_cursor + 1) % count;
+          h = hops[resend_cursor];
+          if (valid[h] && !starting[h]) begin
+            pending[h] = 1;
+            pending_sync[h] = pending_sync[h] | (repeat_sync && !seen[h]);
+            break;
+          end
+        end
+      end
+      for (int k = 0; k < count; k++) begin
+        int h;
+        send_cursor = (send_cursor + 1) % count;
+        h = hops[send_cursor];
+        if (pending[h] && valid[h] && !starting[h]) begin
+          pending[h] = 0;
+          sync = pending_sync[h];
+          pending_sync[h] = 0;
+          hop = 11'(h);
+          value = limit[h];
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+  endclass
+
+  // transmitter end of the credit protocol, one entry per hop of the far receiver
+
+  class tl_credit_transmitter;
+    string name;
+    logic [7:0] partner_limit [HOPS];
+    logic [7:0] sent [HOPS];
+    bit synced [HOPS];
+    bit confirmed [HOPS];
+    longint sync_cycle [HOPS];
+    bit careful;
+    int probe_window;
+    int desyncs;
+
+    function new(string name);
+      this.name = name;
+      careful = 1;
+      probe_window = 12;
+      desyncs = 0;
+      reset_all();
+    endfunction
+
+    function void reset_hop(int hop);
+      partner_limit[hop] = 0;
+      sent[hop] = 0;
+      synced[hop] = 0;
+      confirmed[hop] = 0;
+      sync_cycle[hop] = 0;
+    endfunction
+
+    function void reset_all();
+      for (int h = 0; h < HOPS; h++) begin
+        reset_hop(h);
+      end
+    endfunction
+
+    function void grant(bit sync, int hop, logic [7:0] value);
+      if (sync) begin
+        if (!synced[hop] || sent[hop] == 0) begin
+          partner_limit[hop] = value;
+          sent[hop] = 0;
+          synced[hop] = 1;
+          confirmed[hop] = 0;
+          sync_cycle[hop] = cycle;
+        end else begin
+          synced[hop] = 0;
+          confirmed[hop] = 0;
+          desyncs++;
+        end
+      end else if (synced[hop]) begin
+        partner_limit[hop] = value;
+        confirmed[hop] = 1;
+      end
+    endfunction
+
+    function int credit(int hop);
+      if (!synced[hop]) begin
+        return 0;
+      end
+      return int'(8'(partner_limit[hop] - sent[hop]));
+    endfunction
+
+    // after a sync, one packet goes out close to it and the rest wait for a confirmation,
+    // so that a repeated sync can never meet a packet still on its way
+    function bit may_send(int hop);
+      int value;
+      value = credit(hop);
+      if (value < 1 || value > MAX_SHARE) begin
+        return 0;
+      end
+      if (!careful || confirmed[hop]) begin
+        return 1;
+      end
+      return sent[hop] == 0 && cycle - sync_cycle[hop] <= probe_window;
+    endfunction
+
+    function void count_sent(int hop);
+      sent[hop]++;
+    endfunction
+  endclass
+
+  // the whole block: master table, copies, expected deliveries, drop rules and counters
+
+  class tl_block_model;
+    entry_t master [PORTS][PATHS];
+    bit clear_pending [PORTS][PATHS];
+    bit unsettled [PORTS][PATHS];
+    bit revalidated [PORTS][PATHS];
+    int hop_owner [PORTS][HOPS];
+    int rx_outstanding [PORTS][PATHS];
+    int rx_used [PORTS];
+    int tx_ingressed [PORTS];
+    int rx_delivered [PORTS];
+    tl_expect tx_expect;
+    tl_expect rx_expect;
+    tl_counters counters;
+
+    function new();
+      tx_expect = new("lanes out");
+      rx_expect = new("adapter out");
+      counters = new();
+      reset_master();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int h = 0; h < HOPS; h++) begin
+          hop_owner[p][h] = -1;
+        end
+        port_reset(p);
+      end
+    endfunction
+
+    function void reset_master();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < PATHS; i++) begin
+          master[p][i] = '0;
+          clear_pending[p][i] = 0;
+          unsettled[p][i] = 0;
+          revalidated[p][i] = 0;
+        end
+      end
+    endfunction
+
+    // a register write of a path entry, as the master table takes it
+    function void write_entry(int port, int path, logic [31:0] data);
+      entry_t old_entry;
+      entry_t new_entry;
+      if (path >= PATHS) begin
+        return;
+      end
+      old_entry = master[port][path];
+      new_entry = entry_t'(data[28:0]);
+      if (old_entry.valid && new_entry.valid) begin
+        new_entry = old_entry;
+        new_entry.weight = data[6:3];
+        new_entry.prio = data[2:0];
+      end
+      if (old_entry.valid && !new_entry.valid) begin
+        for (int i = 0; i < tx_expect.queue[port][path].size(); i++) begin
+          counters.maybe(port, ST_TX_DROP_CLEAR);
+        end
+        tx_expect.make_droppable(port, path);
+      end
+      if (new_entry.valid && !old_entry.valid) begin
+        revalidated[port][path] = 1;
+      end
+      if (new_entry.valid) begin
+        hop_owner[port][new_entry.out_hopid] = path;
+      end
+      master[port][path] = new_entry;
+      unsettled[port][path] = 1;
+    endfunction
+
+    function entry_t entry(int port, int path);
+      if (path < 0 || path >= PATHS) begin
+        return '0;
+      end
+      return master[port][path];
+    endfunction
+
+    function void settle(int port);
+      for (int i = 0; i < PATHS; i++) begin
+        unsettled[port][i] = 0;
+      end
+    endfunction
+
+    function bit any_unsettled(int port, int path);
+      if (path < 0 || path >= PATHS) begin
+        return 0;
+      end
+      return unsettled[port][path];
+    endfunction
+
+    function int share_sum(int port);
+      int sum;
+      sum = 0;
+      for (int i = 0; i < PATHS; i++) begin
+        if (master[port][i].valid) begin
+          sum += master[port][i].share;
+        end
+      end
+      return sum;
+    endfunction
+
+    // everything held by the port is lost when its domain resets
+    function void port_reset(int port);
+      counters.clear(port);
+      tx_expect.make_port_droppable(port);
+      rx_expect.make_port_droppable(port);
+      for (int i = 0; i < PATHS; i++) begin
+        rx_outstanding[port][i] = 0;
+      end
+      rx_used[port] = 0;
+      tx_ingressed[port] = 0;
+      rx_delivered[port] = 0;
+    endfunction
+
+    function int path_of_input_hop(int hop);
+      if (hop < HOPID_BASE || hop >= HOPID_BASE + PATHS) begin
+        return -1;
+      end
+      return hop - HOPID_BASE;
+    endfunction
+
+    // R3 of the receive path, for a header that reaches it while the port is filled and locked
+    function verdict_e rx_verdict(int port, int hop);
+      int path;
+      path = path_of_input_hop(hop);
+      if (path < 0) begin
+        return DROP_HOP;
+      end
+      if (unsettled[port][path]) begin
+        return UNKNOWN;
+      end
+      if (!master[port][path].valid) begin
+        return DROP_HOP;
+      end
+      if (rx_outstanding[port][path] >= master[port][path].share) begin
+        return DROP_CREDIT;
+      end
+      if (rx_used[port] >= RX_SLOTS) begin
+        return DROP_SLOT;
+      end
+      return ACCEPT;
+    endfunction
+
+    function void rx_count(int port, verdict_e verdict);
+      case (verdict)
+        ACCEPT: counters.exact(port, ST_RX_PACKETS);
+        DROP_HOP: counters.exact(port, ST_RX_DROP_HOP);
+        DROP_CREDIT: counters.exact(port, ST_RX_DROP_CREDIT);
+        DROP_SLOT: counters.exact(port, ST_RX_DROP_SLOT);
+        default: begin
+          counters.maybe(port, ST_RX_PACKETS);
+          counters.maybe(port, ST_RX_DROP_HOP);
+        end
+      endcase
+    endfunction
+
+    function void rx_accepted(int port, int path);
+      rx_outstanding[port][path]++;
+      rx_used[port]++;
+    endfunction
+
+    function void rx_released(int port, int path);
+      if (rx_outstanding[port][path] > 0) begin
+        rx_outstanding[port][path]--;
+      end
+      if (rx_used[port] > 0) begin
+        rx_used[port]--;
+      end
+      rx_delivered[port]++;
+    endfunction
+
+    // ingress: path index in range and valid at the first and last word, at most 64 words
+    function verdict_e tx_verdict(int port, int path, int words, bit valid_first, bit valid_last, bit unsure);
+      if (path >= PATHS || words > MAX_WORDS) begin
+        return DROP_INVALID;
+      end
+      if (unsure) begin
+        return UNKNOWN;
+      end
+      if (!valid_first || !valid_last) begin
+        return DROP_INVALID;
+      end
+      return ACCEPT;
+    endfunction
+
+    function int out_hop_owner(int port, int hop);
+      return hop_owner[port][hop];
+    endfunction
+  endclass
+
+  tl_block_model model;
+
+endpackage
