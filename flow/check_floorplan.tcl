@@ -28,6 +28,22 @@ proc fault {message {kind ""}} {
   }
 }
 
+proc single_output {inst} {
+  set inputs 0
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [expr {$inputs == 1 ? $output : ""}]
+}
+
 proc microns {value} {
   global dbu
   return [expr {double($value) / $dbu}]
@@ -142,6 +158,72 @@ if {[info exists aon_power_net]} {
   }
 }
 
+# every cell between a top port and the band is on VDD_AON
+if {[info exists aon_power_net]} {
+  proc trace_to_port {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      if {[llength [$net getBTerms]] > 0} {
+        return $cells
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [single_output $driver] eq ""} {
+        return ""
+      }
+      lappend cells $driver
+      foreach other [$driver getITerms] {
+        if {[$other isInputSignal] && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+          set net [$other getNet]
+        }
+      }
+    }
+    return ""
+  }
+  proc trace_from_port {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      if {[llength [$net getBTerms]] > 0} {
+        return $cells
+      }
+      set next ""
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && [single_output [$other getInst]] ne ""} {
+          set next [$other getInst]
+        }
+      }
+      if {$next eq ""} {
+        return ""
+      }
+      lappend cells $next
+      set net [[single_output $next] getNet]
+    }
+    return ""
+  }
+  foreach band_inst [$block getInsts] {
+    if {![[$band_inst getMaster] isBlock] || [[$band_inst getMaster] getName] eq "fakeregfile_128x64"} {
+      continue
+    }
+    foreach iterm [$band_inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set path [expr {[$iterm isInputSignal] ? [trace_to_port $iterm] : [trace_from_port $iterm]}]
+      foreach cell $path {
+        if {[[[$cell findITerm VDD] getNet] getName] ne $aon_power_net} {
+          fault "[$cell getName] joins [$band_inst getName]/[[$iterm getMTerm] getName] to a port but is not on $aon_power_net" port_path
+        }
+      }
+    }
+  }
+}
+
 # pins: each group on its edge, its layer and its stretch
 set die [$block getDieArea]
 set planned [dict create]
@@ -244,22 +326,6 @@ if {[info exists macro_rows]} {
 
 # scan chains: walked from each scan input through buffers and inverters, one clock and one supply each,
 # no synchronizer first stage last
-proc single_output {inst} {
-  set inputs 0
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    } elseif {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  return [expr {$inputs == 1 ? $output : ""}]
-}
-
 proc next_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {

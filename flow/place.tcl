@@ -2,18 +2,19 @@ source [file join $::env(FLOW_DIR) load.tcl]
 load_design 3_pdn
 set block [ord::get_db_block]
 
-# first placement, for the chains' order
-global_placement -timing_driven -density $place_density
-
-source [file join $::env(FLOW_DIR) scan_stitch.tcl]
-
-# port buffers; those of always-on ports stand in the strip, on VDD_AON, untouched by repair
+# port buffers first, so that placement's own repair finds the always-on ports already buffered in the strip,
+# on VDD_AON and untouched
 buffer_ports
 if {[info exists aon_power_net]} {
   source [file join $::env(FLOW_DIR) strip_buffers.tcl]
 }
 
-# timing-driven placement with the chains and port buffers, then repair and legalization
+# first placement, for the chains' order
+global_placement -timing_driven -density $place_density
+
+source [file join $::env(FLOW_DIR) scan_stitch.tcl]
+
+# timing-driven placement with the chains, then repair and legalization
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
