@@ -20,21 +20,21 @@ Figure                     ``tl_aon``        ``barberry_tl``
 =========================  ================  ================
 Die (um)                   22.464 x 150.66   246.024 x 157.68
 Core (um)                  21.384 x 149.58   243.864 x 153.36
-Synthesized cells          9,270             87,060
-Scan flops                 4,337             20,352
-Utilization                72.6%             63.6%
-WNS at SS (ps)             0                 -0.3
-TNS at SS (ps)             0                 -0.3
-Global route overflow      not run           40 tracks on 40 edges
-Scan chains                5 of 867 to 868   16 of 1,272
+Synthesized cells          9,270             85,340
+Scan flops                 4,337             20,040
+Utilization                72.6%             62.9%
+WNS at SS (ps)             0 (+31 worst)     0 (+14 worst)
+TNS at SS (ps)             0                 0
+WNS after global route     +27               +1.4
+Global route overflow      7 tracks          56 tracks
+Track usage                44%               24%
+Scan chains                5 of 867 to 868   16 of 1,252 to 1,253
 =========================  ================  ================
 
 The top's utilization counts the cells of both levels and the register files
-over the top's core, as the plan defines it. After global routing the top's
-estimate is -19.7 ps WNS and -85 ps TNS, all on the lane clock, and the
-routes use 24% of the tracks. The overflow sits over the south macro row near
-x = 120 um, where only M5 and M6 cross the macros, and every such edge still
-has free tracks.
+over the top's core, as the plan defines it. Every edge that global routing
+overflows still has free tracks. The top's overflow sits over the south macro
+row, where only M5 and M6 cross the macros; the band's is on M3 and M5.
 
 Causes and fixes
 ----------------
@@ -57,8 +57,11 @@ cover so that the timer still saw it with ``test_mode`` at 0; the functional
 constraints now cut the raw resets' setup paths through the synchronizers'
 outputs, and the paths that remain meet with 107 ps to spare.
 
-Setup repair after legalization took the lane clock from -50 ps to -0.3 ps,
-with no growth in cell area.
+Setup repair after legalization took the lane clock from -50 ps to +14 ps,
+with no growth in cell area. Timing-driven placement had also put a switched
+inverter between ``scan_en`` and the band before the strip buffers were made;
+the ports are now buffered before the first placement, and the floorplan check
+traces every band pin to its port.
 
 Power grid
 ----------
@@ -85,9 +88,9 @@ y = 34 um), where the rows end just short of the channel's eastern M5 strap.
 Open
 ----
 
-* Each lane-clock chain holds 1,272 flops against the plan's limit of about
-  1,000. The ports hold 20,352 flops, and the sixteen ``scan_in_tl`` chains
-  cannot carry them within the limit; the floorplan check reports it.
+* Each lane-clock chain holds 1,253 flops against the plan's limit of about
+  1,000. The ports hold 20,040 flops, and the sixteen ``scan_in_tl`` chains
+  cannot carry them within the limit; the floorplan check fails on it.
 * The core is 243.9 x 153.4 um against the plan's first estimate of 215 x
   134 um, because the synthesized cell area of both levels (about 16,300 um2
   with scan twins) exceeds the plan's 12,300 um2.

@@ -4,8 +4,8 @@ Runs
 =================  =========  ========  ========  ==========  ================  =====  ============
 Run                Level      Stage     WNS (ps)  TNS (ps)    Overflow          DRC    Cells (um2)
 =================  =========  ========  ========  ==========  ================  =====  ============
-first_placement    tl_aon     place     0         0           not run           --     2,322
-first_placement    top        place     -0.3      -0.3        40 tracks         --     14,708
+first_placement    tl_aon     place     0         0           7 tracks          --     2,324
+first_placement    top        place     0         0           56 tracks         --     14,445
 =================  =========  ========  ========  ==========  ================  =====  ============
 
 Timing is at the slow corner from the placement estimate; hold is not judged
