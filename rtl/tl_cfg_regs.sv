@@ -57,7 +57,7 @@ module tl_cfg_regs
   logic hold;
   logic unused_bits;
 
-  // decode, address and data are held by the host until the acknowledge
+  // the host holds address and data until the acknowledge, so they are decoded unregistered
   assign port = cfg_addr[9:8];
   assign path = cfg_addr[7:2];
   assign port_select = 4'b0001 << port;
