@@ -228,6 +228,11 @@ proc stitch_group {clock scope count first in_bus out_bus} {
       set in_net [odb::dbNet_create [ord::get_db_block] [$head getName]]
       $head connect $in_net
     }
+    # the chain starts behind the port's buffer
+    set loads [$in_net getITerms]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] findITerm Y] ne "NULL"} {
+      set in_net [net_of_output [[lindex $loads 0] getInst] Y]
+    }
     set previous $in_net
     foreach flop $flops {
       set si [$flop findITerm SI]

@@ -61,7 +61,9 @@ Setup repair after legalization took the lane clock from -50 ps to +14 ps,
 with no growth in cell area. Timing-driven placement had also put a switched
 inverter between ``scan_en`` and the band before the strip buffers were made;
 the ports are now buffered before the first placement, and the floorplan check
-traces every band pin to its port.
+traces every band pin to its port. As the specification's floorplan asks, the
+strip holds the buffers of every west-edge pin and of the register port, 596
+in all, the lane inputs' buffers among them.
 
 Power grid
 ----------
