@@ -36,8 +36,9 @@ foreach key [dict keys $register_files] {
 # each pair: the west macro turned to face east, the channel, the east macro facing west;
 # rows are flush with the north and south core edges, on the M4 track grid
 if {[dict size $register_files] > 0} {
-  set macro_width 8.36
-  set macro_height 33.6
+  set register_file [[ord::get_db] findMaster fakeregfile_128x64]
+  set macro_width [expr {double([$register_file getWidth]) / $dbu}]
+  set macro_height [expr {double([$register_file getHeight]) / $dbu}]
   foreach {row slots} $macro_rows {
     if {$row eq "north"} {
       set y [expr {$core_ury - $macro_height}]
@@ -163,6 +164,8 @@ proc place_pin_row {edge layer_name span patterns} {
   }
 }
 
+# every pin moves from its centre onto the edge, and says so
+suppress_message PPL 70
 foreach row $pin_plan {
   lassign $row edge layer span
   place_pin_row $edge $layer $span [lrange $row 3 end]
