@@ -54,19 +54,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
 
+# reset_sync clears its two stages asynchronously and releases them on the lane clock. Every register takes the
+# synchronized reset at its data pin, because the kit's scan flops have no asynchronous reset, and clock_gate opens
+# on it, so the structural reset check, which traces the assertion through the stages' clear pins, finds the raw pin
+# at every register. The release is timed as an ordinary path of the lane clock.
 [[crossing]]
-scheme = "reset"
-from = ["rst_tl_n", "rst_cfg_n"]
-modes = ["func", "pdown"]
-reason = "the reset pins, asserted asynchronously and released through reset_sync in each domain"
+scheme = "other"
+from = ["rst_tl_n", "u_aon.sw_rst_n"]
+reason = "asserted asynchronously through reset_sync's clear pins and released on the lane clock; the switched reset joins the pin's through an AND gate ahead of reset_sync; in test mode reset_sync passes the pin straight through and the tester drives it on the shift clock"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_tl_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in test mode reset_sync passes the pins straight to the registers, and the tester drives them on the shift clocks"
+from = ["rst_cfg_n", "pwr_sw_req", "pwr_sw_good"]
+reason = "pins that only the always-on band reads; its reset synchronizer and the power request synchronizers are inside it and are judged by its own crossings check"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*"]
+to = ["u_aon.sw*_cp_ack", "u_aon.sw*_fill_req", "u_aon.sw*_st_ack", "u_aon.sw*_st_data", "u_aon.sw*_pw_idle"]
+reason = "handshake signals from the ports into the always-on band, whose synchronizers and status capture sit behind its clamps and are judged by its own crossings check"
+
+[[crossing]]
+scheme = "other"
+from = ["u_aon.ln*_tx_data", "u_aon.ln*_tx_bvalid", "u_aon.ln*_cr_valid", "u_aon.ln*_cr_sync", "u_aon.ln*_cr_hopid", "u_aon.ln*_cr_limit", "u_aon.scan_out_tl"]
+reason = "the clamps' isolation enable comes from the power controller on the register clock, and it switches only after the port has stopped and driven its lane outputs idle, so the lane pins see no change"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["pwr_sw_req", "pwr_sw_good"]
-reason = "the platform's power request and supply-good pins, asynchronous to both clocks"
+from = ["u_aon.cp*_req", "u_aon.fill*_ack", "u_aon.pw*_stop", "u_aon.st*_req"]
+gated_by = ["u_aon.sw_rst_n"]
+reason = "copy and status requests, fill acknowledgements and stop requests from the always-on band on the register clock; the first stages take the port's reset, which the switched reset joins"
+
+[[crossing]]
+scheme = "static"
+from = ["u_aon.cp*_index[5]"]
+reason = "the band ties the top bit of the copy index to 0, since at most 32 paths need five bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon.cp*_index", "u_aon.cp*_data"]
+reason = "copy index and entry, held by the band while the copy request is high and taken by the port after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon.st*_index"]
+reason = "status index, held by the band while the status request is high and taken by the port after its synchronized request"
