@@ -26,6 +26,8 @@ module tx_credit
   logic [7:0] grant_limit_q;
   logic [PATHS-1:0] match;
   logic [PATHS-1:0] match_q;
+  logic [PATHS-1:0] match_delayed_q;
+  logic [PATHS-1:0] changed_q;
   logic match_sync_q;
   logic [7:0] match_limit_q;
 
@@ -54,12 +56,18 @@ module tx_credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       match_q <= '0;
-      credit_changed <= '0;
+      match_delayed_q <= '0;
+      changed_q <= '0;
     end else begin
       match_q <= match;
-      credit_changed <= match_q;
+      match_delayed_q <= match_q;
+      changed_q <= match_q | match_delayed_q;
     end
   end
+
+  // the scheduler checks a pick one cycle ahead against credit_ok, which lags the state by a
+  // cycle, so a grant taken in any of those three cycles holds the pick back
+  assign credit_changed = match_q | changed_q;
 
   always_ff @(posedge clk) begin
     match_sync_q <= grant_sync_q;
@@ -74,12 +82,17 @@ module tx_credit
     logic synced_q;
     logic pick;
     logic clear;
+    logic [7:0] sent_plus;
     logic [7:0] sent_next;
+    logic sent_next_zero;
     logic [7:0] credit;
 
+    // the pick arrives late, so it only selects between precomputed values
     assign pick = pick_valid && pick_path[p];
     assign clear = clear_apply && clear_path[p];
-    assign sent_next = sent_q + {7'd0, pick};
+    assign sent_plus = sent_q + 8'd1;
+    assign sent_next = pick ? sent_plus : sent_q;
+    assign sent_next_zero = pick ? (sent_q == 8'hff) : (sent_q == 8'h00);
 
     clock_gate u_gate (
       .clk(clk),
@@ -95,7 +108,7 @@ module tx_credit
         sent_q <= '0;
         synced_q <= 1'b0;
       end else if (match_q[p] && match_sync_q) begin
-        if (!synced_q || sent_next == 8'd0) begin
+        if (!synced_q || sent_next_zero) begin
           partner_limit_q <= match_limit_q;
           sent_q <= '0;
           synced_q <= 1'b1;
@@ -112,7 +125,14 @@ module tx_credit
     end
 
     assign credit = partner_limit_q - sent_q;
-    assign credit_ok[p] = synced_q && credit[7:4] == 4'd0 && credit[3:0] != 4'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_ok[p] <= 1'b0;
+      end else begin
+        credit_ok[p] <= synced_q && credit[7:4] == 4'd0 && credit[3:0] != 4'd0;
+      end
+    end
   end
 
 endmodule

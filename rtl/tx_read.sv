@@ -25,7 +25,7 @@ module tx_read
   output logic        busy
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
 
   logic cur_valid_q;
   logic [2:0] cur_slot_q;
@@ -165,8 +165,12 @@ module tx_read
       used_q <= '0;
       half_q <= 1'b0;
     end else begin
-      write_ptr_q <= write_ptr_q + {1'b0, pipe_valid_q[1]};
-      read_ptr_q <= read_ptr_q + {1'b0, pop};
+      if (pipe_valid_q[1]) begin
+        write_ptr_q <= (write_ptr_q == 2'(DEPTH - 1)) ? 2'd0 : write_ptr_q + 2'd1;
+      end
+      if (pop) begin
+        read_ptr_q <= (read_ptr_q == 2'(DEPTH - 1)) ? 2'd0 : read_ptr_q + 2'd1;
+      end
       count_q <= count_q + {2'd0, pipe_valid_q[1]} - {2'd0, pop};
       used_q <= used_q + {2'd0, issue} - {2'd0, pop};
       if (word_valid) begin

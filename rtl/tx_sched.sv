@@ -40,7 +40,7 @@ module tx_sched
 );
 
   logic [PATHS-1:0] path_valid;
-  logic [7:0] priority_onehot [PATHS];
+  logic [2:0] path_priority [PATHS];
   logic [3:0] weight [PATHS];
 
   logic [TX_SLOTS-1:0] used_q;
@@ -52,33 +52,30 @@ module tx_sched
   logic [PATHS-1:0] has_packet;
   logic [PATHS-1:0] eligible_q;
 
-  logic [3:0] stage_q;
+  logic [5:0] stage_q;
   logic start;
   logic [7:0] level_any;
   logic [7:0] level_any_q;
-  logic [PATHS-1:0] eligible_s_q;
-  logic [7:0] best;
+  logic [2:0] best;
   logic [PATHS-1:0] candidate;
   logic [PATHS-1:0] counted;
-  logic [PATHS-1:0] candidate_q;
-  logic [PATHS-1:0] counted_q;
-  logic any_counted_q;
-  logic [7:0] best_q;
-  logic [PATHS-1:0] request;
+  logic [PATHS-1:0] request_q;
   logic [PATHS-1:0] request_above;
+  logic [PATHS-1:0] first_above_q;
+  logic [PATHS-1:0] first_any_q;
+  logic above_any_q;
   logic [PATHS-1:0] winner;
   logic [PATHS-1:0] pick_q;
-  logic [PATH_W-1:0] pick_index;
-  logic [PATH_W-1:0] pick_index_q;
   logic reload_q;
-  logic [7:0] level_q;
+  logic [2:0] level_q;
   logic [PATHS-1:0] above_q;
   logic [3:0] count_q [PATHS];
 
   logic [TX_SLOTS-1:0] slot_match;
   logic [TX_SLOTS-1:0] oldest;
-  logic found;
-  logic verified;
+  logic [TX_SLOTS-1:0] oldest_q;
+  logic found_q;
+  logic verified_q;
   logic commit;
   logic [2:0] oldest_slot;
   logic [7:0] oldest_length;
@@ -109,7 +106,7 @@ module tx_sched
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
       path_valid[p] = path_table[p*ENTRY_W + E_VALID];
-      priority_onehot[p] = 8'd1 << path_table[p*ENTRY_W + E_PRIORITY_LSB +: 3];
+      path_priority[p] = path_table[p*ENTRY_W + E_PRIORITY_LSB +: 3];
       weight[p] = path_table[p*ENTRY_W + E_WEIGHT_LSB +: 4];
     end
   end
@@ -138,7 +135,7 @@ module tx_sched
         if (queue_valid && queue_slot == 3'(i)) begin
           queued_q[i] <= 1'b1;
         end
-        if ((commit && oldest[i]) || (clear_apply && clear_match[i])) begin
+        if ((commit && oldest_q[i]) || (clear_apply && clear_match[i])) begin
           queued_q[i] <= 1'b0;
         end
       end
@@ -176,14 +173,14 @@ module tx_sched
     end
   end
 
-  // one pick at a time: T3, T4a, T4b, commit, then a cycle for the state to settle
-  assign start = stage_q == 4'd0 && !desc_valid && enable && !stop && !clear_busy && (|eligible_q);
+  // one pick at a time: T3, T4a, T4b, slot lookup, commit, then two cycles for the eligibility to catch up
+  assign start = stage_q == 6'd0 && !desc_valid && enable && !stop && !clear_busy && (|eligible_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_q <= '0;
     end else begin
-      stage_q <= {stage_q[2:0], start};
+      stage_q <= {stage_q[4:0], start};
     end
   end
 
@@ -192,7 +189,7 @@ module tx_sched
     for (int l = 0; l < 8; l++) begin
       level_any[l] = 1'b0;
       for (int p = 0; p < PATHS; p++) begin
-        level_any[l] = level_any[l] || (eligible_q[p] && priority_onehot[p][l]);
+        level_any[l] = level_any[l] || (eligible_q[p] && path_priority[p] == 3'(l));
       end
     end
   end
@@ -200,57 +197,53 @@ module tx_sched
   always_ff @(posedge clk) begin
     if (start) begin
       level_any_q <= level_any;
-      eligible_s_q <= eligible_q;
     end
   end
 
-  // T4a: best priority and its paths with weight left
-  assign best = level_any_q & ~(level_any_q << 1) & ~(level_any_q << 2) & ~(level_any_q << 3)
-              & ~(level_any_q << 4) & ~(level_any_q << 5) & ~(level_any_q << 6) & ~(level_any_q << 7);
-
+  // T4a: paths of the best priority, those with weight left if any
   always_comb begin
+    best = '0;
+    for (int l = 7; l >= 0; l--) begin
+      if (level_any_q[l]) begin
+        best = 3'(l);
+      end
+    end
     for (int p = 0; p < PATHS; p++) begin
-      candidate[p] = eligible_s_q[p] && (|(priority_onehot[p] & best));
+      candidate[p] = eligible_q[p] && path_priority[p] == best;
       counted[p] = candidate[p] && count_q[p] != 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_q[0]) begin
-      candidate_q <= candidate;
-      counted_q <= counted;
-      any_counted_q <= |counted;
-      best_q <= best;
+      request_q <= (|counted) ? counted : candidate;
+      reload_q <= !(|counted);
+      level_q <= best;
     end
   end
 
   // T4b: round robin from the path after the last pick
-  assign request = any_counted_q ? counted_q : candidate_q;
-  assign request_above = request & above_q;
-  assign winner = (|request_above) ? first_one(request_above) : first_one(request);
-
-  always_comb begin
-    pick_index = '0;
-    for (int p = 0; p < PATHS; p++) begin
-      if (winner[p]) begin
-        pick_index = pick_index | PATH_W'(p);
-      end
-    end
-  end
+  assign request_above = request_q & above_q;
 
   always_ff @(posedge clk) begin
     if (stage_q[1]) begin
-      pick_q <= winner;
-      pick_index_q <= pick_index;
-      reload_q <= !any_counted_q;
-      level_q <= best_q;
+      first_above_q <= first_one(request_above);
+      first_any_q <= first_one(request_q);
+      above_any_q <= |request_above;
     end
   end
 
-  // commit: oldest queued slot of the path, credit still good
+  assign winner = above_any_q ? first_above_q : first_any_q;
+
+  // oldest queued slot of the picked path
   always_comb begin
     for (int i = 0; i < TX_SLOTS; i++) begin
-      slot_match[i] = queued_q[i] && slot_path_q[i] == pick_index_q;
+      slot_match[i] = 1'b0;
+      for (int p = 0; p < PATHS; p++) begin
+        if (slot_path_q[i] == PATH_W'(p)) begin
+          slot_match[i] = queued_q[i] && winner[p];
+        end
+      end
     end
     for (int i = 0; i < TX_SLOTS; i++) begin
       oldest[i] = slot_match[i];
@@ -270,9 +263,20 @@ module tx_sched
     end
   end
 
-  assign found = |slot_match;
-  assign verified = |(pick_q & eligible_q & ~credit_changed);
-  assign commit = stage_q[2] && found && verified && enable && !stop && !clear_busy;
+  // the descriptor is free while a pick is under way, so it is loaded before the commit
+  always_ff @(posedge clk) begin
+    if (stage_q[2]) begin
+      pick_q <= winner;
+      verified_q <= |(winner & eligible_q & ~credit_changed);
+      oldest_q <= oldest;
+      found_q <= |slot_match;
+      desc_slot <= oldest_slot;
+      desc_length <= oldest_length;
+    end
+  end
+
+  // commit if the path was still eligible and no grant has changed its credit since
+  assign commit = stage_q[3] && found_q && verified_q && enable && !stop && !clear_busy;
   assign pick_valid = commit;
   assign pick_path = pick_q;
 
@@ -283,13 +287,6 @@ module tx_sched
       desc_valid <= 1'b1;
     end else if (desc_take) begin
       desc_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      desc_slot <= oldest_slot;
-      desc_length <= oldest_length;
     end
   end
 
@@ -306,7 +303,7 @@ module tx_sched
     for (int p = 0; p < PATHS; p++) begin
       if (!rst_n || (clear_apply && clear_path[p])) begin
         count_q[p] <= '0;
-      end else if (commit && reload_q && (|(priority_onehot[p] & level_q))) begin
+      end else if (commit && reload_q && path_priority[p] == level_q) begin
         count_q[p] <= ((weight[p] == 4'd0) ? 4'd1 : weight[p]) - {3'd0, pick_q[p]};
       end else if (commit && pick_q[p] && count_q[p] != 4'd0) begin
         count_q[p] <= count_q[p] - 4'd1;
