@@ -59,7 +59,6 @@ module tl_tx
   logic [PATHS-1:0] credit_changed;
   logic pick_valid;
   logic [PATHS-1:0] pick_path;
-  logic clear_apply;
   logic [PATHS-1:0] clear_path;
 
   logic desc_valid;
@@ -83,6 +82,8 @@ module tl_tx
     .enable(enable),
     .stop(stop),
     .path_table(path_table),
+    .clear_valid(clear_valid),
+    .clear_index(clear_index),
     .ad_tx_valid(ad_tx_valid),
     .ad_tx_ready(ad_tx_ready),
     .ad_tx_data(ad_tx_data),
@@ -145,7 +146,6 @@ module tl_tx
     .ln_cg_limit(ln_cg_limit),
     .pick_valid(pick_valid),
     .pick_path(pick_path),
-    .clear_apply(clear_apply),
     .clear_path(clear_path),
     .credit_ok(credit_ok),
     .credit_changed(credit_changed)
@@ -173,7 +173,6 @@ module tl_tx
     .credit_changed(credit_changed),
     .pick_valid(pick_valid),
     .pick_path(pick_path),
-    .clear_apply(clear_apply),
     .clear_path(clear_path),
     .clear_valid(clear_valid),
     .clear_index(clear_index),

@@ -13,7 +13,6 @@ module tx_credit
 
   input  logic        pick_valid,
   input  logic [PATHS-1:0] pick_path,
-  input  logic        clear_apply,
   input  logic [PATHS-1:0] clear_path,
 
   output logic [PATHS-1:0] credit_ok,
@@ -89,7 +88,7 @@ module tx_credit
 
     // the pick arrives late, so it only selects between precomputed values
     assign pick = pick_valid && pick_path[p];
-    assign clear = clear_apply && clear_path[p];
+    assign clear = clear_path[p];
     assign sent_plus = sent_q + 8'd1;
     assign sent_next = pick ? sent_plus : sent_q;
     assign sent_next_zero = pick ? (sent_q == 8'hff) : (sent_q == 8'h00);

@@ -7,6 +7,8 @@ module tx_ingress
   input  logic        enable,
   input  logic        stop,
   input  logic [PATHS*ENTRY_W-1:0] path_table,
+  input  logic        clear_valid,
+  input  logic [PATH_W-1:0] clear_index,
 
   input  logic        ad_tx_valid,
   output logic        ad_tx_ready,
@@ -58,11 +60,13 @@ module tx_ingress
 
   logic header_q;
   logic [7:0] header_length_q;
-  logic [10:0] header_hopid_q;
+  logic [10:0] packet_hopid_q;
+  logic cleared_q;
 
-  logic [PATH_W-1:0] lookup_path;
+  logic new_valid;
+  logic [10:0] new_hopid;
+  logic packet_valid;
   logic lookup_valid;
-  logic [10:0] lookup_hopid;
   logic [2:0] new_slot;
   logic [6:0] words_before;
   logic [6:0] words_after;
@@ -114,18 +118,24 @@ module tx_ingress
   end
 
   // path lookup, by the new tag on a first word and by the packet's path after it
-  assign lookup_path = in_first_q ? in_path_q : packet_path_q;
-
   always_comb begin
-    lookup_valid = 1'b0;
-    lookup_hopid = '0;
+    new_valid = 1'b0;
+    new_hopid = '0;
+    packet_valid = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
-      if (lookup_path == PATH_W'(p)) begin
-        lookup_valid = path_table[p*ENTRY_W + E_VALID];
-        lookup_hopid = path_table[p*ENTRY_W + E_HOPID_LSB +: 11];
+      if (in_path_q == PATH_W'(p)) begin
+        new_valid = path_table[p*ENTRY_W + E_VALID];
+        new_hopid = path_table[p*ENTRY_W + E_HOPID_LSB +: 11];
+      end
+      if (packet_path_q == PATH_W'(p)) begin
+        packet_valid = path_table[p*ENTRY_W + E_VALID];
       end
     end
   end
+
+  // a clear of the path while the packet comes in counts as invalid at its last word, so the
+  // hopid taken at the first word is still the path's own
+  assign lookup_valid = in_first_q ? new_valid : packet_valid && !cleared_q;
 
   // lowest free slot
   always_comb begin
@@ -156,6 +166,14 @@ module tx_ingress
   assign length = (in_bytes_q == 2'd0) ? {words_after[5:0], 2'b00} : {words_before[5:0], in_bytes_q};
 
   always_ff @(posedge clk) begin
+    if (!rst_n || alloc_valid) begin
+      cleared_q <= 1'b0;
+    end else if (clear_valid && clear_index == packet_path_q) begin
+      cleared_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropping_q <= 1'b0;
       header_q <= 1'b0;
@@ -173,6 +191,7 @@ module tx_ingress
       packet_slot_q <= new_slot;
       packet_path_q <= in_path_q;
       packet_pdf_q <= in_pdf_q;
+      packet_hopid_q <= new_hopid;
       entry_q <= 8'(SLOT_ENTRIES) * {5'd0, new_slot} + 8'd1;
       half_q <= 1'b0;
     end else if (take_word) begin
@@ -184,13 +203,12 @@ module tx_ingress
     end
     if (header_next) begin
       header_length_q <= length;
-      header_hopid_q <= lookup_hopid;
     end
   end
 
   // header, written in the cycle after the last word
-  assign header_byte0 = {packet_pdf_q, 1'b0, header_hopid_q[10:8]};
-  assign header_byte1 = header_hopid_q[7:0];
+  assign header_byte0 = {packet_pdf_q, 1'b0, packet_hopid_q[10:8]};
+  assign header_byte1 = packet_hopid_q[7:0];
   assign header_word = {header_hec(header_byte0, header_byte1, header_length_q), header_length_q, header_byte1, header_byte0};
 
   assign queue_valid = header_q;

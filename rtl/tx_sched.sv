@@ -23,7 +23,6 @@ module tx_sched
   input  logic [PATHS-1:0] credit_changed,
   output logic        pick_valid,
   output logic [PATHS-1:0] pick_path,
-  output logic        clear_apply,
   output logic [PATHS-1:0] clear_path,
 
   input  logic        clear_valid,
@@ -81,6 +80,7 @@ module tx_sched
   logic [7:0] oldest_length;
 
   logic [2:0] clear_stage_q;
+  logic clear_apply;
   logic clear_busy;
   logic [PATH_W-1:0] clear_index_q;
   logic [TX_SLOTS-1:0] clear_match;
@@ -301,7 +301,7 @@ module tx_sched
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PATHS; p++) begin
-      if (!rst_n || (clear_apply && clear_path[p])) begin
+      if (!rst_n || clear_path[p]) begin
         count_q[p] <= '0;
       end else if (commit && reload_q && path_priority[p] == level_q) begin
         count_q[p] <= ((weight[p] == 4'd0) ? 4'd1 : weight[p]) - {3'd0, pick_q[p]};
@@ -315,9 +315,14 @@ module tx_sched
   assign clear_busy = clear_valid || (|clear_stage_q);
   assign clear_apply = clear_stage_q[1];
 
-  always_comb begin
-    for (int p = 0; p < PATHS; p++) begin
-      clear_path[p] = clear_index_q == PATH_W'(p);
+  // per-path clear strobe from a flop, to keep the clear's fanout local
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_path <= '0;
+    end else begin
+      for (int p = 0; p < PATHS; p++) begin
+        clear_path[p] <= clear_stage_q[0] && clear_index_q == PATH_W'(p);
+      end
     end
   end
 
