@@ -81,17 +81,37 @@ module tx_credit
     logic synced_q;
     logic pick;
     logic clear;
-    logic [7:0] sent_plus;
-    logic [7:0] sent_next;
-    logic sent_next_zero;
+    logic [7:0] limit_next [2];
+    logic [7:0] sent_next [2];
+    logic synced_next [2];
     logic [7:0] credit;
 
-    // the pick arrives late, so it only selects between precomputed values
     assign pick = pick_valid && pick_path[p];
     assign clear = clear_path[p];
-    assign sent_plus = sent_q + 8'd1;
-    assign sent_next = pick ? sent_plus : sent_q;
-    assign sent_next_zero = pick ? (sent_q == 8'hff) : (sent_q == 8'h00);
+
+    // next state without and with a pick, which arrives late and only selects
+    for (genvar k = 0; k < 2; k++) begin : g_case
+      logic [7:0] sent_counted;
+
+      assign sent_counted = sent_q + 8'(k);
+
+      always_comb begin
+        limit_next[k] = partner_limit_q;
+        sent_next[k] = sent_counted;
+        synced_next[k] = synced_q;
+        if (match_q[p] && match_sync_q) begin
+          if (!synced_q || sent_counted == 8'd0) begin
+            limit_next[k] = match_limit_q;
+            sent_next[k] = '0;
+            synced_next[k] = 1'b1;
+          end else begin
+            synced_next[k] = 1'b0;
+          end
+        end else if (match_q[p] && synced_q) begin
+          limit_next[k] = match_limit_q;
+        end
+      end
+    end
 
     clock_gate u_gate (
       .clk(clk),
@@ -106,20 +126,10 @@ module tx_credit
         partner_limit_q <= '0;
         sent_q <= '0;
         synced_q <= 1'b0;
-      end else if (match_q[p] && match_sync_q) begin
-        if (!synced_q || sent_next_zero) begin
-          partner_limit_q <= match_limit_q;
-          sent_q <= '0;
-          synced_q <= 1'b1;
-        end else begin
-          sent_q <= sent_next;
-          synced_q <= 1'b0;
-        end
       end else begin
-        if (match_q[p] && synced_q) begin
-          partner_limit_q <= match_limit_q;
-        end
-        sent_q <= sent_next;
+        partner_limit_q <= limit_next[pick];
+        sent_q <= sent_next[pick];
+        synced_q <= synced_next[pick];
       end
     end
 

@@ -73,8 +73,7 @@ module tx_sched
   logic [TX_SLOTS-1:0] slot_match;
   logic [TX_SLOTS-1:0] oldest;
   logic [TX_SLOTS-1:0] oldest_q;
-  logic found_q;
-  logic verified_q;
+  logic commit_q;
   logic commit;
   logic [2:0] oldest_slot;
   logic [7:0] oldest_length;
@@ -267,16 +266,23 @@ module tx_sched
   always_ff @(posedge clk) begin
     if (stage_q[2]) begin
       pick_q <= winner;
-      verified_q <= |(winner & eligible_q & ~credit_changed);
       oldest_q <= oldest;
-      found_q <= |slot_match;
       desc_slot <= oldest_slot;
       desc_length <= oldest_length;
     end
   end
 
-  // commit if the path was still eligible and no grant has changed its credit since
-  assign commit = stage_q[3] && found_q && verified_q && enable && !stop && !clear_busy;
+  // commit if the path is still eligible and no grant has changed its credit since; the
+  // decision is registered so that the commit's wide fanout starts at a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_q <= 1'b0;
+    end else begin
+      commit_q <= stage_q[2] && (|slot_match) && (|(winner & eligible_q & ~credit_changed)) && enable && !stop && !clear_busy;
+    end
+  end
+
+  assign commit = commit_q;
   assign pick_valid = commit;
   assign pick_path = pick_q;
 
