@@ -11,6 +11,10 @@ const
   -- has seen it low
   RULES: 5;
 
+  -- faults allowed, a sum of: 1 port reset, 2 power-down and power-up,
+  -- 4 band reset
+  FAULTS: 7;
+
   -- 0: none, 1: a clear merges with a later write, 2: fill_ack with a send
   -- in flight, 3: clear_pending kept while isolated, 4: a write to the entry
   -- in flight leaves its dirty bit clear
@@ -144,7 +148,7 @@ end;
 
 ruleset i: entry_index_t; v: boolean; r: field_t do
   rule "host writes"
-    !host.pending
+    !host.pending & !calm
   ==>
   begin
     host.pending := true;
@@ -267,6 +271,13 @@ begin
   end;
 end;
 
+rule "port sees cp_req low"
+  port_alive() & !armed & !cp_req & !port_cp_req
+==>
+begin
+  armed := true;
+end;
+
 rule "port synchronizes fill_ack"
   port_alive() & port_fill_ack != fill_ack
 ==>
@@ -315,14 +326,14 @@ end;
 -- resets and power
 
 rule "port reset"
-  !calm & port_alive()
+  (FAULTS / 1) % 2 = 1 & !calm & port_alive()
 ==>
 begin
   reset_port();
 end;
 
 rule "power-down"
-  !calm & power = ON
+  (FAULTS / 2) % 2 = 1 & !calm & power = ON
 ==>
 begin
   isolate();
@@ -337,7 +348,7 @@ begin
 end;
 
 rule "power-up"
-  !calm & power = OFF
+  (FAULTS / 2) % 2 = 1 & !calm & power = OFF
 ==>
 begin
   power := UP;
@@ -352,7 +363,7 @@ begin
 end;
 
 rule "band reset"
-  !calm
+  (FAULTS / 4) % 2 = 1 & !calm
 ==>
 begin
   reset_band();

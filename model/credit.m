@@ -278,7 +278,7 @@ end;
 
 ruleset p: path_t do
   rule "offer packet"
-    !offered[p]
+    !offered[p] & !calm
   ==>
   begin
     offered[p] := true;

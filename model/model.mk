@@ -12,10 +12,13 @@ model:
 
 # the specified rules and deliberately broken variants, each of which must fail
 model-bad:
-	$(MODEL_CHECK) fail $(MODEL_OUT) credit_specified credit RULES=0
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_specified credit RULES=0 FAULTS=0
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_specified_transmitter_reset credit RULES=0 FAULTS=1 QUIET_SYNC=1
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_specified_transmitter_clear credit RULES=0 FAULTS=4 QUIET_SYNC=1
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_specified_receiver_reset credit RULES=0 FAULTS=2 QUIET_SYNC=1
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_specified_receiver_clear credit RULES=0 FAULTS=8 QUIET_SYNC=1
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_specified_lost_packet credit RULES=0 FAULTS=16 QUIET_SYNC=1
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_specified_grant_faults credit RULES=0 FAULTS=32
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_break_limit credit BREAK=1
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_break_unsynced credit BREAK=2
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_break_no_count credit BREAK=3
@@ -27,5 +30,5 @@ model-bad:
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified_armed copy RULES=1
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_break_merge copy BREAK=1
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_break_fill copy BREAK=2
-	$(MODEL_CHECK) fail $(MODEL_OUT) copy_break_isolated copy BREAK=3
+	$(MODEL_CHECK) fail $(MODEL_OUT) copy_break_isolated copy BREAK=3 FAULTS=2 ENTRIES=1
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_break_dirty copy BREAK=4
