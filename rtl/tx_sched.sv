@@ -54,7 +54,7 @@ module tx_sched
   logic [5:0] stage_q;
   logic start;
   logic [7:0] level_any;
-  logic [7:0] level_any_q;
+  logic [2:0] best_q;
   logic [2:0] best;
   logic [PATHS-1:0] candidate;
   logic [PATHS-1:0] counted;
@@ -66,7 +66,6 @@ module tx_sched
   logic [PATHS-1:0] winner;
   logic [PATHS-1:0] pick_q;
   logic reload_q;
-  logic [2:0] level_q;
   logic [PATHS-1:0] above_q;
   logic [3:0] count_q [PATHS];
 
@@ -183,7 +182,7 @@ module tx_sched
     end
   end
 
-  // T3: priorities present among the eligible paths
+  // T3: best priority among the eligible paths
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       level_any[l] = 1'b0;
@@ -191,24 +190,24 @@ module tx_sched
         level_any[l] = level_any[l] || (eligible_q[p] && path_priority[p] == 3'(l));
       end
     end
+    best = '0;
+    for (int l = 7; l >= 0; l--) begin
+      if (level_any[l]) begin
+        best = 3'(l);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      level_any_q <= level_any;
+      best_q <= best;
     end
   end
 
   // T4a: paths of the best priority, those with weight left if any
   always_comb begin
-    best = '0;
-    for (int l = 7; l >= 0; l--) begin
-      if (level_any_q[l]) begin
-        best = 3'(l);
-      end
-    end
     for (int p = 0; p < PATHS; p++) begin
-      candidate[p] = eligible_q[p] && path_priority[p] == best;
+      candidate[p] = eligible_q[p] && path_priority[p] == best_q;
       counted[p] = candidate[p] && count_q[p] != 4'd0;
     end
   end
@@ -217,7 +216,6 @@ module tx_sched
     if (stage_q[0]) begin
       request_q <= (|counted) ? counted : candidate;
       reload_q <= !(|counted);
-      level_q <= best;
     end
   end
 
@@ -309,7 +307,7 @@ module tx_sched
     for (int p = 0; p < PATHS; p++) begin
       if (!rst_n || clear_path[p]) begin
         count_q[p] <= '0;
-      end else if (commit && reload_q && path_priority[p] == level_q) begin
+      end else if (commit && reload_q && path_priority[p] == best_q) begin
         count_q[p] <= ((weight[p] == 4'd0) ? 4'd1 : weight[p]) - {3'd0, pick_q[p]};
       end else if (commit && pick_q[p] && count_q[p] != 4'd0) begin
         count_q[p] <= count_q[p] - 4'd1;
