@@ -11,6 +11,9 @@ const
   -- has seen it low
   RULES: 5;
 
+  -- 0: a cp_ack at an idle engine is not flagged, to see what it leads to
+  ACK_CHECK: 1;
+
   -- faults allowed, a sum of: 1 port reset, 2 power-down and power-up,
   -- 4 band reset
   FAULTS: 7;
@@ -231,7 +234,7 @@ rule "band synchronizes cp_ack"
 ==>
 begin
   band_cp_ack := cp_ack & !isolated();
-  assert engine != IDLE | !band_cp_ack "cp_ack without a request";
+  assert engine != IDLE | !band_cp_ack | ACK_CHECK = 0 "cp_ack without a request";
 end;
 
 rule "band synchronizes fill_req"

@@ -27,6 +27,7 @@ model-bad:
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_break_overrun credit BREAK=6
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified copy RULES=0
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified_fill_hold copy RULES=4
+	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified_merged_clear copy RULES=4 ACK_CHECK=0
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified_armed copy RULES=1
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_break_merge copy BREAK=1
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_break_fill copy BREAK=2
