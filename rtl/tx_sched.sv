@@ -51,7 +51,7 @@ module tx_sched
   logic [PATHS-1:0] has_packet;
   logic [PATHS-1:0] eligible_q;
 
-  logic [5:0] stage_q;
+  logic [6:0] stage_q;
   logic start;
   logic [7:0] level_any;
   logic [2:0] best_q;
@@ -65,6 +65,8 @@ module tx_sched
   logic above_any_q;
   logic [PATHS-1:0] winner;
   logic [PATHS-1:0] pick_q;
+  logic [PATH_W-1:0] pick_index;
+  logic [PATH_W-1:0] pick_index_q;
   logic reload_q;
   logic [PATHS-1:0] above_q;
   logic [3:0] count_q [PATHS];
@@ -171,14 +173,15 @@ module tx_sched
     end
   end
 
-  // one pick at a time: T3, T4a, T4b, slot lookup, commit, then two cycles for the eligibility to catch up
-  assign start = stage_q == 6'd0 && !desc_valid && enable && !stop && !clear_busy && (|eligible_q);
+  // one pick at a time: T3, T4a, T4b, T4c, slot lookup, commit, then two cycles for the
+  // eligibility to catch up
+  assign start = stage_q == 7'd0 && !desc_valid && enable && !stop && !clear_busy && (|eligible_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_q <= '0;
     end else begin
-      stage_q <= {stage_q[4:0], start};
+      stage_q <= {stage_q[5:0], start};
     end
   end
 
@@ -230,17 +233,29 @@ module tx_sched
     end
   end
 
+  // T4c: the pick
   assign winner = above_any_q ? first_above_q : first_any_q;
+
+  always_comb begin
+    pick_index = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (winner[p]) begin
+        pick_index = pick_index | PATH_W'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_q[2]) begin
+      pick_q <= winner;
+      pick_index_q <= pick_index;
+    end
+  end
 
   // oldest queued slot of the picked path
   always_comb begin
     for (int i = 0; i < TX_SLOTS; i++) begin
-      slot_match[i] = 1'b0;
-      for (int p = 0; p < PATHS; p++) begin
-        if (slot_path_q[i] == PATH_W'(p)) begin
-          slot_match[i] = queued_q[i] && winner[p];
-        end
-      end
+      slot_match[i] = queued_q[i] && slot_path_q[i] == pick_index_q;
     end
     for (int i = 0; i < TX_SLOTS; i++) begin
       oldest[i] = slot_match[i];
@@ -262,8 +277,7 @@ module tx_sched
 
   // the descriptor is free while a pick is under way, so it is loaded before the commit
   always_ff @(posedge clk) begin
-    if (stage_q[2]) begin
-      pick_q <= winner;
+    if (stage_q[3]) begin
       oldest_q <= oldest;
       desc_slot <= oldest_slot;
       desc_length <= oldest_length;
@@ -276,7 +290,7 @@ module tx_sched
     if (!rst_n) begin
       commit_q <= 1'b0;
     end else begin
-      commit_q <= stage_q[2] && (|slot_match) && (|(winner & eligible_q & ~credit_changed)) && enable && !stop && !clear_busy;
+      commit_q <= stage_q[3] && (|slot_match) && (|(pick_q & eligible_q & ~credit_changed)) && enable && !stop && !clear_busy;
     end
   end
 
