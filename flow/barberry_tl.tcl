@@ -43,7 +43,7 @@ set power_net VDD_SW
 set aon_power_net VDD_AON
 set ground_net VSS
 set grid_straps {
-  M5 {width 0.12 spacing 0.6 pitch 4.32 offset 0.9}
+  M5 {width 0.312 spacing 0.408 pitch 4.32 offset 0.9}
   M6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.5}
   M7 {width 0.544 spacing 0.16 pitch 8.64 offset 2.0}
   M8 {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}

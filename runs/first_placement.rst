@@ -73,19 +73,24 @@ A first static analysis of VDD_SW on the placed top, at the slow corner's
 register files' clock pins, and without sign-off's 2.5 mW a macro), fed from
 the six VDD_SW bumps as 16 um sources:
 
-=====================================  ==========  ==========
-Grid                                   Average     Worst
-=====================================  ==========  ==========
-M8 and M9 at 1.6 um on an 8 um pitch   24.0 mV     89.1 mV
-M8 and M9 at 2.0 um on a 6 um pitch    13.8 mV     76.0 mV
-Fed over every M9 strap instead        2.5 mV      60.4 mV
-=====================================  ==========  ==========
+==========================================  ==========  ==========
+Grid                                        Average     Worst
+==========================================  ==========  ==========
+M8 and M9 at 1.6 um on an 8 um pitch        24.0 mV     89.1 mV
+M8 and M9 at 2.0 um on a 6 um pitch         13.8 mV     76.0 mV
+the same, fed over every M9 strap           2.5 mV      60.4 mV
+M5 straps at 0.312 um in place of 0.12 um   12.1 mV     39.4 mV
+the same, fed over every M9 strap           1.6 mV      21.5 mV
+==========================================  ==========  ==========
 
 Most of the average drop is spread from the sparse bumps across M8 and M9,
-so those straps were widened to the layers' 2 um limit. The worst drop stays
-nearly the same when every M9 strap is fed, so it is local: it sits among the
+so those straps were widened to the layers' 2 um limit. The worst drop stayed
+nearly the same when every M9 strap was fed, so it was local: it sat among the
 read data registers at the north end of a south-row pin channel (x = 153 um,
-y = 34 um), where the rows end just short of the channel's eastern M5 strap.
+y = 34 um). The currents there showed the M5 straps and their single
+two-cut vias to M6 carrying each channel's rails, so the M5 straps were
+widened from 0.12 to 0.312 um, which took the local part from 60 to 22 mV.
+The band, at 4 mW and fed over its own M5 pins, drops 0.10% on VDD_AON.
 
 Open
 ----
@@ -97,5 +102,6 @@ Open
   134 um, because the synthesized cell area of both levels (about 16,300 um2
   with scan twins) exceeds the plan's 12,300 um2.
 * No clock tree, hold repair or routing has been run. The grid's drop above
-  rests on guessed activity and has no sign-off power behind it; the local
-  drop in the pin channels is not mended yet.
+  rests on guessed activity and has no sign-off power behind it; at 6.3% worst
+  and 1.9% average on VDD_SW it is well over the top's 2.1% share, with only
+  six VDD_SW bumps on the 50 um grid.
