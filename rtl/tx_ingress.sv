@@ -66,6 +66,7 @@ module tx_ingress
   logic new_valid;
   logic [10:0] new_hopid;
   logic packet_valid;
+  logic packet_valid_q;
   logic lookup_valid;
   logic [2:0] new_slot;
   logic [6:0] words_before;
@@ -134,8 +135,12 @@ module tx_ingress
   end
 
   // a clear of the path while the packet comes in counts as invalid at its last word, so the
-  // hopid taken at the first word is still the path's own
-  assign lookup_valid = in_first_q ? new_valid : packet_valid && !cleared_q;
+  // hopid taken at the first word is still the path's own and a registered valid is enough
+  always_ff @(posedge clk) begin
+    packet_valid_q <= packet_valid;
+  end
+
+  assign lookup_valid = in_first_q ? new_valid : packet_valid_q && !cleared_q;
 
   // lowest free slot
   always_comb begin
