@@ -73,7 +73,7 @@ module tx_credit
     match_limit_q <= grant_limit_q;
   end
 
-  // per-path limit, sent count and sync; a pick in the same cycle counts before the grant
+  // per-path limit, sent count and sync, with a pick counted before a grant of the same cycle
   for (genvar p = 0; p < PATHS; p++) begin : g_path
     logic path_clk;
     logic [7:0] partner_limit_q;

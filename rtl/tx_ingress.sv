@@ -190,7 +190,7 @@ module tx_ingress
     end
   end
 
-  // packet state; payload word k goes to slot word k + 1
+  // packet state, payload word k at slot word k + 1
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       packet_slot_q <= new_slot;

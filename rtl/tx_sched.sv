@@ -284,8 +284,8 @@ module tx_sched
     end
   end
 
-  // commit if the path is still eligible and no grant has changed its credit since; the
-  // decision is registered so that the commit's wide fanout starts at a flop
+  // commit if the path is still eligible and no grant has changed its credit since, decided a
+  // cycle early so that the commit's wide fanout starts at a flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_q <= 1'b0;
@@ -329,7 +329,7 @@ module tx_sched
     end
   end
 
-  // clear: wait two cycles so that a packet passed at its last word is queued, then drop
+  // the clear waits two cycles, so that a packet passed at its last word is queued before the drop
   assign clear_busy = clear_valid || (|clear_stage_q);
   assign clear_apply = clear_stage_q[1];
 
