@@ -8,7 +8,7 @@
 FLOW_LEVELS := tl_aon barberry_tl
 FLOW_STAGES := 2_floorplan 3_pdn 4_place
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
 
 CI_PLACED_tl_aon := $(BUILD)/tl_aon/4_place.def
 CI_PLACED_barberry_tl := $(BUILD)/barberry_tl/4_place.def
