@@ -137,7 +137,7 @@ module tx_ingress
   // a clear of the path while the packet comes in counts as invalid at its last word, so the
   // hopid taken at the first word is still the path's own and a registered valid is enough
   always_ff @(posedge clk) begin
-    packet_valid_q <= packet_valid;
+    packet_valid_q <= alloc_valid ? new_valid : packet_valid;
   end
 
   assign lookup_valid = in_first_q ? new_valid : packet_valid_q && !cleared_q;
