@@ -12,8 +12,8 @@ module barberry_tl (
   // test
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [15:0] scan_in_tl,
-  output logic [15:0] scan_out_tl,
+  input  logic [19:0] scan_in_tl,
+  output logic [19:0] scan_out_tl,
   input  logic [4:0]  scan_in_cfg,
   output logic [4:0]  scan_out_cfg,
 
@@ -235,7 +235,7 @@ module barberry_tl (
   logic        pw3_stop;
 
   logic sw_rst_n;
-  logic [15:0] sw_scan_out_tl;
+  logic [19:0] sw_scan_out_tl;
 
   // ports, north to south
   tl_port u_port0 (
@@ -244,8 +244,8 @@ module barberry_tl (
     .sw_rst_n(sw_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in_tl[3:0]),
-    .scan_out(sw_scan_out_tl[3:0]),
+    .scan_in(scan_in_tl[4:0]),
+    .scan_out(sw_scan_out_tl[4:0]),
     .ln_rx_data(ln0_rx_data),
     .ln_rx_bvalid(ln0_rx_bvalid),
     .ln_rx_mark(ln0_rx_mark),
@@ -294,8 +294,8 @@ module barberry_tl (
     .sw_rst_n(sw_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in_tl[7:4]),
-    .scan_out(sw_scan_out_tl[7:4]),
+    .scan_in(scan_in_tl[9:5]),
+    .scan_out(sw_scan_out_tl[9:5]),
     .ln_rx_data(ln1_rx_data),
     .ln_rx_bvalid(ln1_rx_bvalid),
     .ln_rx_mark(ln1_rx_mark),
@@ -344,8 +344,8 @@ module barberry_tl (
     .sw_rst_n(sw_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in_tl[11:8]),
-    .scan_out(sw_scan_out_tl[11:8]),
+    .scan_in(scan_in_tl[14:10]),
+    .scan_out(sw_scan_out_tl[14:10]),
     .ln_rx_data(ln2_rx_data),
     .ln_rx_bvalid(ln2_rx_bvalid),
     .ln_rx_mark(ln2_rx_mark),
@@ -394,8 +394,8 @@ module barberry_tl (
     .sw_rst_n(sw_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in_tl[15:12]),
-    .scan_out(sw_scan_out_tl[15:12]),
+    .scan_in(scan_in_tl[19:15]),
+    .scan_out(sw_scan_out_tl[19:15]),
     .ln_rx_data(ln3_rx_data),
     .ln_rx_bvalid(ln3_rx_bvalid),
     .ln_rx_mark(ln3_rx_mark),

@@ -23,8 +23,8 @@ module tl_aon
 
   // switched domain reset and scan outputs
   output logic        sw_rst_n,
-  input  logic [15:0] sw_scan_out_tl,
-  output logic [15:0] scan_out_tl,
+  input  logic [19:0] sw_scan_out_tl,
+  output logic [19:0] scan_out_tl,
 
   // port 0, from the switched domain
   input  logic [31:0] sw0_ln_tx_data,
@@ -307,7 +307,7 @@ module tl_aon
 
   // switched scan outputs
   iso_clamp #(
-    .WIDTH(16),
+    .WIDTH(20),
     .VALUE(1'b0)
   ) u_clamp_scan (
     .iso(iso),

@@ -1,7 +1,7 @@
 package tl_pkg;
 
   // paths per port, set once from the first synthesis
-  localparam int PATHS = 32;
+  localparam int PATHS = 23;
 
   localparam int PATH_W = 6;
   localparam int ENTRY_W = 29;

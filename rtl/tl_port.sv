@@ -6,8 +6,8 @@ module tl_port
   input  logic        sw_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out,
+  input  logic [4:0]  scan_in,
+  output logic [4:0]  scan_out,
 
   // lanes, receive
   input  logic [31:0] ln_rx_data,
