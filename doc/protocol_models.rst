@@ -135,8 +135,8 @@ liveness pass. The two-path run therefore checks safety alone, at share 1 and
 modulus 4, where packets and grants of both paths still share the channels
 and the slots.
 
-Decisions made in writing the model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Credit model decisions
+~~~~~~~~~~~~~~~~~~~~~~
 
 - Every grant carries sync = not ``seen``. The specified rules give the sync
   value only for the resend and the first sync.
@@ -148,8 +148,8 @@ Decisions made in writing the model
   that T's sent count is 0. The protocol uses only differences of counts, so
   this keeps the meaning and cuts the states by M.
 
-Specified rules: findings
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Findings with the specified credit rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the specified rules the model fails with no fault at all. Each fault
 type, run alone, fails in its own way. To see the faults other than the first
@@ -337,8 +337,8 @@ dirty bit.
      - liveness, once faults stop: no write is pending, and the port is off or
        running with no dirty entry and the engine idle
 
-Decisions made in writing the model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Copy model decisions
+~~~~~~~~~~~~~~~~~~~~
 
 - An abandoned send (isolation, or the time-out below) drops ``cp_req`` and
   waits for the synchronized ``cp_ack`` to be low before the engine is idle.
@@ -346,8 +346,8 @@ Decisions made in writing the model
   yet seen ``cp_req`` fall samples them.
 - ``clear_pending`` is not set by a clear written while the port is isolated.
 
-Specified rules: findings
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Findings with the specified copy rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Counterexamples of the specified copy rules
    :header-rows: 1
@@ -429,12 +429,12 @@ Runs
      - 2 paths, share 1, modulus 4, no progress check
      - 1,959,214
      - 23,088,888
-     - 36 s
+     - 42 s
    * - ``copy``
      - 2 entries
      - 5,768,836
      - 33,916,055
-     - 152 s
+     - 158 s
 
 Each failing variant stops at its first error. The states explored before it
 vary from run to run with the thread timing.
@@ -450,7 +450,7 @@ vary from run to run with the thread timing.
    * - ``credit_specified``
      - specified rules, no fault
      - credit never exceeds the share (CR1)
-     - 482
+     - 746
    * - ``credit_specified_transmitter_reset``
      - specified rules, T reset only
      - liveness (CR2)
@@ -462,11 +462,11 @@ vary from run to run with the thread timing.
    * - ``credit_specified_receiver_reset``
      - specified rules, R reset only
      - credit never exceeds the share (CR3)
-     - 5,464
+     - 5,925
    * - ``credit_specified_receiver_clear``
      - specified rules, R path change only
      - credit never exceeds the share (CR5)
-     - 5,957
+     - 4,477
    * - ``credit_specified_lost_packet``
      - specified rules, lost packets only
      - liveness (CR4)
@@ -474,15 +474,15 @@ vary from run to run with the thread timing.
    * - ``credit_specified_grant_faults``
      - specified rules, lost and repeated grants only
      - credit never exceeds the share (CR6)
-     - 263
+     - 195
    * - ``credit_break_limit``
      - R sets L = S + share, ignoring O
      - credit never exceeds the share
-     - 20,971
+     - 8,680
    * - ``credit_break_unsynced``
      - an unsynced T takes any grant
      - credit never exceeds the share
-     - 570
+     - 1,850
    * - ``credit_break_no_count``
      - no count message while synced
      - liveness
@@ -490,39 +490,39 @@ vary from run to run with the thread timing.
    * - ``credit_break_slots``
      - one slot fewer than the shares
      - no free slot
-     - 1,870
+     - 9,293
    * - ``credit_break_order``
      - the lanes swap two items
      - order within a path
-     - 4,764
+     - 13,886
    * - ``credit_break_overrun``
      - T sends one packet beyond its credit
      - share full at R3
-     - 20,118
+     - 23,470
    * - ``copy_specified``
      - specified rules
      - unexpected acknowledge (CP1)
-     - 134,308
+     - 69,368
    * - ``copy_specified_fill_hold``
      - specified rules with the ``fill_req`` hold only
      - unexpected acknowledge (CP1)
-     - 59,797
+     - 51,983
    * - ``copy_specified_merged_clear``
      - as above, the unexpected acknowledge not flagged
      - a clear reaches the port first (CP1)
-     - 1,946,232
+     - 2,349,010
    * - ``copy_specified_armed``
      - specified rules with the first two proposed rules only
      - stale fill_ack (CP2)
-     - 1,088,119
+     - 1,113,099
    * - ``copy_break_merge``
      - a clear does not hold a later write
      - a clear reaches the port first
-     - 755,933
+     - 720,203
    * - ``copy_break_fill``
      - ``fill_ack`` with a send in flight
      - stale fill_ack
-     - 227
+     - 208
    * - ``copy_break_isolated``
      - ``clear_pending`` kept across isolation (1 entry, power faults only)
      - liveness (a write hangs after power-up)
@@ -530,9 +530,9 @@ vary from run to run with the thread timing.
    * - ``copy_break_dirty``
      - a write to the entry in flight leaves its dirty bit clear
      - copy equals the master
-     - 2,657
+     - 1,833,770
 
-Every failing run takes under 5 s. ``copy_break_isolated`` runs at one entry
+Every failing run takes under 10 s. ``copy_break_isolated`` runs at one entry
 with power faults only, because at full size its liveness pass did not end
 within 300 s.
 
@@ -567,9 +567,9 @@ Every counterexample is a directed testbench case.
    * - CR1
      - One path, share 2. The partner model sends the first sync twice, 32
        cycles apart, while the port's first maximum-size packet is on the
-       lanes. The port must never send more than 2 packets beyond the
-       partner's freed slots. In the other direction, the partner model
-       checks the port's own sync resends against a packet in flight.
+       lanes. The partner model must never hold more than 2 packets of the
+       path. In the other direction, the partner model checks the port's own
+       sync resends against a packet in flight.
    * - CR2
      - After traffic, reset the port alone (and, separately, clear and set
        one path at the port only) while the partner keeps its receiver. The

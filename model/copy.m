@@ -1,6 +1,3 @@
--- path copy protocol of one port: master table and copy engine in the
--- always-on band, path copy in the port; model.mk sets RULES and BREAK
-
 const
   ENTRIES: 2;
 

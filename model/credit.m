@@ -1,7 +1,3 @@
--- credit protocol of one direction: transmitter side T sends on its paths,
--- receiver side R returns credit; model.mk sets the sizes,
--- RULES and BREAK
-
 const
   PATHS: 1;
   SHARE: 2;
