@@ -322,19 +322,19 @@ dirty bit.
    * - Check
      - Kind
    * - copy equals the master
-     - invariant: with the port running and filled, the engine idle, both
+     - invariant that, with the port running and filled, the engine idle, both
        handshake wires low and no dirty bit, every copy entry equals the
        master entry
    * - a clear reaches the port first
-     - assertion at the port: an update never changes the route of an entry
+     - assertion at the port that an update never changes the route of an entry
        that is valid in the copy and stays valid
    * - no stale fill_ack
-     - assertion at the port: when it takes ``fill_ack``, every entry has
+     - assertion at the port that, when it takes ``fill_ack``, every entry has
        been received since its last reset
    * - no unexpected acknowledge
-     - assertion: ``cp_ack`` never rises at the band while the engine is idle
+     - assertion that ``cp_ack`` never rises at the band while the engine is idle
    * - no hang, refill completes
-     - liveness, once faults stop: no write is pending, and the port is off or
+     - liveness, once faults stop, that no write is pending and the port is off or
        running with no dirty entry and the engine idle
 
 Copy model decisions
