@@ -12,14 +12,7 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] tl_aon_ports.sdc]
 
 # reset
-# the reset pin is asynchronous and reaches only the reset synchronizer's clear pins, so it gets a bound and no hold check
+# the reset pin is asynchronous and enters through the reset synchronizer, so it gets a bound and no hold check
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_cfg_n]
 
-# with test_mode at 0 reset_sync passes only its last stage, but synthesis keeps a hazard cover in its multiplexer
-# that joins the raw reset to the output, which the timer cannot see as held; the gates inside reset_sync have no
-# names before synthesis
-set reset_outputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical *u_reset_sync/*] -filter "direction == output"]
-if {[llength $reset_outputs]} {
-  set_false_path -setup -from [get_ports rst_cfg_n] -through $reset_outputs
-}
