@@ -20,7 +20,8 @@ Supplies and bumps
      - Bumps
    * - VDD_AON
      - ``tl_aon`` and the always-on strip of port buffers
-     - 2, in the column over the band (x = 14 um), at y = 17.2 and 117.2 um
+     - 2, in the column over the band (x = 15.55 um), at y = 28.84 and
+       128.84 um
    * - VDD_SW
      - the four ports and the 24 SRAM macros
      - 6, alternating with VSS in the other four columns
@@ -69,14 +70,23 @@ other and enter as top ports, ``clk_tl`` on the east edge between ports 1 and
 2, ``clk_cfg`` on the north edge over the band. Both run at 100 MHz in scan
 shift. There are no generated or divided clocks in the block.
 
-``rst_tl_n`` and ``rst_cfg_n`` are active low and may be asserted
-asynchronously. The clock of the domain must be running while its reset is
-released, and the release is synchronized inside. ``rst_tl_n`` resets all four
-ports and ``rst_cfg_n`` resets ``tl_aon`` and, through the power controller,
-the ports as well. A reset of ``clk_cfg`` clears the path configuration, which
-software must then reprogram. Either reset can cut a packet on the
-lanes and on the adapter links. The adapters must be reset with
-``rst_tl_n``, or must restart a cut packet and discard a cut receive packet.
+While a port is powered, the ``clk_cfg`` period must be at most 8 ``clk_tl``
+periods (5.93 ns with ``clk_tl`` at 740.7 ps, against 4.0 ns specified). A
+port holds ``fill_req`` low for 24 ``clk_tl`` cycles after each reset, and the
+band's synchronizer sees that only if it spans 3 ``clk_cfg`` cycles.
+``clk_tl`` must keep running while the ports are out of reset. A port whose
+clock stops cannot answer a copy send, and the engine then abandons the send
+every 16 ``clk_cfg`` cycles and tries it again.
+
+``rst_tl_n`` enters on the west edge beside the band and ``rst_cfg_n`` on the
+north edge. Both are active low and may be asserted asynchronously. The clock
+of the domain must be running while its reset is released, and the release is
+synchronized inside. ``rst_tl_n`` resets all four ports and ``rst_cfg_n``
+resets ``tl_aon`` and, through the power controller, the ports as well. A
+reset of ``clk_cfg`` clears the path configuration, which software must then
+reprogram. Either reset can cut a packet on the lanes and on the adapter
+links. The adapters must be reset with ``rst_tl_n``, or must restart a cut
+packet and discard a cut receive packet.
 
 Lane layer
 ----------
@@ -94,14 +104,21 @@ The lane logical layer of each port must meet these conditions:
 - It carries the credit messages between this block and the partner's
   transport layer (``ln<n>_cr_*`` outward, ``ln<n>_cg_*`` inward) without
   backpressure, at up to one message per cycle in each direction.
+- It carries count messages (packets with HopID 0) as ordinary stream
+  bytes, in order with the packets around them.
 
 The link partner must follow the credit protocol of *Barberry-TL
-specification*, section Credit protocol, including the periodic resend with
-sync while its receiver has seen nothing. Paths are set up and torn down at
-both ends of the link. After this block is reset or powered up, the partner
-must re-create its paths (or restart its transport layer) so that its
-receivers send a sync, because a transmitter that restarts alone gets credit
-only from a sync.
+specification*, section Credit protocol. Its transmitter sends count messages
+and takes a sync in any state, and its receiver sets its limit from the count
+message and answers it. Either end can be reset, powered down, or have a path
+cleared and set again on its own, and each transmitter path rebuilds its
+credit by asking for a sync. The two directions of a path entry need not be
+set up together with the partner's entries, and nothing assumes that they
+pair with one partner path. After a reset of this block, the partner must
+answer count messages, and have delivered every message sent before the
+reset, well within a port's refill (at least 23 copy handshakes of several
+``clk_cfg`` cycles each), because a grant that answers a count message sent
+before the reset is in the old count base.
 
 Adapters
 --------
@@ -124,25 +141,28 @@ Pin sides
      - Pins
      - Order
    * - west
-     - ``ln<n>_*``, ``pwr_*`` at the north end, ``scan_*`` and
-       ``test_mode`` at the south end
-     - port 0 northmost, each port in its own 16.8 um strip
+     - ``ln<n>_*``, ``rst_tl_n`` at mid-height, ``pwr_*`` at the north end,
+       ``scan_*`` and ``test_mode`` at the south end
+     - port 0 northmost, each port in its own quarter of the edge (38.34 um)
    * - north
      - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
      - over the band, at the west end
    * - east
-     - ``ad<n>_*``, ``clk_tl``, ``rst_tl_n``
-     - port 0 northmost, in the same strips as on the west edge
+     - ``ad<n>_*``, ``clk_tl`` at mid-height
+     - port 0 northmost, in the same quarters as on the west edge
 
-Pin positions are given in *Barberry-TL specification*, section Routing and
-pins. Signals use M1 to M7, and M8 and M9 carry the block's power mesh.
-Chip-level signals must not cross the block.
+Pin positions and layers are given in *Barberry-TL specification*, section
+Routing and pins. The die is 246.024 x 157.68 um as first placed (run
+``first_placement``), and the outline is not frozen. Signals use M2 to M7, and
+M8 and M9 carry the block's power mesh. Chip-level signals must not cross the
+block.
 
 Hardened band
 -------------
 
-``tl_aon`` is hardened and placed by the top's floorplan at x 3.0 to 25.0 um,
-y 0 to 131.4 um. It is handed to the top as these views:
+``tl_aon`` is hardened, 22.464 x 150.66 um, and placed by the top's floorplan
+at x 4.32 to 26.784 um, y 2.16 to 152.82 um. It is handed to the top as these
+views:
 
 .. list-table::
    :header-rows: 1
@@ -181,15 +201,15 @@ Scan chains
      - Clock
      - Domain
      - Notes
-   * - ``scan_in_tl[4n+3:4n]`` to ``scan_out_tl[4n+3:4n]``
+   * - ``scan_in_tl[5n+4:5n]`` to ``scan_out_tl[5n+4:5n]``
      - ``clk_tl``
      - VDD_SW
-     - four per port, about 870 flops each, outputs clamped to 0 outside
-       ``test_mode``
+     - five per port, 20 in all, about 880 flops each, outputs clamped to 0
+       outside ``test_mode``
    * - ``scan_in_cfg[4:0]`` to ``scan_out_cfg[4:0]``
      - ``clk_cfg``
      - VDD_AON
-     - five in ``tl_aon``, about 860 flops each
+     - five in ``tl_aon``, at most about 870 flops each
 
 Scan test needs VDD_SW on and ``test_mode`` at 1, which opens the clamps and
 hands the resets to the reset pins. Flops are mux-D with synchronous resets,
@@ -225,13 +245,13 @@ Known limitations
 - One stalled path blocks every other path of its port in both directions,
   because each adapter link has a single ready. Per-path ready bits would fix
   this and need an interface change.
-- Packets lost while a receiver hunts for framing never return their credit.
-  At power-up a path with a share of one can hang. Drops at the header lookup
-  do return their credit at once.
-- A transmitter gets credit after a restart only from a sync of the partner's
-  receiver. Packets in flight that reach a restarted receiver set its seen
-  flag and end its sync repeats, and a path re-created at one end only stays
-  without transmit credit until the partner re-creates its end.
+- Packets lost while a receiver hunts for framing return their credit only
+  through the transmitter's next count message, which a synced path sends
+  after 256 cycles with a packet queued and no credit. Such a path stalls for
+  at least that long. Drops at the header lookup return their credit at once.
+- Packets that reach a receiver path before its count message, after a reset
+  or a clear and set, are dropped without being counted in any counter. The
+  next count message returns their credit.
 - A payload that carries a valid header image at the same place in successive
   packets can lock the receiver to a false boundary after a header error. The
   coset 0x55 rules this out for all-zero payload only.
@@ -239,13 +259,25 @@ Known limitations
   still in the RX buffer, the total outstanding can exceed 15 for a time.
   Packets that find no slot are dropped, counted in ``rx_drop_slot``, and
   their credit returns at once.
+- The protocol models leave out scheduling, the stop phase of power-down, the
+  status handshake and the register port's own timing. They do not cover a
+  change of a path's output HopID (grants of one partner path reaching a
+  reused path index), two paths at a share above 1, progress with more than
+  one path, or more than one port per engine. Cycle timing enters them only
+  as conditions: the refill outlasting the link's round trip, the copy
+  time-out of 16 ``clk_cfg`` cycles and the hold of ``fill_req`` for 24
+  ``clk_tl`` cycles.
+  The details are in *Barberry-TL protocol models*, section What the models
+  leave out.
 - A reset of ``clk_cfg``, or a power-down timeout, closes the clamps without
   the stop sequence, and the lane layer can see a word cut.
 - A status read waits while ``rst_tl_n`` is held low, which holds the
   register port.
-- A port starts at most one packet every two cycles, so packets of 1 to 3
-  payload bytes leave with idle bytes between them. Only maximum-size
+- A port starts at most one packet every 8 cycles, so packets of fewer than
+  28 payload bytes leave with idle bytes between them. Only maximum-size
   packets carry a throughput target.
-- The outline, power and IR figures are estimates until the first synthesis
-  and the first routed top. The SRAM has a typical-only timing view, and any
-  figure that rests on it is an estimate.
+- The outline was derived from the synthesized area at 32 paths and is not
+  yet derived again for 23 paths or frozen. No clock tree, hold repair or
+  routing has been run. The first static IR analysis, with guessed activity,
+  is over the top's share (run ``first_placement``). The SRAM has a
+  typical-only timing view, and any figure that rests on it is an estimate.

@@ -108,14 +108,14 @@ Test
      - 1 while shifting
    * - ``scan_in_tl``
      - in
-     - 16
+     - 20
      - ``clk_tl``
      - 3.0 ns in ``shift``
      -
-     - chains of the ports, bits 4n to 4n + 3 for port n
+     - chains of the ports, bits 5n to 5n + 4 for port n
    * - ``scan_out_tl``
      - out
-     - 16
+     - 20
      - ``clk_tl``
      - 3.0 ns in ``shift``
      - 0
@@ -240,7 +240,7 @@ Lanes, per port
      - ``clk_tl``
      - 296 ps
      -
-     - grant is a sync
+     - grant is a sync, answering this port's count message
    * - ``ln<n>_cg_hopid``
      - in
      - 11
@@ -282,7 +282,7 @@ Lanes, per port
      - ``clk_tl``
      - 296 ps
      - 0
-     - return is a sync
+     - return is a sync, answering the partner's count message
    * - ``ln<n>_cr_hopid``
      - out
      - 11
@@ -497,7 +497,10 @@ partner and not checked.
 
 A packet on the stream is its 4-byte header followed by its payload. Payload
 byte j is adapter word j/4, byte j mod 4. The header format and HEC are given
-in *Barberry-TL specification*, section Stream and header.
+in *Barberry-TL specification*, section Stream and header. The stream also
+carries count messages, which are packets with HopID 0 and one payload word
+(header 0x00 0x00 0x04 0x49). Their fields and rules are given in
+*Barberry-TL specification*, section Credit protocol.
 
 Deskew
 ~~~~~~
@@ -515,8 +518,9 @@ cycle beyond its fixed two.
 Credit message
 ~~~~~~~~~~~~~~
 
-``ln<n>_cr_*`` (sent) and ``ln<n>_cg_*`` (received) carry the same message.
-It is taken in any cycle in which valid is 1, and there is no ready.
+``ln<n>_cr_*`` (sent) and ``ln<n>_cg_*`` (received) carry the same message,
+from a receiver to the partner's transmitter. It is taken in any cycle in
+which valid is 1, and there is no ready.
 
 .. list-table::
    :header-rows: 1
@@ -530,8 +534,8 @@ It is taken in any cycle in which valid is 1, and there is no ready.
      - a message is present in this cycle
    * - sync
      - 1
-     - the sending receiver's path has restarted, or has seen no packet since
-       it last did
+     - the message answers a count message with request 1, and its limit is
+       in the count base of the transmitter that sent it
    * - hopid
      - 11
      - the sending receiver's input HopID (its path index + 8)
@@ -540,8 +544,10 @@ It is taken in any cycle in which valid is 1, and there is no ready.
      - that path's cumulative limit, modulo 256
 
 The block sends at most one message per cycle, and grants may arrive in
-every cycle. The rules that send and take these messages are in
-*Barberry-TL specification*, section Credit protocol.
+every cycle. A receiver path sends nothing until a count message has reached
+it. The rules that send and take these messages, and the count messages that
+travel the other way on the lanes, are in *Barberry-TL specification*,
+section Credit protocol.
 
 Register port protocol
 ----------------------
@@ -571,7 +577,7 @@ Register map
      - Contents
    * - 0x0000
      - RO
-     - ID, 0x4254_00PP with PP = ``PATHS`` (0x4254_0020 at 32 paths)
+     - ID, 0x4254_00PP with PP = ``PATHS``, 0x4254_0017 at 23 paths
    * - 0x0004
      - RO
      - power state, below
@@ -647,13 +653,15 @@ Status words and counters
      - queued packets dropped by a clear of their path
    * - 3
      - ``tx_packets``
-     - packets whose last byte has left on the lanes
+     - packets whose last byte has left on the lanes, count messages
+       excluded
    * - 4
      - ``rx_hec_errors``
      - bad HEC while locked
    * - 5
      - ``rx_drop_hop``
-     - packets with an unknown HopID or an invalid path
+     - packets with an unknown HopID (below 8 and not a count message, or 8 +
+       ``PATHS`` and above) or an invalid path
    * - 6
      - ``rx_drop_credit``
      - packets of a path whose whole share was outstanding
@@ -662,14 +670,16 @@ Status words and counters
      - packets that found no free RX slot
    * - 8
      - ``rx_packets``
-     - packets written into the RX buffer
+     - packets written into the RX buffer (count messages never are)
    * - 9 to 15
      -
      - 0
 
 Counters are 16 bits in bits 15 to 0, saturate at 0xFFFF, and are cleared only
 by the port's reset. They read 0 after power-up. Packets discarded while the
-receiver hunts, or before the refill is answered, are not counted. A dropped
+receiver hunts, before the refill is answered, or on a path that no count
+message has yet reached, are not counted, and neither are count messages. A
+dropped
 receive packet is counted once, in the order given in *Barberry-TL
 specification*, section Receive path.
 
@@ -693,8 +703,8 @@ Scan
 
 In ``test_mode`` the reset pins drive the flops' resets directly, isolation
 is 0 and ``sw_rst_n`` is 1. With ``scan_en`` 1, each flop shifts on its own
-domain's clock at 100 MHz. The 16 ``clk_tl`` chains run from ``scan_in_tl`` to
-``scan_out_tl`` through the ports (four per port) and leave through clamps in
+domain's clock at 100 MHz. The 20 ``clk_tl`` chains run from ``scan_in_tl`` to
+``scan_out_tl`` through the ports (five per port) and leave through clamps in
 ``tl_aon``. The 5 ``clk_cfg`` chains run from ``scan_in_cfg`` to
 ``scan_out_cfg`` within ``tl_aon``. Each chain has at most about 1,000 flops,
 and the order of flops within a chain is set by placement.
@@ -730,20 +740,31 @@ testbench must accept either.
    * - A clear, then a rewrite of the same entry
      - The rewrite is held without ``cfg_ack`` until the port acknowledges
        the clear, then stored in full. The port sees the clear and then the
-       new path, whose receiver sends its sync only when no packet of the old
-       path is left in the RX buffer.
+       new path. Its transmitter asks for a sync with a count message, and its
+       receiver waits for the partner's count message. Packets of the old path
+       still in the RX buffer are delivered, and their slots count against the
+       new path's first limit.
    * - A write while the port is off
      - Stored in the master and acknowledged at once, with the dirty bit set.
        A clear to an isolated port holds nothing. The port receives the value
        in its refill after power-up.
    * - A reset of ``clk_tl`` alone during a copy send
-     - The port clears its copy and drops ``cp_ack``. ``cp<n>_req`` stays 1,
-       and after the reset the port takes the send as new and acknowledges
-       it. A pending clear then releases its held write.
+     - The port clears its copy and drops ``cp_ack``. It does not serve the
+       request that is still 1, because it has not seen it low since the
+       reset. The engine abandons the send after 16 ``clk_cfg`` cycles
+       without ``cp_ack`` and keeps the entry dirty. A pending clear goes on
+       holding the later write until the clear is sent again and
+       acknowledged.
    * - A reset of ``clk_tl`` alone during a refill
-     - ``fill_req`` falls. The engine keeps its dirty bits, does not answer,
+     - ``fill_req`` falls and stays low for at least 24 ``clk_tl`` cycles, so
+       the engine sees it. The engine keeps its dirty bits, does not answer,
        and sets all the port's dirty bits again at the next ``fill_req``,
-       which the port raises once ``fill<n>_ack`` is 0.
+       which the port raises once ``fill<n>_ack`` is 0. Two resets close
+       together give the same outcome.
+   * - A copy send that gets no ``cp_ack`` within 16 ``clk_cfg`` cycles
+     - The engine drops ``cp<n>_req``, waits for ``cp_ack`` to be low and
+       keeps the entry dirty, and its ``clear_pending`` bit for a clear. The
+       entry is sent again.
    * - A reset of ``clk_tl`` alone during a status read
      - The read is answered after the reset ends, with the reset values.
        While ``rst_tl_n`` is held low the register port waits.
@@ -766,6 +787,17 @@ testbench must accept either.
      - On transmit, taken, dropped and counted in ``tx_drop_invalid``. On
        receive, dropped and counted in ``rx_drop_hop``, with no credit
        message.
+   * - A packet for a valid path that no count message has reached
+     - Dropped at R3 without counting, with no change to O or L and no
+       credit message.
+   * - A count message whose HopID field names no valid path
+     - Ignored and not counted.
+   * - A sync for a path that is already synced
+     - P takes the limit and S is unchanged, so a repeated or late sync is
+       harmless.
+   * - A grant with sync 0 for a path that is not synced
+     - Ignored. The path goes on sending count messages with request 1 every
+       32 cycles until a sync arrives.
    * - A packet longer than 64 words
      - Dropped and counted in ``tx_drop_invalid`` at its 65th word, and the
        rest taken and discarded up to its last word. The receive side cannot
@@ -774,7 +806,7 @@ testbench must accept either.
      - At the receiver, all events of a cycle apply together, a clear wins
        over a freed slot, and one message with the resulting limit leaves.
        At the transmitter, a grant applies before a pick of the same cycle,
-       and a clear or a path becoming valid wins over a grant.
+       and a clear or a path becoming valid wins over a grant, which is lost.
    * - A weight or priority change on a live path
      - Weight takes effect at the next reload of its priority's counters,
        priority at the next pick. Credit and queued packets are kept.

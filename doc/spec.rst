@@ -32,17 +32,17 @@ Levels and partition
    * - Level
      - Supply
      - Contents
-     - Own cells (estimate)
+     - Own cells
    * - ``barberry_tl`` (top)
      - VDD_SW, plus a VDD_AON strip
      - four ``tl_port`` instances laid out flat, 24 SRAM macros, the
        ``tl_aon`` instance, top port buffers
-     - 74,000
+     - 74,770
    * - ``tl_aon`` (hardened)
      - VDD_AON
      - register port, master path table, copy engines, status read, power
        controller, isolation clamps
-     - 8,000
+     - 7,350
 
 ``tl_port`` is a soft module instantiated four times (``u_port0`` to
 ``u_port3``) and placed flat with the top. Inside it, ``tl_path_copy`` holds
@@ -50,10 +50,13 @@ the port's copy of the path table, ``tl_tx`` the transmit path, ``tl_rx`` the
 receive path and ``tl_status`` the status read. Only the always-on band is
 hardened, because a second supply is cleanest as a block of its own.
 
-The sizing parameter ``PATHS`` (paths per port, default 32, accepted 8 to 40)
-lives in ``tl_pkg``. It is set once after the first synthesis, to bring the
-total of both levels nearest 82,000 cells. Every path index port is 6 bits wide
-whatever ``PATHS`` is. With 8 paths the block is about a third smaller.
+The sizing parameter ``PATHS`` (paths per port, accepted 8 to 40) lives in
+``tl_pkg`` and is 23. It was set once from the first synthesis of both levels
+(run ``paths_sizing``), as the value that brings their total nearest 82,000
+cells: 82,120 cells at 23 paths against 98,717 at the first default of 32. The
+cell counts in the table above are from that run, without scan flops. Each path
+costs about 1,690 cells over both levels. Every path index port is 6 bits wide
+whatever ``PATHS`` is.
 
 Port datapath
 -------------
@@ -78,11 +81,12 @@ Transmit path
      - In the cycle after the last word, builds the header (output HopID from
        the port's path copy, length, HEC) into half 0 of the slot's first
        entry, and queues the slot on its path.
-   * - T3, T4
+   * - T3, T4a to T4c
      - ``tx_sched``
-     - Two-stage pick over ``PATHS`` paths. T3 forms the eligible set and the
-       best priority present, T4 makes the weighted round-robin choice within
-       that priority and counts the packet as sent.
+     - Pick over ``PATHS`` paths from a registered eligible set. T3 finds the
+       best priority present, and T4a to T4c make the weighted round-robin
+       choice within it. The next stage looks up the path's oldest slot, and
+       the commit, decided a cycle early, counts the packet as sent.
    * - T5 to T7
      - ``tx_read``
      - Reads the chosen slot through a small prefetch queue, header first, one
@@ -106,11 +110,12 @@ packet length known at T2), never from read data, and the rotator is two mux
 levels deep. This keeps the loop from the offset register through the rotator
 and back within one cycle.
 
-The scheduler decides once per packet and overlaps the packet on the lanes,
-which gives it two cycles per decision. A port therefore starts at most one
-packet every two cycles. Packets of 4 or more payload bytes leave back to back
-with no idle byte between them, and packets of 1 to 3 payload bytes leave with
-idle bytes between them. Only maximum-size packets carry a throughput target.
+The scheduler works on one pick at a time and overlaps it with the packet on
+the lanes. A pick takes 8 cycles, six stages and two more for the eligible set
+to take in the commit, so a port starts at most one packet every 8 cycles.
+Packets of 28 or more payload bytes leave back to back with no idle byte
+between them, and shorter packets leave with idle bytes between them. Only
+maximum-size packets carry a throughput target.
 
 Receive path
 ~~~~~~~~~~~~
@@ -133,10 +138,9 @@ Receive path
    * - R3
      - ``rx_header``
      - Looks up the path numbered HopID minus 8 in the port's copy, alongside
-       R2. Drops
-       and counts a packet whose HopID is out of range or whose path is
-       invalid, whose path has its whole credit share outstanding, or that
-       finds no free slot.
+       R2. Drops and counts a packet whose HopID is out of range or whose path
+       is invalid, whose path has its whole credit share outstanding, or that
+       finds no free slot. Passes a count message (HopID 0) to R6.
    * - R4
      - ``rx_write``
      - The wrapper's input register. Writes the header beside payload word 0
@@ -147,8 +151,8 @@ Receive path
        to ``ad<n>_rx`` with the header fields as sideband.
    * - R6
      - ``rx_credit``
-     - When a slot's last word leaves, returns the path's credit on
-       ``ln<n>_cr``.
+     - Answers count messages and, when a slot's last word leaves, returns
+       the path's credit on ``ln<n>_cr``.
 
 The header is never a word of the internal stream. A packet of n payload bytes
 becomes ceil(n/4) words, which arrive in (n+4)/4 cycles. The receive side
@@ -158,8 +162,10 @@ one header starts in a cycle, since a header is 4 bytes long.
 R3 checks its drop conditions in this order, and a dropped packet is counted
 once, under the first that holds: unknown HopID or invalid path
 (``rx_drop_hop``), outstanding count equal to the share (``rx_drop_credit``),
-no free slot (``rx_drop_slot``). Accepted packets take slots as they arrive and
-are delivered in arrival order across all paths.
+no free slot (``rx_drop_slot``). A packet of a valid path that no count message
+has yet reached is dropped after the first check and counted nowhere (see
+Credit protocol). Accepted packets take slots as they arrive and are delivered
+in arrival order across all paths.
 
 Receive latency
 ~~~~~~~~~~~~~~~
@@ -334,39 +340,48 @@ Credit protocol
 ---------------
 
 Credits travel as absolute counts, so a lost or repeated message does no harm.
-A credit message carries valid, sync, an 11-bit HopID and an 8-bit limit. It
-names the receiver's input HopID (path i + 8) and carries that path's
-cumulative limit modulo 256. Grants from the partner arrive on ``ln<n>_cg``
-and this port's receiver sends on ``ln<n>_cr``. A grant names the partner's
-input HopID and is matched against the output HopID of every valid path,
-and all matches are updated.
+Two messages carry them. A credit message carries valid, sync, an 11-bit HopID
+and an 8-bit limit from a receiver to the partner's transmitter. It names the
+receiver's input HopID (path i + 8) and carries that path's cumulative limit
+modulo 256. This port's receiver sends on ``ln<n>_cr`` and grants from the
+partner arrive on ``ln<n>_cg``. A count message carries a transmitter's sent
+count to the partner's receiver. It travels in band on the lanes, so it stays
+in order with the packets of its path. A grant is matched against the output
+HopID of every valid path, and all matches are updated.
 
-Receiver rules
-~~~~~~~~~~~~~~
+The rules below replace the first ones, in which a sync restarted both counts.
+The models in *Barberry-TL protocol models* showed those rules failing in six
+ways (CR1 to CR6), the first in normal operation with no fault, and the count
+message answers all six.
 
-Per path, the receiver keeps a limit L (8 bits), an outstanding count O (4
-bits) and a flag ``seen``, which records that a packet was accepted, or dropped
-with its credit returned, since the last sync.
+Count message
+~~~~~~~~~~~~~
 
-- When a path becomes valid, including the refill after a reset, the receiver
-  waits until O is 0, then sets L to the share, clears ``seen`` and sends L
-  with sync 1. O is nonzero only while packets of an earlier configuration of
-  the path are still in the buffer. While the path waits, neither drops nor
-  freed slots change L or send anything.
-- A packet accepted into a slot increments O and sets ``seen``.
-- A packet dropped at R3 for credit or for want of a slot on a valid path
-  increments L, sets ``seen`` and sends L. The partner counted the packet as
-  sent, so its credit comes back at once.
-- When a slot's last word is delivered, O decrements. If the path is valid, L
-  increments and is sent. If the path has been cleared, nothing is sent.
-- A clear zeroes L and ``seen`` and keeps O, which counts down as the old
-  packets leave. They are still delivered.
-- Every 32 cycles the next valid path, in round-robin order, is queued for a
-  resend of L, with sync 1 while ``seen`` is 0 and sync 0 otherwise.
-- At most one message leaves per cycle, and paths with a message pending are
-  served round robin. A pending message always carries the current L, and
-  several events of one path before it leaves produce one message.
-- After the port sees stop, no new message is started.
+A count message is a packet with HopID 0, PDF 0 and Length 4, so its header is
+0x00 0x00 0x04 0x49. Input HopIDs 0 to 7 are reserved, and HopID 0 is the
+count message. Any other packet with a HopID below 8 is an unknown HopID at R3.
+The one payload word, little-endian like an adapter word, holds these fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 10:0
+     - HopID of the path at the receiver (the transmitter's output HopID)
+   * - 15
+     - request, 1 when the transmitter asks for a sync
+   * - 23:16
+     - the transmitter's sent count S for the path
+   * - others
+     - 0
+
+A count message takes no credit and no RX slot. It is never delivered to the
+adapter and is counted in neither ``tx_packets`` nor ``rx_packets``. One whose
+HopID field names no valid path is ignored and is not counted as a drop. A
+count message takes 2 cycles on the lanes, and it is sent only for a path that
+is unsynced or starved of credit, so it costs nothing in normal traffic.
 
 Transmitter rules
 ~~~~~~~~~~~~~~~~~
@@ -374,32 +389,87 @@ Transmitter rules
 Per path, the transmitter keeps the partner's limit P, its sent count S and a
 flag ``synced``.
 
-- When the path becomes valid, is cleared, or the port is reset, P and S are 0
-  and ``synced`` is 0. The path then has no credit.
-- A grant with sync 1 is accepted when ``synced`` is 0 or S is 0. It sets P to
-  the limit, S to 0 and ``synced`` to 1. A grant with sync 1 while ``synced``
-  is 1 and S is nonzero means that the partner's receiver restarted, so
-  ``synced`` is cleared and the path waits for the next sync, which that
-  receiver repeats while it has seen nothing.
+- S increments when a packet of the path is picked. Only the port's reset
+  zeroes it, and a clear, a path becoming valid or a sync leaves it as it is.
+- When the path becomes valid or is cleared, ``synced`` is 0. P is kept and is
+  ignored while ``synced`` is 0.
+- A grant with sync 1 sets P to the limit and ``synced`` to 1.
 - A grant with sync 0 sets P to the limit when ``synced`` is 1 and is ignored
   otherwise.
 - Credit is (P - S) modulo 256. The path is eligible only when ``synced`` is 1
   and the credit is between 1 and 15. A credit count that has wrapped
   therefore never lets a path send.
+- A valid path whose ``synced`` is 0 sends a count message with request 1 at
+  once, and again every 32 cycles while it stays unsynced.
+- A valid, synced path that has had a packet queued and no credit for 256
+  cycles sends a count message with request 0, and again every 256 cycles
+  while that lasts.
+- Count messages leave between packets, never inside one. At most one is
+  pending per path, and paths with one pending are served round robin, ahead
+  of data packets not yet picked. The S that a count message carries counts
+  exactly the packets of its path that leave ahead of it on the lanes. After
+  the port sees stop, no new count message is started.
+
+Receiver rules
+~~~~~~~~~~~~~~
+
+Per path, the receiver keeps a limit L (8 bits), an outstanding count O (4
+bits) and a flag ``counted``, which records that a count message has given the
+path the transmitter's count.
+
+- When the path becomes valid or is cleared, ``counted`` is 0. O is kept
+  through a clear, because packets of the old configuration are still
+  delivered and their slots freed.
+- While ``counted`` is 0 the path sends no credit message, and a data packet
+  for it is dropped at R3 without being counted and without changing O or L.
+- A count message for a valid path (its HopID field less 8 is the path index)
+  sets L to S + share - O modulo 256 and ``counted`` to 1, and queues a credit
+  message whose sync is the message's request bit.
+- A packet accepted into a slot on a counted path increments O.
+- A packet dropped at R3 for credit or for want of a slot on a counted path
+  increments L and queues a message. The partner counted the packet as sent,
+  so its credit comes back at once.
+- When a slot's last word is delivered, O decrements. If the path is valid and
+  counted, L increments and a message is queued with sync 0. Otherwise
+  nothing is sent.
+- Every 32 cycles the next valid, counted path, in round-robin order, is
+  queued for a resend of L with sync 0.
+- At most one message leaves per cycle, and paths with a message pending are
+  served round robin. A pending message carries L as it is when the message
+  leaves, and several events of one path before it leaves produce one
+  message. Sync is 1 only in the answer to a count message with request 1.
+- After the port sees stop, no new message is started.
+
+Sync and count base
+~~~~~~~~~~~~~~~~~~~
+
+A sync is the answer to a transmitter's own request. It tells the transmitter
+that the limit is in its count base: when the count message arrived, L - S was
+the share less the slots then outstanding at the receiver. The transmitter
+takes a sync in any state and never zeroes S on it, so a sync that is repeated,
+or that meets a packet in flight, does no harm. While a path is counted, the
+transmitter's credit is the share less O less the packets in flight or lost
+since its last count message. The next count message returns a lost packet's
+credit, a transmitter that restarts asks for a sync itself, and a receiver that
+restarts, or whose path is cleared and set again, takes the transmitter's base
+from the next count message.
+
+One condition remains. After a port's reset its transmitter must take no grant
+that answers a count message sent before the reset, because that grant is in
+the old base. The port's refill, at least ``PATHS`` copy handshakes of several
+``clk_cfg`` cycles each, lasts far longer than a round trip on the link, so
+the lanes and the credit wires have drained when the port leaves it.
 
 Events of one path in the same cycle combine as follows. At the receiver, O
 changes by the packets accepted less the slots freed, and L by the slots freed
-on a valid path plus the drops that return credit. A clear in the same cycle as
-other events wins, and the freed slot returns nothing. At the transmitter a
-grant is applied first and a pick of the same cycle then adds 1 to S. A pick
-in the cycle of an accepted sync leaves S at 1. A clear or a path becoming
-valid wins over a grant of the same cycle, and the grant is lost.
+on a valid, counted path plus the drops that return credit. A clear in the
+same cycle as other events wins, and the freed slot returns nothing. At the
+transmitter a grant is applied first and a pick of the same cycle then adds 1
+to S. A clear or a path becoming valid wins over a grant of the same cycle,
+and the grant is lost.
 
 Cases that stay open are listed in *Barberry-TL integration notes*, section
-Known limitations. In short, a path that is re-created at one end only, or a
-transmitter that restarts alone, gets credit again only when the partner's
-receiver sends a sync, and packets lost while the receiver hunts never return
-their credit.
+Known limitations.
 
 Path configuration
 ------------------
@@ -447,9 +517,11 @@ with valid 1 to a valid entry changes only weight and priority. Output
 HopID, adapter and share change only while valid is 0. A write with valid 0 to
 a valid entry is a clear. It stores all 29 bits written and sets the entry's
 ``clear_pending`` bit. Until the port has acknowledged the send of that clear,
-a later write to the same entry is held without ``cfg_ack``. The hold ends at
-once if the port is isolated, and ``clear_pending`` is not set for a port that
-is isolated when the clear is written. Reads of the table return the master.
+a later write to the same entry is held without ``cfg_ack``. A send of the
+clear that the engine abandons keeps ``clear_pending`` set, and the clear is
+sent again. The hold ends at once if the port is isolated, and
+``clear_pending`` is not set for a port that is isolated when the clear is
+written. Reads of the table return the master.
 
 Copy protocol
 ~~~~~~~~~~~~~
@@ -465,30 +537,56 @@ sent is free.
 The port synchronizes the request, updates its copy entry and raises
 ``cp_ack``. If the send turns valid from 1 to 0, the port first performs the
 clear. The transmit side drops the path's queued packets, frees their slots,
-counts them in ``tx_drop_clear`` and zeroes the path's transmit state, while a
-packet already picked for the lanes is finished. The receive side zeroes L and
-``seen``. Only then is ``cp_ack`` raised. Because a later write to the
-entry is held until this acknowledgement, a clear is never merged with a
-rewrite.
+counts them in ``tx_drop_clear`` and clears ``synced``, while a packet already
+picked for the lanes is finished. The receive side clears ``counted``. Only
+then is ``cp_ack`` raised. Because a later write to the entry is held until
+this acknowledgement, a clear is never merged with a rewrite.
+
+After its reset, a port serves ``cp<n>_req`` only once it has seen it low. The
+reset value of the port's synchronizer does not count as low, so a request
+that was already 1 at the reset is never served. The engine abandons a send
+that gets no ``cp_ack`` within 16 ``clk_cfg`` cycles. It drops the request,
+waits for ``cp_ack`` to be low, and keeps the entry dirty (and its
+``clear_pending`` bit, for a clear), so the entry is sent again. Together these
+two rules stop a port that is reset just after it acknowledged a send from
+answering that send a second time, which the engine would take as the answer to
+its next one (counterexample CP1 of *Barberry-TL protocol models*).
 
 Refill
 ~~~~~~
 
-After each reset of its domain, including power-up, a port waits until
-``fill<n>_ack`` is 0, raises ``fill_req`` and accepts no traffic. The engine
-sets all of that port's dirty bits, sends them, and raises ``fill<n>_ack`` only
-when none is left and no send is in flight. The port then drops ``fill_req``
-and starts, and the engine drops ``fill<n>_ack``. If ``fill_req`` falls before
-the answer, the engine keeps the dirty bits and answers only a later request.
-While a port is isolated its engine sends nothing. A send in flight at
-isolation is abandoned and its dirty bit stays set.
+After each reset of its domain, including power-up, a port accepts no
+traffic. It holds ``fill_req`` low for at least 24 ``clk_tl`` cycles after its
+reset is released and until ``fill<n>_ack`` is 0, then raises ``fill_req``. The
+engine sets all of that port's dirty bits, sends them, and raises
+``fill<n>_ack`` only when none is left and no send is in flight. The port then
+drops ``fill_req`` and starts, and the engine drops ``fill<n>_ack``. If
+``fill_req`` falls before the answer, the engine keeps the dirty bits and
+answers only a later request. While a port is isolated its engine sends
+nothing. A send in flight at isolation is abandoned and its dirty bit stays
+set.
+
+The low time of ``fill_req`` lets the band see every port reset, even two
+resets close together within a refill, and so start the refill again
+(counterexample CP2). Without it the engine could finish the first refill and
+answer a port that has lost entries since.
+
+The hold and the time-out rest on the ratio of the two clocks. 24 ``clk_tl``
+cycles cover the 3 ``clk_cfg`` cycles that the band's synchronizer needs only
+while the ``clk_cfg`` period is at most 8 ``clk_tl`` periods. At the
+specified periods the ratio is 5.4. A port's answer to a send, two
+synchronizers and a few ``clk_tl`` cycles of update and clear, fits well
+within the 16-cycle time-out at that ratio.
 
 Model checking
 ~~~~~~~~~~~~~~
 
 The credit protocol and the copy protocol are model-checked in Murphi
-(``make model``), at the smallest size at which requests collide. Their
-findings, and the size and scope of each model, are not yet recorded.
+(``make model``), at the smallest size at which requests collide. The models,
+their sizes and scope, the counterexamples of the first rules (CR1 to CR6 and
+CP1, CP2) and the runs are described in *Barberry-TL protocol models*. The
+rules of this specification are the ones those models check, and the runs
+``credit_one``, ``credit_two`` and ``copy`` pass with them.
 
 Clocks and crossings
 --------------------
@@ -584,10 +682,13 @@ is. The ports lose the contents of both buffers, their counters, their copies
 and all per-path credit state. Lane outputs and credit returns go idle at
 the next edge, which can cut a packet on the lanes, and ``ad<n>_rx_valid``
 falls, which can cut a packet to the adapter. A send of the copy engine that
-was in flight stays requested and is served by the port after the reset ends.
-Each port then refills its copy, sends a sync for each valid path, hunts for
-framing and accepts adapter traffic once the refill is answered. A status read
-in flight is answered after the reset ends, with the counters at 0.
+was in flight is not served after the reset. The engine abandons it after 16
+``clk_cfg`` cycles, and the refill sends the entry again. Each port then
+refills its copy, hunts for framing and accepts adapter traffic once the
+refill is answered. Its transmitter sends a count message with request 1 for
+each valid path, and each receiver path waits for the partner's count message.
+A status read in flight is answered after the reset ends, with the counters at
+0.
 
 A reset of ``clk_cfg`` alone clears the master table, the dirty and
 ``clear_pending`` bits and the copy engines, and sets the power controller to
@@ -666,7 +767,7 @@ is the idle value of its signal.
      - 4
      - 1
    * - ``scan_out_tl``
-     - 16
+     - 20
      - 0
 
 Power-down and power-up
@@ -715,42 +816,39 @@ the buffers at power-off are lost.
 Floorplan
 ---------
 
-The outline below is a first estimate, to be replaced by the synthesized area
-of both levels before it is fixed at RTL freeze.
+The floorplan is built by the flow from the settings in ``flow/outline.tcl``
+and was first placed at full size in run ``first_placement``. It is not
+frozen. The outline was derived from the first synthesis at 32 paths and has
+not been derived again for 23 paths, whose cell area before scan insertion is
+about 17% smaller (12,125 against 14,534 um2, run ``paths_sizing``).
+Coordinates below are in um from the die's south-west corner.
 
-Area estimate
-~~~~~~~~~~~~~
+Outline
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 14 16
+   :widths: 56 20
 
    * - Item
-     - Count
      - Area (um2)
-   * - Registers, all scan flops at 0.36 um2
-     - 18,300
-     - 6,600
-   * - Other cells at 0.07 um2
-     - 64,000
-     - 4,500
+   * - Standard cells of both levels with their scan twins, at 32 paths
+       (``first_placement``)
+     - 16,309
    * - Repair, clock tree and hold buffers, 10%
-     -
-     - 1,200
-   * - Standard cells of both levels
-     -
-     - 12,300
+     - 1,631
    * - 24 macros at 8.36 x 33.6 um
-     - 24
-     - 6,740
+     - 6,742
+   * - Core at 66% utilization
+     - 37,397
 
-The register count is about 4,300 in ``tl_aon`` (the master table with its
-dirty and ``clear_pending`` bits is 3,968) and about 3,500 in each port (copy
-928, per-path credit, queue and round-robin state about 1,250, macro wrappers
-492, datapath, counters and handshakes about 830). Utilization is the cell
-area of both levels plus the macro area over the core area, and 66% gives a
-core of 19,040 / 0.66 = 28,850 um2. At 1.6:1 with the long side east-west the
-outline is 215.0 x 134.4 um.
+Utilization is the cell area of both levels plus the macro area over the core
+area. At 1.6:1 with the long side east-west the core would be 152.9 um tall.
+The height is rounded to a whole multiple of eight rows, which keeps the north
+macros' pins on M4 tracks, giving 568 rows (153.36 um), and the width to
+4,516 sites (243.864 um). With margins of 1.08 um east and west and 2.16 um
+north and south, the die is 246.024 x 157.68 um and the core spans x 1.08 to
+244.944 and y 2.16 to 155.52.
 
 Regions
 ~~~~~~~
@@ -763,115 +861,173 @@ Regions
      - Place (um)
      - Contents
    * - always-on strip
-     - x 0 to 3.0, full height, and y 131.4 to 134.4 for x 0 to 25.0
+     - x 1.08 to 3.78, full core height, and y 153.36 to 155.52 over the band
      - port buffers of all west-edge and north-edge pins, on VDD_AON
    * - band
-     - x 3.0 to 25.0, y 0 to 131.4
+     - x 4.32 to 26.784, y 2.16 to 152.82, with a 0.54 um halo
      - ``tl_aon``, register port at its north end, each port's clamps beside
-       its lane pins
+       its lane pins, scan pins at its south end
    * - macro rows
-     - x 27.0 to 209.3, y 100.8 to 134.4 and 0 to 33.6
-     - ports 0 and 1 north, 2 and 3 south, TX macros in the west part, RX
-       macros in the east part
+     - x 31.104 to 232.676, y 121.92 to 155.52 and 2.16 to 35.76
+     - ports 0 and 1 north, 2 and 3 south, TX pairs west of RX pairs
    * - logic
-     - x 27.0 to 215.0, y 33.6 to 100.8
-     - ports stacked north to south, 16.8 um each, lane-side stages west,
-       adapter-side stages east, scheduler and path copy in the middle
+     - x 27.054 to 244.944, y 35.76 to 121.92, and the macro channels
+     - the four ports, placed without fences
 
-The strip is 11 rows (2.97 um) wide. It holds only port buffers, placed by
-script, and repair adds nothing to it. The buffers of the lane inputs are
-always-on as well, which is harmless, because an always-on driver into
-VDD_SW needs no clamp.
+The strip is 50 sites (2.7 um) wide along the west edge and 8 rows (2.16 um)
+deep along the north edge over the band. It holds only port buffers, placed by
+script and kept from repair (596 in ``first_placement``). The buffers of the
+lane inputs are always-on as well, which is harmless, because an always-on
+driver into VDD_SW needs no clamp. The supplies split halfway across the halo
+east of the band, at x 27.054.
 
-The band holds about 2,000 um2 of cells (4,300 flops at 0.36 um2, 3,700 other
-cells at 0.07 um2, 10% for repair). At about 70% density that needs 2,860 um2,
-which over its 131.4 um height is 21.8 um, so the band is 22.0 um wide. If the
-synthesized band exceeds 2,020 um2 it widens toward 25 um, and the macro
-channels narrow to keep the row within the core.
+The band is 22.464 um wide, on the 0.432 um grid that sites and the M4 and M5
+tracks share, and as tall as the core less the north strip and the halos
+(150.66 um). It is sized for about 70% density. In ``first_placement`` its core
+of 21.384 x 149.58 um held 2,324 um2 of placed cells at 72.6%.
 
 Macro rows
 ~~~~~~~~~~
 
-Each row holds twelve macros as six mirrored pairs whose pins face a shared
-channel of 12 um. From west to east the north row holds the TX pairs of ports 0
-and 1, then two RX pairs of port 0 and two of port 1, and the south row does
-the same for ports 3 and 2. TX macros sit west because the packer that reads
+Each row holds twelve macros as six mirrored pairs, whose pins face a shared
+channel of 11.0 um (10.97 um once the macros are put on the 0.108 um grid).
+From west to east the north row holds the TX pairs of ports 0 and 1, then two
+RX pairs of port 0 and two of port 1, and the south row does the same for
+ports 2 and 3. TX macros sit west because the packer that reads
 them is at the lane side, and RX macros sit east because delivery reads them
 at the adapter side. The wrapper registers of each pair are placed in its
-channel, beside the pins.
+channel, beside the pins, and every macro has a 1.08 um halo.
 
-A row is 6 x (16.72 + 12) um of pairs, 5 gaps of 2 um between pairs and a 2 um
-halo at each end, 186.3 um in all. The core width must be at least the strip,
-the band and the row with its halos, 3.0 + 22.0 + 186.3 = 211.3 um, against
-215.0 um. The rows are 33.6 um tall, flush with the north and south
-edges, which leaves 67.2 um of height for the logic.
-
-The port logic, about 10,300 um2, has the logic region (12,630 um2) and the
-twelve channels (4,840 um2), a density of about 59%.
+The rows start 4.32 um east of the band, 30.02 um from the core's west edge,
+and leave at least 12.0 um at its east edge. The five gaps between pairs take
+the rest, 7.08 um each at this core width. Six pairs of 2 x 8.36 + 11.0 um
+take 166.4 um, so the rows fit while the core is at least 30.02 + 166.4 +
+12.0 = 208.4 um wide. The rows are 33.6 um tall, flush with the north and
+south core edges, which leaves 86.16 um of height for the logic. The top's
+utilization in ``first_placement``, counted as above, is 62.9%.
 
 Routing and pins
 ~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7, and M8 and M9 carry power only. ``tl_aon`` routes on M1
-to M5. Nets pass over the macros, which block M1 to M4, on M5 to M7. The
-lane inputs and the ``clk_tl`` scan inputs, 252 nets, cross the band east to
-west on M6, the only horizontal signal layer above it, between the power
-straps. Per port that is 63 nets in a 16.8 um strip of 262 M6 tracks, under a
-quarter of them. M7 is vertical in the kit and runs parallel to the band's
-edge.
+The top routes signals on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry
+power only. ``tl_aon`` routes on M2 to M5. Nets pass over the macros, which
+block M1 to M4, on M5 to M7. The lane inputs, ``rst_tl_n`` and the ``clk_tl``
+scan inputs, 257 nets, cross the band east to west on M6, the only horizontal
+signal layer above it, between the power straps. Per port that is 64 nets in
+a quarter of the core height (38.34 um, about 600 M6 tracks). M7 is vertical
+in the kit and runs parallel to the band's edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 16 28
+   :widths: 10 44 12 8 26
 
    * - Edge
      - Pins
      - Count
+     - Layer
      - Place (um)
    * - west
-     - ``ln<n>_*`` of port n, 59 in and 57 out
-     - 4 x 116
-     - y 100.8 - 16.8(n+1) to 100.8 - 16.8n
+     - ``ln<n>_rx_*``, ``ln<n>_cg_*`` of port n
+     - 4 x 59
+     - M6
+     - port n's quarter, y 155.52 - 38.34(n+1) to 155.52 - 38.34n
+   * - west
+     - ``ln<n>_tx_*``, ``ln<n>_cr_*`` of port n
+     - 4 x 57
+     - M4
+     - port n's quarter
+   * - west
+     - ``rst_tl_n``
+     - 1
+     - M6
+     - y 78.84, beside the band's ``sw_rst_n``
    * - west
      - ``pwr_*``
      - 3
-     - y 101 to 131, beside the band
+     - M4
+     - y 149.82 to 152.82, beside the band
    * - west
-     - ``scan_*``, ``test_mode``
-     - 44
-     - y 3 to 33, beside the band
+     - ``scan_in_tl``
+     - 20
+     - M6
+     - y 2.16 to 8.16, beside the band
+   * - west
+     - ``scan_out_tl``, ``scan_in_cfg``, ``scan_out_cfg``, ``scan_en``,
+       ``test_mode``
+     - 32
+     - M4
+     - y 2.16 to 8.16, beside the band
    * - north
      - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
      - 85
-     - x 0 to 25, over the band
+     - M5
+     - x 4.82 to 26.28, over the band
    * - east
-     - ``ad<n>_*`` of port n, 47 for transmit and 58 for receive
-     - 4 x 105
-     - same y as the port's lane pins
+     - ``ad<n>_*`` inputs of port n
+     - 4 x 47
+     - M4
+     - port n's quarter
    * - east
-     - ``clk_tl``, ``rst_tl_n``
-     - 2
-     - y 67.2, between ports 1 and 2
+     - ``ad<n>_*`` outputs of port n
+     - 4 x 58
+     - M6
+     - port n's quarter
+   * - east
+     - ``clk_tl``
+     - 1
+     - M4
+     - y 78.84, between ports 1 and 2
 
-Ports are ordered north to south, port 0 northmost, on both edges, and the
-pins of a port lie in the 16.8 um strip that its logic occupies. West and east
-pins use M4 and M6, north pins M5 and M7. There are 1,018 pins in all.
+Ports are ordered north to south, port 0 northmost, on both edges. The lane
+pins of port 0 stop short of the ``pwr_`` pins and those of port 3 above the
+test pins. Pins are spread evenly over the free tracks of their span, clear of
+the power straps. There are 1,026 pins in all. ``rst_tl_n`` enters beside the
+band's ``sw_rst_n``, because one gate joins the two for all four ports.
 
 Power grid and bumps
 --------------------
 
-Bumps are on a 50 um grid whose first column is centered on the band. The
-columns are at x = 14, 64, 114, 164 and 214 um and the rows at y = 17.2, 67.2
-and 117.2 um. The band's column carries VDD_AON at the outer rows and VSS in
-the middle. The other twelve sites alternate VDD_SW and VSS in a checkerboard.
-
-The grid is M1 and M2 rails, M5 and M6 straps (M5 over the macros down to
-their M4 pins), M7, and an M8 and M9 mesh fed at each bump's footprint. The
-rails split at the band's east edge, where the M6 and M8 straps and the rails
-of the strip's north rows are cut. M7 and M9 run parallel to the split. VSS is
-continuous. Strap widths and pitches are sized from the power that sign-off
-reports, which is not measured yet. Sign-off is given the bumps as power
+Bumps are on a 50 um grid whose first column is centered on the band and
+whose middle row is centered on the core. The columns are at x = 15.55,
+65.55, 115.55, 165.55 and 215.55 um and the rows at y = 28.84, 78.84 and
+128.84 um. The band's column carries VDD_AON at the outer rows and VSS in the
+middle. The other twelve sites alternate VDD_SW and VSS in a checkerboard.
+Sign-off is given the straps of the top layer under each 16 um pad as power
 sources.
+
+Each domain has its own grid, split at x 27.054. VSS is continuous, its straps
+joined across the split on M2, M6 and M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Top
+     - ``tl_aon``
+   * - M1, M2
+     - rails
+     - rails
+   * - M5
+     - 0.312 um on a 4.32 um pitch, and 0.12 um on 2.16 um over the macros
+       down to their M4 pins
+     - 0.12 um on a 4.32 um pitch, the block's supply pins
+   * - M6
+     - 0.288 um on a 4.32 um pitch
+     -
+   * - M7
+     - 0.544 um on an 8.64 um pitch
+     -
+   * - M8, M9
+     - 2.0 um on a 6.0 um pitch, fed at the bumps
+     -
+
+A first static analysis of VDD_SW in ``first_placement``, at 0.63 V with
+guessed activity (368 mW), gave an average drop of 12.1 mV and a worst drop of
+39.4 mV, which is 1.9% and 6.3% against the top's 2.1% share, and the band
+0.10% on VDD_AON. The M8 and M9 straps are at the layers' 2 um limit, and the
+M5 straps were widened for the local drop in the pin channels. The grid is
+sized again from the power that sign-off reports, which is not measured yet.
 
 The SRAM share of the power drives the grid over the macro rows. The kit's
 view charges 1.345 pJ on every edge of each clock pin, so a free-running macro
@@ -941,12 +1097,33 @@ Test
 
 Scan is full, with mux-D flops and synchronous functional resets, because the
 kit's scan flops have no asynchronous reset. Chains stay within one clock and
-one supply domain. The ``clk_tl`` chains are four per port in VDD_SW
-(``scan_in_tl`` bits 4n to 4n + 3 for port n), about 870 flops each, and their
-outputs reach the pins through clamps that are open in ``test_mode``. The
-``clk_cfg`` chains are five in ``tl_aon``, about 860 flops each. Every chain is
-at most about 1,000 flops and is stitched by placement. A load takes about
-8.7 us at 100 MHz.
+one supply domain, and each is at most about 1,000 flops and stitched by
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 36
+
+   * - Chains
+     - Clock
+     - Domain
+     - Count
+     - Flops per chain
+   * - ``scan_in_tl[5n+4:5n]`` for port n
+     - ``clk_tl``
+     - VDD_SW
+     - 20
+     - about 880 (17,500 flops at 23 paths)
+   * - ``scan_in_cfg[4:0]``
+     - ``clk_cfg``
+     - VDD_AON
+     - 5
+     - 867 to 868 at 32 paths (``first_placement``), fewer at 23
+
+The ``clk_tl`` chain outputs reach the pins through clamps in ``tl_aon`` that
+are open in ``test_mode``. A load takes about 8.8 us at 100 MHz. The switched
+domain's chains were placed only at 32 paths, as 16 chains of 1,252 to 1,253
+flops, and have not yet been stitched at the present count.
 
 Clock gates are the kit's ICG behind ``clock_gate``, with ``scan_en`` on its
 test enable. The gated groups are the table entries (master and copies), the
