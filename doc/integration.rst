@@ -227,10 +227,12 @@ Constraints by mode
    * - ``func``
      - ``clk_tl`` 740.7 ps and ``clk_cfg`` 4.0 ns, asynchronous to each other.
        Uncertainty 22 ps for setup and 8 ps for hold, 5% OCV. Lane ports 296
-       ps, adapter ports 370 ps, register and ``pwr_`` ports 1.8 ns on
-       ``clk_cfg``. ``test_mode`` and ``scan_en`` held at 0. The crossings
-       have max delays of one destination period, and the reset pins and
-       ``sw_rst_n`` are false paths into the ``reset_sync`` clears only.
+       ps, adapter ports 370 ps, register port 1.8 ns on ``clk_cfg``, and the
+       ``pwr_`` ports bounded at 2.0 ns inside. ``test_mode`` and ``scan_en``
+       held at 0. The crossings have max delays of one ``clk_tl`` period and
+       no hold check. The reset pins have a max delay of one period of their
+       clock and no hold check, and the paths of ``rst_tl_n`` and
+       ``sw_rst_n`` through the ``reset_sync`` bypass are bounded at 4.0 ns.
    * - ``pdown``
      - As ``func`` for ``tl_aon`` and the always-on strip, with isolation held
        at 1. Every clamp is then at its value and nothing from VDD_SW is timed.

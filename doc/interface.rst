@@ -57,26 +57,27 @@ Clocks, resets and power
      - in
      - 1
      - async
-     - 1.8 ns on ``clk_cfg``
+     - 2.0 ns inside
      -
      - 1 asks for VDD_SW on, a fall starts power-down
    * - ``pwr_sw_good``
      - in
      - 1
      - async
-     - 1.8 ns on ``clk_cfg``
+     - 2.0 ns inside
      -
      - 1 when VDD_SW is up and stable
    * - ``pwr_sw_ack``
      - out
      - 1
      - ``clk_cfg``
-     - 1.8 ns
+     - 2.0 ns inside
      - none
      - 1 when the ports are stopped, isolated and in reset
 
 The ``pwr_`` inputs are asynchronous and synchronized inside, and the platform
-synchronizes ``pwr_sw_ack``. Their budget only bounds the paths for timing.
+synchronizes ``pwr_sw_ack``. Their paths inside the block are bounded at 2.0
+ns with no hold check, and there is no budget outside.
 
 Test
 ~~~~

@@ -636,10 +636,10 @@ multi-bit crossing is qualified by a synchronized request or acknowledge.
    * - ``cp_ack``, ``fill_req``, ``st_ack``, ``pw_idle``
      - tl to cfg
      - through the clamps, ``sync_2ff`` in ``tl_aon``, max delay of one
-       ``clk_cfg`` period
+       ``clk_tl`` period
    * - ``st_data``
      - tl to cfg
-     - stable while ``st_ack`` is 1, max delay of one ``clk_cfg`` period,
+     - stable while ``st_ack`` is 1, max delay of one ``clk_tl`` period,
        datapath only
    * - ``pwr_sw_req``, ``pwr_sw_good``
      - pins to cfg
@@ -647,11 +647,17 @@ multi-bit crossing is qualified by a synchronized request or acknowledge.
 
 The data of a handshake is stable from before its request rises until after
 the acknowledge is seen, and it is sampled no earlier than two destination
-edges after the request arrives. A max delay of one destination period on the
-data therefore keeps it ahead of its qualifier. No false path is used inside a
-clock. The only false paths are from the reset pins and ``sw_rst_n`` to the
-asynchronous clear of the ``reset_sync`` flops, whose release the synchronizer
-retimes.
+edges after the request arrives. A max delay of one ``clk_tl`` period, no more
+than one destination period in either direction, therefore keeps the data
+ahead of its qualifier. Crossings have no hold check, and no false path is
+used inside a clock.
+
+The reset pins are asynchronous. Each has a max delay of one period of its own
+clock and no hold check. With ``test_mode`` at 0, ``reset_sync`` passes only
+its last stage, but synthesis keeps a hazard cover in its multiplexer that
+joins the raw ``rst_tl_n``, and ``sw_rst_n`` behind it, to the output. The
+timer cannot see that path as held, so in ``func`` it is bounded at one
+``clk_cfg`` period (4.0 ns), which keeps it off the adapters' ready budget.
 
 Clock trees
 ~~~~~~~~~~~
