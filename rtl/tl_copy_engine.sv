@@ -50,6 +50,8 @@ module tl_copy_engine
   logic filling;
   logic start;
   logic acked;
+  logic [3:0] wait_count;
+  logic expired;
   logic abandon;
   logic fill_start;
 
@@ -70,9 +72,10 @@ module tl_copy_engine
 
   // send control
   assign read_index = scan;
-  assign start = state == COPY_SCAN && !iso && !read_blocked && dirty[scan];
+  assign start = state == COPY_SCAN && !iso && !ack_sync && !read_blocked && dirty[scan];
   assign acked = state == COPY_SEND && ack_sync && !iso;
-  assign abandon = (state == COPY_SETUP || state == COPY_SEND) && iso;
+  assign expired = state == COPY_SEND && !ack_sync && &wait_count;
+  assign abandon = ((state == COPY_SETUP || state == COPY_SEND) && iso) || expired;
   assign fill_start = fill_sync && !fill_seen && !iso;
   assign cp_index = PATH_W'(send_index);
   assign busy = |dirty || state != COPY_SCAN;
@@ -131,6 +134,19 @@ module tl_copy_engine
     end
   end
 
+  // a port reset while cp_req is high leaves the send unanswered, because
+  // the port serves a request only after it has seen it low, so the send is
+  // dropped after 16 cycles and its entry stays dirty
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (state == COPY_SEND) begin
+      wait_count <= wait_count + 1'b1;
+    end else begin
+      wait_count <= '0;
+    end
+  end
+
   // four-phase send
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,11 +174,13 @@ module tl_copy_engine
           end
         end
         COPY_SEND: begin
-          if (iso || ack_sync) begin
+          if (iso || ack_sync || expired) begin
             cp_req <= 1'b0;
             state <= COPY_RELEASE;
           end
         end
+        // a late acknowledge of a dropped send is waited out here and
+        // releases nothing
         default: begin
           if (!ack_sync) begin
             state <= COPY_SCAN;

@@ -26,6 +26,8 @@ module tl_path_copy
 
   copy_state_t state;
   logic req_sync;
+  logic armed;
+  logic serve;
   logic fill_ack_sync;
   logic [PATH_W-1:0] index;
   logic [ENTRY_W-1:0] data;
@@ -33,11 +35,15 @@ module tl_path_copy
   logic [PATHS-1:0] valid;
   logic update;
   logic clearing;
-  logic [3:0] quiet_count;
+  logic [4:0] quiet_count;
   logic quiet;
 
   // synchronizers
-  sync_2ff u_req_sync (
+  // cp_req resets to 1 so that only a sampled low arms the port, and a
+  // request still high from before the reset is never served
+  sync_2ff #(
+    .RESET_VALUE(1'b1)
+  ) u_req_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(cp_req),
@@ -51,13 +57,24 @@ module tl_path_copy
     .q(fill_ack_sync)
   );
 
+  // arm on the first low request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!req_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign serve = armed && req_sync;
+
   // index and data are held by the sender while the request is high, and
   // are taken into local registers first to keep the crossing path short
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       index <= '0;
       data <= '0;
-    end else if (state == COPY_IDLE && req_sync) begin
+    end else if (state == COPY_IDLE && serve) begin
       index <= cp_index;
       data <= cp_data;
     end
@@ -104,7 +121,7 @@ module tl_path_copy
       clear_valid <= 1'b0;
       case (state)
         COPY_IDLE: begin
-          if (req_sync) begin
+          if (serve) begin
             state <= COPY_UPDATE;
           end
         end
@@ -135,9 +152,9 @@ module tl_path_copy
   end
 
   // refill after reset
-  // fill_req stays low for 16 cycles (about three clk_cfg periods) after reset,
+  // fill_req stays low for 25 cycles after reset (over four clk_cfg periods),
   // so that the engine sees every port reset even within a refill
-  assign quiet = &quiet_count;
+  assign quiet = quiet_count == 5'd24;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
