@@ -23,16 +23,30 @@ module tl_status
 );
 
   logic req_sync;
+  logic armed;
   logic loaded;
   logic [15:0] word;
   logic [15:0] word_hold;
 
-  sync_2ff u_req_sync (
+  // st_req resets to 1 so that a request still high from before the reset
+  // is never answered, as on the copy handshake
+  sync_2ff #(
+    .RESET_VALUE(1'b1)
+  ) u_req_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(st_req),
     .q(req_sync)
   );
+
+  // arm on the first low request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!req_sync) begin
+      armed <= 1'b1;
+    end
+  end
 
   // status words, counters fill the low half
   always_comb begin
@@ -58,7 +72,7 @@ module tl_status
       word_hold <= '0;
     end else begin
       loaded <= 1'b0;
-      if (req_sync && !st_ack && !loaded) begin
+      if (armed && req_sync && !st_ack && !loaded) begin
         word_hold <= word;
         loaded <= 1'b1;
       end

@@ -22,6 +22,8 @@ module tl_status_read (
   status_state_t state;
   logic ack_sync;
   logic capture;
+  logic [3:0] wait_count;
+  logic expired;
 
   sync_2ff u_ack_sync (
     .clk(clk),
@@ -33,6 +35,7 @@ module tl_status_read (
   // read data is taken beside the clamps while the request is still high,
   // which keeps the crossing path short, and passed on in the next cycle
   assign capture = state == STATUS_REQUEST && ack_sync && !iso;
+  assign expired = state == STATUS_REQUEST && !ack_sync && &wait_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -46,6 +49,18 @@ module tl_status_read (
     end
   end
 
+  // a request that a port reset leaves unanswered is dropped after 16
+  // cycles and raised again while the register port still waits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (state == STATUS_REQUEST) begin
+      wait_count <= wait_count + 1'b1;
+    end else begin
+      wait_count <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATUS_IDLE;
@@ -54,7 +69,7 @@ module tl_status_read (
     end else begin
       case (state)
         STATUS_IDLE: begin
-          if (start && !iso) begin
+          if (start && !iso && !ack_sync) begin
             st_index <= index;
             state <= STATUS_SETUP;
           end
@@ -68,7 +83,7 @@ module tl_status_read (
           end
         end
         STATUS_REQUEST: begin
-          if (iso || ack_sync) begin
+          if (iso || ack_sync || expired) begin
             st_req <= 1'b0;
             state <= STATUS_RELEASE;
           end
