@@ -13,11 +13,15 @@ module rx_credit
   // packet events, registered by their sources
   input  logic        event_accept,
   input  logic        event_drop,
+  input  logic        event_count,
+  input  logic [7:0]  event_base,
+  input  logic        event_sync,
   input  logic [PATH_W-1:0] event_path,
   input  logic        free_valid,
   input  logic [PATH_W-1:0] free_path,
 
   output logic [PATHS*4-1:0] outstanding,
+  output logic [PATHS-1:0] counted,
 
   output logic        ln_cr_valid,
   output logic        ln_cr_sync,
@@ -30,19 +34,18 @@ module rx_credit
 
   localparam int RESEND_PERIOD = 32;
 
-  logic [7:0] limit [PATHS];
+  logic [7:0] base [PATHS];
   logic [3:0] held [PATHS];
-  logic [PATHS-1:0] seen;
-  logic [PATHS-1:0] live;
   logic [PATHS-1:0] pending;
+  logic [PATHS-1:0] sync_pending;
   logic [PATHS-1:0] path_valid;
   logic [PATHS-1:0] path_clock;
   logic [PATHS-1:0] change;
   logic [PATHS-1:0] accept;
   logic [PATHS-1:0] drop;
+  logic [PATHS-1:0] count;
   logic [PATHS-1:0] free;
   logic [PATHS-1:0] clear;
-  logic [PATHS-1:0] start;
   logic [PATHS-1:0] resend;
   logic [PATHS-1:0] request;
   logic [PATHS-1:0] request_above;
@@ -55,13 +58,14 @@ module rx_credit
   logic [PATH_W-1:0] pick_index;
   logic pick_valid;
   logic [PATH_W-1:0] send_index;
-  logic send_live;
-  logic send_seen;
-  logic [7:0] send_limit;
+  logic send_sync;
+  logic send_counted;
+  logic [7:0] send_base;
+  logic [3:0] send_held;
 
   logic [4:0] resend_timer;
   logic resend_armed;
-  logic resend_live;
+  logic resend_counted;
   logic [PATH_W-1:0] resend_index;
 
   logic [PATH_W-1:0] share_index;
@@ -78,15 +82,18 @@ module rx_credit
       path_valid[i] = path_table[i*ENTRY_W + E_VALID];
       accept[i] = event_accept && (event_path == PATH_W'(i));
       drop[i] = event_drop && (event_path == PATH_W'(i));
+      count[i] = event_count && (event_path == PATH_W'(i));
       free[i] = free_valid && (free_path == PATH_W'(i));
-      clear[i] = (clear_valid && (clear_index == PATH_W'(i))) || (live[i] && !path_valid[i]);
-      start[i] = enable && path_valid[i] && !live[i] && (held[i] == '0) && !clear[i];
-      change[i] = accept[i] || drop[i] || free[i] || clear[i] || start[i];
+      clear[i] = (clear_valid && (clear_index == PATH_W'(i))) || (counted[i] && !path_valid[i]);
+      change[i] = accept[i] || drop[i] || count[i] || free[i] || clear[i];
       outstanding[i*4 +: 4] = held[i];
     end
   end
 
-  // limit, outstanding, seen and live, gated per path
+  // base, outstanding and counted flag, gated per path
+  // the limit is kept as base less outstanding. Base is the partner's count
+  // plus the share and steps with every packet that arrives on a counted path,
+  // so a count message never has to read the outstanding count.
   for (genvar i = 0; i < PATHS; i++) begin : g_path
     clock_gate u_gate (
       .clk(clk),
@@ -96,50 +103,41 @@ module rx_credit
       .gclk(path_clock[i])
     );
 
-    logic [7:0] path_limit;
+    logic [7:0] path_base;
     logic [3:0] path_held;
-    logic path_seen;
-    logic path_live;
+    logic path_counted;
 
     always_ff @(posedge path_clock[i]) begin
       if (!rst_n) begin
-        path_limit <= '0;
+        path_base <= '0;
         path_held <= '0;
-        path_seen <= 1'b0;
-        path_live <= 1'b0;
+        path_counted <= 1'b0;
       end else begin
         path_held <= path_held + 4'(accept[i]) - 4'(free[i]);
+        path_base <= count[i] ? event_base : path_base + 8'(accept[i]) + 8'(drop[i]);
         if (clear[i]) begin
-          path_limit <= '0;
-          path_seen <= 1'b0;
-          path_live <= 1'b0;
-        end else if (start[i]) begin
-          path_limit <= 8'(path_table[i*ENTRY_W + E_SHARE_LSB +: 4]);
-          path_seen <= accept[i] || drop[i];
-          path_live <= 1'b1;
-        end else begin
-          path_limit <= path_limit + 8'(drop[i]) + 8'(free[i]);
-          path_seen <= path_seen || accept[i] || drop[i];
+          path_counted <= 1'b0;
+        end else if (count[i]) begin
+          path_counted <= 1'b1;
         end
       end
     end
 
-    assign limit[i] = path_limit;
+    assign base[i] = path_base;
     assign held[i] = path_held;
-    assign seen[i] = path_seen;
-    assign live[i] = path_live;
+    assign counted[i] = path_counted;
   end
 
   // periodic resend, the scan steps one path per cycle from the previous one
   always_comb begin
-    resend_live = 1'b0;
+    resend_counted = 1'b0;
     for (int i = 0; i < PATHS; i++) begin
       if (resend_index == PATH_W'(i)) begin
-        resend_live = live[i];
+        resend_counted = counted[i];
       end
     end
     for (int i = 0; i < PATHS; i++) begin
-      resend[i] = running && resend_armed && resend_live && (resend_index == PATH_W'(i));
+      resend[i] = running && resend_armed && resend_counted && (resend_index == PATH_W'(i));
     end
   end
 
@@ -150,7 +148,7 @@ module rx_credit
       resend_index <= '0;
     end else begin
       resend_timer <= resend_timer + 5'd1;
-      if (!running || (resend_armed && resend_live)) begin
+      if (!running || (resend_armed && resend_counted)) begin
         resend_armed <= 1'b0;
       end else if (resend_timer == 5'(RESEND_PERIOD - 1)) begin
         resend_armed <= 1'b1;
@@ -162,7 +160,7 @@ module rx_credit
   end
 
   // message pick, round robin from above the previous winner
-  assign request = pending & live;
+  assign request = pending & counted;
   assign request_above = request & above;
   assign chosen = (request_above != '0) ? request_above : request;
   assign grant = chosen & ~(chosen - 1'b1);
@@ -177,19 +175,28 @@ module rx_credit
     end
   end
 
+  // an event in the cycle of the pick queues the path again
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
+      sync_pending <= '0;
       pick_valid <= 1'b0;
       above <= '0;
     end else begin
       for (int i = 0; i < PATHS; i++) begin
         if (clear[i]) begin
           pending[i] <= 1'b0;
-        end else if (start[i] || resend[i] || (live[i] && (drop[i] || free[i]))) begin
+        end else if (count[i] || resend[i] || (counted[i] && (drop[i] || free[i]))) begin
           pending[i] <= 1'b1;
         end else if (pick_found && grant[i]) begin
           pending[i] <= 1'b0;
+        end
+        if (clear[i]) begin
+          sync_pending[i] <= 1'b0;
+        end else if (count[i] && event_sync) begin
+          sync_pending[i] <= 1'b1;
+        end else if (pick_found && grant[i]) begin
+          sync_pending[i] <= 1'b0;
         end
       end
       pick_valid <= pick_found;
@@ -202,18 +209,19 @@ module rx_credit
   always_ff @(posedge clk) begin
     if (pick_found) begin
       send_index <= pick_index;
+      send_sync <= (grant & sync_pending) != '0;
     end
   end
 
   always_comb begin
-    send_live = 1'b0;
-    send_seen = 1'b0;
-    send_limit = '0;
+    send_counted = 1'b0;
+    send_base = '0;
+    send_held = '0;
     for (int i = 0; i < PATHS; i++) begin
       if (send_index == PATH_W'(i)) begin
-        send_live = live[i];
-        send_seen = seen[i];
-        send_limit = limit[i];
+        send_counted = counted[i];
+        send_base = base[i];
+        send_held = held[i];
       end
     end
   end
@@ -225,11 +233,11 @@ module rx_credit
       ln_cr_sync <= 1'b0;
       ln_cr_hopid <= '0;
       ln_cr_limit <= '0;
-    end else if (pick_valid && !stop && send_live) begin
+    end else if (pick_valid && !stop && send_counted) begin
       ln_cr_valid <= 1'b1;
-      ln_cr_sync <= !send_seen;
+      ln_cr_sync <= send_sync;
       ln_cr_hopid <= 11'(send_index) + 11'(HOPID_BASE);
-      ln_cr_limit <= send_limit;
+      ln_cr_limit <= send_base - 8'(send_held);
     end else begin
       ln_cr_valid <= 1'b0;
       ln_cr_sync <= 1'b0;

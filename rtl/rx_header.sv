@@ -6,6 +6,7 @@ module rx_header
   input  logic        enable,
   input  logic [PATHS*ENTRY_W-1:0] path_table,
   input  logic [PATHS*4-1:0] outstanding,
+  input  logic [PATHS-1:0] counted,
 
   input  logic        header_valid,
   input  logic [23:0] header,
@@ -13,6 +14,7 @@ module rx_header
   // decision per header, in arrival order
   output logic        decision_valid,
   output logic        decision_accept,
+  output logic        decision_count,
   output logic [8:0]  decision_base,
   output logic [31:0] decision_record,
   input  logic        decision_pop,
@@ -28,9 +30,18 @@ module rx_header
   input  logic        free_valid,
   input  logic [3:0]  free_slot,
 
+  // count message payload, as the writer takes it
+  input  logic        count_valid,
+  input  logic [10:0] count_hopid,
+  input  logic        count_request,
+  input  logic [7:0]  count_sent,
+
   // credit events, registered
   output logic        event_accept,
   output logic        event_drop,
+  output logic        event_count,
+  output logic [7:0]  event_base,
+  output logic        event_sync,
   output logic [PATH_W-1:0] event_path,
 
   output logic [15:0] drop_hop,
@@ -40,7 +51,9 @@ module rx_header
 );
 
   logic [10:0] hopid;
+  logic [3:0] pdf;
   logic [7:0] length;
+  logic count_header;
   logic [PATHS-1:0] select;
   logic known;
   logic [PATH_W-1:0] path;
@@ -49,6 +62,8 @@ module rx_header
   logic full_after_event;
   logic same_path;
   logic credit_full;
+  logic path_counted;
+  logic counted_now;
   logic [RX_SLOTS-1:0] busy;
   logic slot_found;
   logic [3:0] slot;
@@ -66,12 +81,19 @@ module rx_header
   logic count_credit_q;
   logic count_slot_q;
 
+  logic [PATHS-1:0] count_select;
+  path_entry_t count_entry;
+  logic [PATH_W-1:0] count_path;
+  logic count_take;
+
   function automatic logic [8:0] slot_base(input logic [3:0] index);
     return 9'(index) * 9'(SLOT_ENTRIES);
   endfunction
 
   assign hopid = {header[18:16], header[15:8]};
+  assign pdf = header[23:20];
   assign length = header[7:0];
+  assign count_header = (hopid == '0) && (pdf == '0) && (length == 8'd4);
 
   // path lookup, one-hot on the input hopid
   always_comb begin
@@ -85,6 +107,7 @@ module rx_header
     path = '0;
     full = 1'b0;
     full_after_event = 1'b0;
+    path_counted = 1'b0;
     for (int i = 0; i < PATHS; i++) begin
       path_entry_t table_entry;
       logic [3:0] held;
@@ -95,6 +118,7 @@ module rx_header
         path = path | PATH_W'(i);
         full = full | (held >= table_entry.share);
         full_after_event = full_after_event | ({1'b0, held} + 5'd1 >= {1'b0, table_entry.share});
+        path_counted = path_counted | counted[i];
       end
     end
   end
@@ -104,6 +128,9 @@ module rx_header
   // the accept of the previous cycle is not yet in outstanding
   assign same_path = event_accept && (event_path == path);
   assign credit_full = same_path ? full_after_event : full;
+
+  // likewise a count message of the previous cycle is not yet in counted
+  assign counted_now = path_counted || (event_count && (event_path == path));
 
   // first free slot
   always_comb begin
@@ -120,11 +147,12 @@ module rx_header
   assign base = slot_base(slot);
 
   // drop rules in order of precedence
+  // a path without a count message drops its packets without counting them
   assign path_valid = known && entry.valid;
-  assign reject_hop = !path_valid;
-  assign reject_credit = path_valid && credit_full;
-  assign reject_slot = path_valid && !credit_full && !slot_found;
-  assign accept = header_valid && enable && path_valid && !credit_full && slot_found;
+  assign reject_hop = !path_valid && !count_header;
+  assign reject_credit = path_valid && counted_now && credit_full;
+  assign reject_slot = path_valid && counted_now && !credit_full && !slot_found;
+  assign accept = header_valid && enable && path_valid && counted_now && !credit_full && slot_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,6 +174,7 @@ module rx_header
   always_ff @(posedge clk) begin
     if (header_valid) begin
       decision_accept <= accept;
+      decision_count <= count_header;
       decision_base <= base;
       decision_record <= {header, 2'b00, entry.adapter};
     end
@@ -169,6 +198,35 @@ module rx_header
   assign arrival_last_word = 6'((length - 8'd1) >> 2);
   assign arrival_bytes = length[1:0];
 
+  // count message lookup
+  // the payload is taken at least one cycle before the next header arrives, so
+  // a count event never meets an accept or drop event
+  always_comb begin
+    for (int i = 0; i < PATHS; i++) begin
+      count_select[i] = (count_hopid == 11'(i + HOPID_BASE));
+    end
+  end
+
+  always_comb begin
+    count_entry = '0;
+    count_path = '0;
+    for (int i = 0; i < PATHS; i++) begin
+      if (count_select[i]) begin
+        count_entry = count_entry | path_table[i*ENTRY_W +: ENTRY_W];
+        count_path = count_path | PATH_W'(i);
+      end
+    end
+  end
+
+  assign count_take = count_valid && enable && (count_select != '0) && count_entry.valid;
+
+  always_ff @(posedge clk) begin
+    if (count_take) begin
+      event_base <= count_sent + 8'(count_entry.share);
+      event_sync <= count_request;
+    end
+  end
+
   // events for credits and counters
   assign count_hop = header_valid && enable && reject_hop;
   assign count_credit = header_valid && enable && reject_credit;
@@ -179,12 +237,14 @@ module rx_header
     if (!rst_n) begin
       event_accept <= 1'b0;
       event_drop <= 1'b0;
+      event_count <= 1'b0;
       count_hop_q <= 1'b0;
       count_credit_q <= 1'b0;
       count_slot_q <= 1'b0;
     end else begin
       event_accept <= count_accept;
       event_drop <= count_credit || count_slot;
+      event_count <= count_take;
       count_hop_q <= count_hop;
       count_credit_q <= count_credit;
       count_slot_q <= count_slot;
@@ -194,6 +254,8 @@ module rx_header
   always_ff @(posedge clk) begin
     if (header_valid) begin
       event_path <= path;
+    end else if (count_take) begin
+      event_path <= count_path;
     end
   end
 

@@ -12,9 +12,16 @@ module rx_write
 
   input  logic        decision_valid,
   input  logic        decision_accept,
+  input  logic        decision_count,
   input  logic [8:0]  decision_base,
   input  logic [31:0] decision_record,
   output logic        decision_pop,
+
+  // count message payload, never written
+  output logic        count_valid,
+  output logic [10:0] count_hopid,
+  output logic        count_request,
+  output logic [7:0]  count_sent,
 
   // buffer write, one wrapper per quarter of the entries
   output logic [3:0]  wr_en,
@@ -38,6 +45,10 @@ module rx_write
   assign go = word_valid && (!word_first || decision_valid);
   assign word_pop = go;
   assign decision_pop = go && word_first;
+  assign count_valid = go && word_first && decision_count;
+  assign count_hopid = word_data[10:0];
+  assign count_request = word_data[15];
+  assign count_sent = word_data[23:16];
 
   assign accept = word_first ? decision_accept : packet_accept;
   assign write = go && accept;

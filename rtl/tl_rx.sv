@@ -51,6 +51,7 @@ module tl_rx
 
   logic        decision_valid;
   logic        decision_accept;
+  logic        decision_count;
   logic [8:0]  decision_base;
   logic [31:0] decision_record;
   logic        decision_pop;
@@ -62,8 +63,16 @@ module tl_rx
   logic [1:0]  arrival_bytes;
   logic        event_accept;
   logic        event_drop;
+  logic        event_count;
+  logic [7:0]  event_base;
+  logic        event_sync;
   logic [PATH_W-1:0] event_path;
   logic [PATHS*4-1:0] outstanding;
+  logic [PATHS-1:0] counted;
+  logic        count_valid;
+  logic [10:0] count_hopid;
+  logic        count_request;
+  logic [7:0]  count_sent;
 
   logic [3:0]  wr_en;
   logic [6:0]  wr_addr;
@@ -115,10 +124,12 @@ module tl_rx
     .enable(enable),
     .path_table(path_table),
     .outstanding(outstanding),
+    .counted(counted),
     .header_valid(header_valid),
     .header(header),
     .decision_valid(decision_valid),
     .decision_accept(decision_accept),
+    .decision_count(decision_count),
     .decision_base(decision_base),
     .decision_record(decision_record),
     .decision_pop(decision_pop),
@@ -130,8 +141,15 @@ module tl_rx
     .arrival_bytes(arrival_bytes),
     .free_valid(free_valid),
     .free_slot(free_slot),
+    .count_valid(count_valid),
+    .count_hopid(count_hopid),
+    .count_request(count_request),
+    .count_sent(count_sent),
     .event_accept(event_accept),
     .event_drop(event_drop),
+    .event_count(event_count),
+    .event_base(event_base),
+    .event_sync(event_sync),
     .event_path(event_path),
     .drop_hop(drop_hop),
     .drop_credit(drop_credit),
@@ -150,9 +168,14 @@ module tl_rx
     .word_pop(word_pop),
     .decision_valid(decision_valid),
     .decision_accept(decision_accept),
+    .decision_count(decision_count),
     .decision_base(decision_base),
     .decision_record(decision_record),
     .decision_pop(decision_pop),
+    .count_valid(count_valid),
+    .count_hopid(count_hopid),
+    .count_request(count_request),
+    .count_sent(count_sent),
     .wr_en(wr_en),
     .wr_addr(wr_addr),
     .wr_half(wr_half),
@@ -217,10 +240,14 @@ module tl_rx
     .clear_index(clear_index),
     .event_accept(event_accept),
     .event_drop(event_drop),
+    .event_count(event_count),
+    .event_base(event_base),
+    .event_sync(event_sync),
     .event_path(event_path),
     .free_valid(free_valid),
     .free_path(free_path),
     .outstanding(outstanding),
+    .counted(counted),
     .ln_cr_valid(ln_cr_valid),
     .ln_cr_sync(ln_cr_sync),
     .ln_cr_hopid(ln_cr_hopid),
