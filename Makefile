@@ -9,5 +9,6 @@ all: place
 include tools/tools.mk
 include flow/synth.mk
 include flow/flow.mk
+include flow/ci.mk
 include model/model.mk
 include tb/tb.mk

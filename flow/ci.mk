@@ -1,0 +1,37 @@
+# continuous integration: make ci
+#
+# The steps are the testbench and design checks of both levels, the flow at full size through placement with the
+# early sign-off of each placed level, and the floorplan check. Every step runs, each failure is counted, and any
+# failure fails the run.
+
+CI_OUT := $(BUILD)/ci
+CI_LEVELS := tl_aon barberry_tl
+
+# the placed layout of each level and the floorplan check, as the layout flow names them
+CI_PLACED_tl_aon ?= $(BUILD)/tl_aon/4_place.def
+CI_PLACED_barberry_tl ?= $(BUILD)/barberry_tl/4_place.def
+CI_FLOORPLAN_CHECK ?= check-floorplan
+
+CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) $(CI_FLOORPLAN_CHECK)
+
+.PHONY: ci $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+	  else failed=$$((failed + 1)); verdict=FAILED; fi; \
+	  echo "ci step $$step $$verdict after $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+define ci_level
+ci-function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out $(CI_OUT)/$(1)_function
+
+ci-early-$(1): $(CI_PLACED_$(1))
+	signoff run signoff/$(1).toml --early $(CI_PLACED_$(1)) --out $(CI_OUT)/$(1)_early
+endef
+
+$(foreach level,$(CI_LEVELS),$(eval $(call ci_level,$(level))))
