@@ -91,9 +91,9 @@ module rx_credit
   end
 
   // base, outstanding and counted flag, gated per path
-  // the limit is kept as base less outstanding. Base is the partner's count
-  // plus the share and steps with every packet that arrives on a counted path,
-  // so a count message never has to read the outstanding count.
+  // the limit is kept as base less outstanding, where base is the partner's
+  // count plus the share and steps with every packet that arrives on a counted
+  // path, so a count message never has to read the outstanding count
   for (genvar i = 0; i < PATHS; i++) begin : g_path
     clock_gate u_gate (
       .clk(clk),
