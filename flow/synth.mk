@@ -31,9 +31,10 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	$(call synth_command,$(1)) > $$(@D)/1_synth.log 2>&1 || { tail -20 $$(@D)/1_synth.log; exit 1; }
 	@cat $$(@D)/1_synth_figures.txt
 
-# the flow's constraints: the functional mode, with the shared port file written in place
+# The flow's constraints are the functional mode's, with the shared port file written in place. scan_en and
+# test_mode are left free, so that repair also sees the shift and test-mode paths that sign-off's shift mode times.
 $(BUILD)/$(1)/1_synth.sdc: $(BUILD)/$(1)/1_synth.stamp
-	awk -v folder=constraints '/^source \[file join \[file dirname \[info script\]\] / { name = $$$$NF; sub(/\]$$$$/, "", name); while ((getline line < (folder "/" name)) > 0) print line; next } { print }' constraints/$(1)_func.sdc > $$@
+	awk -v folder=constraints '/^source \[file join \[file dirname \[info script\]\] / { name = $$$$NF; sub(/\]$$$$/, "", name); while ((getline line < (folder "/" name)) > 0) print line; next } /^set_case_analysis 0 \[get_ports (test_mode|scan_en)\]$$$$/ { next } { print }' constraints/$(1)_func.sdc > $$@
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
