@@ -139,6 +139,7 @@ module tl_tx
     .clk(clk),
     .rst_n(rst_n),
     .test_en(test_en),
+    .enable(enable),
     .path_table(path_table),
     .ln_cg_valid(ln_cg_valid),
     .ln_cg_sync(ln_cg_sync),

@@ -4,6 +4,7 @@ module tx_credit
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
+  input  logic        enable,
   input  logic [PATHS*ENTRY_W-1:0] path_table,
 
   input  logic        ln_cg_valid,
@@ -30,12 +31,13 @@ module tx_credit
   logic match_sync_q;
   logic [7:0] match_limit_q;
 
-  // grant input register
+  // grants are ignored until the refill is done, because an answer to a count message sent before
+  // the port's reset would otherwise be taken in the new count base
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid_q <= 1'b0;
     end else begin
-      grant_valid_q <= ln_cg_valid;
+      grant_valid_q <= ln_cg_valid && enable;
     end
   end
 
@@ -79,57 +81,42 @@ module tx_credit
     logic [7:0] partner_limit_q;
     logic [7:0] sent_q;
     logic synced_q;
+    logic valid;
     logic pick;
     logic clear;
-    logic [7:0] limit_next [2];
-    logic [7:0] sent_next [2];
-    logic synced_next [2];
     logic [7:0] credit;
 
+    assign valid = path_table[p*ENTRY_W + E_VALID];
     assign pick = pick_valid && pick_path[p];
     assign clear = clear_path[p];
 
-    // next state without and with a pick, which arrives late and only selects
-    for (genvar k = 0; k < 2; k++) begin : g_case
-      logic [7:0] sent_counted;
-
-      assign sent_counted = sent_q + 8'(k);
-
-      always_comb begin
-        limit_next[k] = partner_limit_q;
-        sent_next[k] = sent_counted;
-        synced_next[k] = synced_q;
-        if (match_q[p] && match_sync_q) begin
-          if (!synced_q || sent_counted == 8'd0) begin
-            limit_next[k] = match_limit_q;
-            sent_next[k] = '0;
-            synced_next[k] = 1'b1;
-          end else begin
-            synced_next[k] = 1'b0;
-          end
-        end else if (match_q[p] && synced_q) begin
-          limit_next[k] = match_limit_q;
-        end
-      end
-    end
-
     clock_gate u_gate (
       .clk(clk),
-      .enable(match_q[p] || pick || clear),
+      .enable(match_q[p] || pick || clear || (synced_q && !valid)),
       .rst_n(rst_n),
       .test_en(test_en),
       .gclk(path_clk)
     );
 
+    // the sent count survives clears and syncs, so the partner keeps one count base per path
     always_ff @(posedge path_clk) begin
-      if (!rst_n || clear) begin
-        partner_limit_q <= '0;
+      if (!rst_n) begin
         sent_q <= '0;
-        synced_q <= 1'b0;
       end else begin
-        partner_limit_q <= limit_next[pick];
-        sent_q <= sent_next[pick];
-        synced_q <= synced_next[pick];
+        sent_q <= sent_q + {7'd0, pick};
+      end
+    end
+
+    // an invalid path drops its sync, so a path that becomes valid starts unsynced
+    always_ff @(posedge path_clk) begin
+      if (!rst_n) begin
+        partner_limit_q <= '0;
+        synced_q <= 1'b0;
+      end else if (clear || !valid) begin
+        synced_q <= 1'b0;
+      end else if (match_q[p] && (match_sync_q || synced_q)) begin
+        partner_limit_q <= match_limit_q;
+        synced_q <= 1'b1;
       end
     end
 
