@@ -60,6 +60,16 @@ module tl_tx
   logic pick_valid;
   logic [PATHS-1:0] pick_path;
   logic [PATHS-1:0] clear_path;
+  logic [PATHS-1:0] synced;
+  logic [PATHS*8-1:0] sent;
+  logic [PATHS-1:0] path_queued;
+
+  logic count_valid;
+  logic count_ahead;
+  logic [10:0] count_hopid;
+  logic count_request;
+  logic [7:0] count_sent;
+  logic count_take;
 
   logic desc_valid;
   logic [2:0] desc_slot;
@@ -149,7 +159,9 @@ module tl_tx
     .pick_path(pick_path),
     .clear_path(clear_path),
     .credit_ok(credit_ok),
-    .credit_changed(credit_changed)
+    .credit_changed(credit_changed),
+    .synced(synced),
+    .sent(sent)
   );
 
   // T3, T4
@@ -175,6 +187,7 @@ module tl_tx
     .pick_valid(pick_valid),
     .pick_path(pick_path),
     .clear_path(clear_path),
+    .path_queued(path_queued),
     .clear_valid(clear_valid),
     .clear_index(clear_index),
     .clear_done(clear_done),
@@ -184,6 +197,27 @@ module tl_tx
     .desc_take(desc_take),
     .drop_clear(drop_clear),
     .packets(packets)
+  );
+
+  // count messages
+  tx_count u_count (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable),
+    .stop(stop),
+    .path_table(path_table),
+    .synced(synced),
+    .sent(sent),
+    .credit_ok(credit_ok),
+    .path_queued(path_queued),
+    .desc_valid(desc_valid),
+    .desc_take(desc_take),
+    .count_valid(count_valid),
+    .count_ahead(count_ahead),
+    .count_hopid(count_hopid),
+    .count_request(count_request),
+    .count_sent(count_sent),
+    .count_take(count_take)
   );
 
   // T5 to T7
@@ -198,6 +232,12 @@ module tl_tx
     .desc_take(desc_take),
     .release_valid(release_valid),
     .release_slot(release_slot),
+    .count_valid(count_valid),
+    .count_ahead(count_ahead),
+    .count_hopid(count_hopid),
+    .count_request(count_request),
+    .count_sent(count_sent),
+    .count_take(count_take),
     .rd_en0(rd_en0),
     .rd_en1(rd_en1),
     .rd_addr(rd_addr),

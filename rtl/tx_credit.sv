@@ -17,7 +17,9 @@ module tx_credit
   input  logic [PATHS-1:0] clear_path,
 
   output logic [PATHS-1:0] credit_ok,
-  output logic [PATHS-1:0] credit_changed
+  output logic [PATHS-1:0] credit_changed,
+  output logic [PATHS-1:0] synced,
+  output logic [PATHS*8-1:0] sent
 );
 
   logic grant_valid_q;
@@ -129,6 +131,9 @@ module tx_credit
         credit_ok[p] <= synced_q && credit[7:4] == 4'd0 && credit[3:0] != 4'd0;
       end
     end
+
+    assign synced[p] = synced_q;
+    assign sent[p*8 +: 8] = sent_q;
   end
 
 endmodule

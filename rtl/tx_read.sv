@@ -13,6 +13,13 @@ module tx_read
   output logic        release_valid,
   output logic [2:0]  release_slot,
 
+  input  logic        count_valid,
+  input  logic        count_ahead,
+  input  logic [10:0] count_hopid,
+  input  logic        count_request,
+  input  logic [7:0]  count_sent,
+  output logic        count_take,
+
   output logic        rd_en0,
   output logic        rd_en1,
   output logic [6:0]  rd_addr,
@@ -27,7 +34,14 @@ module tx_read
 
   localparam int DEPTH = 3;
 
+  // count message header: hopid 0, pdf 0, length 4
+  localparam logic [7:0] COUNT_LENGTH = 8'd4;
+  localparam logic [31:0] COUNT_HEADER = {header_hec(8'd0, 8'd0, COUNT_LENGTH), COUNT_LENGTH, 16'd0};
+
   logic cur_valid_q;
+  logic cur_count_q;
+  logic [19:0] cur_fields_q;
+  logic take_ready;
   logic [2:0] cur_slot_q;
   logic [7:0] entry_q;
   logic [5:0] index_q;
@@ -49,6 +63,9 @@ module tx_read
   logic [1:0] pipe_second_q;
   logic [1:0] pipe_bytes0_q [2];
   logic [1:0] pipe_bytes1_q [2];
+  logic [1:0] pipe_count_q;
+  logic [19:0] pipe_fields_q [2];
+  logic [31:0] count_payload;
 
   logic [63:0] fifo_data [DEPTH];
   logic [DEPTH-1:0] fifo_second;
@@ -60,43 +77,54 @@ module tx_read
   logic half_q;
   logic pop;
 
-  // descriptor: payload words, last entry and whether it holds two words
-  assign desc_words = (desc_length == 8'd0) ? 7'd64 : {1'b0, desc_length[7:2]} + {6'd0, |desc_length[1:0]};
-
+  // next packet between packets only, a count message ahead of every descriptor younger than it
   assign at_last = index_q == last_index_q;
   assign issue = cur_valid_q && (used_q != 3'(DEPTH));
   assign last_issue = issue && at_last;
-  assign desc_take = desc_valid && !stop && (!cur_valid_q || last_issue);
-  assign release_valid = last_issue;
+  assign take_ready = !stop && (!cur_valid_q || last_issue);
+  assign count_take = count_valid && (count_ahead || !desc_valid) && take_ready;
+  assign desc_take = desc_valid && !count_ahead && take_ready;
+  assign release_valid = last_issue && !cur_count_q;
   assign release_slot = cur_slot_q;
+
+  // descriptor: payload words, last entry and whether it holds two words
+  assign desc_words = (desc_length == 8'd0) ? 7'd64 : {1'b0, desc_length[7:2]} + {6'd0, |desc_length[1:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_valid_q <= 1'b0;
-    end else if (desc_take) begin
+    end else if (desc_take || count_take) begin
       cur_valid_q <= 1'b1;
     end else if (last_issue) begin
       cur_valid_q <= 1'b0;
     end
   end
 
+  // a count message is a single entry with its header and payload word
   always_ff @(posedge clk) begin
-    if (desc_take) begin
+    if (desc_take || count_take) begin
+      cur_count_q <= count_take;
       cur_slot_q <= desc_slot;
       entry_q <= 8'(SLOT_ENTRIES) * {5'd0, desc_slot};
       index_q <= '0;
-      last_index_q <= desc_words[6:1];
-      odd_q <= desc_words[0];
-      tail_bytes_q <= desc_length[1:0];
+      last_index_q <= count_take ? 6'd0 : desc_words[6:1];
+      odd_q <= count_take || desc_words[0];
+      tail_bytes_q <= count_take ? 2'd0 : desc_length[1:0];
     end else if (issue) begin
       entry_q <= entry_q + 8'd1;
       index_q <= index_q + 6'd1;
     end
   end
 
-  // entry read
-  assign rd_en0 = issue && !entry_q[7];
-  assign rd_en1 = issue && entry_q[7];
+  always_ff @(posedge clk) begin
+    if (count_take) begin
+      cur_fields_q <= {count_sent, count_request, count_hopid};
+    end
+  end
+
+  // entry read, none for a count message
+  assign rd_en0 = issue && !cur_count_q && !entry_q[7];
+  assign rd_en1 = issue && !cur_count_q && entry_q[7];
   assign rd_addr = entry_q[6:0];
 
   // byte counts of the two words, 0 meaning 4
@@ -120,7 +148,13 @@ module tx_read
     pipe_bytes0_q[1] <= pipe_bytes0_q[0];
     pipe_bytes1_q[0] <= issue_bytes1;
     pipe_bytes1_q[1] <= pipe_bytes1_q[0];
+    pipe_count_q <= {pipe_count_q[0], cur_count_q};
+    pipe_fields_q[0] <= cur_fields_q;
+    pipe_fields_q[1] <= pipe_fields_q[0];
   end
+
+  // count payload: hopid in bits 10:0, request in bit 15, sent count in bits 23:16
+  assign count_payload = {8'd0, pipe_fields_q[1][19:11], 4'd0, pipe_fields_q[1][10:0]};
 
   // prefetch queue, written with the macro's read data
   for (genvar i = 0; i < DEPTH; i++) begin : g_fifo
@@ -139,7 +173,11 @@ module tx_read
     );
 
     always_ff @(posedge entry_clk) begin
-      data_q <= pipe_upper_q[1] ? rd_data1 : rd_data0;
+      if (pipe_count_q[1]) begin
+        data_q <= {count_payload, COUNT_HEADER};
+      end else begin
+        data_q <= pipe_upper_q[1] ? rd_data1 : rd_data0;
+      end
       second_q <= pipe_second_q[1];
       bytes0_q <= pipe_bytes0_q[1];
       bytes1_q <= pipe_bytes1_q[1];

@@ -24,6 +24,7 @@ module tx_sched
   output logic        pick_valid,
   output logic [PATHS-1:0] pick_path,
   output logic [PATHS-1:0] clear_path,
+  output logic [PATHS-1:0] path_queued,
 
   input  logic        clear_valid,
   input  logic [PATH_W-1:0] clear_index,
@@ -164,6 +165,8 @@ module tx_sched
       end
     end
   end
+
+  assign path_queued = has_packet;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
