@@ -36,6 +36,8 @@ module barberry_tl_tb;
   import tb_bench_pkg::*;
 
   real period_ns;
+  real cfg_period_ns;
+  string period_clock;
   string test_name;
   int seed;
   int watchdog_us;
@@ -49,8 +51,8 @@ module barberry_tl_tb;
   logic pwr_sw_good;
   logic test_mode;
   logic scan_en;
-  logic [15:0] scan_in_tl;
-  logic [15:0] scan_out_tl;
+  logic [19:0] scan_in_tl;
+  logic [19:0] scan_out_tl;
   logic [4:0] scan_in_cfg;
   logic [4:0] scan_out_cfg;
   logic cfg_req;
@@ -149,6 +151,7 @@ module barberry_tl_tb;
     tb_adapter #(.PORT(n)) u_adapter (
       .clk(clk_tl),
       .port_down(adapter_down),
+      .stopping(!pwr_sw_req),
       .judge(judge),
       .tx_valid(ad_tx_valid[n]),
       .tx_ready(ad_tx_ready[n]),
@@ -283,7 +286,7 @@ module barberry_tl_tb;
       entry = model.master[port][path];
       if (entry.valid && !no_credit_hop[port][entry.out_hopid]) begin
         if (!control.receiver.valid[entry.out_hopid] || model.revalidated[port][path]) begin
-          control.receiver.open(entry.out_hopid, control.receive_share, 1);
+          control.receiver.open(entry.out_hopid, control.receive_share, !grants_held);
         end
       end
       model.revalidated[port][path] = 0;
@@ -470,8 +473,8 @@ module barberry_tl_tb;
     if (reads) begin
       reg_read(REG_POWER, data);
       checks++;
-      if (data[0] || !data[1] || !data[2]) begin
-        fail($sformatf("power register 0x%08h while off", data));
+      if (data != 32'h0000_0006) begin
+        fail($sformatf("power register 0x%08h while off, expected 0x00000006", data));
       end
       for (int p = 0; p < PORTS; p++) begin
         reg_expect(status_address(p, ST_PORT), 0, "port status while off");
@@ -489,8 +492,8 @@ module barberry_tl_tb;
     logic [31:0] data;
     reg_read(REG_POWER, data);
     checks++;
-    if (!data[0] || data[1] || data[2]) begin
-      fail($sformatf("power register 0x%08h with the ports on", data));
+    if (data != 32'h0000_0021) begin
+      fail($sformatf("power register 0x%08h with the ports on, expected 0x00000021", data));
     end
   endtask
 
@@ -549,8 +552,16 @@ module barberry_tl_tb;
   `include "tb_runs.svh"
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.7407;
+    // +period_ns sets clk_tl, or clk_cfg when +period_clock=clk_cfg names the band's clock
+    period_ns = 0.7407;
+    cfg_period_ns = 4.0;
+    if (!$value$plusargs("period_clock=%s", period_clock)) begin
+      period_clock = "clk_tl";
+    end
+    if (period_clock == "clk_cfg") begin
+      void'($value$plusargs("period_ns=%f", cfg_period_ns));
+    end else begin
+      void'($value$plusargs("period_ns=%f", period_ns));
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -586,14 +597,15 @@ module barberry_tl_tb;
     clk_cfg = 0;
     fork
       forever #(period_ns / 2.0) clk_tl = ~clk_tl;
-      forever #2.0 clk_cfg = ~clk_cfg;
+      forever #(cfg_period_ns / 2.0) clk_cfg = ~clk_cfg;
       begin
         #(real'(watchdog_us) * 1000.0);
         fail($sformatf("watchdog: run %s still going after %0d us", test_name, watchdog_us));
         finish_run();
       end
     join_none
-    $display("run %s, seed %0d, clk_tl period %0.4f ns, %0d paths per port", test_name, seed, period_ns, PATHS);
+    $display("run %s, seed %0d, clk_tl period %0.4f ns, clk_cfg period %0.4f ns, %0d paths per port", test_name, seed,
+             period_ns, cfg_period_ns, PATHS);
     bring_up();
     case (test_name)
       "workload": run_workload();

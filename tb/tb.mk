@@ -9,12 +9,13 @@ TB_FILES := tb/tl_model_pkg.sv tb/tb_bench_pkg.sv tb/tb_link_partner.sv tb/tb_ad
             tb/tb_cfg_driver.sv tb/tb_power_driver.sv tb/barberry_tl_tb.sv
 TB_RUNS := workload latency linerate reset_tl reset_cfg power config_race errors teardown skew registers
 TB_PERIOD := +period_ns=0.7407
+TB_VFLAGS := --x-initial unique --x-assign unique
 TB_VERILATOR := $(TB_BUILD)/verilator/V$(TB_TOP)
 TEST ?= workload
 SEED ?= 1
 
 $(TB_VERILATOR): $(TB_RTL) $(TB_MODELS) $(TB_FILES) tb/tb_runs.svh tb/tb.mk
-	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(TB_VFLAGS) \
 	  --top-module $(TB_TOP) -Itb --Mdir $(TB_BUILD)/verilator $(TB_MODELS) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (tail -n 40 $(TB_BUILD)/verilator.log; false)
 

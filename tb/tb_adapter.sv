@@ -6,6 +6,7 @@ module tb_adapter
 ) (
   input  logic        clk,
   input  logic        port_down,
+  input  logic        stopping,
   input  logic        judge,
 
   output logic        tx_valid,
@@ -159,7 +160,7 @@ module tb_adapter
     if (match == null) begin
       return;
     end
-    if (int'(first_adapter) != match.adapter && first_adapter != model.master[PORT][path].adapter) begin
+    if (match.adapter >= 0 && int'(first_adapter) != match.adapter && first_adapter != model.master[PORT][path].adapter) begin
       fail($sformatf("port %0d adapter: %s delivered with adapter %0d, entry has %0d", PORT, match.describe(), first_adapter, match.adapter));
     end
     if (match.counted) begin
@@ -250,6 +251,12 @@ module tb_adapter
       first_seen = -1;
       stalled = 0;
     end else if (judge) begin
+      // the switched reset can cut a delivery once a power-down has started
+      if (stopping && words.size() > 0 && !rx_valid) begin
+        words.delete();
+        first_seen = -1;
+        stalled = 0;
+      end
       if (stalled) begin
         if (!rx_valid) begin
           fail($sformatf("port %0d adapter: rx valid dropped before its transfer", PORT));

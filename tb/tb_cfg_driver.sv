@@ -15,6 +15,7 @@ module tb_cfg_driver
   localparam int TIMEOUT = 4000;
 
   bit busy;
+  bit strict_timing;
   int reset_cycles;
 
   initial begin
@@ -23,6 +24,7 @@ module tb_cfg_driver
     addr = '0;
     wdata = '0;
     busy = 0;
+    strict_timing = 1;
     reset_cycles = 0;
   end
 
@@ -35,9 +37,13 @@ module tb_cfg_driver
     wdata <= data;
   endtask
 
+  // a plain access is answered within 4 cycles of the request being seen, a status read of a running
+  // port within 16; the bench allows two more for the input registers
   task automatic complete(output logic [31:0] read_data, output bit ok);
     int count;
+    int bound;
     ok = 1;
+    bound = addr[15:12] == 4'h2 ? 18 : addr[15:12] == 4'h1 && write ? TIMEOUT : 6;
     count = 0;
     read_data = '0;
     do begin
@@ -47,6 +53,8 @@ module tb_cfg_driver
     if (!ack) begin
       fail($sformatf("register port: no acknowledge for address 0x%04h", addr));
       ok = 0;
+    end else if (count > bound && strict_timing) begin
+      fail($sformatf("register port: address 0x%04h answered after %0d cycles, allowed %0d", addr, count, bound));
     end
     read_data = rdata;
     req <= 0;

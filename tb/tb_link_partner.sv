@@ -194,7 +194,7 @@ module tb_link_partner
       return;
     end
     verdict = model.rx_verdict(PORT, packet.hopid);
-    if (packet.path >= 0) begin
+    if (packet.path >= 0 && verdict == ACCEPT) begin
       packet.adapter = model.master[PORT][packet.path].adapter;
     end
     if (uncertain || verdict == UNKNOWN) begin

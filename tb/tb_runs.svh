@@ -289,10 +289,12 @@
     end
     check_table();
     tl_cycles(1200);
+    drain(6000);
     check_all_counters();
 
     // traffic comes back once the table is written again
     two_paths_per_port(8, 7, 1);
+    random_traffic(1, 256);
     tl_cycles(1500);
 
     // a band reset while the ports are stopping leaves them off until the platform asks again
@@ -418,6 +420,7 @@
     tl_cycles(800);
     for (int p = 0; p < PORTS; p++) begin
       partner[p].stop_flows();
+      adapter[p].stop_flows();
     end
     wait_streams_empty(2000);
     tl_cycles(50);
@@ -614,18 +617,20 @@
     // the torn-down index comes back with a new HopID
     open_path(0, 0, out_hop(0, 0, 1), 4, 1, 0);
     settle(0);
-    add_adapter_flow(0, 0, 1, 256, 20);
-    wait_flows(8000);
+    add_adapter_flow(0, 0, 1, 256, -1);
+    tl_cycles(1500);
     drain(8000);
     check_all_counters();
   endtask
 
   task automatic mark_window(input int port);
     for (int path = 0; path < PATHS; path++) begin
-      for (int i = 0; i < model.rx_expect.queue[port][path].size(); i++) begin
-        if (model.rx_expect.queue[port][path][i].start_cycle < 0 || model.rx_expect.queue[port][path][i].start_cycle > cycle - 80) begin
-          model.rx_expect.queue[port][path][i].droppable = 1;
-          model.rx_expect.queue[port][path][i].corruptible = 1;
+      tl_packet_queue entries;
+      entries = model.rx_expect.list(port, path);
+      foreach (entries.items[i]) begin
+        if (entries.items[i].start_cycle < 0 || entries.items[i].start_cycle > cycle - 80) begin
+          entries.items[i].droppable = 1;
+          entries.items[i].corruptible = 1;
         end
       end
     end
@@ -678,36 +683,66 @@
     check_all_counters();
   endtask
 
-  task automatic count_paths(input int port, input int skip, input int window, output int counts [3]);
-    int start;
+  // the first picks after the grant, with every path holding a packet: weighted round robin
+  // within the best priority, the last path only after the others are empty
+  task automatic schedule_round(input int generation, input int weights [3], input int priorities [3],
+                                input int queued [3], input int expected [3], input int picks, input string what);
+    int first;
+    int counts [3];
     int waited;
-    start = partner[port].received_path.size() + skip;
+    grants_held = 1;
+    for (int k = 0; k < 3; k++) begin
+      close_path(0, k);
+    end
+    for (int k = 0; k < 3; k++) begin
+      open_path(0, k, out_hop(0, k, generation), 5, weights[k], priorities[k]);
+    end
+    settle(0);
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < queued[k]; i++) begin
+        tl_packet packet;
+        packet = new(0, k, 0, 4'(i), 64);
+        adapter[0].queue.push_back(packet);
+      end
+    end
+    tl_cycles(300);
+    first = partner[0].received_path.size();
+    // the paths of the best priority get their first grant a few cycles ahead of the others
+    grants_held = 0;
+    for (int k = 0; k < 3; k++) begin
+      if (priorities[k] == 0) begin
+        partner[0].receiver.arm(out_hop(0, k, generation));
+      end
+    end
+    tl_cycles(8);
+    partner[0].receiver.arm_all();
     waited = 0;
-    while (partner[port].received_path.size() < start + window && waited < 20000) begin
-      tl_cycles(32);
-      waited += 32;
+    while (partner[0].received_path.size() < first + 7 && waited < 3000) begin
+      tl_cycles(16);
+      waited += 16;
     end
     counts = '{0, 0, 0};
-    for (int i = start; i < start + window && i < partner[port].received_path.size(); i++) begin
-      if (partner[port].received_path[i] < 3) begin
-        counts[partner[port].received_path[i]]++;
+    for (int i = first; i < first + picks && i < partner[0].received_path.size(); i++) begin
+      if (partner[0].received_path[i] >= 0 && partner[0].received_path[i] < 3) begin
+        counts[partner[0].received_path[i]]++;
       end
     end
-    $display("port %0d picks over %0d packets: path 0 %0d, path 1 %0d, path 2 %0d", port, window, counts[0], counts[1], counts[2]);
-  endtask
-
-  task automatic expect_share(input int counts [3], input int expected [3], input string what);
-    for (int i = 0; i < 3; i++) begin
-      checks++;
-      if (counts[i] < expected[i] - 3 || counts[i] > expected[i] + 3) begin
-        fail($sformatf("%s: path %0d got %0d of 40 picks, expected about %0d", what, i, counts[i], expected[i]));
-      end
+    $display("port 0 %s: first %0d picks path 0 %0d, path 1 %0d, path 2 %0d", what, picks, counts[0], counts[1], counts[2]);
+    checks++;
+    if (counts != expected) begin
+      fail($sformatf("%s: the first %0d picks were %0d, %0d, %0d per path, expected %0d, %0d, %0d", what, picks,
+                     counts[0], counts[1], counts[2], expected[0], expected[1], expected[2]));
+    end
+    if (priorities[2] > 0 && partner[0].received_path.size() >= first + 7 && partner[0].received_path[first + 6] != 2) begin
+      fail($sformatf("%s: the path of lower priority left before the others were empty", what));
+    end
+    if (partner[0].received_path.size() < first + 7) begin
+      fail($sformatf("%s: only %0d of 7 queued packets left", what, partner[0].received_path.size() - first));
     end
   endtask
 
   task automatic run_registers();
     logic [15:0] others [8] = '{16'h000C, 16'h0010, 16'h0FFC, 16'h1400, 16'h17FC, 16'h2400, 16'h3000, 16'hFFFC};
-    int counts [3];
     check_power_on();
     reg_expect(REG_COPY, 32'h0000_00F0, "copy status with the ports filled");
 
@@ -738,39 +773,19 @@
     reg_expect(REG_ID, 32'h4254_0000 | 32'(PATHS), "identity after a write");
     settle_all();
 
-    // priority first, then weighted round robin within a priority
-    open_path(0, 0, out_hop(0, 0, 0), 5, 1, 0);
-    open_path(0, 1, out_hop(0, 1, 0), 5, 3, 0);
-    open_path(0, 2, out_hop(0, 2, 0), 5, 1, 1);
+    // scheduling: seven packets wait in the transmit buffer before the first grant, then leave in pick order
+    partner[0].receive_share = 15;
+    partner[0].drain_delay = 0;
     for (int p = 1; p < PORTS; p++) begin
       open_path(p, 0, out_hop(p, 0, 0), 8, 1, 0);
       open_path(p, 1, out_hop(p, 1, 0), 7, 1, 0);
       add_adapter_flow(p, 0, 1, 128, -1);
       add_partner_flow(p, 1, 1, 128, -1);
     end
-    partner[0].receive_share = 15;
-    partner[0].drain_delay = 0;
     settle_all();
-    adapter[0].balance = 1;
-    for (int k = 0; k < 3; k++) begin
-      add_adapter_flow(0, k, 64, 64, -1);
-    end
-    count_paths(0, 12, 40, counts);
-    expect_share(counts, '{10, 30, 0}, "weights 1 and 3");
-
-    // weights swapped on the live paths
-    reg_write(table_address(0, 0), 32'(pack_entry(1, 0, 0, 0, 3, 0)));
-    reg_write(table_address(0, 1), 32'(pack_entry(1, 0, 0, 0, 1, 0)));
-    count_paths(0, 12, 40, counts);
-    expect_share(counts, '{30, 10, 0}, "weights 3 and 1");
-
-    // the third path now has the best priority
-    reg_write(table_address(0, 2), 32'(pack_entry(1, 0, 0, 0, 1, 0)));
-    reg_write(table_address(0, 0), 32'(pack_entry(1, 0, 0, 0, 3, 2)));
-    reg_write(table_address(0, 1), 32'(pack_entry(1, 0, 0, 0, 1, 2)));
-    count_paths(0, 12, 40, counts);
-    expect_share(counts, '{0, 0, 40}, "priority");
-    adapter[0].balance = 0;
+    schedule_round(1, '{1, 3, 1}, '{0, 0, 1}, '{3, 3, 1}, '{1, 3, 0}, 4, "weights 1 and 3");
+    schedule_round(2, '{3, 1, 1}, '{0, 0, 1}, '{3, 3, 1}, '{3, 1, 0}, 4, "weights 3 and 1");
+    schedule_round(3, '{1, 1, 1}, '{2, 2, 0}, '{2, 2, 3}, '{0, 0, 3}, 3, "priority");
     drain(10000);
     check_all_counters();
     check_table();

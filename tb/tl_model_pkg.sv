@@ -235,9 +235,13 @@ package tl_model_pkg;
 
   // expected deliveries of one direction, in order per path
 
+  class tl_packet_queue;
+    tl_packet items [$];
+  endclass
+
   class tl_expect;
     string name;
-    tl_packet queue [PORTS][PATHS][$];
+    tl_packet_queue lists [PORTS * PATHS];
     int delivered [PORTS];
     int lost [PORTS];
 
@@ -247,15 +251,32 @@ package tl_model_pkg;
         delivered[p] = 0;
         lost[p] = 0;
       end
+      for (int i = 0; i < PORTS * PATHS; i++) begin
+        lists[i] = new();
+      end
+    endfunction
+
+    function tl_packet_queue list(int port, int path);
+      return lists[port * PATHS + path];
     endfunction
 
     function void push(tl_packet packet);
-      queue[packet.port][packet.path].push_back(packet);
+      if (packet.path < 0 || packet.path >= PATHS) begin
+        fail($sformatf("%s: %s has no path", name, packet.describe()));
+        return;
+      end
+      begin
+        tl_packet_queue entries;
+        entries = list(packet.port, packet.path);
+        entries.items.push_back(packet);
+      end
     endfunction
 
     function void make_droppable(int port, int path);
-      for (int i = 0; i < queue[port][path].size(); i++) begin
-        queue[port][path][i].droppable = 1;
+      tl_packet_queue entries;
+      entries = list(port, path);
+      foreach (entries.items[i]) begin
+        entries.items[i].droppable = 1;
       end
     endfunction
 
@@ -279,11 +300,13 @@ package tl_model_pkg;
 
     // the oldest matching entry is taken; droppable entries ahead of it count as lost
     function tl_packet deliver(int port, int path, int length, logic [3:0] pdf, logic [7:0] payload []);
+      tl_packet_queue entries;
       int match;
+      entries = list(port, path);
       match = -1;
-      for (int i = 0; i < queue[port][path].size(); i++) begin
+      foreach (entries.items[i]) begin
         tl_packet candidate;
-        candidate = queue[port][path][i];
+        candidate = entries.items[i];
         if (same(candidate, length, pdf, payload)) begin
           match = i;
           break;
@@ -298,26 +321,32 @@ package tl_model_pkg;
       end
       if (match < 0) begin
         string head;
-        head = queue[port][path].size() > 0 ? queue[port][path][0].describe() : "nothing";
+        head = entries.items.size() > 0 ? entries.items[0].describe() : "nothing";
         fail($sformatf("%s port %0d path %0d: unexpected packet of length %0d pdf %0d, expected %s",
                        name, port, path, length, pdf, head));
         return null;
       end
       for (int i = 0; i < match; i++) begin
-        void'(queue[port][path].pop_front());
+        tl_packet skipped;
+        skipped = entries.items.pop_front();
+        if (verbose) begin
+          note($sformatf("%s: %s lost", name, skipped.describe()));
+        end
         lost[port]++;
       end
       delivered[port]++;
       checks++;
-      return queue[port][path].pop_front();
+      return entries.items.pop_front();
     endfunction
 
     function int pending_required(int port);
       int count;
       count = 0;
       for (int path = 0; path < PATHS; path++) begin
-        for (int i = 0; i < queue[port][path].size(); i++) begin
-          if (!queue[port][path][i].droppable) begin
+        tl_packet_queue entries;
+        entries = list(port, path);
+        foreach (entries.items[i]) begin
+          if (!entries.items[i].droppable) begin
             count++;
           end
         end
@@ -329,30 +358,34 @@ package tl_model_pkg;
       int count;
       count = 0;
       for (int path = 0; path < PATHS; path++) begin
-        count += queue[port][path].size();
+        count += list(port, path).items.size();
       end
       return count;
     endfunction
 
     function void forget_droppable(int port);
       for (int path = 0; path < PATHS; path++) begin
+        tl_packet_queue entries;
         tl_packet kept [$];
-        for (int i = 0; i < queue[port][path].size(); i++) begin
-          if (!queue[port][path][i].droppable) begin
-            kept.push_back(queue[port][path][i]);
+        entries = list(port, path);
+        foreach (entries.items[i]) begin
+          if (!entries.items[i].droppable) begin
+            kept.push_back(entries.items[i]);
           end else begin
             lost[port]++;
           end
         end
-        queue[port][path] = kept;
+        entries.items = kept;
       end
     endfunction
 
     function void report_missing(int port);
       for (int path = 0; path < PATHS; path++) begin
-        for (int i = 0; i < queue[port][path].size(); i++) begin
-          if (!queue[port][path][i].droppable) begin
-            fail($sformatf("%s: %s never delivered", name, queue[port][path][i].describe()));
+        tl_packet_queue entries;
+        entries = list(port, path);
+        foreach (entries.items[i]) begin
+          if (!entries.items[i].droppable) begin
+            fail($sformatf("%s: %s never delivered", name, entries.items[i].describe()));
             return;
           end
         end
@@ -464,6 +497,10 @@ package tl_model_pkg;
       limit[hop] = 0;
       seen[hop] = 0;
       pending[hop] = 0;
+    endfunction
+
+    function void arm(int hop);
+      armed[hop] = 1;
     endfunction
 
     function void arm_all();
@@ -695,7 +732,7 @@ package tl_model_pkg;
         new_entry.prio = data[2:0];
       end
       if (old_entry.valid && !new_entry.valid) begin
-        for (int i = 0; i < tx_expect.queue[port][path].size(); i++) begin
+        repeat (tx_expect.list(port, path).items.size()) begin
           counters.maybe(port, ST_TX_DROP_CLEAR);
         end
         tx_expect.make_droppable(port, path);
