@@ -92,7 +92,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/tl_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tl_aon"
   ],
   "platform": "asap7",
   "flow": {

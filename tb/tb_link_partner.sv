@@ -43,6 +43,9 @@ module tb_link_partner
   int frame_length;
   logic [3:0] frame_pdf;
   bit frame_broken;
+  bit frame_count;
+  logic [7:0] path_sent [PATHS];
+  tl_packet count_queue [$];
   longint release_cycle [$];
   int release_hop [$];
   int held_hop [$];
@@ -55,6 +58,10 @@ module tb_link_partner
     header_count = 0;
     payload_left = 0;
     frame_broken = 0;
+    frame_count = 0;
+    for (int path = 0; path < PATHS; path++) begin
+      path_sent[path] = 0;
+    end
     frame_hop = 0;
     frame_path = -1;
     frame_length = 0;
@@ -101,7 +108,7 @@ module tb_link_partner
   function automatic void append(tl_packet packet);
     tb_partner_control control;
     control = partner[PORT];
-    if (control.transmitter.synced[packet.hopid]) begin
+    if (packet.hopid != COUNT_HOP && model.path_of_input_hop(packet.hopid) >= 0) begin
       control.transmitter.count_sent(packet.hopid);
     end
     for (int i = 0; i < packet.length + 4; i++) begin
@@ -130,6 +137,10 @@ module tb_link_partner
     while (stream_data.size() < 8) begin
       tl_packet packet;
       packet = null;
+      if (count_queue.size() > 0) begin
+        append(count_queue.pop_front());
+        continue;
+      end
       if (control.queue.size() > 0) begin
         tl_packet head;
         head = control.queue[0];
@@ -173,6 +184,42 @@ module tb_link_partner
     end
   endfunction
 
+  // count messages of this end's transmitter, for every path valid at the port
+  function automatic void count_messages();
+    tb_partner_control control;
+    control = partner[PORT];
+    for (int path = 0; path < PATHS; path++) begin
+      int hop;
+      bit request;
+      bit waiting;
+      hop = HOPID_BASE + path;
+      if (!model.master[PORT][path].valid) begin
+        continue;
+      end
+      waiting = 0;
+      foreach (control.flows[i]) begin
+        if (control.flows[i].hop == 11'(hop) && control.flows[i].remaining != 0 && control.flows[i].credited) begin
+          waiting = 1;
+        end
+      end
+      foreach (control.queue[i]) begin
+        if (control.queue[i].hopid == 11'(hop) && !control.queue[i].ignore_credit) begin
+          waiting = 1;
+        end
+      end
+      if (control.transmitter.count_due(hop, waiting, request)) begin
+        tl_packet message;
+        logic [31:0] word;
+        message = new(PORT, -1, 11'(COUNT_HOP), 4'h0, COUNT_LENGTH);
+        word = count_word(hop, request, control.transmitter.sent[hop]);
+        for (int k = 0; k < 4; k++) begin
+          message.payload[k] = word[8 * k +: 8];
+        end
+        count_queue.push_back(message);
+      end
+    end
+  endfunction
+
   // the receive path's verdict on a header that has just reached the pins
   function automatic void header_sent(tl_packet packet);
     tb_partner_control control;
@@ -180,6 +227,9 @@ module tb_link_partner
     bit uncertain;
     control = partner[PORT];
     packet.start_cycle = cycle;
+    if (packet.hopid == COUNT_HOP) begin
+      return;
+    end
     uncertain = control.is_lossy();
     if (control.lossy_packets > 0) begin
       control.lossy_packets--;
@@ -253,7 +303,7 @@ module tb_link_partner
       if (!partner[PORT].cut_allowed && judge) begin
         fail($sformatf("port %0d: a packet on the lanes was cut off (hop 0x%03h, %0d bytes missing)", PORT, frame_hop, payload_left));
       end
-      if (payload_left > 0 && !frame_broken) begin
+      if (payload_left > 0 && !frame_broken && !frame_count) begin
         schedule_release(frame_hop);
       end
     end
@@ -281,18 +331,26 @@ module tb_link_partner
     if (header[0][3] != 1'b0) begin
       fail($sformatf("port %0d lanes: reserved header bit set", PORT));
     end
-    if (frame_path < 0) begin
+    frame_count = frame_hop == COUNT_HOP;
+    if (frame_count) begin
+      if (frame_length != COUNT_LENGTH || frame_pdf != 0) begin
+        fail($sformatf("port %0d lanes: count message with length %0d and PDF %0d", PORT, frame_length, frame_pdf));
+        frame_broken = 1;
+      end
+    end else if (frame_path < 0) begin
       fail($sformatf("port %0d lanes: packet on hop 0x%03h that no path sends", PORT, frame_hop));
       frame_broken = 1;
     end else if (!control.receiver.can_accept(frame_hop)) begin
-      fail($sformatf("port %0d lanes: packet on hop 0x%03h beyond the credit granted (outstanding %0d of %0d, open %0d, starting %0d)",
+      fail($sformatf("port %0d lanes: packet on hop 0x%03h beyond the credit granted (outstanding %0d of %0d, counted %0d)",
                      PORT, frame_hop, control.receiver.outstanding[frame_hop], control.receiver.share[frame_hop],
-                     control.receiver.valid[frame_hop], control.receiver.starting[frame_hop]));
+                     control.receiver.counted[frame_hop]));
       frame_broken = 1;
     end else begin
       control.receiver.accept(frame_hop);
     end
-    control.headers.push_back(cycle);
+    if (!frame_count) begin
+      control.headers.push_back(cycle);
+    end
     payload_left = frame_length;
     payload.delete();
   endfunction
@@ -302,7 +360,9 @@ module tb_link_partner
     logic [7:0] bytes [];
     tl_packet match;
     control = partner[PORT];
-    if (!frame_broken) begin
+    if (frame_count && !frame_broken) begin
+      count_received();
+    end else if (!frame_broken) begin
       bytes = new[payload.size()];
       foreach (payload[j]) begin
         bytes[j] = payload[j];
@@ -313,6 +373,7 @@ module tb_link_partner
           fail($sformatf("port %0d lanes: %s went out on hop 0x%03h", PORT, match.describe(), frame_hop));
         end
         model.counters.exact(PORT, ST_TX_PACKETS);
+        path_sent[frame_path]++;
         if (match.path >= 0 && adapter[PORT].in_flight[match.path] > 0) begin
           adapter[PORT].in_flight[match.path]--;
         end
@@ -322,6 +383,27 @@ module tb_link_partner
       control.received++;
     end
     payload.delete();
+  endfunction
+
+  // a count message carries exactly the packets of its path that left ahead of it
+  function automatic void count_received();
+    logic [31:0] word;
+    int hop;
+    int path;
+    word = {payload[3], payload[2], payload[1], payload[0]};
+    hop = int'(word[10:0]);
+    path = model.out_hop_owner(PORT, hop);
+    checks++;
+    if (word[31:24] != 0 || word[14:11] != 0) begin
+      fail($sformatf("port %0d lanes: count message word 0x%08h has bits set outside its fields", PORT, word));
+    end
+    if (path < 0) begin
+      return;
+    end
+    if (word[23:16] != path_sent[path]) begin
+      fail($sformatf("port %0d lanes: count message for path %0d says %0d sent, %0d came out", PORT, path, word[23:16], path_sent[path]));
+    end
+    void'(partner[PORT].receiver.count_message(hop, word[23:16], word[15]));
   endfunction
 
   function automatic void take_byte(logic [7:0] value);
@@ -382,9 +464,13 @@ module tb_link_partner
     // link down: the far end drops its framing and restarts its credit state
     if (port_down && !down_seen) begin
       frame_reset();
-      control.receiver.restart(0);
-      control.transmitter.reset_all();
+      control.receiver.restart(1);
+      control.transmitter.unsync_all();
       control.lossy = 1;
+      for (int path = 0; path < PATHS; path++) begin
+        path_sent[path] = 0;
+      end
+      count_queue.delete();
     end
     down_seen = port_down;
 
@@ -417,6 +503,9 @@ module tb_link_partner
     cg_limit <= grant ? limit : 8'($urandom);
 
     // transmit: prefix-valid bytes, byte k of the stream cycle to its lane position
+    if (!port_down) begin
+      count_messages();
+    end
     commit_packets();
     count = stream_data.size() < 4 ? stream_data.size() : 4;
     if (control.idle_percent > 0 && int'($urandom % 100) < control.idle_percent) begin

@@ -453,7 +453,7 @@
     end
 
     // unknown hops and a path that is not valid
-    path_hops = '{0, 7, HOPID_BASE + PATHS, 2047, HOPID_BASE + PATHS - 1};
+    path_hops = '{1, 7, HOPID_BASE + PATHS, 2047, HOPID_BASE + PATHS - 1};
     for (int p = 0; p < PORTS; p++) begin
       foreach (path_hops[i]) begin
         tl_packet packet;
@@ -502,16 +502,11 @@
       add_partner_flow(p, 0, 16, 16, 10);
       add_partner_flow(p, 1, 16, 16, 10);
     end
-    tl_cycles(300);
-    for (int p = 0; p < PORTS; p++) begin
-      partner[p].transmitter.careful = 0;
-    end
     wait_flows(6000);
     wait_streams_empty(2000);
     tl_cycles(100);
     for (int p = 0; p < PORTS; p++) begin
       adapter[p].ready_percent = 100;
-      partner[p].transmitter.careful = 1;
     end
     wait_quiet(4000);
     clear_flows();
@@ -690,7 +685,8 @@
     int first;
     int counts [3];
     int waited;
-    grants_held = 1;
+    // the far end answers the port's count messages with no credit until the buffer is full
+    partner[0].receive_share = 0;
     for (int k = 0; k < 3; k++) begin
       close_path(0, k);
     end
@@ -707,15 +703,17 @@
     end
     tl_cycles(300);
     first = partner[0].received_path.size();
-    // the paths of the best priority get their first grant a few cycles ahead of the others
-    grants_held = 0;
+    // the paths of the best priority get their credit a few cycles ahead of the others
     for (int k = 0; k < 3; k++) begin
       if (priorities[k] == 0) begin
-        partner[0].receiver.arm(out_hop(0, k, generation));
+        partner[0].receiver.widen(out_hop(0, k, generation), 15);
       end
     end
     tl_cycles(8);
-    partner[0].receiver.arm_all();
+    for (int k = 0; k < 3; k++) begin
+      partner[0].receiver.widen(out_hop(0, k, generation), 15);
+    end
+    partner[0].receive_share = 15;
     waited = 0;
     while (partner[0].received_path.size() < first + 7 && waited < 3000) begin
       tl_cycles(16);
@@ -791,35 +789,3 @@
     check_table();
   endtask
 
-  // the credit protocol exactly as written, with a repeated sync meeting a packet in flight
-  task automatic run_credit_sync();
-    partner[0].transmitter.careful = 0;
-    partner[1].receiver.repeat_sync = 1;
-    partner[0].filler.min_length = 256;
-    partner[0].filler.max_length = 256;
-    partner[0].filler_on = 1;
-    open_path(0, 0, out_hop(0, 0, 0), 8, 1, 0);
-    open_path(1, 0, out_hop(1, 0, 0), 8, 1, 0);
-    open_path(1, 1, out_hop(1, 1, 0), 7, 1, 0);
-    settle_all();
-
-    // receive side: the partner's first packet waits behind a long packet while the port repeats its sync
-    begin
-      tl_packet ahead;
-      ahead = partner_packet(0, 5, 256);
-      ahead.glued = 1;
-      ahead.ignore_credit = 1;
-      partner[0].queue.push_back(ahead);
-      partner[0].queue.push_back(partner_packet(0, HOPID_BASE, 64));
-    end
-    add_partner_flow(0, 0, 64, 64, 20);
-
-    // transmit side: the port's first packet on path 0 waits behind a long one on path 1
-    add_adapter_flow(1, 1, 256, 256, 30);
-    add_adapter_flow(1, 0, 64, 64, 20);
-    tl_cycles(4000);
-    partner[0].filler_on = 0;
-    $display("partner 0 desynchronised %0d times", partner[0].transmitter.desyncs);
-    drain(8000);
-    check_all_counters();
-  endtask

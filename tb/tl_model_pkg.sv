@@ -433,44 +433,50 @@ package tl_model_pkg;
     endfunction
   endclass
 
-  // receiver end of the credit protocol, one entry per input hop
+  // count message: hop 0, PDF 0, length 4, one word with the path's HopID, the request bit and S
+  localparam int COUNT_HOP = 0;
+  localparam int COUNT_LENGTH = 4;
 
+  function automatic logic [31:0] count_word(int hop, bit request, logic [7:0] sent);
+    return {8'h00, sent, request, 4'h0, 11'(hop)};
+  endfunction
+
+  // receiver end of the credit protocol, one entry per input hop
   class tl_credit_receiver;
     string name;
     bit valid [HOPS];
-    bit starting [HOPS];
     bit armed [HOPS];
+    bit counted [HOPS];
     bit pending [HOPS];
     bit pending_sync [HOPS];
-    bit seen [HOPS];
     logic [7:0] limit [HOPS];
     int outstanding [HOPS];
     int share [HOPS];
+    int requests [HOPS];
     int hops [$];
-    bit repeat_sync;
     int resend_timer;
     int resend_cursor;
     int send_cursor;
 
     function new(string name);
       this.name = name;
-      repeat_sync = 0;
       resend_timer = 0;
       resend_cursor = 0;
       send_cursor = 0;
       for (int h = 0; h < HOPS; h++) begin
         valid[h] = 0;
-        starting[h] = 0;
         armed[h] = 0;
+        counted[h] = 0;
         pending[h] = 0;
         pending_sync[h] = 0;
-        seen[h] = 0;
         limit[h] = 0;
         outstanding[h] = 0;
         share[h] = 0;
+        requests[h] = 0;
       end
     endfunction
 
+    // the path becomes valid; it takes the transmitter's base from its next count message
     function void open(int hop, int path_share, bit arm);
       bit known;
       known = 0;
@@ -483,19 +489,15 @@ package tl_model_pkg;
         hops.push_back(hop);
       end
       valid[hop] = 1;
-      starting[hop] = 1;
       armed[hop] = arm;
+      counted[hop] = 0;
       share[hop] = path_share;
-      limit[hop] = 0;
-      seen[hop] = 0;
       pending[hop] = 0;
     endfunction
 
     function void close(int hop);
       valid[hop] = 0;
-      starting[hop] = 0;
-      limit[hop] = 0;
-      seen[hop] = 0;
+      counted[hop] = 0;
       pending[hop] = 0;
     endfunction
 
@@ -509,40 +511,49 @@ package tl_model_pkg;
       end
     endfunction
 
-    // the far end restarted: every open hop begins again once its buffer is empty
+    // the far end restarted
     function void restart(bit arm);
       foreach (hops[i]) begin
-        if (valid[hops[i]]) begin
-          starting[hops[i]] = 1;
-          armed[hops[i]] = arm;
-          pending[hops[i]] = 0;
-        end
+        counted[hops[i]] = 0;
+        armed[hops[i]] = arm;
+        pending[hops[i]] = 0;
       end
     endfunction
 
+    // a larger share on a counted path comes back as a plain grant
+    function void widen(int hop, int path_share);
+      if (counted[hop] && path_share > share[hop]) begin
+        limit[hop] = limit[hop] + 8'(path_share - share[hop]);
+        pending[hop] = 1;
+      end
+      share[hop] = path_share;
+    endfunction
+
     function bit can_accept(int hop);
-      return valid[hop] && !starting[hop] && outstanding[hop] < share[hop];
+      return valid[hop] && counted[hop] && outstanding[hop] < share[hop];
     endfunction
 
     function void accept(int hop);
       outstanding[hop]++;
-      seen[hop] = 1;
-    endfunction
-
-    function void drop_with_credit(int hop);
-      limit[hop]++;
-      seen[hop] = 1;
-      pending[hop] = 1;
-      pending_sync[hop] = 0;
     endfunction
 
     function void release_slot(int hop);
       outstanding[hop]--;
-      if (valid[hop] && !starting[hop]) begin
+      if (valid[hop] && counted[hop]) begin
         limit[hop]++;
         pending[hop] = 1;
-        pending_sync[hop] = 0;
       end
+    endfunction
+
+    function bit count_message(int hop, logic [7:0] sent, bit request);
+      if (!valid[hop] || !armed[hop]) begin
+        return 0;
+      end
+      limit[hop] = sent + 8'(share[hop]) - 8'(outstanding[hop]);
+      counted[hop] = 1;
+      pending[hop] = 1;
+      pending_sync[hop] = pending_sync[hop] | request;
+      return 1;
     endfunction
 
     // one message per cycle at most
@@ -555,17 +566,6 @@ package tl_model_pkg;
       if (count == 0) begin
         return 0;
       end
-      foreach (hops[i]) begin
-        int h;
-        h = hops[i];
-        if (valid[h] && starting[h] && armed[h] && outstanding[h] == 0) begin
-          starting[h] = 0;
-          limit[h] = 8'(share[h]);
-          seen[h] = 0;
-          pending[h] = 1;
-          pending_sync[h] = 1;
-        end
-      end
       resend_timer++;
       if (resend_timer >= RESEND_PERIOD) begin
         resend_timer = 0;
@@ -573,9 +573,8 @@ package tl_model_pkg;
           int h;
           resend_cursor = (resend_cursor + 1) % count;
           h = hops[resend_cursor];
-          if (valid[h] && !starting[h]) begin
+          if (valid[h] && counted[h]) begin
             pending[h] = 1;
-            pending_sync[h] = pending_sync[h] | (repeat_sync && !seen[h]);
             break;
           end
         end
@@ -584,7 +583,7 @@ package tl_model_pkg;
         int h;
         send_cursor = (send_cursor + 1) % count;
         h = hops[send_cursor];
-        if (pending[h] && valid[h] && !starting[h]) begin
+        if (pending[h] && valid[h] && counted[h]) begin
           pending[h] = 0;
           sync = pending_sync[h];
           pending_sync[h] = 0;
@@ -598,56 +597,48 @@ package tl_model_pkg;
   endclass
 
   // transmitter end of the credit protocol, one entry per hop of the far receiver
-
   class tl_credit_transmitter;
     string name;
     logic [7:0] partner_limit [HOPS];
     logic [7:0] sent [HOPS];
     bit synced [HOPS];
-    bit confirmed [HOPS];
-    longint sync_cycle [HOPS];
-    bit careful;
-    int probe_window;
-    int desyncs;
+    int request_timer [HOPS];
+    int starve_timer [HOPS];
+    int requests [HOPS];
+    int syncs;
 
     function new(string name);
       this.name = name;
-      careful = 1;
-      probe_window = 12;
-      desyncs = 0;
-      reset_all();
-    endfunction
-
-    function void reset_hop(int hop);
-      partner_limit[hop] = 0;
-      sent[hop] = 0;
-      synced[hop] = 0;
-      confirmed[hop] = 0;
-      sync_cycle[hop] = 0;
-    endfunction
-
-    function void reset_all();
+      syncs = 0;
       for (int h = 0; h < HOPS; h++) begin
-        reset_hop(h);
+        partner_limit[h] = 0;
+        sent[h] = 0;
+        synced[h] = 0;
+        request_timer[h] = 0;
+        starve_timer[h] = 0;
+        requests[h] = 0;
+      end
+    endfunction
+
+    // the path is created again at this end: no credit until the partner answers a request
+    function void unsync(int hop);
+      synced[hop] = 0;
+      request_timer[hop] = 0;
+    endfunction
+
+    function void unsync_all();
+      for (int h = 0; h < HOPS; h++) begin
+        unsync(h);
       end
     endfunction
 
     function void grant(bit sync, int hop, logic [7:0] value);
       if (sync) begin
-        if (!synced[hop] || sent[hop] == 0) begin
-          partner_limit[hop] = value;
-          sent[hop] = 0;
-          synced[hop] = 1;
-          confirmed[hop] = 0;
-          sync_cycle[hop] = cycle;
-        end else begin
-          synced[hop] = 0;
-          confirmed[hop] = 0;
-          desyncs++;
-        end
+        partner_limit[hop] = value;
+        synced[hop] = 1;
+        syncs++;
       end else if (synced[hop]) begin
         partner_limit[hop] = value;
-        confirmed[hop] = 1;
       end
     endfunction
 
@@ -658,22 +649,42 @@ package tl_model_pkg;
       return int'(8'(partner_limit[hop] - sent[hop]));
     endfunction
 
-    // after a sync, one packet goes out close to it and the rest wait for a confirmation,
-    // so that a repeated sync can never meet a packet still on its way
     function bit may_send(int hop);
       int value;
       value = credit(hop);
-      if (value < 1 || value > MAX_SHARE) begin
-        return 0;
-      end
-      if (!careful || confirmed[hop]) begin
-        return 1;
-      end
-      return sent[hop] == 0 && cycle - sync_cycle[hop] <= probe_window;
+      return value >= 1 && value <= MAX_SHARE;
     endfunction
 
     function void count_sent(int hop);
       sent[hop]++;
+    endfunction
+
+    // a count message is due with request 1 every 32 cycles while unsynced, and with request 0
+    // every 256 cycles while a packet waits without credit
+    function bit count_due(int hop, bit waiting, output bit request);
+      request = 0;
+      if (!synced[hop]) begin
+        starve_timer[hop] = 0;
+        if (request_timer[hop] == 0) begin
+          request_timer[hop] = RESEND_PERIOD;
+          request = 1;
+          requests[hop]++;
+          return 1;
+        end
+        request_timer[hop]--;
+        return 0;
+      end
+      request_timer[hop] = 0;
+      if (!waiting || may_send(hop)) begin
+        starve_timer[hop] = 0;
+        return 0;
+      end
+      starve_timer[hop]++;
+      if (starve_timer[hop] >= 256) begin
+        starve_timer[hop] = 0;
+        return 1;
+      end
+      return 0;
     endfunction
   endclass
 
