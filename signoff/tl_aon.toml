@@ -6,6 +6,11 @@ synth = "build/tl_aon/1_synth.v"
 def = "build/tl_aon/6_final.def"
 gds = "build/tl_aon/6_final.gds"
 
+# the band is tested where it stands, by the top's testbench, whose ports hold the register files
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
 # The band's share of the top's budgets. The register port gets the top's 1.8 ns outside plus 100 ps through the
 # top's always-on port buffers. Of the top's 422 ps from the ports' registers to the lane pins, 250 ps reach the
 # band and 60 ps the top's port buffers, which leaves 112 ps for the clamps.
