@@ -73,7 +73,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

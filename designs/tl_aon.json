@@ -29,6 +29,7 @@
   "bench": {
     "top": "barberry_tl_tb",
     "files": [
+      "sim/fakeregfile_128x64.sv",
       "rtl/barberry_tl.sv",
       "rtl/ram_1r1w_128x64.sv",
       "rtl/rx_align.sv",
@@ -61,7 +62,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "instance": "dut.u_aon",
     "plusargs": [

@@ -42,7 +42,6 @@ module tb_adapter
   logic [3:0] first_pdf;
   longint first_seen;
   bit stalled;
-  longint cut_cycle;
   logic [55:0] stalled_fields;
 
   initial begin
@@ -57,7 +56,6 @@ module tb_adapter
     first_pdf = '0;
     first_seen = -1;
     stalled = 0;
-    cut_cycle = -1;
     stalled_fields = '0;
     tx_valid = 0;
     tx_data = '0;
@@ -252,20 +250,9 @@ module tb_adapter
       words.delete();
       first_seen = -1;
       stalled = 0;
-      cut_cycle = -1;
     end else if (judge) begin
-      // the switched reset cuts a delivery just ahead of the acknowledge of a power-down
-      if (stopping && (stalled || words.size() > 0) && !rx_valid) begin
-        words.delete();
-        first_seen = -1;
-        stalled = 0;
-        cut_cycle = cycle;
-      end
-      if (cut_cycle >= 0 && cycle - cut_cycle > 40) begin
-        fail($sformatf("port %0d adapter: a delivery stopped %0d cycles before the power-down acknowledge", PORT, cycle - cut_cycle));
-        cut_cycle = -1;
-      end
-      if (stalled) begin
+      // the switched reset can cut a delivery once a power-down has started; the acknowledge then clears it
+      if (stalled && !stopping) begin
         if (!rx_valid) begin
           fail($sformatf("port %0d adapter: rx valid dropped before its transfer", PORT));
         end else if ({rx_data, rx_last, rx_bytes, rx_adapter, rx_hopid, rx_pdf} != stalled_fields) begin

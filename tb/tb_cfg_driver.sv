@@ -15,6 +15,8 @@ module tb_cfg_driver
   localparam int TIMEOUT = 4000;
 
   bit busy;
+  bit pending_write;
+  logic [15:0] pending_address;
   bit strict_timing;
   int reset_cycles;
 
@@ -24,6 +26,8 @@ module tb_cfg_driver
     addr = '0;
     wdata = '0;
     busy = 0;
+    pending_write = 0;
+    pending_address = '0;
     strict_timing = 1;
     reset_cycles = 0;
   end
@@ -31,6 +35,8 @@ module tb_cfg_driver
   // raise a request at the next edge, or at once when called on an edge
   task automatic start(input bit is_write, input logic [15:0] address, input logic [31:0] data);
     busy = 1;
+    pending_write = is_write;
+    pending_address = address;
     req <= 1;
     write <= is_write;
     addr <= address;
@@ -43,7 +49,7 @@ module tb_cfg_driver
     int count;
     int bound;
     ok = 1;
-    bound = addr[15:12] == 4'h2 ? 18 : addr[15:12] == 4'h1 && write ? TIMEOUT : 6;
+    bound = pending_address[15:12] == 4'h2 ? 18 : pending_address[15:12] == 4'h1 && pending_write ? TIMEOUT : 6;
     count = 0;
     read_data = '0;
     do begin
@@ -51,10 +57,10 @@ module tb_cfg_driver
       count++;
     end while (!ack && count < TIMEOUT);
     if (!ack) begin
-      fail($sformatf("register port: no acknowledge for address 0x%04h", addr));
+      fail($sformatf("register port: no acknowledge for address 0x%04h", pending_address));
       ok = 0;
     end else if (count > bound && strict_timing) begin
-      fail($sformatf("register port: address 0x%04h answered after %0d cycles, allowed %0d", addr, count, bound));
+      fail($sformatf("register port: address 0x%04h answered after %0d cycles, allowed %0d", pending_address, count, bound));
     end
     read_data = rdata;
     req <= 0;
