@@ -1,4 +1,4 @@
-# testbench: make verilate TEST=workload [SEED=2], make sim TEST=... (the simulator), make bench (every run)
+# testbench runs in Verilator (make verilate, make bench) and in the simulator (make sim), with TEST and SEED
 
 TB_BUILD := $(BUILD)/tb
 TB_TOP := barberry_tl_tb
