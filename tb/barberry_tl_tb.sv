@@ -448,7 +448,8 @@ module barberry_tl_tb;
     for (int p = 0; p < PORTS; p++) begin
       partner[p].cut_allowed = 1;
     end
-    @(posedge clk_tl);
+    // asserted between edges, so that the pin checks never sample it in the step that drives it
+    @(negedge clk_tl);
     rst_tl_n <= 0;
     adapter_hold <= 1;
     @(posedge clk_tl);
