@@ -1,7 +1,7 @@
 # continuous integration: make ci
 #
-# The steps are the testbench and design checks of both levels, the flow at full size through placement with the
-# early sign-off of each placed level, and the floorplan check. Every step runs, each failure is counted, and any
+# The steps are the design, testbench and mutant checks of both levels, the flow at full size through placement with
+# the early sign-off of each placed level, and the floorplan check. Every step runs, each failure is counted, and any
 # failure fails the run.
 
 CI_OUT := $(BUILD)/ci
@@ -26,9 +26,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
 define ci_level
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out $(CI_OUT)/$(1)_function
+	signoff run signoff/$(1).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$(1)_function
 
 ci-early-$(1): $(CI_PLACED_$(1))
 	signoff run signoff/$(1).toml --early $(CI_PLACED_$(1)) --out $(CI_OUT)/$(1)_early
