@@ -97,7 +97,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/barberry_tl_func.sdc",
       "constraints/barberry_tl_pdown.sdc",

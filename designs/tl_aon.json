@@ -84,7 +84,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/tl_aon_func.sdc",
       "constraints/tl_aon_pdown.sdc",
