@@ -66,12 +66,21 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# the band's abstract and slow-corner model, from its placed layout until it is routed
-views: $(BUILD)/tl_aon/tl_aon.lef
-$(BUILD)/tl_aon/tl_aon_SS.lib: $(BUILD)/tl_aon/tl_aon.lef
+# The band's abstract, and its timing model at each corner, from its placed layout until it is routed. Each model is
+# written in a session with that corner's libraries alone, since with several loaded every model gets the slow
+# clock-to-output, and from constraints without the ports' driving cell, which the model would count into every arc.
+FLOW_CORNERS := SS TT FF
+FLOW_BAND_VIEWS := $(BUILD)/tl_aon/tl_aon.lef $(foreach corner,$(FLOW_CORNERS),$(BUILD)/tl_aon/tl_aon_$(corner).lib)
+CI_VIEWS_barberry_tl := $(FLOW_BAND_VIEWS)
+views: $(FLOW_BAND_VIEWS)
+$(BUILD)/tl_aon/views.sdc: $(BUILD)/tl_aon/1_synth.sdc
+	grep -v '^set_driving_cell ' $< > $@
 $(BUILD)/tl_aon/tl_aon.lef: $(BUILD)/tl_aon/4_place.odb flow/views.tcl
-	$(call flow_env,tl_aon) VIEW_STAGE=4_place $(PNR) flow/views.tcl > $(BUILD)/tl_aon/views.log 2>&1 \
-	  || { tail -20 $(BUILD)/tl_aon/views.log; exit 1; }
+	$(call flow_env,tl_aon) VIEW_STAGE=4_place VIEW=abstract $(PNR) flow/views.tcl > $(BUILD)/tl_aon/views_lef.log 2>&1 \
+	  || { tail -20 $(BUILD)/tl_aon/views_lef.log; exit 1; }
+$(BUILD)/tl_aon/tl_aon_%.lib: $(BUILD)/tl_aon/4_place.odb $(BUILD)/tl_aon/views.sdc flow/views.tcl
+	$(call flow_env,tl_aon) SDC=$(BUILD)/tl_aon/views.sdc CORNER=$* VIEW_STAGE=4_place VIEW=model $(PNR) flow/views.tcl \
+	  > $(BUILD)/tl_aon/views_$*.log 2>&1 || { tail -20 $(BUILD)/tl_aon/views_$*.log; exit 1; }
 
 # floorplan and scan rules on each placed level, and on a small bad layout that the check must refuse
 FLOORPLAN_CASE := tests/cases/floorplan_bad

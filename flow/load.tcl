@@ -7,7 +7,8 @@ if {[info exists ::env(SETTINGS)]} {
   source [file join $::env(FLOW_DIR) $level.tcl]
 }
 
-# kit: three threshold flavours at the slow corner, and the register file
+# kit: three threshold flavours at one corner, the slow one unless CORNER names another, and the register file
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -15,7 +16,7 @@ foreach flavour {R L SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 foreach flavour {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*] {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*] {
       read_liberty $lib
     }
   }
@@ -25,8 +26,8 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 # hardened always-on band
 if {[info exists ::env(BLOCK_VIEWS)]} {
   read_lef $::env(BLOCK_VIEWS)/tl_aon.lef
-  if {[file exists $::env(BLOCK_VIEWS)/tl_aon_SS.lib]} {
-    read_liberty $::env(BLOCK_VIEWS)/tl_aon_SS.lib
+  if {[file exists $::env(BLOCK_VIEWS)/tl_aon_$corner.lib]} {
+    read_liberty $::env(BLOCK_VIEWS)/tl_aon_$corner.lib
   }
 }
 
