@@ -7,7 +7,8 @@
 CI_OUT := $(BUILD)/ci
 CI_LEVELS := tl_aon barberry_tl
 
-# the placed layout of each level and the floorplan check, as the layout flow names them
+# the placed layout of each level, the views that its sign-off reads and the floorplan check, as the layout flow
+# names them
 CI_PLACED_tl_aon ?= $(BUILD)/tl_aon/4_place.def
 CI_PLACED_barberry_tl ?= $(BUILD)/barberry_tl/4_place.def
 CI_FLOORPLAN_CHECK ?= check-floorplan
@@ -30,10 +31,10 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants
 
 define ci_level
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$(1)_function
+	signoff run signoff/$(1).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$(1)_function
 
-ci-early-$(1): $(CI_PLACED_$(1))
-	signoff run signoff/$(1).toml --early $(CI_PLACED_$(1)) --out $(CI_OUT)/$(1)_early
+ci-early-$(1): $(CI_PLACED_$(1)) $(CI_VIEWS_$(1))
+	signoff run signoff/$(1).toml -j $(THREADS) --early $(CI_PLACED_$(1)) --out $(CI_OUT)/$(1)_early
 endef
 
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_level,$(level))))
