@@ -488,6 +488,12 @@ module barberry_tl_tb;
         reg_expect(status_address(p, ST_RX_PACKETS), 0, "rx_packets while off");
       end
       check_table();
+
+      // a path set up, cleared and set up again while the ports are off: no write may wait on them
+      open_path(0, PATHS - 2, out_hop(0, PATHS - 2, 0), 1, 1, 7);
+      close_path(0, PATHS - 2);
+      open_path(0, PATHS - 2, out_hop(0, PATHS - 2, 1), 1, 1, 7);
+      check_table();
     end
     cfg_cycles(off_cycles);
     u_power.power_up(cycles);
