@@ -452,6 +452,29 @@
       tl_cycles(50);
     end
 
+    // a bad header among maximum-size packets of all-zero payload: four zero bytes must never pass
+    // as a header, so framing comes back on the true boundaries and the flows behind are delivered
+    for (int p = 0; p < PORTS; p++) begin
+      tl_packet bad;
+      bad = partner_packet(p, 6, 256);
+      bad.payload = '{default: 8'h00};
+      bad.bad_hec = 1;
+      bad.ignore_credit = 1;
+      partner[p].queue.push_back(bad);
+      for (int k = 0; k < 3; k++) begin
+        tl_packet filler;
+        filler = partner_packet(p, 5, 256);
+        filler.payload = '{default: 8'h00};
+        filler.ignore_credit = 1;
+        partner[p].queue.push_back(filler);
+      end
+      add_partner_flow(p, 0, 1, 64, 6);
+      add_partner_flow(p, 1, 1, 64, 6);
+    end
+    wait_flows(8000);
+    wait_streams_empty(2000);
+    tl_cycles(50);
+
     // unknown hops and a path that is not valid
     path_hops = '{1, 7, HOPID_BASE + PATHS, 2047, HOPID_BASE + PATHS - 1};
     for (int p = 0; p < PORTS; p++) begin
