@@ -45,7 +45,7 @@ package tb_bench_pkg;
     int skew [2];
     bit lossy;
     int lossy_packets;
-    longint lossy_until;
+    longint lossy_mark_after;
     int flow_cursor;
     tl_credit_transmitter transmitter;
     int committed;
@@ -72,7 +72,7 @@ package tb_bench_pkg;
       skew[1] = 0;
       lossy = 1;
       lossy_packets = 0;
-      lossy_until = 0;
+      lossy_mark_after = -1;
       flow_cursor = 0;
       transmitter = new($sformatf("partner %0d transmitter", port));
       committed = 0;
@@ -87,7 +87,7 @@ package tb_bench_pkg;
     endfunction
 
     function bit is_lossy();
-      return lossy || lossy_packets > 0 || cycle < lossy_until;
+      return lossy || lossy_packets > 0 || lossy_mark_after >= 0;
     endfunction
 
     function void stop_flows();

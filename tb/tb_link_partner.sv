@@ -249,7 +249,7 @@ module tb_link_partner
     end
     if (uncertain || verdict == UNKNOWN) begin
       packet.droppable = 1;
-      packet.corruptible = cycle < control.lossy_until;
+      packet.corruptible = control.lossy_mark_after >= 0;
       if (packet.path >= 0) begin
         model.rx_expect.push(packet);
       end
@@ -539,6 +539,12 @@ module tb_link_partner
       mark = 1;
       mark_timer = 64 + int'($urandom % 8);
       last_mark_cycle = cycle;
+
+      // the deskew realigns on this mark, and the framing then needs two headers to lock
+      if (control.lossy_mark_after >= 0 && cycle > control.lossy_mark_after) begin
+        control.lossy_mark_after = -1;
+        control.lossy_packets = 3;
+      end
     end
 
     // skew: each lane through its own delay of 0 to 3 cycles

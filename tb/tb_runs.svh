@@ -641,14 +641,23 @@
     check_all_counters();
   endtask
 
+  // packets whose headers left in the last 80 cycles may still be on the lanes when the skew changes
   task automatic mark_window(input int port);
     for (int path = 0; path < PATHS; path++) begin
       tl_packet_queue entries;
       entries = model.rx_expect.list(port, path);
       foreach (entries.items[i]) begin
-        if (entries.items[i].start_cycle < 0 || entries.items[i].start_cycle > cycle - 80) begin
-          entries.items[i].droppable = 1;
-          entries.items[i].corruptible = 1;
+        tl_packet packet;
+        packet = entries.items[i];
+        if (packet.start_cycle < 0 || packet.start_cycle > cycle - 80) begin
+          packet.droppable = 1;
+          packet.corruptible = 1;
+
+          // its header can be cut before R3 sees it, so rx_packets counts it only once it is delivered
+          if (packet.counted) begin
+            packet.counted = 0;
+            model.rx_unsure(port, path);
+          end
         end
       end
     end
@@ -687,10 +696,11 @@
     end
     tl_cycles(2000);
 
-    // flip it in mid-traffic: packets around the flip may be lost or damaged until the next mark
+    // flip it in mid-traffic: packets around the flip may be lost or damaged until the next mark,
+    // and the first headers after that mark go to the framing's hunt
     for (int p = 0; p < PORTS; p++) begin
       mark_window(p);
-      partner[p].lossy_until = cycle + 160;
+      partner[p].lossy_mark_after = cycle;
       partner[p].skew[0] = partner[p].skew[1];
       partner[p].skew[1] = (p + 2) % 4;
       model.counters.high[p][ST_RX_HEC_ERRORS] += 8;

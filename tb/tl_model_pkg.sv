@@ -849,6 +849,17 @@ package tl_model_pkg;
       rx_used[port]++;
     endfunction
 
+    // an accepted packet whose header may not have reached R3 after all
+    function void rx_unsure(int port, int path);
+      counters.low[port][ST_RX_PACKETS]--;
+      if (rx_outstanding[port][path] > 0) begin
+        rx_outstanding[port][path]--;
+      end
+      if (rx_used[port] > 0) begin
+        rx_used[port]--;
+      end
+    endfunction
+
     function void rx_released(int port, int path);
       if (rx_outstanding[port][path] > 0) begin
         rx_outstanding[port][path]--;
