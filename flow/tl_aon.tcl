@@ -45,7 +45,7 @@ set grid_pin_layer M5
 set signal_layers M2-M5
 set clock_layers M4-M5
 
-# placement; the band is sized for about 70% density
+# placement; the band is sized for about 70% density, or less where its width stops at 22 um
 set place_density 0.80
 set utilization_range {0.60 0.80}
 
