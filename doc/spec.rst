@@ -822,12 +822,11 @@ the buffers at power-off are lost.
 Floorplan
 ---------
 
-The floorplan is built by the flow from the settings in ``flow/outline.tcl``
-and was first placed at full size in run ``first_placement``. It is not
-frozen. The outline was derived from the first synthesis at 32 paths and has
-not been derived again for 23 paths, whose cell area before scan insertion is
-about 17% smaller (12,125 against 14,534 um2, run ``paths_sizing``).
-Coordinates below are in um from the die's south-west corner.
+The floorplan is built by the flow from the settings in ``flow/outline.tcl``,
+which derive the outline from the synthesized area of both levels each time
+the netlists change. It was placed at full size at 23 paths in run
+``second_placement`` and is not frozen. Coordinates below are in um from the
+die's south-west corner.
 
 Outline
 ~~~~~~~
@@ -838,23 +837,28 @@ Outline
 
    * - Item
      - Area (um2)
-   * - Standard cells of both levels with their scan twins, at 32 paths
-       (``first_placement``)
-     - 16,309
+   * - ``barberry_tl`` cells as synthesized
+     - 11,632
+   * - ``tl_aon`` cells as synthesized
+     - 1,418
+   * - Scan twins, 22,601 flops at 0.0729 um2 each
+     - 1,648
    * - Repair, clock tree and hold buffers, 10%
-     - 1,631
+     - 1,470
    * - 24 macros at 8.36 x 33.6 um
      - 6,742
    * - Core at 66% utilization
-     - 37,397
+     - 34,710
 
 Utilization is the cell area of both levels plus the macro area over the core
-area. At 1.6:1 with the long side east-west the core would be 152.9 um tall.
-The height is rounded to a whole multiple of eight rows, which keeps the north
-macros' pins on M4 tracks, giving 568 rows (153.36 um), and the width to
-4,516 sites (243.864 um). With margins of 1.08 um east and west and 2.16 um
-north and south, the die is 246.024 x 157.68 um and the core spans x 1.08 to
-244.944 and y 2.16 to 155.52.
+area. The flow reads the synthesized areas from each level's synthesis
+figures, and a scan twin adds one 0.27 um site to each flop. At 1.6:1 with the
+long side east-west the core would be 147.3 um tall. The height is rounded to
+a whole multiple of eight rows, which keeps the north macros' pins on M4
+tracks, giving 544 rows (146.88 um), and the width to 4,376 sites
+(236.304 um). With margins of 1.08 um east and west and 2.16 um north and
+south, the die is 238.464 x 151.2 um and the core spans x 1.08 to 237.384 and
+y 2.16 to 149.04.
 
 Regions
 ~~~~~~~
@@ -867,30 +871,34 @@ Regions
      - Place (um)
      - Contents
    * - always-on strip
-     - x 1.08 to 3.78, full core height, and y 153.36 to 155.52 over the band
+     - x 1.08 to 3.78, full core height, and y 146.88 to 149.04 over the band
      - port buffers of all west-edge and north-edge pins, on VDD_AON
    * - band
-     - x 4.32 to 26.784, y 2.16 to 152.82, with a 0.54 um halo
+     - x 4.32 to 26.352, y 2.16 to 146.34, with a 0.54 um halo
      - ``tl_aon``, register port at its north end, each port's clamps beside
        its lane pins, scan pins at its south end
    * - macro rows
-     - x 31.104 to 232.676, y 121.92 to 155.52 and 2.16 to 35.76
+     - x 30.672 to 225.224, y 115.44 to 149.04 and 2.16 to 35.76
      - ports 0 and 1 north, 2 and 3 south, TX pairs west of RX pairs
    * - logic
-     - x 27.054 to 244.944, y 35.76 to 121.92, and the macro channels
+     - x 26.892 to 237.384, y 35.76 to 115.44, and the macro channels
      - the four ports, placed without fences
 
 The strip is 50 sites (2.7 um) wide along the west edge and 8 rows (2.16 um)
 deep along the north edge over the band. It holds only port buffers, placed by
-script and kept from repair (596 in ``first_placement``). The buffers of the
+script and kept from repair (604 in ``second_placement``). The buffers of the
 lane inputs are always-on as well, which is harmless, because an always-on
 driver into VDD_SW needs no clamp. The supplies split halfway across the halo
-east of the band, at x 27.054.
+east of the band, at x 26.622.
 
-The band is 22.464 um wide, on the 0.432 um grid that sites and the M4 and M5
-tracks share, and as tall as the core less the north strip and the halos
-(150.66 um). It is sized for about 70% density. In ``first_placement`` its core
-of 21.384 x 149.58 um held 2,324 um2 of placed cells at 72.6%.
+The band is as tall as the core less the north strip and the halos
+(144.18 um). Its width is the one that puts the band's synthesized cells,
+with their scan twins and 10% for repair, the clock tree and hold, at 70%
+density, rounded up to the 0.432 um grid that sites and the M4 and M5 tracks
+share and held within 22 to 25 um. At 23 paths 70% would need 18.2 um, so
+the band stands at the floor of that range, 22.032 um. In
+``second_placement`` its core of 20.952 x 143.1 um held 1,807 um2 of placed
+cells at 60.3%.
 
 Macro rows
 ~~~~~~~~~~
@@ -904,13 +912,14 @@ them is at the lane side, and RX macros sit east because delivery reads them
 at the adapter side. The wrapper registers of each pair are placed in its
 channel, beside the pins, and every macro has a 1.08 um halo.
 
-The rows start 4.32 um east of the band, 30.02 um from the core's west edge,
+The rows start 4.32 um east of the band, 29.59 um from the core's west edge,
 and leave at least 12.0 um at its east edge. The five gaps between pairs take
-the rest, 7.08 um each at this core width. Six pairs of 2 x 8.36 + 11.0 um
-take 166.4 um, so the rows fit while the core is at least 30.02 + 166.4 +
-12.0 = 208.4 um wide. The rows are 33.6 um tall, flush with the north and
-south core edges, which leaves 86.16 um of height for the logic. The top's
-utilization in ``first_placement``, counted as above, is 62.9%.
+the rest, 5.68 um each at this core width. Six pairs of 2 x 8.36 + 11.0 um
+take 166.4 um, so the rows fit while the core is at least 29.59 + 166.4 +
+12.0 = 208.0 um wide. The rows are 33.6 um tall, flush with the north and
+south core edges, which leaves 79.68 um of height for the logic. The top's
+utilization in ``second_placement``, counted as above, is 64.2% after
+placement.
 
 Routing and pins
 ~~~~~~~~~~~~~~~~
@@ -920,7 +929,7 @@ power only. ``tl_aon`` routes on M2 to M5. Nets pass over the macros, which
 block M1 to M4, on M5 to M7. The lane inputs, ``rst_tl_n`` and the ``clk_tl``
 scan inputs, 257 nets, cross the band east to west on M6, the only horizontal
 signal layer above it, between the power straps. Per port that is 64 nets in
-a quarter of the core height (38.34 um, about 600 M6 tracks). M7 is vertical
+a quarter of the core height (36.72 um, about 570 M6 tracks). M7 is vertical
 in the kit and runs parallel to the band's edge.
 
 .. list-table::
@@ -936,7 +945,7 @@ in the kit and runs parallel to the band's edge.
      - ``ln<n>_rx_*``, ``ln<n>_cg_*`` of port n
      - 4 x 59
      - M6
-     - port n's quarter, y 155.52 - 38.34(n+1) to 155.52 - 38.34n
+     - port n's quarter, y 149.04 - 36.72(n+1) to 149.04 - 36.72n
    * - west
      - ``ln<n>_tx_*``, ``ln<n>_cr_*`` of port n
      - 4 x 57
@@ -946,12 +955,12 @@ in the kit and runs parallel to the band's edge.
      - ``rst_tl_n``
      - 1
      - M6
-     - y 78.84, beside the band's ``sw_rst_n``
+     - y 75.6, beside the band's ``sw_rst_n``
    * - west
      - ``pwr_*``
      - 3
      - M4
-     - y 149.82 to 152.82, beside the band
+     - y 143.34 to 146.34, beside the band
    * - west
      - ``scan_in_tl``
      - 20
@@ -967,7 +976,7 @@ in the kit and runs parallel to the band's edge.
      - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
      - 85
      - M5
-     - x 4.82 to 26.28, over the band
+     - x 4.82 to 25.852, over the band
    * - east
      - ``ad<n>_*`` inputs of port n
      - 4 x 47
@@ -982,7 +991,7 @@ in the kit and runs parallel to the band's edge.
      - ``clk_tl``
      - 1
      - M4
-     - y 78.84, between ports 1 and 2
+     - y 75.6, between ports 1 and 2
 
 Ports are ordered north to south, port 0 northmost, on both edges. The lane
 pins of port 0 stop short of the ``pwr_`` pins and those of port 3 above the
@@ -994,14 +1003,14 @@ Power grid and bumps
 --------------------
 
 Bumps are on a 50 um grid whose first column is centered on the band and
-whose middle row is centered on the core. The columns are at x = 15.55,
-65.55, 115.55, 165.55 and 215.55 um and the rows at y = 28.84, 78.84 and
-128.84 um. The band's column carries VDD_AON at the outer rows and VSS in the
+whose middle row is centered on the core. The columns are at x = 15.336,
+65.336, 115.336, 165.336 and 215.336 um and the rows at y = 25.6, 75.6 and
+125.6 um. The band's column carries VDD_AON at the outer rows and VSS in the
 middle. The other twelve sites alternate VDD_SW and VSS in a checkerboard.
 Sign-off is given the straps of the top layer under each 16 um pad as power
 sources.
 
-Each domain has its own grid, split at x 27.054. VSS is continuous, its straps
+Each domain has its own grid, split at x 26.622. VSS is continuous, its straps
 joined across the split on M2, M6 and M8.
 
 .. list-table::
@@ -1119,17 +1128,15 @@ placement.
      - ``clk_tl``
      - VDD_SW
      - 20
-     - about 880 (17,500 flops at 23 paths)
+     - 967 to 968 (19,348 flops, ``second_placement``)
    * - ``scan_in_cfg[4:0]``
      - ``clk_cfg``
      - VDD_AON
      - 5
-     - 867 to 868 at 32 paths (``first_placement``), fewer at 23
+     - 650 to 651 (3,253 flops, ``second_placement``)
 
 The ``clk_tl`` chain outputs reach the pins through clamps in ``tl_aon`` that
-are open in ``test_mode``. A load takes about 8.8 us at 100 MHz. The switched
-domain's chains were placed only at 32 paths, as 16 chains of 1,252 to 1,253
-flops, and have not yet been stitched at the present count.
+are open in ``test_mode``. A load takes about 9.7 us at 100 MHz.
 
 Clock gates are the kit's ICG behind ``clock_gate``, with ``scan_en`` on its
 test enable. The gated groups are the table entries (master and copies), the
