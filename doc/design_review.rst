@@ -118,10 +118,12 @@ Findings of the plan review
      - Band sized from its cell area at about 70% density, and the outline
        derived from the synthesized cell area with scan twins, with a width
        condition for the macro rows.
-     - ``paths_sizing`` (first synthesis of both levels), ``first_placement``
-     - passed in ``first_placement`` at 32 paths: band 22.464 um wide at
-       72.6% and top core 243.9 x 153.4 um at 62.9%, both meeting setup at
-       SS
+     - ``paths_sizing`` (first synthesis of both levels), ``first_placement``,
+       ``second_placement``
+     - passed in ``second_placement`` at 23 paths, with the outline derived
+       by the flow: top core 236.3 x 146.9 um at 64.2% and band 22.032 um
+       wide, both meeting setup at SS. The band stands at 60.3%, under 70%,
+       because its width stops at the 22 um floor of its range
    * - DR9
      - The kit's SRAM view charges 1.345 pJ on every edge of both clock pins,
        7.3 mW per free-running macro, and sign-off adds 2.5 mW on top, about

@@ -20,8 +20,8 @@ Supplies and bumps
      - Bumps
    * - VDD_AON
      - ``tl_aon`` and the always-on strip of port buffers
-     - 2, in the column over the band (x = 15.55 um), at y = 28.84 and
-       128.84 um
+     - 2, in the column over the band (x = 15.336 um), at y = 25.6 and
+       125.6 um
    * - VDD_SW
      - the four ports and the 24 SRAM macros
      - 6, alternating with VSS in the other four columns
@@ -143,7 +143,7 @@ Pin sides
    * - west
      - ``ln<n>_*``, ``rst_tl_n`` at mid-height, ``pwr_*`` at the north end,
        ``scan_*`` and ``test_mode`` at the south end
-     - port 0 northmost, each port in its own quarter of the edge (38.34 um)
+     - port 0 northmost, each port in its own quarter of the edge (36.72 um)
    * - north
      - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
      - over the band, at the west end
@@ -152,16 +152,16 @@ Pin sides
      - port 0 northmost, in the same quarters as on the west edge
 
 Pin positions and layers are given in *Barberry-TL specification*, section
-Routing and pins. The die is 246.024 x 157.68 um as first placed (run
-``first_placement``), and the outline is not frozen. Signals use M2 to M7, and
+Routing and pins. The die is 238.464 x 151.2 um as placed at 23 paths (run
+``second_placement``), and the outline is not frozen. Signals use M2 to M7, and
 M8 and M9 carry the block's power mesh. Chip-level signals must not cross the
 block.
 
 Hardened band
 -------------
 
-``tl_aon`` is hardened, 22.464 x 150.66 um, and placed by the top's floorplan
-at x 4.32 to 26.784 um, y 2.16 to 152.82 um. It is handed to the top as these
+``tl_aon`` is hardened, 22.032 x 144.18 um, and placed by the top's floorplan
+at x 4.32 to 26.352 um, y 2.16 to 146.34 um. It is handed to the top as these
 views:
 
 .. list-table::
@@ -177,8 +177,8 @@ views:
        the straps for the crossing lane inputs
    * - Liberty
      - timing on ``clk_cfg``, and combinational arcs of the clamps from
-       ``sw<n>_ln_*`` to ``ln<n>_*`` on ``clk_tl``, built from the routed
-       block
+       ``sw<n>_ln_*`` to ``ln<n>_*`` on ``clk_tl``, at SS, TT and FF, each
+       built with that corner alone, from the placed block until it is routed
    * - netlist, SPEF
      - the routed block, for flat timing across the hierarchy
    * - GDS
@@ -204,12 +204,12 @@ Scan chains
    * - ``scan_in_tl[5n+4:5n]`` to ``scan_out_tl[5n+4:5n]``
      - ``clk_tl``
      - VDD_SW
-     - five per port, 20 in all, about 880 flops each, outputs clamped to 0
+     - five per port, 20 in all, 967 to 968 flops each, outputs clamped to 0
        outside ``test_mode``
    * - ``scan_in_cfg[4:0]`` to ``scan_out_cfg[4:0]``
      - ``clk_cfg``
      - VDD_AON
-     - five in ``tl_aon``, at most about 870 flops each
+     - five in ``tl_aon``, 650 to 651 flops each
 
 Scan test needs VDD_SW on and ``test_mode`` at 1, which opens the clamps and
 hands the resets to the reset pins. Flops are mux-D with synchronous resets,
@@ -278,8 +278,8 @@ Known limitations
 - A port starts at most one packet every 8 cycles, so packets of fewer than
   28 payload bytes leave with idle bytes between them. Only maximum-size
   packets carry a throughput target.
-- The outline was derived from the synthesized area at 32 paths and is not
-  yet derived again for 23 paths or frozen. No clock tree, hold repair or
-  routing has been run. The first static IR analysis, with guessed activity,
-  is over the top's share (run ``first_placement``). The SRAM has a
+- The outline is derived by the flow from the synthesized area and is not
+  frozen. No clock tree, hold repair or routing has been run. The first
+  static IR analysis, with guessed activity, is over the top's share (run
+  ``first_placement``), and has not been repeated on the smaller core. The SRAM has a
   typical-only timing view, and any figure that rests on it is an estimate.
