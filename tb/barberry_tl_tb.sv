@@ -448,7 +448,7 @@ module barberry_tl_tb;
     for (int p = 0; p < PORTS; p++) begin
       partner[p].cut_allowed = 1;
     end
-    // asserted between edges, so that the pin checks never sample it in the step that drives it
+    // asserted and released between edges, so that no edge samples it in the step that drives it
     @(negedge clk_tl);
     rst_tl_n <= 0;
     adapter_hold <= 1;
@@ -457,8 +457,9 @@ module barberry_tl_tb;
       model.port_reset(p);
     end
     tl_cycles(low_cycles - 2);
+    @(negedge clk_tl);
     adapter_hold <= 0;
-    @(posedge clk_tl);
+    @(negedge clk_tl);
     rst_tl_n <= 1;
     tl_cycles(2);
     for (int p = 0; p < PORTS; p++) begin
@@ -522,9 +523,9 @@ module barberry_tl_tb;
     cfg_cycles(4);
     judge = 1;
     cfg_cycles(4);
-    @(posedge clk_cfg);
+    @(negedge clk_cfg);
     rst_cfg_n <= 1;
-    @(posedge clk_tl);
+    @(negedge clk_tl);
     rst_tl_n <= 1;
     adapter_hold <= 0;
     u_power.wait_on(400);

@@ -32,15 +32,17 @@ module tb_cfg_driver
     reset_cycles = 0;
   end
 
-  // raise a request at the next edge, or at once when called on an edge
+  // the host drives and samples on the falling edge, so that no simulator can order its request
+  // against the rising edge that takes it
   task automatic start(input bit is_write, input logic [15:0] address, input logic [31:0] data);
     busy = 1;
     pending_write = is_write;
     pending_address = address;
-    req <= 1;
-    write <= is_write;
-    addr <= address;
-    wdata <= data;
+    @(negedge clk);
+    req = 1;
+    write = is_write;
+    addr = address;
+    wdata = data;
   endtask
 
   // a plain access is answered within 4 cycles of the request being seen, a status read of a running
@@ -53,7 +55,7 @@ module tb_cfg_driver
     count = 0;
     read_data = '0;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       count++;
     end while (!ack && count < TIMEOUT);
     if (!ack) begin
@@ -63,12 +65,12 @@ module tb_cfg_driver
       fail($sformatf("register port: address 0x%04h answered after %0d cycles, allowed %0d", pending_address, count, bound));
     end
     read_data = rdata;
-    req <= 0;
-    write <= 1'($urandom);
-    wdata <= $urandom;
+    req = 0;
+    write = 1'($urandom);
+    wdata = $urandom;
     count = 0;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       count++;
     end while (ack && count < TIMEOUT);
     if (ack) begin
@@ -81,7 +83,6 @@ module tb_cfg_driver
   task automatic access(input bit is_write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data);
     bit ok;
-    @(posedge clk);
     start(is_write, address, data);
     complete(read_data, ok);
   endtask

@@ -17,28 +17,28 @@ module tb_power_driver
   end
 
   task automatic power_down(output int cycles);
-    @(posedge clk);
-    pwr_sw_req <= 0;
+    @(negedge clk);
+    pwr_sw_req = 0;
     cycles = 0;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end while (!pwr_sw_ack && cycles < DOWN_TIMEOUT);
     if (!pwr_sw_ack) begin
       fail("power: no acknowledge after pwr_sw_req fell");
     end
-    repeat (4) @(posedge clk);
-    pwr_sw_good <= 0;
+    repeat (4) @(negedge clk);
+    pwr_sw_good = 0;
   endtask
 
   task automatic power_up(output int cycles);
-    @(posedge clk);
-    pwr_sw_req <= 1;
-    repeat (6) @(posedge clk);
-    pwr_sw_good <= 1;
+    @(negedge clk);
+    pwr_sw_req = 1;
+    repeat (6) @(negedge clk);
+    pwr_sw_good = 1;
     cycles = 0;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end while (pwr_sw_ack && cycles < UP_TIMEOUT);
     if (pwr_sw_ack) begin
@@ -50,7 +50,7 @@ module tb_power_driver
     int cycles;
     cycles = 0;
     while (pwr_sw_ack && cycles < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end
     if (pwr_sw_ack) begin

@@ -251,7 +251,7 @@
     for (int p = 0; p < PORTS; p++) begin
       partner[p].cut_allowed = 1;
     end
-    @(posedge clk_cfg);
+    @(negedge clk_cfg);
     rst_cfg_n <= 0;
     @(posedge clk_cfg);
     model.reset_master();
@@ -259,7 +259,7 @@
       model.port_reset(p);
     end
     cfg_cycles(low_cycles - 2);
-    @(posedge clk_cfg);
+    @(negedge clk_cfg);
     rst_cfg_n <= 1;
     if (read_after) begin
       u_cfg.start(0, REG_ID, 0);
@@ -298,8 +298,8 @@
     tl_cycles(1500);
 
     // a band reset while the ports are stopping leaves them off until the platform asks again
-    @(posedge clk_cfg);
-    u_power.pwr_sw_req <= 0;
+    @(negedge clk_cfg);
+    u_power.pwr_sw_req = 0;
     cfg_cycles(3);
     cfg_reset_pulse(6, 0);
     cfg_cycles(60);
