@@ -45,6 +45,7 @@ package tb_bench_pkg;
     int skew [2];
     bit lossy;
     int lossy_packets;
+    int lossy_bytes;
     longint lossy_mark_after;
     int flow_cursor;
     tl_credit_transmitter transmitter;
@@ -72,6 +73,7 @@ package tb_bench_pkg;
       skew[1] = 0;
       lossy = 1;
       lossy_packets = 0;
+      lossy_bytes = 0;
       lossy_mark_after = -1;
       flow_cursor = 0;
       transmitter = new($sformatf("partner %0d transmitter", port));
@@ -87,7 +89,7 @@ package tb_bench_pkg;
     endfunction
 
     function bit is_lossy();
-      return lossy || lossy_packets > 0 || lossy_mark_after >= 0;
+      return lossy || lossy_packets > 0 || lossy_bytes > 0 || lossy_mark_after >= 0;
     endfunction
 
     function void stop_flows();

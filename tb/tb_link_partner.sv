@@ -26,6 +26,7 @@ module tb_link_partner
 
   // transmit state
   logic [7:0] stream_data [$];
+  logic [7:0] recent [3];
   tl_packet stream_start [$];
   int mark_timer;
   int filler_cursor;
@@ -55,6 +56,7 @@ module tb_link_partner
     filler_cursor = 0;
     last_mark_cycle = 0;
     down_seen = 0;
+    recent = '{default: 8'h00};
     header_count = 0;
     payload_left = 0;
     frame_broken = 0;
@@ -105,9 +107,36 @@ module tb_link_partner
     endcase
   endfunction
 
+  // four stream bytes that pass as a header and end in one of the packet's first three header bytes
+  function automatic bit false_joint(tl_packet packet);
+    logic [7:0] bytes [7];
+    for (int i = 0; i < 3; i++) begin
+      bytes[i] = recent[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      bytes[3 + i] = packet.header_byte(i);
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (header_hec(bytes[i], bytes[i + 1], bytes[i + 2]) == bytes[i + 3]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void append(tl_packet packet);
     tb_partner_control control;
     control = partner[PORT];
+
+    // A hunt takes the first four bytes that pass as a header and skips up to 260 bytes to confirm
+    // them, so a false image anywhere in the stream, a bad header's own bytes and the joints between
+    // packets included, would lose more packets than the runs allow. The PDF moves it off a joint.
+    if (packet.hopid != COUNT_HOP) begin
+      for (int tries = 0; tries < 16 && false_joint(packet); tries++) begin
+        packet.pdf = packet.pdf + 4'd1;
+      end
+      packet.avoid_false_headers();
+    end
     if (packet.hopid != COUNT_HOP && model.path_of_input_hop(packet.hopid) >= 0) begin
       control.transmitter.count_sent(packet.hopid);
     end
@@ -115,7 +144,21 @@ module tb_link_partner
       stream_data.push_back(packet.stream_byte(i));
       stream_start.push_back(i == 0 ? packet : null);
     end
+    for (int i = 0; i < 3; i++) begin
+      recent[i] = packet.stream_byte(packet.length + 1 + i);
+    end
     control.committed++;
+  endfunction
+
+  // a count message has a fixed header, so a short packet on an unknown hop goes ahead of it instead
+  function automatic void append_count(tl_packet message);
+    for (int tries = 0; tries < 16 && false_joint(message); tries++) begin
+      tl_packet spacer;
+      spacer = new(PORT, -1, 11'(5), 4'($urandom), 1);
+      spacer.ignore_credit = 1;
+      append(spacer);
+    end
+    append(message);
   endfunction
 
   function automatic tl_packet flow_packet(tb_flow flow, int hop);
@@ -138,7 +181,7 @@ module tb_link_partner
       tl_packet packet;
       packet = null;
       if (count_queue.size() > 0) begin
-        append(count_queue.pop_front());
+        append_count(count_queue.pop_front());
         continue;
       end
       if (control.queue.size() > 0) begin
@@ -231,7 +274,7 @@ module tb_link_partner
       return;
     end
     uncertain = control.is_lossy();
-    if (control.lossy_packets > 0) begin
+    if (control.lossy_packets > 0 && control.lossy_bytes == 0) begin
       control.lossy_packets--;
     end
     if (packet.bad_hec) begin
@@ -523,6 +566,9 @@ module tb_link_partner
       if (start != null) begin
         header_sent(start);
       end
+      if (control.lossy_bytes > 0) begin
+        control.lossy_bytes--;
+      end
       case (k)
         0: begin data[7:0] = value; bvalid[0] = 1; end
         1: begin data[23:16] = value; bvalid[2] = 1; end
@@ -540,9 +586,11 @@ module tb_link_partner
       mark_timer = 64 + int'($urandom % 8);
       last_mark_cycle = cycle;
 
-      // the deskew realigns on this mark, and the framing then needs two headers to lock
+      // The deskew realigns on this mark. A false header image in the damaged bytes before it can
+      // hold the hunt up to 260 bytes past it, and the framing then needs two headers to lock.
       if (control.lossy_mark_after >= 0 && cycle > control.lossy_mark_after) begin
         control.lossy_mark_after = -1;
+        control.lossy_bytes = 264;
         control.lossy_packets = 3;
       end
     end
