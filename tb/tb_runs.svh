@@ -457,14 +457,18 @@
     for (int p = 0; p < PORTS; p++) begin
       tl_packet bad;
       bad = partner_packet(p, 6, 256);
-      bad.payload = '{default: 8'h00};
+      foreach (bad.payload[j]) begin
+        bad.payload[j] = 8'h00;
+      end
       bad.bad_hec = 1;
       bad.ignore_credit = 1;
       partner[p].queue.push_back(bad);
       for (int k = 0; k < 3; k++) begin
         tl_packet filler;
         filler = partner_packet(p, 5, 256);
-        filler.payload = '{default: 8'h00};
+        foreach (filler.payload[j]) begin
+          filler.payload[j] = 8'h00;
+        end
         filler.ignore_credit = 1;
         partner[p].queue.push_back(filler);
       end
