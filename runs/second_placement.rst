@@ -89,6 +89,18 @@ the band at +28.8 ps. The switched reset into the ports' reset synchronizers,
 which missed by 3.4 ps when this netlist was placed on the old outline, now
 meets by 21 ps on the smaller die.
 
+Continuous integration
+----------------------
+
+``make ci`` from a clean checkout (commit eadd2c3, ``bash .ci/run``) took 50
+minutes. It placed both levels to the same figures as above, and the layout
+steps passed: the early sign-off of ``tl_aon`` (327 s, with both syntheses and
+placements) and of the top (1,217 s, with the band's views) and the floorplan
+check (30 s). Both function steps failed on the mutant check alone, which
+judges the testbench: at ``tl_aon`` the unmutated design failed the workload
+run as the mutant tool reads it (166 s), and at the top 20 of 30 mutants were
+caught, 10 of 20 on control, against 85% and 70% (1,245 s).
+
 Open
 ----
 
