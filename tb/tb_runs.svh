@@ -781,6 +781,20 @@
     check_power_on();
     reg_expect(REG_COPY, 32'h0000_00F0, "copy status with the ports filled");
 
+    // every bit of every entry both ways, while no path is valid
+    for (int p = 0; p < PORTS; p++) begin
+      for (int path = 0; path < PATHS; path++) begin
+        logic [31:0] pattern;
+        pattern = (32'h0A5C_3E96 ^ 32'(p * 'h0111_0000) ^ 32'(path * 'h0001_0203)) & 32'h0FFF_FFFF;
+        reg_write(table_address(p, path), pattern);
+        reg_expect(table_address(p, path), pattern, "invalid entry written");
+        reg_write(table_address(p, path), ~pattern & 32'h0FFF_FFFF);
+        reg_expect(table_address(p, path), ~pattern & 32'h0FFF_FFFF, "invalid entry written");
+        close_path(p, path);
+      end
+    end
+    settle_all();
+
     // entry fields, the bits above them, and writes to a valid entry
     for (int p = 0; p < PORTS; p++) begin
       reg_write(table_address(p, 3), 32'hFFFF_FFFF);
