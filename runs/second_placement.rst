@@ -99,7 +99,11 @@ placements) and of the top (1,217 s, with the band's views) and the floorplan
 check (30 s). Both function steps failed on the mutant check alone, which
 judges the testbench: at ``tl_aon`` the unmutated design failed the workload
 run as the mutant tool reads it (166 s), and at the top 20 of 30 mutants were
-caught, 10 of 20 on control, against 85% and 70% (1,245 s).
+caught, 10 of 20 on control, against 85% and 70% (1,245 s). A second clean
+run at commit 01d2ba1, with later testbench changes, took 52 minutes with the
+same layout verdicts and figures. Its function steps failed on the mutant
+check again: 25 of 30 caught at ``tl_aon`` (13 of 20 on control) and 20 of 30
+at the top (11 of 20 on control).
 
 Open
 ----
