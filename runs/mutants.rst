@@ -6,7 +6,7 @@ it and runs the eleven testbench runs on each. A mutant is caught when a run
 fails or hangs. The bars are 26 of 30 mutants drawn over all modules and 14 of
 20 drawn from control logic, and with no mutant on every run must pass. The
 check was run with ``signoff run signoff/barberry_tl.toml --only mutants`` on
-the top level at testbench commit a1cbbba, and with ``signoff/tl_aon.toml``
+the top level at testbench commits a1cbbba and c206440, and with ``signoff/tl_aon.toml``
 on the band at a1cbbba and again at c206440.
 
 First failure
@@ -51,7 +51,7 @@ Results
      - Control logic
      - Bar met
      - Survivors
-   * - ``barberry_tl``, a1cbbba
+   * - ``barberry_tl``, a1cbbba and c206440
      - 20 of 30
      - 10 of 20
      - no
