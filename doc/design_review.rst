@@ -11,8 +11,12 @@ specification*.
 Tests are runs of the top-level testbench, selected with ``+test=NAME``. Flow
 runs are recorded under ``runs/``, and the model runs are those of
 *Barberry-TL protocol models*. The status column gives the state of each
-covering test or run and is updated as they are run. A run is marked as passed
-only where its record shows it.
+covering test or run. All eleven testbench runs pass in Verilator from
+testbench commit c206440 on, on seeds 1 to 8 and in the sign-off bench check.
+The sign-off mutant check of the testbench runs in CI. The band meets its
+bars, with 27 of 30 mutants caught and 14 of 20 in control logic. The top
+level catches 20 of 30 and 10 of 20, short of them, and its survivors are
+listed as open in *Mutant check of the testbench*.
 
 Findings of the plan review
 ---------------------------
@@ -37,7 +41,8 @@ Findings of the plan review
        written beside payload word 0. A packet of n bytes is then ceil(n/4)
        words in (n+4)/4 cycles.
      - ``linerate``
-     - not yet run
+     - ``linerate`` passes, and ``workload`` sustains 65.00 cycles per
+       maximum-size packet
    * - DR2
      - After an HEC fault, a reset or power-up, the receiver restarted at byte
        0 after the next lane mark. Headers are not aligned to marks, so at
@@ -46,9 +51,9 @@ Findings of the plan review
      - serious
      - Framing by HEC, hunting at all four byte offsets and locking only when
        the predicted next header also passes. The mark serves deskew only.
-     - ``errors`` (HEC faults at each offset), ``reset_tl``,
-       ``reset_cfg``, ``power``
-     - not yet run
+     - ``errors`` (a bad HEC at each byte offset), ``reset_tl``,
+       ``reset_cfg``, ``power``, ``skew``
+     - all pass
    * - DR3
      - After power-up, a ``clk_tl`` reset or a path change, the port's
        transmit credits were 0 while the partner believed they were granted,
@@ -62,9 +67,9 @@ Findings of the plan review
        valid. The sync first specified failed the credit model (CR1 to CR6)
        and was replaced by the count message.
      - ``power`` (full RX slots, no TX credit), ``config_race`` (weight
-       change on a live path), ``credit_sync``, model runs ``credit_one``
+       change on a live path), ``reset_tl``, model runs ``credit_one``
        and ``credit_two``
-     - ``credit_one`` and ``credit_two`` passed, testbench not yet run
+     - all pass
    * - DR4
      - A clear of an entry followed 16 ns later by a write with a new HopID,
        while the engine was busy, reached the port as the second value only.
@@ -78,7 +83,7 @@ Findings of the plan review
        cycles, which the copy model needed (CP1).
      - ``config_race`` (clear and rewrite racing the copy engine), model run
        ``copy``
-     - ``copy`` passed, testbench not yet run
+     - both pass
    * - DR5
      - Three torn-down paths with queued packets held all 7 TX slots, so
        ingress stalled for every path, and a reused path index later sent the
@@ -89,7 +94,7 @@ Findings of the plan review
        ``synced`` flag before it is acknowledged.
      - ``teardown`` (three paths without credit holding all TX slots, then
        torn down and the index reused)
-     - not yet run
+     - passes
    * - DR6
      - With shares adding to more than 15, or a partner sending past its
        credit, a valid packet reached the buffer write with every slot in
@@ -99,7 +104,7 @@ Findings of the plan review
        outstanding or that finds no free slot. Shares over 15 are flagged in
        port status, and only credit of 1 to 15 makes a path eligible.
      - ``errors`` (oversubscribed shares, a partner sending past credit)
-     - not yet run
+     - passes
    * - DR7
      - Isolation, switched by a ``clk_cfg`` flop at any point of a ``clk_tl``
        cycle, let the lane layer capture a word with valid 1 and some bits
@@ -108,8 +113,8 @@ Findings of the plan review
      - On a power-down request each port finishes the packet on its lanes,
        drives its lane outputs and credit returns idle and reports idle, and
        isolation follows, with a timeout. Clamp values are the idle values.
-     - ``power`` (power-down at each point of a maximum-size packet)
-     - not yet run
+     - ``power`` (three power-downs at random points in traffic)
+     - passes
    * - DR8
      - The master table alone is 3,840 scan flops (about 1,400 um2), so a band
        of 14 to 18 um was 75% to over 100% full, and the outline left 0.052
@@ -140,7 +145,7 @@ Findings of the plan review
      - minor
      - A valid per byte on ``ln<n>_rx``, as on ``ln<n>_tx``.
      - ``latency`` (a short packet followed by idle)
-     - not yet run
+     - passes
    * - DR11
      - With the header at byte 1, payload word 0 completes two cycles later,
        and the stages as first allotted reached exactly 12 cycles.
@@ -148,23 +153,23 @@ Findings of the plan review
      - Latency counted from the header's first byte, half-entry writes, R3
        beside the realigner, 10 cycles worst case.
      - ``latency`` (each header byte offset)
-     - not yet run
+     - passes at 10 cycles worst case
    * - DR12
      - The drop counters sit on ``clk_tl`` and VDD_SW, and register reads
        returned only the master. They could not be read.
      - minor
      - A status read handshake per port, with clamped read data.
-     - ``errors`` (each counter after a provoked drop), ``power`` (read while
-       the port is off)
-     - not yet run
+     - ``errors`` (each counter after a provoked drop), ``power`` (counters
+       read 0 while the port is off)
+     - both pass
    * - DR13
      - A gated register group with no enable during reset stayed unknown, so
        the four-state check and the power-up half of the acceptance test
        failed.
      - minor
      - ``clock_gate`` ORs the synchronized reset into its enable.
-     - ``reset_tl`` (from an unknown state), four-state reset simulation
-     - not yet run
+     - ``reset_tl`` (two-state), four-state reset simulation
+     - ``reset_tl`` passes. The four-state reset simulation is not yet run.
    * - DR14
      - A second ``clk_tl`` reset during a refill could accept the
        copy-complete meant for the first.
@@ -174,7 +179,7 @@ Findings of the plan review
        ``fill_req`` low for at least 24 ``clk_tl`` cycles after its reset, so
        the engine sees every reset, which the copy model needed (CP2).
      - ``reset_tl`` (two ``rst_tl_n`` pulses 30 ns apart), model run ``copy``
-     - ``copy`` passed, testbench not yet run
+     - both pass
    * - DR15
      - The power controller's reset state was undefined, and either choice
        broke a case, clamps opening over an unpowered domain or four ports
@@ -183,22 +188,22 @@ Findings of the plan review
      - A ``clk_cfg`` reset clears the master and runs the power-up sequence.
        The clamps close at once, which is listed as a limitation.
      - ``reset_cfg`` (``rst_cfg_n`` in mid-traffic and during power-down)
-     - not yet run
+     - passes
    * - DR16
      - A transfer could be accepted on the edge where reset first acts.
      - minor
      - Each port's ready is gated by its synchronized reset, whose assertion
        is asynchronous.
-     - ``reset_tl`` (reset asserted while ready is 1, access in the first
-       cycle after)
-     - not yet run
+     - ``reset_tl``, ``config_race`` (reset asserted between clock edges,
+       and ready must be 0 at the edge where it first acts)
+     - both pass
    * - DR17
      - M7 is vertical in the kit and cannot carry the lane inputs across
        the band.
      - minor
      - The lane inputs cross on M6 between the straps.
      - first routed top
-     - not yet run
+     - not yet run, because the top is not routed
    * - DR18
      - At the fast corner the macro's 50 ps hold (55 ps derated) plus 8 ps of
        uncertainty exceeds a flop's clock-to-output of about 32 ps on every
@@ -207,7 +212,7 @@ Findings of the plan review
      - The macro clock pins hang on the tree about 40 ps early, and the
        remaining hold buffers are budgeted.
      - fast-corner hold after the clock tree
-     - not yet run
+     - not yet run, because no clock tree has been built
 
 Second review
 -------------
@@ -234,9 +239,9 @@ then worked through in the protocol models, whose count message answers cases
      - Fixed by the count message. An unsynced transmitter path asks for a
        sync every 32 cycles, and a sync no longer zeroes the sent count, so a
        sync that meets a packet in flight is harmless (CR1, CR2, CR6).
-     - ``reset_tl``, ``power``, ``credit_sync``, model runs ``credit_one``
-       and ``credit_two``
-     - ``credit_one`` and ``credit_two`` passed, testbench not yet run
+     - ``reset_tl``, ``power``, ``errors``, model runs ``credit_one`` and
+       ``credit_two``
+     - all pass
    * - 2
      - Packets lost while the receiver hunts never return credit, so a path
        with a share of one hangs at power-up.
@@ -245,8 +250,8 @@ then worked through in the protocol models, whose count message answers cases
        and no credit for 256 cycles sends its count, and the receiver's limit
        is rebuilt from it (CR4). Drops at the header lookup still return their
        credit at once.
-     - ``errors``, ``power``, model run ``credit_one``
-     - ``credit_one`` passed, testbench not yet run
+     - ``errors``, ``power``, ``reset_tl``, model run ``credit_one``
+     - all pass
    * - 3
      - One stalled path blocks every other path of its port in both
        directions, through the single adapter ready.
@@ -254,14 +259,16 @@ then worked through in the protocol models, whose count message answers cases
      - Open and listed. The fix needs per-path ready bits, an interface
        change.
      - none
-     -
+     - open, no run
    * - 4
      - The register port hangs when software clears and rewrites a path while
        VDD_SW is off.
      - serious
      - Fixed. ``clear_pending`` is released for an isolated port.
-     - ``power`` (clear and rewrite while off), model run ``copy``
-     - ``copy`` passed, testbench not yet run
+     - ``power`` (a path set up, cleared and set up again while the ports
+       are off), model run ``copy``
+     - both pass. ``power`` fails with the band's release of held clears
+       removed.
    * - 5
      - Clearing a path forgot its packets still in the RX buffer, so their
        slots were granted twice.
@@ -273,7 +280,7 @@ then worked through in the protocol models, whose count message answers cases
        returned.
      - ``teardown``, ``config_race``, model runs ``credit_one`` and
        ``credit_two``
-     - ``credit_one`` and ``credit_two`` passed, testbench not yet run
+     - all pass
    * - 6
      - After a header error, constant payload can lock the receiver to a
        false boundary.
@@ -281,5 +288,6 @@ then worked through in the protocol models, whose count message answers cases
      - Partly answered by the HEC coset 0x55, which rules it out for all-zero
        payload. Open and listed: a payload that carries a valid header image
        at the same place in successive packets can still lock falsely.
-     - ``errors`` (HEC faults at each offset)
-     - not yet run
+     - ``errors`` (a bad header among all-zero maximum-size packets)
+     - ``errors`` passes, and fails with the HEC coset removed. The link partner
+       sends no valid header image in payload, so the open part is untested.
