@@ -1,32 +1,13 @@
 # holds a placed layout and the flow's settings to the floorplan and scan rules; exits 1 on any fault
 source [file join $::env(FLOW_DIR) load.tcl]
-if {[string match *.def $::env(CHECK_LAYOUT)]} {
-  read_def $::env(CHECK_LAYOUT)
-} else {
-  read_db $::env(CHECK_LAYOUT)
-}
+source [file join $::env(FLOW_DIR) checks.tcl]
+read_layout $::env(CHECK_LAYOUT)
 if {[info exists ::env(SDC)] && [file exists $::env(SDC)]} {
   read_sdc $::env(SDC)
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set faults 0
-set fault_kinds [dict create]
-
-# every fault counts; only the first ten of a kind are printed
-proc fault {message {kind ""}} {
-  global faults fault_kinds
-  incr faults
-  if {$kind eq ""} {
-    puts "FAIL $message"
-    return
-  }
-  dict incr fault_kinds $kind
-  if {[dict get $fault_kinds $kind] <= 10} {
-    puts "FAIL $message"
-  }
-}
 
 proc single_output {inst} {
   set inputs 0
@@ -62,43 +43,16 @@ foreach {name want have} [list llx $llx [microns [$core xMin]] lly $lly [microns
     fault "core $name is $have, the settings give $want"
   }
 }
-set core_area_um2 [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set cell_area 0.0
-set macro_area 0.0
-set block_instances {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    if {[$master getName] eq "fakeregfile_128x64"} {
-      set macro_area [expr {$macro_area + $area}]
-    } else {
-      lappend block_instances $inst
-    }
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
 set band_area 0.0
-if {[llength $block_instances] > 0} {
-  set figures [open $::env(BLOCK_VIEWS)/4_place_figures.txt]
-  foreach line [split [read $figures] \n] {
-    if {[lindex $line 0] eq "cell_area_um2"} {
-      set band_area [lindex $line 1]
-    }
-  }
-  close $figures
+if {[llength [dict get [layout_areas $block] blocks]] > 0} {
+  set band_area [band_cell_area $::env(BLOCK_VIEWS)/4_place_figures.txt]
   if {$band_area == 0.0} {
     fault "the band's cell area is missing from its figures"
   }
 }
-set used [expr {($cell_area + $band_area + $macro_area) / $core_area_um2}]
-puts [format "utilization %.1f%% (cells %.0f, band cells %.0f, register files %.0f, core %.0f um2)" \
-  [expr {100 * $used}] $cell_area $band_area $macro_area $core_area_um2]
-lassign $utilization_range low high
-if {$used < $low || $used > $high} {
-  fault [format "utilization %.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $used}] [expr {100 * $low}] [expr {100 * $high}]]
-}
+set figures [core_utilization $block $band_area]
+puts [utilization_text $figures]
+check_utilization_range [dict get $figures utilization] $utilization_range
 
 # keep-outs: no cell within a macro's halo or on the band
 set keepouts {}
@@ -470,13 +424,4 @@ foreach net [$block getNets] {
   }
 }
 
-dict for {kind count} $fault_kinds {
-  if {$count > 10} {
-    puts "FAIL [expr {$count - 10}] more of the kind above ($kind)"
-  }
-}
-if {$faults > 0} {
-  puts "floorplan check: $faults faults"
-  exit 1
-}
-puts "floorplan check: passed"
+finish_check floorplan
