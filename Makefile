@@ -12,3 +12,4 @@ include flow/flow.mk
 include flow/ci.mk
 include model/model.mk
 include tb/tb.mk
+include flow/checks.mk

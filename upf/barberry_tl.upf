@@ -39,7 +39,7 @@ set_repeater strip_buffers -domain PD_SW -applies_to both -repeater_supply SS_AO
   ln3_tx_data ln3_tx_bvalid ln3_cr_valid ln3_cr_sync ln3_cr_hopid ln3_cr_limit
   rst_tl_n pwr_sw_req pwr_sw_ack pwr_sw_good test_mode scan_en
   scan_in_tl scan_out_tl scan_in_cfg scan_out_cfg
-  cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata rst_cfg_n
+  clk_cfg rst_cfg_n cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata
 }
 
 # The clamps are iso_clamp instances in the RTL, so each strategy names them with -instance, one pair per clamped

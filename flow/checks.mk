@@ -1,0 +1,55 @@
+# targets that sign-off does not measure: make checks, or check-upf
+#
+# Each check reads the final layout of both levels (CHECKS_STAGE=4_place reads the placed ones instead) and writes its
+# log and figures to build/checks. A check never builds a layout, so a missing one fails it. Each also runs on a small
+# bad case in tests/cases, which it must refuse with the lines of the case's expected.txt.
+
+CHECKS_OUT := $(BUILD)/checks
+CHECKS_STAGE ?= 6_final
+CHECKS_LEVELS := tl_aon barberry_tl
+checks_layout = $(BUILD)/$(1)/$(CHECKS_STAGE).odb
+checks_env = $(call flow_env,$(1)) CHECK_LAYOUT=$(call checks_layout,$(1))
+
+UPF := upf/barberry_tl.upf
+UPF_SCOPE_tl_aon := u_aon
+
+.PHONY: checks check-upf
+checks: check-upf
+check-upf: check-upf-bad $(addprefix check-upf-,$(CHECKS_LEVELS))
+
+# one check of one level: the log keeps everything, and the summary or the faults are shown
+define checks_level
+.PHONY: check-upf-$(1)
+check-upf-$(1):
+	@mkdir -p $(CHECKS_OUT)
+	@$(call checks_env,$(1)) UPF=$(UPF) UPF_SCOPE=$(UPF_SCOPE_$(1)) $(PNR) flow/check_upf.tcl > $(CHECKS_OUT)/upf_$(1).log 2>&1; \
+	  status=$$$$?; grep -E '^(FAIL|Error|power intent|supply|crossings|clamped|isolation|upf check)' $(CHECKS_OUT)/upf_$(1).log; \
+	  exit $$$$status
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_level,$(level))))
+
+# bad cases: the check must fail on every part of the case, and print every line of the case's expected.txt
+define checks_bad_part
+.PHONY: check-$(1)-bad-$(3)
+check-$(1)-bad-$(3):
+	@mkdir -p $(CHECKS_OUT)
+	@if $(call checks_bad_$(1),$(3)) > $(CHECKS_OUT)/$(2)_$(3).log 2>&1; then \
+	  echo "the $(1) check passed the bad $(3) case in tests/cases/$(2)"; exit 1; fi
+endef
+
+define checks_bad
+check-$(1)-bad: $(addprefix check-$(1)-bad-,$(3))
+	@cat $(foreach part,$(3),$(CHECKS_OUT)/$(2)_$(part).log) > $(CHECKS_OUT)/$(2).log
+	@while read -r line; do \
+	  grep -qxF -- "$$$$line" $(CHECKS_OUT)/$(2).log || { echo "the $(1) check missed: $$$$line"; exit 1; }; \
+	done < tests/cases/$(2)/expected.txt
+	@echo "the $(1) check refuses the bad case in tests/cases/$(2), as it should"
+$(foreach part,$(3),$(eval $(call checks_bad_part,$(1),$(2),$(part))))
+endef
+
+checks_case_env = LEVEL=$(1) RESULTS=$(CHECKS_OUT) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=tests/cases/$(1)/settings.tcl
+checks_bad_upf = $(call checks_case_env,upf_bad) UPF=tests/cases/upf_bad/power.upf UPF_SCOPE=$(if $(filter band,$(1)),u_band) \
+  CHECK_LAYOUT=tests/cases/upf_bad/layout_$(1).def $(PNR) flow/check_upf.tcl
+
+.PHONY: check-upf-bad
+$(eval $(call checks_bad,upf,upf_bad,top band))
