@@ -1,4 +1,4 @@
-# targets that sign-off does not measure: make checks, or check-upf
+# targets that sign-off does not measure: make checks, or check-upf, check-slvt, check-utilization
 #
 # Each check reads the final layout of both levels (CHECKS_STAGE=4_place reads the placed ones instead) and writes its
 # log and figures to build/checks. A check never builds a layout, so a missing one fails it. Each also runs on a small
@@ -10,23 +10,47 @@ CHECKS_LEVELS := tl_aon barberry_tl
 checks_layout = $(BUILD)/$(1)/$(CHECKS_STAGE).odb
 checks_env = $(call flow_env,$(1)) CHECK_LAYOUT=$(call checks_layout,$(1))
 
+# limits of the specification
+CHECKS_SLVT_LIMIT := 25
+
 UPF := upf/barberry_tl.upf
 UPF_SCOPE_tl_aon := u_aon
 
-.PHONY: checks check-upf
-checks: check-upf
+.PHONY: checks check-upf check-slvt check-utilization
+checks: check-upf check-slvt check-utilization
 check-upf: check-upf-bad $(addprefix check-upf-,$(CHECKS_LEVELS))
+check-slvt: check-slvt-bad check-slvt-barberry_tl
+check-utilization: check-utilization-bad check-utilization-barberry_tl
+
+# the top counts the band by the figures of the band's own run
+CHECKS_SLVT_OTHER_barberry_tl := OTHER_FIGURES=$(CHECKS_OUT)/slvt_tl_aon.txt
+CHECKS_BAND_barberry_tl := BAND_FIGURES=$(CHECKS_OUT)/utilization_tl_aon.txt
 
 # one check of one level: the log keeps everything, and the summary or the faults are shown
 define checks_level
-.PHONY: check-upf-$(1)
+.PHONY: check-upf-$(1) check-slvt-$(1) check-utilization-$(1)
 check-upf-$(1):
 	@mkdir -p $(CHECKS_OUT)
 	@$(call checks_env,$(1)) UPF=$(UPF) UPF_SCOPE=$(UPF_SCOPE_$(1)) $(PNR) flow/check_upf.tcl > $(CHECKS_OUT)/upf_$(1).log 2>&1; \
 	  status=$$$$?; grep -E '^(FAIL|Error|power intent|supply|crossings|clamped|isolation|upf check)' $(CHECKS_OUT)/upf_$(1).log; \
 	  exit $$$$status
+
+check-slvt-$(1):
+	@mkdir -p $(CHECKS_OUT)
+	@$(call checks_env,$(1)) SLVT_LIMIT=$(CHECKS_SLVT_LIMIT) CHECK_FIGURES=$(CHECKS_OUT)/slvt_$(1).txt $(CHECKS_SLVT_OTHER_$(1)) \
+	  $(PNR) flow/check_slvt.tcl > $(CHECKS_OUT)/slvt_$(1).log 2>&1; \
+	  status=$$$$?; grep -E '^(FAIL|Error|slvt)' $(CHECKS_OUT)/slvt_$(1).log; exit $$$$status
+
+check-utilization-$(1):
+	@mkdir -p $(CHECKS_OUT)
+	@$(call checks_env,$(1)) CHECK_FIGURES=$(CHECKS_OUT)/utilization_$(1).txt $(CHECKS_BAND_$(1)) \
+	  $(PNR) flow/check_utilization.tcl > $(CHECKS_OUT)/utilization_$(1).log 2>&1; \
+	  status=$$$$?; grep -E '^(FAIL|Error|utilization)' $(CHECKS_OUT)/utilization_$(1).log; exit $$$$status
 endef
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_level,$(level))))
+
+check-slvt-barberry_tl: check-slvt-tl_aon
+check-utilization-barberry_tl: check-utilization-tl_aon
 
 # bad cases: the check must fail on every part of the case, and print every line of the case's expected.txt
 define checks_bad_part
@@ -50,6 +74,12 @@ endef
 checks_case_env = LEVEL=$(1) RESULTS=$(CHECKS_OUT) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=tests/cases/$(1)/settings.tcl
 checks_bad_upf = $(call checks_case_env,upf_bad) UPF=tests/cases/upf_bad/power.upf UPF_SCOPE=$(if $(filter band,$(1)),u_band) \
   CHECK_LAYOUT=tests/cases/upf_bad/layout_$(1).def $(PNR) flow/check_upf.tcl
+checks_bad_slvt = $(call checks_case_env,slvt_bad) SLVT_LIMIT=$(CHECKS_SLVT_LIMIT) CHECK_FIGURES=$(CHECKS_OUT)/slvt_bad.txt \
+  CHECK_LAYOUT=tests/cases/slvt_bad/layout.def $(PNR) flow/check_slvt.tcl
+checks_bad_utilization = $(call checks_case_env,utilization_bad) CHECK_FIGURES=$(CHECKS_OUT)/utilization_bad.txt \
+  CHECK_LAYOUT=tests/cases/utilization_bad/layout.def $(PNR) flow/check_utilization.tcl
 
-.PHONY: check-upf-bad
+.PHONY: check-upf-bad check-slvt-bad check-utilization-bad
 $(eval $(call checks_bad,upf,upf_bad,top band))
+$(eval $(call checks_bad,slvt,slvt_bad,case))
+$(eval $(call checks_bad,utilization,utilization_bad,case))
