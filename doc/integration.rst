@@ -62,6 +62,78 @@ The platform must follow these rules.
 Packets held in the buffers at power-off are lost. The path configuration is
 kept, so software need not reprogram it after power-up.
 
+Power intent
+------------
+
+The power intent of the block is written in UPF 2.1 (IEEE 1801-2013) in
+``upf/barberry_tl.upf``, with ``barberry_tl`` as its top. The kit has no power
+switch, so the block contains none. VDD_SW enters as a supply port whose
+power states include OFF, and the chip's power intent must switch it outside
+the block and connect the switched rail to that port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Domain
+     - Supply set
+     - Supplies
+     - Elements
+   * - ``PD_SW``
+     - ``SS_SW``
+     - VDD_SW, VSS
+     - the top's own logic (default domain), the four ports and the SRAMs
+   * - ``PD_AON``
+     - ``SS_AON``
+     - VDD_AON, VSS
+     - ``u_aon``
+
+The port buffers of the west edge, and of the north edge over the band, belong
+to ``PD_SW`` but take ``SS_AON`` through the repeater strategy
+``strip_buffers``. They stand in the always-on strip, whose taps and endcaps
+are on VDD_AON as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Power state
+     - VDD_AON
+     - VDD_SW
+     - Use
+   * - ``ports_on``
+     - ON
+     - ON
+     - normal operation and scan
+   * - ``ports_off``
+     - ON
+     - OFF
+     - power-down, with the clamps closed
+
+Both supplies are ON at 0.63, 0.7 and 0.77 V (minimum, nominal and maximum,
+the kit's slow, typical and fast corners), so a level-shifter strategy with
+``-no_shift`` covers each domain. There is no retention strategy, because
+the path configuration is kept on VDD_AON and every port rebuilds the rest
+after power-up.
+
+Two isolation strategies on the inputs of ``PD_AON`` describe the clamps.
+``clamp_low`` holds the lane outputs, credit returns, copy and status
+handshakes and scan outputs at 0, and ``clamp_high`` holds ``pw<n>_idle`` at
+1. Both take ``u_aon/iso``, active high, with their cells inside ``PD_AON`` on
+``SS_AON``. The clamps are the RTL's own ``iso_clamp`` instances, which
+synthesis keeps whole. Each strategy names them with ``-instance``, one pair of
+clamp instance and port each, so that no isolation cell is inserted by a
+tool. Synthesis renames the net ``iso``, and tools that map the strategy to the
+netlist must take it as the net that drives the ``iso`` pin of the clamps.
+
+``make check-upf`` holds the layouts of both levels to this intent. Every cell
+must be on the supplies of its domain (repeaters and the strip's physical
+cells on VDD_AON), VSS must be the only ground net, every pin that a VDD_SW
+cell drives on a VDD_AON cell must be a clamped pin of ``u_aon``, and each
+clamped pin of the band must meet its clamp instance first, an AND for 0 or
+an OR for 1, whose enable comes with the right sense from one net driven by
+the band's own logic.
+
 Clocks and resets
 -----------------
 
@@ -184,7 +256,8 @@ views:
    * - GDS
      - merged into the top's GDS
    * - UPF
-     - the band's part of the power intent, on VDD_AON
+     - the domain ``PD_AON`` and its clamps, written in the top's power
+       intent (section Power intent)
 
 The top's hand-off views are the GDS, the UPF, the netlist, an abstract
 showing both supplies, Liberty, SPEF, SDC and the sign-off records, all built
