@@ -1,4 +1,4 @@
-# targets that sign-off does not measure: make checks, or check-upf, check-slvt, check-utilization
+# targets that sign-off does not measure: make checks, or check-upf, check-slvt, check-utilization, check-cycles
 #
 # Each check reads the final layout of both levels (CHECKS_STAGE=4_place reads the placed ones instead) and writes its
 # log and figures to build/checks. A check never builds a layout, so a missing one fails it. Each also runs on a small
@@ -12,15 +12,18 @@ checks_env = $(call flow_env,$(1)) CHECK_LAYOUT=$(call checks_layout,$(1))
 
 # limits of the specification
 CHECKS_SLVT_LIMIT := 25
+CHECKS_PACKET_CYCLES := 65
 
 UPF := upf/barberry_tl.upf
 UPF_SCOPE_tl_aon := u_aon
+CHECKS_WORKLOAD_LOG ?= $(CHECKS_OUT)/workload.log
 
-.PHONY: checks check-upf check-slvt check-utilization
-checks: check-upf check-slvt check-utilization
+.PHONY: checks check-upf check-slvt check-utilization check-cycles check-cycles-workload
+checks: check-upf check-slvt check-utilization check-cycles
 check-upf: check-upf-bad $(addprefix check-upf-,$(CHECKS_LEVELS))
 check-slvt: check-slvt-bad check-slvt-barberry_tl
 check-utilization: check-utilization-bad check-utilization-barberry_tl
+check-cycles: check-cycles-bad check-cycles-workload
 
 # the top counts the band by the figures of the band's own run
 CHECKS_SLVT_OTHER_barberry_tl := OTHER_FIGURES=$(CHECKS_OUT)/slvt_tl_aon.txt
@@ -52,6 +55,15 @@ $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_level,$(level))))
 check-slvt-barberry_tl: check-slvt-tl_aon
 check-utilization-barberry_tl: check-utilization-tl_aon
 
+# The workload run of the testbench, unless CHECKS_WORKLOAD_LOG names a log of one. Its verdict is left to the check,
+# which fails on anything but a pass.
+$(CHECKS_OUT)/workload.log: $(TB_VERILATOR)
+	@mkdir -p $(CHECKS_OUT)
+	$(TB_VERILATOR) +test=workload +seed=$(SEED) $(TB_PERIOD) > $@ 2>&1 || echo "the workload run exited with $$?" >> $@
+
+check-cycles-workload: $(CHECKS_WORKLOAD_LOG)
+	tclsh flow/check_cycles.tcl $(CHECKS_WORKLOAD_LOG) $(CHECKS_PACKET_CYCLES) $(CHECKS_OUT)/cycles.txt
+
 # bad cases: the check must fail on every part of the case, and print every line of the case's expected.txt
 define checks_bad_part
 .PHONY: check-$(1)-bad-$(3)
@@ -78,8 +90,11 @@ checks_bad_slvt = $(call checks_case_env,slvt_bad) SLVT_LIMIT=$(CHECKS_SLVT_LIMI
   CHECK_LAYOUT=tests/cases/slvt_bad/layout.def $(PNR) flow/check_slvt.tcl
 checks_bad_utilization = $(call checks_case_env,utilization_bad) CHECK_FIGURES=$(CHECKS_OUT)/utilization_bad.txt \
   CHECK_LAYOUT=tests/cases/utilization_bad/layout.def $(PNR) flow/check_utilization.tcl
+checks_bad_cycles = tclsh flow/check_cycles.tcl tests/cases/cycles_bad/workload.log $(CHECKS_PACKET_CYCLES) \
+  $(CHECKS_OUT)/cycles_bad.txt
 
-.PHONY: check-upf-bad check-slvt-bad check-utilization-bad
+.PHONY: check-upf-bad check-slvt-bad check-utilization-bad check-cycles-bad
 $(eval $(call checks_bad,upf,upf_bad,top band))
 $(eval $(call checks_bad,slvt,slvt_bad,case))
 $(eval $(call checks_bad,utilization,utilization_bad,case))
+$(eval $(call checks_bad,cycles,cycles_bad,case))
