@@ -128,7 +128,7 @@ netlist must take it as the net that drives the ``iso`` pin of the clamps.
 
 ``make check-upf`` holds the layouts of both levels to this intent. Every cell
 must be on the supplies of its domain (repeaters and the strip's physical
-cells on VDD_AON), VSS must be the only ground net, every pin that a VDD_SW
+cells on VDD_AON, and a tie cell on the domain of the pins it ties), VSS must be the only ground net, every pin that a VDD_SW
 cell drives on a VDD_AON cell must be a clamped pin of ``u_aon``, and each
 clamped pin of the band must meet its clamp instance first, an AND for 0 or
 an OR for 1, whose enable comes with the right sense from one net driven by

@@ -350,9 +350,8 @@ foreach region [$block getRegions] {
   set strip_boxes {}
 }
 
-# every cell's supply pins on the nets of its domain
-set counts [dict create]
-foreach inst [$block getInsts] {
+proc domain_of {inst} {
+  global default_domain element_domain
   set name [$inst getName]
   set domain $default_domain
   foreach element [dict keys $element_domain] {
@@ -360,9 +359,33 @@ foreach inst [$block getInsts] {
       set domain [dict get $element_domain $element]
     }
   }
-  lassign [dict get $domain_supply $domain] power ground
+  return $domain
+}
+
+# every cell's supply pins on the nets of its domain; a tie cell belongs to the domain of the pins it ties
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set domain [domain_of $inst]
   set kind cells
   set owner "its domain $domain"
+  if {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+    set tied {}
+    foreach iterm [signal_iterms $inst] {
+      if {[$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getInst] ne $inst} {
+            lappend tied [domain_of [$load getInst]]
+          }
+        }
+      }
+    }
+    if {[llength [lsort -unique $tied]] == 1} {
+      set domain [lindex $tied 0]
+      set owner "the domain it ties, $domain,"
+    }
+  }
+  lassign [dict get $domain_supply $domain] power ground
   if {[$inst isBlock]} {
     set kind blocks
   } elseif {[dict exists $repeater_supply $name]} {
