@@ -350,6 +350,12 @@ foreach region [$block getRegions] {
   set strip_boxes {}
 }
 
+dict for {element domain} $element_domain {
+  if {[$block findInst $element] eq "NULL"} {
+    fault "the power intent puts $element in $domain, and the layout has no such instance"
+  }
+}
+
 proc domain_of {inst} {
   global default_domain element_domain
   set name [$inst getName]
@@ -513,6 +519,9 @@ proc clamp_loads {pin net} {
   return $loads
 }
 
+if {$scope ne "" && [dict size $clamped] == 0} {
+  fault "the power intent clamps no pin of $scope"
+}
 if {$scope ne ""} {
   set clamp_cells 0
   set unloaded 0
