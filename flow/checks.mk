@@ -1,8 +1,9 @@
 # targets that sign-off does not measure: make checks, or check-upf, check-slvt, check-utilization, check-cycles
 #
-# Each check reads the final layout of both levels (CHECKS_STAGE=4_place reads the placed ones instead) and writes its
-# log and figures to build/checks. A check never builds a layout, so a missing one fails it. Each also runs on a small
-# bad case in tests/cases, which it must refuse with the lines of the case's expected.txt.
+# The power, SLVT and utilization checks read the final layout of both levels (CHECKS_STAGE=4_place reads the placed
+# ones instead), and the cycle check reads the testbench's workload run. Logs and figures go to build/checks. A check
+# never builds a layout, so a missing one fails it. Each check also runs on a small bad case in tests/cases, which it
+# must refuse with the lines of the case's expected.txt.
 
 CHECKS_OUT := $(BUILD)/checks
 CHECKS_STAGE ?= 6_final
