@@ -12,4 +12,5 @@ include flow/flow.mk
 include flow/ci.mk
 include model/model.mk
 include tb/tb.mk
+include flow/extra.mk
 include flow/checks.mk
