@@ -1,4 +1,4 @@
-# checks beyond sign-off's: make flat-timing, and check-extra-bad for its bad case
+# checks beyond sign-off's: make flat-timing, port-skew, and check-extra-bad for their bad cases
 #
 # Each check reads the netlists of both levels with the band linked under u_aon. At 6_final the netlist is the
 # flow's own, and its SPEF is read where the flow has written one; at any other stage, or without a SPEF, both are
@@ -34,7 +34,7 @@ FLAT_CORNERS := SS FF
 FLAT_OUT := $(EXTRA)/flat_timing
 FLAT_RESULTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).txt))
 
-.PHONY: flat-timing check-extra-bad check-flat-timing-bad
+.PHONY: flat-timing port-skew check-extra-bad check-flat-timing-bad check-port-skew-bad
 flat-timing: $(FLAT_RESULTS)
 	tclsh flow/extra_verdict.tcl signoff/pending flat_ $(FLAT_OUT)/summary.txt \
 	  "mode corner check wns_ps tns_ps failing_endpoints" $^
@@ -48,15 +48,35 @@ $(FLAT_OUT)/$(1)_$(2).txt: FORCE $(call extra_inputs,$(FLAT_STAGE)) flow/flat_ti
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
-# Bad case: a small top and band with a lane of clock buffers in front of the input register, timed at SS. At a
-# period of 100 ps the path into the band misses setup, which must fail, and the case's pending list does not
-# excuse it.
+# clock arrival at the port registers of each clock against the clock's mean, in the functional mode, after the
+# tree; the routed layout is judged with SKEW_STAGE=6_final
+SKEW_STAGE ?= 5_cts
+SKEW_CORNERS := SS FF
+SKEW_OUT := $(EXTRA)/port_skew
+SKEW_RESULTS := $(foreach corner,$(SKEW_CORNERS),$(SKEW_OUT)/$(corner).txt)
+
+port-skew: $(SKEW_RESULTS)
+	tclsh flow/extra_verdict.tcl signoff/pending port_skew_ $(SKEW_OUT)/summary.txt \
+	  "clock corner registers port_registers mean_ps earliest_ps latest_ps worst_offset_ps spread_ps limit_ps worst_register" $^
+
+define skew_session
+$(SKEW_OUT)/$(1).txt: FORCE $(call extra_inputs,$(SKEW_STAGE)) flow/port_skew.tcl constraints/$(EXTRA_TOP)_func.sdc
+	@mkdir -p $$(@D)
+	SKEW_RESULT=$$@ SKEW_DETAIL=$(SKEW_OUT)/$(1)_registers.txt \
+	  $(call extra_session,port_skew.tcl,$(SKEW_STAGE),constraints/$(EXTRA_TOP)_func.sdc,$(1)) \
+	  > $(SKEW_OUT)/$(1).log 2>&1 || { rm -f $$@; tail -20 $(SKEW_OUT)/$(1).log; exit 1; }
+endef
+$(foreach corner,$(SKEW_CORNERS),$(eval $(call skew_session,$(corner))))
+
+# Bad cases: a small top and band with a lane of clock buffers in front of the input register, timed at SS. At a
+# period of 100 ps the path into the band misses setup, and at 500 ps the late input register is off the mean by
+# more than 30 ps. Both must fail, and neither case's pending list excuses them.
 EXTRA_CASE := tests/cases/flat_bad
 EXTRA_CASE_OUT := $(EXTRA)/flat_bad
 extra_case = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TOP=case_top BAND_INSTANCE=u_band \
   TOP_NETLIST=$(EXTRA_CASE)/top.v TOP_SPEF=$(EXTRA_CASE)/top.spef BAND_NETLIST=$(EXTRA_CASE)/band.v \
   BAND_SPEF=$(EXTRA_CASE)/band.spef CLOCK_TREE_BUILT=1 CORNER=SS SDC=$(EXTRA_CASE)/$(1).sdc $(PNR) flow/$(2)
-check-extra-bad: check-flat-timing-bad
+check-extra-bad: check-flat-timing-bad check-port-skew-bad
 
 check-flat-timing-bad:
 	@mkdir -p $(EXTRA_CASE_OUT)
@@ -67,3 +87,14 @@ check-flat-timing-bad:
 	  echo "flat timing passed the bad case in $(EXTRA_CASE)"; exit 1; fi
 	@grep -qx 'flat_setup_ss FAILED' $(EXTRA_CASE_OUT)/timing_summary.txt || { echo "flat timing missed the setup failure"; exit 1; }
 	@echo "flat timing refuses the bad case in $(EXTRA_CASE), as it should"
+
+check-port-skew-bad:
+	@mkdir -p $(EXTRA_CASE_OUT)
+	SKEW_RESULT=$(EXTRA_CASE_OUT)/skew.txt SKEW_DETAIL=$(EXTRA_CASE_OUT)/skew_registers.txt \
+	  $(call extra_case,skew,port_skew.tcl) > $(EXTRA_CASE_OUT)/skew.log 2>&1 || { tail -20 $(EXTRA_CASE_OUT)/skew.log; exit 1; }
+	@if tclsh flow/extra_verdict.tcl $(EXTRA_CASE)/pending port_skew_ $(EXTRA_CASE_OUT)/skew_summary.txt \
+	    "clock corner registers port_registers mean_ps earliest_ps latest_ps worst_offset_ps spread_ps limit_ps worst_register" \
+	    $(EXTRA_CASE_OUT)/skew.txt; then \
+	  echo "the port skew check passed the bad case in $(EXTRA_CASE)"; exit 1; fi
+	@grep -q '^clk .* r_in/CLK$$' $(EXTRA_CASE_OUT)/skew_summary.txt || { echo "the port skew check missed r_in"; exit 1; }
+	@echo "the port skew check refuses the bad case in $(EXTRA_CASE), as it should"
