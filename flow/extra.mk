@@ -1,8 +1,9 @@
-# checks beyond sign-off's: make flat-timing, port-skew, and check-extra-bad for their bad cases
+# checks beyond sign-off's: make flat-timing, port-skew, equiv, and check-extra-bad for their bad cases
 #
-# Each check reads the netlists of both levels with the band linked under u_aon. At 6_final the netlist is the
-# flow's own, and its SPEF is read where the flow has written one; at any other stage, or without a SPEF, both are
-# written from the stage's database, with parasitics estimated from the placement. Results go to build/extra.
+# The checks read the netlists of both levels, the timing checks with the band linked under u_aon. At 6_final the
+# netlist is the flow's own, and its SPEF is read where the flow has written one; at any other stage, or without a
+# SPEF, both are written from the stage's database, with parasitics estimated from the placement. Results go to
+# build/extra.
 
 EXTRA := $(BUILD)/extra
 EXTRA_TOP := barberry_tl
@@ -76,7 +77,7 @@ EXTRA_CASE_OUT := $(EXTRA)/flat_bad
 extra_case = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TOP=case_top BAND_INSTANCE=u_band \
   TOP_NETLIST=$(EXTRA_CASE)/top.v TOP_SPEF=$(EXTRA_CASE)/top.spef BAND_NETLIST=$(EXTRA_CASE)/band.v \
   BAND_SPEF=$(EXTRA_CASE)/band.spef CLOCK_TREE_BUILT=1 CORNER=SS SDC=$(EXTRA_CASE)/$(1).sdc $(PNR) flow/$(2)
-check-extra-bad: check-flat-timing-bad check-port-skew-bad
+check-extra-bad: check-flat-timing-bad check-port-skew-bad check-equiv-bad
 
 check-flat-timing-bad:
 	@mkdir -p $(EXTRA_CASE_OUT)
@@ -98,3 +99,6 @@ check-port-skew-bad:
 	  echo "the port skew check passed the bad case in $(EXTRA_CASE)"; exit 1; fi
 	@grep -q '^clk .* r_in/CLK$$' $(EXTRA_CASE_OUT)/skew_summary.txt || { echo "the port skew check missed r_in"; exit 1; }
 	@echo "the port skew check refuses the bad case in $(EXTRA_CASE), as it should"
+
+# equivalence of each level with its RTL
+include tools/equiv.mk
