@@ -628,8 +628,8 @@ multi-bit crossing is qualified by a synchronized request or acknowledge.
      - ``sync_2ff`` in the port, max delay of one ``clk_tl`` period
    * - ``cp<n>_index``, ``cp<n>_data``, ``st<n>_index``
      - cfg to tl
-     - stable while the request is 1, max delay of one ``clk_tl`` period,
-       datapath only
+     - set one ``clk_cfg`` cycle before the request rises and stable while
+       it is 1, max delay of one ``clk_cfg`` period, datapath only
    * - ``sw_rst_n``
      - cfg to tl
      - ``reset_sync`` in each port
@@ -649,8 +649,13 @@ The data of a handshake is stable from before its request rises until after
 the acknowledge is seen, and it is sampled no earlier than two destination
 edges after the request arrives. A max delay of one ``clk_tl`` period, no more
 than one destination period in either direction, therefore keeps the data
-ahead of its qualifier. Crossings have no hold check, and no false path is
-used inside a clock.
+ahead of its qualifier. The copy and status words from the band are set a full
+``clk_cfg`` cycle before their request, so their bound is one ``clk_cfg``
+period. The clamp enables get the same bound: they switch only while the port
+is stopped and its lane outputs already sit at the clamp values. The band's
+timing model folds its own clock tree into every arc from ``clk_cfg``, which
+a bound of one ``clk_tl`` period could not hold. Crossings have no hold check,
+and no false path is used inside a clock.
 
 The reset pins are asynchronous. Each has a max delay of one period of its own
 clock and no hold check. With ``test_mode`` at 0, ``reset_sync`` passes only
@@ -767,7 +772,7 @@ is the idle value of its signal.
      - 228
      - 0
    * - ``cp_ack``, ``fill_req``, ``st_ack``, ``st_data`` (four ports)
-     - 140
+     - 76
      - 0
    * - ``pw_idle`` (four ports)
      - 4

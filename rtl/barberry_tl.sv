@@ -164,7 +164,7 @@ module barberry_tl (
   logic        sw0_cp_ack;
   logic        sw0_fill_req;
   logic        sw0_st_ack;
-  logic [31:0] sw0_st_data;
+  logic [15:0] sw0_st_data;
   logic        sw0_pw_idle;
   logic        cp0_req;
   logic [5:0]  cp0_index;
@@ -184,7 +184,7 @@ module barberry_tl (
   logic        sw1_cp_ack;
   logic        sw1_fill_req;
   logic        sw1_st_ack;
-  logic [31:0] sw1_st_data;
+  logic [15:0] sw1_st_data;
   logic        sw1_pw_idle;
   logic        cp1_req;
   logic [5:0]  cp1_index;
@@ -204,7 +204,7 @@ module barberry_tl (
   logic        sw2_cp_ack;
   logic        sw2_fill_req;
   logic        sw2_st_ack;
-  logic [31:0] sw2_st_data;
+  logic [15:0] sw2_st_data;
   logic        sw2_pw_idle;
   logic        cp2_req;
   logic [5:0]  cp2_index;
@@ -224,7 +224,7 @@ module barberry_tl (
   logic        sw3_cp_ack;
   logic        sw3_fill_req;
   logic        sw3_st_ack;
-  logic [31:0] sw3_st_data;
+  logic [15:0] sw3_st_data;
   logic        sw3_pw_idle;
   logic        cp3_req;
   logic [5:0]  cp3_index;

@@ -91,6 +91,12 @@ module rx_deliver
   logic head_first;
   logic head_last;
   logic [1:0] head_bytes;
+  logic next_valid;
+  logic [31:0] next_word;
+  logic [SIDE_W-1:0] next_side;
+  logic next_first;
+  logic next_last;
+  logic [1:0] next_bytes;
 
   logic transfer;
   logic out_free;
@@ -256,20 +262,22 @@ module rx_deliver
   assign head_last = queue_last[queue_head];
   assign head_bytes = queue_bytes[queue_head];
 
+  // the next word is chosen without ready, which then only enables the load, to keep the adapter's ready pin
+  // to the output register short
+  assign next_valid = (queue_count != '0) || data_valid;
+  assign next_word = (queue_count != '0) ? head_word : data_word;
+  assign next_side = (queue_count != '0) ? head_side : data_side;
+  assign next_first = (queue_count != '0) ? head_first : data_first;
+  assign next_last = (queue_count != '0) ? head_last : data_last;
+  assign next_bytes = (queue_count != '0) ? head_bytes : data_bytes;
+
   always_ff @(posedge clk) begin
-    if (take_queue) begin
-      ad_rx_data <= head_word;
-      ad_rx_last <= head_last;
-      ad_rx_bytes <= head_bytes;
-      if (head_first) begin
-        {ad_rx_pdf, ad_rx_hopid, ad_rx_adapter} <= head_side;
-      end
-    end else if (take_data) begin
-      ad_rx_data <= data_word;
-      ad_rx_last <= data_last;
-      ad_rx_bytes <= data_bytes;
-      if (data_first) begin
-        {ad_rx_pdf, ad_rx_hopid, ad_rx_adapter} <= data_side;
+    if (out_free && next_valid) begin
+      ad_rx_data <= next_word;
+      ad_rx_last <= next_last;
+      ad_rx_bytes <= next_bytes;
+      if (next_first) begin
+        {ad_rx_pdf, ad_rx_hopid, ad_rx_adapter} <= next_side;
       end
     end
   end

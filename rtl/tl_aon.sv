@@ -36,7 +36,7 @@ module tl_aon
   input  logic        sw0_cp_ack,
   input  logic        sw0_fill_req,
   input  logic        sw0_st_ack,
-  input  logic [31:0] sw0_st_data,
+  input  logic [15:0] sw0_st_data,
   input  logic        sw0_pw_idle,
 
   // port 0, clamped lane outputs
@@ -66,7 +66,7 @@ module tl_aon
   input  logic        sw1_cp_ack,
   input  logic        sw1_fill_req,
   input  logic        sw1_st_ack,
-  input  logic [31:0] sw1_st_data,
+  input  logic [15:0] sw1_st_data,
   input  logic        sw1_pw_idle,
 
   // port 1, clamped lane outputs
@@ -96,7 +96,7 @@ module tl_aon
   input  logic        sw2_cp_ack,
   input  logic        sw2_fill_req,
   input  logic        sw2_st_ack,
-  input  logic [31:0] sw2_st_data,
+  input  logic [15:0] sw2_st_data,
   input  logic        sw2_pw_idle,
 
   // port 2, clamped lane outputs
@@ -126,7 +126,7 @@ module tl_aon
   input  logic        sw3_cp_ack,
   input  logic        sw3_fill_req,
   input  logic        sw3_st_ack,
-  input  logic [31:0] sw3_st_data,
+  input  logic [15:0] sw3_st_data,
   input  logic        sw3_pw_idle,
 
   // port 3, clamped lane outputs
@@ -190,8 +190,7 @@ module tl_aon
   // chains are stitched after synthesis
   assign scan_out_cfg = '0;
 
-  // status words use only the low half of st_data
-  assign unused_inputs = ^{scan_in_cfg, sw0_st_data[31:16], sw1_st_data[31:16], sw2_st_data[31:16], sw3_st_data[31:16]};
+  assign unused_inputs = ^scan_in_cfg;
 
   // port 0 clamps
   iso_clamp #(
@@ -208,7 +207,7 @@ module tl_aon
     .VALUE(1'b0)
   ) u_clamp_handshake0 (
     .iso(iso),
-    .d({sw0_cp_ack, sw0_fill_req, sw0_st_ack, sw0_st_data[15:0]}),
+    .d({sw0_cp_ack, sw0_fill_req, sw0_st_ack, sw0_st_data}),
     .q({port_cp_ack[0], port_fill_req[0], port_st_ack[0], port_st_data[0]})
   );
 
@@ -236,7 +235,7 @@ module tl_aon
     .VALUE(1'b0)
   ) u_clamp_handshake1 (
     .iso(iso),
-    .d({sw1_cp_ack, sw1_fill_req, sw1_st_ack, sw1_st_data[15:0]}),
+    .d({sw1_cp_ack, sw1_fill_req, sw1_st_ack, sw1_st_data}),
     .q({port_cp_ack[1], port_fill_req[1], port_st_ack[1], port_st_data[1]})
   );
 
@@ -264,7 +263,7 @@ module tl_aon
     .VALUE(1'b0)
   ) u_clamp_handshake2 (
     .iso(iso),
-    .d({sw2_cp_ack, sw2_fill_req, sw2_st_ack, sw2_st_data[15:0]}),
+    .d({sw2_cp_ack, sw2_fill_req, sw2_st_ack, sw2_st_data}),
     .q({port_cp_ack[2], port_fill_req[2], port_st_ack[2], port_st_data[2]})
   );
 
@@ -292,7 +291,7 @@ module tl_aon
     .VALUE(1'b0)
   ) u_clamp_handshake3 (
     .iso(iso),
-    .d({sw3_cp_ack, sw3_fill_req, sw3_st_ack, sw3_st_data[15:0]}),
+    .d({sw3_cp_ack, sw3_fill_req, sw3_st_ack, sw3_st_data}),
     .q({port_cp_ack[3], port_fill_req[3], port_st_ack[3], port_st_data[3]})
   );
 

@@ -61,7 +61,7 @@ module tl_port
   input  logic        st_req,
   input  logic [3:0]  st_index,
   output logic        st_ack,
-  output logic [31:0] st_data,
+  output logic [15:0] st_data,
 
   // power controller
   input  logic        pw_stop,

@@ -6,7 +6,7 @@ module tl_status
   input  logic        st_req,
   input  logic [3:0]  st_index,
   output logic        st_ack,
-  output logic [31:0] st_data,
+  output logic [15:0] st_data,
   input  logic        filled,
   input  logic        shares_over,
   input  logic        rx_locked,
@@ -84,6 +84,6 @@ module tl_status
     end
   end
 
-  assign st_data = {16'd0, word_hold};
+  assign st_data = word_hold;
 
 endmodule

@@ -41,7 +41,6 @@ module tx_ingress
   logic slot_ok_q;
   logic transfer;
 
-  logic input_clk;
   logic in_valid_q;
   logic in_first_q;
   logic [31:0] in_data_q;
@@ -101,15 +100,9 @@ module tx_ingress
   end
 
   // input register
-  clock_gate u_input_gate (
-    .clk(clk),
-    .enable(transfer),
-    .rst_n(rst_n),
-    .test_en(test_en),
-    .gclk(input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // it loads on every cycle, because a clock gate here would take its enable from the adapter's pins against the
+  // gate's early clock; everything behind it reads the register only with in_valid_q
+  always_ff @(posedge clk) begin
     in_first_q <= !open_q;
     in_data_q <= ad_tx_data;
     in_last_q <= ad_tx_last;
