@@ -70,3 +70,12 @@ set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_cl
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_tl] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_tl]
 set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_cfg]
+
+# The band's timing model folds its own clock tree into each arc from the register clock, so the two exceptions
+# below bound these paths by a register clock period. The clamp enables switch only while the port is stopped and its
+# lane outputs already sit at the clamp values, so the lane pins see no change. The copy and status words are set one
+# register clock cycle before their request rises, and the port reads them only after the synchronized request.
+set clamp_pins [get_pins {u_aon/ln*_tx_* u_aon/ln*_cr_* u_aon/scan_out_tl*}]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_cfg] -through $clamp_pins
+set word_pins [get_pins {u_aon/cp*_index* u_aon/cp*_data* u_aon/st*_index*}]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_cfg] -through $word_pins
