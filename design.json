@@ -86,7 +86,8 @@
       "+test=errors",
       "+test=teardown",
       "+test=skew",
-      "+test=registers"
+      "+test=registers",
+      "+test=paths"
     ]
   },
   "spec": "doc/spec.rst",

@@ -76,7 +76,8 @@
       "+test=errors +period_clock=clk_cfg",
       "+test=teardown +period_clock=clk_cfg",
       "+test=skew +period_clock=clk_cfg",
-      "+test=registers +period_clock=clk_cfg"
+      "+test=registers +period_clock=clk_cfg",
+      "+test=paths +period_clock=clk_cfg"
     ]
   },
   "spec": "doc/spec.rst",

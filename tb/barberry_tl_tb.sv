@@ -93,13 +93,14 @@ module barberry_tl_tb;
 
   logic judge;
   logic adapter_hold;
+  logic link_hold;
   logic link_down;
   logic adapter_down;
   bit no_credit_hop [PORTS][HOPS];
   bit grants_held;
   int tl_reset_cycles;
 
-  assign link_down = !rst_tl_n || !rst_cfg_n || pwr_sw_ack;
+  assign link_down = link_hold || !rst_tl_n || !rst_cfg_n || pwr_sw_ack;
   assign adapter_down = adapter_hold || !rst_cfg_n || pwr_sw_ack;
 
   barberry_tl dut (
@@ -467,6 +468,38 @@ module barberry_tl_tb;
     end
   endtask
 
+  // a pulse that falls between two edges still resets every port for the next two edges through
+  // the synchronizers' clear pins, and in test mode, where the pin drives the synchronous resets,
+  // it resets nothing
+  task automatic reset_glitch(input bit scan_mode);
+    @(negedge clk_tl);
+    if (!scan_mode) begin
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].cut_allowed = 1;
+      end
+      link_hold <= 1;
+      adapter_hold <= 1;
+    end
+    #(period_ns / 8.0);
+    rst_tl_n = 0;
+    #(period_ns / 4.0);
+    rst_tl_n = 1;
+    @(posedge clk_tl);
+    if (!scan_mode) begin
+      for (int p = 0; p < PORTS; p++) begin
+        model.port_reset(p);
+      end
+    end
+    @(posedge clk_tl);
+    @(negedge clk_tl);
+    link_hold <= 0;
+    adapter_hold <= 0;
+    tl_cycles(2);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 0;
+    end
+  endtask
+
   task automatic power_cycle(input int off_cycles, input bit reads);
     int cycles;
     logic [31:0] data;
@@ -514,6 +547,7 @@ module barberry_tl_tb;
     logic [31:0] data;
     judge = 0;
     adapter_hold = 1;
+    link_hold = 0;
     rst_tl_n = 0;
     rst_cfg_n = 0;
     test_mode = 0;
@@ -600,6 +634,7 @@ module barberry_tl_tb;
     grants_held = 0;
     judge = 0;
     adapter_hold = 1;
+    link_hold = 0;
     rst_tl_n = 0;
     rst_cfg_n = 0;
     test_mode = 0;
@@ -632,6 +667,7 @@ module barberry_tl_tb;
       "teardown": run_teardown();
       "skew": run_skew();
       "registers": run_registers();
+      "paths": run_paths();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

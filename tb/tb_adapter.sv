@@ -118,6 +118,7 @@ module tb_adapter
     unsure = unsure | model.any_unsettled(PORT, current.path);
     verdict = model.tx_verdict(PORT, current.path, total_words, valid_first, entry.valid, unsure);
     model.tx_ingressed[PORT]++;
+    control.taken_cycle = cycle;
     case (verdict)
       DROP_INVALID: model.counters.exact(PORT, ST_TX_DROP_INVALID);
       ACCEPT: begin
@@ -219,7 +220,8 @@ module tb_adapter
           end
         end
       end
-      if (current != null) begin
+      // a paused packet holds its last word back until the run lets it go
+      if (current != null && !(current.pause_last && control.paused && word_index == total_words - 1)) begin
         logic [31:0] value;
         value = current.word(word_index);
         if (word_index == total_words - 1) begin

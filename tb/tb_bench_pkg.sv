@@ -62,6 +62,9 @@ package tb_bench_pkg;
     int received;
     bit framing;
     bit cut_allowed;
+    int count_hops [$];
+    longint count_cycles [$];
+    bit count_requests [$];
 
     function new(int port);
       this.port = port;
@@ -110,6 +113,8 @@ package tb_bench_pkg;
     bit balance;
     int in_flight [PATHS];
     int accepted;
+    longint taken_cycle;
+    bit paused;
 
     // receive side, from ad<n>_rx
     int ready_percent;
@@ -123,6 +128,8 @@ package tb_bench_pkg;
       flow_cursor = 0;
       balance = 0;
       accepted = 0;
+      taken_cycle = -1;
+      paused = 0;
       for (int i = 0; i < PATHS; i++) begin
         in_flight[i] = 0;
       end

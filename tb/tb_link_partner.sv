@@ -443,6 +443,9 @@ module tb_link_partner
     if (path < 0) begin
       return;
     end
+    partner[PORT].count_hops.push_back(hop);
+    partner[PORT].count_cycles.push_back(cycle);
+    partner[PORT].count_requests.push_back(word[15]);
     if (word[23:16] != path_sent[path]) begin
       fail($sformatf("port %0d lanes: count message for path %0d says %0d sent, %0d came out", PORT, path, word[23:16], path_sent[path]));
     end

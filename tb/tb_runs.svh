@@ -716,25 +716,27 @@
   endtask
 
   // the first picks after the grant, with every path holding a packet: weighted round robin
-  // within the best priority, the last path only after the others are empty
-  task automatic schedule_round(input int generation, input int weights [3], input int priorities [3],
+  // within the best priority, a path of the lowest priority only after the others are empty
+  task automatic schedule_round(input int generation, input int paths [3], input int weights [3], input int priorities [3],
                                 input int queued [3], input int expected [3], input int picks, input string what);
     int first;
+    int total;
     int counts [3];
     int waited;
     // the far end answers the port's count messages with no credit until the buffer is full
     partner[0].receive_share = 0;
+    total = queued[0] + queued[1] + queued[2];
     for (int k = 0; k < 3; k++) begin
-      close_path(0, k);
+      close_path(0, paths[k]);
     end
     for (int k = 0; k < 3; k++) begin
-      open_path(0, k, out_hop(0, k, generation), 5, weights[k], priorities[k]);
+      open_path(0, paths[k], out_hop(0, paths[k], generation), 5, weights[k], priorities[k]);
     end
     settle(0);
     for (int k = 0; k < 3; k++) begin
       for (int i = 0; i < queued[k]; i++) begin
         tl_packet packet;
-        packet = new(0, k, 0, 4'(i), 64);
+        packet = new(0, paths[k], 0, 4'(i), 64);
         adapter[0].queue.push_back(packet);
       end
     end
@@ -743,36 +745,45 @@
     // the paths of the best priority get their credit a few cycles ahead of the others
     for (int k = 0; k < 3; k++) begin
       if (priorities[k] == 0) begin
-        partner[0].receiver.widen(out_hop(0, k, generation), 15);
+        partner[0].receiver.widen(out_hop(0, paths[k], generation), 15);
       end
     end
     tl_cycles(8);
     for (int k = 0; k < 3; k++) begin
-      partner[0].receiver.widen(out_hop(0, k, generation), 15);
+      partner[0].receiver.widen(out_hop(0, paths[k], generation), 15);
     end
     partner[0].receive_share = 15;
     waited = 0;
-    while (partner[0].received_path.size() < first + 7 && waited < 3000) begin
+    while (partner[0].received_path.size() < first + total && waited < 3000) begin
       tl_cycles(16);
       waited += 16;
     end
     counts = '{0, 0, 0};
     for (int i = first; i < first + picks && i < partner[0].received_path.size(); i++) begin
-      if (partner[0].received_path[i] >= 0 && partner[0].received_path[i] < 3) begin
-        counts[partner[0].received_path[i]]++;
+      for (int k = 0; k < 3; k++) begin
+        if (partner[0].received_path[i] == paths[k]) begin
+          counts[k]++;
+        end
       end
     end
-    $display("port 0 %s: first %0d picks path 0 %0d, path 1 %0d, path 2 %0d", what, picks, counts[0], counts[1], counts[2]);
+    if (verbose) begin
+      for (int i = first; i < partner[0].received_path.size(); i++) begin
+        note($sformatf("%s: pick %0d path %0d", what, i - first, partner[0].received_path[i]));
+      end
+    end
+    $display("port 0 %s: first %0d picks path %0d %0d, path %0d %0d, path %0d %0d", what, picks, paths[0], counts[0],
+             paths[1], counts[1], paths[2], counts[2]);
     checks++;
     if (counts != expected) begin
       fail($sformatf("%s: the first %0d picks were %0d, %0d, %0d per path, expected %0d, %0d, %0d", what, picks,
                      counts[0], counts[1], counts[2], expected[0], expected[1], expected[2]));
     end
-    if (priorities[2] > 0 && partner[0].received_path.size() >= first + 7 && partner[0].received_path[first + 6] != 2) begin
+    if (priorities[2] > priorities[0] && priorities[2] > priorities[1] && partner[0].received_path.size() >= first + total
+        && partner[0].received_path[first + total - 1] != paths[2]) begin
       fail($sformatf("%s: the path of lower priority left before the others were empty", what));
     end
-    if (partner[0].received_path.size() < first + 7) begin
-      fail($sformatf("%s: only %0d of 7 queued packets left", what, partner[0].received_path.size() - first));
+    if (partner[0].received_path.size() < first + total) begin
+      fail($sformatf("%s: only %0d of %0d queued packets left", what, partner[0].received_path.size() - first, total));
     end
   endtask
 
@@ -832,11 +843,244 @@
       add_partner_flow(p, 1, 1, 128, -1);
     end
     settle_all();
-    schedule_round(1, '{1, 3, 1}, '{0, 0, 1}, '{3, 3, 1}, '{1, 3, 0}, 4, "weights 1 and 3");
-    schedule_round(2, '{3, 1, 1}, '{0, 0, 1}, '{3, 3, 1}, '{3, 1, 0}, 4, "weights 3 and 1");
-    schedule_round(3, '{1, 1, 1}, '{2, 2, 0}, '{2, 2, 3}, '{0, 0, 3}, 3, "priority");
+    schedule_round(1, '{0, 1, 2}, '{1, 3, 1}, '{0, 0, 1}, '{3, 3, 1}, '{1, 3, 0}, 4, "weights 1 and 3");
+    schedule_round(2, '{0, 1, 2}, '{3, 1, 1}, '{0, 0, 1}, '{3, 3, 1}, '{3, 1, 0}, 4, "weights 3 and 1");
+    schedule_round(3, '{0, 1, 2}, '{1, 1, 1}, '{2, 2, 0}, '{2, 2, 3}, '{0, 0, 3}, 3, "priority");
+
+    // reloads of priority 0 leave the counters of priority 1 alone, so after three picks of path 3
+    // that level reloads and starts from the path after 3, also in the second round, whose clears
+    // have zeroed the counters
+    schedule_round(0, '{3, 5, PATHS - 4}, '{1, 1, 1}, '{0, 1, 1}, '{3, 2, 2}, '{3, 1, 0}, 4, "reload per priority");
+    schedule_round(1, '{3, 5, PATHS - 4}, '{1, 1, 1}, '{0, 1, 1}, '{3, 2, 2}, '{3, 1, 0}, 4, "reload per priority again");
     drain(10000);
     check_all_counters();
     check_table();
   endtask
 
+
+  // receive shares: the last path holds 4 in both layouts, and the odd paths, then the even ones, 1,
+  // so that the shares add up to exactly 15 spread over the whole table
+  function automatic int layout_share(int layout, int path);
+    if (path == PATHS - 1) begin
+      return 4;
+    end
+    return (path % 2 != layout && path / 2 < 11) ? 1 : 0;
+  endfunction
+
+  task automatic open_layout(input int layout, input int generation, input int last_path);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int path = 0; path <= last_path; path++) begin
+        open_path(p, path, out_hop(p, path, generation), layout_share(layout, path), path % 16, 0);
+      end
+    end
+  endtask
+
+  task automatic layout_traffic(input int layout, input int count);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int path = 0; path < PATHS; path++) begin
+        add_adapter_flow(p, path, 1, 64, count);
+        if (layout_share(layout, path) > 0) begin
+          add_partner_flow(p, path, 1, 64, count);
+        end
+      end
+    end
+  endtask
+
+  // arrival cycles of the count messages of one hop, from a place in the port's log on
+  function automatic void count_times(int port, int hop, int from, bit request, output longint times [$]);
+    times.delete();
+    for (int i = from; i < partner[port].count_hops.size(); i++) begin
+      if (partner[port].count_hops[i] == hop && partner[port].count_requests[i] == request) begin
+        times.push_back(partner[port].count_cycles[i]);
+      end
+    end
+  endfunction
+
+  // count messages of one path on every port: every 32 cycles while unsynced, and 256 cycles into
+  // a wait without credit, then every 256 cycles
+  task automatic count_timers(input int path);
+    int first [PORTS];
+    int received_before [PORTS];
+    longint taken [PORTS];
+    longint times [$];
+    int waited;
+    bit done;
+    grants_held = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = partner[p].count_hops.size();
+      close_path(p, path);
+      open_path(p, path, out_hop(p, path, 1), layout_share(0, path), 1, 0);
+    end
+    settle_all();
+    tl_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      count_times(p, out_hop(p, path, 1), first[p], 1, times);
+      checks++;
+      if (times.size() < 4) begin
+        fail($sformatf("port %0d path %0d: %0d count messages while unsynced, expected one every 32 cycles", p, path, times.size()));
+      end
+      for (int i = 1; i < times.size(); i++) begin
+        if (times[i] - times[i - 1] != 32) begin
+          fail($sformatf("port %0d path %0d: unsynced count messages %0d cycles apart, expected 32", p, path, times[i] - times[i - 1]));
+        end
+      end
+    end
+
+    // synced with the far end's whole share, which the port then spends, and no slot comes back
+    grants_held = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].receiver.arm(out_hop(p, path, 1));
+    end
+    tl_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].hold = 1;
+      received_before[p] = partner[p].received_path.size();
+      for (int i = 0; i < partner[p].receive_share; i++) begin
+        tl_packet packet;
+        packet = new(p, path, 0, 4'(i), 4);
+        adapter[p].queue.push_back(packet);
+      end
+    end
+    waited = 0;
+    do begin
+      tl_cycles(16);
+      waited += 16;
+      done = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        done &= partner[p].received_path.size() >= received_before[p] + partner[p].receive_share;
+      end
+    end while (!done && waited < 2000);
+    tl_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      tl_packet packet;
+      taken[p] = adapter[p].taken_cycle;
+      first[p] = partner[p].count_hops.size();
+      packet = new(p, path, 0, 4'hF, 4);
+      adapter[p].queue.push_back(packet);
+    end
+    tl_cycles(700);
+    for (int p = 0; p < PORTS; p++) begin
+      checks++;
+      if (adapter[p].taken_cycle == taken[p]) begin
+        fail($sformatf("port %0d path %0d: the packet without credit was not taken", p, path));
+        continue;
+      end
+      count_times(p, out_hop(p, path, 1), first[p], 0, times);
+      if (times.size() < 2) begin
+        fail($sformatf("port %0d path %0d: %0d count messages in 700 cycles without credit, expected two", p, path, times.size()));
+        continue;
+      end
+      if (verbose) begin
+        note($sformatf("port %0d path %0d: count messages without credit %0d and %0d cycles after the packet", p, path,
+                       times[0] - adapter[p].taken_cycle, times[1] - adapter[p].taken_cycle));
+      end
+      if (times[0] - adapter[p].taken_cycle < 256 || times[0] - adapter[p].taken_cycle > 288) begin
+        fail($sformatf("port %0d path %0d: first count message %0d cycles after the packet was queued without credit, expected 256",
+                       p, path, times[0] - adapter[p].taken_cycle));
+      end
+      if (times[1] - times[0] != 256) begin
+        fail($sformatf("port %0d path %0d: count messages without credit %0d cycles apart, expected 256", p, path, times[1] - times[0]));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].hold = 0;
+    end
+    wait_quiet(2000);
+  endtask
+
+  task automatic run_paths();
+    // every path of every port sends, and the credited ones of the first layout receive
+    open_layout(0, 0, PATHS - 1);
+    settle_all();
+    layout_traffic(0, 3);
+    wait_flows(12000);
+    drain(8000);
+    check_all_counters();
+
+    count_timers(6);
+
+    // a packet of every credited path waits in its slot and paths 3 and 7 are cleared, which keeps
+    // their outstanding and sent counts until a reset pulse that no edge samples clears both
+    for (int p = 0; p < PORTS; p++) begin
+      adapter[p].ready_percent = 0;
+      for (int path = 0; path < PATHS; path++) begin
+        if (layout_share(0, path) > 0) begin
+          add_partner_flow(p, path, 4, 4, 1);
+        end
+      end
+    end
+    wait_flows(2000);
+    wait_streams_empty(2000);
+    tl_cycles(100);
+    clear_flows();
+    for (int p = 0; p < PORTS; p++) begin
+      close_path(p, 3);
+      close_path(p, 7);
+    end
+    settle_all();
+    reset_glitch(0);
+    for (int p = 0; p < PORTS; p++) begin
+      adapter[p].ready_percent = 100;
+      open_path(p, 3, out_hop(p, 3, 1), layout_share(0, 3), 3, 0);
+      open_path(p, 7, out_hop(p, 7, 1), layout_share(0, 7), 7, 0);
+    end
+    settle_all();
+
+    // in test mode the pin drives the synchronous resets, so the same pulse resets nothing
+    layout_traffic(0, 3);
+    tl_cycles(500);
+    @(negedge clk_tl);
+    test_mode = 1;
+    tl_cycles(4);
+    reset_glitch(1);
+    tl_cycles(4);
+    @(negedge clk_tl);
+    test_mode = 0;
+    wait_flows(12000);
+    drain(8000);
+    check_all_counters();
+
+    // a packet still coming in when its path is cleared is dropped at its last word
+    for (int p = 0; p < PORTS; p++) begin
+      tl_packet packet;
+      packet = new(p, 4, 0, 4'h9, 40);
+      packet.pause_last = 1;
+      adapter[p].paused = 1;
+      adapter[p].queue.push_back(packet);
+    end
+    tl_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int path = 0; path < PATHS - 1; path++) begin
+        close_path(p, path);
+      end
+    end
+    settle_all();
+    for (int p = 0; p < PORTS; p++) begin
+      adapter[p].paused = 0;
+    end
+    tl_cycles(100);
+
+    // the second layout, with seven packets of seven paths in the seven transmit slots before
+    // the far end answers the paths' count messages
+    grants_held = 1;
+    open_layout(1, 2, PATHS - 2);
+    settle_all();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 7; k++) begin
+        tl_packet packet;
+        packet = new(p, (k + PATHS - 1 - p) % (PATHS - 1), 0, 4'(k), 16);
+        adapter[p].queue.push_back(packet);
+      end
+    end
+    tl_cycles(400);
+    grants_held = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].receiver.arm_all();
+    end
+    wait_quiet(2000);
+    layout_traffic(1, 3);
+    wait_flows(12000);
+    drain(8000);
+    check_all_counters();
+    check_table();
+  endtask
