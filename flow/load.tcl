@@ -7,29 +7,39 @@ if {[info exists ::env(SETTINGS)]} {
   source [file join $::env(FLOW_DIR) $level.tcl]
 }
 
-# kit: three threshold flavours at one corner, the slow one unless CORNER names another, and the register file
+# kit: three threshold flavours and the register file, at one corner (CORNER, the slow one by default) or at each of
+# CORNERS in one session
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*] {
-      read_liberty $lib
-    }
-  }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-
-# hardened always-on band
 if {[info exists ::env(BLOCK_VIEWS)]} {
   read_lef $::env(BLOCK_VIEWS)/tl_aon.lef
-  if {[file exists $::env(BLOCK_VIEWS)/tl_aon_$corner.lib]} {
-    read_liberty $::env(BLOCK_VIEWS)/tl_aon_$corner.lib
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach view_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${view_corner}_nldm_*] {
+        read_liberty {*}$corner_option $lib
+      }
+    }
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_128x64.lib
+
+  # hardened always-on band
+  if {[info exists ::env(BLOCK_VIEWS)] && [file exists $::env(BLOCK_VIEWS)/tl_aon_$view_corner.lib]} {
+    read_liberty {*}$corner_option $::env(BLOCK_VIEWS)/tl_aon_$view_corner.lib
   }
 }
+
+source [file join $::env(FLOW_DIR) strip.tcl]
 
 # a register file's port and direction, from its instance name
 proc macro_owner {name} {

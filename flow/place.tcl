@@ -5,6 +5,27 @@ set block [ord::get_db_block]
 # port buffers first, so that placement's own repair finds the always-on ports already buffered in the strip,
 # on VDD_AON and untouched
 buffer_ports
+
+# switched inputs of the band meet their clamps first: an always-on buffer ahead of a clamp would take a floating
+# input while VDD_SW is off
+if {[info exists unbuffered_ports]} {
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match $unbuffered_ports [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend port_buffers [[$iterm getInst] getName]
+      }
+    }
+    set_dont_touch [sta::db_to_sta_net [$bterm getNet]]
+  }
+  if {[llength $port_buffers] > 0} {
+    remove_buffers {*}$port_buffers
+  }
+  puts "place: [llength $port_buffers] port buffers removed ahead of the clamps"
+}
 if {[info exists aon_power_net]} {
   source [file join $::env(FLOW_DIR) strip_buffers.tcl]
 }
@@ -22,15 +43,9 @@ detailed_placement
 
 # setup repair at the slow corner on the legal placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
-if {[info exists aon_power_net] && [clear_strip] > 0} {
-  detailed_placement
-}
-if {[info exists aon_power_net]} {
-  connect_strip_supply
-  check_strip
-}
+settle_strip
 
 check_placement -verbose
 

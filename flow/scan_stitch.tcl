@@ -240,10 +240,32 @@ proc stitch_group {clock scope count first in_bus out_bus} {
       $si connect $previous
       set previous [net_of_output $flop QN]
     }
+    # a chain that ends on a port ends on the port's buffer, which keeps its place
     set old [$tail getNet]
-    $tail disconnect
-    remove_dead_drivers $old
-    $tail connect $previous
+    set port_buffer ""
+    if {[string match *dbBTerm* $tail] && $old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set port_buffer [$iterm getInst]
+        }
+      }
+    }
+    if {$port_buffer ne ""} {
+      set buffer_input [$port_buffer findITerm A]
+      set old [$buffer_input getNet]
+      $buffer_input disconnect
+      remove_dead_drivers $old
+      $buffer_input connect $previous
+    } else {
+      $tail disconnect
+      remove_dead_drivers $old
+      $tail connect $previous
+      if {[string match *dbBTerm* $tail]} {
+        set port_name [regsub -all {[^A-Za-z0-9_]} [$tail getName] _]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::db_to_sta_net $previous] \
+          -buffer_name ${port_name}_port_buffer -net_name ${port_name}_chain
+      }
+    }
     puts "scan chain $clock $in_bus\[$chain_index\]: [llength $flops] flops"
     incr chain_index
   }

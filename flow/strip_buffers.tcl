@@ -40,12 +40,16 @@ proc on_strip_edge {bterm} {
 set strip_buffers {}
 foreach bterm [$block getBTerms] {
   set outer [$bterm getNet]
-  if {$outer eq "NULL" || [$outer getSigType] in {POWER GROUND CLOCK} || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+  if {$outer eq "NULL" || [$outer getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set is_clock [expr {[$outer getSigType] eq "CLOCK" || [llength [get_clocks -quiet [$bterm getName]]] > 0}]
+  if {$is_clock && ![on_band $outer]} {
     continue
   }
   set buffer [port_buffer $outer]
   if {$buffer eq "" && ([on_band $outer] || [on_strip_edge $bterm])} {
-    # inputs held by case analysis (test_mode, scan_en) get no buffer from buffer_ports
+    # inputs held by case analysis (test_mode, scan_en) and the band's clock get no buffer from buffer_ports
     set name [$bterm getName]
     regsub -all {[^A-Za-z0-9_]} $name _ name
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::db_to_sta_net $outer] -buffer_name ${name}_port_buffer \
@@ -110,62 +114,3 @@ foreach {buffer bterm nets} $strip_buffers {
   set_dont_touch [sta::db_inst_to_sta $buffer]
 }
 puts "strip: [expr {[llength $strip_buffers] / 3}] port buffers on VDD_AON"
-
-# repair can leave other cells in the strip (tie cells for the band's tied inputs, fixed where they were made):
-# they move to the switched side at the same height and are legalized there
-proc clear_strip {} {
-  global block dbu split_x aon_group block_urx macro_halo strip_buffers
-  set members [dict create]
-  foreach {buffer bterm nets} $strip_buffers {
-    dict set members [$buffer getName] 1
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE} || [dict exists $members [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x < $split_x * $dbu} {
-      if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] removeInst $inst
-      }
-      if {[$inst getRegion] ne "NULL"} {
-        [$inst getRegion] removeInst $inst
-      }
-      $inst setPlacementStatus PLACED
-      $inst setLocation [expr {round(($block_urx + $macro_halo + 1.0) * $dbu)}] $y
-      incr moved
-    }
-  }
-  puts "strip: $moved other cells moved out of the strip"
-  return $moved
-}
-
-# the strip must hold nothing else once legalized
-proc check_strip {} {
-  global block dbu split_x aon_group
-  set members [dict create]
-  foreach inst [$aon_group getInsts] {
-    dict set members [$inst getName] 1
-  }
-  set strays 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE}} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set inside [expr {$x < $split_x * $dbu}]
-    if {$inside != [dict exists $members [$inst getName]]} {
-      puts "strip: [$inst getName] is on the wrong side of the split"
-      incr strays
-    }
-  }
-  if {$strays > 0} {
-    error "strip: $strays cells on the wrong side of the split"
-  }
-  foreach inst [$aon_group getInsts] {
-    $inst setPlacementStatus FIRM
-  }
-}
