@@ -68,3 +68,17 @@ set scan_max_length 1000
 # placement; repair, the clock tree and hold bring utilization up to 66%
 set place_density 0.75
 set utilization_range {0.58 0.70}
+
+# clock tree; one skew bound for the whole tree keeps the port registers near the mean arrival
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 20
+set small_clocks {}
+
+# repair margins in ps, for the step from estimated to extracted wires; placement keeps back what the clock tree's
+# derated skew will take
+set place_setup_margin 37
+set setup_margin 10
+set hold_margin 5
+
+# global routing keeps a quarter of each layer for the detailed router
+set routing_adjustment 0.25

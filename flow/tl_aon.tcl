@@ -45,6 +45,9 @@ set grid_pin_layer M5
 set signal_layers M2-M5
 set clock_layers M4-M5
 
+# the switched side's inputs, which drive the clamps
+set unbuffered_ports sw*
+
 # placement; the band is sized for about 70% density, or less where its width stops at 22 um
 set place_density 0.80
 set utilization_range {0.60 0.80}
@@ -54,3 +57,17 @@ set scan_chains {
   {clock clk_cfg scope {} count 5 first 0 in scan_in_cfg out scan_out_cfg}
 }
 set scan_max_length 1000
+
+# clock tree; one skew bound for the whole tree keeps the port registers near the mean arrival
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 20
+set small_clocks {}
+
+# repair margins in ps, for the step from estimated to extracted wires; placement keeps back what the clock tree's
+# derated skew will take
+set place_setup_margin 0
+set setup_margin 10
+set hold_margin 10
+
+# global routing keeps a quarter of each layer for the detailed router
+set routing_adjustment 0.25

@@ -1,10 +1,12 @@
+set ::clock_tree_built 1
 source [file join $::env(FLOW_DIR) load.tcl]
 load_design $::env(VIEW_STAGE)
+set_propagated_clock [all_clocks]
 
-# abstract with every used layer closed, or a timing model at this session's one corner
+# abstract with every used layer closed, or a timing model at this session's one corner on the routed wires
 if {$::env(VIEW) eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers [file join $results $level.lef]
 } else {
-  estimate_parasitics -placement
+  read_spef [file join $results $::env(VIEW_STAGE).spef]
   write_timing_model -library_name ${level}_$corner [file join $results ${level}_$corner.lib]
 }
