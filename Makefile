@@ -14,3 +14,4 @@ include model/model.mk
 include tb/tb.mk
 include flow/extra.mk
 include flow/checks.mk
+include flow/signoff.mk

@@ -1,8 +1,9 @@
 # continuous integration: make ci
 #
-# The steps are the design, testbench and mutant checks of both levels, the flow at full size through placement with
-# the early sign-off of each placed level, and the floorplan check. Every step runs, each failure is counted, and any
-# failure fails the run.
+# The steps are the design, testbench, mutant and coverage checks of both levels, the flow at full size through
+# detailed routing and extraction with the route check of each level, the early sign-off of each placed level, the
+# floorplan check, and the equivalence of each level's last netlist with its RTL. Every step runs, each failure is
+# counted, and any failure fails the run.
 
 CI_OUT := $(BUILD)/ci
 CI_LEVELS := tl_aon barberry_tl
@@ -13,7 +14,8 @@ CI_PLACED_tl_aon ?= $(BUILD)/tl_aon/4_place.def
 CI_PLACED_barberry_tl ?= $(BUILD)/barberry_tl/4_place.def
 CI_FLOORPLAN_CHECK ?= check-floorplan
 
-CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) $(CI_FLOORPLAN_CHECK)
+CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) check-route $(addprefix ci-early-,$(CI_LEVELS)) $(CI_FLOORPLAN_CHECK) \
+  equiv
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
 ci:
