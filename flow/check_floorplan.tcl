@@ -233,6 +233,8 @@ if {[info exists macro_rows]} {
   set macro_width [microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
   set m4_offset 0.012
   set m4_pitch 0.048
+  set m5_offset 0.012
+  set m5_pitch 0.048
   foreach {row slots} $macro_rows {
     set found {}
     foreach inst [$block getInsts] {
@@ -266,12 +268,17 @@ if {[info exists macro_rows]} {
         if {$pin_offset > 0.001 && $pin_offset < $m4_pitch - 0.001} {
           fault "$name has its pins off the M4 tracks"
         }
+        set column [expr {[microns [[$inst getBBox] xMin]] + ($orientation eq "MY" ? 8.348 : 0.012)}]
+        set column_phase [expr {fmod($column - $m5_offset, $m5_pitch)}]
+        if {abs($column_phase - $m5_pitch / 2) > 0.006} {
+          fault [format "%s has its pin column %.3f um past an M5 track, not midway" $name $column_phase]
+        }
         incr index
       }
       lassign [lindex $found [expr {$index - 2}]] west_x
       lassign [lindex $found [expr {$index - 1}]] east_x
       set channel [expr {$east_x - $west_x - $macro_width}]
-      if {abs($channel - $macro_channel) > 0.11} {
+      if {abs($channel - $macro_channel) > 0.22} {
         fault [format "the channel of the pair at %.3f is %.3f um, the plan %.3f" $west_x $channel $macro_channel]
       }
     }

@@ -33,6 +33,26 @@ foreach key [dict keys $register_files] {
   dict set register_files $key [lsort -dictionary [dict get $register_files $key]]
 }
 
+# A file's pins stand in one column along its edge, 0.144 um apart. With an M5 track right over that column, every
+# pin's via lands on the one track and the router cannot clear the spacing between them, so each file is placed
+# on the 0.108 um grid where the column lies midway between two M5 tracks.
+proc pin_column {x orientation} {
+  set track_pitch 0.048
+  set track_offset 0.012
+  set pin_centre [expr {$orientation eq "MY" ? 8.348 : 0.012}]
+  set best ""
+  for {set step -2} {$step <= 2} {incr step} {
+    set candidate [expr {(round($x / 0.108) + $step) * 108 / 1000.0}]
+    set phase [expr {fmod($candidate + $pin_centre - $track_offset + 10 * $track_pitch, $track_pitch)}]
+    set miss [expr {abs($phase - $track_pitch / 2)}]
+    if {$best eq "" || $miss < $best_miss - 1e-6} {
+      set best $candidate
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
 # each pair: the west macro turned to face east, the channel, the east macro facing west;
 # rows are flush with the north and south core edges, on the M4 track grid
 if {[dict size $register_files] > 0} {
@@ -53,8 +73,8 @@ if {[dict size $register_files] > 0} {
       if {$east eq ""} {
         error "port $port has too few $direction register files for its row"
       }
-      set west_x [expr {round($x / 0.108) * 0.108}]
-      set east_x [expr {round(($x + $macro_width + $macro_channel) / 0.108) * 0.108}]
+      set west_x [pin_column $x MY]
+      set east_x [pin_column [expr {$x + $macro_width + $macro_channel}] R0]
       place_macro -macro_name $west -location [list $west_x $y] -orientation MY -exact
       place_macro -macro_name $east -location [list $east_x $y] -orientation R0 -exact
       set x [expr {$east_x + $macro_width + $macro_pair_gap}]

@@ -1,6 +1,6 @@
 # a small layout that breaks the floorplan rules: the east macro of its pair faces away from the channel, the
-# scan output leaves on the wrong edge, a flop sits in a macro's keep-out and in no chain, signals may use M9,
-# and the cells fill a sliver of the core
+# west macro's pin column sits off the midpoint between M5 tracks, the scan output leaves on the wrong edge, a flop
+# sits in a macro's keep-out and in no chain, signals may use M9, and the cells fill a sliver of the core
 set core_area {0 0 60.048 49.68}
 set utilization_range {0.58 0.70}
 set macro_halo 1.08
