@@ -49,9 +49,13 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [string match Found* $name] || [string match {\[WARNING *} $name]} continue
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  } elseif {[string match TIE* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  if {$pin eq ""} {
     error "flat_load.tcl: cannot read the annotation report line '$line'"
   }
-  if {[string match TIE* [get_property [get_property $pin instance] ref_name]]} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || [get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} continue
   lappend bare $name

@@ -1,4 +1,7 @@
 source [file join $::env(FLOW_DIR) load.tcl]
+
+# no constraints, because the estimate leaves out the nets of a clock that they declare ideal
+unset -nocomplain ::env(SDC)
 load_design $::env(VIEW_STAGE)
 
 # the stage's netlist, and wire parasitics estimated from where its cells stand
