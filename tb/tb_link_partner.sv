@@ -287,6 +287,12 @@ module tb_link_partner
       return;
     end
     verdict = model.rx_verdict(PORT, packet.hopid);
+
+    // a packet queued before its path was created again can leave ahead of the new path's sync,
+    // and the port then drops it uncounted, since no count message has reached the path yet
+    if (verdict == ACCEPT && !packet.ignore_credit && !control.transmitter.synced[packet.hopid]) begin
+      verdict = UNKNOWN;
+    end
     if (packet.path >= 0 && verdict == ACCEPT) begin
       packet.adapter = model.master[PORT][packet.path].adapter;
     end
