@@ -86,6 +86,7 @@ $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_level,$(level))))
 equiv:
 	@failed=0; \
 	for level in $(EQUIV_LEVELS); do \
+	  rm -f $(EQUIV_OUT)/$$level/verdict.txt; \
 	  $(MAKE) --no-print-directory equiv-$$level || failed=$$((failed + 1)); \
 	done; \
 	for level in $(EQUIV_LEVELS); do echo "$$level: $$(tr '\n' ' ' < $(EQUIV_OUT)/$$level/verdict.txt 2>/dev/null || echo 'no run')"; done \
