@@ -12,6 +12,9 @@ PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
 # four-state simulation: $(SIM) -f FILES --top TOP
 SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 
+# gate-level simulation with the kit's cell models, zero delay and no timing checks: $(SIM_GATE) -f FILES --top TOP
+SIM_GATE := $(SIM) --timescale 1ns/1ps -nospecify
+
 # equivalence: $(EQUIV) --config JOB, with threads: $(EQUIV_THREADS) in the job file
 EQUIV := eqcheck
 EQUIV_THREADS := $(THREADS)
