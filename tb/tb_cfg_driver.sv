@@ -18,6 +18,7 @@ module tb_cfg_driver
   bit pending_write;
   logic [15:0] pending_address;
   bit strict_timing;
+  bit linger;
   int reset_cycles;
 
   initial begin
@@ -29,6 +30,7 @@ module tb_cfg_driver
     pending_write = 0;
     pending_address = '0;
     strict_timing = 1;
+    linger = 0;
     reset_cycles = 0;
   end
 
@@ -65,6 +67,11 @@ module tb_cfg_driver
       fail($sformatf("register port: address 0x%04h answered after %0d cycles, allowed %0d", pending_address, count, bound));
     end
     read_data = rdata;
+
+    // a lingering host keeps its request up for a cycle after the acknowledge
+    if (linger) begin
+      @(negedge clk);
+    end
     req = 0;
     write = 1'($urandom);
     wdata = $urandom;

@@ -1082,5 +1082,7 @@
     wait_flows(12000);
     drain(8000);
     check_all_counters();
+    u_cfg.linger = 1;
     check_table();
+    u_cfg.linger = 0;
   endtask
