@@ -39,10 +39,10 @@ Netlists and parasitics
 
 By default the checks read the routed netlists ``build/LEVEL/6_final.v`` and
 the SPEF that the layout flow writes beside them
-(``build/LEVEL/6_final.spef``). Where no SPEF has been written yet, or at an
-earlier stage, the netlist and the parasitics are written from the stage's
-database (``build/LEVEL/STAGE.odb``), with the wires estimated from the
-placement. Estimated wires serve for development only. Sign-off figures come
+(``build/LEVEL/6_final.spef``). At an earlier stage the netlist and the
+parasitics are written from the stage's database (``build/LEVEL/STAGE.odb``),
+with the wires estimated from the placement, and where the flow has written
+no SPEF yet, the parasitics alone are. Estimated wires serve for development only. Sign-off figures come
 from the extracted SPEF.
 
 The stage is a make variable of each check:
