@@ -38,13 +38,14 @@ lappend pin_plan [list left M6 $test_span scan_in_tl*]
 lappend pin_plan [list left M4 $test_span scan_out_tl* scan_in_cfg* scan_out_cfg* scan_en test_mode]
 lappend pin_plan [list top M5 $cfg_span cfg_* clk_cfg rst_cfg_n]
 
-# power grid: VDD_SW over the ports and macros, VDD_AON over the strip and band, VSS shared
+# power grid: VDD_SW over the ports and macros, VDD_AON over the strip and band, VSS shared; the M6 pair of
+# straps nearest the band's top edge passes 0.7 um above it, clear of its register-port pins there
 set power_net VDD_SW
 set aon_power_net VDD_AON
 set ground_net VSS
 set grid_straps {
   M5 {width 0.312 spacing 0.408 pitch 4.32 offset 0.9}
-  M6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.5}
+  M6 {width 0.288 spacing 0.096 pitch 4.32 offset 2.5}
   M7 {width 0.544 spacing 0.16 pitch 8.64 offset 2.0}
   M8 {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
   M9 {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}

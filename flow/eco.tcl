@@ -1,7 +1,15 @@
 set ::env(CORNERS) {SS FF}
 set ::clock_tree_built 1
 source [file join $::env(FLOW_DIR) load.tcl]
-load_design 6_route
+
+# the functional pass works on the routed layout with the flow's constraints; the shift pass sets these three
+if {![info exists eco_from]} {
+  set eco_from 6_route
+  set eco_stage 6_eco
+  set eco_sdc $::env(SDC)
+}
+set ::env(SDC) $eco_sdc
+load_design $eco_from
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set rules [file join $platform rcx_patterns.rules]
@@ -17,14 +25,49 @@ if {[info exists aon_power_net]} {
   check_strip
 }
 
+# Router violations that the repair's routes leave (a pin beside a register file's supply bar, say) are cleared
+# by taking the wires of their signal nets off and routing those nets again, up to three times.
+proc violating_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  detailed_route -check_only -output_drc $report
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $stream
+  return [dict values $nets]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [violating_nets [file join $results ${eco_stage}_drc.rpt]]
+  puts "eco: round $round, [llength $nets] nets with router violations"
+  if {[llength $nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc [file join $results ${eco_stage}_drc.rpt] -verbose 1
+}
+
 # saved ahead of the extraction, which drops the router's patches
-save_stage 6_eco
+save_stage $eco_stage
 
 # what the repair leaves, on extracted wires
 extract_parasitics -for_timing -ext_model_file $rules
-report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > [file join $results 6_eco_paths.txt]
-report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded >> [file join $results 6_eco_paths.txt]
-report_tns > [file join $results 6_eco_timing.txt]
-report_wns >> [file join $results 6_eco_timing.txt]
-report_worst_slack -min >> [file join $results 6_eco_timing.txt]
+report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > [file join $results ${eco_stage}_paths.txt]
+report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded >> [file join $results ${eco_stage}_paths.txt]
+report_tns > [file join $results ${eco_stage}_timing.txt]
+report_wns >> [file join $results ${eco_stage}_timing.txt]
+report_worst_slack -min >> [file join $results ${eco_stage}_timing.txt]
 

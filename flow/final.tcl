@@ -1,7 +1,7 @@
 set ::env(CORNERS) {SS FF}
 set ::clock_tree_built 1
 source [file join $::env(FLOW_DIR) load.tcl]
-load_design 6_eco
+load_design 6_hold
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set rules [file join $platform rcx_patterns.rules]

@@ -6,7 +6,7 @@
 # differs.
 
 FLOW_LEVELS := tl_aon barberry_tl
-FLOW_STAGES := 2_floorplan 3_pdn 4_place 5_cts 5_grt 6_route 6_eco 6_final
+FLOW_STAGES := 2_floorplan 3_pdn 4_place 5_cts 5_grt 6_route 6_eco 6_hold 6_final
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
 
@@ -32,7 +32,8 @@ flow_inputs_5_cts = flow/cts.tcl $(BUILD)/$(1)/4_place.stamp $(FLOW_VIEWS_$(1))
 flow_inputs_5_grt = flow/grt.tcl $(BUILD)/$(1)/5_cts.stamp
 flow_inputs_6_route = flow/route.tcl $(BUILD)/$(1)/5_grt.stamp
 flow_inputs_6_eco = flow/eco.tcl $(BUILD)/$(1)/6_route.stamp
-flow_inputs_6_final = flow/final.tcl $(BUILD)/$(1)/6_eco.stamp $(FLOW_LAYOUTS_$(1))
+flow_inputs_6_hold = flow/hold.tcl flow/eco.tcl $(BUILD)/$(1)/6_eco.stamp constraints/$(1)_shift.sdc constraints/$(1)_ports.sdc
+flow_inputs_6_final = flow/final.tcl $(BUILD)/$(1)/6_hold.stamp $(FLOW_LAYOUTS_$(1))
 
 flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$(BUILD)/$(1)/1_synth.sdc $(FLOW_ENV_$(1))
@@ -60,7 +61,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp | $(patsubst %.stamp,%.odb,$(fi
 endef
 
 define flow_level
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) hold-$(1) final-$(1) picture-$(1)
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
 place-$(1): $(BUILD)/$(1)/4_place.odb
@@ -68,6 +69,7 @@ cts-$(1): $(BUILD)/$(1)/5_cts.odb
 grt-$(1): $(BUILD)/$(1)/5_grt.odb
 route-$(1): $(BUILD)/$(1)/6_route.odb
 eco-$(1): $(BUILD)/$(1)/6_eco.odb
+hold-$(1): $(BUILD)/$(1)/6_hold.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
 $(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb
@@ -89,14 +91,22 @@ FLOW_CORNERS := SS TT FF
 FLOW_BAND_VIEWS := $(BUILD)/tl_aon/tl_aon.lef $(foreach corner,$(FLOW_CORNERS),$(BUILD)/tl_aon/tl_aon_$(corner).lib)
 CI_VIEWS_barberry_tl := $(FLOW_BAND_VIEWS)
 views: $(FLOW_BAND_VIEWS)
-$(BUILD)/tl_aon/views.sdc: $(BUILD)/tl_aon/1_synth.sdc
-	grep -v '^set_driving_cell ' $< > $@
+$(BUILD)/tl_aon/views.sdc: $(BUILD)/tl_aon/1_synth.sdc flow/flow.mk
+	{ grep -v '^set_driving_cell ' $<; printf '%s\n' $(VIEWS_ASYNC_TIMING); } > $@
 $(BUILD)/tl_aon/tl_aon.lef: $(BUILD)/tl_aon/6_final.odb flow/views.tcl
 	$(call flow_env,tl_aon) VIEW_STAGE=6_final VIEW=abstract $(PNR) flow/views.tcl > $(BUILD)/tl_aon/views_lef.log 2>&1 \
 	  || { tail -20 $(BUILD)/tl_aon/views_lef.log; exit 1; }
 $(BUILD)/tl_aon/tl_aon_%.lib: $(BUILD)/tl_aon/6_final.spef $(BUILD)/tl_aon/views.sdc flow/views.tcl
 	$(call flow_env,tl_aon) SDC=$(BUILD)/tl_aon/views.sdc CORNER=$* VIEW_STAGE=6_final VIEW=model $(PNR) flow/views.tcl \
 	  > $(BUILD)/tl_aon/views_$*.log 2>&1 || { tail -20 $(BUILD)/tl_aon/views_$*.log; exit 1; }
+
+# The band's asynchronous inputs (the platform's power handshake and the register reset) reach synchronizers and are
+# bounded, not clocked, in its constraints, so the model would give them no hold check, and the timer then counts the
+# top's bounded paths into them as unconstrained. The model's session times them from the register clock's edge at
+# the pin, hold included; the top still bounds them and checks no hold there.
+VIEWS_ASYNC_PORTS := {pwr_sw_req pwr_sw_good rst_cfg_n}
+VIEWS_ASYNC_TIMING := 'unset_path_exceptions -hold -from [get_ports $(VIEWS_ASYNC_PORTS)]' \
+  'set_input_delay -clock clk_cfg 0 [get_ports $(VIEWS_ASYNC_PORTS)]'
 
 # floorplan and scan rules on each placed level, and on a small bad layout that the check must refuse
 FLOORPLAN_CASE := tests/cases/floorplan_bad
