@@ -224,8 +224,7 @@ Pin sides
      - port 0 northmost, in the same quarters as on the west edge
 
 Pin positions and layers are given in *Barberry-TL specification*, section
-Routing and pins. The die is 238.464 x 151.2 um as placed at 23 paths (run
-``second_placement``), and the outline is not frozen. Signals use M2 to M7, and
+Routing and pins. The die is 238.572 x 151.2 um, fixed at RTL freeze. Signals use M2 to M7, and
 M8 and M9 carry the block's power mesh. Chip-level signals must not cross the
 block.
 

@@ -827,11 +827,10 @@ the buffers at power-off are lost.
 Floorplan
 ---------
 
-The floorplan is built by the flow from the settings in ``flow/outline.tcl``,
-which derive the outline from the synthesized area of both levels each time
-the netlists change. It was placed at full size at 23 paths in run
-``second_placement`` and is not frozen. Coordinates below are in um from the
-die's south-west corner.
+The floorplan is built by the flow from the settings in ``flow/outline.tcl``.
+The outline was derived once from the synthesized area of both levels at RTL
+freeze (commit b4849f7, 23 paths) and is fixed there. Later RTL changes leave
+it as it is. Coordinates below are in um from the die's south-west corner.
 
 Outline
 ~~~~~~~
@@ -843,27 +842,27 @@ Outline
    * - Item
      - Area (um2)
    * - ``barberry_tl`` cells as synthesized
-     - 11,632
+     - 11,641
    * - ``tl_aon`` cells as synthesized
-     - 1,418
+     - 1,419
    * - Scan twins, 22,601 flops at 0.0729 um2 each
      - 1,648
    * - Repair, clock tree and hold buffers, 10%
-     - 1,470
+     - 1,471
    * - 24 macros at 8.36 x 33.6 um
      - 6,742
    * - Core at 66% utilization
-     - 34,710
+     - 34,727
 
 Utilization is the cell area of both levels plus the macro area over the core
-area. The flow reads the synthesized areas from each level's synthesis
-figures, and a scan twin adds one 0.27 um site to each flop. At 1.6:1 with the
+area. The synthesized areas are those of each level's synthesis figures at
+freeze, and a scan twin adds one 0.27 um site to each flop. At 1.6:1 with the
 long side east-west the core would be 147.3 um tall. The height is rounded to
 a whole multiple of eight rows, which keeps the north macros' pins on M4
-tracks, giving 544 rows (146.88 um), and the width to 4,376 sites
-(236.304 um). With margins of 1.08 um east and west and 2.16 um north and
-south, the die is 238.464 x 151.2 um and the core spans x 1.08 to 237.384 and
-y 2.16 to 149.04.
+tracks, giving 544 rows (146.88 um), and the width to 4,378 sites
+(236.412 um). With margins of 1.08 um east and west and 2.16 um north and
+south, the die is 238.572 x 151.2 um (36,072 um2), and the core spans x 1.08
+to 237.492 and y 2.16 to 149.04 (34,725 um2).
 
 Regions
 ~~~~~~~
@@ -886,7 +885,7 @@ Regions
      - x 30.672 to 225.224, y 115.44 to 149.04 and 2.16 to 35.76
      - ports 0 and 1 north, 2 and 3 south, TX pairs west of RX pairs
    * - logic
-     - x 26.892 to 237.384, y 35.76 to 115.44, and the macro channels
+     - x 26.892 to 237.492, y 35.76 to 115.44, and the macro channels
      - the four ports, placed without fences
 
 The strip is 50 sites (2.7 um) wide along the west edge and 8 rows (2.16 um)
@@ -909,7 +908,11 @@ Macro rows
 ~~~~~~~~~~
 
 Each row holds twelve macros as six mirrored pairs, whose pins face a shared
-channel of 11.0 um (10.97 um once the macros are put on the 0.108 um grid).
+channel of 11.0 um. A macro's 212 pins stand in one column on M4, 0.144 um
+apart, at its inner edge. Each macro is put on the 0.108 um grid where that
+column lies midway between two M5 tracks, so the channel is 10.8 to 11.2 um
+wide. With the column on an M5 track every pin's via falls on that one track,
+and the router left up to 450 violations at such a macro.
 From west to east the north row holds the TX pairs of ports 0 and 1, then two
 RX pairs of port 0 and two of port 1, and the south row does the same for
 ports 2 and 3. TX macros sit west because the packer that reads

@@ -18,12 +18,9 @@ FLOW_VIEWS_barberry_tl := $(BUILD)/tl_aon/tl_aon.lef $(BUILD)/tl_aon/tl_aon_SS.l
 FLOW_ENV_barberry_tl := BLOCK_VIEWS=$(BUILD)/tl_aon
 FLOW_LAYOUTS_barberry_tl := $(BUILD)/tl_aon/6_final.gds
 
-# the outline of both levels follows the synthesized area of both
+# the outline of both levels, fixed at RTL freeze, is in outline.tcl
 FLOW_COMMON := flow/flow.mk flow/load.tcl flow/strip.tcl flow/outline.tcl
-FLOW_SYNTH_AREA := $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/1_synth_figures.txt $(BUILD)/$(level)/1_synth_cells.txt)
-$(foreach level,$(FLOW_LEVELS),$(eval $(BUILD)/$(level)/1_synth_figures.txt $(BUILD)/$(level)/1_synth_cells.txt: \
-  $(BUILD)/$(level)/1_synth.v))
-flow_inputs_2_floorplan = flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.sdc $(FLOW_SYNTH_AREA) \
+flow_inputs_2_floorplan = flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.sdc \
   $(filter %.lef,$(FLOW_VIEWS_$(1)))
 flow_inputs_3_pdn = flow/pdn.tcl flow/bumps.tcl $(BUILD)/$(1)/2_floorplan.stamp
 flow_inputs_4_place = flow/place.tcl flow/scan_stitch.tcl flow/strip_buffers.tcl $(BUILD)/$(1)/3_pdn.stamp \
