@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/ci.mk
 include model/model.mk
 include tb/tb.mk
+include tb/gate.mk
 include flow/extra.mk
 include flow/checks.mk
 include flow/signoff.mk
