@@ -36,7 +36,7 @@ define gate_setup
 $(1)/arguments: FORCE
 	@mkdir -p $$(@D)
 	@{ echo '$(gate_setup_args) $(if $(2),--edits $(2))'; \
-	  ls -l --time-style=+%s $(GATE_TOP_NETLIST) $(GATE_BAND_NETLIST) $(GATE_TOP_DEF) 2>&1; } > $$@.new
+	  ls -l --time-style=+%s $(GATE_TOP_NETLIST) $(GATE_BAND_NETLIST) $(GATE_TOP_DEF) 2>&1 || true; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(1)/netlists.f: $(1)/arguments $(GATE_CELLS) tb/gate/gate_setup.py $(2)
