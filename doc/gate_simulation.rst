@@ -222,8 +222,9 @@ the same figures in every run.
 The clamps of ``scan_out_tl`` follow isolation, not ``test_mode``. Out of test
 mode with the ports powered, ``scan_out_tl`` shows the last flop of each chain,
 and in the 4 ``clk_cfg`` cycles between the release of isolation and the fall
-of ``pwr_sw_ack`` the power-down run saw it carry ones and unknown bits, since
-some chains end on data registers without reset. It is 0 outside test mode only
+of ``pwr_sw_ack`` a power-down run on the placed netlists, which still checked
+it there, saw it carry ones and unknown bits, since some chains end on data
+registers without reset. It is 0 outside test mode only
 while the ports are isolated, where *Barberry-TL integration notes*, section
 Scan chains, has it clamped to 0 whenever ``test_mode`` is 0. The platform must
 therefore ignore ``scan_out_tl`` outside scan test.
