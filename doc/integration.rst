@@ -276,8 +276,9 @@ Scan chains
    * - ``scan_in_tl[5n+4:5n]`` to ``scan_out_tl[5n+4:5n]``
      - ``clk_tl``
      - VDD_SW
-     - five per port, 20 in all, 967 to 968 flops each, outputs clamped to 0
-       outside ``test_mode``
+     - five per port, 20 in all, 967 to 968 flops each, outputs held at 0
+       while isolation is on (``test_mode`` turns it off), and showing each
+       chain's last flop whenever the ports are powered
    * - ``scan_in_cfg[4:0]`` to ``scan_out_cfg[4:0]``
      - ``clk_cfg``
      - VDD_AON
