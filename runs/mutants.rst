@@ -2,12 +2,17 @@ Mutant check of the testbench
 =============================
 
 The sign-off mutant check draws single-bit mutants from the RTL as Yosys reads
-it and runs the eleven testbench runs on each. A mutant is caught when a run
-fails or hangs. The bars are 26 of 30 mutants drawn over all modules and 14 of
-20 drawn from control logic, and with no mutant on every run must pass. The
-check was run with ``signoff run signoff/barberry_tl.toml --only mutants`` on
-the top level at testbench commits a1cbbba and c206440, and with ``signoff/tl_aon.toml``
-on the band at a1cbbba and again at c206440.
+it and runs every testbench run on each. A mutant is caught when a run fails
+or hangs. The bars are 26 of 30 mutants drawn over all modules and 14 of 20
+drawn from control logic, and with no mutant on every run must pass. The check
+was run with ``signoff run signoff/barberry_tl.toml --only mutants`` on the
+top level and with ``signoff/tl_aon.toml`` on the band. The top was checked at
+testbench commits a1cbbba and c206440 with eleven runs, and at 2619586 and
+41cf014 with twelve, the last two on the RTL of commit b4849f7. The band was
+checked at a1cbbba, c206440 and 29370b6. The draw follows the text of each
+expression. Commit b4849f7 changed the receive delivery's output register, so
+one mutant drawn there before left the top's draw, and the others were drawn
+again.
 
 First failure
 -------------
@@ -56,6 +61,11 @@ Results
      - 10 of 20
      - no
      - 10 and 10
+   * - ``barberry_tl``, 2619586 and 41cf014
+     - 27 of 30
+     - 19 of 20
+     - yes
+     - 3 and 1
    * - ``tl_aon``, a1cbbba
      - 24 of 30
      - 13 of 20
@@ -66,28 +76,106 @@ Results
      - 14 of 20
      - yes
      - 3 and 6
+   * - ``tl_aon``, 29370b6
+     - 28 of 30
+     - 14 of 20
+     - yes
+     - 2 and 6
 
-With no mutant on, the eleven runs took 23.2 s together in the top's sign-off
-build at a1cbbba and 16.5 s in the band's at c206440, against a limit of
-40 s. The longest is ``power`` at 3.9 s. The ``registers`` run at c206440
-adds about 10,000 lane cycles to the one at a1cbbba.
+With no mutant on, the twelve runs took 19.2 s together in the top's sign-off
+build at 41cf014, against a limit of 40 s. The longest are ``paths`` at
+3.3 s and ``power`` and ``registers`` at 2.6 s each. At a1cbbba the eleven runs
+had taken 23.2 s.
+
+Band
+~~~~
 
 On the band, four survivors at a1cbbba were entry bits or entry clock-gate
 enables of paths that no run wrote (15, 16, 19 and 20 on various ports). The
 ``registers`` run now writes every entry of every port with a pattern and its
 complement while the entry is invalid, and reads each back, which catches
-them. The band's remaining survivors are the power controller's acknowledge
+them. The band's survivors at c206440 are the power controller's acknowledge
 and stop flag on the way to OFF, a dirty bit of entry 20 at refill, the
 status read's request, index and wait counter around its 16-cycle time-out,
 the copy engine's fill start and acknowledge terms, and the first stage of the
+band's reset synchronizer. At 29370b6, with the ``paths`` run added, the
+power controller's stop flag still survives, and so do its acknowledge at the
+end of POWERUP, the status read's start match, request and wait counter, the
+copy engine's fill start and acknowledge terms, and the first stage of the
 band's reset synchronizer.
 
-Most survivors on the top level sit in per-path logic of path indices that no
-run uses (paths 6, 7, 10, 12, 13, 19 and 22), because the runs carry traffic
-on paths 0 and 1 and only briefly on 2, 3 and 21. Others are the scheduler's
-priority compare and start condition, the RX credit change and clear terms,
-the count-message timer, the status register's load flag, clock-gate reset
-terms, a reset synchronizer's test-mode bypass, the last-word validity check
-at ingress, and the shares-over-15 sum. These need runs with traffic on every
-path index, with paths of several priorities eligible together, and with
-``test_mode`` raised, and they are open.
+Top level
+~~~~~~~~~
+
+At c206440 most survivors sat in per-path logic of path indices that no run
+used, because the runs carried traffic on paths 0 and 1 and only briefly on
+2, 3 and 21. The others were the scheduler's priority compare, the
+count-message timer, the status register's load flag, a clock-gate reset
+term, a reset synchronizer's test-mode bypass, the last-word validity check at
+ingress and the shares-over-15 sum.
+
+The ``paths`` run was added for them. It sets up all 23 paths of every port
+and sends traffic on each of them in both directions, in two layouts of the
+receive shares (the odd paths, then the even ones, with 1 each and the last
+path with 4), so that the shares of each layout add up to exactly 15 spread
+over the table. Between the layouts it checks the following:
+
+- Count messages of path 6 on every port leave every 32 cycles while the far
+  end withholds its sync, and 256 cycles after a packet is queued without
+  credit, then every 256 cycles.
+- With a packet of every credited path held in its receive slot and paths 3
+  and 7 cleared, a ``rst_tl_n`` pulse that falls between two clock edges
+  resets every port. The cleared paths keep their outstanding and sent counts
+  through the clear, and the reset must zero both, which the count messages
+  and the credit after the reset show.
+- With ``test_mode`` at 1 and ``scan_en`` at 0 the same pulse resets nothing,
+  because in test mode the pin drives the synchronous resets, which no edge
+  sees low. Traffic goes on without loss and the counters keep counting.
+- A packet whose path is cleared while its last word is held back is dropped
+  and counted in ``tx_drop_invalid``.
+- Seven packets of seven paths fill the transmit buffer while the far end
+  withholds its syncs, so that each path's only packet sits in its own slot,
+  and all seven leave once the syncs arrive.
+
+The ``registers`` run gained a scheduling round on paths 3, 5 and 19 at
+priorities 0, 1 and 1, run twice. The second time the clears have zeroed the
+counters, and the picks at priority 0 must not reload the counters of
+priority 1, so the first pick at priority 1 goes to path 5, after path 3.
+
+These caught 16 of the 20 survivors: the credit pick of path 6, the count
+message's HopID of path 17, the receive share compare of path 22, the receive
+credit change, clear and counted flag of paths 7, 10, 12 and 19, the sent-count
+reset of path 10 and the pick of path 13, the starved timer of path 6, the
+reset synchronizer's test-mode bypass, the clock-gate reset terms of the
+transmit credit of path 7 and the receive credit of path 3, the last-word
+validity drop, the slot-3 lookup of path 2, and the priority compare of the
+counter reload.
+
+Four survive, none of which a run can catch from the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Cause
+   * - ``rx_credit.sv:273``, bit 3 of the shares sum inverted at the last path
+     - The sum is 5 bits wide and the flag compares it against 15, which
+       depends on bit 4 alone. The mutant changes no output, but its proof did
+       not finish within the check's minute.
+   * - ``rx_align.sv:294``, bit 1 of the window index stuck at 1 in the range
+       compare of byte 1
+     - For byte 1 the index is 1 to 4, and with bit 1 forced it stays within
+       6, so the compare never changes. This is another unfinished proof of
+       an equivalent mutant.
+   * - ``tl_status.sv:75``, the load flag's term stuck at 1
+     - The port loads its status word a second time in the cycle before it
+       raises ``st_ack``, so the band reads the counters one lane cycle later.
+       The exact cycle at which a status read samples the counters is free in
+       the specification, so no run can tell the two apart.
+   * - ``tx_sched.sv:181``, the eligible term of the pick start stuck at 1
+       (control)
+     - The scheduler starts picks with no path eligible. They commit nothing,
+       and a path that becomes eligible during one waits up to 7 more cycles
+       for its pick. The specification bounds no delay from queueing to the
+       lanes, and the line rate is unchanged.
