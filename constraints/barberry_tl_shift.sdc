@@ -8,6 +8,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# With test_mode at 1 the band's power controller holds the switched reset at 1 and the stop requests at 0. The
+# band's timing model keeps only its arcs from the register clock to these pins, so the constants are set on them.
+set_case_analysis 1 [get_pins u_aon/sw_rst_n]
+set_case_analysis 0 [get_pins u_aon/pw*_stop]
+
 source [file join [file dirname [info script]] barberry_tl_ports.sdc]
 
 # resets, driven by the tester on the shift clock of their domain
