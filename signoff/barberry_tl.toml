@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 band = "build/tl_aon"
+top = "build/barberry_tl"
 
 [files]
-synth = "build/barberry_tl/1_synth.v"
-def = "build/barberry_tl/6_final.def"
-gds = "build/barberry_tl/6_final.gds"
+synth = "$top/1_synth.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,10 +1,13 @@
 include = "signoff/tl_aon.limits.toml"
 design = "designs/tl_aon.json"
 
+[vars]
+band = "build/tl_aon"
+
 [files]
-synth = "build/tl_aon/1_synth.v"
-def = "build/tl_aon/6_final.def"
-gds = "build/tl_aon/6_final.gds"
+synth = "$band/1_synth.v"
+def = "$band/6_final.def"
+gds = "$band/6_final.gds"
 
 # the band is tested where it stands, by the top's testbench, whose ports hold the register files
 [[macro]]
@@ -81,3 +84,14 @@ scheme = "qualified"
 from = ["sw*_st_data"]
 gated_by = ["u_power.iso_hold*"]
 reason = "status words held by the port while its synchronized acknowledgement is high"
+
+# register addresses step by words, and a path entry has 29 bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register port is word addressed, so the two byte-offset address bits are not read, and a path entry fills bits 28 to 0 of a write, so bits 31 to 29 are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["cp0_index[5]", "cp1_index[5]", "cp2_index[5]", "cp3_index[5]"]
+reason = "the copy index is six bits wide for the accepted range of PATHS up to 40, and at 23 paths its top bit is always 0"
