@@ -99,7 +99,19 @@ proc sync_partner {inst} {
   if {$net eq "NULL"} {
     return ""
   }
+  # the second stage's D comes straight from QN, or through the gate of its synchronous reset
+  set loads [$net getITerms]
   foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match SDF* [[$gate getMaster] getName]]} {
+      foreach gate_pin [$gate getITerms] {
+        if {[$gate_pin isOutputSignal] && [$gate_pin getNet] ne "NULL"} {
+          lappend loads {*}[[$gate_pin getNet] getITerms]
+        }
+      }
+    }
+  }
+  foreach iterm $loads {
     set other [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "D" && [string match "${prefix}stage2*" [$other getName]]} {
       return $other
