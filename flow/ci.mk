@@ -29,7 +29,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 define ci_level
 ci-function-$(1):

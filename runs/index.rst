@@ -1,23 +1,32 @@
 Runs
 ====
 
-=================  =========  ========  ========  ==========  ================  =====  ============
-Run                Level      Stage     WNS (ps)  TNS (ps)    Overflow          DRC    Cells (um2)
-=================  =========  ========  ========  ==========  ================  =====  ============
-first_placement    tl_aon     place     0         0           7 tracks          --     2,324
-first_placement    top        place     0         0           56 tracks         --     14,445
-paths_sizing       both       synth     --        --          --                --     12,125
-second_placement   tl_aon     place     0         0           0 tracks          --     1,807
-second_placement   top        place     0         0           48 tracks         --     13,727
-mutants            tl_aon     function  --        --          --                --     --
-mutants            top        function  --        --          --                --     --
-coverage           tl_aon     function  --        --          --                --     --
-coverage           top        function  --        --          --                --     --
-=================  =========  ========  ========  ==========  ================  =====  ============
+=================  =========  ========  ========  ==========  =========  ================  =====  ============
+Run                Level      Stage     WNS (ps)  TNS (ps)    Hold (ps)  Overflow          DRC    Cells (um2)
+=================  =========  ========  ========  ==========  =========  ================  =====  ============
+first_placement    tl_aon     place     0         0           --         7 tracks          --     2,324
+first_placement    top        place     0         0           --         56 tracks         --     14,445
+paths_sizing       both       synth     --        --          --         --                --     12,125
+second_placement   tl_aon     place     0         0           --         0 tracks          --     1,807
+second_placement   top        place     0         0           --         48 tracks         --     13,727
+mutants            tl_aon     function  --        --          --         --                --     --
+mutants            top        function  --        --          --         --                --     --
+coverage           tl_aon     function  --        --          --         --                --     --
+coverage           top        function  --        --          --         --                --     --
+first_route 1      tl_aon     6_eco     0         0           +9.5       0 edges           0      --
+first_route 1      top        5_grt     -122.8    -27,288     -191.5     25 edges          3,643  --
+first_route 2      top        5_grt     0         0           +10.1      55 edges          3,670  --
+first_route 3      top        5_grt     0         0           +5.8       215 edges         3,945  --
+first_route 4      top        6_eco     0         0           +2.7       35 edges          0      --
+=================  =========  ========  ========  ==========  =========  ================  =====  ============
 
-Timing is at the slow corner from the placement estimate; hold is not judged
-before the clock tree. Cell area counts standard cells with taps, without the
-register files or the band.
+Setup timing is at the slow corner and hold at the fast one, from the
+placement or global-route estimate up to ``5_grt`` and on extracted wires from
+``6_eco`` on; hold is not judged before the clock tree. Overflow is in tracks
+at placement and in gcell edges over their adjusted capacity at global route.
+DRC counts the router's violations left after detailed routing, or after the
+ECO stage where that is the stage shown. Cell area counts standard cells with
+taps, without the register files or the band.
 
 The mutant check (``mutants``) and the coverage check (``coverage``) have no
 timing figures. The band catches 28 of 30 mutants over all modules and 14 of
