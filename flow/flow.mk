@@ -71,10 +71,10 @@ final-$(1): $(BUILD)/$(1)/6_final.odb
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
 $(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb
 
-picture-$(1): $(BUILD)/$(1)/4_place.png
-$(BUILD)/$(1)/4_place.png: $(BUILD)/$(1)/4_place.odb
-	$(call flow_env,$(1)) PICTURE_DEF=$(BUILD)/$(1)/4_place.def PICTURE=$$@ PICTURE_GRID=false PICTURE_RESOLUTION=0.1 \
-	  $(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/4_place_picture.log 2>&1
+picture-$(1): $(BUILD)/$(1)/4_place.png $(BUILD)/$(1)/6_final.png
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb
+	$(call flow_env,$(1)) PICTURE_DEF=$(BUILD)/$(1)/$$*.def PICTURE=$$@ PICTURE_GRID=false PICTURE_RESOLUTION=0.1 \
+	  $(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/$$*_picture.log 2>&1
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(1),$(stage))))
 endef
