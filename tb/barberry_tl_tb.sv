@@ -99,6 +99,7 @@ module barberry_tl_tb;
   bit no_credit_hop [PORTS][HOPS];
   bit grants_held;
   int tl_reset_cycles;
+  longint tl_release_cycle;
 
   assign link_down = link_hold || !rst_tl_n || !rst_cfg_n || pwr_sw_ack;
   assign adapter_down = adapter_hold || !rst_cfg_n || pwr_sw_ack;
@@ -211,6 +212,10 @@ module barberry_tl_tb;
     end
   end
 
+  always @(posedge rst_tl_n) begin
+    tl_release_cycle = cycle;
+  end
+
   // steps shared by the runs
 
   task automatic tl_cycles(input int count);
@@ -272,6 +277,12 @@ module barberry_tl_tb;
     logic [31:0] copy;
     int tries;
     tb_partner_control control;
+
+    // the copy register shows a port's earlier refill until the port asks again, 24 lane cycles
+    // and a synchronizer after its reset ends
+    while (cycle < tl_release_cycle + 150) begin
+      tl_cycles(8);
+    end
     tries = 0;
     do begin
       reg_read(REG_COPY, copy);
@@ -631,6 +642,7 @@ module barberry_tl_tb;
       end
     end
     tl_reset_cycles = 0;
+    tl_release_cycle = -1000;
     grants_held = 0;
     judge = 0;
     adapter_hold = 1;

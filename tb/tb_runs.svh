@@ -241,8 +241,50 @@
         fail($sformatf("port %0d: traffic did not resume after rst_tl_n", p));
       end
     end
+
+    // a status read of each port in turn starts while rst_tl_n is low and waits for its end
+    for (int p = 0; p < PORTS; p++) begin
+      status_across_reset(p);
+      settle_all();
+      tl_cycles(200);
+    end
     drain(10000);
     check_all_counters();
+  endtask
+
+  // The band drops a request that gets no answer within 16 cycles and raises it again, so the
+  // port, which serves a request only after it has seen it low, answers once its reset ends, with
+  // the reset values.
+  task automatic status_across_reset(input int port);
+    logic [31:0] data;
+    bit ok;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 1;
+    end
+    @(negedge clk_tl);
+    rst_tl_n <= 0;
+    adapter_hold <= 1;
+    @(posedge clk_tl);
+    for (int p = 0; p < PORTS; p++) begin
+      model.port_reset(p);
+    end
+    u_cfg.strict_timing = 0;
+    u_cfg.start(0, status_address(port, ST_TX_PACKETS), 0);
+    cfg_cycles(40);
+    @(negedge clk_tl);
+    adapter_hold <= 0;
+    @(negedge clk_tl);
+    rst_tl_n <= 1;
+    u_cfg.complete(data, ok);
+    u_cfg.strict_timing = 1;
+    checks++;
+    if (ok && data != 0) begin
+      fail($sformatf("port %0d: tx_packets reads %0d for a read that waited for rst_tl_n", port, data));
+    end
+    tl_cycles(2);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 0;
+    end
   endtask
 
   task automatic cfg_reset_pulse(input int low_cycles, input bit read_after);
