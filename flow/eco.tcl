@@ -26,18 +26,44 @@ if {[info exists aon_power_net]} {
 }
 
 # Router violations that the repair's routes leave (a pin beside a register file's supply bar, say) are cleared
-# by taking the wires of their signal nets off and routing those nets again, up to three times.
+# by taking the wires of their signal nets off and routing those nets again, up to three times. Where a violation
+# touches a macro, the nets of that macro's pins within 0.6 um of it come off too, to give the router room.
 proc violating_nets {report} {
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round(0.6 * $dbu)}]
   set nets [dict create]
   detailed_route -check_only -output_drc $report
   set stream [open $report]
+  set macros {}
   while {[gets $stream line] >= 0} {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set nets $name $net
       }
+    }
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $line] {
+      set inst [$block findInst [string map {\\ {}} $name]]
+      if {$inst ne "NULL"} {
+        lappend macros $inst
+      }
+    }
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set box [$iterm getBBox]
+          if {[$box xMax] >= round($x0 * $dbu) - $reach && [$box xMin] <= round($x1 * $dbu) + $reach &&
+              [$box yMax] >= round($y0 * $dbu) - $reach && [$box yMin] <= round($y1 * $dbu) + $reach} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+      set macros {}
     }
   }
   close $stream
