@@ -82,13 +82,16 @@ if {$markers > 0} {
   unless_open $::env(LEVEL):routing "$markers router violations"
 }
 
-# unconstrained endpoints of the main mode; the router's timer lists an input pin that drives nothing among them
-# (unused address and data bits of the register port), which has no path to time
+# Unconstrained endpoints of the main mode. The timer also lists an input pin that drives nothing (unused address
+# and data bits of the register port), which has no path to time, and a pin that only a maximum-delay bound from
+# an unclocked input reaches (the band's power handshake and reset pins), whose path is timed against that bound;
+# the check reports both kinds and counts neither as a fault.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]
 set listed 0
 set unused 0
+set bounded 0
 foreach line [split $unconstrained \n] {
   if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
     set listed 1
@@ -99,12 +102,23 @@ foreach line [split $unconstrained \n] {
     set bterm [$block findBTerm $name]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
       incr unused
-    } else {
-      fault "constraints: $name is an unconstrained endpoint" unconstrained
+      continue
     }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 1} {
+      sta::redirect_string_begin
+      report_checks -to $pins -path_delay max -format end
+      set path [sta::redirect_string_end]
+      if {[regexp {max_delay|path delay} $path] && [regexp {\(MET\)|\(VIOLATED\)} $path]} {
+        puts "bounded endpoint: $name"
+        incr bounded
+        continue
+      }
+    }
+    fault "constraints: $name is an unconstrained endpoint" unconstrained
   }
 }
-puts "unused input pins: $unused"
+puts "unused input pins: $unused, endpoints reached only by a bound: $bounded"
 
 # setup at the slow corner and hold at the fast one, on the extracted wires
 read_spef $::env(CHECK_SPEF)
