@@ -111,10 +111,13 @@ proc sync_partner {inst} {
       }
     }
   }
+  # the prefix is compared as text: names of generate blocks hold escaped brackets, which a glob pattern would read
   foreach iterm $loads {
-    set other [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [string match "${prefix}stage2*" [$other getName]]} {
-      return $other
+    set other_name [[$iterm getInst] getName]
+    set length [string length $prefix]
+    if {[[$iterm getMTerm] getName] eq "D" && [string equal -length $length $prefix $other_name] &&
+        [string match stage2* [string range $other_name $length end]]} {
+      return [$iterm getInst]
     }
   }
   return ""

@@ -48,9 +48,10 @@ set clock_layers M4-M5
 # the switched side's inputs, which drive the clamps
 set unbuffered_ports sw*
 
-# placement; the band is sized for about 70% density, or less where its width stops at 22 um
+# placement; the band is sized for about 70% density, or less where its width stops at 22 um, as it does at 23
+# paths (59% once its switched inputs lost their port buffers)
 set place_density 0.80
-set utilization_range {0.60 0.80}
+set utilization_range {0.55 0.80}
 
 # scan: five clk_cfg chains
 set scan_chains {
