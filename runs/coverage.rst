@@ -24,11 +24,11 @@ Results
      - 99.71% (1,390 of 1,394)
      - 99.19% (610 of 615)
      - none
-   * - ``barberry_tl``, 29370b6
+   * - ``barberry_tl``, 29370b6 and e32066b
      - 99.71% (1,389 of 1,393)
      - 99.52% (619 of 622)
      - none
-   * - ``tl_aon``, 29370b6
+   * - ``tl_aon``, 29370b6 and e32066b
      - 98.33% (236 of 240)
      - 98.43% (125 of 127)
      - none

@@ -7,9 +7,9 @@ or hangs. The bars are 26 of 30 mutants drawn over all modules and 14 of 20
 drawn from control logic, and with no mutant on every run must pass. The check
 was run with ``signoff run signoff/barberry_tl.toml --only mutants`` on the
 top level and with ``signoff/tl_aon.toml`` on the band. The top was checked at
-testbench commits a1cbbba and c206440 with eleven runs, and at 2619586 and
-41cf014 with twelve, the last two on the RTL of commit b4849f7. The band was
-checked at a1cbbba, c206440 and 29370b6. The draw follows the text of each
+testbench commits a1cbbba and c206440 with eleven runs, and at 2619586,
+41cf014 and e32066b with twelve, the last three on the RTL of commit b4849f7.
+The band was checked at a1cbbba, c206440, 29370b6 and e32066b. The draw follows the text of each
 expression. Commit b4849f7 changed the receive delivery's output register, so
 one mutant drawn there before left the top's draw, and the others were drawn
 again.
@@ -44,6 +44,19 @@ Two further causes came out while the runs were repeated over seeds:
   header image on the lanes, and after a skew flip it allows for a hunt held
   for 264 bytes past the realigning mark.
 
+Two more came out later, in repeats over seeds and in a new step of a run:
+
+- The ``config_race`` run failed on seed 5. A packet that the link partner
+  had queued before a path was cleared and set up again left ahead of the new
+  path's sync, and the port dropped it without counting it, as specified for
+  a path that no count message has reached. The partner now treats such a
+  packet as uncertain.
+- A status read held across a long ``rst_tl_n`` showed that the runs could
+  take the band's filled bit of the refill before a reset as the new one,
+  because the band clears it only at the port's next refill request, and then
+  count drops of a port that was not yet enabled. The runs now read the copy
+  register for a refill only 150 lane cycles after ``rst_tl_n`` rises.
+
 Results
 -------
 
@@ -61,7 +74,7 @@ Results
      - 10 of 20
      - no
      - 10 and 10
-   * - ``barberry_tl``, 2619586 and 41cf014
+   * - ``barberry_tl``, 2619586, 41cf014 and e32066b
      - 27 of 30
      - 19 of 20
      - yes
@@ -81,11 +94,16 @@ Results
      - 14 of 20
      - yes
      - 2 and 6
+   * - ``tl_aon``, e32066b
+     - 28 of 30
+     - 15 of 20
+     - yes
+     - 2 and 5
 
-With no mutant on, the twelve runs took 19.2 s together in the top's sign-off
-build at 41cf014, against a limit of 40 s. The longest are ``paths`` at
-3.3 s and ``power`` and ``registers`` at 2.6 s each. At a1cbbba the eleven runs
-had taken 23.2 s.
+With no mutant on, the twelve runs took 20.8 s together in the top's sign-off
+build at e32066b, against a limit of 40 s. The longest are ``paths`` at
+3.3 s, ``registers`` at 2.9 s and ``power`` at 2.7 s. At a1cbbba the eleven
+runs had taken 23.2 s.
 
 Band
 ~~~~
@@ -102,7 +120,10 @@ band's reset synchronizer. At 29370b6, with the ``paths`` run added, the
 power controller's stop flag still survives, and so do its acknowledge at the
 end of POWERUP, the status read's start match, request and wait counter, the
 copy engine's fill start and acknowledge terms, and the first stage of the
-band's reset synchronizer.
+band's reset synchronizer. At e32066b the ``reset_tl`` run starts a status
+read of each port while ``rst_tl_n`` is low, which the band must drop after
+16 cycles and raise again until the port answers after its reset. This
+catches the status read's wait counter.
 
 Top level
 ~~~~~~~~~
