@@ -11,12 +11,12 @@ specification*.
 Tests are runs of the top-level testbench, selected with ``+test=NAME``. Flow
 runs are recorded under ``runs/``, and the model runs are those of
 *Barberry-TL protocol models*. The status column gives the state of each
-covering test or run. All eleven testbench runs pass in Verilator from
-testbench commit c206440 on, on seeds 1 to 8 and in the sign-off bench check.
-The sign-off mutant check of the testbench runs in CI. The band meets its
-bars, with 27 of 30 mutants caught and 14 of 20 in control logic. The top
-level catches 20 of 30 and 10 of 20, short of them, and its survivors are
-listed as open in *Mutant check of the testbench*.
+covering test or run. All twelve testbench runs pass in Verilator at
+testbench commit e32066b, on seeds 1 to 6 and in the sign-off bench check.
+The sign-off mutant and coverage checks of the testbench run in CI. Both
+levels meet the mutant bars: the top catches 27 of 30 mutants and 19 of 20 in
+control logic, and the band 28 of 30 and 15 of 20 (*Mutant check of the
+testbench*).
 
 Findings of the plan review
 ---------------------------

@@ -50,6 +50,10 @@ The platform must follow these rules.
   on, because the ports are reset synchronously during the 16 ``clk_cfg``
   cycles before isolation is released. Traffic may start once
   ``pwr_sw_ack`` is 0 and the port's filled bit (register 0x0008) is 1.
+  The band clears that bit only at the port's next fill request, so right
+  after a reset of ``clk_tl`` alone it can still show the refill from before
+  the reset. Software waits 150 ``clk_tl`` cycles after ``rst_tl_n`` rises
+  before it polls the bit.
 - To power down, the platform lowers ``pwr_sw_req`` and waits for
   ``pwr_sw_ack``. It may remove VDD_SW only while ``pwr_sw_req`` is 0 and
   ``pwr_sw_ack`` is 1, and lowers ``pwr_sw_good`` no later than the rail
