@@ -13,18 +13,23 @@ source /opt/signoff/sdc.tcl
 # register port, north end; the top's 1.8 ns outside plus 100 ps through the top's always-on port buffers
 # The top has no register of its own on the register clock, so its inputs reach the band's pins timed from the
 # clock's edge at the pin, with no tree. Early input arrivals count from that edge, 50 ps ahead of it for the top's
-# clock buffer, so that the band holds its own inputs and its model asks the top for no hold time.
+# clock buffer, so that the band holds its own inputs and its model asks the top for no hold time. From the mean
+# arrival that is 50 ps plus the mean latency, taken at the fast corner where a session loads several.
 set cfg_outside [at_mean_arrival clk_cfg]
+if {[catch {mean_clock_arrival clk_cfg} cfg_latency]} {
+  set cfg_latency [mean_clock_arrival clk_cfg FF]
+}
+set cfg_early [expr {-50 - $cfg_latency}]
 set cfg_inputs [get_ports cfg_* -filter "direction == input"]
 set_input_delay {*}$cfg_outside -max 1900 $cfg_inputs
-set_input_delay -clock clk_cfg -min -50 $cfg_inputs
+set_input_delay {*}$cfg_outside -min $cfg_early $cfg_inputs
 set cfg_outputs [get_ports cfg_* -filter "direction == output"]
 set_output_delay {*}$cfg_outside -max 1900 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # scan chains of the register clock
 set_input_delay {*}$cfg_outside -max 1900 [get_ports scan_in_cfg*]
-set_input_delay -clock clk_cfg -min -50 [get_ports scan_in_cfg*]
+set_input_delay {*}$cfg_outside -min $cfg_early [get_ports scan_in_cfg*]
 set_output_delay {*}$cfg_outside -max 1900 [get_ports scan_out_cfg*]
 set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out_cfg*]
 

@@ -14,4 +14,4 @@ source [file join [file dirname [info script]] tl_aon_ports.sdc]
 # reset, driven by the tester on the shift clock; early arrivals count from the clock's edge at the pin, as for the
 # register port
 set_input_delay {*}$cfg_outside -max 3000 [get_ports rst_cfg_n]
-set_input_delay -clock clk_cfg -min -50 [get_ports rst_cfg_n]
+set_input_delay {*}$cfg_outside -min $cfg_early [get_ports rst_cfg_n]
