@@ -125,10 +125,11 @@ Findings of the plan review
        condition for the macro rows.
      - ``paths_sizing`` (first synthesis of both levels), ``first_placement``,
        ``second_placement``
-     - passed in ``second_placement`` at 23 paths, with the outline derived
-       by the flow: top core 236.3 x 146.9 um at 64.2% and band 22.032 um
-       wide, both meeting setup at SS. The band stands at 60.3%, under 70%,
-       because its width stops at the 22 um floor of its range
+     - passed in ``signoff`` at 23 paths, with the outline fixed at RTL
+       freeze: top core 236.412 x 146.88 um at 64.1% placed and 68.0% final,
+       band 22.032 um wide, both levels routed with setup and hold met. The
+       band stands at 59%, under 70%, because its width stops at the 22 um
+       floor of its range
    * - DR9
      - The kit's SRAM view charges 1.345 pJ on every edge of both clock pins,
        7.3 mW per free-running macro, and sign-off adds 2.5 mW on top, about
@@ -137,8 +138,9 @@ Findings of the plan review
      - The wrapper gates both macro clocks on their enables, and straps and
        bumps are sized from the power that sign-off reports.
      - power and IR on the first routed top
-     - not yet run. A first static analysis in ``first_placement``, with
-       guessed activity, is over the top's share.
+     - passed in ``signoff``: with the workload's activity and 2.5 mW for
+       each macro, the top's worst static drop is 0.62% on VDD_SW, 0.77% on
+       VSS and 0.21% on VDD_AON, under the 2.1% share
    * - DR10
      - The lane receive interface had one valid bit, so a last cycle with one
        valid byte was read as three header bytes.
@@ -203,7 +205,9 @@ Findings of the plan review
      - minor
      - The lane inputs cross on M6 between the straps.
      - first routed top
-     - not yet run, because the top is not routed
+     - passed in ``signoff``: the top routes with no router violation, the
+       band blocks M1 to M5 and the lane inputs cross it on M6; the M6 straps
+       start 1 um clear of the band's top pins (``first_route``)
    * - DR18
      - At the fast corner the macro's 50 ps hold (55 ps derated) plus 8 ps of
        uncertainty exceeds a flop's clock-to-output of about 32 ps on every
@@ -212,7 +216,11 @@ Findings of the plan review
      - The macro clock pins hang on the tree about 40 ps early, and the
        remaining hold buffers are budgeted.
      - fast-corner hold after the clock tree
-     - not yet run, because no clock tree has been built
+     - passed in ``signoff``: each macro clock comes from a clock gate on the
+       register tree, one level deep like the registers that launch its
+       inputs, and hold at FF is met (+5.9 ps on extracted wires). The clock
+       tree stage added about 6,600 hold buffers, most on scan and lane-input
+       paths; about 190 sit on macro inputs
 
 Second review
 -------------
