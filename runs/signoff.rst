@@ -76,7 +76,14 @@ latency, and the slack check passes on the same layout with the new
 constraints. The port-buffer rule conflicts with the power intent at the 328
 switched inputs, which must meet their clamps first, and stays open as a tool
 item, with ``make check-upf`` standing in. A second run with ``--record``
-judges the new constraints and writes ``runs/signoff.csv``.
+judged the new constraints and wrote the band's row of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical   18 of 19 items passed
+   PASS  slack        57 of 57 items passed
+   SIGNOFF OPEN tl_aon (not signed off): 25 passed; open: electrical;
+   not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Setup slack was +27.4 ps at SS and hold +9.9 ps at FF; IR drop, DRC, LVS,
 crossings, equivalence, mutants (28 of 30 and 15 of 20), coverage and the
@@ -85,7 +92,12 @@ gate-level runs passed.
 The top
 -------
 
-The top's run (``--record``) failed or left open:
+The top's run (``--record``) had not finished when this record was written:
+placement, structure, design, grid, crossings, macros, bench, power,
+coverage, IR (0.62% on VDD_SW, 0.77% on VSS, 0.21% on VDD_AON), routing,
+electrical, parasitics, slack (63 of 63 items, every mode and corner) and
+corners had passed, and mutants, gate-level runs, DRC, clocks, constraints
+and the record were still running. Three checks had failed:
 
 .. code-block:: text
 
@@ -110,8 +122,11 @@ The top's run (``--record``) failed or left open:
 The early run on the placed top, in CI, also found no path for the two
 register-clock bounds through the band's clamp and word pins, which the
 timer applies on the routed netlist (``ln0_tx_data[0]`` and
-``u_port0.u_path_copy.data[0]`` against 4 ns). Each of these items stands in
-``signoff/pending`` with its cause.
+``u_port0.u_path_copy.data[0]`` against 4 ns). The timer finds no path from
+the clock object through the band's model, so the bounds now start at the
+band's clock pin, where it finds both; with them the routed top meets setup
+by 10.9 ps and hold by 18.6 ps at SS. The other items stand in
+``signoff/pending`` with their causes.
 
 Own checks
 ----------
