@@ -18,6 +18,8 @@ first_route 1      top        5_grt     -122.8    -27,288     -191.5     25 edge
 first_route 2      top        5_grt     0         0           +10.1      55 edges          3,670  --
 first_route 3      top        5_grt     0         0           +5.8       215 edges         3,945  --
 first_route 4      top        6_eco     0         0           +2.7       35 edges          0      --
+signoff            tl_aon     6_final   0         0           +9.9       --                0      1,954
+signoff            top        6_final   0         0           +5.9       --                0      --
 =================  =========  ========  ========  ==========  =========  ================  =====  ============
 
 Setup timing is at the slow corner and hold at the fast one, from the
