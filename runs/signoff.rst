@@ -96,8 +96,11 @@ The top's run (``--record``) had not finished when this record was written:
 placement, structure, design, grid, crossings, macros, bench, power,
 coverage, IR (0.62% on VDD_SW, 0.77% on VSS, 0.21% on VDD_AON), routing,
 electrical, parasitics, slack (63 of 63 items, every mode and corner) and
-corners had passed, and mutants, gate-level runs, DRC, clocks, constraints
-and the record were still running. Three checks had failed:
+corners had passed, then the gate-level runs, and mutants, clocks,
+constraints and the record were still running. Four checks had failed, DRC
+with the same refusal of the band's GDS cell and 124 M4 markers of the top
+cell (M4.W.3, M4.AUX.3, M4.S.1) between x 22.98 and 23.76 um and y 132 and
+145.5 um, inside the band's outline, whose cause was not found:
 
 .. code-block:: text
 
