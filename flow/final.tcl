@@ -40,6 +40,10 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {^fakeregfile_128x64$} \
   {*}[expr {[llength $block_names] ? [list -blocks $block_names] : {}}] [file join $results 6_final.gds]
 
+# via cells named after the level, since the top's own vias share the band's names with other shapes
+exec klayout -zz -r [file join $::env(FLOW_DIR) gds_prefix.py] -rd gds=[file join $results 6_final.gds] \
+  -rd prefix=$::env(LEVEL)_
+
 # parasitics and timing at each corner
 extract_parasitics -ext_model_file $rules
 write_spef [file join $results 6_final.spef]

@@ -30,7 +30,7 @@ flow_inputs_5_grt = flow/grt.tcl $(BUILD)/$(1)/5_cts.stamp
 flow_inputs_6_route = flow/route.tcl $(BUILD)/$(1)/5_grt.stamp
 flow_inputs_6_eco = flow/eco.tcl $(BUILD)/$(1)/6_route.stamp
 flow_inputs_6_hold = flow/hold.tcl flow/eco.tcl $(BUILD)/$(1)/6_eco.stamp constraints/$(1)_shift.sdc constraints/$(1)_ports.sdc
-flow_inputs_6_final = flow/final.tcl $(BUILD)/$(1)/6_hold.stamp $(FLOW_LAYOUTS_$(1))
+flow_inputs_6_final = flow/final.tcl flow/gds_prefix.py $(BUILD)/$(1)/6_hold.stamp $(FLOW_LAYOUTS_$(1))
 
 flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$(BUILD)/$(1)/1_synth.sdc $(FLOW_ENV_$(1))
