@@ -122,6 +122,8 @@ puts "unused input pins: $unused, endpoints reached only by a bound: $bounded"
 
 # setup at the slow corner and hold at the fast one, on the extracted wires
 read_spef $::env(CHECK_SPEF)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set setup [worst_slack -max -corner SS]
 set hold [worst_slack -min -corner FF]
 puts [format "setup slack SS %.1f ps, hold slack FF %.1f ps" $setup $hold]

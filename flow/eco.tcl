@@ -14,6 +14,15 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set rules [file join $platform rcx_patterns.rules]
 
+# The constraints measure the mean clock arrival as they are read, and without parasitics it comes out 27 ps early
+# at FF in the band, which loosens the early input budgets that count from it. They are read again on extracted
+# wires, as sign-off reads them.
+extract_parasitics -ext_model_file $rules
+write_spef [file join $results $eco_stage.spef]
+read_spef [file join $results $eco_stage.spef]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 # repair of the last setup, hold and limit misses on extracted wires; each round routes its changes and keeps only
 # what gained
 set_routing_layers -signal $signal_layers -clock $clock_layers

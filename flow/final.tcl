@@ -48,6 +48,8 @@ exec klayout -zz -r [file join $::env(FLOW_DIR) gds_prefix.py] -rd gds=[file joi
 extract_parasitics -ext_model_file $rules
 write_spef [file join $results 6_final.spef]
 read_spef [file join $results 6_final.spef]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > [file join $results 6_final_paths.txt]
 report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded >> [file join $results 6_final_paths.txt]
 report_tns > [file join $results 6_final_timing.txt]
