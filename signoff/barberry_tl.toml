@@ -49,8 +49,10 @@ sdc = ["constraints/barberry_tl_pdown.sdc"]
 name = "shift"
 sdc = ["constraints/barberry_tl_shift.sdc"]
 
+# The ports' chain ends reach the band's sw_scan_out_tl pins, which the RTL ties low, and the band passes them only
+# to its clamped scan output, so they are held low for the functional comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_aon/sw_scan_out_tl*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
