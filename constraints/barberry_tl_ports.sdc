@@ -75,9 +75,11 @@ set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_cfg]
 # below bound these paths by a register clock period. The clamp enables switch only while the port is stopped and its
 # lane outputs already sit at the clamp values, so the lane pins see no change. The copy and status words are set one
 # register clock cycle before their request rises, and the port reads them only after the synchronized request.
-# The bounds start at the band's clock pin, the only start of the register clock in the top, since the timer finds
-# no path from the clock object through the band's model.
+# The bounds start at the band's clock pin, where the band's model starts these paths, since the timer finds no path
+# from the clock object through the model, and at the clock as well, where the paths start once the band's netlist
+# stands in for its model (flat timing).
+set band_clock [list [get_pins u_aon/clk_cfg] [get_clocks clk_cfg]]
 set clamp_pins [get_pins {u_aon/ln*_tx_* u_aon/ln*_cr_* u_aon/scan_out_tl*}]
-set_max_delay 4000 -ignore_clock_latency -from [get_pins u_aon/clk_cfg] -through $clamp_pins
+set_max_delay 4000 -ignore_clock_latency -from $band_clock -through $clamp_pins
 set word_pins [get_pins {u_aon/cp*_index* u_aon/cp*_data* u_aon/st*_index*}]
-set_max_delay 4000 -ignore_clock_latency -from [get_pins u_aon/clk_cfg] -through $word_pins
+set_max_delay 4000 -ignore_clock_latency -from $band_clock -through $word_pins
