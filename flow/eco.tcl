@@ -16,10 +16,8 @@ set rules [file join $platform rcx_patterns.rules]
 
 # The constraints measure the mean clock arrival as they are read, and without parasitics it comes out 27 ps early
 # at FF in the band, which loosens the early input budgets that count from it. They are read again on extracted
-# wires, as sign-off reads them.
-extract_parasitics -ext_model_file $rules
-write_spef [file join $results $eco_stage.spef]
-read_spef [file join $results $eco_stage.spef]
+# wires, as sign-off reads them; the router's last violations, cleared below, only warn here.
+extract_parasitics -for_timing -ext_model_file $rules
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

@@ -30,6 +30,22 @@ if {[info exists aon_power_net]} {
   source [file join $::env(FLOW_DIR) strip_buffers.tcl]
 }
 
+# Setup repair removes buffers that cost delay, a port's among them, and every port needs its own buffer: the nets
+# between the ports and their buffers are kept from repair.
+set kept_port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set load [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$load getMaster] getName]]} {
+    set_dont_touch [sta::db_to_sta_net $net]
+    incr kept_port_nets
+  }
+}
+puts "place: $kept_port_nets port nets kept from repair"
+
 # first placement, for the chains' order
 global_placement -timing_driven -density $place_density
 
