@@ -257,7 +257,10 @@ views:
    * - netlist, SPEF
      - the routed block, for flat timing across the hierarchy
    * - GDS
-     - merged into the top's GDS
+     - merged into the top's GDS; its via cells carry the band's name
+       (``tl_aon_VIA_*``), since the top's grid has via cells of the same
+       generated names with other shapes, and a merge by name would change
+       the band
    * - UPF
      - the domain ``PD_AON`` and its clamps, written in the top's power
        intent (section Power intent)

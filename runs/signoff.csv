@@ -1,16 +1,16 @@
 name,figure,value
 tl_aon,bench_packet_cycles,65
 tl_aon,bench_rx_latency_cycles,10
-tl_aon,cell_area_um2,1932.83
+tl_aon,cell_area_um2,1927.3
 tl_aon,core_area_um2,2998.23
 tl_aon,die_area_um2,3176.57
 tl_aon,excepted_endpoints,15274
 tl_aon,exceptions,17
-tl_aon,hold_slack_ns,0.01046
+tl_aon,hold_slack_ns,0.003663
 tl_aon,max_delays_ns,6.9407
 tl_aon,period_ns,4
-tl_aon,power_mw,0.558295
-tl_aon,setup_slack_ns,0.02591
+tl_aon,power_mw,0.550359
+tl_aon,setup_slack_ns,0.028204
 tl_aon,synth_cells,7502
 tl_aon,timed_endpoints,20941
-tl_aon,wire_length_um,70010
+tl_aon,wire_length_um,72088.7
