@@ -20,6 +20,8 @@ first_route 3      top        5_grt     0         0           +5.8       215 edg
 first_route 4      top        6_eco     0         0           +2.7       35 edges          0      --
 signoff            tl_aon     6_final   0         0           +9.9       --                0      1,954
 signoff            top        6_final   0         0           +5.9       --                0      --
+second_signoff     tl_aon     6_final   0         0           +3.7       --                0      1,927
+second_signoff     top        6_final   0         0           +1.7       --                0      14,556
 =================  =========  ========  ========  ==========  =========  ================  =====  ============
 
 Setup timing is at the slow corner and hold at the fast one, from the

@@ -1,4 +1,19 @@
 name,figure,value
+barberry_tl,bench_packet_cycles,65
+barberry_tl,bench_rx_latency_cycles,10
+barberry_tl,cell_area_um2,14556.1
+barberry_tl,core_area_um2,34724.2
+barberry_tl,die_area_um2,36072.1
+barberry_tl,excepted_endpoints,76304
+barberry_tl,exceptions,22
+barberry_tl,hold_slack_ns,0.001656
+barberry_tl,max_delays_ns,6.7407
+barberry_tl,period_ns,0.7407
+barberry_tl,power_mw,129.987
+barberry_tl,setup_slack_ns,0.024925
+barberry_tl,synth_cells,80977
+barberry_tl,timed_endpoints,129521
+barberry_tl,wire_length_um,618369
 tl_aon,bench_packet_cycles,65
 tl_aon,bench_rx_latency_cycles,10
 tl_aon,cell_area_um2,1927.3
