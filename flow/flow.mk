@@ -68,8 +68,10 @@ route-$(1): $(BUILD)/$(1)/6_route.odb
 eco-$(1): $(BUILD)/$(1)/6_eco.odb
 hold-$(1): $(BUILD)/$(1)/6_hold.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
-$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
-$(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb
+# the empty recipes make make read these files' dates again once their stage has run, so that the band's views
+# and the top's stages behind them follow in the same run
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb ;
+$(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb ;
 
 picture-$(1): $(BUILD)/$(1)/4_place.png $(BUILD)/$(1)/6_final.png
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb
