@@ -22,10 +22,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # repair of the last setup, hold and limit misses on extracted wires; each round routes its changes and keeps only
-# what gained
+# what gained. Hold keeps 8 ps, since sign-off read hold 1 to 3 ps below this extraction on both levels, and flat
+# timing reads the band's paths a few ps worse than the band alone.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 2 -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 8 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 if {[info exists aon_power_net]} {
   connect_strip_supply
