@@ -15,6 +15,7 @@ TEST ?= workload
 SEED ?= 1
 
 $(TB_VERILATOR): $(TB_RTL) $(TB_MODELS) $(TB_FILES) tb/tb_runs.svh tb/tb.mk
+	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(TB_VFLAGS) \
 	  --top-module $(TB_TOP) -Itb --Mdir $(TB_BUILD)/verilator $(TB_MODELS) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (tail -n 40 $(TB_BUILD)/verilator.log; false)
