@@ -22,6 +22,8 @@ signoff            tl_aon     6_final   0         0           +9.9       --     
 signoff            top        6_final   0         0           +5.9       --                0      --
 second_signoff     tl_aon     6_final   0         0           +3.7       --                0      1,927
 second_signoff     top        6_final   0         0           +1.7       --                0      14,556
+third_signoff      tl_aon     6_final   0         0           +5.7       --                0      1,941
+third_signoff      top        6_final   0         0           +9.5       --                0      14,666
 =================  =========  ========  ========  ==========  =========  ================  =====  ============
 
 Setup timing is at the slow corner and hold at the fast one, from the

@@ -1,31 +1,31 @@
 name,figure,value
 barberry_tl,bench_packet_cycles,65
 barberry_tl,bench_rx_latency_cycles,10
-barberry_tl,cell_area_um2,14556.1
+barberry_tl,cell_area_um2,14665.6
 barberry_tl,core_area_um2,34724.2
 barberry_tl,die_area_um2,36072.1
 barberry_tl,excepted_endpoints,76304
 barberry_tl,exceptions,22
-barberry_tl,hold_slack_ns,0.001656
+barberry_tl,hold_slack_ns,0.009495
 barberry_tl,max_delays_ns,6.7407
 barberry_tl,period_ns,0.7407
-barberry_tl,power_mw,129.987
-barberry_tl,setup_slack_ns,0.024925
+barberry_tl,power_mw,129.573
+barberry_tl,setup_slack_ns,0.03389
 barberry_tl,synth_cells,80977
 barberry_tl,timed_endpoints,129521
-barberry_tl,wire_length_um,618369
+barberry_tl,wire_length_um,617784
 tl_aon,bench_packet_cycles,65
 tl_aon,bench_rx_latency_cycles,10
-tl_aon,cell_area_um2,1927.3
+tl_aon,cell_area_um2,1941.22
 tl_aon,core_area_um2,2998.23
 tl_aon,die_area_um2,3176.57
 tl_aon,excepted_endpoints,15274
 tl_aon,exceptions,17
-tl_aon,hold_slack_ns,0.003663
+tl_aon,hold_slack_ns,0.005696
 tl_aon,max_delays_ns,6.9407
 tl_aon,period_ns,4
-tl_aon,power_mw,0.550359
-tl_aon,setup_slack_ns,0.028204
+tl_aon,power_mw,0.550412
+tl_aon,setup_slack_ns,0.028201
 tl_aon,synth_cells,7502
 tl_aon,timed_endpoints,20941
-tl_aon,wire_length_um,72088.7
+tl_aon,wire_length_um,72396.3
