@@ -1,6 +1,6 @@
 # make signoff: both levels rebuilt to GDS from the checkout, the sign-off command on each level, band first, and the
 # project's own checks of what it does not measure. Every step runs, each failure is counted, and any failure fails
-# the run. It runs outside CI: a whole sign-off of the top takes about an hour.
+# the run. It runs outside CI: a whole sign-off of the top takes about two hours.
 
 SIGNOFF_LEVELS := tl_aon barberry_tl
 SIGNOFF_OWN := check-route check-floorplan checks flat-timing port-skew check-extra-bad equiv gate-scan gate-reset \
