@@ -216,6 +216,38 @@ module barberry_tl_tb;
     tl_release_cycle = cycle;
   end
 
+  // clk_cfg edges from a power-up request to the fall of pwr_sw_ack: index 0 from the release of
+  // rst_cfg_n with pwr_sw_req and pwr_sw_good already high, index 1 from pwr_sw_good rising while
+  // the band runs. Both pass the same synchronizers and sequence, so the first is longer by the two
+  // edges of the band's reset synchronizer alone.
+  int cfg_edge = 0;
+  int up_from = -1;
+  int up_kind = 0;
+  int up_latency [2] = '{-1, -1};
+  logic last_rst_cfg_n = 1'b0;
+  logic last_asked = 1'b0;
+  logic last_ack = 1'b0;
+
+  always @(posedge clk_cfg) begin
+    cfg_edge++;
+    if (rst_cfg_n !== 1'b1 || pwr_sw_req !== 1'b1 || pwr_sw_good !== 1'b1) begin
+      up_from = -1;
+    end else if (!last_rst_cfg_n) begin
+      up_from = cfg_edge;
+      up_kind = 0;
+    end else if (!last_asked) begin
+      up_from = cfg_edge;
+      up_kind = 1;
+    end
+    if (last_ack === 1'b1 && pwr_sw_ack === 1'b0 && up_from >= 0) begin
+      up_latency[up_kind] = cfg_edge - up_from;
+      up_from = -1;
+    end
+    last_rst_cfg_n = rst_cfg_n === 1'b1;
+    last_asked = pwr_sw_req === 1'b1 && pwr_sw_good === 1'b1;
+    last_ack = pwr_sw_ack;
+  end
+
   // steps shared by the runs
 
   task automatic tl_cycles(input int count);
@@ -542,7 +574,22 @@ module barberry_tl_tb;
     end
     cfg_cycles(off_cycles);
     u_power.power_up(cycles);
+    check_up_latency();
     settle_all();
+  endtask
+
+  // rst_cfg_n is released through reset_sync two edges after the pin rises, so the power-up that
+  // follows the release takes exactly two edges more than one asked for while the band runs
+  task automatic check_up_latency();
+    cfg_cycles(2);
+    checks++;
+    if (up_latency[0] < 0 || up_latency[1] < 0) begin
+      fail($sformatf("power-up latency not measured: %0d edges after rst_cfg_n, %0d after pwr_sw_good",
+                     up_latency[0], up_latency[1]));
+    end else if (up_latency[0] != up_latency[1] + 2) begin
+      fail($sformatf("pwr_sw_ack fell %0d clk_cfg edges after rst_cfg_n rose and %0d after pwr_sw_good rose; the band's reset must add exactly two",
+                     up_latency[0], up_latency[1]));
+    end
   endtask
 
   task automatic check_power_on();

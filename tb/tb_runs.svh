@@ -358,6 +358,7 @@
       int cycles;
       u_power.power_up(cycles);
     end
+    check_up_latency();
     settle_all();
     for (int p = 0; p < PORTS; p++) begin
       partner[p].cut_allowed = 0;
@@ -453,6 +454,110 @@
     tl_cycles(1500);
     drain(10000);
     check_all_counters();
+
+    // a reset that cuts the acknowledge of a clear short; the port acknowledges a clear one cycle
+    // after the freed slots raise its ready
+    clear_then_reset(5, 1);
+    check_all_counters();
+  endtask
+
+  // Port 0 performs a clear and rst_tl_n falls just after the acknowledge, so that the band's
+  // synchronizer takes the acknowledge at one edge only. Queued packets of a path without credit fill
+  // the transmit buffer, so ad0_tx_ready rises as the port frees their slots in the clear, a fixed few
+  // cycles before it acknowledges. While the reset is still held, an idle copy engine has taken the
+  // acknowledge of its send and not abandoned it, since an abandoned send keeps its entry dirty. The
+  // clear is then complete and holds no later write to the entry, which must be acknowledged within
+  // the bound of a plain write.
+  task automatic clear_then_reset(input int path, input int ack_delay);
+    int hop;
+    int waited;
+    logic [31:0] copy;
+    logic [31:0] unused;
+    logic [31:0] entry;
+    bit ok;
+    hop = out_hop(0, path, 4);
+    no_credit_hop[0][hop] = 1;
+    open_path(0, path, hop, 0, 1, 0);
+    settle(0);
+    for (int k = 0; k < TX_SLOTS; k++) begin
+      tl_packet packet;
+      packet = new(0, path, 0, 4'(k), 4);
+      adapter[0].queue.push_back(packet);
+    end
+    waited = 0;
+    do begin
+      tl_cycles(8);
+      waited += 8;
+    end while ((adapter[0].queue.size() > 0 || ad_tx_ready[0]) && waited < 2000);
+    checks++;
+    if (ad_tx_ready[0]) begin
+      fail($sformatf("port 0: ingress open with %0d packets of a path without credit queued", TX_SLOTS));
+    end
+    fork
+      close_path(0, path);
+      begin
+        int cycles;
+        cycles = 0;
+        do begin
+          @(negedge clk_tl);
+          cycles++;
+        end while (!ad_tx_ready[0] && cycles < 2000);
+        checks++;
+        if (!ad_tx_ready[0]) begin
+          fail($sformatf("port 0: ingress stays closed after the clear of path %0d freed its %0d slots", path, TX_SLOTS));
+        end
+        if (verbose) begin
+          note($sformatf("port 0: ready rises with the clear at %0t", $realtime));
+        end
+        repeat (ack_delay) @(posedge clk_tl);
+        @(posedge clk_cfg);
+        #(period_ns / 8.0);
+        for (int p = 0; p < PORTS; p++) begin
+          partner[p].cut_allowed = 1;
+        end
+        rst_tl_n = 0;
+        adapter_hold = 1;
+        @(posedge clk_tl);
+        for (int p = 0; p < PORTS; p++) begin
+          model.port_reset(p);
+        end
+      end
+    join
+    cfg_cycles(4);
+    reg_read(REG_COPY, copy);
+    entry = 32'(pack_entry(1, out_hop(0, path, 5), path, 0, 1, 0));
+    model.unsettled[0][path] = 1;
+    if (!copy[0]) begin
+      u_cfg.start(1, table_address(0, path), entry);
+      waited = 0;
+      do begin
+        @(negedge clk_cfg);
+        waited++;
+      end while (!cfg_ack && waited < 6);
+      checks++;
+      if (!cfg_ack) begin
+        fail($sformatf("port 0 path %0d: a write waits on a clear whose send the port acknowledged before rst_tl_n", path));
+      end
+    end else begin
+      checks++;
+      fail($sformatf("port 0 path %0d: the band took no acknowledge of the clear before rst_tl_n, so the check did not run (copy register 0x%08h)", path, copy));
+    end
+    @(negedge clk_tl);
+    adapter_hold <= 0;
+    @(negedge clk_tl);
+    rst_tl_n <= 1;
+    tl_cycles(2);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 0;
+    end
+    if (!copy[0]) begin
+      u_cfg.complete(unused, ok);
+    end else begin
+      u_cfg.write_register(table_address(0, path), entry);
+    end
+    model.write_entry(0, path, entry);
+    settle_all();
+    check_table();
   endtask
 
   task automatic run_errors();
@@ -831,6 +936,8 @@
 
   task automatic run_registers();
     logic [15:0] others [8] = '{16'h000C, 16'h0010, 16'h0FFC, 16'h1400, 16'h17FC, 16'h2400, 16'h3000, 16'hFFFC};
+    real ratios [3] = '{3.1, 2.5, 2.1};
+    real lane_period = period_ns;
     check_power_on();
     reg_expect(REG_COPY, 32'h0000_00F0, "copy status with the ports filled");
 
@@ -897,6 +1004,17 @@
     drain(10000);
     check_all_counters();
     check_table();
+
+    // the same status words with 3.1, 2.5 and 2.1 lane periods per register period; clk_cfg is
+    // asynchronous to clk_tl and may be up to 8 lane periods long, so at any ratio and phase a
+    // status read returns the word of its own index
+    foreach (ratios[i]) begin
+      period_ns = cfg_period_ns / ratios[i];
+      tl_cycles(64);
+      check_all_counters();
+    end
+    period_ns = lane_period;
+    tl_cycles(64);
   endtask
 
 
