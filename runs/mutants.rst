@@ -8,8 +8,9 @@ drawn from control logic, and with no mutant on every run must pass. The check
 was run with ``signoff run signoff/barberry_tl.toml --only mutants`` on the
 top level and with ``signoff/tl_aon.toml`` on the band. The top was checked at
 testbench commits a1cbbba and c206440 with eleven runs, and at 2619586,
-41cf014 and e32066b with twelve, the last three on the RTL of commit b4849f7.
-The band was checked at a1cbbba, c206440, 29370b6 and e32066b. The draw follows the text of each
+41cf014, e32066b and a907599 with twelve, the last four on the RTL of commit
+b4849f7. The band was checked at a1cbbba, c206440, 29370b6, e32066b and
+a907599. The draw follows the text of each
 expression. Commit b4849f7 changed the receive delivery's output register, so
 one mutant drawn there before left the top's draw, and the others were drawn
 again.
@@ -74,7 +75,7 @@ Results
      - 10 of 20
      - no
      - 10 and 10
-   * - ``barberry_tl``, 2619586, 41cf014 and e32066b
+   * - ``barberry_tl``, 2619586, 41cf014, e32066b and a907599
      - 27 of 30
      - 19 of 20
      - yes
@@ -99,9 +100,14 @@ Results
      - 15 of 20
      - yes
      - 2 and 5
+   * - ``tl_aon``, a907599
+     - 28 of 30
+     - 18 of 20
+     - yes
+     - 2 and 2
 
 With no mutant on, the twelve runs took 20.8 s together in the top's sign-off
-build at e32066b, against a limit of 40 s. The longest are ``paths`` at
+build at e32066b, and 20.5 s at a907599, against a limit of 40 s. The longest are ``paths`` at
 3.3 s, ``registers`` at 2.9 s and ``power`` at 2.7 s. At a1cbbba the eleven
 runs had taken 23.2 s.
 
@@ -124,6 +130,73 @@ band's reset synchronizer. At e32066b the ``reset_tl`` run starts a status
 read of each port while ``rst_tl_n`` is low, which the band must drop after
 16 cycles and raise again until the port answers after its reset. This
 catches the status read's wait counter.
+
+At a907599 three checks were added for the band's control survivors:
+
+- Power-up latency. A power-up that follows the release of ``rst_cfg_n``
+  (with ``pwr_sw_req`` and ``pwr_sw_good`` already high) must take exactly
+  two ``clk_cfg`` edges more to the fall of ``pwr_sw_ack`` than one asked for
+  while the band runs (25 against 23 edges), since both pass the same
+  synchronizers and only the first passes the band's reset synchronizer. This
+  catches the first stage of that synchronizer stuck at 1, which releases the
+  band one edge early. The ``power`` and ``reset_cfg`` runs check it.
+- A reset that cuts a clear's acknowledge. In the ``config_race`` run, seven
+  queued packets of a path without credit fill port 0's transmit buffer, the
+  path is cleared, and ``rst_tl_n`` falls just after the first ``clk_cfg``
+  edge that sees the port's acknowledge. If the copy register then shows the
+  engine idle, the send was answered and not abandoned, so a rewrite of the
+  entry must be acknowledged within six ``clk_cfg`` cycles. This catches the
+  copy engine's acknowledge term, which releases the clear only in its send
+  state. If the band takes no acknowledge before the reset, the check fails
+  as not run.
+- Status reads at other clock ratios. The ``registers`` run reads every
+  port's status counters again with 3.1, 2.5 and 2.1 lane periods per
+  register period. The mutant that inverts the status request's next state
+  makes the request toggle while the read is idle. At the nominal ratio the
+  toggling stays in step with the reads, and at the slower ratios a read
+  returns the previous index's word.
+
+The four that survive were each traced through the RTL, and none changes a
+pin or a register read under any stimulus that the specification allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Cause
+   * - ``tl_power_ctrl.sv:78``, ``pwr_sw_ack`` stuck at 1 at the end of
+       POWERUP
+     - POWERUP is entered only from OFF, with the acknowledge high, so it is
+       high in every reachable POWERUP cycle. The proof starts from all-zero
+       registers without a reset, where the other state is reachable.
+   * - ``tl_power_ctrl.sv:98``, the stop flag's hold term stuck at 0
+     - The stop falls one ``clk_cfg`` cycle early, on the edge at which
+       ``sw_rst_n`` is asserted, while the ports are isolated and reset
+       asynchronously. The stop shows in no register and no pin.
+   * - ``tl_status_read.sv:72``, the start match of the index reload stuck
+       at 1 (control)
+     - The address is held while the request is high, so the index only ever
+       reloads the current request's index. It changes only while the
+       request is low, and the port samples it only while it is high.
+   * - ``tl_copy_engine.sv:206``, the fill start term stuck at 1 (control)
+     - A difference needs the fill request seen high without a fill start,
+       which needs it to rise during isolation, where the clamp holds it at 0.
+       After an answer the extra branch rewrites values that are already 1.
+
+Changing the lane clock's period in the middle of a run is new to these runs.
+The specification allows every ratio used, but does not say that the ratio
+may change during operation. Weaknesses of the runs that remain:
+
+- Every table write waits up to 4,000 cycles, so a write wrongly held by a
+  pending clear is caught only if it hangs. The reference model has a
+  pending-clear flag that the runs do not maintain, which would allow the
+  four-cycle bound of a write that no clear holds.
+- The POWERUP timing (16 cycles to the release of isolation and 4 more to the
+  release of reset) and the 256-cycle time-out of STOPPING for a port whose
+  clock has stopped are not checked.
+- Most synchronizer and reset timing is checked only as an eventual outcome,
+  not at the cycle counts of the specification.
 
 Top level
 ~~~~~~~~~
