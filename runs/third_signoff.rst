@@ -55,15 +55,17 @@ inputs, with sign-off 1.6d:
 Each of these inputs must meet its clamp first, so the item stays in
 ``signoff/pending`` as a tool item and keeps both levels OPEN.
 
-More DRC windows in the band
-----------------------------
+More DRC windows
+----------------
 
-The deck runs on 36 of the band's 45 windows of 10 um in each run. Two more
-draws (``--only drc --seed 2`` and ``--seed 3``) ran it on 36 windows each,
-with no marker outside the stock rules. The command does not list which
-windows a draw takes, so the three draws together are likely, but not shown,
-to cover all 45. The top's DRC ran on its default draw of 77 of 384 windows
-only.
+The deck runs on a draw of 10 um windows in each run, 36 of the band's 45
+and 77 of the top's 384. More draws were run with ``--only drc --seed N``:
+seeds 2 and 3 on the band, and seeds 2 to 5 on the top, each with no marker
+outside the stock rules. The command does not list which windows a draw
+takes. The band's three draws are likely, but not shown, to cover all 45
+windows. The top's five draws took 385 windows in all, some of them more than
+once, and with independent draws about a third of its 384 windows are expected
+never to have been drawn, so the top's DRC is still sampled.
 
 Route check against sign-off
 ----------------------------
