@@ -69,3 +69,9 @@ max = 65.0
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 66% utilization of the frozen synthesized area, 1.6:1, long side east-west
+# (about 240 x 150 um; the die read at freeze was 238.572 x 151.2 um, 36,072 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 36100.0
