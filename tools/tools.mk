@@ -6,8 +6,10 @@ THREADS := 4
 # synthesis: $(SYNTH) -top MODULE -sdc FILE -out DIR [-blackbox MODULE] SOURCES
 SYNTH := gatesyn tools/synth.tcl -threads $(THREADS)
 
-# place and route, OpenROAD's command line and Tcl: $(PNR) SCRIPT
-PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+# place and route, OpenROAD's command line and Tcl: $(PNR) SCRIPT; flow/load.tcl sources PNR_STEPS, the flow's steps
+# that use the tool's own commands
+PNR_STEPS := tools/pnr_steps.tcl
+PNR := PNR_STEPS=$(PNR_STEPS) laypnr -threads $(THREADS) -no_init -no_splash -exit
 
 # four-state simulation: $(SIM) -f FILES --top TOP
 SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
