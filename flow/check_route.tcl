@@ -56,7 +56,7 @@ foreach net [$block getNets] {
     incr routed
   }
 }
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 if {$wiring_faults > 0} {
   fault "$wiring_faults wiring faults (opens, dead ends, rings)"
 }

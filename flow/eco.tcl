@@ -26,8 +26,7 @@ set_propagated_clock [all_clocks]
 # timing reads the band's paths a few ps worse than the band alone.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 8 -extract_args [list -ext_model_file $rules] \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_on_extracted_wires $rules 8 $bottom_layer $top_layer
 if {[info exists aon_power_net]} {
   connect_strip_supply
   check_strip

@@ -20,7 +20,7 @@ if {[info exists aon_power_net]} {
   connect_strip_supply
 }
 check_placement -verbose
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults > 0} {
   error "final: $faults wiring faults"
 }
@@ -37,8 +37,8 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
   lappend cell_layouts [file join $::env(BLOCK_VIEWS) 6_final.gds]
   lappend block_names tl_aon
 }
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {^fakeregfile_128x64$} \
-  {*}[expr {[llength $block_names] ? [list -blocks $block_names] : {}}] [file join $results 6_final.gds]
+write_layout_gds $platform/KLayout/asap7.lyt $cell_layouts {^fakeregfile_128x64$} $block_names \
+  [file join $results 6_final.gds]
 
 # via cells named after the level, since the top's own vias share the band's names with other shapes
 exec klayout -zz -r [file join $::env(FLOW_DIR) gds_prefix.py] -rd gds=[file join $results 6_final.gds] \

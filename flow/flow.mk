@@ -19,7 +19,7 @@ FLOW_ENV_barberry_tl := BLOCK_VIEWS=$(BUILD)/tl_aon
 FLOW_LAYOUTS_barberry_tl := $(BUILD)/tl_aon/6_final.gds
 
 # the outline of both levels, fixed at RTL freeze, is in outline.tcl
-FLOW_COMMON := flow/flow.mk flow/load.tcl flow/strip.tcl flow/outline.tcl
+FLOW_COMMON := flow/flow.mk flow/load.tcl flow/strip.tcl flow/outline.tcl $(PNR_STEPS)
 flow_inputs_2_floorplan = flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.sdc \
   $(filter %.lef,$(FLOW_VIEWS_$(1)))
 flow_inputs_3_pdn = flow/pdn.tcl flow/bumps.tcl $(BUILD)/$(1)/2_floorplan.stamp

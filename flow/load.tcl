@@ -40,6 +40,7 @@ foreach view_corner $corners {
 }
 
 source [file join $::env(FLOW_DIR) strip.tcl]
+source $::env(PNR_STEPS)
 
 # a register file's port and direction, from its instance name
 proc macro_owner {name} {

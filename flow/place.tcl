@@ -71,7 +71,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_tns > [file join $results 4_place_timing.txt]
 report_wns >> [file join $results 4_place_timing.txt]
 report_design_area >> [file join $results 4_place_timing.txt]
-report_failing_paths -bits -format tsv -file [file join $results 4_place_failing.tsv]
+report_failing_registers [file join $results 4_place_failing.tsv]
 
 # cell area for the top's utilization
 set cell_area 0.0

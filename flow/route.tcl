@@ -14,7 +14,7 @@ global_route -guide_file [file join $results 6_route.guide]
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc [file join $results 6_route_drc.rpt] -verbose 1
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "route: $opens wiring faults"
 
 save_stage 6_route
