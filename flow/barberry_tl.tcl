@@ -8,7 +8,7 @@ set tap_distance 25
 # macro rows: three mirrored pairs per port, pins facing a shared channel;
 # ports 0 and 1 along the north edge, 2 and 3 along the south edge, TX buffers west of RX buffers
 set macro_channel 11.016
-set macro_row_start [expr {$block_urx + 4.32}]
+set macro_row_start [expr {$split_x + 4.05}]
 set macro_east_margin 12.0
 set macro_pair_gap [expr {($core_urx - $macro_east_margin - $macro_row_start - 6 * (2 * 8.36 + $macro_channel)) / 5}]
 set macro_halo 1.08
@@ -24,10 +24,10 @@ for {set port 0} {$port < 4} {incr port} {
   lappend pin_plan [list left M6 $lane ln${port}_rx_* ln${port}_cg_*]
   lappend pin_plan [list left M4 $lane ln${port}_tx_* ln${port}_cr_*]
   set side [port_span $port]
+  lappend pin_plan [list right M6 $side ad${port}_tx_ready ad${port}_tx_path_ready* ad${port}_rx_valid \
+    ad${port}_rx_data* ad${port}_rx_last ad${port}_rx_bytes* ad${port}_rx_adapter* ad${port}_rx_hopid* ad${port}_rx_pdf*]
   lappend pin_plan [list right M4 $side ad${port}_tx_valid ad${port}_tx_data* ad${port}_tx_last \
-    ad${port}_tx_bytes* ad${port}_tx_path* ad${port}_tx_pdf* ad${port}_rx_ready]
-  lappend pin_plan [list right M6 $side ad${port}_tx_ready ad${port}_rx_valid ad${port}_rx_data* \
-    ad${port}_rx_last ad${port}_rx_bytes* ad${port}_rx_adapter* ad${port}_rx_hopid* ad${port}_rx_pdf*]
+    ad${port}_tx_bytes* ad${port}_tx_path* ad${port}_tx_pdf* ad${port}_rx_ready ad${port}_rx_path_ready*]
 }
 # the lane clock enters mid-east; its reset enters beside the band's switched reset, since one gate joins the two
 set middle [expr {($core_lly + $core_ury) / 2}]

@@ -23,7 +23,7 @@ FLOW_COMMON := flow/flow.mk flow/load.tcl flow/strip.tcl flow/outline.tcl $(PNR_
 flow_inputs_2_floorplan = flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.sdc \
   $(filter %.lef,$(FLOW_VIEWS_$(1)))
 flow_inputs_3_pdn = flow/pdn.tcl flow/bumps.tcl $(BUILD)/$(1)/2_floorplan.stamp
-flow_inputs_4_place = flow/place.tcl flow/scan_stitch.tcl flow/strip_buffers.tcl $(BUILD)/$(1)/3_pdn.stamp \
+flow_inputs_4_place = flow/place.tcl flow/scan_stitch.tcl flow/strip_buffers.tcl flow/strip_clamps.tcl $(BUILD)/$(1)/3_pdn.stamp \
   $(FLOW_VIEWS_$(1))
 flow_inputs_5_cts = flow/cts.tcl $(BUILD)/$(1)/4_place.stamp $(FLOW_VIEWS_$(1))
 flow_inputs_5_grt = flow/grt.tcl $(BUILD)/$(1)/5_cts.stamp

@@ -2,21 +2,21 @@
 set site_width 0.054
 set row_height 0.27
 
-# Outline, fixed at RTL freeze from the frozen synthesized area, as the specification derives it: the cells of both
-# levels with their flops grown into scan twins and 10% for repair, the clock tree and hold, plus the register
-# files, at 66% utilization of the core, 1.6:1 long side east-west, in whole multiples of eight rows so that the
-# north macros' pins stay on M4 tracks
+# Outline: the specification's die of 240.192 x 150.12 um, 1.6:1 long side east-west, under its area goal. The core
+# keeps the 544 rows fixed at RTL freeze, a whole multiple of eight rows so that the north macros' pins stay on M4
+# tracks, and takes the die's width less 1.08 um a side; the north margin is 1.08 um and the south 2.16 um.
 set core_rows 544
-set core_sites 4378
+set core_sites 4408
 set core_margin_x 1.08
-set core_margin_y 2.16
+set core_margin_south 2.16
+set core_margin_north 1.08
 
 set core_llx $core_margin_x
-set core_lly $core_margin_y
+set core_lly $core_margin_south
 set core_urx [expr {$core_llx + $core_sites * $site_width}]
 set core_ury [expr {$core_lly + $core_rows * $row_height}]
 set die_urx [expr {$core_urx + $core_margin_x}]
-set die_ury [expr {$core_ury + $core_margin_y}]
+set die_ury [expr {$core_ury + $core_margin_north}]
 
 # always-on strip along the west edge, and over the band at the north edge
 set strip_sites 50
@@ -36,8 +36,13 @@ set block_width [expr {$band_steps * $band_grid}]
 set block_urx [expr {$block_llx + $block_width}]
 set block_ury [expr {$block_lly + $block_height}]
 
-# domain split, halfway across the halo east of the band
-set split_x [expr {$block_urx + $band_halo / 2}]
+# always-on strip along the band's east edge, for the clamps of the signals into the band
+set east_strip_sites 30
+set east_strip_llx [expr {$block_urx + $band_halo}]
+set east_strip_urx [expr {$east_strip_llx + $east_strip_sites * $site_width}]
+
+# domain split, halfway across a halo east of that strip
+set split_x [expr {$east_strip_urx + $band_halo / 2}]
 
 # each port owns a quarter of the west and east edges, port 0 northmost
 set quarter [expr {($core_ury - $core_lly) / 4}]

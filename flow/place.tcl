@@ -6,28 +6,9 @@ set block [ord::get_db_block]
 # on VDD_AON and untouched
 buffer_ports
 
-# switched inputs of the band meet their clamps first: an always-on buffer ahead of a clamp would take a floating
-# input while VDD_SW is off
-if {[info exists unbuffered_ports]} {
-  set port_buffers {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![string match $unbuffered_ports [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend port_buffers [[$iterm getInst] getName]
-      }
-    }
-    set_dont_touch [sta::db_to_sta_net [$bterm getNet]]
-  }
-  if {[llength $port_buffers] > 0} {
-    remove_buffers {*}$port_buffers
-  }
-  puts "place: [llength $port_buffers] port buffers removed ahead of the clamps"
-}
 if {[info exists aon_power_net]} {
   source [file join $::env(FLOW_DIR) strip_buffers.tcl]
+  source [file join $::env(FLOW_DIR) strip_clamps.tcl]
 }
 
 # Setup repair removes buffers that cost delay, a port's among them, and every port needs its own buffer: the nets

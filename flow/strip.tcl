@@ -1,9 +1,9 @@
-# The always-on strip west of the split holds the band's port buffers (group AON, kept from repair) and its taps and
-# endcaps, and nothing else. Repair and the clock tree can leave other cells there (tie cells for the band's tied
+# The always-on region west of the split holds the port buffers, the clamps and the isolation buffers (group AON, kept
+# from repair) and its taps and endcaps, and nothing else. Repair and the clock tree can leave other cells there (tie cells for the band's tied
 # inputs, fixed where they were made, or buffers that repair put into the group of their driver): they leave the
 # group and move to the switched side at the same height, where they are legalized.
 proc clear_strip {} {
-  global split_x block_urx macro_halo
+  global split_x
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set aon_group [$block findGroup AON]
@@ -30,7 +30,7 @@ proc clear_strip {} {
         [$inst getRegion] removeInst $inst
       }
       $inst setPlacementStatus PLACED
-      $inst setLocation [expr {round(($block_urx + $macro_halo + 1.0) * $dbu)}] $y
+      $inst setLocation [expr {round(($split_x + 1.0) * $dbu)}] $y
       incr moved
     }
   }

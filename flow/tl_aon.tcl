@@ -18,19 +18,16 @@ proc clip_span {span} {
 }
 set pin_plan {}
 for {set port 0} {$port < 4} {incr port} {
-  set lane [shift_span [lane_span $port] $block_lly]
-  lappend pin_plan [list left M4 $lane ln${port}_tx_* ln${port}_cr_*]
   set side [clip_span [shift_span [port_span $port] $block_lly]]
-  lappend pin_plan [list right M4 $side sw${port}_* cp${port}_* fill${port}_* st${port}_* pw${port}_*]
+  lappend pin_plan [list right M4 $side cp${port}_* fill${port}_* st${port}_* pw${port}_*]
 }
-set middle [expr {$block_height / 2}]
-lappend pin_plan [list right M4 [list [expr {$middle - 0.3}] [expr {$middle + 0.3}]] sw_rst_n]
-lappend pin_plan [list left M4 [shift_span $pwr_span $block_lly] pwr_*]
-lappend pin_plan [list left M4 [shift_span $test_span $block_lly] scan_out_tl* scan_in_cfg* scan_out_cfg* scan_en test_mode]
 
-# the chains' ends enter beside the scan outputs, so that the clamp paths stay short and the switched side carries
-# the wire from each port
-lappend pin_plan [list right M4 [shift_span $test_span $block_lly] sw_scan_out_tl*]
+# the isolation enables leave mid-height towards the clamps of each strip
+set middle [expr {$block_height / 2}]
+lappend pin_plan [list right M4 [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]] sw_rst_n iso_east_n iso_east]
+lappend pin_plan [list left M4 [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]] iso_west_n]
+lappend pin_plan [list left M4 [shift_span $pwr_span $block_lly] pwr_*]
+lappend pin_plan [list left M4 [shift_span $test_span $block_lly] scan_in_cfg* scan_out_cfg* scan_en test_mode]
 lappend pin_plan [list top M5 [shift_span $cfg_span $block_llx] cfg_* clk_cfg rst_cfg_n]
 
 # power grid: rails and M5 straps, which are the block's supply pins
@@ -44,9 +41,6 @@ set grid_pin_layer M5
 # routing: the top crosses the band on M6
 set signal_layers M2-M5
 set clock_layers M4-M5
-
-# the switched side's inputs, which drive the clamps
-set unbuffered_ports sw*
 
 # placement; the band is sized for about 70% density, or less where its width stops at 22 um, as it does at 23
 # paths (59% once its switched inputs lost their port buffers)
