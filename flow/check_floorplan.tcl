@@ -79,7 +79,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the always-on strip holds the port buffers of always-on ports and the strip's taps, on VDD_AON; nothing else is there
+# the always-on strips hold the port buffers of always-on ports, the clamps, the isolation enables' buffers and the
+# strips' taps, on VDD_AON; nothing else is there
 if {[info exists aon_power_net]} {
   set aon_net [$block findNet $aon_power_net]
   set split [expr {round($split_x * $dbu)}]
@@ -99,8 +100,12 @@ if {[info exists aon_power_net]} {
         }
       }
     }
-    if {$west && !($physical || $port_buffer)} {
-      set message "[$inst getName] ([$master getName]) is in the strip but is no port buffer"
+    set clamp [string match u_clamp_* [$inst getName]]
+    set isolation_buffer [expr {[string match BUF* [$master getName]] && [string match iso_*_buffer_* [$inst getName]]}]
+    if {$west && !($physical || $port_buffer || $clamp || $isolation_buffer)} {
+      set message "[$inst getName] ([$master getName]) is in the strip but is no port buffer, clamp or isolation buffer"
+    } elseif {!$west && $clamp} {
+      set message "[$inst getName] is a clamp outside the always-on strips"
     } elseif {$west && $supply ne $aon_net} {
       set message "[$inst getName] is in the strip but not on $aon_power_net"
     } elseif {!$west && $supply eq $aon_net} {
