@@ -1,8 +1,9 @@
-# gatesyn tools/synth.tcl -threads N -top MODULE -sdc FILE -out DIR [-keep MODULE].. [-blackbox MODULE].. SOURCES..
+# gatesyn tools/synth.tcl -threads N -top MODULE -sdc FILE -out DIR [-keep MODULE].. [-blackbox MODULE].. [-dont_touch INSTANCE].. SOURCES..
 
 set threads 1
 set kept {}
 set boxes {}
+set untouched {}
 set sources {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
@@ -13,6 +14,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -out { set out [lindex $argv [incr i]] }
     -keep { lappend kept [lindex $argv [incr i]] }
     -blackbox { lappend boxes [lindex $argv [incr i]] }
+    -dont_touch { lappend untouched [lindex $argv [incr i]] }
     default { lappend sources $word }
   }
 }
@@ -63,6 +65,14 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # clock gates stay, also those that are always open
 set_dont_touch [get_cells -hierarchical *u_icg]
+
+# Instantiated cells that must stay one for one, such as the isolation clamps, some of which take a constant in the
+# RTL. The nets on their pins get no buffer either, since one would stand on the wrong supply.
+foreach pattern $untouched {
+  set cells [get_cells $pattern]
+  set_dont_touch $cells
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $cells]]
+}
 
 synthesize
 write_netlist $out/1_synth.v
