@@ -5,7 +5,6 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
-    "rtl/iso_clamp.sv",
     "rtl/tl_cfg_regs.sv",
     "rtl/tl_path_table.sv",
     "rtl/tl_copy_engine.sv",
@@ -31,6 +30,7 @@
     "files": [
       "sim/fakeregfile_128x64.sv",
       "rtl/barberry_tl.sv",
+      "rtl/iso_clamp.sv",
       "rtl/ram_1r1w_128x64.sv",
       "rtl/rx_align.sv",
       "rtl/rx_credit.sv",

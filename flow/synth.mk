@@ -6,10 +6,10 @@
 SYNTH_LEVELS := tl_aon barberry_tl
 SYNTH_SOURCES := rtl/tl_pkg.sv $(filter-out rtl/tl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The band keeps its clamps as instances for the power intent, and the top reads the band as a black box. Both keep
-# reset_sync, whose multiplexer the constraints name.
-SYNTH_ARGS_tl_aon := -keep iso_clamp -keep reset_sync
-SYNTH_ARGS_barberry_tl := -blackbox tl_aon -keep reset_sync
+# The top reads the band as a black box and keeps each clamp bit as its own cell, with the nets around it unbuffered,
+# for the power intent. Both levels keep reset_sync, whose multiplexer the constraints name.
+SYNTH_ARGS_tl_aon := -keep reset_sync
+SYNTH_ARGS_barberry_tl := -blackbox tl_aon -keep reset_sync -dont_touch u_clamp_\*
 
 synth_command = $(SYNTH) -top $(1) -sdc constraints/$(1)_func.sdc -out $(BUILD)/$(1) $(SYNTH_ARGS_$(1)) $(SYNTH_SOURCES)
 synth_inputs = $(SYNTH_SOURCES) $(wildcard constraints/$(1)_*.sdc) tools/synth.tcl tools/tools.mk flow/synth.mk

@@ -154,7 +154,7 @@ module barberry_tl (
   output logic [3:0]  ad3_rx_pdf
 );
 
-  // port 0 to the always-on band
+  // port 0 to the clamps and the always-on band
   logic [31:0] sw0_ln_tx_data;
   logic [3:0]  sw0_ln_tx_bvalid;
   logic        sw0_ln_cr_valid;
@@ -166,6 +166,11 @@ module barberry_tl (
   logic        sw0_st_ack;
   logic [15:0] sw0_st_data;
   logic        sw0_pw_idle;
+  logic        cp0_ack;
+  logic        fill0_req;
+  logic        st0_ack;
+  logic [15:0] st0_data;
+  logic        pw0_idle;
   logic        cp0_req;
   logic [5:0]  cp0_index;
   logic [28:0] cp0_data;
@@ -174,7 +179,7 @@ module barberry_tl (
   logic [3:0]  st0_index;
   logic        pw0_stop;
 
-  // port 1 to the always-on band
+  // port 1 to the clamps and the always-on band
   logic [31:0] sw1_ln_tx_data;
   logic [3:0]  sw1_ln_tx_bvalid;
   logic        sw1_ln_cr_valid;
@@ -186,6 +191,11 @@ module barberry_tl (
   logic        sw1_st_ack;
   logic [15:0] sw1_st_data;
   logic        sw1_pw_idle;
+  logic        cp1_ack;
+  logic        fill1_req;
+  logic        st1_ack;
+  logic [15:0] st1_data;
+  logic        pw1_idle;
   logic        cp1_req;
   logic [5:0]  cp1_index;
   logic [28:0] cp1_data;
@@ -194,7 +204,7 @@ module barberry_tl (
   logic [3:0]  st1_index;
   logic        pw1_stop;
 
-  // port 2 to the always-on band
+  // port 2 to the clamps and the always-on band
   logic [31:0] sw2_ln_tx_data;
   logic [3:0]  sw2_ln_tx_bvalid;
   logic        sw2_ln_cr_valid;
@@ -206,6 +216,11 @@ module barberry_tl (
   logic        sw2_st_ack;
   logic [15:0] sw2_st_data;
   logic        sw2_pw_idle;
+  logic        cp2_ack;
+  logic        fill2_req;
+  logic        st2_ack;
+  logic [15:0] st2_data;
+  logic        pw2_idle;
   logic        cp2_req;
   logic [5:0]  cp2_index;
   logic [28:0] cp2_data;
@@ -214,7 +229,7 @@ module barberry_tl (
   logic [3:0]  st2_index;
   logic        pw2_stop;
 
-  // port 3 to the always-on band
+  // port 3 to the clamps and the always-on band
   logic [31:0] sw3_ln_tx_data;
   logic [3:0]  sw3_ln_tx_bvalid;
   logic        sw3_ln_cr_valid;
@@ -226,6 +241,11 @@ module barberry_tl (
   logic        sw3_st_ack;
   logic [15:0] sw3_st_data;
   logic        sw3_pw_idle;
+  logic        cp3_ack;
+  logic        fill3_req;
+  logic        st3_ack;
+  logic [15:0] st3_data;
+  logic        pw3_idle;
   logic        cp3_req;
   logic [5:0]  cp3_index;
   logic [28:0] cp3_data;
@@ -236,6 +256,11 @@ module barberry_tl (
 
   logic sw_rst_n;
   logic [19:0] sw_scan_out_tl;
+
+  // isolation enables from the band
+  logic iso_west_n;
+  logic iso_east_n;
+  logic iso_east;
 
   // ports, north to south
   tl_port u_port0 (
@@ -438,6 +463,128 @@ module barberry_tl (
     .pw_idle(sw3_pw_idle)
   );
 
+  // port 0 clamps
+  iso_clamp #(
+    .WIDTH(57),
+    .VALUE(1'b0)
+  ) u_clamp_lane0 (
+    .iso(iso_west_n),
+    .d({sw0_ln_tx_data, sw0_ln_tx_bvalid, sw0_ln_cr_valid, sw0_ln_cr_sync, sw0_ln_cr_hopid, sw0_ln_cr_limit}),
+    .q({ln0_tx_data, ln0_tx_bvalid, ln0_cr_valid, ln0_cr_sync, ln0_cr_hopid, ln0_cr_limit})
+  );
+
+  iso_clamp #(
+    .WIDTH(19),
+    .VALUE(1'b0)
+  ) u_clamp_handshake0 (
+    .iso(iso_east_n),
+    .d({sw0_cp_ack, sw0_fill_req, sw0_st_ack, sw0_st_data}),
+    .q({cp0_ack, fill0_req, st0_ack, st0_data})
+  );
+
+  iso_clamp #(
+    .WIDTH(1),
+    .VALUE(1'b1)
+  ) u_clamp_idle0 (
+    .iso(iso_east),
+    .d(sw0_pw_idle),
+    .q(pw0_idle)
+  );
+
+  // port 1 clamps
+  iso_clamp #(
+    .WIDTH(57),
+    .VALUE(1'b0)
+  ) u_clamp_lane1 (
+    .iso(iso_west_n),
+    .d({sw1_ln_tx_data, sw1_ln_tx_bvalid, sw1_ln_cr_valid, sw1_ln_cr_sync, sw1_ln_cr_hopid, sw1_ln_cr_limit}),
+    .q({ln1_tx_data, ln1_tx_bvalid, ln1_cr_valid, ln1_cr_sync, ln1_cr_hopid, ln1_cr_limit})
+  );
+
+  iso_clamp #(
+    .WIDTH(19),
+    .VALUE(1'b0)
+  ) u_clamp_handshake1 (
+    .iso(iso_east_n),
+    .d({sw1_cp_ack, sw1_fill_req, sw1_st_ack, sw1_st_data}),
+    .q({cp1_ack, fill1_req, st1_ack, st1_data})
+  );
+
+  iso_clamp #(
+    .WIDTH(1),
+    .VALUE(1'b1)
+  ) u_clamp_idle1 (
+    .iso(iso_east),
+    .d(sw1_pw_idle),
+    .q(pw1_idle)
+  );
+
+  // port 2 clamps
+  iso_clamp #(
+    .WIDTH(57),
+    .VALUE(1'b0)
+  ) u_clamp_lane2 (
+    .iso(iso_west_n),
+    .d({sw2_ln_tx_data, sw2_ln_tx_bvalid, sw2_ln_cr_valid, sw2_ln_cr_sync, sw2_ln_cr_hopid, sw2_ln_cr_limit}),
+    .q({ln2_tx_data, ln2_tx_bvalid, ln2_cr_valid, ln2_cr_sync, ln2_cr_hopid, ln2_cr_limit})
+  );
+
+  iso_clamp #(
+    .WIDTH(19),
+    .VALUE(1'b0)
+  ) u_clamp_handshake2 (
+    .iso(iso_east_n),
+    .d({sw2_cp_ack, sw2_fill_req, sw2_st_ack, sw2_st_data}),
+    .q({cp2_ack, fill2_req, st2_ack, st2_data})
+  );
+
+  iso_clamp #(
+    .WIDTH(1),
+    .VALUE(1'b1)
+  ) u_clamp_idle2 (
+    .iso(iso_east),
+    .d(sw2_pw_idle),
+    .q(pw2_idle)
+  );
+
+  // port 3 clamps
+  iso_clamp #(
+    .WIDTH(57),
+    .VALUE(1'b0)
+  ) u_clamp_lane3 (
+    .iso(iso_west_n),
+    .d({sw3_ln_tx_data, sw3_ln_tx_bvalid, sw3_ln_cr_valid, sw3_ln_cr_sync, sw3_ln_cr_hopid, sw3_ln_cr_limit}),
+    .q({ln3_tx_data, ln3_tx_bvalid, ln3_cr_valid, ln3_cr_sync, ln3_cr_hopid, ln3_cr_limit})
+  );
+
+  iso_clamp #(
+    .WIDTH(19),
+    .VALUE(1'b0)
+  ) u_clamp_handshake3 (
+    .iso(iso_east_n),
+    .d({sw3_cp_ack, sw3_fill_req, sw3_st_ack, sw3_st_data}),
+    .q({cp3_ack, fill3_req, st3_ack, st3_data})
+  );
+
+  iso_clamp #(
+    .WIDTH(1),
+    .VALUE(1'b1)
+  ) u_clamp_idle3 (
+    .iso(iso_east),
+    .d(sw3_pw_idle),
+    .q(pw3_idle)
+  );
+
+  // scan outputs of the lane clock chains
+  iso_clamp #(
+    .WIDTH(20),
+    .VALUE(1'b0)
+  ) u_clamp_scan (
+    .iso(iso_west_n),
+    .d(sw_scan_out_tl),
+    .q(scan_out_tl)
+  );
+
   // always-on band
   tl_aon u_aon (
     .clk_cfg(clk_cfg),
@@ -456,25 +603,14 @@ module barberry_tl (
     .pwr_sw_ack(pwr_sw_ack),
     .pwr_sw_good(pwr_sw_good),
     .sw_rst_n(sw_rst_n),
-    .sw_scan_out_tl(sw_scan_out_tl),
-    .scan_out_tl(scan_out_tl),
-    .sw0_ln_tx_data(sw0_ln_tx_data),
-    .sw0_ln_tx_bvalid(sw0_ln_tx_bvalid),
-    .sw0_ln_cr_valid(sw0_ln_cr_valid),
-    .sw0_ln_cr_sync(sw0_ln_cr_sync),
-    .sw0_ln_cr_hopid(sw0_ln_cr_hopid),
-    .sw0_ln_cr_limit(sw0_ln_cr_limit),
-    .sw0_cp_ack(sw0_cp_ack),
-    .sw0_fill_req(sw0_fill_req),
-    .sw0_st_ack(sw0_st_ack),
-    .sw0_st_data(sw0_st_data),
-    .sw0_pw_idle(sw0_pw_idle),
-    .ln0_tx_data(ln0_tx_data),
-    .ln0_tx_bvalid(ln0_tx_bvalid),
-    .ln0_cr_valid(ln0_cr_valid),
-    .ln0_cr_sync(ln0_cr_sync),
-    .ln0_cr_hopid(ln0_cr_hopid),
-    .ln0_cr_limit(ln0_cr_limit),
+    .iso_west_n(iso_west_n),
+    .iso_east_n(iso_east_n),
+    .iso_east(iso_east),
+    .cp0_ack(cp0_ack),
+    .fill0_req(fill0_req),
+    .st0_ack(st0_ack),
+    .st0_data(st0_data),
+    .pw0_idle(pw0_idle),
     .cp0_req(cp0_req),
     .cp0_index(cp0_index),
     .cp0_data(cp0_data),
@@ -482,23 +618,11 @@ module barberry_tl (
     .st0_req(st0_req),
     .st0_index(st0_index),
     .pw0_stop(pw0_stop),
-    .sw1_ln_tx_data(sw1_ln_tx_data),
-    .sw1_ln_tx_bvalid(sw1_ln_tx_bvalid),
-    .sw1_ln_cr_valid(sw1_ln_cr_valid),
-    .sw1_ln_cr_sync(sw1_ln_cr_sync),
-    .sw1_ln_cr_hopid(sw1_ln_cr_hopid),
-    .sw1_ln_cr_limit(sw1_ln_cr_limit),
-    .sw1_cp_ack(sw1_cp_ack),
-    .sw1_fill_req(sw1_fill_req),
-    .sw1_st_ack(sw1_st_ack),
-    .sw1_st_data(sw1_st_data),
-    .sw1_pw_idle(sw1_pw_idle),
-    .ln1_tx_data(ln1_tx_data),
-    .ln1_tx_bvalid(ln1_tx_bvalid),
-    .ln1_cr_valid(ln1_cr_valid),
-    .ln1_cr_sync(ln1_cr_sync),
-    .ln1_cr_hopid(ln1_cr_hopid),
-    .ln1_cr_limit(ln1_cr_limit),
+    .cp1_ack(cp1_ack),
+    .fill1_req(fill1_req),
+    .st1_ack(st1_ack),
+    .st1_data(st1_data),
+    .pw1_idle(pw1_idle),
     .cp1_req(cp1_req),
     .cp1_index(cp1_index),
     .cp1_data(cp1_data),
@@ -506,23 +630,11 @@ module barberry_tl (
     .st1_req(st1_req),
     .st1_index(st1_index),
     .pw1_stop(pw1_stop),
-    .sw2_ln_tx_data(sw2_ln_tx_data),
-    .sw2_ln_tx_bvalid(sw2_ln_tx_bvalid),
-    .sw2_ln_cr_valid(sw2_ln_cr_valid),
-    .sw2_ln_cr_sync(sw2_ln_cr_sync),
-    .sw2_ln_cr_hopid(sw2_ln_cr_hopid),
-    .sw2_ln_cr_limit(sw2_ln_cr_limit),
-    .sw2_cp_ack(sw2_cp_ack),
-    .sw2_fill_req(sw2_fill_req),
-    .sw2_st_ack(sw2_st_ack),
-    .sw2_st_data(sw2_st_data),
-    .sw2_pw_idle(sw2_pw_idle),
-    .ln2_tx_data(ln2_tx_data),
-    .ln2_tx_bvalid(ln2_tx_bvalid),
-    .ln2_cr_valid(ln2_cr_valid),
-    .ln2_cr_sync(ln2_cr_sync),
-    .ln2_cr_hopid(ln2_cr_hopid),
-    .ln2_cr_limit(ln2_cr_limit),
+    .cp2_ack(cp2_ack),
+    .fill2_req(fill2_req),
+    .st2_ack(st2_ack),
+    .st2_data(st2_data),
+    .pw2_idle(pw2_idle),
     .cp2_req(cp2_req),
     .cp2_index(cp2_index),
     .cp2_data(cp2_data),
@@ -530,23 +642,11 @@ module barberry_tl (
     .st2_req(st2_req),
     .st2_index(st2_index),
     .pw2_stop(pw2_stop),
-    .sw3_ln_tx_data(sw3_ln_tx_data),
-    .sw3_ln_tx_bvalid(sw3_ln_tx_bvalid),
-    .sw3_ln_cr_valid(sw3_ln_cr_valid),
-    .sw3_ln_cr_sync(sw3_ln_cr_sync),
-    .sw3_ln_cr_hopid(sw3_ln_cr_hopid),
-    .sw3_ln_cr_limit(sw3_ln_cr_limit),
-    .sw3_cp_ack(sw3_cp_ack),
-    .sw3_fill_req(sw3_fill_req),
-    .sw3_st_ack(sw3_st_ack),
-    .sw3_st_data(sw3_st_data),
-    .sw3_pw_idle(sw3_pw_idle),
-    .ln3_tx_data(ln3_tx_data),
-    .ln3_tx_bvalid(ln3_tx_bvalid),
-    .ln3_cr_valid(ln3_cr_valid),
-    .ln3_cr_sync(ln3_cr_sync),
-    .ln3_cr_hopid(ln3_cr_hopid),
-    .ln3_cr_limit(ln3_cr_limit),
+    .cp3_ack(cp3_ack),
+    .fill3_req(fill3_req),
+    .st3_ack(st3_ack),
+    .st3_data(st3_data),
+    .pw3_idle(pw3_idle),
     .cp3_req(cp3_req),
     .cp3_index(cp3_index),
     .cp3_data(cp3_data),

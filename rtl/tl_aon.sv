@@ -21,31 +21,18 @@ module tl_aon
   output logic        pwr_sw_ack,
   input  logic        pwr_sw_good,
 
-  // switched domain reset and scan outputs
+  // switched domain reset and isolation
   output logic        sw_rst_n,
-  input  logic [19:0] sw_scan_out_tl,
-  output logic [19:0] scan_out_tl,
+  output logic        iso_west_n,
+  output logic        iso_east_n,
+  output logic        iso_east,
 
-  // port 0, from the switched domain
-  input  logic [31:0] sw0_ln_tx_data,
-  input  logic [3:0]  sw0_ln_tx_bvalid,
-  input  logic        sw0_ln_cr_valid,
-  input  logic        sw0_ln_cr_sync,
-  input  logic [10:0] sw0_ln_cr_hopid,
-  input  logic [7:0]  sw0_ln_cr_limit,
-  input  logic        sw0_cp_ack,
-  input  logic        sw0_fill_req,
-  input  logic        sw0_st_ack,
-  input  logic [15:0] sw0_st_data,
-  input  logic        sw0_pw_idle,
-
-  // port 0, clamped lane outputs
-  output logic [31:0] ln0_tx_data,
-  output logic [3:0]  ln0_tx_bvalid,
-  output logic        ln0_cr_valid,
-  output logic        ln0_cr_sync,
-  output logic [10:0] ln0_cr_hopid,
-  output logic [7:0]  ln0_cr_limit,
+  // port 0, clamped handshakes from the switched domain
+  input  logic        cp0_ack,
+  input  logic        fill0_req,
+  input  logic        st0_ack,
+  input  logic [15:0] st0_data,
+  input  logic        pw0_idle,
 
   // port 0, to the switched domain
   output logic        cp0_req,
@@ -56,26 +43,12 @@ module tl_aon
   output logic [3:0]  st0_index,
   output logic        pw0_stop,
 
-  // port 1, from the switched domain
-  input  logic [31:0] sw1_ln_tx_data,
-  input  logic [3:0]  sw1_ln_tx_bvalid,
-  input  logic        sw1_ln_cr_valid,
-  input  logic        sw1_ln_cr_sync,
-  input  logic [10:0] sw1_ln_cr_hopid,
-  input  logic [7:0]  sw1_ln_cr_limit,
-  input  logic        sw1_cp_ack,
-  input  logic        sw1_fill_req,
-  input  logic        sw1_st_ack,
-  input  logic [15:0] sw1_st_data,
-  input  logic        sw1_pw_idle,
-
-  // port 1, clamped lane outputs
-  output logic [31:0] ln1_tx_data,
-  output logic [3:0]  ln1_tx_bvalid,
-  output logic        ln1_cr_valid,
-  output logic        ln1_cr_sync,
-  output logic [10:0] ln1_cr_hopid,
-  output logic [7:0]  ln1_cr_limit,
+  // port 1, clamped handshakes from the switched domain
+  input  logic        cp1_ack,
+  input  logic        fill1_req,
+  input  logic        st1_ack,
+  input  logic [15:0] st1_data,
+  input  logic        pw1_idle,
 
   // port 1, to the switched domain
   output logic        cp1_req,
@@ -86,26 +59,12 @@ module tl_aon
   output logic [3:0]  st1_index,
   output logic        pw1_stop,
 
-  // port 2, from the switched domain
-  input  logic [31:0] sw2_ln_tx_data,
-  input  logic [3:0]  sw2_ln_tx_bvalid,
-  input  logic        sw2_ln_cr_valid,
-  input  logic        sw2_ln_cr_sync,
-  input  logic [10:0] sw2_ln_cr_hopid,
-  input  logic [7:0]  sw2_ln_cr_limit,
-  input  logic        sw2_cp_ack,
-  input  logic        sw2_fill_req,
-  input  logic        sw2_st_ack,
-  input  logic [15:0] sw2_st_data,
-  input  logic        sw2_pw_idle,
-
-  // port 2, clamped lane outputs
-  output logic [31:0] ln2_tx_data,
-  output logic [3:0]  ln2_tx_bvalid,
-  output logic        ln2_cr_valid,
-  output logic        ln2_cr_sync,
-  output logic [10:0] ln2_cr_hopid,
-  output logic [7:0]  ln2_cr_limit,
+  // port 2, clamped handshakes from the switched domain
+  input  logic        cp2_ack,
+  input  logic        fill2_req,
+  input  logic        st2_ack,
+  input  logic [15:0] st2_data,
+  input  logic        pw2_idle,
 
   // port 2, to the switched domain
   output logic        cp2_req,
@@ -116,26 +75,12 @@ module tl_aon
   output logic [3:0]  st2_index,
   output logic        pw2_stop,
 
-  // port 3, from the switched domain
-  input  logic [31:0] sw3_ln_tx_data,
-  input  logic [3:0]  sw3_ln_tx_bvalid,
-  input  logic        sw3_ln_cr_valid,
-  input  logic        sw3_ln_cr_sync,
-  input  logic [10:0] sw3_ln_cr_hopid,
-  input  logic [7:0]  sw3_ln_cr_limit,
-  input  logic        sw3_cp_ack,
-  input  logic        sw3_fill_req,
-  input  logic        sw3_st_ack,
-  input  logic [15:0] sw3_st_data,
-  input  logic        sw3_pw_idle,
-
-  // port 3, clamped lane outputs
-  output logic [31:0] ln3_tx_data,
-  output logic [3:0]  ln3_tx_bvalid,
-  output logic        ln3_cr_valid,
-  output logic        ln3_cr_sync,
-  output logic [10:0] ln3_cr_hopid,
-  output logic [7:0]  ln3_cr_limit,
+  // port 3, clamped handshakes from the switched domain
+  input  logic        cp3_ack,
+  input  logic        fill3_req,
+  input  logic        st3_ack,
+  input  logic [15:0] st3_data,
+  input  logic        pw3_idle,
 
   // port 3, to the switched domain
   output logic        cp3_req,
@@ -192,127 +137,17 @@ module tl_aon
 
   assign unused_inputs = ^scan_in_cfg;
 
-  // port 0 clamps
-  iso_clamp #(
-    .WIDTH(57),
-    .VALUE(1'b0)
-  ) u_clamp_lane0 (
-    .iso(iso),
-    .d({sw0_ln_tx_data, sw0_ln_tx_bvalid, sw0_ln_cr_valid, sw0_ln_cr_sync, sw0_ln_cr_hopid, sw0_ln_cr_limit}),
-    .q({ln0_tx_data, ln0_tx_bvalid, ln0_cr_valid, ln0_cr_sync, ln0_cr_hopid, ln0_cr_limit})
-  );
+  // handshakes and idle flags, clamped at the top
+  assign port_cp_ack = {cp3_ack, cp2_ack, cp1_ack, cp0_ack};
+  assign port_fill_req = {fill3_req, fill2_req, fill1_req, fill0_req};
+  assign port_st_ack = {st3_ack, st2_ack, st1_ack, st0_ack};
+  assign port_st_data = {st3_data, st2_data, st1_data, st0_data};
+  assign port_idle = {pw3_idle, pw2_idle, pw1_idle, pw0_idle};
 
-  iso_clamp #(
-    .WIDTH(19),
-    .VALUE(1'b0)
-  ) u_clamp_handshake0 (
-    .iso(iso),
-    .d({sw0_cp_ack, sw0_fill_req, sw0_st_ack, sw0_st_data}),
-    .q({port_cp_ack[0], port_fill_req[0], port_st_ack[0], port_st_data[0]})
-  );
-
-  iso_clamp #(
-    .WIDTH(1),
-    .VALUE(1'b1)
-  ) u_clamp_idle0 (
-    .iso(iso),
-    .d(sw0_pw_idle),
-    .q(port_idle[0])
-  );
-
-  // port 1 clamps
-  iso_clamp #(
-    .WIDTH(57),
-    .VALUE(1'b0)
-  ) u_clamp_lane1 (
-    .iso(iso),
-    .d({sw1_ln_tx_data, sw1_ln_tx_bvalid, sw1_ln_cr_valid, sw1_ln_cr_sync, sw1_ln_cr_hopid, sw1_ln_cr_limit}),
-    .q({ln1_tx_data, ln1_tx_bvalid, ln1_cr_valid, ln1_cr_sync, ln1_cr_hopid, ln1_cr_limit})
-  );
-
-  iso_clamp #(
-    .WIDTH(19),
-    .VALUE(1'b0)
-  ) u_clamp_handshake1 (
-    .iso(iso),
-    .d({sw1_cp_ack, sw1_fill_req, sw1_st_ack, sw1_st_data}),
-    .q({port_cp_ack[1], port_fill_req[1], port_st_ack[1], port_st_data[1]})
-  );
-
-  iso_clamp #(
-    .WIDTH(1),
-    .VALUE(1'b1)
-  ) u_clamp_idle1 (
-    .iso(iso),
-    .d(sw1_pw_idle),
-    .q(port_idle[1])
-  );
-
-  // port 2 clamps
-  iso_clamp #(
-    .WIDTH(57),
-    .VALUE(1'b0)
-  ) u_clamp_lane2 (
-    .iso(iso),
-    .d({sw2_ln_tx_data, sw2_ln_tx_bvalid, sw2_ln_cr_valid, sw2_ln_cr_sync, sw2_ln_cr_hopid, sw2_ln_cr_limit}),
-    .q({ln2_tx_data, ln2_tx_bvalid, ln2_cr_valid, ln2_cr_sync, ln2_cr_hopid, ln2_cr_limit})
-  );
-
-  iso_clamp #(
-    .WIDTH(19),
-    .VALUE(1'b0)
-  ) u_clamp_handshake2 (
-    .iso(iso),
-    .d({sw2_cp_ack, sw2_fill_req, sw2_st_ack, sw2_st_data}),
-    .q({port_cp_ack[2], port_fill_req[2], port_st_ack[2], port_st_data[2]})
-  );
-
-  iso_clamp #(
-    .WIDTH(1),
-    .VALUE(1'b1)
-  ) u_clamp_idle2 (
-    .iso(iso),
-    .d(sw2_pw_idle),
-    .q(port_idle[2])
-  );
-
-  // port 3 clamps
-  iso_clamp #(
-    .WIDTH(57),
-    .VALUE(1'b0)
-  ) u_clamp_lane3 (
-    .iso(iso),
-    .d({sw3_ln_tx_data, sw3_ln_tx_bvalid, sw3_ln_cr_valid, sw3_ln_cr_sync, sw3_ln_cr_hopid, sw3_ln_cr_limit}),
-    .q({ln3_tx_data, ln3_tx_bvalid, ln3_cr_valid, ln3_cr_sync, ln3_cr_hopid, ln3_cr_limit})
-  );
-
-  iso_clamp #(
-    .WIDTH(19),
-    .VALUE(1'b0)
-  ) u_clamp_handshake3 (
-    .iso(iso),
-    .d({sw3_cp_ack, sw3_fill_req, sw3_st_ack, sw3_st_data}),
-    .q({port_cp_ack[3], port_fill_req[3], port_st_ack[3], port_st_data[3]})
-  );
-
-  iso_clamp #(
-    .WIDTH(1),
-    .VALUE(1'b1)
-  ) u_clamp_idle3 (
-    .iso(iso),
-    .d(sw3_pw_idle),
-    .q(port_idle[3])
-  );
-
-  // switched scan outputs
-  iso_clamp #(
-    .WIDTH(20),
-    .VALUE(1'b0)
-  ) u_clamp_scan (
-    .iso(iso),
-    .d(sw_scan_out_tl),
-    .q(scan_out_tl)
-  );
+  // isolation enables for the clamps, all from the one isolation register
+  assign iso_west_n = ~iso;
+  assign iso_east_n = ~iso;
+  assign iso_east = iso;
 
   // power controller
   tl_power_ctrl u_power (

@@ -4,7 +4,7 @@ TB_BUILD := $(BUILD)/tb
 TB_TOP := barberry_tl_tb
 TB_RTL_DIR ?= rtl
 TB_RTL := $(TB_RTL_DIR)/tl_pkg.sv $(filter-out $(TB_RTL_DIR)/tl_pkg.sv,$(sort $(wildcard $(TB_RTL_DIR)/*.sv)))
-TB_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
+TB_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AND2x2_ASAP7_75t_R.sv sim/OR2x2_ASAP7_75t_R.sv
 TB_FILES := tb/tl_model_pkg.sv tb/tb_bench_pkg.sv tb/tb_link_partner.sv tb/tb_adapter.sv \
             tb/tb_cfg_driver.sv tb/tb_power_driver.sv tb/barberry_tl_tb.sv
 TB_RUNS := workload latency linerate reset_tl reset_cfg power config_race errors teardown skew registers paths
