@@ -63,23 +63,28 @@ set_false_path -hold -from [get_ports {pwr_sw_req pwr_sw_good}]
 set_false_path -hold -to [get_ports pwr_sw_ack]
 
 # clock crossings
-# the copy, status and power handshakes, the switched reset and the clamp enables pass between the two asynchronous
-# clocks through synchronizers or as data held stable behind a synchronized request; a bound of one lane clock period
-# keeps every bit of a word within one cycle of its request
+# the copy, status and power handshakes and the switched reset pass between the two asynchronous clocks through
+# synchronizers or as data held stable behind a synchronized request; a bound of one lane clock period keeps every bit
+# of a word within one cycle of its request
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_tl]
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_tl] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_tl]
 set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_cfg]
 
-# The band's timing model folds its own clock tree into each arc from the register clock, so the two exceptions
-# below bound these paths by a register clock period. The clamp enables switch only while the port is stopped and its
-# lane outputs already sit at the clamp values, so the lane pins see no change. The copy and status words are set one
-# register clock cycle before their request rises, and the port reads them only after the synchronized request.
-# The bounds start at the band's clock pin, where the band's model starts these paths, since the timer finds no path
-# from the clock object through the model, and at the clock as well, where the paths start once the band's netlist
-# stands in for its model (flat timing).
+# The band's timing model folds its own clock tree into each arc from the register clock, so the exception below
+# bounds the copy and status words by a register clock period. They are set one register clock cycle before their
+# request rises, and the port reads them only after the synchronized request. The exceptions of the band's outputs
+# start at the band's clock pin, where the band's model starts these paths, since the timer finds no path from the
+# clock object through the model, and at the clock as well, where the paths start once the band's netlist stands in
+# for its model (flat timing).
 set band_clock [list [get_pins u_aon/clk_cfg] [get_clocks clk_cfg]]
-set clamp_pins [get_pins {u_aon/ln*_tx_* u_aon/ln*_cr_* u_aon/scan_out_tl*}]
-set_max_delay 4000 -ignore_clock_latency -from $band_clock -through $clamp_pins
 set word_pins [get_pins {u_aon/cp*_index* u_aon/cp*_data* u_aon/st*_index*}]
 set_max_delay 4000 -ignore_clock_latency -from $band_clock -through $word_pins
+
+# isolation
+# The isolation register closes the clamps only once every port reports idle, or after the stop time-out, which only
+# a port whose clock has stopped reaches, and opens them 4 register clock cycles before it releases the ports' reset.
+# The lane and scan outputs are then static at their clamp values, so the path from the register through the west
+# clamps to those pins is left out of the lane clock's timing. The east clamps feed the band's own synchronizers and
+# stay timed on the register clock.
+set_false_path -from $band_clock -through [get_pins u_aon/iso_west_n] -to [get_clocks clk_tl]

@@ -12,6 +12,9 @@ set_case_analysis 1 [get_ports scan_en]
 # band's timing model keeps only its arcs from the register clock to these pins, so the constants are set on them.
 set_case_analysis 1 [get_pins u_aon/sw_rst_n]
 set_case_analysis 0 [get_pins u_aon/pw*_stop]
+# test_mode also holds the clamps open
+set_case_analysis 1 [get_pins {u_aon/iso_west_n u_aon/iso_east_n}]
+set_case_analysis 0 [get_pins u_aon/iso_east]
 
 source [file join [file dirname [info script]] barberry_tl_ports.sdc]
 

@@ -1,7 +1,5 @@
 # clocks
 create_clock -name clk_cfg -period 4000 [get_ports clk_cfg]
-# the lane clock has no pin on the band; it times the clamps between the ports' registers and the lane pins of the top
-create_clock -name clk_tl -period 740.7
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -33,16 +33,6 @@ set_input_delay {*}$cfg_outside -min $cfg_early [get_ports scan_in_cfg*]
 set_output_delay {*}$cfg_outside -max 1900 [get_ports scan_out_cfg*]
 set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out_cfg*]
 
-# clamps on the lane outputs and lane scan outputs
-# of the top's 422 ps from the ports' registers to the lane pins, 250 ps reach the band and 60 ps the top's port
-# buffers, which leaves 112 ps for the clamps
-set clamp_inputs [get_ports {sw*_ln_* sw_scan_out_tl*}]
-set_input_delay -clock clk_tl -max 250 $clamp_inputs
-set_input_delay -clock clk_tl -min 0 $clamp_inputs
-set clamp_outputs [get_ports {ln*_tx_* ln*_cr_* scan_out_tl*}]
-set_output_delay -clock clk_tl -max 356 $clamp_outputs
-set_output_delay -clock clk_tl -min 0 $clamp_outputs
-
 # platform power handshake
 # the platform drives and reads these at any time, and each input enters through a synchronizer
 set_max_delay 1900 -ignore_clock_latency -from [get_ports {pwr_sw_req pwr_sw_good}]
@@ -51,17 +41,14 @@ set_false_path -hold -from [get_ports {pwr_sw_req pwr_sw_good}]
 set_false_path -hold -to [get_ports pwr_sw_ack]
 
 # handshakes with the ports
-# acknowledgements, fill requests, idle flags and status data come from the lane clock into synchronizers or as data
-# held behind a synchronized acknowledgement; the band takes 300 ps of the top's bound of one lane clock period
-set port_inputs [get_ports {sw*_cp_ack sw*_fill_req sw*_st_ack sw*_st_data* sw*_pw_idle}]
+# acknowledgements, fill requests, idle flags and status data come from the lane clock through the top's clamps into
+# synchronizers or as data held behind a synchronized acknowledgement; the band takes 300 ps of the top's bound of one
+# lane clock period
+set port_inputs [get_ports {cp*_ack fill*_req st*_ack st*_data* pw*_idle}]
 set_max_delay 300 -ignore_clock_latency -from $port_inputs
 set_false_path -hold -from $port_inputs
-# requests, copy and status words, stop and the switched reset leave on the register clock for the ports' synchronizers
-set port_outputs [get_ports {cp*_req cp*_index* cp*_data* fill*_ack st*_req st*_index* pw*_stop sw_rst_n}]
+# requests, copy and status words, stop and the switched reset leave on the register clock for the ports'
+# synchronizers, and the isolation enables for the top's clamps
+set port_outputs [get_ports {cp*_req cp*_index* cp*_data* fill*_ack st*_req st*_index* pw*_stop sw_rst_n iso_*}]
 set_max_delay 300 -ignore_clock_latency -to $port_outputs
 set_false_path -hold -to $port_outputs
-
-# isolation
-# the clamp enables come from the power controller on the register clock and switch only while the lanes are idle
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_tl]
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_tl]
