@@ -221,8 +221,8 @@ if {$default_domain eq ""} {
   fault "no domain holds the level"
 }
 
-# isolation: each clamped port with its strategy and clamp instance, relative to the level
-set clamped [dict create]
+# isolation: the clamp instances of each strategy, each isolating a port of its own
+set clamps [dict create]
 foreach item [upf_items set_isolation] {
   set strategy [dict get $item name]
   if {[upf_value $item -clamp_value] ni {0 1} || [upf_value $item -isolation_sense high] ni {high low}
@@ -234,19 +234,23 @@ foreach item [upf_items set_isolation] {
   foreach pair [upf_value $item -instance] {
     dict set pairs [lindex $pair 1] [lindex $pair 0]
   }
+  set supply [set_net [upf_value $item -isolation_supply] power]
   foreach element [upf_value $item -elements] {
     if {![dict exists $pairs $element]} {
       fault "isolation $strategy names no clamp instance for $element"
       continue
     }
-    if {$prefix ne "" && ![string match $prefix* $element]} {
+    set instance [dict get $pairs $element]
+    if {![string match $instance/* $element]} {
+      fault "isolation $strategy isolates $element outside its clamp instance $instance"
       continue
     }
-    set port [string range $element [string length $prefix] end]
-    dict set clamped $port [dict create strategy $strategy value [dict get $item -clamp_value] \
-      instance [string range [dict get $pairs $element] [string length $prefix] end] \
-      signal [string range [dict get $item -isolation_signal] [string length $prefix] end] \
-      sense [upf_value $item -isolation_sense high] domain [dict get $item -domain]]
+    if {$scope eq "" && (![dict exists $element_domain $instance]
+        || [dict get $element_domain $instance] ne [upf_value $item -domain])} {
+      fault "the clamp instance $instance of $strategy is not an element of [upf_value $item -domain]"
+    }
+    dict set clamps $instance [dict create strategy $strategy value [dict get $item -clamp_value] \
+      signal [dict get $item -isolation_signal] sense [upf_value $item -isolation_sense high] supply $supply]
   }
 }
 set repeated [dict create]
@@ -282,6 +286,65 @@ proc signal_iterms {inst} {
     }
   }
   return $iterms
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc power_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return ""
+}
+
+# back from an enable through buffers and inverters, up to the isolation signal or the first other net: that net,
+# the inversions and the cells passed
+proc enable_path {net {signal ""}} {
+  set inversions 0
+  set cells {}
+  while {[llength $cells] < 100 && ($signal eq "" || ![drives_signal $net $signal])} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+      break
+    }
+    lappend cells [$driver getName]
+    if {$kind eq "INV"} {
+      incr inversions
+    }
+    set input NULL
+    foreach iterm [signal_iterms $driver] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  return [list $net $inversions $cells]
+}
+
+# an isolation signal INSTANCE/PIN is the pin of a block or, in a flat layout, the net of that name
+proc drives_signal {net signal} {
+  if {[$net getName] eq $signal} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" eq $signal} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # supply nets and ports, and one ground
@@ -323,6 +386,80 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Clamps of the top: each cell of a clamp instance is one two-input gate of the clamp's function, AND for 0 and OR
+# for 1, with the data on A and the enable on B. The enable comes from the strategy's isolation signal through
+# buffers and inverters only, which take the isolation supply, the data from a switched driver, and the output goes
+# to always-on loads alone.
+set clamp_cells [dict create]
+set enable_supply [dict create]
+set clamp_counts [dict create]
+set heads [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set head [lindex [split $name /.] 0]
+  dict set heads $head 1
+  if {$scope ne "" || ![dict exists $clamps $head]} {
+    continue
+  }
+  set clamp [dict get $clamps $head]
+  set strategy [dict get $clamp strategy]
+  set function [expr {[dict get $clamp value] ? "OR" : "AND"}]
+  set master [[$inst getMaster] getName]
+  if {![string match ${function}2* $master]} {
+    fault "$name in the clamp instance $head is $master, not a two-input $function" clamp
+    continue
+  }
+  dict set clamp_cells $name $head
+  dict incr clamp_counts $strategy
+
+  set enable [[$inst findITerm B] getNet]
+  if {$enable eq "NULL"} {
+    fault "$name has no enable" enable
+  } else {
+    lassign [enable_path $enable [dict get $clamp signal]] root inversions buffers
+    foreach buffer $buffers {
+      dict set enable_supply $buffer [dict get $clamp supply]
+    }
+    set odd [expr {($function eq "AND") != ([dict get $clamp sense] eq "low")}]
+    if {![drives_signal $root [dict get $clamp signal]]} {
+      fault "$name takes its enable from [$root getName], not from the isolation signal [dict get $clamp signal]" enable
+    } elseif {$inversions % 2 != $odd} {
+      fault "$name takes its enable with the wrong sense from [dict get $clamp signal]" sense
+    }
+  }
+
+  set data [[$inst findITerm A] getNet]
+  set driver [expr {$data eq "NULL" ? "" : [net_driver $data]}]
+  if {$driver eq ""} {
+    fault "$name has no driver on its data pin" data
+  } elseif {[power_of $driver] ni $switched} {
+    fault "$name takes its data from [$driver getName] on [power_of $driver], not from the switched supply" data
+  }
+
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [power_of $load] ni $always_on} {
+        fault "$name drives [$load getName]/[[$iterm getMTerm] getName] on [power_of $load], past its clamp" output
+      }
+    }
+  }
+}
+if {$scope eq ""} {
+  dict for {instance clamp} $clamps {
+    if {![dict exists $heads $instance]} {
+      fault "the power intent names the clamp instance $instance, which the layout lacks"
+    }
+  }
+  foreach item [upf_items set_isolation] {
+    set strategy [dict get $item name]
+    set count [expr {[dict exists $clamp_counts $strategy] ? [dict get $clamp_counts $strategy] : 0}]
+    puts "isolation $strategy: $count clamp cells, enabled by [upf_value $item -isolation_signal]"
+  }
+  puts "isolation enable buffers and inverters: [dict size $enable_supply]"
+}
+
 proc in_strip {inst} {
   global strip_boxes
   set box [$inst getBBox]
@@ -334,24 +471,31 @@ proc in_strip {inst} {
   return 0
 }
 
-# physical cells in the region that holds the repeaters take the repeaters' supply
-set strip_boxes {}
+# physical cells in the regions that hold repeaters, clamps or enable buffers take their supply
+set placed_always_on [dict merge $repeater_supply $enable_supply]
+dict for {name head} $clamp_cells {
+  dict set placed_always_on $name [dict get $clamps $head supply]
+}
+set boxes {}
 set strip_supply ""
 foreach region [$block getRegions] {
   set strip_boxes [$region getBoundaries]
-  dict for {name supply} $repeater_supply {
+  set found ""
+  dict for {name supply} $placed_always_on {
     if {[in_strip [$block findInst $name]]} {
-      set strip_supply $supply
+      set found $supply
+      break
     }
   }
-  if {$strip_supply ne ""} {
-    break
+  if {$found ne ""} {
+    set strip_supply $found
+    lappend boxes {*}$strip_boxes
   }
-  set strip_boxes {}
 }
+set strip_boxes $boxes
 
 dict for {element domain} $element_domain {
-  if {[$block findInst $element] eq "NULL"} {
+  if {[$block findInst $element] eq "NULL" && ![dict exists $heads $element]} {
     fault "the power intent puts $element in $domain, and the layout has no such instance"
   }
 }
@@ -394,6 +538,10 @@ foreach inst [$block getInsts] {
   lassign [dict get $domain_supply $domain] power ground
   if {[$inst isBlock]} {
     set kind blocks
+  } elseif {[dict exists $enable_supply $name]} {
+    set power [dict get $enable_supply $name]
+    set kind "enable buffers"
+    set owner "its isolation strategy"
   } elseif {[dict exists $repeater_supply $name]} {
     set power [dict get $repeater_supply $name]
     set kind repeaters
@@ -426,28 +574,14 @@ foreach key [lsort [dict keys $counts]] {
   puts "supply [lindex $key 0]: [dict get $counts $key] [lrange $key 1 end]"
 }
 
-proc power_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
-      return [[$iterm getNet] getName]
-    }
-  }
-  return ""
-}
-
-# crossings: a switched driver and an always-on load meet on a clamped pin of a block
+# crossings: a switched driver meets an always-on load only at the data pin of a clamp
 set crossings 0
 set unclamped 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  set driver [net_driver $net]
   if {$driver eq "" || [power_of $driver] ni $switched} {
     continue
   }
@@ -458,7 +592,7 @@ foreach net [$block getNets] {
     }
     set pin "[$load getName]/[[$iterm getMTerm] getName]"
     incr crossings
-    if {![$load isBlock] || ![dict exists $clamped [port_of $pin]]} {
+    if {![dict exists $clamp_cells [$load getName]] || [[$iterm getMTerm] getName] ne "A"} {
       fault "[$driver getName] on [power_of $driver] drives $pin on [power_of $load] with no clamp between" crossing
       incr unclamped
     }
@@ -468,132 +602,29 @@ if {$scope eq ""} {
   puts "crossings from [join $switched {, }] into [join $always_on {, }]: $crossings pins, [expr {$crossings - $unclamped}] of them clamped"
 }
 
-# clamps: each clamped pin of the level drives only cells of its clamp instance, of the clamp's function, and each
-# clamp's enable comes from the isolation signal through buffers and inverters
-proc enable_root {net} {
-  set inversions 0
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
-      return [list $net $inversions]
-    }
-    if {$kind eq "INV"} {
-      incr inversions
-    }
-    foreach iterm [signal_iterms $driver] {
-      if {[$iterm isInputSignal]} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq "NULL"} {
-      return [list $net $inversions]
-    }
-    set net $input
-  }
-}
-
-# loads of a clamped pin, followed through buffers, each of which meets the pin on the always-on side unclamped
-proc clamp_loads {pin net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set cell [$iterm getInst]
-    if {![string match BUF* [[$cell getMaster] getName]]} {
-      lappend loads $iterm
-      continue
-    }
-    fault "$pin meets [$cell getName] ([[$cell getMaster] getName]) before its clamp" buffer
-    foreach output [signal_iterms $cell] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend loads {*}[clamp_loads $pin [$output getNet]]
-      }
-    }
-  }
-  return $loads
-}
-
-if {$scope ne "" && [dict size $clamped] == 0} {
-  fault "the power intent clamps no pin of $scope"
-}
+# isolation signals of the level: each an output, driven by the level's own logic
 if {$scope ne ""} {
-  set clamp_cells 0
-  set unloaded 0
-  set pins 0
-  set roots [dict create]
-  foreach bterm [$block getBTerms] {
-    set port [port_of [$bterm getName]]
-    if {![dict exists $clamped $port]} {
+  set own 0
+  foreach signal [lsort -unique [lmap {instance clamp} $clamps {dict get $clamp signal}]] {
+    if {![string match $prefix* $signal]} {
       continue
     }
-    dict set clamped $port seen 1
-    incr pins
-    set clamp [dict get $clamped $port]
-    set net [$bterm getNet]
-    set loads [expr {$net eq "NULL" ? {} : [clamp_loads [$bterm getName] $net]}]
-    if {[llength $loads] == 0} {
-      incr unloaded
+    incr own
+    set bterm [$block findBTerm [string range $signal [string length $prefix] end]]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      fault "the isolation signal $signal is no output of the level"
       continue
     }
-    foreach iterm $loads {
-      set cell [$iterm getInst]
-      set master [[$cell getMaster] getName]
-      set function [expr {[dict get $clamp value] ? "OR" : "AND"}]
-      if {![string match [dict get $clamp instance]/* [$cell getName]] || ![string match $function* $master]} {
-        fault "[$bterm getName] reaches [$cell getName] ($master) before its clamp in [dict get $clamp instance]" clamp
-        continue
-      }
-      incr clamp_cells
-      foreach other [signal_iterms $cell] {
-        if {$other eq $iterm || ![$other isInputSignal]} {
-          continue
-        }
-        lassign [enable_root [$other getNet]] root inversions
-        set odd [expr {($function eq "AND") != ([dict get $clamp sense] eq "low")}]
-        if {$inversions % 2 != $odd} {
-          fault "[$cell getName] takes its enable with the wrong sense from [$root getName]" sense
-        }
-        dict incr roots "[dict get $clamp signal] [$root getName]"
-      }
-    }
-  }
-  dict for {port clamp} $clamped {
-    if {![dict exists $clamp seen]} {
-      fault "the power intent clamps $port, which is no pin of the level"
-    }
-  }
-  puts "clamped pins: $pins, $clamp_cells clamp cells, $unloaded pins that drive nothing"
-  dict for {key count} $roots {
-    lassign $key signal root
-    set named [$block findNet $signal]
-    if {$named ne "NULL" && $named ne [$block findNet $root]} {
-      fault "$count clamps take their enable from $root, not from the isolation signal $prefix$signal"
-    } elseif {$named eq "NULL"} {
-      puts "isolation signal $prefix$signal: $root, the one source of $count clamp enables (synthesis renames the net)"
+    lassign [enable_path [$bterm getNet]] root inversions buffers
+    set source [net_driver $root]
+    if {$source eq "" || [string match TIE* [[$source getMaster] getName]]} {
+      fault "the isolation signal $signal is driven by no logic of the level"
     } else {
-      puts "isolation signal $prefix$signal: drives $count clamp enables"
+      puts "isolation signal $signal: from [$source getName] ([[$source getMaster] getName]), [llength $buffers] buffers and inverters, [expr {$inversions % 2 ? "inverted" : "not inverted"}]"
     }
   }
-  if {[llength [lsort -unique [lmap key [dict keys $roots] {lindex $key 1}]]] > 1} {
-    fault "the clamps take their enables from [dict size $roots] nets"
-  }
-  foreach key [dict keys $roots] {
-    set root [$block findNet [lindex $key 1]]
-    set source ""
-    foreach iterm [$root getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [[$iterm getInst] getMaster]
-      }
-    }
-    if {$source eq "" || [string match TIE* [$source getName]]} {
-      fault "the clamp enable [lindex $key 1] is driven by no logic of the level"
-    }
+  if {$own == 0} {
+    fault "the power intent takes no isolation signal from $scope"
   }
 }
 

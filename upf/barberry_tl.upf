@@ -16,7 +16,12 @@ create_supply_set SS_SW -function {power VDD_SW} -function {ground VSS}
 
 # domains
 create_power_domain PD_SW -include_scope -supply {primary SS_SW}
-create_power_domain PD_AON -elements {u_aon} -supply {primary SS_AON}
+create_power_domain PD_AON -supply {primary SS_AON} -elements {
+  u_aon
+  u_clamp_lane0 u_clamp_lane1 u_clamp_lane2 u_clamp_lane3 u_clamp_scan
+  u_clamp_handshake0 u_clamp_handshake1 u_clamp_handshake2 u_clamp_handshake3
+  u_clamp_idle0 u_clamp_idle1 u_clamp_idle2 u_clamp_idle3
+}
 
 # The platform regulator switches VDD_SW outside the block, so it enters as a supply port with an off state and the
 # block holds no power switch.
@@ -42,48 +47,29 @@ set_repeater strip_buffers -domain PD_SW -applies_to both -repeater_supply SS_AO
   clk_cfg rst_cfg_n cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata
 }
 
-# The clamps are iso_clamp instances in the RTL, so each strategy names them with -instance, one pair per clamped
-# port, and no isolation cell is inserted.
-set_isolation clamp_low -domain PD_AON -applies_to inputs -source SS_SW -location self -isolation_supply SS_AON \
-  -clamp_value 0 -isolation_signal u_aon/iso -isolation_sense high -elements {
-  u_aon/sw0_ln_tx_data u_aon/sw0_ln_tx_bvalid u_aon/sw0_ln_cr_valid u_aon/sw0_ln_cr_sync u_aon/sw0_ln_cr_hopid
-  u_aon/sw0_ln_cr_limit u_aon/sw0_cp_ack u_aon/sw0_fill_req u_aon/sw0_st_ack u_aon/sw0_st_data
-  u_aon/sw1_ln_tx_data u_aon/sw1_ln_tx_bvalid u_aon/sw1_ln_cr_valid u_aon/sw1_ln_cr_sync u_aon/sw1_ln_cr_hopid
-  u_aon/sw1_ln_cr_limit u_aon/sw1_cp_ack u_aon/sw1_fill_req u_aon/sw1_st_ack u_aon/sw1_st_data
-  u_aon/sw2_ln_tx_data u_aon/sw2_ln_tx_bvalid u_aon/sw2_ln_cr_valid u_aon/sw2_ln_cr_sync u_aon/sw2_ln_cr_hopid
-  u_aon/sw2_ln_cr_limit u_aon/sw2_cp_ack u_aon/sw2_fill_req u_aon/sw2_st_ack u_aon/sw2_st_data
-  u_aon/sw3_ln_tx_data u_aon/sw3_ln_tx_bvalid u_aon/sw3_ln_cr_valid u_aon/sw3_ln_cr_sync u_aon/sw3_ln_cr_hopid
-  u_aon/sw3_ln_cr_limit u_aon/sw3_cp_ack u_aon/sw3_fill_req u_aon/sw3_st_ack u_aon/sw3_st_data
-  u_aon/sw_scan_out_tl
+# The clamps are iso_clamp instances of the top, one gate per bit, so each strategy names them with -instance against
+# the port that they isolate, and no isolation cell is inserted. The band's enables are active low for the AND clamps
+# and active high for the OR clamps.
+set_isolation clamp_west -domain PD_AON -applies_to inputs -source SS_SW -location self -isolation_supply SS_AON \
+  -clamp_value 0 -isolation_signal u_aon/iso_west_n -isolation_sense low -elements {
+  u_clamp_lane0/d u_clamp_lane1/d u_clamp_lane2/d u_clamp_lane3/d u_clamp_scan/d
 } -instance {
-  {u_aon/u_clamp_lane0 u_aon/sw0_ln_tx_data} {u_aon/u_clamp_lane0 u_aon/sw0_ln_tx_bvalid}
-  {u_aon/u_clamp_lane0 u_aon/sw0_ln_cr_valid} {u_aon/u_clamp_lane0 u_aon/sw0_ln_cr_sync}
-  {u_aon/u_clamp_lane0 u_aon/sw0_ln_cr_hopid} {u_aon/u_clamp_lane0 u_aon/sw0_ln_cr_limit}
-  {u_aon/u_clamp_handshake0 u_aon/sw0_cp_ack} {u_aon/u_clamp_handshake0 u_aon/sw0_fill_req}
-  {u_aon/u_clamp_handshake0 u_aon/sw0_st_ack} {u_aon/u_clamp_handshake0 u_aon/sw0_st_data}
-  {u_aon/u_clamp_lane1 u_aon/sw1_ln_tx_data} {u_aon/u_clamp_lane1 u_aon/sw1_ln_tx_bvalid}
-  {u_aon/u_clamp_lane1 u_aon/sw1_ln_cr_valid} {u_aon/u_clamp_lane1 u_aon/sw1_ln_cr_sync}
-  {u_aon/u_clamp_lane1 u_aon/sw1_ln_cr_hopid} {u_aon/u_clamp_lane1 u_aon/sw1_ln_cr_limit}
-  {u_aon/u_clamp_handshake1 u_aon/sw1_cp_ack} {u_aon/u_clamp_handshake1 u_aon/sw1_fill_req}
-  {u_aon/u_clamp_handshake1 u_aon/sw1_st_ack} {u_aon/u_clamp_handshake1 u_aon/sw1_st_data}
-  {u_aon/u_clamp_lane2 u_aon/sw2_ln_tx_data} {u_aon/u_clamp_lane2 u_aon/sw2_ln_tx_bvalid}
-  {u_aon/u_clamp_lane2 u_aon/sw2_ln_cr_valid} {u_aon/u_clamp_lane2 u_aon/sw2_ln_cr_sync}
-  {u_aon/u_clamp_lane2 u_aon/sw2_ln_cr_hopid} {u_aon/u_clamp_lane2 u_aon/sw2_ln_cr_limit}
-  {u_aon/u_clamp_handshake2 u_aon/sw2_cp_ack} {u_aon/u_clamp_handshake2 u_aon/sw2_fill_req}
-  {u_aon/u_clamp_handshake2 u_aon/sw2_st_ack} {u_aon/u_clamp_handshake2 u_aon/sw2_st_data}
-  {u_aon/u_clamp_lane3 u_aon/sw3_ln_tx_data} {u_aon/u_clamp_lane3 u_aon/sw3_ln_tx_bvalid}
-  {u_aon/u_clamp_lane3 u_aon/sw3_ln_cr_valid} {u_aon/u_clamp_lane3 u_aon/sw3_ln_cr_sync}
-  {u_aon/u_clamp_lane3 u_aon/sw3_ln_cr_hopid} {u_aon/u_clamp_lane3 u_aon/sw3_ln_cr_limit}
-  {u_aon/u_clamp_handshake3 u_aon/sw3_cp_ack} {u_aon/u_clamp_handshake3 u_aon/sw3_fill_req}
-  {u_aon/u_clamp_handshake3 u_aon/sw3_st_ack} {u_aon/u_clamp_handshake3 u_aon/sw3_st_data}
-  {u_aon/u_clamp_scan u_aon/sw_scan_out_tl}
+  {u_clamp_lane0 u_clamp_lane0/d} {u_clamp_lane1 u_clamp_lane1/d} {u_clamp_lane2 u_clamp_lane2/d}
+  {u_clamp_lane3 u_clamp_lane3/d} {u_clamp_scan u_clamp_scan/d}
 }
-set_isolation clamp_high -domain PD_AON -applies_to inputs -source SS_SW -location self -isolation_supply SS_AON \
-  -clamp_value 1 -isolation_signal u_aon/iso -isolation_sense high -elements {
-  u_aon/sw0_pw_idle u_aon/sw1_pw_idle u_aon/sw2_pw_idle u_aon/sw3_pw_idle
+set_isolation clamp_east -domain PD_AON -applies_to inputs -source SS_SW -location self -isolation_supply SS_AON \
+  -clamp_value 0 -isolation_signal u_aon/iso_east_n -isolation_sense low -elements {
+  u_clamp_handshake0/d u_clamp_handshake1/d u_clamp_handshake2/d u_clamp_handshake3/d
 } -instance {
-  {u_aon/u_clamp_idle0 u_aon/sw0_pw_idle} {u_aon/u_clamp_idle1 u_aon/sw1_pw_idle}
-  {u_aon/u_clamp_idle2 u_aon/sw2_pw_idle} {u_aon/u_clamp_idle3 u_aon/sw3_pw_idle}
+  {u_clamp_handshake0 u_clamp_handshake0/d} {u_clamp_handshake1 u_clamp_handshake1/d}
+  {u_clamp_handshake2 u_clamp_handshake2/d} {u_clamp_handshake3 u_clamp_handshake3/d}
+}
+set_isolation clamp_idle -domain PD_AON -applies_to inputs -source SS_SW -location self -isolation_supply SS_AON \
+  -clamp_value 1 -isolation_signal u_aon/iso_east -isolation_sense high -elements {
+  u_clamp_idle0/d u_clamp_idle1/d u_clamp_idle2/d u_clamp_idle3/d
+} -instance {
+  {u_clamp_idle0 u_clamp_idle0/d} {u_clamp_idle1 u_clamp_idle1/d} {u_clamp_idle2 u_clamp_idle2/d}
+  {u_clamp_idle3 u_clamp_idle3/d}
 }
 
 # both supplies have the same voltage

@@ -16,7 +16,8 @@ create_supply_set SS_SW -function {power VDD_SW} -function {ground VSS}
 
 # domains
 create_power_domain PD_SW -include_scope -supply {primary SS_SW}
-create_power_domain PD_AON -elements {u_band} -supply {primary SS_AON}
+create_power_domain PD_AON -elements {u_band u_clamp_data u_clamp_valid u_clamp_ready u_clamp_idle} \
+  -supply {primary SS_AON}
 add_port_state VDD_AON -state {ON 0.7}
 add_port_state VDD_SW -state {ON 0.7} -state {OFF off}
 add_port_state VSS -state {GND 0}
@@ -29,10 +30,10 @@ set_repeater strip_buffers -domain PD_SW -applies_to both -repeater_supply SS_AO
 
 # clamps
 set_isolation clamp_low -domain PD_AON -applies_to inputs -source SS_SW -location self -isolation_supply SS_AON \
-  -clamp_value 0 -isolation_signal u_band/iso -isolation_sense high \
-  -elements {u_band/sw_data u_band/sw_valid u_band/sw_ready} \
-  -instance {{u_band/u_clamp_data u_band/sw_data} {u_band/u_clamp_valid u_band/sw_valid} {u_band/u_clamp_ready u_band/sw_ready}}
+  -clamp_value 0 -isolation_signal u_band/iso_n -isolation_sense low \
+  -elements {u_clamp_data/d u_clamp_valid/d u_clamp_ready/d} \
+  -instance {{u_clamp_data u_clamp_data/d} {u_clamp_valid u_clamp_valid/d} {u_clamp_ready u_clamp_ready/d}}
 set_isolation clamp_high -domain PD_AON -applies_to inputs -source SS_SW -location self -isolation_supply SS_AON \
   -clamp_value 1 -isolation_signal u_band/iso -isolation_sense high \
-  -elements {u_band/sw_idle} -instance {{u_band/u_clamp_idle u_band/sw_idle}}
+  -elements {u_clamp_idle/d} -instance {{u_clamp_idle u_clamp_idle/d}}
 set_retention keep_state -domain PD_SW
