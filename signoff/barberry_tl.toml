@@ -49,10 +49,9 @@ sdc = ["constraints/barberry_tl_pdown.sdc"]
 name = "shift"
 sdc = ["constraints/barberry_tl_shift.sdc"]
 
-# The ports' chain ends reach the band's sw_scan_out_tl pins, which the RTL ties low, and the band passes them only
-# to its clamped scan output, so they are held low for the functional comparison.
+# The ports' chain ends reach only the scan clamps, whose outputs are the scan_out_tl ports.
 [[inserted]]
-hold = { scan_en = 0, "u_aon/sw_scan_out_tl*" = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
@@ -74,13 +73,13 @@ reason = "pins that only the always-on band reads; its reset synchronizer and th
 [[crossing]]
 scheme = "other"
 from = ["u_port*"]
-to = ["u_aon.sw*_cp_ack", "u_aon.sw*_fill_req", "u_aon.sw*_st_ack", "u_aon.sw*_st_data", "u_aon.sw*_pw_idle"]
-reason = "handshake signals from the ports into the always-on band, whose synchronizers and status capture sit behind its clamps and are judged by its own crossings check"
+to = ["u_aon.cp*_ack", "u_aon.fill*_req", "u_aon.st*_ack", "u_aon.st*_data", "u_aon.pw*_idle"]
+reason = "handshake signals from the ports through the top's clamps into the always-on band, whose synchronizers and status capture are judged by its own crossings check"
 
 [[crossing]]
 scheme = "other"
-from = ["u_aon.ln*_tx_data", "u_aon.ln*_tx_bvalid", "u_aon.ln*_cr_valid", "u_aon.ln*_cr_sync", "u_aon.ln*_cr_hopid", "u_aon.ln*_cr_limit", "u_aon.scan_out_tl"]
-reason = "the clamps' isolation enable comes from the power controller on the register clock, and it switches only after the port has stopped and driven its lane outputs idle, so the lane pins see no change"
+from = ["u_aon.iso_west_n"]
+reason = "the lane and scan clamps' isolation enable comes from the power controller on the register clock, and it switches only while every port is idle or has its clock stopped, so the lane and scan pins see no change"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -14,21 +14,12 @@ gds = "$band/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# The band's share of the top's budgets. The register port gets the top's 1.8 ns outside plus 100 ps through the
-# top's always-on port buffers. Of the top's 422 ps from the ports' registers to the lane pins, 250 ps reach the
-# band and 60 ps the top's port buffers, which leaves 112 ps for the clamps.
+# The band's share of the top's budgets: the register port gets the top's 1.8 ns outside plus 100 ps through the
+# top's always-on port buffers.
 [[timing.port]]
 name = ["cfg_*", "scan_in_cfg", "scan_out_cfg"]
 input_ns = [0.0, 1.9]
 output_ns = [0.0, 1.9]
-
-[[timing.port]]
-name = ["sw*_ln_*", "sw_scan_out_tl"]
-input_ns = [0.0, 0.25]
-
-[[timing.port]]
-name = ["ln*", "scan_out_tl"]
-output_ns = [0.0, 0.356]
 
 # in shift the tester drives the reset on the shift clock
 [[timing.port]]
@@ -75,13 +66,13 @@ reason = "the platform's power request and supply-good pins, asynchronous to bot
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["sw*_cp_ack", "sw*_fill_req", "sw*_st_ack", "sw*_pw_idle"]
+from = ["cp*_ack", "fill*_req", "st*_ack", "pw*_idle"]
 gated_by = ["u_power.iso_hold*"]
-reason = "copy acknowledgements, fill requests, status acknowledgements and idle flags from the ports on the lane clock, each behind an isolation clamp"
+reason = "copy acknowledgements, fill requests, status acknowledgements and idle flags from the ports on the lane clock, each through an isolation clamp of the top"
 
 [[crossing]]
 scheme = "qualified"
-from = ["sw*_st_data"]
+from = ["st*_data"]
 gated_by = ["u_power.iso_hold*"]
 reason = "status words held by the port while its synchronized acknowledgement is high"
 
