@@ -3,8 +3,9 @@ Barberry-TL gate-level simulation
 
 The gate-level runs simulate the final netlists of both levels together: the
 top netlist of ``barberry_tl``, with its instance ``u_aon`` taken from the
-band's own netlist. The four ports, the SRAMs and the top's port buffers are
-cells of the top netlist, and the band is a netlist of its own on VDD_AON.
+band's own netlist. The four ports, the SRAMs, the isolation clamps and the
+top's port buffers are cells of the top netlist, and the band is a netlist of
+its own on VDD_AON.
 The runs check what the RTL testbench cannot see: the stitched scan chains,
 the reset of every control output from an unknown start, and the removal of
 VDD_SW under traffic. The design is described in *Barberry-TL specification*
@@ -16,8 +17,10 @@ Netlists and models
 Cells are simulated with the kit's Verilog models at zero delay and without
 timing checks. The kit provides models of the regular-threshold cells only,
 so the low and super-low threshold cells are renamed copies of them, written
-to ``build/gate`` at run time. The clock gate is the project's model
-``sim/ICGx1_ASAP7_75t_R.sv`` and the register files are
+to ``build/gate`` at run time. The clock gate and the two clamp cells are the
+project's models ``sim/ICGx1_ASAP7_75t_R.sv``, ``sim/AND2x2_ASAP7_75t_R.sv``
+and ``sim/OR2x2_ASAP7_75t_R.sv``, which replace the kit's regular-threshold
+models of those cells, and the register files are
 ``sim/fakeregfile_128x64.sv``. Every flop and every SRAM word starts unknown.
 
 The netlists are make variables, so that a run can be pointed at any layout
@@ -44,11 +47,14 @@ of both levels.
      - cell models
 
 Before each run, ``tb/gate/gate_setup.py`` reads both netlists and the top's
-layout. It traces every scan chain back from its end through buffers and
-scan flops to its scan input, and fails on any other cell in the path. It
+layout. It traces every ``clk_tl`` chain from its ``scan_out_tl`` pin back to
+the data pin of its clamp in ``u_clamp_scan``, and from there through buffers
+and scan flops to its scan input, and fails on any other cell in the path. It
 sorts the cells of the top by the supply that the layout joins to their VDD
-pin, and fails on a cell joined to both supplies or to neither. The cells on
-VDD_AON are the strip's port buffers, and ``u_aon`` is always-on as a whole.
+pin, and fails on a cell joined to both supplies or to neither. Only the cells
+on VDD_SW are switched off in the power-down run. The cells on VDD_AON are the
+strip's port buffers, the clamps and the buffers of the isolation enables, and
+``u_aon`` is always-on as a whole.
 A missing netlist, a setup or compile error, a run longer than 600 s, and a
 bench that ends without its verdict all fail the target.
 
@@ -87,8 +93,8 @@ shorter chain cannot pass.
 
 The clamps are then checked out of test mode. With the power controller reset
 to OFF and ``clk_cfg`` held low, the ``clk_tl`` chains shift 64 times behind
-the closed clamps, and ``scan_out_tl`` must stay 0 while the chains' own ends
-carry ones. After the controller has powered the ports up, ``scan_out_tl``
+the closed clamps, and ``scan_out_tl`` must stay 0 while the chains' own ends,
+at the data pins of the scan clamps, carry ones. After the controller has powered the ports up, ``scan_out_tl``
 must equal the chains' ends in each of 64 more shifts.
 
 Reset

@@ -9,7 +9,7 @@ GATE_BUILD := $(BUILD)/gate
 GATE_TIMEOUT := 600
 GATE_SETUP := python3 tb/gate/gate_setup.py
 GATE_CELLS := $(GATE_BUILD)/asap7_cells.v
-GATE_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeregfile_128x64.sv
+GATE_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/AND2x2_ASAP7_75t_R.sv sim/OR2x2_ASAP7_75t_R.sv sim/fakeregfile_128x64.sv
 GATE_CASES := gate_scan_bad gate_reset_bad gate_power_bad
 
 gate_scan_bench = gate_scan_tb

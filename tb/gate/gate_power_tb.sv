@@ -406,7 +406,8 @@ module gate_power_tb;
       end
     end
 
-    $display("summary: %0d cells on VDD_SW, %0d strip cells and the band on VDD_AON", SWITCHED_CELLS, STRIP_CELLS);
+    $display("summary: %0d cells on VDD_SW, %0d always-on cells of the top and the band on VDD_AON", SWITCHED_CELLS,
+             STRIP_CELLS);
     $display("summary: clamps checked in %0d clk_tl cycles (%0d with VDD_SW off), %0d register reads while off, outputs known in %0d running cycles",
              clamp_cycles, off_cycles, off_reads, running_cycles);
     for (int p = 0; p < 4; p++) begin

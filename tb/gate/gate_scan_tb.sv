@@ -109,7 +109,7 @@ module gate_scan_tb;
     for (int shifts = 0; shifts < CLAMP_SHIFTS; shifts++) begin
       scan_in_tl = 20'($urandom);
       shift_cycle(1, 0);
-      inner_ones += $countones(dut.u_aon.sw_scan_out_tl);
+      inner_ones += $countones(tl_chain_ends);
       if (scan_out_tl !== '0) begin
         fail($sformatf("scan_out_tl is %b with isolation on, expected 0", scan_out_tl));
       end
@@ -135,9 +135,9 @@ module gate_scan_tb;
       scan_in_tl = 20'($urandom);
       shift_cycle(1, 0);
       outer_ones += $countones(scan_out_tl);
-      if (scan_out_tl !== dut.u_aon.sw_scan_out_tl) begin
+      if (scan_out_tl !== tl_chain_ends) begin
         fail($sformatf("scan_out_tl is %b with isolation off, the chains give %b", scan_out_tl,
-                       dut.u_aon.sw_scan_out_tl));
+                       tl_chain_ends));
       end
     end
   endtask

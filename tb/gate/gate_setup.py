@@ -7,6 +7,7 @@ from pathlib import Path
 FLAVOURS = ("R", "L", "SL")
 KIT_FILES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE", "empty")
 PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
+OWN_MODELS = re.compile(r"module (AND2x2|OR2x2)_ASAP7_75t_R\b")
 
 
 class SetupError(Exception):
@@ -24,7 +25,8 @@ def read_text(path):
 
 def write_cell_models(kit, out):
     # The kit ships the regular-threshold models only. The low and super-low flavours have the same
-    # functions, so each is a renamed copy. Its clock gates are left out for the project's own model.
+    # functions, so each is a renamed copy. Its clock gates, and the regular AND2x2 and OR2x2 that the
+    # clamps instantiate, are left out for the project's own models.
     kit = Path(kit)
     parts = []
     for flavour in FLAVOURS:
@@ -34,7 +36,7 @@ def write_cell_models(kit, out):
                 raise SetupError(f"{kit}: expected one {group} model file, found {len(matches)}")
             skipping = False
             for line in matches[0].read_text().splitlines():
-                if line.startswith("module ICG"):
+                if line.startswith("module ICG") or flavour == "R" and OWN_MODELS.match(line):
                     skipping = True
                 if not skipping:
                     parts.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", line))
@@ -372,9 +374,12 @@ def write_edited(text, replacements, out):
 
 # outputs
 
-def write_chains(out, tl_chains, cfg_chains):
+def write_chains(out, tl_chains, cfg_chains, tl_ends):
     def table(values):
         return "'{" + ", ".join(str(value) for value in values) + "}"
+
+    # each chain's end as the data pin of its scan clamp, last chain first
+    ends = ", ".join(f"dut.{reference(clamp.name)}.A" for clamp in reversed(tl_ends))
 
     lines = [
         f"localparam int TL_CHAINS = {len(tl_chains)};",
@@ -383,6 +388,7 @@ def write_chains(out, tl_chains, cfg_chains):
         f"localparam bit TL_INVERTS [TL_CHAINS] = {table([invert for _, invert in tl_chains])};",
         f"localparam int CFG_LENGTH [CFG_CHAINS] = {table([length for length, _ in cfg_chains])};",
         f"localparam bit CFG_INVERTS [CFG_CHAINS] = {table([invert for _, invert in cfg_chains])};",
+        f"wire [TL_CHAINS-1:0] tl_chain_ends = {{{ends}}};",
     ]
     Path(out).write_text("\n".join(lines) + "\n")
 
@@ -462,21 +468,23 @@ def setup(arguments):
     edits = read_edits(arguments.edits)
     top_replacements = {}
 
-    # clk_tl chains end on the band's clamp inputs, clk_cfg chains run inside the band
+    # clk_tl chains end on the data pins of the top's scan clamps, clk_cfg chains run inside the band
     tl_chains = []
     tl_flops = []
-    for chain in range(band_widths.get("sw_scan_out_tl", 0)):
+    tl_ends = []
+    for chain in range(len(port_bits(top, "scan_out_tl")) if "scan_out_tl" in top.ports else 0):
         where = f"scan_in_tl[{chain}]"
-        end_net = top_links.net_of(band_instance, "sw_scan_out_tl", chain, band_widths)
-        start, flops, inversions = top_links.trace(end_net, where)
-        if start != where:
-            raise SetupError(f"{where}: the chain into the band's clamp starts at {start}")
         outside = top_links.through_buffers(f"scan_out_tl[{chain}]", where)
-        if outside[0][0] != "cell" or outside[0][1] is not band_instance:
-            raise SetupError(f"{where}: scan_out_tl[{chain}] is not driven by the band")
+        clamp = outside[0][1]
+        if outside[0][0] != "cell" or not clamp.name.startswith("u_clamp_scan") or not clamp.cell.startswith("AND2"):
+            raise SetupError(f"{where}: scan_out_tl[{chain}] is not driven by a clamp of u_clamp_scan")
+        start, flops, inversions = top_links.trace(top_links.net_of(clamp, "A"), where)
+        if start != where:
+            raise SetupError(f"{where}: the chain into the scan clamp {clamp.name} starts at {start}")
         flops.reverse()
         tl_flops.append(flops)
         tl_chains.append((len(flops), (inversions + outside[2]) % 2))
+        tl_ends.append(clamp)
     cfg_chains = []
     for chain in range(band_widths.get("scan_out_cfg", 0)):
         where = f"scan_in_cfg[{chain}]"
@@ -538,7 +546,7 @@ def setup(arguments):
     else:
         netlists.append(Path(arguments.top).resolve())
     (out / "netlists.f").write_text("".join(f"{path}\n" for path in netlists))
-    write_chains(out / "chains.svh", tl_chains, cfg_chains)
+    write_chains(out / "chains.svh", tl_chains, cfg_chains, tl_ends)
     write_switched(out, read_text(arguments.cells), top_text, top_replacements, directions, switched, len(strip))
     (out / "switched.f").write_text("".join(f"{path.resolve()}\n" for path in
                                             [out / "switched_cells.v", Path(arguments.band), out / "barberry_tl_switched.v"]))
@@ -550,7 +558,9 @@ def setup(arguments):
           f"{sum(invert for _, invert in tl_chains)} inverting")
     print(f"clk_cfg chains: {len(cfg_lengths)}, {min(cfg_lengths)} to {max(cfg_lengths)} flops, {sum(cfg_lengths)} in all, "
           f"{sum(invert for _, invert in cfg_chains)} inverting")
-    print(f"supplies: {len(switched)} cells on VDD_SW, {len(strip)} strip cells on VDD_AON, band u_aon")
+    clamps = sum(1 for instance in strip if instance.name.startswith("u_clamp_"))
+    print(f"supplies: {len(switched)} cells on VDD_SW, {len(strip) - clamps} strip cells and {clamps} clamps on VDD_AON, "
+          f"band u_aon")
 
 
 def main():
