@@ -19,9 +19,9 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ,\
 equiv_comma := ,
 equiv_list = $(subst ' ','$(equiv_comma) ',$(strip $(foreach word,$(1),'$(word)')))
 
-# The band's scan outputs come from its chains and are left out. At the top, the ports' chain ends reach the band's
-# pins sw_scan_out_tl, which the RTL ties to 0, so the copy of the netlist ties them too. scan_en is held at 0 and
-# test_mode is left free. The top has two clocks, so its job turns control_rule off and glitches on clocks and
+# The scan outputs come from the chains and are left out at both levels: at the top the ports' chain ends reach only
+# the scan clamps, which drive scan_out_tl, while the RTL ties them to 0. scan_en is held at 0 and test_mode is left
+# free. The top has two clocks, so its job turns control_rule off and glitches on clocks and
 # resets go unchecked there.
 EQUIV_NETLIST_tl_aon ?= $(call extra_netlist,tl_aon,$(EQUIV_STAGE))
 EQUIV_NETLIST_barberry_tl ?= $(call extra_netlist,barberry_tl,$(EQUIV_STAGE))
@@ -30,9 +30,9 @@ EQUIV_SOURCES_barberry_tl = $(SYNTH_SOURCES)
 EQUIV_SDC_tl_aon := constraints/tl_aon_func.sdc
 EQUIV_SDC_barberry_tl := constraints/barberry_tl_func.sdc
 EQUIV_REF_tl_aon := --remove-port scan_out_cfg
-EQUIV_REF_barberry_tl := --blackbox tl_aon
+EQUIV_REF_barberry_tl := --blackbox tl_aon --remove-port scan_out_tl
 EQUIV_COPY_tl_aon := -remove_port scan_out_cfg
-EQUIV_COPY_barberry_tl := -tie_pin u_aon sw_scan_out_tl
+EQUIV_COPY_barberry_tl := -remove_port scan_out_tl
 EQUIV_CLOCKS_tl_aon := clk_cfg
 EQUIV_CLOCKS_barberry_tl := clk_tl clk_cfg
 
