@@ -19,7 +19,8 @@ Supplies and bumps
      - Feeds
      - Bumps
    * - VDD_AON
-     - ``tl_aon`` and the always-on strip of port buffers
+     - ``tl_aon``, the isolation clamps and the always-on strips of port
+       buffers and clamps
      - 2, in the column over the band (x = 15.336 um), at y = 25.6 and
        125.6 um
    * - VDD_SW
@@ -90,7 +91,7 @@ the block and connect the switched rail to that port.
    * - ``PD_AON``
      - ``SS_AON``
      - VDD_AON, VSS
-     - ``u_aon``
+     - ``u_aon`` and the 13 clamp instances ``u_clamp_*``
 
 The port buffers of the west edge, and of the north edge over the band, belong
 to ``PD_SW`` but take ``SS_AON`` through the repeater strategy
@@ -120,23 +121,47 @@ the kit's slow, typical and fast corners), so a level-shifter strategy with
 the path configuration is kept on VDD_AON and every port rebuilds the rest
 after power-up.
 
-Two isolation strategies on the inputs of ``PD_AON`` describe the clamps.
-``clamp_low`` holds the lane outputs, credit returns, copy and status
-handshakes and scan outputs at 0, and ``clamp_high`` holds ``pw<n>_idle`` at
-1. Both take ``u_aon/iso``, active high, with their cells inside ``PD_AON`` on
-``SS_AON``. The clamps are the RTL's own ``iso_clamp`` instances, which
-synthesis keeps whole. Each strategy names them with ``-instance``, one pair of
-clamp instance and port each, so that no isolation cell is inserted by a
-tool. Synthesis renames the net ``iso``, and tools that map the strategy to the
-netlist must take it as the net that drives the ``iso`` pin of the clamps.
+Three isolation strategies on the inputs of ``PD_AON`` describe the clamps,
+each on the data port ``d`` of its clamp instances and with its own enable
+from the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 10 32
+
+   * - Strategy
+     - Clamps
+     - Value
+     - Isolation signal
+   * - ``clamp_west``
+     - ``u_clamp_lane<n>``, ``u_clamp_scan``
+     - 0
+     - ``u_aon/iso_west_n``, active low
+   * - ``clamp_east``
+     - ``u_clamp_handshake<n>``
+     - 0
+     - ``u_aon/iso_east_n``, active low
+   * - ``clamp_idle``
+     - ``u_clamp_idle<n>``
+     - 1
+     - ``u_aon/iso_east``, active high
+
+The clamps are the RTL's own ``iso_clamp`` instances of the top, one AND2x2 or
+OR2x2 per bit, which synthesis keeps cell for cell. Each strategy names them
+with ``-instance``, one pair of clamp instance and port each, so that no
+isolation cell is inserted by a tool.
 
 ``make check-upf`` holds the layouts of both levels to this intent. Every cell
-must be on the supplies of its domain (repeaters and the strip's physical
-cells on VDD_AON, and a tie cell on the domain of the pins it ties), VSS must be the only ground net, every pin that a VDD_SW
-cell drives on a VDD_AON cell must be a clamped pin of ``u_aon``, and each
-clamped pin of the band must meet its clamp instance first, an AND for 0 or
-an OR for 1, whose enable comes with the right sense from one net driven by
-the band's own logic.
+must be on the supplies of its domain (repeaters, the buffers of the isolation
+enables and the strips' physical cells on VDD_AON, and a tie cell on the
+domain of the pins it ties), and VSS must be the only ground net. At the top,
+each cell of a clamp instance must be one two-input gate of its strategy's
+function, AND for 0 and OR for 1, whose enable on pin B comes from the
+strategy's isolation signal through buffers and inverters with the right
+sense, whose data on pin A comes from a VDD_SW driver, and whose output drives
+only always-on loads. A VDD_SW driver may meet a VDD_AON cell only at a clamp's
+data pin. In the band, each isolation signal must be an output driven by the
+band's own logic.
 
 Clocks and resets
 -----------------
@@ -249,11 +274,10 @@ views:
      - abstract with the VDD_AON and VSS pins, signal pins on its west edge
        toward the strip, its east edge toward the ports and its north end for
        the register port, obstructions on M1 to M5, and M6 left free between
-       the straps for the crossing lane inputs
+       the straps for the crossing lane inputs and outputs
    * - Liberty
-     - timing on ``clk_cfg``, and combinational arcs of the clamps from
-       ``sw<n>_ln_*`` to ``ln<n>_*`` on ``clk_tl``, at SS, TT and FF, each
-       built with that corner alone, from the placed block until it is routed
+     - timing on ``clk_cfg`` at SS, TT and FF, each built with that corner
+       alone, from the placed block until it is routed
    * - netlist, SPEF
      - the routed block, for flat timing across the hierarchy
    * - GDS
@@ -262,8 +286,8 @@ views:
        generated names with other shapes, and a merge by name would change
        the band
    * - UPF
-     - the domain ``PD_AON`` and its clamps, written in the top's power
-       intent (section Power intent)
+     - the domain ``PD_AON``, written in the top's power intent together with
+       the clamps that feed the band (section Power intent)
 
 The top's hand-off views are the GDS, the UPF, the netlist, an abstract
 showing both supplies, Liberty, SPEF, SDC and the sign-off records, all built
@@ -310,16 +334,19 @@ Constraints by mode
        ps, adapter ports 370 ps, register port 1.8 ns on ``clk_cfg``, and the
        ``pwr_`` ports bounded at 2.0 ns inside. ``test_mode`` and ``scan_en``
        held at 0. The crossings have max delays of one ``clk_tl`` period and
-       no hold check. The reset pins have a max delay of one period of their
+       no hold check. The path from the isolation register through the west
+       clamps to the lane and scan pins is not timed on ``clk_tl``, because
+       isolation changes only while those outputs are static. The reset pins have a max delay of one period of their
        clock and no hold check, and the paths of ``rst_tl_n`` and
        ``sw_rst_n`` through the ``reset_sync`` bypass are bounded at 4.0 ns.
    * - ``pdown``
-     - As ``func`` for ``tl_aon`` and the always-on strip, with isolation held
-       at 1. Every clamp is then at its value and nothing from VDD_SW is timed.
+     - As ``func`` for ``tl_aon``, the clamps and the always-on strips, with
+       the band's isolation enables held at their clamping values. Every clamp
+       is then at its value and nothing from VDD_SW is timed.
    * - ``shift``
      - Both clocks at 10 ns, same uncertainties. ``test_mode`` and
-       ``scan_en`` held at 1. Scan ports 3.0 ns, and the other ports keep
-       their functional budgets.
+       ``scan_en`` held at 1, and the band's isolation enables held open.
+       Scan ports 3.0 ns, and the other ports keep their functional budgets.
 
 Known limitations
 -----------------

@@ -705,8 +705,8 @@ Scan
 In ``test_mode`` the reset pins drive the flops' resets directly, isolation
 is 0 and ``sw_rst_n`` is 1. With ``scan_en`` 1, each flop shifts on its own
 domain's clock at 100 MHz. The 20 ``clk_tl`` chains run from ``scan_in_tl`` to
-``scan_out_tl`` through the ports (five per port) and leave through clamps in
-``tl_aon``. The 5 ``clk_cfg`` chains run from ``scan_in_cfg`` to
+``scan_out_tl`` through the ports (five per port) and leave through clamps of
+the top on VDD_AON. The 5 ``clk_cfg`` chains run from ``scan_in_cfg`` to
 ``scan_out_cfg`` within ``tl_aon``. Each chain has at most about 1,000 flops,
 and the order of flops within a chain is set by placement.
 

@@ -160,9 +160,10 @@ holds under these conditions:
 - ``scan_en`` is held at 0, and ``test_mode`` is free.
 - The band's ``scan_out_cfg`` comes from its scan chains and is left out of
   both designs.
-- At the top, the ends of the ports' scan chains reach the band's pins
-  ``sw_scan_out_tl``, which the RTL ties to 0. A copy of the netlist ties
-  them in the same way, and its taps, fill and decaps are removed.
+- At the top, the ends of the ports' scan chains reach only the scan clamps,
+  which drive ``scan_out_tl``, while the RTL ties them to 0. ``scan_out_tl``
+  is left out of both designs, and the copy of the netlist has its taps, fill
+  and decaps removed.
 - The top has two clocks, so glitches on clocks and resets and the clock
   crossings are not judged by the proof. The crossings are judged by
   sign-off's own check.

@@ -36,12 +36,12 @@ Levels and partition
    * - ``barberry_tl`` (top)
      - VDD_SW, plus a VDD_AON strip
      - four ``tl_port`` instances laid out flat, 24 SRAM macros, the
-       ``tl_aon`` instance, top port buffers
+       ``tl_aon`` instance, isolation clamps, top port buffers
      - 74,770
    * - ``tl_aon`` (hardened)
      - VDD_AON
      - register port, master path table, copy engines, status read, power
-       controller, isolation clamps
+       controller
      - 7,350
 
 ``tl_port`` is a soft module instantiated four times (``u_port0`` to
@@ -635,7 +635,7 @@ multi-bit crossing is qualified by a synchronized request or acknowledge.
      - ``reset_sync`` in each port
    * - ``cp_ack``, ``fill_req``, ``st_ack``, ``pw_idle``
      - tl to cfg
-     - through the clamps, ``sync_2ff`` in ``tl_aon``, max delay of one
+     - through the top's clamps, ``sync_2ff`` in ``tl_aon``, max delay of one
        ``clk_tl`` period
    * - ``st_data``
      - tl to cfg
@@ -651,11 +651,19 @@ edges after the request arrives. A max delay of one ``clk_tl`` period, no more
 than one destination period in either direction, therefore keeps the data
 ahead of its qualifier. The copy and status words from the band are set a full
 ``clk_cfg`` cycle before their request, so their bound is one ``clk_cfg``
-period. The clamp enables get the same bound: they switch only while the port
-is stopped and its lane outputs already sit at the clamp values. The band's
-timing model folds its own clock tree into every arc from ``clk_cfg``, which
-a bound of one ``clk_tl`` period could not hold. Crossings have no hold check,
-and no false path is used inside a clock.
+period, since the band's timing model folds its own clock tree into every arc
+from ``clk_cfg``, which a bound of one ``clk_tl`` period could not hold.
+Crossings have no hold check, and no false path is used inside a clock.
+
+The path from the isolation register through the west clamps to the lane and
+scan pins is excluded from ``clk_tl`` timing in ``func``. Isolation closes only
+once every port reports idle, or at the STOPPING time-out (256 ``clk_cfg``
+cycles, 1,382 ``clk_tl`` cycles), which only a port whose clock has stopped
+reaches, and it opens 4 ``clk_cfg`` cycles before the ports' reset is
+released. A port finishes its packet on the lanes within 65 cycles of stop,
+and receive delivery never holds idle. The lane outputs are therefore static
+at their clamp values whenever isolation changes. The paths from the enables
+through the east clamps to the band's synchronizers stay timed on ``clk_cfg``.
 
 The reset pins are asynchronous. Each has a max delay of one period of its own
 clock and no hold check. With ``test_mode`` at 0, ``reset_sync`` passes only
@@ -747,39 +755,67 @@ the power controller holds isolation at 0 and ``sw_rst_n`` at 1, and
 Power domains
 -------------
 
-VDD_AON feeds ``tl_aon`` and the top's always-on strip. VDD_SW feeds the rest,
-the SRAMs included. VSS is shared and joined in metal. Both supplies have the
-same nominal voltage and need no level shifters. Signals from VDD_AON
-into VDD_SW need no clamp. The power intent is written in UPF
-(``upf/barberry_tl.upf``) and agrees with the netlist.
+VDD_AON feeds ``tl_aon``, the isolation clamps and the top's always-on
+strips. VDD_SW feeds the rest, the SRAMs included. VSS is shared and joined in
+metal. Both supplies have the same nominal voltage and need no level shifters.
+Signals from VDD_AON into VDD_SW need no clamp. The power intent is written in
+UPF (``upf/barberry_tl.upf``) and agrees with the netlist.
+
+Every input of ``tl_aon`` is always-on: the register port, the ``pwr_`` pins,
+clocks, resets, scan and test inputs, and the handshake and idle signals after
+their clamps. No signal from VDD_SW enters the band, so each of its inputs can
+take an input buffer.
 
 Clamps
 ~~~~~~
 
-Every signal from VDD_SW to an always-on receiver passes a clamp built from an
-ordinary gate on VDD_AON inside ``tl_aon``, an AND with the inverted isolation
-for a value of 0 and an OR with isolation for a value of 1. Every clamp value
-is the idle value of its signal.
+Every signal from VDD_SW to an always-on receiver passes a clamp of the top
+level, an ``iso_clamp`` instance on VDD_AON. Each clamp bit is one kit gate,
+instantiated in the RTL and kept by synthesis: an AND2x2 with the active-low
+isolation enable for a value of 0, and an OR2x2 with the active-high enable
+for a value of 1. The data enters on pin A and the enable on pin B. Every clamp
+value is the idle value of its signal.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 16 16
+   :widths: 30 38 10 8 14
 
-   * - Signals
+   * - Instance
+     - Signals
      - Count
      - Value
-   * - ``ln<n>_tx_*``, ``ln<n>_cr_*`` (four ports)
-     - 228
+     - Enable
+   * - ``u_clamp_lane<n>``
+     - ``ln<n>_tx_*``, ``ln<n>_cr_*``
+     - 4 x 57
      - 0
-   * - ``cp_ack``, ``fill_req``, ``st_ack``, ``st_data`` (four ports)
-     - 76
-     - 0
-   * - ``pw_idle`` (four ports)
-     - 4
-     - 1
-   * - ``scan_out_tl``
+     - ``iso_west_n``
+   * - ``u_clamp_scan``
+     - ``scan_out_tl``
      - 20
      - 0
+     - ``iso_west_n``
+   * - ``u_clamp_handshake<n>``
+     - ``cp<n>_ack``, ``fill<n>_req``, ``st<n>_ack``, ``st<n>_data``
+     - 4 x 19
+     - 0
+     - ``iso_east_n``
+   * - ``u_clamp_idle<n>``
+     - ``pw<n>_idle``
+     - 4 x 1
+     - 1
+     - ``iso_east``
+
+The three enables are outputs of ``tl_aon``, all taken from its one isolation
+register, and all are open while ``test_mode`` is 1. ``iso_west_n`` leaves
+from the band's west edge, ``iso_east_n`` and ``iso_east`` from its east edge.
+A lane output runs from its T9 register on VDD_SW over the band to its clamp
+and port buffer in the west strip, and does not enter the band. The handshake
+and idle clamps stand in a strip east of the band, beside its pins, and drive
+only the band's inputs. No buffer may be added on an enable net or on a net
+from a VDD_SW driver into a clamp, so that no VDD_SW cell drives an always-on
+input other than a clamp's data pin, and the enables reach their clamps
+through always-on buffers only.
 
 Power-down and power-up
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -879,8 +915,8 @@ Regions
      - port buffers of all west-edge and north-edge pins, on VDD_AON
    * - band
      - x 4.32 to 26.352, y 2.16 to 146.34, with a 0.54 um halo
-     - ``tl_aon``, register port at its north end, each port's clamps beside
-       its lane pins, scan pins at its south end
+     - ``tl_aon``, register port at its north end, scan pins at its south
+       end
    * - macro rows
      - x 30.672 to 225.224, y 115.44 to 149.04 and 2.16 to 35.76
      - ports 0 and 1 north, 2 and 3 south, TX pairs west of RX pairs
@@ -1075,13 +1111,11 @@ Budgets
        of the trial netlist within 37 ps (5% of the period).
    * - lane ports
      - 296 ps outside, 422 ps inside from the mean clock arrival, clamp
-       included
+       and port buffer included
    * - adapter ports
      - 370 ps outside, 348 ps inside
    * - register port
      - 1.8 ns outside, 2.18 ns inside, on ``clk_cfg``
-   * - clamp paths in ``tl_aon``
-     - 100 ps from ``sw<n>_ln_*`` to ``ln<n>_*``
    * - SLVT
      - under 25% of cells
    * - throughput
@@ -1094,11 +1128,11 @@ Budgets
 
 The inside budget of a port is the period less the uncertainty and the
 outside delay: 740.7 - 22 - 296 = 422 ps for the lanes and 740.7 - 22 - 370 =
-348 ps for the adapters. A lane output runs from the T9 register into the band,
-through its clamp and out through a strip buffer. The 422 ps are split so that
-the band's own constraints give its clamp feedthrough 100 ps, with the inputs
-arriving 200 ps after ``clk_tl`` and 122 ps left for the strip buffer and the
-pin route.
+348 ps for the adapters. A lane output runs from the T9 register over the band
+to its clamp and port buffer in the strip and out to the pin, all within the
+top, which therefore holds the whole 422 ps. The path from the isolation
+register through the clamps to the lane pins is a crossing from ``clk_cfg``
+that the power sequence holds (section Clocks and crossings).
 
 Static IR must be 3% or less on each rail at 1.25 times the peak power. Drop
 scales with current, so at the peak workload that sign-off simulates the limit
@@ -1143,8 +1177,8 @@ placement.
      - 5
      - 650 to 651 (3,253 flops, ``second_placement``)
 
-The ``clk_tl`` chain outputs reach the pins through clamps in ``tl_aon`` that
-are open in ``test_mode``. A load takes about 9.7 us at 100 MHz.
+The ``clk_tl`` chain outputs reach the pins through the clamps of
+``u_clamp_scan``, which are open in ``test_mode``. A load takes about 9.7 us at 100 MHz.
 
 Clock gates are the kit's ICG behind ``clock_gate``, with ``scan_en`` on its
 test enable. The gated groups are the table entries (master and copies), the
