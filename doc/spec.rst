@@ -864,9 +864,10 @@ Floorplan
 ---------
 
 The floorplan is built by the flow from the settings in ``flow/outline.tcl``.
-The outline was derived once from the synthesized area of both levels at RTL
-freeze (commit b4849f7, 23 paths) and is fixed there. Later RTL changes leave
-it as it is. Coordinates below are in um from the die's south-west corner.
+The core's size was derived once from the synthesized area of both levels at
+RTL freeze (commit b4849f7, 23 paths), and the die is the specification's
+outline, 1.6:1 at that area. Later RTL changes leave both as they are.
+Coordinates below are in um from the die's south-west corner.
 
 Outline
 ~~~~~~~
@@ -895,10 +896,15 @@ area. The synthesized areas are those of each level's synthesis figures at
 freeze, and a scan twin adds one 0.27 um site to each flop. At 1.6:1 with the
 long side east-west the core would be 147.3 um tall. The height is rounded to
 a whole multiple of eight rows, which keeps the north macros' pins on M4
-tracks, giving 544 rows (146.88 um), and the width to 4,378 sites
-(236.412 um). With margins of 1.08 um east and west and 2.16 um north and
-south, the die is 238.572 x 151.2 um (36,072 um2), and the core spans x 1.08
-to 237.492 and y 2.16 to 149.04 (34,725 um2).
+tracks, giving 544 rows (146.88 um).
+
+The die is 240.192 x 150.12 um (36,058 um2), exactly 1.6:1 and under the
+specification's goal of 36,100 um2. The core keeps its 544 rows and takes the
+die's width less 1.08 um a side, 4,408 sites (238.032 um). The margins are
+1.08 um east, west and north and 2.16 um south, so the core spans x 1.08 to
+239.112 and y 2.16 to 149.04 (34,962 um2), and the freeze areas above fill
+65.6% of it. The first die, 238.572 x 151.2 um, was 1.58:1 with the same rows
+and 4,378 sites.
 
 Regions
 ~~~~~~~
@@ -910,35 +916,48 @@ Regions
    * - Region
      - Place (um)
      - Contents
-   * - always-on strip
+   * - west strip
      - x 1.08 to 3.78, full core height, and y 146.88 to 149.04 over the band
-     - port buffers of all west-edge and north-edge pins, on VDD_AON
+     - port buffers of all west-edge and north-edge pins, the clamps of the
+       lane and scan outputs and their isolation buffers, on VDD_AON
    * - band
      - x 4.32 to 26.352, y 2.16 to 146.34, with a 0.54 um halo
-     - ``tl_aon``, register port at its north end, scan pins at its south
-       end
+     - ``tl_aon``, register port at its north end, each port's handshake pins
+       in its quarter of the east edge, scan pins at its south end
+   * - east strip
+     - x 26.892 to 28.512, full core height
+     - clamps of the handshake, status and idle signals into the band, each
+       beside its pin, and their isolation buffers, on VDD_AON
    * - macro rows
-     - x 30.672 to 225.224, y 115.44 to 149.04 and 2.16 to 35.76
+     - x 32.832 to 227.112, y 115.44 to 149.04 and 2.16 to 35.76
      - ports 0 and 1 north, 2 and 3 south, TX pairs west of RX pairs
    * - logic
-     - x 26.892 to 237.492, y 35.76 to 115.44, and the macro channels
+     - x 28.782 to 239.112, y 35.76 to 115.44, and the macro channels
      - the four ports, placed without fences
 
-The strip is 50 sites (2.7 um) wide along the west edge and 8 rows (2.16 um)
-deep along the north edge over the band. It holds only port buffers, placed by
-script and kept from repair (604 in ``second_placement``). The buffers of the
-lane inputs are always-on as well, which is harmless, because an always-on
-driver into VDD_SW needs no clamp. The supplies split halfway across the halo
-east of the band, at x 26.622.
+The west strip is 50 sites (2.7 um) wide along the west edge and 8 rows
+(2.16 um) deep along the north edge over the band. The east strip is 30 sites
+(1.62 um) wide, beyond the band's halo. Both hold only port buffers, clamps and
+the buffers of the isolation enables, placed by script and kept from repair,
+as are the nets into and out of each clamp. A clamp stands beside its
+receiver, the port buffer of its lane or scan pin in the west strip, or the
+band's pin in the east strip. Each isolation enable leaves the band mid-height
+and reaches its clamps through one always-on buffer for every 24 clamps. The
+buffers of the lane inputs are always-on as well, which is harmless, because
+an always-on driver into VDD_SW needs no clamp. The supplies split halfway
+across a 0.54 um halo east of the east strip, at x 28.782.
 
 The band is as tall as the core less the north strip and the halos
-(144.18 um). Its width is the one that puts the band's synthesized cells,
-with their scan twins and 10% for repair, the clock tree and hold, at 70%
-density, rounded up to the 0.432 um grid that sites and the M4 and M5 tracks
-share and held within 22 to 25 um. At 23 paths 70% would need 18.2 um, so
-the band stands at the floor of that range, 22.032 um. In
-``second_placement`` its core of 20.952 x 143.1 um held 1,807 um2 of placed
-cells at 60.3%.
+(144.18 um). Its width would put the band's synthesized cells, with their
+scan twins and 10% for repair, the clock tree and hold, at 70% density,
+rounded up to the 0.432 um grid that sites and the M4 and M5 tracks share.
+With the clamps gone from the band, its 1,394.6 um2 of synthesized cells and
+3,253 flops need 1,795 um2, which is 44 steps (19.008 um). The east strip,
+though, has rails only where one of the always-on grid's M5 power straps
+(4.32 um pitch, at x 1.98 + 4.32k) falls within it, and of the widths from
+41 steps up only 41 (17.712 um, 75% density) and 51 (22.032 um) put a strap
+there. The band therefore stays 51 steps, 22.032 um wide, at 60% density. Its centre, x 15.336, carries the first bump column, whose 16 um
+pads lie over the always-on region.
 
 Macro rows
 ~~~~~~~~~~
@@ -956,11 +975,11 @@ them is at the lane side, and RX macros sit east because delivery reads them
 at the adapter side. The wrapper registers of each pair are placed in its
 channel, beside the pins, and every macro has a 1.08 um halo.
 
-The rows start 4.32 um east of the band, 29.59 um from the core's west edge,
-and leave at least 12.0 um at its east edge. The five gaps between pairs take
-the rest, 5.68 um each at this core width. Six pairs of 2 x 8.36 + 11.0 um
-take 166.4 um, so the rows fit while the core is at least 29.59 + 166.4 +
-12.0 = 208.0 um wide. The rows are 33.6 um tall, flush with the north and
+The rows start 4.05 um east of the split, as they did before the east strip,
+31.75 um from the core's west edge, and leave at least 12.0 um at its east
+edge. The five gaps between pairs take the rest, 5.57 um each at this core
+width. Six pairs of 2 x 8.36 + 11.0 um take 166.4 um, so the rows fit while
+the core is at least 31.75 + 166.4 + 12.0 = 210.2 um wide. The rows are 33.6 um tall, flush with the north and
 south core edges, which leaves 79.68 um of height for the logic. The top's
 utilization in ``second_placement``, counted as above, is 64.2% after
 placement.
