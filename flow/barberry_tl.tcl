@@ -58,11 +58,11 @@ set bump_pad 16.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# scan: five clk_tl chains a port, ending on the band's clamps
+# scan: five clk_tl chains a port, each ending on the data pin of its scan output's clamp
 set scan_chains {}
 for {set port 0} {$port < 4} {incr port} {
   lappend scan_chains [list clock clk_tl scope "u_port${port}\[./\]" count 5 first [expr {5 * $port}] \
-    in scan_in_tl out u_aon/sw_scan_out_tl]
+    in scan_in_tl out {u_clamp_scan.g_bit[%d].g_low.u_and/A}]
 }
 set scan_max_length 1000
 

@@ -218,7 +218,11 @@ proc stitch_group {clock scope count first in_bus out_bus} {
   set chain_index $first
   foreach slice $slices {
     set head [endpoint "$in_bus\[$chain_index\]"]
-    set tail [endpoint "$out_bus\[$chain_index\]"]
+    if {[string match *%d* $out_bus]} {
+      set tail [endpoint [format $out_bus $chain_index]]
+    } else {
+      set tail [endpoint "$out_bus\[$chain_index\]"]
+    }
     set flops {}
     foreach node [snake $slice] {
       lappend flops {*}[lindex $node 1]

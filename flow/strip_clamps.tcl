@@ -55,7 +55,11 @@ foreach clamp $clamps {
     keep_in_strip $clamp $west_x [centre_y [[$receiver getInst] getBBox]]
   }
   set_dont_touch [sta::db_to_sta_net [$output getNet]]
-  set_dont_touch [sta::db_to_sta_net [[$clamp findITerm A] getNet]]
+  set data [[$clamp findITerm A] getNet]
+  set data_driver [$data getFirstOutput]
+  if {$data_driver ne "NULL" && ![string match TIE* [[[$data_driver getInst] getMaster] getName]]} {
+    set_dont_touch [sta::db_to_sta_net $data]
+  }
   set enable [[$clamp findITerm B] getNet]
   dict lappend isolation_loads [$enable getName] [$clamp findITerm B]
 }
