@@ -299,3 +299,115 @@ then worked through in the protocol models, whose count message answers cases
      - ``errors`` (a bad header among all-zero maximum-size packets)
      - ``errors`` passes, and fails with the HEC coset removed. The link partner
        sends no valid header image in payload, so the open part is untested.
+
+Review of the changes after freeze
+----------------------------------
+
+Three changes after RTL freeze altered the architecture: the clamps moved out
+of ``tl_aon`` into always-on cells of the top, so that every input of the
+band is always-on and has its buffer; per-path ready bits on the adapter links
+with transmit admission against credit; and the die went to 1.6:1. The
+changed plan was reviewed against the requirements alone before its RTL was
+written, and these cases were raised against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 16 12
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+     - Status
+   * - 1
+     - Buffers that the flow inserts on the ports, on the isolation enables or
+       on always-on nets are created after synthesis and can stand in
+       always-on rows while the netlist has them on VDD_SW, or on VDD_SW
+       after a clamp, where they are unknown at power-down.
+     - serious
+     - Port buffers, clamps and the isolation enables' buffers are placed by
+       script in the always-on strips, join the region's group, take VDD_AON
+       and are kept from repair, as are the nets into and out of each clamp.
+       The region is exclusive, and every other cell that legalization leaves
+       there is moved out.
+     - ``make check-floorplan`` (strip rule), ``make checks`` (power
+       intent), ``make gate-power``
+     - open until the layouts are rebuilt
+   * - 2
+     - A clamp to 0 as "data AND NOT isolation" is no single cell in the kit,
+       and a NOR2 with an inverter on the data would put an always-on
+       inverter on a switched input.
+     - serious
+     - The band drives active-low enables. Each clamp bit is one kit gate
+       instantiated in ``iso_clamp``, an AND2 with the active-low enable for
+       a value of 0 and an OR2 with the active-high enable for a value of 1,
+       kept cell for cell by synthesis.
+     - synthesis (328 clamp cells, each driven by the band's enable), power
+       intent check
+     - synthesis passes
+   * - 3
+     - Isolation at the STOPPING time-out rises while the lane registers
+       still change, if a port cannot go idle within 256 ``clk_cfg`` cycles.
+     - serious
+     - Rejected. Idle depends only on the transmit lane side, which finishes
+       at most one packet (65 ``clk_tl`` cycles) after stop, and receive
+       delivery never holds it. The time-out (1,382 ``clk_tl`` cycles) is
+       reached only by a port whose clock has stopped, whose outputs are then
+       static.
+     - ``power``
+     - passes
+   * - 4
+     - Shifting a 1 through the isolation register would clamp the switched
+       scan outputs and break the chains.
+     - serious
+     - Already answered. Isolation is open while ``test_mode`` is 1, and the
+       shift mode holds it at 1.
+     - gate-level scan simulation
+     - open until the layouts are rebuilt
+   * - 5
+     - The new outline lowers utilization from 66% of the core.
+     - serious
+     - Rejected. The outline is the specification's, and the freeze areas
+       fill 65.6% of the new core, which is reported.
+     - ``make checks`` (utilization)
+     - reported
+   * - 6
+     - A band narrowed for 70% density could leave the first bump column's
+       VDD_AON pads partly over VDD_SW.
+     - serious
+     - The band keeps 22.032 um (section Floorplan), and its pads lie over
+       the always-on region.
+     - sign-off IR and grid checks
+     - open until the layouts are rebuilt
+   * - 7
+     - The macro rows' offset from the band was stated inconsistently.
+     - minor
+     - Absolute positions are given in section Floorplan.
+     - ``make check-floorplan``
+     - open until the layouts are rebuilt
+   * - 8
+     - A starvation trigger on zero credit alone sends a count message every
+       256 cycles for every path whose partner's adapter is stalled, up to
+       17% of the link.
+     - minor
+     - At most one starvation count message per port every 256 cycles,
+       rotating over the starved paths.
+     - ``workload``, ``errors``, model run ``credit_one``
+     - see section Transmitter rules
+   * - 9
+     - One path admitted up to the whole TX buffer blocks every other path if
+       a sync then lowers its credit.
+     - minor
+     - A path holds at most 4 of the 7 TX slots.
+     - ``hol``
+     - see section Transmit path
+   * - 10
+     - Locking only on a count message can still be forged by a payload that
+       carries a count message image, and needs the partner's help.
+     - serious
+     - Taken as a finding against that fix. The fault is first shown by a
+       run; a robust lock needs a fresh value that the partner echoes, a
+       change of the credit protocol that is model-checked first.
+     - ``framing``
+     - open
