@@ -22,7 +22,6 @@ proc keep_in_strip {inst x y} {
   $inst setPlacementStatus PLACED
   $aon_group addInst $inst
   [$inst findITerm VDD] connect $aon_net
-  set_dont_touch [sta::db_inst_to_sta $inst]
 }
 
 set clamps {}
@@ -61,16 +60,21 @@ foreach clamp $clamps {
     set_dont_touch [sta::db_to_sta_net $data]
   }
   set enable [[$clamp findITerm B] getNet]
-  dict lappend isolation_loads [$enable getName] [$clamp findITerm B]
+  dict lappend isolation_loads $enable [$clamp findITerm B]
 }
 
 # Each isolation enable reaches its clamps through always-on buffers in the same strip, one for every 24 clamps
 # in order of height, since a repair buffer that the flow put on these nets would stand on the switched side.
 set isolation_buffers 0
-dict for {net_name loads} $isolation_loads {
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$driver getInst] ne $band} {
+dict for {net loads} $isolation_loads {
+  set net_name [$net getName]
+  set from_band 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $band} {
+      set from_band 1
+    }
+  }
+  if {!$from_band} {
     error "strip: the clamps' enable $net_name does not come from the band"
   }
   set ordered {}
@@ -91,12 +95,16 @@ dict for {net_name loads} $isolation_loads {
       set height [expr {$height + [lindex $member 0]}]
     }
     set buffer_name ${net_name}_buffer_$group
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -buffer_name $buffer_name -net_name ${net_name}_$group
-    set buffer [$block findInst $buffer_name]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+      -buffer_name $buffer_name -net_name ${net_name}_$group]]
     keep_in_strip $buffer [expr {$x + 0.5}] [expr {$height / [llength $members]}]
+    set_dont_touch [sta::db_inst_to_sta $buffer]
     set_dont_touch [sta::db_to_sta_net [[$buffer findITerm Y] getNet]]
     incr isolation_buffers
   }
   set_dont_touch [sta::db_to_sta_net $net]
+}
+foreach clamp $clamps {
+  set_dont_touch [sta::db_inst_to_sta $clamp]
 }
 puts "strip: [llength $clamps] clamps and $isolation_buffers isolation buffers on VDD_AON"
