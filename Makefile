@@ -16,3 +16,4 @@ include tb/gate.mk
 include flow/extra.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/handoff.mk
