@@ -269,6 +269,77 @@ The top's hand-off views are the GDS, the UPF, the netlist, an abstract
 showing both supplies, Liberty, SPEF, SDC and the sign-off records, all built
 by ``make``.
 
+Hand-off files
+--------------
+
+``make handoff`` gathers the views of both levels in ``build/handoff`` and
+builds first whatever is missing or out of date. ``MANIFEST.txt`` there has
+one line per file with its path, level, corner or mode (``-`` where the file
+serves all of them) and the make target that built it (``source`` for files
+kept in the repository).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Contents
+   * - ``LEVEL/LEVEL.gds``
+     - the final layout; the top's contains the band's own layout
+   * - ``LEVEL/LEVEL.lef``
+     - the abstract
+   * - ``LEVEL/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model at one corner, on the extracted wires of the final
+       layout
+   * - ``LEVEL/LEVEL.v``
+     - the final netlist, without supply pins
+   * - ``LEVEL/LEVEL.spef``
+     - the parasitics of the final layout, one extraction for every corner
+   * - ``constraints/LEVEL_MODE.sdc``, ``constraints/LEVEL_ports.sdc``
+     - the constraints of ``func``, ``pdown`` and ``shift``, and the ports
+       file that they source
+   * - ``upf/barberry_tl.upf``
+     - the power intent of both levels
+
+The top's abstract has VDD_AON, VDD_SW and VSS as power and ground pins with
+one port for each bump of the net. A port holds the M9 and M8 straps of that
+net whose center line lies under the 16 um pad, cut to the pad's length. The
+bumps are the ones whose feed points the power grid stage lists, and the
+abstract is not written if the saved layout gives other ones. M1 to M7 are
+obstructed over the whole die, and M8 and M9 everywhere outside the supply
+pins. ``make check-abstract``, which ``make handoff`` runs, reads the abstract
+back, lists its pins by layer and fails unless every supply pin has shapes on
+M8 and M9, the layers below M8 are closed, the M8 and M9 obstructions and
+supply pins tile the die, and every signal pin touches the die's edge. It must
+also refuse the abstract that the tool writes, whose supply pins are the whole
+M9 straps under an obstruction of the whole layer.
+
+Each timing model is written in a session that has only its corner's
+libraries loaded (the band's model at that corner among them for the top),
+from the flow's constraints without ``set_driving_cell``. The models have
+these limits:
+
+- The register files have a typical-only view. No arc of either model passes
+  through one: the band has none, and in the top every port meets a register
+  before the TX buffers and leaves from a register after the RX buffers. A
+  trace in ``sta`` on the routed top (die of 238.572 x 151.2 um, extracted,
+  TT) found no path from an input to a register-file pin and none from a
+  register-file clock to an output. The typical view therefore affects only
+  paths inside the top, whose slack is an estimate.
+- ``write_timing_model`` leaves out exceptions given with ``-through`` or
+  ``-to``. The top's include the bounds through the reset synchronizers'
+  bypass, the bounds from the band's clock through its lane and word pins,
+  and the bound to ``pwr_sw_ack``. The chip's timing must take them from the
+  hand-off constraints, or the lane outputs show arcs from ``clk_cfg`` that
+  fail against ``clk_tl``.
+- The ports files source the sign-off command's ``sdc.tcl``, which gives the
+  ports' clock arrival, so the constraints read only where that script is
+  installed.
+
+The target has been run only on the layouts of the previous floorplan (die
+238.572 x 151.2 um), without rerunning their layout stages. It has not been
+run on the current floorplan.
+
 Scan chains
 -----------
 
