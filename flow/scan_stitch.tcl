@@ -276,9 +276,18 @@ proc stitch_group {clock scope count first in_bus out_bus} {
       remove_dead_drivers $old
       $buffer_input connect $previous
     } else {
+      # a clamp at the chain's end is kept from repair, which bars rewiring it as well
+      set kept_cell ""
+      if {[string match *dbITerm* $tail] && [[$tail getInst] isDoNotTouch]} {
+        set kept_cell [$tail getInst]
+        $kept_cell setDoNotTouch 0
+      }
       $tail disconnect
       remove_dead_drivers $old
       $tail connect $previous
+      if {$kept_cell ne ""} {
+        $kept_cell setDoNotTouch 1
+      }
       if {[string match *dbBTerm* $tail]} {
         set port_name [regsub -all {[^A-Za-z0-9_]} [$tail getName] _]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::db_to_sta_net $previous] \
