@@ -91,6 +91,11 @@ module barberry_tl_tb;
   logic [10:0] ad_rx_hopid [PORTS];
   logic [3:0] ad_rx_pdf [PORTS];
 
+  // the design has no per-path ready yet: every path may be offered, and the adapters' own
+  // per-path readiness goes nowhere
+  logic [PATHS-1:0] ad_tx_path_ready [PORTS];
+  logic [PATHS-1:0] ad_rx_path_ready [PORTS];
+
   logic judge;
   logic adapter_hold;
   logic link_hold;
@@ -169,8 +174,12 @@ module barberry_tl_tb;
       .rx_bytes(ad_rx_bytes[n]),
       .rx_adapter(ad_rx_adapter[n]),
       .rx_hopid(ad_rx_hopid[n]),
-      .rx_pdf(ad_rx_pdf[n])
+      .rx_pdf(ad_rx_pdf[n]),
+      .tx_path_ready(ad_tx_path_ready[n]),
+      .rx_path_ready(ad_rx_path_ready[n])
     );
+
+    assign ad_tx_path_ready[n] = '1;
   end
 
   tb_cfg_driver u_cfg (
@@ -727,6 +736,7 @@ module barberry_tl_tb;
       "skew": run_skew();
       "registers": run_registers();
       "paths": run_paths();
+      "hol": run_hol();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

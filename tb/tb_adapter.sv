@@ -24,7 +24,12 @@ module tb_adapter
   input  logic [1:0]  rx_bytes,
   input  logic [5:0]  rx_adapter,
   input  logic [10:0] rx_hopid,
-  input  logic [3:0]  rx_pdf
+  input  logic [3:0]  rx_pdf,
+
+  // per-path readiness: bit p of tx_path_ready lets a first word of path p be offered, and
+  // rx_path_ready tells which paths this adapter takes now
+  input  logic [PATHS-1:0] tx_path_ready,
+  output logic [PATHS-1:0] rx_path_ready
 );
 
   // transmit state
@@ -43,6 +48,7 @@ module tb_adapter
   longint first_seen;
   bit stalled;
   logic [55:0] stalled_fields;
+  logic ready_draw;
 
   initial begin
     current = null;
@@ -63,8 +69,17 @@ module tb_adapter
     tx_bytes = '0;
     tx_path = '0;
     tx_pdf = '0;
-    rx_ready = 0;
+    ready_draw = 0;
+    rx_path_ready = '1;
   end
+
+  function automatic bit offer_allowed(int path);
+    return path < 0 || path >= PATHS || tx_path_ready[path];
+  endfunction
+
+  // a held path also stalls its words, for a design that offers it anyway
+  assign rx_ready = ready_draw && (!rx_valid || rx_hopid < 11'(HOPID_BASE) || rx_hopid >= 11'(HOPID_BASE + PATHS)
+                                   || rx_path_ready[rx_hopid - 11'(HOPID_BASE)]);
 
   function automatic tl_packet next_packet();
     tb_adapter_control control;
@@ -73,14 +88,14 @@ module tb_adapter
     int best;
     control = adapter[PORT];
     if (control.queue.size() > 0) begin
-      return control.queue.pop_front();
+      return offer_allowed(control.queue[0].path) ? control.queue.pop_front() : null;
     end
     count = control.flows.size();
     best = -1;
     for (int k = 0; k < count; k++) begin
       int index;
       index = (control.flow_cursor + 1 + k) % count;
-      if (control.flows[index].remaining == 0) begin
+      if (control.flows[index].remaining == 0 || !offer_allowed(control.flows[index].path)) begin
         continue;
       end
       if (!control.balance) begin
@@ -181,7 +196,9 @@ module tb_adapter
         note($sformatf("port %0d latency %0d cycles, length %0d", PORT, latency, match.length));
       end
     end
+    match.done_cycle = cycle;
     control.deliveries.push_back(first_seen);
+    control.delivered_path.push_back(path);
   endfunction
 
   always @(posedge clk) begin
@@ -285,7 +302,10 @@ module tb_adapter
       stalled = rx_valid && !rx_ready;
       stalled_fields = {rx_data, rx_last, rx_bytes, rx_adapter, rx_hopid, rx_pdf};
     end
-    rx_ready <= control.ready_percent >= 100 || int'($urandom % 100) < control.ready_percent;
+    ready_draw <= control.ready_percent >= 100 || int'($urandom % 100) < control.ready_percent;
+    for (int path = 0; path < PATHS; path++) begin
+      rx_path_ready[path] <= !control.rx_held[path];
+    end
   end
 
   function automatic bit idle();

@@ -58,6 +58,7 @@ package tb_bench_pkg;
     int drain_delay;
     bit hold;
     longint headers [$];
+    int header_paths [$];
     int received_path [$];
     int received;
     bit framing;
@@ -118,7 +119,9 @@ package tb_bench_pkg;
 
     // receive side, from ad<n>_rx
     int ready_percent;
+    bit rx_held [PATHS];
     longint deliveries [$];
+    int delivered_path [$];
     int worst_latency;
     int latency_samples;
 
@@ -132,6 +135,7 @@ package tb_bench_pkg;
       paused = 0;
       for (int i = 0; i < PATHS; i++) begin
         in_flight[i] = 0;
+        rx_held[i] = 0;
       end
       ready_percent = 100;
       worst_latency = 0;

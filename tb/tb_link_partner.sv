@@ -399,6 +399,7 @@ module tb_link_partner
     end
     if (!frame_count) begin
       control.headers.push_back(cycle);
+      control.header_paths.push_back(frame_path);
     end
     payload_left = frame_length;
     payload.delete();

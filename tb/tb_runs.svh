@@ -1246,3 +1246,84 @@
     check_table();
     u_cfg.linger = 0;
   endtask
+
+  // cycles per packet of one path over a window, from a log of times and paths
+  function automatic real path_rate(longint times [$], int paths [$], int path, longint window_start, longint window_end, output int count);
+    longint first;
+    longint last;
+    count = 0;
+    first = -1;
+    last = -1;
+    foreach (times[i]) begin
+      if (paths[i] == path && times[i] >= window_start && times[i] < window_end) begin
+        if (first < 0) begin
+          first = times[i];
+        end
+        last = times[i];
+        count++;
+      end
+    end
+    return count < 2 ? real'(window_end - window_start) : real'(last - first) / real'(count - 1);
+  endfunction
+
+  // Head-of-line blocking. On port 0 the far end gives path 1 a share of 0, so its packets stay in
+  // the transmit buffer, and path 0, of better priority, must keep the lanes at line rate. On port
+  // 1 the adapter takes no packet of path 1, and packets of path 0 must still be delivered at line
+  // rate. Both halves run together. The starved path's count messages take 2 cycles in every 256,
+  // so the bar is 66 cycles per packet against the 65 of the specification.
+  task automatic run_hol();
+    int held;
+    int free;
+    int count;
+    longint window_start;
+    longint window_end;
+    real rate;
+    real bar;
+    held = 1;
+    free = 0;
+    bar = 66.0;
+    for (int p = 0; p < 2; p++) begin
+      no_credit_hop[p][out_hop(p, held, 0)] = p == 0;
+      open_path(p, free, out_hop(p, free, 0), 11, 1, 0);
+      open_path(p, held, out_hop(p, held, 0), 4, 1, 3);
+    end
+    settle(0);
+    settle(1);
+    partner[0].receiver.open(out_hop(0, held, 0), 0, 1);
+
+    add_adapter_flow(0, held, 256, 256, -1);
+    add_adapter_flow(0, free, 256, 256, -1);
+    adapter[1].rx_held[held] = 1;
+    add_partner_flow(1, held, 256, 256, -1);
+    add_partner_flow(1, free, 256, 256, -1);
+
+    // seven slots fill within about 14 packet times; the window starts well after that
+    tl_cycles(1500);
+    window_start = cycle;
+    tl_cycles(1950);
+    window_end = cycle;
+
+    rate = path_rate(partner[0].headers, partner[0].header_paths, free, window_start, window_end, count);
+    $display("FIGURE hol_tx_cycles_per_packet %0.2f (%0d packets of path %0d on port 0's lanes in %0d cycles)", rate, count,
+             free, window_end - window_start);
+    checks++;
+    if (count < 2 || rate > bar) begin
+      fail($sformatf("hol transmit: path %0d leaves port 0 at %0.2f cycles per packet (%0d packets in %0d cycles) while path %0d has no credit, allowed %0.1f",
+                     free, rate, count, window_end - window_start, held, bar));
+    end
+
+    rate = path_rate(adapter[1].deliveries, adapter[1].delivered_path, free, window_start, window_end, count);
+    $display("FIGURE hol_rx_cycles_per_packet %0.2f (%0d packets of path %0d to port 1's adapter in %0d cycles)", rate, count,
+             free, window_end - window_start);
+    checks++;
+    if (count < 2 || rate > bar) begin
+      fail($sformatf("hol receive: path %0d reaches port 1's adapter at %0.2f cycles per packet (%0d packets in %0d cycles) while path %0d is held, allowed %0.1f",
+                     free, rate, count, window_end - window_start, held, bar));
+    end
+
+    // credit and delivery come back, and everything drains
+    partner[0].receiver.widen(out_hop(0, held, 0), 4);
+    adapter[1].rx_held[held] = 0;
+    drain(12000);
+    check_all_counters();
+  endtask
