@@ -737,6 +737,7 @@ module barberry_tl_tb;
       "registers": run_registers();
       "paths": run_paths();
       "hol": run_hol();
+      "framing": run_framing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -10,8 +10,9 @@ TB_FILES := tb/tl_model_pkg.sv tb/tb_bench_pkg.sv tb/tb_link_partner.sv tb/tb_ad
 TB_RUNS := workload latency linerate reset_tl reset_cfg power config_race errors teardown skew registers paths
 
 # runs that fail on the current design and stay out of TB_RUNS and the sign-off bench until it changes:
-# hol (one adapter ready per direction blocks every path behind a stalled one)
-TB_FAILING := hol
+# hol (one adapter ready per direction blocks every path behind a stalled one) and framing (the hunt
+# locks on header images that repeat in the payload every 260 bytes)
+TB_FAILING := hol framing
 TB_PERIOD := +period_ns=0.7407
 TB_VFLAGS := --x-initial unique --x-assign unique
 TB_VERILATOR := $(TB_BUILD)/verilator/V$(TB_TOP)

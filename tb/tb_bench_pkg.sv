@@ -63,6 +63,7 @@ package tb_bench_pkg;
     int received;
     bit framing;
     bit cut_allowed;
+    int hunt_loss;
     int count_hops [$];
     longint count_cycles [$];
     bit count_requests [$];
@@ -90,6 +91,7 @@ package tb_bench_pkg;
       received = 0;
       framing = 0;
       cut_allowed = 0;
+      hunt_loss = 3;
     endfunction
 
     function bit is_lossy();

@@ -131,7 +131,16 @@ module tb_link_partner
     // A hunt takes the first four bytes that pass as a header and skips up to 260 bytes to confirm
     // them, so a false image anywhere in the stream, a bad header's own bytes and the joints between
     // packets included, would lose more packets than the runs allow. The PDF moves it off a joint.
-    if (packet.hopid != COUNT_HOP) begin
+    // A packet that carries header images on purpose keeps its bytes, so short spacers on an
+    // unknown hop go ahead of it instead.
+    if (packet.keep_images) begin
+      for (int tries = 0; tries < 16 && false_joint(packet); tries++) begin
+        tl_packet spacer;
+        spacer = new(PORT, -1, 11'(5), 4'($urandom), 1);
+        spacer.ignore_credit = 1;
+        append(spacer);
+      end
+    end else if (packet.hopid != COUNT_HOP) begin
       for (int tries = 0; tries < 16 && false_joint(packet); tries++) begin
         packet.pdf = packet.pdf + 4'd1;
       end
@@ -283,7 +292,7 @@ module tb_link_partner
       end else begin
         model.counters.exact(PORT, ST_RX_HEC_ERRORS);
       end
-      control.lossy_packets = 3;
+      control.lossy_packets = control.hunt_loss;
       return;
     end
     verdict = model.rx_verdict(PORT, packet.hopid);

@@ -1327,3 +1327,160 @@
     drain(12000);
     check_all_counters();
   endtask
+
+  function automatic bit header_passes(logic [7:0] bytes [], int last);
+    return header_hec(bytes[last - 3], bytes[last - 2], bytes[last - 1]) == bytes[last];
+  endfunction
+
+  // A maximum-size packet whose payload holds a header image at one offset and nothing else that
+  // passes as a header, its own true header and the joint with the next header included.
+  function automatic tl_packet image_packet(int port, int path, int offset, logic [3:0] pdf, logic [7:0] image [4], bit bad);
+    tl_packet packet;
+    logic [7:0] bytes [];
+    bit clean;
+    bytes = new[263];
+    for (int tries = 0; tries < 64; tries++) begin
+      packet = new(port, path, 11'(HOPID_BASE + path), pdf, 256);
+      packet.bad_hec = bad;
+      packet.keep_images = 1;
+      for (int k = 0; k < 4; k++) begin
+        packet.payload[offset + k] = image[k];
+      end
+      for (int i = 0; i < 260; i++) begin
+        bytes[i] = packet.stream_byte(i);
+      end
+      for (int i = 0; i < 3; i++) begin
+        bytes[260 + i] = packet.header_byte(i);
+      end
+      clean = 1;
+      for (int last = 4; last < 263; last++) begin
+        if (last != offset + 7 && header_passes(bytes, last)) begin
+          clean = 0;
+        end
+      end
+      if (clean) begin
+        return packet;
+      end
+    end
+    fail($sformatf("port %0d: no payload around a header image at byte %0d came out clean", port, offset));
+    return packet;
+  endfunction
+
+  // False framing. The payload of every maximum-size packet carries an image of a valid header of
+  // length 256 at one offset, so images repeat every 260 bytes like the true headers. One true header
+  // then carries a bad HEC. The bad packet and the two after it may be lost to the hunt, and every
+  // later packet must be delivered exactly, with the error counted once. Each port tries its own
+  // offset, and a reset between the two rounds restarts the hunt on true headers.
+  task automatic run_framing();
+    int offsets [8] = '{0, 5, 100, 200, 252, 2, 131, 250};
+    localparam int BEFORE = 3;
+    localparam int AFTER = 8;
+    localparam int LOSS = 2;
+    logic [3:0] pdf;
+    logic [3:0] image_pdf;
+    tl_packet early [PORTS][BEFORE];
+    tl_packet late [PORTS][AFTER];
+    logic [31:0] hec_start [PORTS];
+    logic [31:0] hec_end [PORTS];
+    int strays_start [PORTS];
+    int framing_errors;
+    pdf = 4'h3;
+    image_pdf = 4'h9;
+    framing_errors = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      open_path(p, 0, out_hop(p, 0, 0), 15, 1, 0);
+      partner[p].hunt_loss = LOSS;
+      model.rx_expect.strays_allowed[p] = 1;
+    end
+    settle_all();
+
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) begin
+        tl_reset_pulse(6);
+        settle_all();
+      end
+
+      // short packets without images first, so that the hunt locks on true headers
+      for (int p = 0; p < PORTS; p++) begin
+        add_partner_flow(p, 0, 16, 16, 6);
+      end
+      wait_flows(3000);
+      wait_quiet(3000);
+      clear_flows();
+
+      for (int p = 0; p < PORTS; p++) begin
+        logic [7:0] image [4];
+        int offset;
+        offset = offsets[round * PORTS + p];
+        image[0] = {image_pdf, 1'b0, 3'(11'(HOPID_BASE) >> 8)};
+        image[1] = 8'(HOPID_BASE);
+        image[2] = 8'h00;
+        image[3] = header_hec(image[0], image[1], image[2]);
+        for (int k = 0; k < BEFORE; k++) begin
+          early[p][k] = image_packet(p, 0, offset, pdf, image, 0);
+          partner[p].queue.push_back(early[p][k]);
+        end
+        for (int k = 0; k < AFTER; k++) begin
+          late[p][k] = image_packet(p, 0, offset, pdf, image, 0);
+        end
+      end
+      wait_streams_empty(2000);
+      tl_cycles(300);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(status_address(p, ST_RX_HEC_ERRORS), hec_start[p]);
+        strays_start[p] = model.rx_expect.strays[p];
+      end
+
+      // the bad header, then the packets behind it, back to back
+      for (int p = 0; p < PORTS; p++) begin
+        logic [7:0] image [4];
+        int offset;
+        offset = offsets[round * PORTS + p];
+        for (int k = 0; k < 4; k++) begin
+          image[k] = late[p][0].payload[offset + k];
+        end
+        partner[p].queue.push_back(image_packet(p, 0, offset, pdf, image, 1));
+        for (int k = 0; k < AFTER; k++) begin
+          partner[p].queue.push_back(late[p][k]);
+        end
+      end
+      wait_streams_empty(3000);
+      tl_cycles(400);
+
+      for (int p = 0; p < PORTS; p++) begin
+        int offset;
+        int missing_before;
+        int missing_after;
+        int strays;
+        offset = offsets[round * PORTS + p];
+        reg_read(status_address(p, ST_RX_HEC_ERRORS), hec_end[p]);
+        missing_before = 0;
+        missing_after = 0;
+        for (int k = 0; k < BEFORE; k++) begin
+          missing_before += early[p][k].done_cycle < 0;
+        end
+        for (int k = LOSS; k < AFTER; k++) begin
+          missing_after += late[p][k].done_cycle < 0;
+        end
+        strays = model.rx_expect.strays[p] - strays_start[p];
+        $display("FIGURE framing_offset_%0d port %0d: %0d of %0d packets after the error delivered, %0d of %0d before, %0d stray packets, rx_hec_errors +%0d",
+                 offset, p, AFTER - LOSS - missing_after, AFTER - LOSS, BEFORE - missing_before, BEFORE, strays, hec_end[p] - hec_start[p]);
+        checks++;
+        if (missing_before > 0 || missing_after > 0 || strays > 0 || hec_end[p] - hec_start[p] != 1) begin
+          framing_errors++;
+          fail($sformatf("framing: image at payload byte %0d on port %0d: %0d of the %0d packets due after the error lost, %0d of %0d before it, %0d packets delivered that were never sent, rx_hec_errors +%0d against +1",
+                         offset, p, missing_after, AFTER - LOSS, missing_before, BEFORE, strays, hec_end[p] - hec_start[p]));
+        end
+
+        // what a false lock left behind is not checked again
+        model.rx_expect.make_port_droppable(p);
+        model.rx_expect.forget_droppable(p);
+      end
+    end
+
+    // counters are predictable only where framing held
+    if (framing_errors == 0) begin
+      drain(4000);
+      check_all_counters();
+    end
+  endtask

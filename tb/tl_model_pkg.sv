@@ -151,6 +151,7 @@ package tl_model_pkg;
     bit glued;
     bit counted;
     bit pause_last;
+    bit keep_images;
     int extra_words;
     int adapter;
     longint start_cycle;
@@ -172,6 +173,7 @@ package tl_model_pkg;
       this.glued = 0;
       this.counted = 0;
       this.pause_last = 0;
+      this.keep_images = 0;
       this.extra_words = 0;
       this.adapter = -1;
       this.start_cycle = -1;
@@ -246,12 +248,16 @@ package tl_model_pkg;
     tl_packet_queue lists [PORTS * PATHS];
     int delivered [PORTS];
     int lost [PORTS];
+    bit strays_allowed [PORTS];
+    int strays [PORTS];
 
     function new(string name);
       this.name = name;
       for (int p = 0; p < PORTS; p++) begin
         delivered[p] = 0;
         lost[p] = 0;
+        strays_allowed[p] = 0;
+        strays[p] = 0;
       end
       for (int i = 0; i < PORTS * PATHS; i++) begin
         lists[i] = new();
@@ -320,6 +326,10 @@ package tl_model_pkg;
         if (!candidate.droppable) begin
           break;
         end
+      end
+      if (match < 0 && strays_allowed[port]) begin
+        strays[port]++;
+        return null;
       end
       if (match < 0) begin
         string head;

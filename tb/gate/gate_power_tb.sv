@@ -73,7 +73,9 @@ module gate_power_tb;
       .rx_bytes(ad_rx_bytes[n]),
       .rx_adapter(ad_rx_adapter[n]),
       .rx_hopid(ad_rx_hopid[n]),
-      .rx_pdf(ad_rx_pdf[n])
+      .rx_pdf(ad_rx_pdf[n]),
+      .tx_path_ready('1),
+      .rx_path_ready()
     );
   end
 
