@@ -266,8 +266,11 @@ then worked through in the protocol models, whose count message answers cases
      - serious
      - Open and listed. The fix needs per-path ready bits, an interface
        change.
-     - none
-     - open, no run
+     - ``hol`` (a path without credit on transmit, a path the adapter does
+       not take on receive, each beside a path that must keep 65 cycles per
+       maximum-size packet)
+     - ``hol`` fails in both directions, as expected until the interface
+       changes, and is kept out of the passing runs
    * - 4
      - The register port hangs when software clears and rewrites a path while
        VDD_SW is off.
@@ -296,6 +299,9 @@ then worked through in the protocol models, whose count message answers cases
      - Partly answered by the HEC coset 0x55, which rules it out for all-zero
        payload. Open and listed: a payload that carries a valid header image
        at the same place in successive packets can still lock falsely.
-     - ``errors`` (a bad header among all-zero maximum-size packets)
-     - ``errors`` passes, and fails with the HEC coset removed. The link partner
-       sends no valid header image in payload, so the open part is untested.
+     - ``errors`` (a bad header among all-zero maximum-size packets),
+       ``framing`` (a header image at one payload offset in every packet)
+     - ``errors`` passes, and fails with the HEC coset removed. ``framing``
+       fails at all eight offsets tried, from 0 to 252, where the hunt locks
+       on the image, and passes with the image left out. It is kept out of
+       the passing runs.

@@ -186,17 +186,93 @@ pin or a register read under any stimulus that the specification allows:
 
 Changing the lane clock's period in the middle of a run is new to these runs.
 The specification allows every ratio used, but does not say that the ratio
-may change during operation. Weaknesses of the runs that remain:
+may change during operation.
 
-- Every table write waits up to 4,000 cycles, so a write wrongly held by a
-  pending clear is caught only if it hangs. The reference model has a
-  pending-clear flag that the runs do not maintain, which would allow the
-  four-cycle bound of a write that no clear holds.
-- The POWERUP timing (16 cycles to the release of isolation and 4 more to the
-  release of reset) and the 256-cycle time-out of STOPPING for a port whose
-  clock has stopped are not checked.
-- Most synchronizer and reset timing is checked only as an eventual outcome,
-  not at the cycle counts of the specification.
+Cycle counts at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three weaknesses were left at a907599: a table write could wait 4,000 cycles,
+so a write wrongly held by a pending clear was caught only if it hung, and
+the POWERUP, STOPPING and synchronizer counts were checked only as outcomes.
+The reference model now keeps the pending-clear flag. It is set by a clear of
+a valid entry while the ports are not isolated, and dropped when a later write
+to the entry is acknowledged, when the port's copy engine is seen idle, and
+when ``pwr_sw_ack`` rises. A table write waits beyond the plain bound only
+while the flag is set. The counts below are checked exactly, each at the pins,
+and each check was seen to fail on a scratch copy of the RTL or the testbench
+outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 38
+
+   * - Check
+     - Count
+     - Run
+     - Seen to fail with
+   * - A rewrite behind a clear written while ``rst_tl_n`` holds the ports
+       gets no ``cfg_ack`` for 120 ``clk_cfg`` cycles, and one within 2,000
+       after the reset ends
+     - held
+     - ``config_race``
+     - the copy engine releasing the clear when it abandons the send
+   * - A table write that no clear holds
+     - 4 (6 with the bench's allowance)
+     - every run
+     - the model's flag never set, so that a rewrite right after a clear
+       takes the plain bound
+   * - STOPPING with ``clk_tl`` stopped: lane pins clamped, ``ad<n>_tx_ready``
+       down (the port's reset synchronizer asserts without a clock) and
+       ``pwr_sw_ack`` up, in ``clk_cfg`` edges after ``pwr_sw_req`` falls
+     - 259, 260, 261
+     - ``power``
+     - the time-out at 255 cycles
+   * - POWERUP with ``clk_tl`` stopped: the held lane bytes show through at
+       the release of isolation, then ``pwr_sw_ack`` falls, in edges after
+       ``pwr_sw_good`` rises
+     - 19, 23
+     - ``power``
+     - isolation released at 15 cycles
+   * - ``pwr_sw_ack`` falls after ``pwr_sw_good`` rises, and after
+       ``rst_cfg_n`` rises
+     - 23, 25
+     - ``power``, ``reset_cfg``
+     - the expected count lowered by one
+   * - ``ad<n>_tx_ready`` falls at the second ``clk_tl`` edge after STOPPING
+       begins, and not at the first
+     - 2
+     - ``power``
+     - a third flop in the port's stop synchronizer
+   * - No credit message once the port has seen stop, and lanes idle within a
+       packet
+     - 0, 65
+     - ``power``
+     - the credit return ignoring stop, and the drain bound lowered to 40
+   * - Lane outputs clamped and every ready down one ``clk_cfg`` edge after
+       ``rst_cfg_n`` falls
+     - 1
+     - ``reset_cfg``
+     - isolation and ``sw_rst_n`` taken to their reset values only in OFF
+   * - Lane outputs, credit returns and ``ad<n>_rx_valid`` idle from the
+       first ``clk_tl`` edge in ``rst_tl_n``
+     - 1
+     - every run
+     - the lane valid register reset one cycle late
+
+STOPPING begins at the third ``clk_cfg`` edge that samples ``pwr_sw_req``
+low, two for the synchronizer and one for the controller, and POWERUP likewise
+at the third that samples ``pwr_sw_good`` high. With ``clk_tl`` stopped the
+lane registers keep the bytes of a packet, so the lane pins show isolation
+directly, without a path into the band. In ``power`` seed 1 the lanes went
+idle 63, 38, 12 and 0 cycles after the ports saw stop.
+
+These stated counts cannot be seen at the pins and stay unchecked: the
+release of ``rst_tl_n`` two edges after the pin rises (a port shows nothing
+until its refill is answered), the ``sync_2ff`` latencies of ``cp<n>_req``,
+``fill<n>_ack``, ``st<n>_req``, ``cp_ack``, ``fill_req``, ``st_ack`` and
+``pw_idle``, the 24-cycle low time of ``fill_req``, and the 16-cycle time-outs
+of a copy send and a status read. A STOPPING that ends on idle rather than on
+the time-out is checked only as an outcome.
 
 Top level
 ~~~~~~~~~

@@ -103,6 +103,7 @@ module barberry_tl_tb;
   logic adapter_down;
   bit no_credit_hop [PORTS][HOPS];
   bit grants_held;
+  bit tl_clock_run = 1;
   int tl_reset_cycles;
   longint tl_release_cycle;
 
@@ -210,8 +211,9 @@ module barberry_tl_tb;
         if ((!rst_tl_n || pwr_sw_ack) && ad_tx_ready[p]) begin
           fail($sformatf("port %0d takes adapter words while in reset", p));
         end
-        if (tl_reset_cycles >= 2 && (ad_rx_valid[p] || ln_tx_bvalid[p] != 0 || ln_cr_valid[p])) begin
-          fail($sformatf("port %0d drives valid outputs while rst_tl_n is low", p));
+        // lane outputs, credit returns and the adapter's valid go idle at the first edge in reset
+        if (tl_reset_cycles >= 1 && (ad_rx_valid[p] || ln_tx_bvalid[p] != 0 || ln_cr_valid[p])) begin
+          fail($sformatf("port %0d drives valid outputs after the first edge with rst_tl_n low", p));
         end
         if (pwr_sw_ack && (ln_tx_data[p] != 0 || ln_tx_bvalid[p] != 0 || ln_cr_valid[p] || ln_cr_sync[p]
                            || ln_cr_hopid[p] != 0 || ln_cr_limit[p] != 0)) begin
@@ -223,6 +225,12 @@ module barberry_tl_tb;
 
   always @(posedge rst_tl_n) begin
     tl_release_cycle = cycle;
+  end
+
+  always @(posedge pwr_sw_ack) begin
+    for (int p = 0; p < PORTS; p++) begin
+      model.release_clears(p);
+    end
   end
 
   // clk_cfg edges from a power-up request to the fall of pwr_sw_ack: index 0 from the release of
@@ -282,9 +290,11 @@ module barberry_tl_tb;
     if (is_entry && path < PATHS && !(model.master[port][path].valid && data[28])) begin
       model.unsettled[port][path] = 1;
     end
+    u_cfg.hold_allowed = is_entry && path < PATHS && model.clear_pending[port][path];
     u_cfg.write_register(address, data);
+    u_cfg.hold_allowed = 1;
     if (is_entry) begin
-      model.write_entry(port, path, data);
+      model.write_entry(port, path, data, pwr_sw_ack);
     end
   endtask
 
@@ -588,7 +598,11 @@ module barberry_tl_tb;
   endtask
 
   // rst_cfg_n is released through reset_sync two edges after the pin rises, so the power-up that
-  // follows the release takes exactly two edges more than one asked for while the band runs
+  // follows the release takes exactly two edges more than one asked for while the band runs. That
+  // one falls at edge 23, counting the first that samples the pins: two for the synchronizer, one
+  // to enter POWERUP, then 16 to the release of isolation and 4 more.
+  localparam int UP_EDGES = 2 + 1 + 16 + 4;
+
   task automatic check_up_latency();
     cfg_cycles(2);
     checks++;
@@ -598,6 +612,8 @@ module barberry_tl_tb;
     end else if (up_latency[0] != up_latency[1] + 2) begin
       fail($sformatf("pwr_sw_ack fell %0d clk_cfg edges after rst_cfg_n rose and %0d after pwr_sw_good rose; the band's reset must add exactly two",
                      up_latency[0], up_latency[1]));
+    end else if (up_latency[1] != UP_EDGES) begin
+      fail($sformatf("pwr_sw_ack fell at clk_cfg edge %0d after pwr_sw_good rose, expected %0d", up_latency[1], UP_EDGES));
     end
   endtask
 
@@ -712,7 +728,12 @@ module barberry_tl_tb;
     clk_tl = 0;
     clk_cfg = 0;
     fork
-      forever #(period_ns / 2.0) clk_tl = ~clk_tl;
+      forever begin
+        #(period_ns / 2.0);
+        if (tl_clock_run || clk_tl) begin
+          clk_tl = ~clk_tl;
+        end
+      end
       forever #(cfg_period_ns / 2.0) clk_cfg = ~clk_cfg;
       begin
         #(real'(watchdog_us) * 1000.0);

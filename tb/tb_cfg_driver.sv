@@ -18,6 +18,7 @@ module tb_cfg_driver
   bit pending_write;
   logic [15:0] pending_address;
   bit strict_timing;
+  bit hold_allowed;
   bit linger;
   int reset_cycles;
 
@@ -30,6 +31,7 @@ module tb_cfg_driver
     pending_write = 0;
     pending_address = '0;
     strict_timing = 1;
+    hold_allowed = 1;
     linger = 0;
     reset_cycles = 0;
   end
@@ -48,12 +50,13 @@ module tb_cfg_driver
   endtask
 
   // a plain access is answered within 4 cycles of the request being seen, a status read of a running
-  // port within 16; the bench allows two more for the input registers
+  // port within 16; the bench allows two more for the input registers. A table write waits longer
+  // only where the caller says a clear may hold it.
   task automatic complete(output logic [31:0] read_data, output bit ok);
     int count;
     int bound;
     ok = 1;
-    bound = pending_address[15:12] == 4'h2 ? 18 : pending_address[15:12] == 4'h1 && pending_write ? TIMEOUT : 6;
+    bound = pending_address[15:12] == 4'h2 ? 18 : pending_address[15:12] == 4'h1 && pending_write && hold_allowed ? TIMEOUT : 6;
     count = 0;
     read_data = '0;
     do begin

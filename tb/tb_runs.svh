@@ -296,6 +296,16 @@
     @(negedge clk_cfg);
     rst_cfg_n <= 0;
     @(posedge clk_cfg);
+
+    // within one clk_cfg cycle the ports are isolated and in reset
+    #(cfg_period_ns / 4.0);
+    for (int p = 0; p < PORTS; p++) begin
+      checks++;
+      if (ad_tx_ready[p] || ln_tx_data[p] != 0 || ln_tx_bvalid[p] != 0 || ln_cr_valid[p] || ln_cr_hopid[p] != 0
+          || ln_cr_limit[p] != 0) begin
+        fail($sformatf("port %0d not isolated and in reset one clk_cfg edge after rst_cfg_n fell", p));
+      end
+    end
     model.reset_master();
     for (int p = 0; p < PORTS; p++) begin
       model.port_reset(p);
@@ -370,6 +380,11 @@
     check_table();
   endtask
 
+  // STOPPING gives up after 256 cycles, counted from edge 3 like POWERUP; the lanes finish the
+  // packet on them, 65 cycles at most
+  localparam int STOP_EDGES = 2 + 1 + 256;
+  localparam int STOP_DRAIN = 65;
+
   task automatic run_power();
     int delivered [PORTS];
     two_paths_per_port(8, 7, 0);
@@ -408,9 +423,186 @@
         end
       end
     end
+
+    // port 3's adapter rests, so its ready stays up until something takes it down
+    adapter[3].stop_flows();
+    tl_cycles(800);
+    timed_stop();
+    power_cycle(60, 0);
+    tl_cycles(800);
+    stopped_clock_power_cycle();
+    tl_cycles(800);
     drain(12000);
     check_all_counters();
     check_table();
+  endtask
+
+  function automatic bit lanes_idle(int port);
+    return ln_tx_data[port] == 0 && ln_tx_bvalid[port] == 0 && !ln_cr_valid[port] && ln_cr_hopid[port] == 0 && ln_cr_limit[port] == 0;
+  endfunction
+
+  // STOPPING starts at the third clk_cfg edge that samples pwr_sw_req low (two in the synchronizer,
+  // one for the controller), and pw<n>_stop reaches the ports through their own two flops. Ready
+  // must fall at the second clk_tl edge after that, credit returns end with it, and the lanes go
+  // idle once the packet on them is finished. The power-down then completes as usual.
+  task automatic timed_stop();
+    int busy_cycles [PORTS];
+    bit ready_first;
+    @(negedge clk_cfg);
+    u_power.pwr_sw_req = 0;
+    repeat (3) @(posedge clk_cfg);
+    @(posedge clk_tl);
+    @(negedge clk_tl);
+    ready_first = ad_tx_ready[3];
+    @(posedge clk_tl);
+    @(negedge clk_tl);
+    checks++;
+    if (!ready_first) begin
+      fail("power-down: port 3's ready fell before its stop synchronizer could pass the stop");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      busy_cycles[p] = 0;
+      if (ad_tx_ready[p]) begin
+        fail($sformatf("power-down: port %0d's ready still up at the second clk_tl edge after STOPPING began", p));
+      end
+    end
+    @(posedge clk_tl);
+    for (int cycles = 1; cycles <= 100; cycles++) begin
+      @(negedge clk_tl);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ln_cr_valid[p]) begin
+          fail($sformatf("power-down: port %0d starts a credit message %0d cycles after it saw stop", p, cycles));
+        end
+        if (ln_tx_bvalid[p] != 0) begin
+          busy_cycles[p] = cycles;
+        end
+        if (ad_tx_ready[p]) begin
+          fail($sformatf("power-down: port %0d's ready rose while stopping", p));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: lanes busy for %0d cycles after stop was seen", p, busy_cycles[p]);
+      checks++;
+      if (busy_cycles[p] > STOP_DRAIN) begin
+        fail($sformatf("power-down: port %0d's lanes still busy %0d cycles after it saw stop, allowed %0d", p, busy_cycles[p], STOP_DRAIN));
+      end
+    end
+  endtask
+
+  // With clk_tl stopped the lane registers keep a packet's bytes, so the lane pins show isolation
+  // directly, and the port's reset synchronizer, which asserts without a clock, takes ready down at
+  // the release of sw_rst_n. STOPPING times out 256 cycles after it begins (edge 3), isolation
+  // follows at once, sw_rst_n one edge later and pwr_sw_ack one more. At power-up, isolation opens 16
+  // edges after POWERUP begins (edge 3) and pwr_sw_ack falls 4 later.
+  task automatic stopped_clock_power_cycle();
+    int busy_port;
+    int ready_port;
+    logic [31:0] held_data;
+    logic [3:0] held_bvalid;
+    int edges;
+    int isolated_at;
+    int reset_at;
+    int ack_at;
+    int opened_at;
+    int waited;
+    busy_port = -1;
+    ready_port = 3;
+    waited = 0;
+    while (busy_port < 0 && waited < 4000) begin
+      @(negedge clk_tl);
+      waited++;
+      for (int p = 0; p < 3; p++) begin
+        if (ln_tx_bvalid[p] != 0 && ln_tx_data[p] != 0 && ad_tx_ready[ready_port]) begin
+          busy_port = p;
+        end
+      end
+    end
+    checks++;
+    if (busy_port < 0) begin
+      fail("power: no lane output busy with port 3 ready in 4000 cycles, the stopped-clock check did not run");
+      return;
+    end
+    held_data = ln_tx_data[busy_port];
+    held_bvalid = ln_tx_bvalid[busy_port];
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 1;
+    end
+    link_hold = 1;
+    adapter_hold = 1;
+    tl_clock_run = 0;
+
+    @(negedge clk_cfg);
+    u_power.pwr_sw_req = 0;
+    edges = 0;
+    isolated_at = -1;
+    reset_at = -1;
+    ack_at = -1;
+    while (ack_at < 0 && edges < 400) begin
+      @(posedge clk_cfg);
+      edges++;
+      @(negedge clk_cfg);
+      if (isolated_at < 0 && lanes_idle(busy_port)) begin
+        isolated_at = edges;
+      end
+      if (reset_at < 0 && !ad_tx_ready[ready_port]) begin
+        reset_at = edges;
+      end
+      if (ack_at < 0 && pwr_sw_ack) begin
+        ack_at = edges;
+      end
+    end
+    $display("power, clk_tl stopped: lanes clamped at clk_cfg edge %0d, ready down at %0d, pwr_sw_ack up at %0d", isolated_at, reset_at,
+             ack_at);
+    checks++;
+    if (isolated_at != STOP_EDGES || reset_at != STOP_EDGES + 1 || ack_at != STOP_EDGES + 2) begin
+      fail($sformatf("power, clk_tl stopped: isolation, sw_rst_n and pwr_sw_ack at clk_cfg edges %0d, %0d and %0d after pwr_sw_req fell, expected %0d, %0d and %0d",
+                     isolated_at, reset_at, ack_at, STOP_EDGES, STOP_EDGES + 1, STOP_EDGES + 2));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      model.port_reset(p);
+    end
+    cfg_cycles(4);
+    u_power.pwr_sw_good = 0;
+    cfg_cycles(40);
+
+    @(negedge clk_cfg);
+    u_power.pwr_sw_req = 1;
+    cfg_cycles(6);
+    @(negedge clk_cfg);
+    u_power.pwr_sw_good = 1;
+    edges = 0;
+    opened_at = -1;
+    ack_at = -1;
+    while (ack_at < 0 && edges < 100) begin
+      @(posedge clk_cfg);
+      edges++;
+      @(negedge clk_cfg);
+      if (opened_at < 0 && ln_tx_data[busy_port] == held_data && ln_tx_bvalid[busy_port] == held_bvalid) begin
+        opened_at = edges;
+      end
+      if (ack_at < 0 && !pwr_sw_ack) begin
+        ack_at = edges;
+      end
+    end
+    $display("power, clk_tl stopped: lanes open at clk_cfg edge %0d, pwr_sw_ack down at %0d", opened_at, ack_at);
+    checks++;
+    if (opened_at != UP_EDGES - 4 || ack_at != UP_EDGES) begin
+      fail($sformatf("power, clk_tl stopped: isolation released at clk_cfg edge %0d and pwr_sw_ack down at %0d after pwr_sw_good rose, expected %0d and %0d",
+                     opened_at, ack_at, UP_EDGES - 4, UP_EDGES));
+    end
+
+    tl_clock_run = 1;
+    tl_cycles(4);
+    @(negedge clk_tl);
+    link_hold <= 0;
+    adapter_hold <= 0;
+    tl_cycles(2);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 0;
+    end
+    check_up_latency();
+    settle_all();
   endtask
 
   task automatic run_config_race();
@@ -459,6 +651,84 @@
     // after the freed slots raise its ready
     clear_then_reset(5, 1);
     check_all_counters();
+
+    held_write(6);
+    check_all_counters();
+  endtask
+
+  // A clear of port 0's entry written while rst_tl_n holds the ports in reset stays pending, since
+  // no port answers its send. A rewrite of the entry must get no acknowledge for as long as the reset
+  // lasts, then one once the port has taken the clear after its reset. A later write that no clear
+  // holds takes the plain bound.
+  task automatic held_write(input int path);
+    localparam int HELD_CYCLES = 120;
+    logic [31:0] entry;
+    logic [31:0] unused;
+    int waited;
+    bit ok;
+    open_path(0, path, out_hop(0, path, 6), 1, 1, 0);
+    settle(0);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 1;
+    end
+    @(negedge clk_tl);
+    rst_tl_n <= 0;
+    adapter_hold <= 1;
+    @(posedge clk_tl);
+    for (int p = 0; p < PORTS; p++) begin
+      model.port_reset(p);
+    end
+    cfg_cycles(2);
+    close_path(0, path);
+    checks++;
+    if (!model.clear_pending[0][path]) begin
+      fail($sformatf("port 0 path %0d: the model holds no clear after clearing a valid entry", path));
+    end
+
+    entry = 32'(pack_entry(1, out_hop(0, path, 7), path, 1, 2, 0));
+    model.unsettled[0][path] = 1;
+    u_cfg.start(1, table_address(0, path), entry);
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+    end while (!cfg_ack && waited < HELD_CYCLES);
+    checks++;
+    if (cfg_ack) begin
+      fail($sformatf("port 0 path %0d: a write held by a pending clear was acknowledged %0d cycles into rst_tl_n", path, waited));
+    end
+
+    @(negedge clk_tl);
+    adapter_hold <= 0;
+    @(negedge clk_tl);
+    rst_tl_n <= 1;
+    waited = 0;
+    while (!cfg_ack && waited < 2000) begin
+      @(negedge clk_cfg);
+      waited++;
+    end
+    checks++;
+    if (!cfg_ack) begin
+      fail($sformatf("port 0 path %0d: the held write got no acknowledge within 2000 cycles of the reset's end", path));
+    end else if (verbose) begin
+      note($sformatf("port 0 path %0d: the held write was acknowledged %0d clk_cfg cycles after rst_tl_n rose", path, waited));
+    end
+    u_cfg.complete(unused, ok);
+    model.write_entry(0, path, entry, 0);
+    model.clear_pending[0][path] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].cut_allowed = 0;
+    end
+    settle_all();
+    check_table();
+
+    // weight and priority alone, then a clear and a fresh entry once the clear is taken
+    reg_write(table_address(0, path), 32'(pack_entry(1, 0, 0, 0, 3, 1)));
+    close_path(0, path);
+    settle(0);
+    open_path(0, path, out_hop(0, path, 8), 1, 1, 0);
+    settle(0);
+    check_table();
   endtask
 
   // Port 0 performs a clear and rst_tl_n falls just after the acknowledge, so that the band's

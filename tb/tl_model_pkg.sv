@@ -740,8 +740,15 @@ package tl_model_pkg;
       end
     endfunction
 
-    // a register write of a path entry, as the master table takes it
-    function void write_entry(int port, int path, logic [31:0] data);
+    function void release_clears(int port);
+      for (int i = 0; i < PATHS; i++) begin
+        clear_pending[port][i] = 0;
+      end
+    endfunction
+
+    // a register write of a path entry, as the master table takes it; a clear holds later writes
+    // to the entry until the port has taken it, unless the port is isolated
+    function void write_entry(int port, int path, logic [31:0] data, bit isolated = 0);
       entry_t old_entry;
       entry_t new_entry;
       if (path >= PATHS) begin
@@ -754,6 +761,7 @@ package tl_model_pkg;
         new_entry.weight = data[6:3];
         new_entry.prio = data[2:0];
       end
+      clear_pending[port][path] = old_entry.valid && !new_entry.valid && !isolated;
       if (old_entry.valid && !new_entry.valid) begin
         repeat (tx_expect.list(port, path).items.size()) begin
           counters.maybe(port, ST_TX_DROP_CLEAR);
@@ -777,10 +785,12 @@ package tl_model_pkg;
       return master[port][path];
     endfunction
 
+    // an idle copy engine has had every send acknowledged, clears included
     function void settle(int port);
       for (int i = 0; i < PATHS; i++) begin
         unsettled[port][i] = 0;
       end
+      release_clears(port);
     endfunction
 
     function bit any_unsettled(int port, int path);
