@@ -266,6 +266,73 @@ lane registers keep the bytes of a packet, so the lane pins show isolation
 directly, without a path into the band. In ``power`` seed 1 the lanes went
 idle 63, 38, 12 and 0 cycles after the ports saw stop.
 
+At testbench commit 20d36c8 every run passed ``make bench`` in Verilator on
+seeds 1, 2 and 3. The mutant check was not run again at this commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Seed 1 (s)
+     - Seed 2 (s)
+     - Seed 3 (s)
+   * - ``workload``
+     - 1.3
+     - 1.3
+     - 1.0
+   * - ``latency``
+     - 0.7
+     - 0.8
+     - 0.7
+   * - ``linerate``
+     - 1.4
+     - 1.6
+     - 1.6
+   * - ``reset_tl``
+     - 1.8
+     - 2.5
+     - 2.4
+   * - ``reset_cfg``
+     - 1.9
+     - 1.9
+     - 1.6
+   * - ``power``
+     - 4.1
+     - 3.5
+     - 3.9
+   * - ``config_race``
+     - 2.2
+     - 2.0
+     - 1.9
+   * - ``errors``
+     - 1.9
+     - 1.6
+     - 1.6
+   * - ``teardown``
+     - 1.4
+     - 1.2
+     - 1.1
+   * - ``skew``
+     - 1.7
+     - 1.6
+     - 1.4
+   * - ``registers``
+     - 2.5
+     - 2.7
+     - 3.2
+   * - ``paths``
+     - 3.6
+     - 3.4
+     - 3.0
+   * - all twelve
+     - 24.8
+     - 24.3
+     - 23.8
+
+``hol`` and ``framing`` fail on seed 1 as described in *Barberry-TL design
+review* and are not part of this table.
+
 These stated counts cannot be seen at the pins and stay unchecked: the
 release of ``rst_tl_n`` two edges after the pin rises (a port shows nothing
 until its refill is answered), the ``sync_2ff`` latencies of ``cp<n>_req``,
