@@ -58,10 +58,12 @@ package tb_bench_pkg;
     int drain_delay;
     bit hold;
     longint headers [$];
+    int header_paths [$];
     int received_path [$];
     int received;
     bit framing;
     bit cut_allowed;
+    int hunt_loss;
     int count_hops [$];
     longint count_cycles [$];
     bit count_requests [$];
@@ -89,6 +91,7 @@ package tb_bench_pkg;
       received = 0;
       framing = 0;
       cut_allowed = 0;
+      hunt_loss = 3;
     endfunction
 
     function bit is_lossy();
@@ -118,7 +121,9 @@ package tb_bench_pkg;
 
     // receive side, from ad<n>_rx
     int ready_percent;
+    bit rx_held [PATHS];
     longint deliveries [$];
+    int delivered_path [$];
     int worst_latency;
     int latency_samples;
 
@@ -132,6 +137,7 @@ package tb_bench_pkg;
       paused = 0;
       for (int i = 0; i < PATHS; i++) begin
         in_flight[i] = 0;
+        rx_held[i] = 0;
       end
       ready_percent = 100;
       worst_latency = 0;

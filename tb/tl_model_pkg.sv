@@ -151,6 +151,7 @@ package tl_model_pkg;
     bit glued;
     bit counted;
     bit pause_last;
+    bit keep_images;
     int extra_words;
     int adapter;
     longint start_cycle;
@@ -172,6 +173,7 @@ package tl_model_pkg;
       this.glued = 0;
       this.counted = 0;
       this.pause_last = 0;
+      this.keep_images = 0;
       this.extra_words = 0;
       this.adapter = -1;
       this.start_cycle = -1;
@@ -246,12 +248,16 @@ package tl_model_pkg;
     tl_packet_queue lists [PORTS * PATHS];
     int delivered [PORTS];
     int lost [PORTS];
+    bit strays_allowed [PORTS];
+    int strays [PORTS];
 
     function new(string name);
       this.name = name;
       for (int p = 0; p < PORTS; p++) begin
         delivered[p] = 0;
         lost[p] = 0;
+        strays_allowed[p] = 0;
+        strays[p] = 0;
       end
       for (int i = 0; i < PORTS * PATHS; i++) begin
         lists[i] = new();
@@ -320,6 +326,10 @@ package tl_model_pkg;
         if (!candidate.droppable) begin
           break;
         end
+      end
+      if (match < 0 && strays_allowed[port]) begin
+        strays[port]++;
+        return null;
       end
       if (match < 0) begin
         string head;
@@ -730,8 +740,15 @@ package tl_model_pkg;
       end
     endfunction
 
-    // a register write of a path entry, as the master table takes it
-    function void write_entry(int port, int path, logic [31:0] data);
+    function void release_clears(int port);
+      for (int i = 0; i < PATHS; i++) begin
+        clear_pending[port][i] = 0;
+      end
+    endfunction
+
+    // a register write of a path entry, as the master table takes it; a clear holds later writes
+    // to the entry until the port has taken it, unless the port is isolated
+    function void write_entry(int port, int path, logic [31:0] data, bit isolated = 0);
       entry_t old_entry;
       entry_t new_entry;
       if (path >= PATHS) begin
@@ -744,6 +761,7 @@ package tl_model_pkg;
         new_entry.weight = data[6:3];
         new_entry.prio = data[2:0];
       end
+      clear_pending[port][path] = old_entry.valid && !new_entry.valid && !isolated;
       if (old_entry.valid && !new_entry.valid) begin
         repeat (tx_expect.list(port, path).items.size()) begin
           counters.maybe(port, ST_TX_DROP_CLEAR);
@@ -767,10 +785,12 @@ package tl_model_pkg;
       return master[port][path];
     endfunction
 
+    // an idle copy engine has had every send acknowledged, clears included
     function void settle(int port);
       for (int i = 0; i < PATHS; i++) begin
         unsettled[port][i] = 0;
       end
+      release_clears(port);
     endfunction
 
     function bit any_unsettled(int port, int path);
