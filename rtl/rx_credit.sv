@@ -51,6 +51,7 @@ module rx_credit
   logic [PATHS-1:0] request_above;
   logic [PATHS-1:0] chosen;
   logic [PATHS-1:0] grant;
+  logic [PATHS-1:0] below;
   logic [PATHS-1:0] above;
 
   logic running;
@@ -163,7 +164,17 @@ module rx_credit
   assign request = pending & counted;
   assign request_above = request & above;
   assign chosen = (request_above != '0) ? request_above : request;
-  assign grant = chosen & ~(chosen - 1'b1);
+
+  // Bit i of below is set when any chosen bit lies under i, built as a prefix OR in five steps of doubling reach;
+  // the borrow chain of chosen - 1 was 23 gates deep and missed the clock.
+  always_comb begin
+    below = chosen << 1;
+    for (int reach = 1; reach < PATHS; reach = reach * 2) begin
+      below = below | (below << reach);
+    end
+  end
+
+  assign grant = chosen & ~below;
   assign pick_found = running && (request != '0);
 
   always_comb begin
@@ -201,7 +212,7 @@ module rx_credit
       end
       pick_valid <= pick_found;
       if (pick_found) begin
-        above <= ~(grant | (grant - 1'b1));
+        above <= below;
       end
     end
   end
