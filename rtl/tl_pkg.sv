@@ -20,6 +20,9 @@ package tl_pkg;
   localparam int TX_SLOTS = 7;
   localparam int RX_SLOTS = 15;
 
+  // packets of one path taken into the TX buffer and not yet picked
+  localparam int TX_PATH_LIMIT = 4;
+
   // status word indices
   localparam int ST_PORT = 0;
   localparam int ST_TX_DROP_INVALID = 1;

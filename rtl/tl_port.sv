@@ -38,6 +38,7 @@ module tl_port
   input  logic [1:0]  ad_tx_bytes,
   input  logic [5:0]  ad_tx_path,
   input  logic [3:0]  ad_tx_pdf,
+  output logic [PATHS-1:0] ad_tx_path_ready,
 
   // adapters, receive
   output logic        ad_rx_valid,
@@ -142,6 +143,7 @@ module tl_port
     .ad_tx_bytes(ad_tx_bytes),
     .ad_tx_path(ad_tx_path),
     .ad_tx_pdf(ad_tx_pdf),
+    .ad_tx_path_ready(ad_tx_path_ready),
     .ln_tx_data(ln_tx_data),
     .ln_tx_bvalid(ln_tx_bvalid),
     .ln_cg_valid(ln_cg_valid),

@@ -18,6 +18,7 @@ module tl_tx
   input  logic [1:0]  ad_tx_bytes,
   input  logic [5:0]  ad_tx_path,
   input  logic [3:0]  ad_tx_pdf,
+  output logic [PATHS-1:0] ad_tx_path_ready,
 
   output logic [31:0] ln_tx_data,
   output logic [3:0]  ln_tx_bvalid,
@@ -36,12 +37,14 @@ module tl_tx
   logic [TX_SLOTS-1:0] free_slots;
   logic alloc_valid;
   logic [2:0] alloc_slot;
+  logic [PATH_W-1:0] alloc_path;
   logic queue_valid;
   logic [2:0] queue_slot;
   logic [PATH_W-1:0] queue_path;
   logic [7:0] queue_length;
   logic drop_valid;
   logic [2:0] drop_slot;
+  logic [PATH_W-1:0] drop_path;
   logic release_valid;
   logic [2:0] release_slot;
 
@@ -56,13 +59,14 @@ module tl_tx
   logic [63:0] rd_data1;
 
   logic [PATHS-1:0] credit_ok;
-  logic [PATHS-1:0] credit_changed;
+  logic pick_credit_ok;
   logic pick_valid;
   logic [PATHS-1:0] pick_path;
   logic [PATHS-1:0] clear_path;
+  logic [2:0] clear_dropped;
   logic [PATHS-1:0] synced;
   logic [PATHS*8-1:0] sent;
-  logic [PATHS-1:0] path_queued;
+  logic [PATHS-1:0] room_next;
 
   logic count_valid;
   logic count_ahead;
@@ -101,15 +105,19 @@ module tl_tx
     .ad_tx_bytes(ad_tx_bytes),
     .ad_tx_path(ad_tx_path),
     .ad_tx_pdf(ad_tx_pdf),
+    .ad_tx_path_ready(ad_tx_path_ready),
+    .room_next(room_next),
     .free_slots(free_slots),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
+    .alloc_path(alloc_path),
     .queue_valid(queue_valid),
     .queue_slot(queue_slot),
     .queue_path(queue_path),
     .queue_length(queue_length),
     .drop_valid(drop_valid),
     .drop_slot(drop_slot),
+    .drop_path(drop_path),
     .wr_en(wr_en),
     .wr_entry(wr_entry),
     .wr_half(wr_half),
@@ -158,10 +166,16 @@ module tl_tx
     .pick_valid(pick_valid),
     .pick_path(pick_path),
     .clear_path(clear_path),
+    .clear_dropped(clear_dropped),
+    .admit_valid(alloc_valid),
+    .admit_path(alloc_path),
+    .drop_valid(drop_valid),
+    .drop_path(drop_path),
     .credit_ok(credit_ok),
-    .credit_changed(credit_changed),
+    .pick_credit_ok(pick_credit_ok),
     .synced(synced),
-    .sent(sent)
+    .sent(sent),
+    .room_next(room_next)
   );
 
   // T3, T4
@@ -183,11 +197,11 @@ module tl_tx
     .release_slot(release_slot),
     .free_slots(free_slots),
     .credit_ok(credit_ok),
-    .credit_changed(credit_changed),
+    .pick_credit_ok(pick_credit_ok),
     .pick_valid(pick_valid),
     .pick_path(pick_path),
     .clear_path(clear_path),
-    .path_queued(path_queued),
+    .clear_dropped(clear_dropped),
     .clear_valid(clear_valid),
     .clear_index(clear_index),
     .clear_done(clear_done),
@@ -209,7 +223,6 @@ module tl_tx
     .synced(synced),
     .sent(sent),
     .credit_ok(credit_ok),
-    .path_queued(path_queued),
     .desc_valid(desc_valid),
     .desc_take(desc_take),
     .count_valid(count_valid),

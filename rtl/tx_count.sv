@@ -10,7 +10,6 @@ module tx_count
   input  logic [PATHS-1:0] synced,
   input  logic [PATHS*8-1:0] sent,
   input  logic [PATHS-1:0] credit_ok,
-  input  logic [PATHS-1:0] path_queued,
 
   input  logic        desc_valid,
   input  logic        desc_take,
@@ -28,8 +27,15 @@ module tx_count
   logic [PATHS-1:0] starved;
   logic [PATHS-1:0] unsynced_q;
   logic [PATHS-1:0] starved_q;
+  logic [PATHS-1:0] lapsed;
+  logic [PATHS-1:0] starved_long;
   logic [PATHS-1:0] fire;
   logic [PATHS-1:0] pending_q;
+
+  logic [7:0] starve_timer_q;
+  logic starve_armed_q;
+  logic [PATH_W-1:0] starve_index_q;
+  logic starve_hit;
 
   logic [PATHS-1:0] loaded_q;
   logic [PATHS-1:0] choosable;
@@ -67,7 +73,7 @@ module tx_count
   end
 
   assign unsynced = {PATHS{enable}} & path_valid & ~synced;
-  assign starved = {PATHS{enable}} & path_valid & synced & path_queued & ~credit_ok;
+  assign starved = {PATHS{enable}} & path_valid & synced & ~credit_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,21 +86,59 @@ module tx_count
   end
 
   // cycles in the present state, restarted when the state begins
-  // an unsynced path fires in its first cycle and every 32 cycles after, a starved one after 256 cycles
+  // an unsynced path fires in its first cycle and every 32 cycles after, a starved one counts up to 256 and stays
   for (genvar p = 0; p < PATHS; p++) begin : g_timer
     logic [7:0] cycles_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         cycles_q <= '0;
-      end else if ((unsynced[p] && unsynced_q[p]) || (starved[p] && starved_q[p])) begin
+      end else if (unsynced[p] && unsynced_q[p]) begin
         cycles_q <= cycles_q + 8'd1;
+      end else if (starved[p] && starved_q[p]) begin
+        if (cycles_q != 8'hff) begin
+          cycles_q <= cycles_q + 8'd1;
+        end
       end else begin
         cycles_q <= '0;
       end
     end
 
-    assign fire[p] = (unsynced_q[p] && cycles_q[4:0] == 5'd0) || (starved_q[p] && cycles_q == 8'hff);
+    assign lapsed[p] = unsynced_q[p] && cycles_q[4:0] == 5'd0;
+    assign starved_long[p] = starved_q[p] && cycles_q == 8'hff;
+  end
+
+  // starvation messages, one per port at most every 256 cycles
+  // once armed, the scan steps one path per cycle from the last one served and fires at the first starved path
+  always_comb begin
+    starve_hit = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (starve_index_q == PATH_W'(p)) begin
+        starve_hit = starve_armed_q && starved_long[p];
+      end
+    end
+    for (int p = 0; p < PATHS; p++) begin
+      fire[p] = lapsed[p] || (starve_hit && starve_index_q == PATH_W'(p));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve_timer_q <= '0;
+      starve_armed_q <= 1'b0;
+      starve_index_q <= '0;
+    end else begin
+      if (starve_hit) begin
+        starve_timer_q <= '0;
+        starve_armed_q <= 1'b0;
+      end else if (!starve_armed_q) begin
+        starve_timer_q <= starve_timer_q + 8'd1;
+        starve_armed_q <= starve_timer_q == 8'hff;
+      end
+      if (starve_armed_q) begin
+        starve_index_q <= (starve_index_q == PATH_W'(PATHS - 1)) ? '0 : starve_index_q + 1'b1;
+      end
+    end
   end
 
   // one pending message per path, dropped when the path no longer needs it

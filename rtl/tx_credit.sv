@@ -15,11 +15,19 @@ module tx_credit
   input  logic        pick_valid,
   input  logic [PATHS-1:0] pick_path,
   input  logic [PATHS-1:0] clear_path,
+  input  logic [2:0]  clear_dropped,
+
+  // packets taken from the adapter and not yet picked
+  input  logic        admit_valid,
+  input  logic [PATH_W-1:0] admit_path,
+  input  logic        drop_valid,
+  input  logic [PATH_W-1:0] drop_path,
 
   output logic [PATHS-1:0] credit_ok,
-  output logic [PATHS-1:0] credit_changed,
+  output logic        pick_credit_ok,
   output logic [PATHS-1:0] synced,
-  output logic [PATHS*8-1:0] sent
+  output logic [PATHS*8-1:0] sent,
+  output logic [PATHS-1:0] room_next
 );
 
   logic grant_valid_q;
@@ -28,10 +36,17 @@ module tx_credit
   logic [7:0] grant_limit_q;
   logic [PATHS-1:0] match;
   logic [PATHS-1:0] match_q;
-  logic [PATHS-1:0] match_delayed_q;
-  logic [PATHS-1:0] changed_q;
   logic match_sync_q;
   logic [7:0] match_limit_q;
+  logic [PATHS-1:0] picked_q;
+  logic [PATHS-1:0] picked_late_q;
+  logic [7:0] limits [PATHS];
+  logic [7:0] pick_limit;
+  logic [7:0] pick_sent;
+  logic pick_synced;
+  logic pick_match;
+  logic pick_taken;
+  logic [7:0] pick_credit;
 
   // grants are ignored until the refill is done, because an answer to a count message sent before
   // the port's reset would otherwise be taken in the new count base
@@ -59,22 +74,26 @@ module tx_credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       match_q <= '0;
-      match_delayed_q <= '0;
-      changed_q <= '0;
     end else begin
       match_q <= match;
-      match_delayed_q <= match_q;
-      changed_q <= match_q | match_delayed_q;
     end
   end
-
-  // the scheduler checks a pick one cycle ahead against credit_ok, which lags the state by a
-  // cycle, so a grant taken in any of those three cycles holds the pick back
-  assign credit_changed = match_q | changed_q;
 
   always_ff @(posedge clk) begin
     match_sync_q <= grant_sync_q;
     match_limit_q <= grant_limit_q;
+  end
+
+  // a pick reaches the registered credit two cycles later, and the admitted count follows it then, so that
+  // credit less admitted stays unchanged across the pick
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picked_q <= '0;
+      picked_late_q <= '0;
+    end else begin
+      picked_q <= pick_valid ? pick_path : '0;
+      picked_late_q <= picked_q;
+    end
   end
 
   // per-path limit, sent count and sync, with a pick counted before a grant of the same cycle
@@ -83,18 +102,27 @@ module tx_credit
     logic [7:0] partner_limit_q;
     logic [7:0] sent_q;
     logic synced_q;
+    logic [3:0] credit_q;
+    logic [2:0] admitted_q;
+    logic [2:0] admitted_next;
     logic valid;
     logic pick;
     logic clear;
+    logic admit;
+    logic drop;
+    logic [2:0] cleared;
     logic [7:0] credit;
 
     assign valid = path_table[p*ENTRY_W + E_VALID];
     assign pick = pick_valid && pick_path[p];
     assign clear = clear_path[p];
+    assign admit = admit_valid && admit_path == PATH_W'(p);
+    assign drop = drop_valid && drop_path == PATH_W'(p);
+    assign cleared = clear ? clear_dropped : 3'd0;
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(match_q[p] || pick || clear || (synced_q && !valid)),
+      .enable(match_q[p] || pick || clear || (synced_q && !valid) || admit || drop || picked_late_q[p]),
       .rst_n(rst_n),
       .test_en(test_en),
       .gclk(path_clk)
@@ -124,16 +152,58 @@ module tx_credit
 
     assign credit = partner_limit_q - sent_q;
 
+    // credit 0 outside 1 to 15
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit_ok[p] <= 1'b0;
+        credit_q <= '0;
+      end else if (synced_q && credit[7:4] == 4'd0) begin
+        credit_q <= credit[3:0];
       end else begin
-        credit_ok[p] <= synced_q && credit[7:4] == 4'd0 && credit[3:0] != 4'd0;
+        credit_q <= '0;
       end
     end
 
+    assign credit_ok[p] = credit_q != 4'd0;
+
+    // admitted and not yet picked, capped so that one path cannot fill the buffer
+    // a drop at the clear removes the queued packets, and a packet still arriving is dropped at its last word
+    assign admitted_next = admitted_q + {2'd0, admit} - {2'd0, drop} - {2'd0, picked_late_q[p]} - cleared;
+
+    always_ff @(posedge path_clk) begin
+      if (!rst_n) begin
+        admitted_q <= '0;
+      end else begin
+        admitted_q <= admitted_next;
+      end
+    end
+
+    // an invalid path takes packets at full rate and drops them
+    assign room_next[p] = !valid || ({1'b0, admitted_next} < credit_q && admitted_next < 3'(TX_PATH_LIMIT));
+
     assign synced[p] = synced_q;
     assign sent[p*8 +: 8] = sent_q;
+    assign limits[p] = partner_limit_q;
   end
+
+  // credit of the path being picked, from the state itself and with a grant of this cycle applied first, so that
+  // the scheduler commits a pick one cycle ahead without waiting for credit_ok to catch up with the grants
+  always_comb begin
+    pick_limit = '0;
+    pick_sent = '0;
+    pick_synced = 1'b0;
+    pick_match = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (pick_path[p]) begin
+        pick_limit = pick_limit | limits[p];
+        pick_sent = pick_sent | sent[p*8 +: 8];
+        pick_synced = pick_synced | synced[p];
+        pick_match = pick_match | match_q[p];
+      end
+    end
+  end
+
+  assign pick_taken = pick_match && (match_sync_q || pick_synced);
+  assign pick_credit = (pick_taken ? match_limit_q : pick_limit) - pick_sent;
+  assign pick_credit_ok = (pick_synced || pick_taken) && pick_credit[7:4] == 4'd0 && pick_credit[3:0] != 4'd0;
 
 endmodule

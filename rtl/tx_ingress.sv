@@ -17,16 +17,20 @@ module tx_ingress
   input  logic [1:0]  ad_tx_bytes,
   input  logic [5:0]  ad_tx_path,
   input  logic [3:0]  ad_tx_pdf,
+  output logic [PATHS-1:0] ad_tx_path_ready,
 
+  input  logic [PATHS-1:0] room_next,
   input  logic [TX_SLOTS-1:0] free_slots,
   output logic        alloc_valid,
   output logic [2:0]  alloc_slot,
+  output logic [PATH_W-1:0] alloc_path,
   output logic        queue_valid,
   output logic [2:0]  queue_slot,
   output logic [PATH_W-1:0] queue_path,
   output logic [7:0]  queue_length,
   output logic        drop_valid,
   output logic [2:0]  drop_slot,
+  output logic [PATH_W-1:0] drop_path,
 
   output logic        wr_en,
   output logic [7:0]  wr_entry,
@@ -39,6 +43,11 @@ module tx_ingress
   logic open_q;
   logic stall_q;
   logic slot_ok_q;
+  logic taking;
+  logic [PATHS-1:0] room_q;
+  logic offered_q;
+  logic room_selected;
+  logic room_selected_q;
   logic transfer;
 
   logic in_valid_q;
@@ -82,8 +91,34 @@ module tx_ingress
   logic [31:0] header_word;
 
   // adapter handshake, one idle cycle after each last word for the header write
-  assign ad_tx_ready = rst_n && enable && !stop && !stall_q && (open_q || slot_ok_q);
+  // a first word is taken only after it has been offered for a cycle, because its path is looked up in a register:
+  // the pins arrive too late for a lookup in front of ready
+  assign taking = rst_n && enable && !stop;
+  assign ad_tx_path_ready = {PATHS{taking && slot_ok_q}} & room_q;
+  assign ad_tx_ready = taking && !stall_q && (open_q || (slot_ok_q && offered_q && room_selected_q));
   assign transfer = ad_tx_valid && ad_tx_ready;
+
+  // room of the offered path, from the next state so that it matches the path's ready bit in the cycle it is used
+  always_comb begin
+    room_selected = 1'b1;
+    for (int p = 0; p < PATHS; p++) begin
+      if (ad_tx_path == PATH_W'(p)) begin
+        room_selected = room_next[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= '0;
+      offered_q <= 1'b0;
+      room_selected_q <= 1'b0;
+    end else begin
+      room_q <= room_next;
+      offered_q <= ad_tx_valid && !ad_tx_ready;
+      room_selected_q <= room_selected;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,8 +192,10 @@ module tx_ingress
 
   assign alloc_valid = in_valid_q && in_first_q && lookup_valid;
   assign alloc_slot = new_slot;
+  assign alloc_path = in_path_q;
   assign drop_valid = too_long || bad_last;
   assign drop_slot = packet_slot_q;
+  assign drop_path = packet_path_q;
 
   // length 0 stands for 256
   assign length = (in_bytes_q == 2'd0) ? {words_after[5:0], 2'b00} : {words_before[5:0], in_bytes_q};

@@ -20,11 +20,11 @@ module tx_sched
   output logic [TX_SLOTS-1:0] free_slots,
 
   input  logic [PATHS-1:0] credit_ok,
-  input  logic [PATHS-1:0] credit_changed,
+  input  logic        pick_credit_ok,
   output logic        pick_valid,
   output logic [PATHS-1:0] pick_path,
   output logic [PATHS-1:0] clear_path,
-  output logic [PATHS-1:0] path_queued,
+  output logic [2:0]  clear_dropped,
 
   input  logic        clear_valid,
   input  logic [PATH_W-1:0] clear_index,
@@ -166,8 +166,6 @@ module tx_sched
     end
   end
 
-  assign path_queued = has_packet;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible_q <= '0;
@@ -287,13 +285,13 @@ module tx_sched
     end
   end
 
-  // commit if the path is still eligible and no grant has changed its credit since, decided a
+  // commit if the path is still valid and has credit after any grant taken since the pick began, decided a
   // cycle early so that the commit's wide fanout starts at a flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_q <= 1'b0;
     end else begin
-      commit_q <= stage_q[3] && (|slot_match) && (|(pick_q & eligible_q & ~credit_changed)) && enable && !stop && !clear_busy;
+      commit_q <= stage_q[3] && (|slot_match) && (|(pick_q & path_valid)) && pick_credit_ok && enable && !stop && !clear_busy;
     end
   end
 
@@ -353,6 +351,8 @@ module tx_sched
       clear_count = clear_count + {2'd0, clear_match[i]};
     end
   end
+
+  assign clear_dropped = clear_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -21,6 +21,7 @@
     .ad``n``_tx_bytes(ad_tx_bytes[n]), \
     .ad``n``_tx_path(ad_tx_path[n]), \
     .ad``n``_tx_pdf(ad_tx_pdf[n]), \
+    .ad``n``_tx_path_ready(), \
     .ad``n``_rx_valid(ad_rx_valid[n]), \
     .ad``n``_rx_ready(ad_rx_ready[n]), \
     .ad``n``_rx_data(ad_rx_data[n]), \
