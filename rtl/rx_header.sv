@@ -16,11 +16,11 @@ module rx_header
   output logic        decision_accept,
   output logic        decision_count,
   output logic [8:0]  decision_base,
+  output logic [3:0]  decision_slot,
   output logic [31:0] decision_record,
   input  logic        decision_pop,
 
   // accepted packets, in arrival order
-  output logic        arrival_write,
   output logic        arrival_push,
   output logic [3:0]  arrival_slot,
   output logic [PATH_W-1:0] arrival_path,
@@ -182,6 +182,14 @@ module rx_header
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      decision_slot <= '0;
+    end else if (header_valid) begin
+      decision_slot <= slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       decision_valid <= 1'b0;
     end else if (header_valid) begin
       decision_valid <= 1'b1;
@@ -190,8 +198,7 @@ module rx_header
     end
   end
 
-  // arrival order for delivery
-  assign arrival_write = header_valid;
+  // arrivals for delivery
   assign arrival_push = accept;
   assign arrival_slot = slot;
   assign arrival_path = path;

@@ -14,6 +14,7 @@ module rx_write
   input  logic        decision_accept,
   input  logic        decision_count,
   input  logic [8:0]  decision_base,
+  input  logic [3:0]  decision_slot,
   input  logic [31:0] decision_record,
   output logic        decision_pop,
 
@@ -29,9 +30,11 @@ module rx_write
   output logic [1:0]  wr_half,
   output logic [63:0] wr_data,
 
-  // progress of the packet being written, by arrival index
-  output logic [3:0]  write_index,
-  output logic [6:0]  write_count
+  // progress of the packet being written, and the slot whose last word is written in this cycle
+  output logic [3:0]  write_slot,
+  output logic [6:0]  write_count,
+  output logic        finish_valid,
+  output logic [3:0]  finish_slot
 );
 
   logic go;
@@ -84,18 +87,24 @@ module rx_write
     end
   end
 
+  // the count is 0 again once the last word is written, so a slot taken again does not inherit it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= '0;
+      write_slot <= '0;
       write_count <= '0;
     end else if (write) begin
+      if (word_first) begin
+        write_slot <= decision_slot;
+      end
       if (word_last) begin
-        write_index <= write_index + 4'd1;
         write_count <= '0;
       end else begin
         write_count <= write_count + 7'd1;
       end
     end
   end
+
+  assign finish_valid = write && word_last;
+  assign finish_slot = word_first ? decision_slot : write_slot;
 
 endmodule

@@ -43,6 +43,7 @@ module tl_port
   // adapters, receive
   output logic        ad_rx_valid,
   input  logic        ad_rx_ready,
+  input  logic [PATHS-1:0] ad_rx_path_ready,
   output logic [31:0] ad_rx_data,
   output logic        ad_rx_last,
   output logic [1:0]  ad_rx_bytes,
@@ -171,6 +172,7 @@ module tl_port
     .ln_rx_mark(ln_rx_mark),
     .ad_rx_valid(ad_rx_valid),
     .ad_rx_ready(ad_rx_ready),
+    .ad_rx_path_ready(ad_rx_path_ready),
     .ad_rx_data(ad_rx_data),
     .ad_rx_last(ad_rx_last),
     .ad_rx_bytes(ad_rx_bytes),

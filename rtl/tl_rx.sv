@@ -16,6 +16,7 @@ module tl_rx
 
   output logic        ad_rx_valid,
   input  logic        ad_rx_ready,
+  input  logic [PATHS-1:0] ad_rx_path_ready,
   output logic [31:0] ad_rx_data,
   output logic        ad_rx_last,
   output logic [1:0]  ad_rx_bytes,
@@ -53,9 +54,9 @@ module tl_rx
   logic        decision_accept;
   logic        decision_count;
   logic [8:0]  decision_base;
+  logic [3:0]  decision_slot;
   logic [31:0] decision_record;
   logic        decision_pop;
-  logic        arrival_write;
   logic        arrival_push;
   logic [3:0]  arrival_slot;
   logic [PATH_W-1:0] arrival_path;
@@ -78,8 +79,10 @@ module tl_rx
   logic [6:0]  wr_addr;
   logic [1:0]  wr_half;
   logic [63:0] wr_data;
-  logic [3:0]  write_index;
+  logic [3:0]  write_slot;
   logic [6:0]  write_count;
+  logic        finish_valid;
+  logic [3:0]  finish_slot;
 
   logic [3:0]  rd_en;
   logic [6:0]  rd_addr;
@@ -131,9 +134,9 @@ module tl_rx
     .decision_accept(decision_accept),
     .decision_count(decision_count),
     .decision_base(decision_base),
+    .decision_slot(decision_slot),
     .decision_record(decision_record),
     .decision_pop(decision_pop),
-    .arrival_write(arrival_write),
     .arrival_push(arrival_push),
     .arrival_slot(arrival_slot),
     .arrival_path(arrival_path),
@@ -170,6 +173,7 @@ module tl_rx
     .decision_accept(decision_accept),
     .decision_count(decision_count),
     .decision_base(decision_base),
+    .decision_slot(decision_slot),
     .decision_record(decision_record),
     .decision_pop(decision_pop),
     .count_valid(count_valid),
@@ -180,8 +184,10 @@ module tl_rx
     .wr_addr(wr_addr),
     .wr_half(wr_half),
     .wr_data(wr_data),
-    .write_index(write_index),
-    .write_count(write_count)
+    .write_slot(write_slot),
+    .write_count(write_count),
+    .finish_valid(finish_valid),
+    .finish_slot(finish_slot)
   );
 
   // receive buffer, 15 slots of 33 entries over four macros
@@ -204,19 +210,21 @@ module tl_rx
   rx_deliver u_deliver (
     .clk(clk),
     .rst_n(rst_n),
-    .arrival_write(arrival_write),
     .arrival_push(arrival_push),
     .arrival_slot(arrival_slot),
     .arrival_path(arrival_path),
     .arrival_last_word(arrival_last_word),
     .arrival_bytes(arrival_bytes),
-    .write_index(write_index),
+    .write_slot(write_slot),
     .write_count(write_count),
+    .finish_valid(finish_valid),
+    .finish_slot(finish_slot),
     .rd_en(rd_en),
     .rd_addr(rd_addr),
     .rd_data(rd_data),
     .ad_rx_valid(ad_rx_valid),
     .ad_rx_ready(ad_rx_ready),
+    .ad_rx_path_ready(ad_rx_path_ready),
     .ad_rx_data(ad_rx_data),
     .ad_rx_last(ad_rx_last),
     .ad_rx_bytes(ad_rx_bytes),

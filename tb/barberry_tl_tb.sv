@@ -24,6 +24,7 @@
     .ad``n``_tx_path_ready(), \
     .ad``n``_rx_valid(ad_rx_valid[n]), \
     .ad``n``_rx_ready(ad_rx_ready[n]), \
+    .ad``n``_rx_path_ready('1), \
     .ad``n``_rx_data(ad_rx_data[n]), \
     .ad``n``_rx_last(ad_rx_last[n]), \
     .ad``n``_rx_bytes(ad_rx_bytes[n]), \
