@@ -237,9 +237,9 @@ request bit. It takes no credit and no slot. The rules that change are these.
        clear and set keeps S.
    * - T, count message
      - sent for a valid path while it is not synced (request 1), repeated
-       every 32 cycles until a sync arrives, and sent for a synced path that
-       has a packet queued and no credit for 256 cycles (request 0). It
-       carries S.
+       every 32 cycles until a sync arrives, and sent for a synced path whose
+       credit has been 0 for 256 cycles (request 0), to one such path per
+       port every 256 cycles in turn. It carries S.
    * - T, grant with sync 1
      - P = limit and ``synced`` = 1. S is not zeroed, and a synced path is no
        longer unsynced by a sync.
@@ -264,11 +264,18 @@ restarted T asks for a sync itself (CR2), and a restarted R takes T's base
 from the next count message (CR3, CR5). A sync no longer resets S, so a sync
 that meets a packet is harmless (CR1, CR6).
 
-The model lets T send a count message at any time, so any schedule that sends
-one when a path is stuck is covered. Sending them only to unsynced and
-starved paths keeps them off the lanes in normal traffic, where a count
-message (a header and one word, 2 cycles) would cost the throughput of 65
-cycles per maximum-size packet.
+The model lets an unsynced path send a count message at any time, and a
+synced path at any time while its credit is 0 (constant ``STARVED_ONLY``, 1
+by default, where 0 lets every path send at any time). Any schedule that
+serves such paths in turn is covered, and the progress check shows that the
+trigger on credit 0 is enough. A lost packet leaves its path at credit 0 at
+the latest once the rest of the credit is spent. The trigger does not wait for
+a queued packet, because admission keeps packets without credit out of the
+transmit buffer, so a trigger that needed one would never fire, which is the
+broken variant ``credit_break_no_count``. Sending count messages only to
+unsynced and starved paths keeps them off the lanes in normal traffic, where a
+count message (a header and one word, 2 cycles) would cost the throughput of
+65 cycles per maximum-size packet.
 
 One assumption remains. After a reset T takes no grant until both directions
 of the link have drained, which the refill guarantees (a refill is at least
@@ -422,19 +429,22 @@ Runs
      - Time
    * - ``credit_one``
      - 1 path, share 2, modulus 8
-     - 137,376
-     - 921,560
+     - 137,304
+     - 918,322
      - 1 s
    * - ``credit_two``
      - 2 paths, share 1, modulus 4, no progress check
-     - 1,959,214
-     - 23,088,888
-     - 42 s
+     - 1,955,126
+     - 23,005,396
+     - 36 s
    * - ``copy``
      - 2 entries
      - 5,768,836
      - 33,916,055
-     - 158 s
+     - 136 s
+
+With count messages of synced paths at any time (``STARVED_ONLY=0``), the
+credit runs explore 137,376 and 1,959,214 states and pass as well.
 
 Each failing variant stops at its first error. The states explored before it
 vary from run to run with the thread timing.
@@ -450,7 +460,7 @@ vary from run to run with the thread timing.
    * - ``credit_specified``
      - specified rules, no fault
      - credit never exceeds the share (CR1)
-     - 746
+     - 407
    * - ``credit_specified_transmitter_reset``
      - specified rules, T reset only
      - liveness (CR2)
@@ -462,11 +472,11 @@ vary from run to run with the thread timing.
    * - ``credit_specified_receiver_reset``
      - specified rules, R reset only
      - credit never exceeds the share (CR3)
-     - 5,925
+     - 3,945
    * - ``credit_specified_receiver_clear``
      - specified rules, R path change only
      - credit never exceeds the share (CR5)
-     - 4,477
+     - 4,388
    * - ``credit_specified_lost_packet``
      - specified rules, lost packets only
      - liveness (CR4)
@@ -474,15 +484,15 @@ vary from run to run with the thread timing.
    * - ``credit_specified_grant_faults``
      - specified rules, lost and repeated grants only
      - credit never exceeds the share (CR6)
-     - 195
+     - 226
    * - ``credit_break_limit``
      - R sets L = S + share, ignoring O
      - credit never exceeds the share
-     - 8,680
+     - 20,212
    * - ``credit_break_unsynced``
      - an unsynced T takes any grant
      - credit never exceeds the share
-     - 1,850
+     - 2,661
    * - ``credit_break_no_count``
      - no count message while synced
      - liveness
@@ -490,39 +500,39 @@ vary from run to run with the thread timing.
    * - ``credit_break_slots``
      - one slot fewer than the shares
      - no free slot
-     - 9,293
+     - 5,072
    * - ``credit_break_order``
      - the lanes swap two items
      - order within a path
-     - 13,886
+     - 1,855
    * - ``credit_break_overrun``
      - T sends one packet beyond its credit
      - share full at R3
-     - 23,470
+     - 13,410
    * - ``copy_specified``
      - specified rules
      - unexpected acknowledge (CP1)
-     - 69,368
+     - 64,525
    * - ``copy_specified_fill_hold``
      - specified rules with the ``fill_req`` hold only
      - unexpected acknowledge (CP1)
-     - 51,983
+     - 46,547
    * - ``copy_specified_merged_clear``
      - as above, the unexpected acknowledge not flagged
      - a clear reaches the port first (CP1)
-     - 2,349,010
+     - 2,882,783
    * - ``copy_specified_armed``
      - specified rules with the first two proposed rules only
      - stale fill_ack (CP2)
-     - 1,113,099
+     - 1,240,477
    * - ``copy_break_merge``
      - a clear does not hold a later write
      - a clear reaches the port first
-     - 720,203
+     - 832,657
    * - ``copy_break_fill``
      - ``fill_ack`` with a send in flight
      - stale fill_ack
-     - 208
+     - 334,133
    * - ``copy_break_isolated``
      - ``clear_pending`` kept across isolation (1 entry, power faults only)
      - liveness (a write hangs after power-up)
@@ -530,7 +540,7 @@ vary from run to run with the thread timing.
    * - ``copy_break_dirty``
      - a write to the entry in flight leaves its dirty bit clear
      - copy equals the master
-     - 1,833,770
+     - 2,010,297
 
 Every failing run takes under 10 s. ``copy_break_isolated`` runs at one entry
 with power faults only, because at full size its liveness pass did not end
@@ -546,7 +556,8 @@ What the models leave out
   grants of one partner path reaching a re-used path index are not covered.
 - Cross-path effects at share 2. Two paths are run at share 1 and modulus 4
   for safety only.
-- Delivery in arrival order. Slots free in any order, which includes it.
+- The delivery order at the adapter. Slots free in any order, which
+  includes delivery by path.
 - More than one port per engine. Each port has its own engine and
   handshakes, and ``rst_tl_n`` resets the ports together.
 - Cycle timing. The refill drain in the credit model, the copy engine's

@@ -22,6 +22,10 @@ const
   -- 0: rules as specified, 1: transmitter count messages
   RULES: 1;
 
+  -- count messages of a synced path: 0 at any time, 1 only while its credit
+  -- is 0 (the starvation trigger)
+  STARVED_ONLY: 1;
+
   -- 0: none, 1: sync without O == 0 (RULES 0) or limit without O (RULES 1),
   -- 2: unsynced transmitter takes any grant, 3: no periodic count message,
   -- 4: one slot fewer than the shares, 5: lanes swap two items,
@@ -270,6 +274,14 @@ begin
   end;
 end;
 
+-- credit in the eligibility window
+
+function has_credit(p: path_t): boolean;
+begin
+  return minus(tx[p].partner, tx[p].sent) >= 1
+       & minus(tx[p].partner, tx[p].sent) <= CREDIT_MAX;
+end;
+
 -- adapter
 
 ruleset p: path_t do
@@ -311,6 +323,7 @@ ruleset p: path_t do
   rule "send count"
     RULES = 1 & tx_side = RUN & tx[p].valid & data_count < DEPTH
     & (BREAK != 3 | !tx[p].synced)
+    & (STARVED_ONLY = 0 | !tx[p].synced | !has_credit(p))
   ==>
   begin
     push_data(COUNT, p, tx[p].sent, !tx[p].synced);
