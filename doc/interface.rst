@@ -362,6 +362,13 @@ Adapters, per port
      - 370 ps
      -
      - PDF, sampled on the first word
+   * - ``ad<n>_tx_path_ready``
+     - out
+     - ``PATHS``
+     - ``clk_tl``
+     - 370 ps
+     -
+     - bit p is 1 when a first word of path p would be taken
    * - ``ad<n>_rx_valid``
      - out
      - 1
@@ -376,6 +383,13 @@ Adapters, per port
      - 370 ps
      -
      - word taken when valid and ready are 1
+   * - ``ad<n>_rx_path_ready``
+     - in
+     - ``PATHS``
+     - ``clk_tl``
+     - 370 ps
+     -
+     - bit p is 1 when the adapter can take a packet of path p
    * - ``ad<n>_rx_data``
      - out
      - 32
@@ -420,7 +434,9 @@ Adapters, per port
      - received PDF
 
 The adapter ports sit on VDD_SW, like the adapters themselves, and have no
-clamp.
+clamp. ``ad<n>_tx_path_ready`` is driven from registers, and
+``ad<n>_rx_path_ready`` is registered at the port before any use. Both are 23
+bits wide at 23 paths.
 
 Adapter protocol
 ----------------
@@ -433,22 +449,65 @@ and its last word has ``last`` 1. Its payload length is 4 (words - 1) plus the
 byte count of the last word. Bytes of a last word beyond its count carry no
 meaning.
 
-On transmit, ``ad<n>_tx_ready`` is 1 at the first word of a packet only when
-the port is filled, not stopping, out of reset and has a free TX slot. Within a
-packet it stays 1 except in the cycle after a last word is taken, when the
+On transmit, the port takes a packet into its buffer only when the partner
+has credit for it. ``ad<n>_tx_path_ready[p]`` is 1 while the port is filled,
+not stopping and out of reset, has a free TX slot, and path p either is not
+valid or has credit greater than Q[p] with Q[p] less than 4. Q[p] counts the
+packets of p taken and not yet picked or dropped, and the credit is the
+transmitter's (P - S) modulo 256 while synced and between 1 and 15, else 0
+(*Barberry-TL specification*, sections Admission and Transmitter rules). The
+bits do not depend on whether a packet is in progress.
+
+``ad<n>_tx_ready`` is 1 at the first word of a packet only in a cycle in which
+all of these hold:
+
+- the word was offered (valid 1) in the cycle before as well,
+- the cycle before did not take a last word, and
+- the bit of the word's path is 1 in this cycle, or, for a path index of
+  ``PATHS`` or more, the port is filled, not stopping, out of reset and has a
+  free TX slot.
+
+A first word is therefore taken one cycle after it is first offered at the
+earliest. An adapter that offers the next first word in the cycle after a
+last word loses no cycle, and a maximum-size packet takes 65 cycles. Within a
+packet ready stays 1 except in the cycle after a last word is taken, when the
 header is written. The path tag and PDF are sampled on the first word. A packet
 whose path index is ``PATHS`` or more, or whose path is not valid at its first
-word or at its last word, is taken at full rate, dropped and counted in
-``tx_drop_invalid``. A packet that reaches a 65th word is dropped and counted
-in ``tx_drop_invalid`` at that word, and its remaining words are taken and
-discarded up to its last. On stop, ready falls at once, even within a packet.
+word or at its last word, is taken at full rate whatever the credit, dropped
+and counted in ``tx_drop_invalid``. A packet that reaches a 65th word is
+dropped and counted in ``tx_drop_invalid`` at that word, and its remaining
+words are taken and discarded up to its last. On stop, ready falls at once,
+even within a packet.
 
-On receive, a packet is offered in arrival order. ``ad<n>_rx_adapter``,
-``ad<n>_rx_hopid`` and ``ad<n>_rx_pdf`` are stable for the whole packet. The
-adapter field is the one in the path's copy when the header passed R3. A
-packet of a path that was cleared afterwards is still delivered with its old
-adapter. Because delivery is cut-through, valid can be 0 between the words of
-a packet when the lanes bring it with gaps.
+An adapter should offer a first word only for a path whose bit is 1. A packet
+offered on a path whose bit is 0 waits, with valid, data and sidebands stable,
+until the bit is 1, and blocks the packets behind it at that adapter. The bits
+show a first word taken in cycle t (valid and ready both 1 in that cycle) from
+cycle t + 2 on, so an adapter that
+chooses its next packet from the bits must count its own packets of the two
+cycles before. A grant from the partner reaches the bits 5 cycles after it
+arrives at the pins. The other delays are listed in *Barberry-TL
+specification*, section Admission.
+
+On receive, the adapter sets ``ad<n>_rx_path_ready[p]`` to 1 for each path
+whose packets it can take. The port delivers, among the packets in its RX
+buffer that have not started, the oldest one (by the order in which their
+headers were accepted) whose path bit was 1 at the pins three cycles before
+the choice. The choice is made when the last word of the packet before is read
+from the buffer, at least 4 cycles before that word is offered, or at once
+while no packet is being read. It commits the packet: its words then follow
+``ad<n>_rx_ready`` alone, whatever its path bit does, and no other packet
+starts before its last word has been taken. Packets of one path are delivered
+in arrival order, and packets of different paths can overtake one another.
+After a bit falls at the pins in cycle t, no packet of that path is chosen
+after cycle t + 2, and at most six packets chosen by then are still to start.
+With every bit at 1, delivery is in arrival order across all paths.
+
+``ad<n>_rx_adapter``, ``ad<n>_rx_hopid`` and ``ad<n>_rx_pdf`` are stable for
+the whole packet. The adapter field is the one in the path's copy when the
+header passed R3. A packet of a path that was cleared afterwards is still
+delivered with its old adapter. Because delivery is cut-through, valid can be 0
+between the words of a packet when the lanes bring it with gaps.
 
 After a reset of the port, the first word taken is the first word of a packet.
 An adapter that was within a packet when the reset began must start that
@@ -785,9 +844,10 @@ testbench must accept either.
        acknowledged. A path of ``PATHS`` or more and a status index of 9 to
        15 are out of range in this sense.
    * - A packet for an invalid path
-     - On transmit, taken, dropped and counted in ``tx_drop_invalid``. On
-       receive, dropped and counted in ``rx_drop_hop``, with no credit
-       message.
+     - On transmit, taken at full rate, dropped and counted in
+       ``tx_drop_invalid``. The bit of an invalid path is 1 whenever the port
+       takes first words at all. On receive, dropped and counted in
+       ``rx_drop_hop``, with no credit message.
    * - A packet for a valid path that no count message has reached
      - Dropped at R3 without counting, with no change to O or L and no
        credit message.
@@ -811,6 +871,48 @@ testbench must accept either.
    * - A weight or priority change on a live path
      - Weight takes effect at the next reload of its priority's counters,
        priority at the next pick. Credit and queued packets are kept.
+   * - A path bit of ``ad<n>_tx_path_ready`` falling in the cycle a first
+       word of that path is offered, or in the cycle it would be taken
+     - Ready follows the bit of the same cycle, so the word is not taken and
+       waits, stable, until the bit is 1 again in a cycle after one in which
+       it was offered.
+   * - Two one-word packets of one path back to back
+     - The second is taken two cycles after the first at the earliest, and
+       only if the bit, which counts the first packet from then on, is 1.
+   * - A clear meeting an admission
+     - A first word taken in the cycle before the copy turns invalid is
+       looked up as invalid, dropped into ``tx_drop_invalid`` and never
+       counted in Q[p]. One taken earlier is admitted and dropped at its last
+       word, which lowers Q[p] then. Complete packets in the buffer are
+       dropped into ``tx_drop_clear`` and leave Q[p] at the clear. While the
+       path is invalid its bit is 1.
+   * - A path turning valid as a first word of it is offered
+     - The bit seen with the word may still be the invalid path's 1, so the
+       packet can be admitted without credit. It counts in Q[p] and waits in
+       the buffer until the path is synced and has credit.
+   * - A grant that lowers a path's credit below Q[p]
+     - The admitted packets stay queued until credit returns, and the bit is
+       0 meanwhile. A pick under way is abandoned at its commit if the credit
+       is no longer between 1 and 15.
+   * - A grant for a path during its pick
+     - The commit checks the credit with the grant applied, and a grant that
+       leaves it between 1 and 15 does not hold the pick back.
+   * - Several starved paths on one port
+     - One count message for starvation every 256 cycles at most, to the
+       paths in index order after the last one served.
+   * - A path bit of ``ad<n>_rx_path_ready`` falling after its packet was
+       chosen
+     - The packet is delivered in full, at the pace of ``ad<n>_rx_ready``. The
+       bit decides only for packets chosen three cycles or more after it
+       changes at the pins.
+   * - A path bit of ``ad<n>_rx_path_ready`` rising while older packets of
+       other paths wait
+     - The oldest waiting packet whose bit is 1 is chosen, so a packet of a
+       path that stays at 0 is overtaken, and it is delivered, ahead of any
+       younger packet of its own path, once its bit is 1 at a choice.
+   * - A packet chosen while its words are still arriving
+     - Delivered cut-through. Its reads wait for the writer, which writes
+       packets in arrival order, and valid can be 0 between its words.
    * - Isolation during traffic
      - Isolation rises only after all ports report idle, or at the
        timeout, so the lane outputs are idle when the clamps close. After a

@@ -73,9 +73,10 @@ Transmit path
      - Work
    * - T1
      - ``tx_ingress``
-     - Accepts ``ad<n>_tx`` words with the path tag and PDF. Allocates a TX
-       slot at the first word and writes each word as a half-entry. Drops and
-       counts a packet whose path is invalid or that runs past 64 words.
+     - Accepts ``ad<n>_tx`` words with the path tag and PDF, a first word
+       only while its path has room (see Admission). Allocates a TX slot at
+       the first word and writes each word as a half-entry. Drops and counts
+       a packet whose path is invalid or that runs past 64 words.
    * - T2
      - ``tx_ingress``
      - In the cycle after the last word, builds the header (output HopID from
@@ -103,7 +104,8 @@ Transmit path
 The TX buffer is store-and-forward. A packet becomes eligible only when its
 header has been written, and its slot is freed after its last word is read.
 Ingress stalls for one cycle after each last word (the header write) and
-takes a maximum-size packet in exactly 65 cycles, matching the lane side.
+takes a maximum-size packet in exactly 65 cycles, matching the lane side, when
+the adapter offers the next first word in the stall cycle.
 
 The packer's offset and byte counts are computed from the slot descriptor (the
 packet length known at T2), never from read data, and the rotator is two mux
@@ -116,6 +118,80 @@ to take in the commit, so a port starts at most one packet every 8 cycles.
 Packets of 28 or more payload bytes leave back to back with no idle byte
 between them, and shorter packets leave with idle bytes between them. Only
 maximum-size packets carry a throughput target.
+
+Admission
+~~~~~~~~~
+
+A packet enters the TX buffer only when the partner has credit for it. The
+packets of a path without credit wait at the adapter, so they cannot fill the
+buffer and block the other paths of the port.
+
+Per path p the port keeps Q[p], the packets of p whose first word it has
+taken and which the scheduler has neither picked nor dropped. The credit of
+the path is the one of the transmitter rules, (P - S) modulo 256 while the
+path is synced and the difference lies between 1 and 15, and 0 otherwise. Path
+p has room when it is not valid, or when its credit is greater than Q[p] and
+Q[p] is less than 4. Credit (0 to 15) and Q[p] (0 to 7) are compared as plain
+numbers, without wrap. The limit of 4 leaves at least 3 of the 7 slots to the
+other paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Event
+     - Q[p]
+   * - first word of a packet of valid path p taken
+     - + 1
+   * - packet of p picked by the scheduler
+     - - 1, together with S + 1, so credit less Q[p] does not change
+   * - admitted packet of p dropped at its last word or at its 65th word
+     - - 1
+   * - clear of p
+     - - the number of complete packets dropped from the buffer
+
+A packet that is still arriving when its path is cleared leaves Q[p] at its
+last word. A grant that lowers the credit below Q[p] (a sync with a smaller
+limit) leaves the admitted packets queued until credit returns, which the
+share bounds. A path that turns valid in the cycle in which a first word of it
+is taken, or in the cycle after, has that packet admitted although its bit
+still showed the invalid path. The packet counts in Q[p] and waits in the
+buffer for the path's first credit.
+
+``ad<n>_tx_path_ready[p]`` is 1 while the port is filled, not stopping and
+out of reset, has a free TX slot, and path p has room. It is driven from
+registers loaded with the next state, so in every cycle it shows the
+conditions of that cycle, with these delays from the events that change them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event, in cycle t
+     - First cycle of the bits that show it
+   * - first word taken (valid and ready in cycle t)
+     - t + 2
+   * - last word taken of a packet that is dropped
+     - t + 2
+   * - grant on ``ln<n>_cg`` at the pins
+     - t + 5
+   * - pick of a packet (S and Q[p] together)
+     - t + 3
+   * - new path entry in the port's copy, from cycle t
+     - t + 1
+   * - slot freed after its last word is read
+     - t + 2
+
+A first word is taken only in a cycle in which it was already offered in the
+cycle before, the cycle before did not take a last word, and the bit of its
+path is 1. For a path index of ``PATHS`` or more, the bit is replaced by the
+conditions common to all paths (filled, not stopping, out of reset, a free
+slot), so packets of such an index, like those of an invalid path, are taken
+at full rate and dropped. The offer of one cycle lets the port look the path
+up in a register, because the adapter's pins arrive 370 ps into the cycle, too
+late for a lookup in front of ready. It costs nothing between packets, since
+the cycle after a last word is the header write. Words after the first are
+taken as before.
 
 Receive path
 ~~~~~~~~~~~~
@@ -147,8 +223,9 @@ Receive path
        in entry 0, then the payload words as half-entries as they arrive.
    * - R5
      - ``rx_deliver``
-     - Cut-through read of the head slot, read data register, output register
-       to ``ad<n>_rx`` with the header fields as sideband.
+     - Chooses the next packet (see Delivery order), cut-through read of its
+       slot, read data register, output register to ``ad<n>_rx`` with the
+       header fields as sideband.
    * - R6
      - ``rx_credit``
      - Answers count messages and, when a slot's last word leaves, returns
@@ -164,8 +241,39 @@ once, under the first that holds: unknown HopID or invalid path
 (``rx_drop_hop``), outstanding count equal to the share (``rx_drop_credit``),
 no free slot (``rx_drop_slot``). A packet of a valid path that no count message
 has yet reached is dropped after the first check and counted nowhere (see
-Credit protocol). Accepted packets take slots as they arrive and are delivered
-in arrival order across all paths.
+Credit protocol). An accepted packet takes the lowest free slot of a bitmap,
+and a slot is freed once its last word has been taken by the adapter, in any
+order.
+
+Delivery order
+~~~~~~~~~~~~~~
+
+The adapter gives one bit per path on ``ad<n>_rx_path_ready``, and the port
+delivers, among the packets in the RX buffer that have not started, the oldest
+one whose path bit is 1. A packet's age is the order in which R3 accepted
+its header. Packets of one path are therefore delivered in arrival order. A
+path that the adapter holds back keeps at most its share of the slots, so the
+other paths go on as long as the shares of valid paths add up to 15 or less.
+
+The bits are registered at the port. The next packet is chosen in the cycle in
+which the last word of the packet before is read from the buffer, or in any
+cycle while no packet is being read, and the choice uses the bits as they were
+at the pins three cycles earlier. It is made in two stages from registers: the
+first marks the waiting packets whose path bit is 1, and the second finds the
+oldest of them by an age order of one bit per pair of slots (105 bits), set
+when a header is accepted. A packet accepted at R3 in cycle h can be chosen
+from cycle h + 2 on.
+
+The choice commits the packet. It is then delivered in full, at the pace of
+``ad<n>_rx_ready`` alone, whatever its path bit does, and no other packet
+starts before its last word has been taken. Delivery stays cut-through: a
+packet can be chosen while its later words are still arriving, and each read
+waits for its word to be written. Because the choice is made when the last
+word of the packet before is read, at least 4 cycles before that word is
+offered, back-to-back packets leave at one word per cycle. At most 5 words
+read ahead wait for ``ad<n>_rx_ready``, so after a path bit falls at the pins
+in cycle t, the packets of that path chosen up to cycle t + 2 are still
+delivered, at most six of them.
 
 Receive latency
 ~~~~~~~~~~~~~~~
@@ -192,16 +300,19 @@ it is complete at the pins in cycle 1 for b = 0 and in cycle 2 for b = 1 to 3.
      - 1
    * - Macro write, then cut-through read
      - 2
+   * - Wait for the choice of the packet
+     - 1
    * - Read data register
      - 1
    * - Output register
      - 1
    * - Total, worst case
-     - 10
+     - 11
 
-The requirement is 12 cycles, which leaves 2 cycles. No stage may be added
-between the lane pins and the buffer without removing one. Lane skew adds its
-own cycles and is outside this figure.
+The requirement is 12 cycles, which leaves 1 cycle. The testbench run
+``latency`` measures 11. No stage may be added between the lane pins and the
+buffer without removing one. Lane skew adds its own cycles and is outside
+this figure.
 
 Stream and header
 -----------------
@@ -295,12 +406,14 @@ Buffers and slot layout
      - 2 x ``fakeregfile_128x64``
      - 256
      - 7 (231 entries)
-     - store-and-forward, any order across paths, in order within a path
+     - store-and-forward, any order across paths, in order within a path, at
+       most 4 packets of a path admitted and not picked
    * - RX
      - 4 x ``fakeregfile_128x64``
      - 512
      - 15 (495 entries)
-     - one slot per credit, delivered in arrival order, cut-through
+     - one slot per credit, allocated from a bitmap, oldest first among the
+       paths the adapter takes, cut-through
 
 A slot holds one maximum-size packet, 65 words in 33 entries of 64 bits, and
 slot s starts at entry 33s. Both buffers use the same layout. Slot word w is
@@ -333,8 +446,12 @@ their weights before the pick.
 
 Packets of one path leave in ingress order. Across paths the order is free
 apart from these rules. The sent count of a path increments when its packet is
-picked. A weight change on a live path takes effect at the next reload of its
-priority, and a priority change at the next pick.
+picked, and its admitted count Q[p] (see Admission) decrements. The commit of
+a pick checks the path again, with any grant taken during the pick applied,
+and abandons the pick if the path is no longer valid or its credit is no
+longer between 1 and 15. A grant that leaves the credit in that range does not
+hold the pick back. A weight change on a live path takes effect at the next
+reload of its priority, and a priority change at the next pick.
 
 Credit protocol
 ---------------
@@ -401,9 +518,17 @@ flag ``synced``.
   therefore never lets a path send.
 - A valid path whose ``synced`` is 0 sends a count message with request 1 at
   once, and again every 32 cycles while it stays unsynced.
-- A valid, synced path that has had a packet queued and no credit for 256
-  cycles sends a count message with request 0, and again every 256 cycles
-  while that lasts.
+- A valid, synced path whose credit has been 0 for 256 consecutive cycles or
+  more is starved. The port sends at most one count message for starvation
+  every 256 cycles. Once 256 cycles have passed since the last one (or since
+  the port's reset), it steps through the paths in index order, one per cycle,
+  starting after the last path served, and the first starved path it meets
+  gets a count message with request 0. A path that stays starved is therefore
+  served again in turn. The trigger does not wait for a queued packet, because
+  admission keeps packets without credit out of the buffer. It recovers the
+  credit of a lost packet. Starvation messages take at most 2 lane cycles in
+  256, also while a path is held at credit 0 for long (a share of 0, or a
+  receiver that keeps its slots).
 - Count messages leave between packets, never inside one. At most one is
   pending per path, and paths with one pending are served round robin, ahead
   of data packets not yet picked. The S that a count message carries counts
