@@ -40,6 +40,7 @@ module tx_credit
   logic [7:0] match_limit_q;
   logic [PATHS-1:0] picked_q;
   logic [PATHS-1:0] picked_late_q;
+  logic [PATHS-1:0] cleared_q;
   logic [7:0] limits [PATHS];
   logic [7:0] pick_limit;
   logic [7:0] pick_sent;
@@ -86,13 +87,16 @@ module tx_credit
 
   // a pick reaches the registered credit two cycles later, and the admitted count follows it then, so that
   // credit less admitted stays unchanged across the pick
+  // the packets dropped at a clear are counted in the cycle after the drop, from a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       picked_q <= '0;
       picked_late_q <= '0;
+      cleared_q <= '0;
     end else begin
       picked_q <= pick_valid ? pick_path : '0;
       picked_late_q <= picked_q;
+      cleared_q <= clear_path;
     end
   end
 
@@ -118,11 +122,11 @@ module tx_credit
     assign clear = clear_path[p];
     assign admit = admit_valid && admit_path == PATH_W'(p);
     assign drop = drop_valid && drop_path == PATH_W'(p);
-    assign cleared = clear ? clear_dropped : 3'd0;
+    assign cleared = cleared_q[p] ? clear_dropped : 3'd0;
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(match_q[p] || pick || clear || (synced_q && !valid) || admit || drop || picked_late_q[p]),
+      .enable(match_q[p] || pick || clear || (synced_q && !valid) || admit || drop || picked_late_q[p] || cleared_q[p]),
       .rst_n(rst_n),
       .test_en(test_en),
       .gclk(path_clk)
@@ -166,7 +170,7 @@ module tx_credit
     assign credit_ok[p] = credit_q != 4'd0;
 
     // admitted and not yet picked, capped so that one path cannot fill the buffer
-    // a drop at the clear removes the queued packets, and a packet still arriving is dropped at its last word
+    // a clear removes the queued packets, and a packet still arriving is dropped at its last word
     assign admitted_next = admitted_q + {2'd0, admit} - {2'd0, drop} - {2'd0, picked_late_q[p]} - cleared;
 
     always_ff @(posedge path_clk) begin

@@ -352,7 +352,6 @@ module tx_sched
     end
   end
 
-  assign clear_dropped = clear_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -372,6 +371,8 @@ module tx_sched
       clear_count_q <= clear_count;
     end
   end
+
+  assign clear_dropped = clear_count_q;
 
   // counters
   assign drop_clear_sum = {1'b0, drop_clear} + {14'd0, clear_count_q};
