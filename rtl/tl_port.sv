@@ -38,10 +38,12 @@ module tl_port
   input  logic [1:0]  ad_tx_bytes,
   input  logic [5:0]  ad_tx_path,
   input  logic [3:0]  ad_tx_pdf,
+  output logic [PATHS-1:0] ad_tx_path_ready,
 
   // adapters, receive
   output logic        ad_rx_valid,
   input  logic        ad_rx_ready,
+  input  logic [PATHS-1:0] ad_rx_path_ready,
   output logic [31:0] ad_rx_data,
   output logic        ad_rx_last,
   output logic [1:0]  ad_rx_bytes,
@@ -142,6 +144,7 @@ module tl_port
     .ad_tx_bytes(ad_tx_bytes),
     .ad_tx_path(ad_tx_path),
     .ad_tx_pdf(ad_tx_pdf),
+    .ad_tx_path_ready(ad_tx_path_ready),
     .ln_tx_data(ln_tx_data),
     .ln_tx_bvalid(ln_tx_bvalid),
     .ln_cg_valid(ln_cg_valid),
@@ -169,6 +172,7 @@ module tl_port
     .ln_rx_mark(ln_rx_mark),
     .ad_rx_valid(ad_rx_valid),
     .ad_rx_ready(ad_rx_ready),
+    .ad_rx_path_ready(ad_rx_path_ready),
     .ad_rx_data(ad_rx_data),
     .ad_rx_last(ad_rx_last),
     .ad_rx_bytes(ad_rx_bytes),
