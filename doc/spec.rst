@@ -1114,10 +1114,12 @@ Routing and pins
 
 The top routes signals on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry
 power only. ``tl_aon`` routes on M2 to M5. Nets pass over the macros, which
-block M1 to M4, on M5 to M7. The lane inputs, ``rst_tl_n`` and the ``clk_tl``
-scan inputs, 257 nets, cross the band east to west on M6, the only horizontal
-signal layer above it, between the power straps. Per port that is 64 nets in
-a quarter of the core height (36.72 um, about 570 M6 tracks). M7 is vertical
+block M1 to M4, on M5 to M7. The lane inputs and outputs, ``rst_tl_n`` and the
+``clk_tl`` scan inputs and outputs, 505 nets, cross the band on M6, the only
+horizontal signal layer above it, between the power straps, since the lane and
+scan outputs now run from the ports to their clamps in the west strip. Per
+port that is 121 nets in a quarter of the core height (36.72 um, about 570 M6
+tracks). M7 is vertical
 in the kit and runs parallel to the band's edge.
 
 .. list-table::
@@ -1167,12 +1169,12 @@ in the kit and runs parallel to the band's edge.
      - x 4.82 to 25.852, over the band
    * - east
      - ``ad<n>_*`` inputs of port n
-     - 4 x 47
+     - 4 x 70
      - M4
      - port n's quarter
    * - east
      - ``ad<n>_*`` outputs of port n
-     - 4 x 58
+     - 4 x 81
      - M6
      - port n's quarter
    * - east
@@ -1184,7 +1186,7 @@ in the kit and runs parallel to the band's edge.
 Ports are ordered north to south, port 0 northmost, on both edges. The lane
 pins of port 0 stop short of the ``pwr_`` pins and those of port 3 above the
 test pins. Pins are spread evenly over the free tracks of their span, clear of
-the power straps. There are 1,026 pins in all. ``rst_tl_n`` enters beside the
+the power straps. There are 1,210 pins in all. ``rst_tl_n`` enters beside the
 band's ``sw_rst_n``, because one gate joins the two for all four ports.
 
 Power grid and bumps
