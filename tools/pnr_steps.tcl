@@ -1,12 +1,5 @@
 # steps of the flow that use the place-and-route tool's own commands or options; flow/load.tcl sources this file
 
-# Setup repair after the clock tree changes only the cells of failing paths. Left to size every cell together, for
-# slack and area, it swapped about 19,000 cells between threshold flavours on a netlist with 23 failing endpoints,
-# and the SLVT count rose from 4,182 to 10,776.
-proc repair_setup_after_tree {margin} {
-  repair_timing -setup -setup_margin $margin -few_cells
-}
-
 # repair on extracted wires in rounds, each routed and kept only if it gained
 proc repair_on_extracted_wires {rules hold_margin bottom_layer top_layer} {
   repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
