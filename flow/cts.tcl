@@ -26,7 +26,7 @@ estimate_parasitics -placement
 
 # setup at the slow corner, then hold at both, on the legal placement
 repair_design
-repair_setup_after_tree $setup_margin
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 settle_strip
 estimate_parasitics -placement
