@@ -1064,7 +1064,9 @@ The west strip is 50 sites (2.7 um) wide along the west edge and 8 rows
 (2.16 um) deep along the north edge over the band. The east strip is 30 sites
 (1.62 um) wide, beyond the band's halo. Both hold only port buffers, clamps and
 the buffers of the isolation enables, placed by script and kept from repair,
-as are the nets into and out of each clamp. A clamp stands beside its
+as are the nets into and out of each clamp. The scan chains' last links are
+the exception: each is made when the chains are stitched after placement, and
+repair may buffer it on the switched side. A clamp stands beside its
 receiver, the port buffer of its lane or scan pin in the west strip, or the
 band's pin in the east strip. Each isolation enable leaves the band mid-height
 and reaches its clamps through one always-on buffer for every 24 clamps. The
