@@ -58,6 +58,35 @@ cell counts in the table above are from that run, without scan flops. Each path
 costs about 1,690 cells over both levels. Every path index port is 6 bits wide
 whatever ``PATHS`` is.
 
+The planned size is now the synthesis of the current RTL: 90,615 cells at the
+top and 7,218 in the band, 97,833 in all, 19% over the estimate of 82,000.
+``PATHS`` stays at 23, and the growth comes from function added after the
+sizing run, not from padding:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cells, both levels
+   * - Sizing run at 23 paths
+     - 82,120
+   * - Count messages of the credit protocol (in-band counts, requests,
+       starvation and resend timers per path)
+     - about +6,400
+   * - Clamps moved to the top as single kit gates
+     - about +50
+   * - Per-path admission and delivery order (admitted counts, the RX slots'
+       path and age order, the two-stage choice of the next packet)
+     - about +9,300
+   * - Current synthesis
+     - 97,833
+
+The first two steps are the synthesis figures at freeze (88,479) and after the
+clamps moved (88,533); the last is that of the per-path change. The flow's
+outline was fixed at freeze and is not sized again, so the top's utilization
+rises with these cells (section Floorplan).
+
 Port datapath
 -------------
 
