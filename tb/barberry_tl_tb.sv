@@ -21,10 +21,10 @@
     .ad``n``_tx_bytes(ad_tx_bytes[n]), \
     .ad``n``_tx_path(ad_tx_path[n]), \
     .ad``n``_tx_pdf(ad_tx_pdf[n]), \
-    .ad``n``_tx_path_ready(), \
+    .ad``n``_tx_path_ready(ad_tx_path_ready[n]), \
     .ad``n``_rx_valid(ad_rx_valid[n]), \
     .ad``n``_rx_ready(ad_rx_ready[n]), \
-    .ad``n``_rx_path_ready('1), \
+    .ad``n``_rx_path_ready(ad_rx_path_ready[n]), \
     .ad``n``_rx_data(ad_rx_data[n]), \
     .ad``n``_rx_last(ad_rx_last[n]), \
     .ad``n``_rx_bytes(ad_rx_bytes[n]), \
@@ -93,8 +93,6 @@ module barberry_tl_tb;
   logic [10:0] ad_rx_hopid [PORTS];
   logic [3:0] ad_rx_pdf [PORTS];
 
-  // the design has no per-path ready yet: every path may be offered, and the adapters' own
-  // per-path readiness goes nowhere
   logic [PATHS-1:0] ad_tx_path_ready [PORTS];
   logic [PATHS-1:0] ad_rx_path_ready [PORTS];
 
@@ -181,8 +179,6 @@ module barberry_tl_tb;
       .tx_path_ready(ad_tx_path_ready[n]),
       .rx_path_ready(ad_rx_path_ready[n])
     );
-
-    assign ad_tx_path_ready[n] = '1;
   end
 
   tb_cfg_driver u_cfg (

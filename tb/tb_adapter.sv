@@ -26,8 +26,6 @@ module tb_adapter
   input  logic [10:0] rx_hopid,
   input  logic [3:0]  rx_pdf,
 
-  // per-path readiness: bit p of tx_path_ready lets a first word of path p be offered, and
-  // rx_path_ready tells which paths this adapter takes now
   input  logic [PATHS-1:0] tx_path_ready,
   output logic [PATHS-1:0] rx_path_ready
 );
@@ -50,6 +48,16 @@ module tb_adapter
   logic [55:0] stalled_fields;
   logic ready_draw;
 
+  // per-path transmit admission and receive holds
+  longint first_taken [PATHS];
+  bit offered_before;
+  bit last_before;
+  longint rx_zero [PATHS];
+  longint rx_zero_at_start [PATHS];
+  longint hold_from [PATHS];
+  int held_starts [PATHS];
+  int hold_left [PATHS];
+
   initial begin
     current = null;
     word_index = 0;
@@ -71,15 +79,28 @@ module tb_adapter
     tx_pdf = '0;
     ready_draw = 0;
     rx_path_ready = '1;
+    offered_before = 0;
+    last_before = 0;
+    for (int path = 0; path < PATHS; path++) begin
+      first_taken[path] = -10;
+      rx_zero[path] = -1;
+      rx_zero_at_start[path] = -1;
+      hold_from[path] = -1;
+      held_starts[path] = 0;
+      hold_left[path] = 0;
+    end
   end
 
+  // The bits show a first word taken in cycle t from t + 2 on, so a path taken in this cycle or
+  // the one before is not offered again until its bit has caught up.
   function automatic bit offer_allowed(int path);
-    return path < 0 || path >= PATHS || tx_path_ready[path];
+    if (path < 0 || path >= PATHS) begin
+      return 1;
+    end
+    return tx_path_ready[path] && first_taken[path] < cycle - 1;
   endfunction
 
-  // a held path also stalls its words, for a design that offers it anyway
-  assign rx_ready = ready_draw && (!rx_valid || rx_hopid < 11'(HOPID_BASE) || rx_hopid >= 11'(HOPID_BASE + PATHS)
-                                   || rx_path_ready[rx_hopid - 11'(HOPID_BASE)]);
+  assign rx_ready = ready_draw;
 
   function automatic tl_packet next_packet();
     tb_adapter_control control;
@@ -87,8 +108,17 @@ module tb_adapter
     int count;
     int best;
     control = adapter[PORT];
+
+    // queued packets keep their order within a path, and a ready path may pass a blocked one
     if (control.queue.size() > 0) begin
-      return offer_allowed(control.queue[0].path) ? control.queue.pop_front() : null;
+      foreach (control.queue[i]) begin
+        if (offer_allowed(control.queue[i].path)) begin
+          packet = control.queue[i];
+          control.queue.delete(i);
+          return packet;
+        end
+      end
+      return null;
     end
     count = control.flows.size();
     best = -1;
@@ -134,6 +164,9 @@ module tb_adapter
     verdict = model.tx_verdict(PORT, current.path, total_words, valid_first, entry.valid, unsure);
     model.tx_ingressed[PORT]++;
     control.taken_cycle = cycle;
+    if (verdict == DROP_INVALID && valid_first && !unsure) begin
+      model.tx_admit_dropped(PORT, current.path);
+    end
     case (verdict)
       DROP_INVALID: model.counters.exact(PORT, ST_TX_DROP_INVALID);
       ACCEPT: begin
@@ -196,14 +229,59 @@ module tb_adapter
         note($sformatf("port %0d latency %0d cycles, length %0d", PORT, latency, match.length));
       end
     end
+    check_overtaking(match, path);
     match.done_cycle = cycle;
     control.deliveries.push_back(first_seen);
     control.delivered_path.push_back(path);
   endfunction
 
+  // The port chooses the oldest waiting packet whose bit was 1 three cycles before the choice, and
+  // the choice falls between the header's arrival and the first word. An older certain packet of
+  // another path whose bit stayed 1 over that whole window must not be overtaken.
+  function automatic void check_overtaking(tl_packet match, int path);
+    if (!match.counted || match.droppable || match.start_cycle < 0) begin
+      return;
+    end
+    for (int other = 0; other < PATHS; other++) begin
+      tl_packet_queue entries;
+      if (other == path) begin
+        continue;
+      end
+      entries = model.rx_expect.list(PORT, other);
+      foreach (entries.items[i]) begin
+        tl_packet older;
+        older = entries.items[i];
+        if (!older.counted || older.droppable || older.start_cycle < 0) begin
+          continue;
+        end
+        checks++;
+        if (older.start_cycle < match.start_cycle && rx_zero_at_start[other] < match.start_cycle) begin
+          fail($sformatf("port %0d adapter: %s delivered ahead of the older %s, whose path bit was 1 since cycle %0d",
+                         PORT, match.describe(), older.describe(), rx_zero_at_start[other] + 1));
+        end
+        break;
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     tb_adapter_control control;
     control = adapter[PORT];
+
+    // ready at a first word needs the word offered in the cycle before, no last word taken then,
+    // and the bit of its path
+    if (judge && !port_down && tx_valid && tx_ready && current != null && word_index == 0) begin
+      checks++;
+      if (!offered_before || last_before) begin
+        fail($sformatf("port %0d adapter: first word of path %0d taken without an offer in the cycle before, or right after a last word",
+                       PORT, current.path));
+      end
+      if (current.path >= 0 && current.path < PATHS && !tx_path_ready[current.path]) begin
+        fail($sformatf("port %0d adapter: first word of path %0d taken while its tx_path_ready bit is 0", PORT, current.path));
+      end
+    end
+    offered_before = tx_valid && !port_down;
+    last_before = tx_valid && tx_ready && tx_last && !port_down;
 
     // transmit
     if (port_down) begin
@@ -213,6 +291,11 @@ module tb_adapter
     end else begin
       if (tx_valid && tx_ready && current != null) begin
         if (word_index == 0) begin
+          if (current.path >= 0 && current.path < PATHS) begin
+            first_taken[current.path] = cycle;
+            control.first_word_cycle[current.path] = cycle;
+          end
+          model.tx_first_word(PORT, current.path);
           valid_first = model.entry(PORT, current.path).valid;
           unsure = model.any_unsettled(PORT, current.path);
         end
@@ -264,6 +347,19 @@ module tb_adapter
       end
     end
 
+    // receive path bits as they were at the pins in this cycle
+    for (int path = 0; path < PATHS; path++) begin
+      if (!rx_path_ready[path]) begin
+        rx_zero[path] = cycle;
+        if (hold_from[path] < 0) begin
+          hold_from[path] = cycle;
+          held_starts[path] = 0;
+        end
+      end else begin
+        hold_from[path] = -1;
+      end
+    end
+
     // receive, with the stream rules checked on every stall
     if (port_down) begin
       words.delete();
@@ -279,7 +375,20 @@ module tb_adapter
         end
       end
       if (rx_valid && first_seen < 0) begin
+        int path;
         first_seen = cycle;
+        rx_zero_at_start = rx_zero;
+
+        // after a bit falls, only the packets chosen within two cycles still start, six at most
+        path = model.path_of_input_hop(rx_hopid);
+        if (path >= 0 && hold_from[path] >= 0 && hold_from[path] < cycle) begin
+          held_starts[path]++;
+          checks++;
+          if (held_starts[path] > 6) begin
+            fail($sformatf("port %0d adapter: packet %0d of path %0d started while its rx_path_ready bit has been 0 since cycle %0d",
+                           PORT, held_starts[path], path, hold_from[path]));
+          end
+        end
       end
       if (rx_valid && rx_ready) begin
         if (words.size() == 0) begin
@@ -303,8 +412,15 @@ module tb_adapter
       stalled_fields = {rx_data, rx_last, rx_bytes, rx_adapter, rx_hopid, rx_pdf};
     end
     ready_draw <= control.ready_percent >= 100 || int'($urandom % 100) < control.ready_percent;
+
+    // random holds of 1 to 400 cycles, started on a free path once in hold_rate cycles on average
     for (int path = 0; path < PATHS; path++) begin
-      rx_path_ready[path] <= !control.rx_held[path];
+      if (hold_left[path] > 0) begin
+        hold_left[path]--;
+      end else if (control.hold_rate > 0 && int'($urandom % control.hold_rate) == 0) begin
+        hold_left[path] = 1 + int'($urandom % 400);
+      end
+      rx_path_ready[path] <= !control.rx_held[path] && hold_left[path] == 0;
     end
   end
 

@@ -117,11 +117,13 @@ package tb_bench_pkg;
     int in_flight [PATHS];
     int accepted;
     longint taken_cycle;
+    longint first_word_cycle [PATHS];
     bit paused;
 
     // receive side, from ad<n>_rx
     int ready_percent;
     bit rx_held [PATHS];
+    int hold_rate;
     longint deliveries [$];
     int delivered_path [$];
     int worst_latency;
@@ -137,9 +139,11 @@ package tb_bench_pkg;
       paused = 0;
       for (int i = 0; i < PATHS; i++) begin
         in_flight[i] = 0;
+        first_word_cycle[i] = -1;
         rx_held[i] = 0;
       end
       ready_percent = 100;
+      hold_rate = 0;
       worst_latency = 0;
       latency_samples = 0;
     endfunction

@@ -236,38 +236,43 @@ module tb_link_partner
     end
   endfunction
 
-  // count messages of this end's transmitter, for every path valid at the port
+  function automatic tl_packet count_packet(int hop, bit request);
+    tl_packet message;
+    logic [31:0] word;
+    message = new(PORT, -1, 11'(COUNT_HOP), 4'h0, COUNT_LENGTH);
+    word = count_word(hop, request, partner[PORT].transmitter.sent[hop]);
+    for (int k = 0; k < 4; k++) begin
+      message.payload[k] = word[8 * k +: 8];
+    end
+    return message;
+  endfunction
+
+  // Count messages of this end's transmitter, for every path valid at the port. Requests go out
+  // per path; starvation messages one per 256 cycles for the port, to the starved paths in turn.
   function automatic void count_messages();
-    tb_partner_control control;
-    control = partner[PORT];
+    tl_credit_transmitter transmitter;
+    transmitter = partner[PORT].transmitter;
     for (int path = 0; path < PATHS; path++) begin
       int hop;
-      bit request;
-      bit waiting;
       hop = HOPID_BASE + path;
       if (!model.master[PORT][path].valid) begin
+        transmitter.starve_timer[hop] = 0;
         continue;
       end
-      waiting = 0;
-      foreach (control.flows[i]) begin
-        if (control.flows[i].hop == 11'(hop) && control.flows[i].remaining != 0 && control.flows[i].credited) begin
-          waiting = 1;
-        end
+      transmitter.starve_tick(hop);
+      if (transmitter.request_due(hop)) begin
+        count_queue.push_back(count_packet(hop, 1));
       end
-      foreach (control.queue[i]) begin
-        if (control.queue[i].hopid == 11'(hop) && !control.queue[i].ignore_credit) begin
-          waiting = 1;
-        end
-      end
-      if (control.transmitter.count_due(hop, waiting, request)) begin
-        tl_packet message;
-        logic [31:0] word;
-        message = new(PORT, -1, 11'(COUNT_HOP), 4'h0, COUNT_LENGTH);
-        word = count_word(hop, request, control.transmitter.sent[hop]);
-        for (int k = 0; k < 4; k++) begin
-          message.payload[k] = word[8 * k +: 8];
-        end
-        count_queue.push_back(message);
+    end
+    if (transmitter.starve_clock < STARVE_CYCLES) begin
+      transmitter.starve_clock++;
+    end else begin
+      int hop;
+      transmitter.starve_cursor = (transmitter.starve_cursor + 1) % PATHS;
+      hop = HOPID_BASE + transmitter.starve_cursor;
+      if (model.master[PORT][transmitter.starve_cursor].valid && transmitter.starved(hop)) begin
+        count_queue.push_back(count_packet(hop, 0));
+        transmitter.starve_clock = 0;
       end
     end
   endfunction
@@ -433,6 +438,7 @@ module tb_link_partner
         end
         model.counters.exact(PORT, ST_TX_PACKETS);
         path_sent[frame_path]++;
+        model.tx_left(PORT, frame_path);
         if (match.path >= 0 && adapter[PORT].in_flight[match.path] > 0) begin
           adapter[PORT].in_flight[match.path]--;
         end
@@ -465,6 +471,7 @@ module tb_link_partner
     if (word[23:16] != path_sent[path]) begin
       fail($sformatf("port %0d lanes: count message for path %0d says %0d sent, %0d came out", PORT, path, word[23:16], path_sent[path]));
     end
+    model.tx_count_message(PORT, path, word[23:16], word[15]);
     void'(partner[PORT].receiver.count_message(hop, word[23:16], word[15]));
   endfunction
 
@@ -528,6 +535,7 @@ module tb_link_partner
       frame_reset();
       control.receiver.restart(1);
       control.transmitter.unsync_all();
+      control.transmitter.starve_clock = 0;
       control.lossy = 1;
       for (int path = 0; path < PATHS; path++) begin
         path_sent[path] = 0;
@@ -559,6 +567,9 @@ module tb_link_partner
 
     // grants
     grant = control.receiver.message(sync, hop, limit);
+    if (grant && !port_down) begin
+      model.tx_grant(PORT, int'(hop), sync, limit, cycle + 1);
+    end
     cg_valid <= grant;
     cg_sync <= grant ? sync : 1'($urandom);
     cg_hopid <= grant ? hop : 11'($urandom);

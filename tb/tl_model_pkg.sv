@@ -9,6 +9,8 @@ package tl_model_pkg;
   localparam int MAX_WORDS = 64;
   localparam int MAX_SHARE = 15;
   localparam int RESEND_PERIOD = 32;
+  localparam int STARVE_CYCLES = 256;
+  localparam int ADMIT_LIMIT = 4;
 
   // status word indices
   localparam int ST_PORT = 0;
@@ -618,10 +620,14 @@ package tl_model_pkg;
     int starve_timer [HOPS];
     int requests [HOPS];
     int syncs;
+    int starve_clock;
+    int starve_cursor;
 
     function new(string name);
       this.name = name;
       syncs = 0;
+      starve_clock = 0;
+      starve_cursor = PATHS - 1;
       for (int h = 0; h < HOPS; h++) begin
         partner_limit[h] = 0;
         sent[h] = 0;
@@ -671,34 +677,40 @@ package tl_model_pkg;
       sent[hop]++;
     endfunction
 
-    // a count message is due with request 1 every 32 cycles while unsynced, and with request 0
-    // every 256 cycles while a packet waits without credit
-    function bit count_due(int hop, bit waiting, output bit request);
-      request = 0;
-      if (!synced[hop]) begin
-        starve_timer[hop] = 0;
-        if (request_timer[hop] == 0) begin
-          request_timer[hop] = RESEND_PERIOD;
-          request = 1;
-          requests[hop]++;
-          return 1;
-        end
-        request_timer[hop]--;
+    // a count message with request 1 is due at once and then every 32 cycles while unsynced
+    function bit request_due(int hop);
+      if (synced[hop]) begin
+        request_timer[hop] = 0;
         return 0;
       end
-      request_timer[hop] = 0;
-      if (!waiting || may_send(hop)) begin
-        starve_timer[hop] = 0;
-        return 0;
-      end
-      starve_timer[hop]++;
-      if (starve_timer[hop] >= 256) begin
-        starve_timer[hop] = 0;
+      if (request_timer[hop] == 0) begin
+        request_timer[hop] = RESEND_PERIOD;
+        requests[hop]++;
         return 1;
       end
+      request_timer[hop]--;
       return 0;
     endfunction
+
+    // a synced path whose credit has been 0 for 256 cycles is starved
+    function void starve_tick(int hop);
+      if (!synced[hop] || credit(hop) != 0) begin
+        starve_timer[hop] = 0;
+      end else if (starve_timer[hop] < STARVE_CYCLES) begin
+        starve_timer[hop]++;
+      end
+    endfunction
+
+    function bit starved(int hop);
+      return synced[hop] && starve_timer[hop] >= STARVE_CYCLES;
+    endfunction
   endclass
+
+  typedef struct {
+    longint at;
+    logic [7:0] limit;
+    bit synced;
+  } grant_t;
 
   // the whole block: master table, copies, expected deliveries, drop rules and counters
 
@@ -715,6 +727,20 @@ package tl_model_pkg;
     tl_expect tx_expect;
     tl_expect rx_expect;
     tl_counters counters;
+
+    // Transmit admission in the port's count base. admitted is S + Q, the packets admitted less
+    // those dropped, so credit less Q is P less admitted whatever the pick timing. It is known from
+    // the port's reset, and again from the sync that answers a path's count message with request 1.
+    int admitted [PORTS][PATHS];
+    bit admit_known [PORTS][PATHS];
+    bit admit_flux [PORTS][PATHS];
+    int takes_since [PORTS][PATHS];
+    bit request_seen [PORTS][PATHS];
+    logic [7:0] request_sent [PORTS][PATHS];
+    int tx_out [PORTS][PATHS];
+    bit tx_synced [PORTS][PATHS];
+    logic [7:0] tx_limit [PORTS][PATHS];
+    grant_t grant_log [PORTS][PATHS][$];
 
     function new();
       tx_expect = new("lanes out");
@@ -771,6 +797,14 @@ package tl_model_pkg;
       if (new_entry.valid && !old_entry.valid) begin
         revalidated[port][path] = 1;
       end
+      if (new_entry.valid != old_entry.valid) begin
+        admit_known[port][path] = 0;
+        admit_flux[port][path] = 1;
+        takes_since[port][path] = 0;
+        request_seen[port][path] = 0;
+        tx_synced[port][path] = 0;
+        grant_log[port][path].delete();
+      end
       if (new_entry.valid) begin
         hop_owner[port][new_entry.out_hopid] = path;
       end
@@ -789,6 +823,7 @@ package tl_model_pkg;
     function void settle(int port);
       for (int i = 0; i < PATHS; i++) begin
         unsettled[port][i] = 0;
+        admit_flux[port][i] = 0;
       end
       release_clears(port);
     endfunction
@@ -818,6 +853,14 @@ package tl_model_pkg;
       rx_expect.make_port_droppable(port);
       for (int i = 0; i < PATHS; i++) begin
         rx_outstanding[port][i] = 0;
+        admitted[port][i] = 0;
+        admit_known[port][i] = 1;
+        takes_since[port][i] = 0;
+        request_seen[port][i] = 0;
+        tx_out[port][i] = 0;
+        tx_synced[port][i] = 0;
+        tx_limit[port][i] = 0;
+        grant_log[port][i].delete();
       end
       rx_used[port] = 0;
       tx_ingressed[port] = 0;
@@ -908,6 +951,102 @@ package tl_model_pkg;
 
     function int out_hop_owner(int port, int hop);
       return hop_owner[port][hop];
+    endfunction
+
+    // a grant as the port's transmitter takes it, at the pins in cycle time
+    function void tx_grant(int port, int hop, bit sync, logic [7:0] limit, longint at);
+      for (int path = 0; path < PATHS; path++) begin
+        grant_t entry;
+        if (!master[port][path].valid || master[port][path].out_hopid != 11'(hop)) begin
+          continue;
+        end
+        if (sync) begin
+          tx_limit[port][path] = limit;
+          tx_synced[port][path] = 1;
+          if (!admit_known[port][path] && request_seen[port][path] && takes_since[port][path] == 0) begin
+            admitted[port][path] = int'(request_sent[port][path]);
+            admit_known[port][path] = 1;
+          end
+        end else if (tx_synced[port][path]) begin
+          tx_limit[port][path] = limit;
+        end
+        entry.at = at;
+        entry.limit = tx_limit[port][path];
+        entry.synced = tx_synced[port][path];
+        grant_log[port][path].push_back(entry);
+        while (grant_log[port][path].size() > 1 && grant_log[port][path][1].at <= at - 8) begin
+          void'(grant_log[port][path].pop_front());
+        end
+      end
+    endfunction
+
+    function void tx_count_message(int port, int path, logic [7:0] sent, bit request);
+      if (request) begin
+        request_seen[port][path] = 1;
+        request_sent[port][path] = sent;
+      end
+    endfunction
+
+    function void tx_left(int port, int path);
+      if (path >= 0 && path < PATHS) begin
+        tx_out[port][path]++;
+      end
+    endfunction
+
+    // A first word is taken only while its path has credit above Q[p] and Q[p] is below 4. Grants
+    // reach the bits 5 cycles after the pins, so any state from then to now may have allowed it, and
+    // up to two picked packets may not have reached the lanes yet.
+    function void tx_first_word(int port, int path);
+      bit room;
+      int start;
+      grant_t states [$];
+      if (path < 0 || path >= PATHS) begin
+        return;
+      end
+      if (!admit_known[port][path]) begin
+        takes_since[port][path]++;
+      end
+      if (admit_flux[port][path]) begin
+        admit_known[port][path] = 0;
+        return;
+      end
+      if (!master[port][path].valid) begin
+        return;
+      end
+      if (admit_known[port][path]) begin
+        checks++;
+        if (admitted[port][path] - tx_out[port][path] - 2 >= ADMIT_LIMIT) begin
+          fail($sformatf("port %0d path %0d: first word taken with %0d packets admitted and only %0d left on the lanes, at most %0d may wait unpicked",
+                         port, path, admitted[port][path], tx_out[port][path], ADMIT_LIMIT));
+        end
+        states = grant_log[port][path];
+        start = 0;
+        foreach (states[i]) begin
+          if (states[i].at <= cycle - 5) begin
+            start = i;
+          end
+        end
+        room = 0;
+        for (int i = start; i < states.size(); i++) begin
+          int margin;
+          margin = int'(8'(states[i].limit - 8'(admitted[port][path])));
+          if (states[i].synced && margin >= 1 && margin <= MAX_SHARE) begin
+            room = 1;
+          end
+        end
+        if (!room) begin
+          fail($sformatf("port %0d path %0d: first word taken without credit above Q (%0d admitted, limit %0d, synced %0d)",
+                         port, path, admitted[port][path], tx_limit[port][path], tx_synced[port][path]));
+        end
+      end
+      admitted[port][path]++;
+    endfunction
+
+    // an admitted packet dropped at its last word or its 65th word leaves Q[p]
+    function void tx_admit_dropped(int port, int path);
+      if (path >= 0 && path < PATHS && admit_known[port][path]) begin
+        admitted[port][path]--;
+      end
     endfunction
   endclass
 
