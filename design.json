@@ -87,7 +87,8 @@
       "+test=teardown",
       "+test=skew",
       "+test=registers",
-      "+test=paths"
+      "+test=paths",
+      "+test=hol"
     ]
   },
   "spec": "doc/spec.rst",

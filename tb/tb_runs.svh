@@ -61,6 +61,61 @@
     return offset == 0 ? 4 : offset;
   endfunction
 
+  // A grant that lowers a path's limit to its sent count leaves its admitted packets queued, and a
+  // share of 0 keeps the answers to its count messages there too.
+  task automatic freeze_credit(input int port, input int path);
+    int hop;
+    hop = int'(model.master[port][path].out_hopid);
+    partner[port].receiver.share[hop] = 0;
+    partner[port].receiver.limit[hop] = 8'(model.tx_out[port][path]);
+    partner[port].receiver.pending[hop] = 1;
+  endtask
+
+  task automatic restore_credit(input int port, input int path, input int share);
+    partner[port].receiver.widen(int'(model.master[port][path].out_hopid), share);
+  endtask
+
+  // One maximum-size packet per port is admitted on the path's credit, and the credit is taken
+  // away while its words still arrive, so the packet waits complete in its slot.
+  task automatic hold_in_buffer(input int paths [PORTS], input int ports);
+    longint start;
+    int waited;
+    bit done;
+    start = cycle;
+    for (int p = 0; p < ports; p++) begin
+      tl_packet packet;
+      logic [3:0] pdf;
+      pdf = 4'($urandom);
+      packet = new(p, paths[p], 0, pdf, 256);
+      adapter[p].queue.push_back(packet);
+    end
+    waited = 0;
+    do begin
+      tl_cycles(1);
+      waited++;
+      done = 1;
+      for (int p = 0; p < ports; p++) begin
+        done &= adapter[p].first_word_cycle[paths[p]] >= start;
+      end
+    end while (!done && waited < 400);
+    for (int p = 0; p < ports; p++) begin
+      checks++;
+      if (adapter[p].first_word_cycle[paths[p]] < start) begin
+        fail($sformatf("port %0d path %0d: a packet with credit was not taken within 400 cycles", p, paths[p]));
+      end
+      freeze_credit(p, paths[p]);
+    end
+    waited = 0;
+    do begin
+      tl_cycles(8);
+      waited += 8;
+      done = 1;
+      for (int p = 0; p < ports; p++) begin
+        done &= adapter[p].taken_cycle >= start && adapter[p].queue.size() == 0;
+      end
+    end while (!done && waited < 400);
+  endtask
+
   task automatic run_workload();
     real worst;
     int enough;
@@ -176,6 +231,11 @@
 
   task automatic run_linerate();
     two_paths_per_port(8, 7, 0);
+
+    // the adapters hold one path or the other now and then
+    for (int p = 0; p < PORTS; p++) begin
+      adapter[p].hold_rate = 1200;
+    end
     for (int phase = 0; phase < 3; phase++) begin
       for (int p = 0; p < PORTS; p++) begin
         int low;
@@ -453,17 +513,17 @@
     repeat (3) @(posedge clk_cfg);
     @(posedge clk_tl);
     @(negedge clk_tl);
-    ready_first = ad_tx_ready[3];
+    ready_first = ad_tx_path_ready[3][PATHS - 1];
     @(posedge clk_tl);
     @(negedge clk_tl);
     checks++;
     if (!ready_first) begin
-      fail("power-down: port 3's ready fell before its stop synchronizer could pass the stop");
+      fail("power-down: port 3's tx_path_ready fell before its stop synchronizer could pass the stop");
     end
     for (int p = 0; p < PORTS; p++) begin
       busy_cycles[p] = 0;
-      if (ad_tx_ready[p]) begin
-        fail($sformatf("power-down: port %0d's ready still up at the second clk_tl edge after STOPPING began", p));
+      if (ad_tx_ready[p] || ad_tx_path_ready[p] != 0) begin
+        fail($sformatf("power-down: port %0d's ready or tx_path_ready still up at the second clk_tl edge after STOPPING began", p));
       end
     end
     @(posedge clk_tl);
@@ -476,8 +536,8 @@
         if (ln_tx_bvalid[p] != 0) begin
           busy_cycles[p] = cycles;
         end
-        if (ad_tx_ready[p]) begin
-          fail($sformatf("power-down: port %0d's ready rose while stopping", p));
+        if (ad_tx_ready[p] || ad_tx_path_ready[p] != 0) begin
+          fail($sformatf("power-down: port %0d's ready or tx_path_ready rose while stopping", p));
         end
       end
     end
@@ -513,7 +573,7 @@
       @(negedge clk_tl);
       waited++;
       for (int p = 0; p < 3; p++) begin
-        if (ln_tx_bvalid[p] != 0 && ln_tx_data[p] != 0 && ad_tx_ready[ready_port]) begin
+        if (ln_tx_bvalid[p] != 0 && ln_tx_data[p] != 0 && ad_tx_path_ready[ready_port][PATHS - 1]) begin
           busy_port = p;
         end
       end
@@ -545,7 +605,7 @@
       if (isolated_at < 0 && lanes_idle(busy_port)) begin
         isolated_at = edges;
       end
-      if (reset_at < 0 && !ad_tx_ready[ready_port]) begin
+      if (reset_at < 0 && !ad_tx_path_ready[ready_port][PATHS - 1]) begin
         reset_at = edges;
       end
       if (ack_at < 0 && pwr_sw_ack) begin
@@ -732,9 +792,9 @@
   endtask
 
   // Port 0 performs a clear and rst_tl_n falls just after the acknowledge, so that the band's
-  // synchronizer takes the acknowledge at one edge only. Queued packets of a path without credit fill
-  // the transmit buffer, so ad0_tx_ready rises as the port frees their slots in the clear, a fixed few
-  // cycles before it acknowledges. While the reset is still held, an idle copy engine has taken the
+  // synchronizer takes the acknowledge at one edge only. Packets of a path without credit wait at the
+  // adapter, so ad0_tx_ready rises once the clear makes the path invalid and its bit 1, a fixed few
+  // cycles before the port acknowledges. While the reset is still held, an idle copy engine has taken the
   // acknowledge of its send and not abandoned it, since an abandoned send keeps its entry dirty. The
   // clear is then complete and holds no later write to the entry, which must be acknowledged within
   // the bound of a plain write.
@@ -761,7 +821,7 @@
     end while ((adapter[0].queue.size() > 0 || ad_tx_ready[0]) && waited < 2000);
     checks++;
     if (ad_tx_ready[0]) begin
-      fail($sformatf("port 0: ingress open with %0d packets of a path without credit queued", TX_SLOTS));
+      fail($sformatf("port 0: ingress open with %0d packets of a path without credit offered", TX_SLOTS));
     end
     fork
       close_path(0, path);
@@ -774,7 +834,7 @@
         end while (!ad_tx_ready[0] && cycles < 2000);
         checks++;
         if (!ad_tx_ready[0]) begin
-          fail($sformatf("port 0: ingress stays closed after the clear of path %0d freed its %0d slots", path, TX_SLOTS));
+          fail($sformatf("port 0: ingress stays closed after the clear of path %0d, with %0d of its packets offered", path, TX_SLOTS));
         end
         if (verbose) begin
           note($sformatf("port 0: ready rises with the clear at %0t", $realtime));
@@ -997,11 +1057,11 @@
     int first_header;
     real rate;
     logic [31:0] data;
-    for (int k = 0; k < 3; k++) begin
-      no_credit_hop[0][out_hop(0, k, 0)] = 1;
-      open_path(0, k, out_hop(0, k, 0), 3, 1, 0);
+    int paths [PORTS];
+    for (int k = 0; k < TX_SLOTS; k++) begin
+      open_path(0, k, out_hop(0, k, 0), 1, 1, 0);
     end
-    open_path(0, 3, out_hop(0, 3, 0), 4, 1, 0);
+    open_path(0, TX_SLOTS, out_hop(0, TX_SLOTS, 0), 8, 1, 0);
     for (int p = 1; p < PORTS; p++) begin
       open_path(p, 0, out_hop(p, 0, 0), 8, 1, 0);
       open_path(p, 1, out_hop(p, 1, 0), 7, 2, 0);
@@ -1011,34 +1071,35 @@
       add_partner_flow(p, 1, 1, 256, -1);
     end
     settle_all();
+    tl_cycles(200);
 
-    // three paths without credit fill all seven transmit slots
-    for (int k = 0; k < 7; k++) begin
-      tl_packet packet;
-      packet = new(0, k < 3 ? 0 : k < 5 ? 1 : 2, 0, 4'(k), 256);
-      adapter[0].queue.push_back(packet);
+    // seven paths whose credit is taken away hold all seven transmit slots
+    for (int k = 0; k < TX_SLOTS; k++) begin
+      paths[0] = k;
+      hold_in_buffer(paths, 1);
     end
-    add_adapter_flow(0, 3, 256, 256, -1);
-    add_partner_flow(0, 3, 1, 256, -1);
+    add_adapter_flow(0, TX_SLOTS, 256, 256, -1);
+    add_partner_flow(0, TX_SLOTS, 1, 256, -1);
     tl_cycles(1200);
     checks++;
-    if (ad_tx_ready[0] || partner[0].received != 0) begin
-      fail("port 0: ingress still open with seven packets held for want of credit");
+    if (ad_tx_path_ready[0] != 0 || partner[0].received != 0) begin
+      fail($sformatf("port 0: ingress still open (tx_path_ready 0x%06h, %0d packets out) with seven packets held without credit",
+                     ad_tx_path_ready[0], partner[0].received));
     end
 
     // tearing them down frees the slots; their packets are dropped and counted
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < TX_SLOTS; k++) begin
       close_path(0, k);
     end
     settle(0);
     model.tx_expect.forget_droppable(0);
     reg_read(status_address(0, ST_TX_DROP_CLEAR), data);
     checks++;
-    if (data != 7) begin
-      fail($sformatf("port 0: tx_drop_clear reads %0d after tearing down 7 queued packets", data));
+    if (data != TX_SLOTS) begin
+      fail($sformatf("port 0: tx_drop_clear reads %0d after tearing down %0d queued packets", data, TX_SLOTS));
     end
-    model.counters.low[0][ST_TX_DROP_CLEAR] = 7;
-    model.counters.high[0][ST_TX_DROP_CLEAR] = 7;
+    model.counters.low[0][ST_TX_DROP_CLEAR] = TX_SLOTS;
+    model.counters.high[0][ST_TX_DROP_CLEAR] = TX_SLOTS;
     first_header = partner[0].headers.size();
     tl_cycles(30 * 65);
     begin
@@ -1132,16 +1193,20 @@
     check_all_counters();
   endtask
 
-  // the first picks after the grant, with every path holding a packet: weighted round robin
-  // within the best priority, a path of the lowest priority only after the others are empty
+  // The first picks with every path of a round holding its packets: weighted round robin within
+  // the best priority, a path of the lowest priority only after the others are empty. A path may not
+  // queue packets without credit, so the round's short packets are taken while the lanes carry a
+  // packet of maximum size of path 20, and the next pick comes only as that packet ends.
+  localparam int LANE_BLOCKER = 20;
+
   task automatic schedule_round(input int generation, input int paths [3], input int weights [3], input int priorities [3],
                                 input int queued [3], input int expected [3], input int picks, input string what);
+    int earlier;
     int first;
     int total;
     int counts [3];
     int waited;
-    // the far end answers the port's count messages with no credit until the buffer is full
-    partner[0].receive_share = 0;
+    tl_packet packet;
     total = queued[0] + queued[1] + queued[2];
     for (int k = 0; k < 3; k++) begin
       close_path(0, paths[k]);
@@ -1150,30 +1215,28 @@
       open_path(0, paths[k], out_hop(0, paths[k], generation), 5, weights[k], priorities[k]);
     end
     settle(0);
-    for (int k = 0; k < 3; k++) begin
-      for (int i = 0; i < queued[k]; i++) begin
-        tl_packet packet;
-        packet = new(0, paths[k], 0, 4'(i), 64);
-        adapter[0].queue.push_back(packet);
+    tl_cycles(200);
+
+    earlier = partner[0].received_path.size();
+    packet = new(0, LANE_BLOCKER, 0, 4'h0, 256);
+    adapter[0].queue.push_back(packet);
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (i < queued[k]) begin
+          packet = new(0, paths[k], 0, 4'(i), 4);
+          adapter[0].queue.push_back(packet);
+        end
       end
     end
-    tl_cycles(300);
-    first = partner[0].received_path.size();
-    // the paths of the best priority get their credit a few cycles ahead of the others
-    for (int k = 0; k < 3; k++) begin
-      if (priorities[k] == 0) begin
-        partner[0].receiver.widen(out_hop(0, paths[k], generation), 15);
-      end
-    end
-    tl_cycles(8);
-    for (int k = 0; k < 3; k++) begin
-      partner[0].receiver.widen(out_hop(0, paths[k], generation), 15);
-    end
-    partner[0].receive_share = 15;
+    first = earlier + 1;
     waited = 0;
     while (partner[0].received_path.size() < first + total && waited < 3000) begin
       tl_cycles(16);
       waited += 16;
+    end
+    checks++;
+    if (partner[0].received_path.size() < first || partner[0].received_path[earlier] != LANE_BLOCKER) begin
+      fail($sformatf("%s: the packet of path %0d did not leave ahead of the round", what, LANE_BLOCKER));
     end
     counts = '{0, 0, 0};
     for (int i = first; i < first + picks && i < partner[0].received_path.size(); i++) begin
@@ -1184,7 +1247,7 @@
       end
     end
     if (verbose) begin
-      for (int i = first; i < partner[0].received_path.size(); i++) begin
+      for (int i = earlier; i < partner[0].received_path.size(); i++) begin
         note($sformatf("%s: pick %0d path %0d", what, i - first, partner[0].received_path[i]));
       end
     end
@@ -1252,9 +1315,10 @@
     reg_expect(REG_ID, 32'h4254_0000 | 32'(PATHS), "identity after a write");
     settle_all();
 
-    // scheduling: seven packets wait in the transmit buffer before the first grant, then leave in pick order
+    // scheduling: the packets of each round wait in the transmit buffer behind a long packet, then leave in pick order
     partner[0].receive_share = 15;
     partner[0].drain_delay = 0;
+    open_path(0, LANE_BLOCKER, out_hop(0, LANE_BLOCKER, 0), 1, 1, 7);
     for (int p = 1; p < PORTS; p++) begin
       open_path(p, 0, out_hop(p, 0, 0), 8, 1, 0);
       open_path(p, 1, out_hop(p, 1, 0), 7, 1, 0);
@@ -1326,12 +1390,14 @@
     end
   endfunction
 
-  // count messages of one path on every port: every 32 cycles while unsynced, and 256 cycles into
-  // a wait without credit, then every 256 cycles
+  // Count messages of one path on every port: every 32 cycles while unsynced, then, once its credit
+  // has been spent and stays 0, a starvation message 256 cycles on at the earliest and then one per
+  // turn of the port's search, every 256 cycles plus at most one step per path.
   task automatic count_timers(input int path);
     int first [PORTS];
     int received_before [PORTS];
     longint taken [PORTS];
+    longint spent [PORTS];
     longint times [$];
     int waited;
     bit done;
@@ -1380,36 +1446,40 @@
         done &= partner[p].received_path.size() >= received_before[p] + partner[p].receive_share;
       end
     end while (!done && waited < 2000);
-    tl_cycles(20);
+
+    // one more packet must wait at the adapter, since the path has no credit
     for (int p = 0; p < PORTS; p++) begin
       tl_packet packet;
+      spent[p] = partner[p].headers[partner[p].headers.size() - 1];
       taken[p] = adapter[p].taken_cycle;
       first[p] = partner[p].count_hops.size();
       packet = new(p, path, 0, 4'hF, 4);
       adapter[p].queue.push_back(packet);
     end
-    tl_cycles(700);
+    tl_cycles(1000);
     for (int p = 0; p < PORTS; p++) begin
       checks++;
-      if (adapter[p].taken_cycle == taken[p]) begin
-        fail($sformatf("port %0d path %0d: the packet without credit was not taken", p, path));
-        continue;
+      if (adapter[p].taken_cycle != taken[p] || ad_tx_path_ready[p][path]) begin
+        fail($sformatf("port %0d path %0d: a packet without credit was taken, or the path's bit is 1", p, path));
       end
       count_times(p, out_hop(p, path, 1), first[p], 0, times);
       if (times.size() < 2) begin
-        fail($sformatf("port %0d path %0d: %0d count messages in 700 cycles without credit, expected two", p, path, times.size()));
+        fail($sformatf("port %0d path %0d: %0d count messages in 1000 cycles at credit 0, expected two or more", p, path, times.size()));
         continue;
       end
       if (verbose) begin
-        note($sformatf("port %0d path %0d: count messages without credit %0d and %0d cycles after the packet", p, path,
-                       times[0] - adapter[p].taken_cycle, times[1] - adapter[p].taken_cycle));
+        note($sformatf("port %0d path %0d: count messages at credit 0 %0d and %0d cycles after the last packet", p, path,
+                       times[0] - spent[p], times[1] - spent[p]));
       end
-      if (times[0] - adapter[p].taken_cycle < 256 || times[0] - adapter[p].taken_cycle > 288) begin
-        fail($sformatf("port %0d path %0d: first count message %0d cycles after the packet was queued without credit, expected 256",
-                       p, path, times[0] - adapter[p].taken_cycle));
+      if (times[0] - spent[p] < STARVE_CYCLES - 16 || times[0] - spent[p] > 2 * STARVE_CYCLES + PATHS + 16) begin
+        fail($sformatf("port %0d path %0d: first count message %0d cycles after the credit was spent, expected 256 to %0d",
+                       p, path, times[0] - spent[p], 2 * STARVE_CYCLES + PATHS));
       end
-      if (times[1] - times[0] != 256) begin
-        fail($sformatf("port %0d path %0d: count messages without credit %0d cycles apart, expected 256", p, path, times[1] - times[0]));
+      for (int i = 1; i < times.size(); i++) begin
+        if (times[i] - times[i - 1] < STARVE_CYCLES || times[i] - times[i - 1] > STARVE_CYCLES + PATHS + 2) begin
+          fail($sformatf("port %0d path %0d: count messages at credit 0 %0d cycles apart, expected 256 to %0d", p, path,
+                         times[i] - times[i - 1], STARVE_CYCLES + PATHS + 2));
+        end
       end
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -1490,22 +1560,27 @@
     end
     tl_cycles(100);
 
-    // the second layout, with seven packets of seven paths in the seven transmit slots before
-    // the far end answers the paths' count messages
-    grants_held = 1;
+    // the second layout, with one packet of each of seven paths waiting in the seven transmit
+    // slots until the far end gives their credit back
     open_layout(1, 2, PATHS - 2);
     settle_all();
-    for (int p = 0; p < PORTS; p++) begin
-      for (int k = 0; k < 7; k++) begin
-        tl_packet packet;
-        packet = new(p, (k + PATHS - 1 - p) % (PATHS - 1), 0, 4'(k), 16);
-        adapter[p].queue.push_back(packet);
+    tl_cycles(200);
+    for (int k = 0; k < TX_SLOTS; k++) begin
+      int paths [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        paths[p] = (k + PATHS - 1 - p) % (PATHS - 1);
       end
+      hold_in_buffer(paths, PORTS);
     end
-    tl_cycles(400);
-    grants_held = 0;
+    tl_cycles(100);
     for (int p = 0; p < PORTS; p++) begin
-      partner[p].receiver.arm_all();
+      checks++;
+      if (ad_tx_path_ready[p] != 0) begin
+        fail($sformatf("port %0d: tx_path_ready 0x%06h with all seven transmit slots held", p, ad_tx_path_ready[p]));
+      end
+      for (int k = 0; k < TX_SLOTS; k++) begin
+        restore_credit(p, (k + PATHS - 1 - p) % (PATHS - 1), partner[p].receive_share);
+      end
     end
     wait_quiet(2000);
     layout_traffic(1, 3);
@@ -1536,11 +1611,11 @@
     return count < 2 ? real'(window_end - window_start) : real'(last - first) / real'(count - 1);
   endfunction
 
-  // Head-of-line blocking. On port 0 the far end gives path 1 a share of 0, so its packets stay in
-  // the transmit buffer, and path 0, of better priority, must keep the lanes at line rate. On port
-  // 1 the adapter takes no packet of path 1, and packets of path 0 must still be delivered at line
-  // rate. Both halves run together. The starved path's count messages take 2 cycles in every 256,
-  // so the bar is 66 cycles per packet against the 65 of the specification.
+  // Head-of-line blocking. On port 0 the far end gives path 1 a share of 0, so its packets wait at
+  // the adapter, and path 0 must keep the lanes at line rate. On port 1 the adapter takes no packet
+  // of path 1, and packets of path 0 must still be delivered at line rate. Both halves run together.
+  // The starved path's count messages take 2 cycles in every 256, so the bar is 66 cycles per packet
+  // against the 65 of the specification.
   task automatic run_hol();
     int held;
     int free;
@@ -1567,7 +1642,6 @@
     add_partner_flow(1, held, 256, 256, -1);
     add_partner_flow(1, free, 256, 256, -1);
 
-    // seven slots fill within about 14 packet times; the window starts well after that
     tl_cycles(1500);
     window_start = cycle;
     tl_cycles(1950);
