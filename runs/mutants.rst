@@ -266,7 +266,8 @@ lane registers keep the bytes of a packet, so the lane pins show isolation
 directly, without a path into the band. In ``power`` seed 1 the lanes went
 idle 63, 38, 12 and 0 cycles after the ports saw stop.
 
-At testbench commit 20d36c8 every run passed ``make bench`` in Verilator on
+With the per-path ready ports connected, at testbench commit f77dd14, every run
+of ``TB_RUNS``, ``hol`` now included, passed ``make bench`` in Verilator on
 seeds 1, 2 and 3. The mutant check was not run again at this commit.
 
 .. list-table::
@@ -278,60 +279,100 @@ seeds 1, 2 and 3. The mutant check was not run again at this commit.
      - Seed 2 (s)
      - Seed 3 (s)
    * - ``workload``
-     - 1.3
-     - 1.3
      - 1.0
+     - 1.1
+     - 1.6
    * - ``latency``
      - 0.7
-     - 0.8
      - 0.7
+     - 0.9
    * - ``linerate``
-     - 1.4
      - 1.6
      - 1.6
-   * - ``reset_tl``
      - 1.8
-     - 2.5
-     - 2.4
+   * - ``reset_tl``
+     - 2.3
+     - 2.9
+     - 2.6
    * - ``reset_cfg``
-     - 1.9
-     - 1.9
-     - 1.6
+     - 2.1
+     - 2.2
+     - 2.3
    * - ``power``
-     - 4.1
-     - 3.5
+     - 3.7
+     - 4.4
      - 3.9
    * - ``config_race``
-     - 2.2
-     - 2.0
-     - 1.9
-   * - ``errors``
-     - 1.9
-     - 1.6
-     - 1.6
-   * - ``teardown``
-     - 1.4
-     - 1.2
-     - 1.1
-   * - ``skew``
-     - 1.7
-     - 1.6
-     - 1.4
-   * - ``registers``
      - 2.5
-     - 2.7
-     - 3.2
-   * - ``paths``
-     - 3.6
-     - 3.4
      - 3.0
-   * - all twelve
-     - 24.8
-     - 24.3
-     - 23.8
+     - 3.7
+   * - ``errors``
+     - 1.3
+     - 1.7
+     - 1.9
+   * - ``teardown``
+     - 1.3
+     - 1.9
+     - 1.9
+   * - ``skew``
+     - 2.0
+     - 2.1
+     - 2.2
+   * - ``registers``
+     - 3.3
+     - 3.4
+     - 4.2
+   * - ``paths``
+     - 3.7
+     - 3.8
+     - 3.7
+   * - ``hol``
+     - 1.2
+     - 1.2
+     - 1.0
+   * - all thirteen
+     - 26.7
+     - 30.0
+     - 31.7
 
-``hol`` and ``framing`` fail on seed 1 as described in *Barberry-TL design
-review* and are not part of this table.
+``framing`` fails on seed 1 as described in *Barberry-TL design review* and
+is not part of this table.
+
+The checks added with the per-path ready ports were each seen to fail once, on
+seed 1, against a copy of the RTL with one fault switched on at a time (the
+copy stays outside the repository):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Check
+     - Fault
+     - Run
+   * - First word taken with its path bit 0
+     - ready ignores the path's room, adapter offers every path
+     - ``hol``
+   * - First word taken without an offer in the cycle before
+     - ready ignores the offer flag
+     - ``linerate``
+   * - Admission without credit above Q[p]
+     - room compares Q[p] with credit by less or equal
+     - ``paths``
+   * - Admission past 4 packets of a path
+     - cap of 7 in place of 4
+     - ``paths``
+   * - Older packet of a ready path overtaken on receive
+     - age order reversed
+     - ``linerate``
+   * - More than six packets of a held path start
+     - ``ad<n>_rx_path_ready`` ignored
+     - ``hol``, ``linerate``
+   * - Starvation message earlier than 256 cycles at credit 0
+     - starvation after 128 cycles
+     - ``paths``
+   * - Bits at 0 with all seven transmit slots held
+     - full buffer ignored in the bits
+     - ``teardown``, ``paths``
 
 These stated counts cannot be seen at the pins and stay unchecked: the
 release of ``rst_tl_n`` two edges after the pin rises (a port shows nothing
@@ -358,8 +399,9 @@ path with 4), so that the shares of each layout add up to exactly 15 spread
 over the table. Between the layouts it checks the following:
 
 - Count messages of path 6 on every port leave every 32 cycles while the far
-  end withholds its sync, and 256 cycles after a packet is queued without
-  credit, then every 256 cycles.
+  end withholds its sync. Once its credit is spent and stays 0, the first
+  starvation message leaves 256 to 535 cycles later and the next ones 256 to
+  281 cycles apart, and a packet offered meanwhile stays at the adapter.
 - With a packet of every credited path held in its receive slot and paths 3
   and 7 cleared, a ``rst_tl_n`` pulse that falls between two clock edges
   resets every port. The cleared paths keep their outstanding and sent counts
@@ -370,9 +412,10 @@ over the table. Between the layouts it checks the following:
   sees low. Traffic goes on without loss and the counters keep counting.
 - A packet whose path is cleared while its last word is held back is dropped
   and counted in ``tx_drop_invalid``.
-- Seven packets of seven paths fill the transmit buffer while the far end
-  withholds its syncs, so that each path's only packet sits in its own slot,
-  and all seven leave once the syncs arrive.
+- One packet of each of seven paths waits in its own transmit slot, because
+  the far end lowers each path's limit to its sent count while the packet
+  still arrives. Every bit of ``ad<n>_tx_path_ready`` must then be 0, and all
+  seven leave once the credit comes back.
 
 The ``registers`` run gained a scheduling round on paths 3, 5 and 19 at
 priorities 0, 1 and 1, run twice. The second time the clears have zeroed the
