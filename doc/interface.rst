@@ -463,9 +463,12 @@ all of these hold:
 
 - the word was offered (valid 1) in the cycle before as well,
 - the cycle before did not take a last word, and
-- the bit of the word's path is 1 in this cycle, or, for a path index of
-  ``PATHS`` or more, the port is filled, not stopping, out of reset and has a
-  free TX slot.
+- the word's path had room in the cycle before, in which the word was
+  offered: its bit was 1 then and, if a first word of the same path was
+  taken in that cycle (which the bits count only from the next cycle), the
+  path had room for that packet and one more; for a path index of ``PATHS``
+  or more, the port is filled, not stopping, out of reset and has a free TX
+  slot.
 
 A first word is therefore taken one cycle after it is first offered at the
 earliest. An adapter that offers the next first word in the cycle after a
@@ -873,12 +876,17 @@ testbench must accept either.
        priority at the next pick. Credit and queued packets are kept.
    * - A path bit of ``ad<n>_tx_path_ready`` falling in the cycle a first
        word of that path is offered, or in the cycle it would be taken
-     - Ready follows the bit of the same cycle, so the word is not taken and
-       waits, stable, until the bit is 1 again in a cycle after one in which
-       it was offered.
+     - Ready follows the room of the cycle before. A bit that falls in the
+       cycle the word is offered keeps the word waiting, stable, until the bit
+       has been 1 in a cycle in which it was offered. A bit that falls in the
+       cycle the word would be taken does not stop it: the packet is admitted
+       on the room of the cycle before, which only a clear or a sync that
+       lowers the credit can have taken away since, and then waits in the
+       buffer like a packet admitted as its path turned valid.
    * - Two one-word packets of one path back to back
      - The second is taken two cycles after the first at the earliest, and
-       only if the bit, which counts the first packet from then on, is 1.
+       only if the path has room for both, which ready counts although the
+       bits show the first packet only from the cycle after it.
    * - A clear meeting an admission
      - A first word taken in the cycle before the copy turns invalid is
        looked up as invalid, dropped into ``tx_drop_invalid`` and never

@@ -67,6 +67,7 @@ module tl_tx
   logic [PATHS-1:0] synced;
   logic [PATHS*8-1:0] sent;
   logic [PATHS-1:0] room_next;
+  logic [PATHS-1:0] room_more_next;
 
   logic count_valid;
   logic count_ahead;
@@ -107,6 +108,7 @@ module tl_tx
     .ad_tx_pdf(ad_tx_pdf),
     .ad_tx_path_ready(ad_tx_path_ready),
     .room_next(room_next),
+    .room_more_next(room_more_next),
     .free_slots(free_slots),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
@@ -175,7 +177,8 @@ module tl_tx
     .pick_credit_ok(pick_credit_ok),
     .synced(synced),
     .sent(sent),
-    .room_next(room_next)
+    .room_next(room_next),
+    .room_more_next(room_more_next)
   );
 
   // T3, T4

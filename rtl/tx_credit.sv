@@ -27,7 +27,8 @@ module tx_credit
   output logic        pick_credit_ok,
   output logic [PATHS-1:0] synced,
   output logic [PATHS*8-1:0] sent,
-  output logic [PATHS-1:0] room_next
+  output logic [PATHS-1:0] room_next,
+  output logic [PATHS-1:0] room_more_next
 );
 
   logic grant_valid_q;
@@ -183,6 +184,9 @@ module tx_credit
 
     // an invalid path takes packets at full rate and drops them
     assign room_next[p] = !valid || ({1'b0, admitted_next} < credit_q && admitted_next < 3'(TX_PATH_LIMIT));
+
+    // room once one more packet is admitted
+    assign room_more_next[p] = !valid || ({1'b0, admitted_next} + 4'd1 < credit_q && {1'b0, admitted_next} + 4'd1 < 4'(TX_PATH_LIMIT));
 
     assign synced[p] = synced_q;
     assign sent[p*8 +: 8] = sent_q;

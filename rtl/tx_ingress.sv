@@ -20,6 +20,7 @@ module tx_ingress
   output logic [PATHS-1:0] ad_tx_path_ready,
 
   input  logic [PATHS-1:0] room_next,
+  input  logic [PATHS-1:0] room_more_next,
   input  logic [TX_SLOTS-1:0] free_slots,
   output logic        alloc_valid,
   output logic [2:0]  alloc_slot,
@@ -46,6 +47,10 @@ module tx_ingress
   logic taking;
   logic [PATHS-1:0] room_q;
   logic offered_q;
+  logic [PATHS-1:0] room_more_q;
+  logic first_taken_q;
+  logic [5:0] first_path_q;
+  logic after_first;
   logic room_selected;
   logic room_selected_q;
   logic transfer;
@@ -98,12 +103,17 @@ module tx_ingress
   assign ad_tx_ready = taking && !stall_q && (open_q || (slot_ok_q && offered_q && room_selected_q));
   assign transfer = ad_tx_valid && ad_tx_ready;
 
-  // room of the offered path, from the next state so that it matches the path's ready bit in the cycle it is used
+  // Room of the offered path, from the registered bits of the cycle in which it is offered. Those lack only a first
+  // word taken in the cycle before, which the bits count from one cycle later; for that path the room left after one
+  // more packet is used. The next state itself, looked up behind the adapter's path pins, which come from the east
+  // edge far from the TX buffers, missed the clock by 33 ps.
+  assign after_first = first_taken_q && (ad_tx_path == first_path_q);
+
   always_comb begin
     room_selected = 1'b1;
     for (int p = 0; p < PATHS; p++) begin
       if (ad_tx_path == PATH_W'(p)) begin
-        room_selected = room_next[p];
+        room_selected = after_first ? room_more_q[p] : room_q[p];
       end
     end
   end
@@ -111,10 +121,16 @@ module tx_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room_q <= '0;
+      room_more_q <= '0;
+      first_taken_q <= 1'b0;
+      first_path_q <= '0;
       offered_q <= 1'b0;
       room_selected_q <= 1'b0;
     end else begin
       room_q <= room_next;
+      room_more_q <= room_more_next;
+      first_taken_q <= transfer && !open_q;
+      first_path_q <= ad_tx_path;
       offered_q <= ad_tx_valid && !ad_tx_ready;
       room_selected_q <= room_selected;
     end
