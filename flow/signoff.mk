@@ -22,6 +22,6 @@ signoff:
 
 define signoff_level
 signoff-$(1): $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds $(CI_VIEWS_$(1))
-	signoff run signoff/$(1).toml -j $(THREADS)
+	signoff run signoff/$(1).toml -j $(THREADS) --record
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
