@@ -34,6 +34,29 @@ source [file join $::env(FLOW_DIR) scan_stitch.tcl]
 
 # timing-driven placement with the chains, then repair and legalization
 global_placement -timing_driven -incremental -density $place_density
+
+# The placer pulls an input's port buffer towards its loads, so that the adapter's own driver carries the wire from
+# the east edge: the TX path pins run about 125 um to the ingress beside the TX buffers, and 97 um of it hung on
+# the pin. Each east input's buffer goes back beside its pin, to drive that wire itself.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_east [[$block getDieArea] xMax]
+set east_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[$box xMax] != $die_east || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setLocation [expr {round(($core_urx - 2.0) * $dbu)}] $pin_y
+  incr east_buffers
+}
+puts "place: $east_buffers east input buffers beside their pins"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

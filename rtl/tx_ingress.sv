@@ -50,10 +50,8 @@ module tx_ingress
   logic [PATHS-1:0] room_more_q;
   logic first_taken_q;
   logic [5:0] first_path_q;
-  logic after_first;
+  logic [PATHS-1:0] path_room;
   logic [PATHS-1:0] path_hit;
-  logic room_now;
-  logic room_more;
   logic room_selected;
   logic room_selected_q;
   logic transfer;
@@ -110,17 +108,16 @@ module tx_ingress
   // word taken in the cycle before, which the bits count from one cycle later; for that path the room left after one
   // more packet is used. The next state itself, looked up behind the adapter's path pins, which come from the east
   // edge far from the TX buffers, missed the clock by 33 ps.
-  // the lookup is a decode and two OR trees, so that the pins see a few gates; an index of PATHS or more has room
+  // each path's room is settled from registers alone, so the pins see only a decode and one OR tree; an index of
+  // PATHS or more has room
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
+      path_room[p] = (first_taken_q && first_path_q == 6'(p)) ? room_more_q[p] : room_q[p];
       path_hit[p] = ad_tx_path == 6'(p);
     end
   end
 
-  assign after_first = first_taken_q && (ad_tx_path == first_path_q);
-  assign room_now = (path_hit == '0) || ((path_hit & room_q) != '0);
-  assign room_more = (path_hit == '0) || ((path_hit & room_more_q) != '0);
-  assign room_selected = after_first ? room_more : room_now;
+  assign room_selected = (ad_tx_path >= 6'(PATHS)) || ((path_hit & path_room) != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
