@@ -92,8 +92,9 @@ Findings of the plan review
      - Ingress drops and counts packets of an invalid path, and a clear drops
        the path's queued packets, frees their slots and clears the path's
        ``synced`` flag before it is acknowledged.
-     - ``teardown`` (three paths without credit holding all TX slots, then
-       torn down and the index reused)
+     - ``teardown`` (seven paths, each with one packet admitted on credit
+       that the far end then withdraws, holding all TX slots, then torn down
+       and the index reused)
      - passes
    * - DR6
      - With shares adding to more than 15, or a partner sending past its
@@ -264,13 +265,18 @@ then worked through in the protocol models, whose count message answers cases
      - One stalled path blocks every other path of its port in both
        directions, through the single adapter ready.
      - serious
-     - Open and listed. The fix needs per-path ready bits, an interface
-       change.
+     - Fixed by per-path ready bits in both directions. A packet enters the
+       TX buffer only against credit that queued packets have not claimed,
+       at most 4 of the 7 slots a path, and the receiver delivers the oldest
+       packet whose path the adapter can take (*Barberry-TL specification*,
+       sections Admission and Delivery order).
      - ``hol`` (a path without credit on transmit, a path the adapter does
        not take on receive, each beside a path that must keep 65 cycles per
        maximum-size packet)
-     - ``hol`` fails in both directions, as expected until the interface
-       changes, and is kept out of the passing runs
+     - ``hol`` failed in both directions before the change (0 packets in
+       1,950 cycles) and passes after it, at 65.48 cycles a packet on
+       transmit and 65.50 on receive, the half cycle being the held path's
+       starvation count messages
    * - 4
      - The register port hangs when software clears and rewrites a path while
        VDD_SW is off.
