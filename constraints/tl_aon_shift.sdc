@@ -14,9 +14,8 @@ source [file join [file dirname [info script]] tl_aon_ports.sdc]
 set_input_delay {*}$cfg_outside -max 3000 [get_ports rst_cfg_n]
 set_input_delay {*}$cfg_outside -min $cfg_early [get_ports rst_cfg_n]
 
-# register port
-# Every path from a register-port input ends at a flop's D pin or a clock gate's enable. With scan_en held at 1 each
-# flop takes its scan input and each clock gate passes the clock, so none of these ends captures while the chains
-# shift; the capture cycle is timed by the functional mode at the same pin delays. Hold repair for these paths in this mode only lengthened the functional mode's setup paths, by up to
-# 60 ps.
-set_false_path -hold -from [get_ports cfg_* -filter "direction == input"]
+# capture pins
+# With scan_en held at 1 every scan flop takes its scan input, so no D pin captures while the chains shift, and the
+# capture cycle is timed by the functional mode at the same pin delays. Hold repair for the D pins in this mode only
+# lengthened the functional setup paths from the register port, to -30 ps.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == D"]

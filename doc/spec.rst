@@ -1331,8 +1331,8 @@ Test
 
 Scan is full, with mux-D flops and synchronous functional resets, because the
 kit's scan flops have no asynchronous reset. Chains stay within one clock and
-one supply domain, and each is at most about 1,000 flops and stitched by
-placement.
+one supply domain, and each is at most 1,100 flops and stitched by
+placement. The 20 ``clk_tl`` chains hold about 1,040 flops each.
 
 .. list-table::
    :header-rows: 1

@@ -64,7 +64,7 @@ for {set port 0} {$port < 4} {incr port} {
   lappend scan_chains [list clock clk_tl scope "u_port${port}\[./\]" count 5 first [expr {5 * $port}] \
     in scan_in_tl out {u_clamp_scan.g_bit[%d].g_low.u_and/A}]
 }
-set scan_max_length 1000
+set scan_max_length 1100
 
 # placement; repair, the clock tree and hold bring utilization up to 66%
 set place_density 0.75

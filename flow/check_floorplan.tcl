@@ -323,7 +323,8 @@ foreach group $scan_chains {
   for {set k 0} {$k < [dict get $group count]} {incr k} {
     set index [expr {[dict get $group first] + $k}]
     set in_name "[dict get $group in]\[$index\]"
-    set out_name "[dict get $group out]\[$index\]"
+    set out_pattern [dict get $group out]
+    set out_name [expr {[string match *%d* $out_pattern] ? [format $out_pattern $index] : "$out_pattern\[$index\]"}]
     set head [$block findBTerm $in_name]
     if {$head eq "NULL" || [$head getNet] eq "NULL"} {
       fault "scan input $in_name is missing or drives nothing"

@@ -1,22 +1,30 @@
-# make signoff: both levels rebuilt to GDS from the checkout, the sign-off command on each level, band first, and the
-# project's own checks of what it does not measure. Every step runs, each failure is counted, and any failure fails
-# the run. It runs outside CI: a whole sign-off of the top takes about two hours.
+# make signoff: both levels rebuilt to GDS from the checkout, the sign-off command on each level, and the project's
+# own checks of what it does not measure. Every step runs, each failure is counted, and any failure fails the run.
+# It runs outside CI. The top's run takes about two hours, so it starts beside the band's run and the own checks: it
+# reads the band's record only at its levels check, near its end, long after the band's run of about half an hour.
+# Each step writes its log to build/signoff_STEP.log.
 
 SIGNOFF_LEVELS := tl_aon barberry_tl
 SIGNOFF_OWN := check-route check-floorplan checks flat-timing port-skew check-extra-bad equiv gate-scan gate-reset \
   gate-power gate-bad
-# the band runs first, since the top's sign-off reads the band's own run
-SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_OWN)
+SIGNOFF_STEPS := signoff-tl_aon $(SIGNOFF_OWN)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	@$(MAKE) --no-print-directory -j2 final views || { echo "signoff: the layouts did not build"; exit 1; }; \
+	step() { \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
-	  else failed=$$((failed + 1)); verdict=FAILED; fi; \
-	  echo "signoff step $$step $$verdict after $$(( $$(date +%s) - start )) s"; \
+	  if $(MAKE) --no-print-directory $$1 > $(BUILD)/signoff_$$1.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	  echo "signoff step $$1 $$verdict after $$(( $$(date +%s) - start )) s"; \
+	  [ $$verdict = passed ]; \
+	}; \
+	step signoff-barberry_tl > $(BUILD)/signoff_top.status & top=$$!; \
+	passed=0; failed=0; \
+	for name in $(SIGNOFF_STEPS); do \
+	  if step $$name; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
+	if wait $$top; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	cat $(BUILD)/signoff_top.status; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

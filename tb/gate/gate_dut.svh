@@ -46,6 +46,8 @@
   logic [5:0] ad_rx_adapter [4];
   logic [10:0] ad_rx_hopid [4];
   logic [3:0] ad_rx_pdf [4];
+  logic [22:0] ad_tx_path_ready [4];
+  logic [22:0] ad_rx_path_ready [4];
 
 `define GATE_PORT(n) \
     .ln``n``_rx_data(ln_rx_data[n]), \
@@ -75,7 +77,9 @@
     .ad``n``_rx_bytes(ad_rx_bytes[n]), \
     .ad``n``_rx_adapter(ad_rx_adapter[n]), \
     .ad``n``_rx_hopid(ad_rx_hopid[n]), \
-    .ad``n``_rx_pdf(ad_rx_pdf[n])
+    .ad``n``_rx_pdf(ad_rx_pdf[n]), \
+    .ad``n``_tx_path_ready(ad_tx_path_ready[n]), \
+    .ad``n``_rx_path_ready(ad_rx_path_ready[n])
 
   barberry_tl dut (
     .clk_tl(clk_tl),

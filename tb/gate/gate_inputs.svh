@@ -15,5 +15,6 @@
       ad_tx_path[p] = '0;
       ad_tx_pdf[p] = '0;
       ad_rx_ready[p] = 1;
+      ad_rx_path_ready[p] = '1;
     end
   endtask

@@ -74,8 +74,8 @@ module gate_power_tb;
       .rx_adapter(ad_rx_adapter[n]),
       .rx_hopid(ad_rx_hopid[n]),
       .rx_pdf(ad_rx_pdf[n]),
-      .tx_path_ready('1),
-      .rx_path_ready()
+      .tx_path_ready(ad_tx_path_ready[n]),
+      .rx_path_ready(ad_rx_path_ready[n])
     );
   end
 

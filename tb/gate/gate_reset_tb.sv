@@ -146,7 +146,7 @@ module gate_reset_tb;
       fail("pwr_sw_ack did not fall after the resets");
     end
 
-    // the refill runs to its end, then every port takes adapter words
+    // the refill runs to its end, then every port takes first words on every path, all of them invalid
     cycles = 0;
     do begin
       u_cfg.read_register(REG_COPY, data);
@@ -157,8 +157,8 @@ module gate_reset_tb;
     end
     repeat (20) @(negedge clk_tl);
     for (int p = 0; p < 4; p++) begin
-      if (ad_tx_ready[p] !== 1'b1) begin
-        fail($sformatf("ad%0d_tx_ready is %b once the port is filled", p, ad_tx_ready[p]));
+      if (ad_tx_path_ready[p] !== '1) begin
+        fail($sformatf("ad%0d_tx_path_ready is %h once the port is filled", p, ad_tx_path_ready[p]));
       end
     end
     u_cfg.read_register(REG_ID, data);
