@@ -906,6 +906,12 @@ In ``test_mode`` the reset synchronizers pass the pin resets straight through,
 the power controller holds isolation at 0 and ``sw_rst_n`` at 1, and
 ``pw<n>_stop`` is 0.
 
+In ``shift`` no scan flop's D pin is checked for hold. With ``scan_en`` at 1
+every scan flop takes its scan input, so nothing captures at D while the
+chains shift, and the capture cycle is timed by ``func`` at the same pin
+delays. The band's hold repair in this mode had padded the register port's
+input paths for D pins, and cut the functional setup slack to -30 ps.
+
 Power domains
 -------------
 
