@@ -344,7 +344,7 @@ foreach group $scan_chains {
           }
         } elseif {[[$load getMTerm] getName] eq "SI"} {
           set next [$load getInst]
-        } elseif {"[[$load getInst] getName]/[[$load getMTerm] getName]" eq $out_name} {
+        } elseif {"[string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]" eq $out_name} {
           set ended 1
         }
       }
