@@ -422,19 +422,28 @@ Constraints by mode
 Known limitations
 -----------------
 
-- One stalled path blocks every other path of its port in both directions,
-  because each adapter link has a single ready. Per-path ready bits would fix
-  this and need an interface change.
+- An adapter that offers a first word on a path whose bit of
+  ``ad<n>_tx_path_ready`` is 0 blocks its own later packets until the bit
+  rises, since valid and sidebands must stay stable. The port blocks no other
+  path: a stalled path holds at most 4 of the 7 TX slots and only the credit
+  the partner has granted it, and received packets of other paths overtake
+  one whose adapter is not ready.
 - Packets lost while a receiver hunts for framing return their credit only
-  through the transmitter's next count message, which a synced path sends
-  after 256 cycles with a packet queued and no credit. Such a path stalls for
-  at least that long. Drops at the header lookup return their credit at once.
+  through the transmitter's next count message. A synced path whose credit has
+  been 0 for 256 cycles is starved, and each port sends at most one such count
+  message every 256 cycles, to its starved paths in turn, so a path can stall
+  for several times 256 cycles when many are starved. Drops at the header
+  lookup return their credit at once.
 - Packets that reach a receiver path before its count message, after a reset
   or a clear and set, are dropped without being counted in any counter. The
   next count message returns their credit.
 - A payload that carries a valid header image at the same place in successive
-  packets can lock the receiver to a false boundary after a header error. The
-  coset 0x55 rules this out for all-zero payload only.
+  packets locks the receiver to a false boundary after a header error, and
+  false packets then reach the adapter (testbench run ``framing``, which fails
+  at every offset tried). The coset 0x55 rules this out for all-zero payload
+  only. A hunting receiver that locks only on a count message echoing a fresh
+  value from its own request would cure it; that changes the credit protocol
+  and is not built.
 - When a share moves to a newly valid path while packets of the old path are
   still in the RX buffer, the total outstanding can exceed 15 for a time.
   Packets that find no slot are dropped, counted in ``rx_drop_slot``, and
@@ -456,8 +465,8 @@ Known limitations
 - A port starts at most one packet every 8 cycles, so packets of fewer than
   28 payload bytes leave with idle bytes between them. Only maximum-size
   packets carry a throughput target.
-- The outline is derived by the flow from the synthesized area and is not
-  frozen. No clock tree, hold repair or routing has been run. The first
-  static IR analysis, with guessed activity, is over the top's share (run
-  ``first_placement``), and has not been repeated on the smaller core. The SRAM has a
-  typical-only timing view, and any figure that rests on it is an estimate.
+- The outline is the specification's die, 240.192 x 150.12 um, and was not
+  sized again after the per-path logic added 12% of cells, so the top's final
+  layout fills about 73% of its core against the planned 66%.
+- The SRAM has a typical-only timing view, and any figure that rests on it is
+  an estimate.
