@@ -87,8 +87,7 @@
       "+test=teardown",
       "+test=skew",
       "+test=registers",
-      "+test=paths",
-      "+test=hol"
+      "+test=paths"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,8 +14,14 @@ CI_PLACED_tl_aon ?= $(BUILD)/tl_aon/4_place.def
 CI_PLACED_barberry_tl ?= $(BUILD)/barberry_tl/4_place.def
 CI_FLOORPLAN_CHECK ?= check-floorplan
 
-CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) check-route $(addprefix ci-early-,$(CI_LEVELS)) $(CI_FLOORPLAN_CHECK) \
-  equiv
+CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) ci-bench-extra check-route $(addprefix ci-early-,$(CI_LEVELS)) \
+  $(CI_FLOORPLAN_CHECK) equiv
+
+# The sign-off command takes at most 12 testbench runs, which design.json lists; the testbench's other runs pass here.
+CI_EXTRA_RUNS := hol
+.PHONY: ci-bench-extra
+ci-bench-extra:
+	@for run in $(CI_EXTRA_RUNS); do $(MAKE) --no-print-directory verilate TEST=$$run || exit 1; done
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
 ci:

@@ -5,8 +5,8 @@
 # Each step writes its log to build/signoff_STEP.log.
 
 SIGNOFF_LEVELS := tl_aon barberry_tl
-SIGNOFF_OWN := check-route check-floorplan checks flat-timing port-skew check-extra-bad equiv gate-scan gate-reset \
-  gate-power gate-bad
+SIGNOFF_OWN := ci-bench-extra check-route check-floorplan checks flat-timing port-skew check-extra-bad equiv gate-scan \
+  gate-reset gate-power gate-bad
 SIGNOFF_STEPS := signoff-tl_aon $(SIGNOFF_OWN)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
