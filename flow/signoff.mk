@@ -14,7 +14,7 @@ signoff:
 	@$(MAKE) --no-print-directory -j2 final views || { echo "signoff: the layouts did not build"; exit 1; }; \
 	step() { \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$1 > $(BUILD)/signoff_$$1.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	  if $(MAKE) --no-print-directory -k $$1 > $(BUILD)/signoff_$$1.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
 	  echo "signoff step $$1 $$verdict after $$(( $$(date +%s) - start )) s"; \
 	  [ $$verdict = passed ]; \
 	}; \
