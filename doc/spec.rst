@@ -58,8 +58,8 @@ cell counts in the table above are from that run, without scan flops. Each path
 costs about 1,690 cells over both levels. Every path index port is 6 bits wide
 whatever ``PATHS`` is.
 
-The planned size is now the synthesis of the current RTL: 90,615 cells at the
-top and 7,218 in the band, 97,833 in all, 19% over the estimate of 82,000.
+The planned size is now the synthesis of the current RTL: 91,167 cells at the
+top and 7,218 in the band, 98,385 in all, 20% over the estimate of 82,000.
 ``PATHS`` stays at 23, and the growth comes from function added after the
 sizing run, not from padding:
 
@@ -78,9 +78,9 @@ sizing run, not from padding:
      - about +50
    * - Per-path admission and delivery order (admitted counts, the RX slots'
        path and age order, the two-stage choice of the next packet)
-     - about +9,300
+     - about +9,850
    * - Current synthesis
-     - 97,833
+     - 98,385
 
 The first two steps are the synthesis figures at freeze (88,479) and after the
 clamps moved (88,533); the last is that of the per-path change. The flow's
