@@ -345,7 +345,9 @@ written, and these cases were raised against it.
        there is moved out.
      - ``make check-floorplan`` (strip rule), ``make checks`` (power
        intent), ``make gate-power``
-     - open until the layouts are rebuilt
+     - all pass on the layouts of ``fourth_signoff``: 328 of 328 crossings
+       from VDD_SW into VDD_AON are clamped, and the power-down simulation
+       passes
    * - 2
      - A clamp to 0 as "data AND NOT isolation" is no single cell in the kit,
        and a NOR2 with an inverter on the data would put an always-on
@@ -357,7 +359,7 @@ written, and these cases were raised against it.
        kept cell for cell by synthesis.
      - synthesis (328 clamp cells, each driven by the band's enable), power
        intent check
-     - synthesis passes
+     - both pass
    * - 3
      - Isolation at the STOPPING time-out rises while the lane registers
        still change, if a port cannot go idle within 256 ``clk_cfg`` cycles.
@@ -376,14 +378,16 @@ written, and these cases were raised against it.
      - Already answered. Isolation is open while ``test_mode`` is 1, and the
        shift mode holds it at 1.
      - gate-level scan simulation
-     - open until the layouts are rebuilt
+     - passes (20 ``clk_tl`` and 5 ``clk_cfg`` chains, 1,243 shifts)
    * - 5
      - The new outline lowers utilization from 66% of the core.
      - serious
      - Rejected. The outline is the specification's, and the freeze areas
        fill 65.6% of the new core, which is reported.
      - ``make checks`` (utilization)
-     - reported
+     - reported: 68.2% after placement and 72.4% final, over the
+       utilization check's 70%, because the per-path logic added 12% of
+       cells after freeze; listed in ``signoff/pending``
    * - 6
      - A band narrowed for 70% density could leave the first bump column's
        VDD_AON pads partly over VDD_SW.
@@ -397,7 +401,7 @@ written, and these cases were raised against it.
      - minor
      - Absolute positions are given in section Floorplan.
      - ``make check-floorplan``
-     - open until the layouts are rebuilt
+     - passes
    * - 8
      - A starvation trigger on zero credit alone sends a count message every
        256 cycles for every path whose partner's adapter is stalled, up to
@@ -405,15 +409,16 @@ written, and these cases were raised against it.
      - minor
      - At most one starvation count message per port every 256 cycles,
        rotating over the starved paths.
-     - ``workload``, ``errors``, model run ``credit_one``
-     - see section Transmitter rules
+     - ``workload``, ``hol``, ``paths``, model run ``credit_one``
+     - all pass (65.00 cycles a packet in ``workload``, 65.48 and 65.50
+       beside a starved path in ``hol``)
    * - 9
      - One path admitted up to the whole TX buffer blocks every other path if
        a sync then lowers its credit.
      - minor
      - A path holds at most 4 of the 7 TX slots.
-     - ``hol``
-     - see section Transmit path
+     - ``hol``, ``teardown``, ``paths``
+     - all pass
    * - 10
      - Locking only on a count message can still be forged by a payload that
        carries a count message image, and needs the partner's help.
