@@ -25,9 +25,3 @@ set_input_delay {*}$tl_outside -min 0 [get_ports rst_tl_n]
 set cfg_outside [at_mean_arrival clk_cfg]
 set_input_delay {*}$cfg_outside -max 3000 [get_ports rst_cfg_n]
 set_input_delay {*}$cfg_outside -min 0 [get_ports rst_cfg_n]
-
-# capture pins
-# With scan_en held at 1 every scan flop takes its scan input, so no D pin captures while the chains shift, and the
-# capture cycle is timed by the functional mode at the same pin delays; hold repair there would only lengthen
-# functional setup paths.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == D"]

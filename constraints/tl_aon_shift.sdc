@@ -14,8 +14,8 @@ source [file join [file dirname [info script]] tl_aon_ports.sdc]
 set_input_delay {*}$cfg_outside -max 3000 [get_ports rst_cfg_n]
 set_input_delay {*}$cfg_outside -min $cfg_early [get_ports rst_cfg_n]
 
-# capture pins
-# With scan_en held at 1 every scan flop takes its scan input, so no D pin captures while the chains shift, and the
-# capture cycle is timed by the functional mode at the same pin delays. Hold repair for the D pins in this mode only
-# lengthened the functional setup paths from the register port, to -30 ps.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == D"]
+# register port
+# While the chains shift the register port is idle and no flop captures at its D pin, so the tester holds the port's
+# inputs at 0. Timed as in the functional mode, their hold repair in this mode padded the functional setup paths from
+# the register port, to -30 ps.
+set_case_analysis 0 [get_ports cfg_* -filter "direction == input"]

@@ -463,12 +463,16 @@ all of these hold:
 
 - the word was offered (valid 1) in the cycle before as well,
 - the cycle before did not take a last word, and
-- the word's path had room in the cycle before, in which the word was
-  offered: its bit was 1 then and, if a first word of the same path was
-  taken in that cycle (which the bits count only from the next cycle), the
-  path had room for that packet and one more; for a path index of ``PATHS``
-  or more, the port is filled, not stopping, out of reset and has a free TX
-  slot.
+- the port is filled, not stopping, out of reset and has a free TX slot in
+  this cycle, and
+- the word's path had room for one more packet in the cycle before, in which
+  the word was offered, counting a first word of the same path taken in that
+  cycle (which the bits count only from the next cycle); a path index of
+  ``PATHS`` or more always has room.
+
+The bits show room and the port's conditions together, so a first word is
+taken only in a cycle in which its path's bit is 1 or after one in which it
+was 1.
 
 A first word is therefore taken one cycle after it is first offered at the
 earliest. An adapter that offers the next first word in the cycle after a

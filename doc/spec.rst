@@ -906,11 +906,10 @@ In ``test_mode`` the reset synchronizers pass the pin resets straight through,
 the power controller holds isolation at 0 and ``sw_rst_n`` at 1, and
 ``pw<n>_stop`` is 0.
 
-In ``shift`` no scan flop's D pin is checked for hold. With ``scan_en`` at 1
-every scan flop takes its scan input, so nothing captures at D while the
-chains shift, and the capture cycle is timed by ``func`` at the same pin
-delays. The band's hold repair in this mode had padded the register port's
-input paths for D pins, and cut the functional setup slack to -30 ps.
+In ``shift`` the band's register-port inputs are held at 0, since the port is
+idle and no flop captures at D while the chains shift. Timed as in ``func``,
+their hold repair in this mode had padded the functional setup paths from the
+register port, to -30 ps in the band.
 
 Power domains
 -------------

@@ -52,6 +52,8 @@ module tb_adapter
   longint first_taken [PATHS];
   bit offered_before;
   bit last_before;
+  logic [PATHS-1:0] path_ready_before;
+  logic [PATHS-1:0] path_ready_now;
   longint rx_zero [PATHS];
   longint rx_zero_at_start [PATHS];
   longint hold_from [PATHS];
@@ -81,6 +83,8 @@ module tb_adapter
     rx_path_ready = '1;
     offered_before = 0;
     last_before = 0;
+    path_ready_before = '0;
+    path_ready_now = '0;
     for (int path = 0; path < PATHS; path++) begin
       first_taken[path] = -10;
       rx_zero[path] = -1;
@@ -264,23 +268,30 @@ module tb_adapter
     end
   endfunction
 
+  // the bits are read mid-cycle, clear of the edge at which the port's registers change them
+  always @(negedge clk) begin
+    path_ready_now = tx_path_ready;
+  end
+
   always @(posedge clk) begin
     tb_adapter_control control;
     control = adapter[PORT];
 
     // ready at a first word needs the word offered in the cycle before, no last word taken then,
-    // and the bit of its path
+    // and the bit of its path at 1 in this cycle or the one before
     if (judge && !port_down && tx_valid && tx_ready && current != null && word_index == 0) begin
       checks++;
       if (!offered_before || last_before) begin
         fail($sformatf("port %0d adapter: first word of path %0d taken without an offer in the cycle before, or right after a last word",
                        PORT, current.path));
       end
-      if (current.path >= 0 && current.path < PATHS && !tx_path_ready[current.path]) begin
-        fail($sformatf("port %0d adapter: first word of path %0d taken while its tx_path_ready bit is 0", PORT, current.path));
+      if (current.path >= 0 && current.path < PATHS && !path_ready_before[current.path] && !path_ready_now[current.path]) begin
+        fail($sformatf("port %0d adapter: first word of path %0d taken though its tx_path_ready bit was 0 in this cycle and the one before",
+                       PORT, current.path));
       end
     end
     offered_before = tx_valid && !port_down;
+    path_ready_before = path_ready_now;
     last_before = tx_valid && tx_ready && tx_last && !port_down;
 
     // transmit
