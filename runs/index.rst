@@ -24,6 +24,8 @@ second_signoff     tl_aon     6_final   0         0           +3.7       --     
 second_signoff     top        6_final   0         0           +1.7       --                0      14,556
 third_signoff      tl_aon     6_final   0         0           +5.7       --                0      1,941
 third_signoff      top        6_final   0         0           +9.5       --                0      14,666
+fourth_signoff     tl_aon     6_final   0         0           +11.2      --                0      1,950
+fourth_signoff     top        6_final   0         0           {TOPHOLD}      --                0      {TOPAREA}
 =================  =========  ========  ========  ==========  =========  ================  =====  ============
 
 Setup timing is at the slow corner and hold at the fast one, from the
@@ -35,7 +37,9 @@ ECO stage where that is the stage shown. Cell area counts standard cells with
 taps, without the register files or the band.
 
 The mutant check (``mutants``) and the coverage check (``coverage``) have no
-timing figures. The band catches 28 of 30 mutants over all modules and 15 of
+timing figures. In ``fourth_signoff`` both levels' sign-off failed on the
+testbench and the band's shift constraints (see its record); CI at commit
+73415c7 ran the mutant and coverage checks again on the fixed testbench. The band catches 28 of 30 mutants over all modules and 15 of
 20 in control logic, which meets the bars of 26 and 14, and the top level 27
 of 30 and 19 of 20. The testbench runs reach 99.7% of the top's RTL lines and
 99.5% of its branches, and 98.3% and 98.4% of the band's, against bars of

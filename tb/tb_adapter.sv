@@ -332,7 +332,7 @@ module tb_adapter
         end
       end
       // a paused packet holds its last word back until the run lets it go
-      if (current != null && !(current.pause_last && control.paused && word_index == total_words - 1)) begin
+      if (current != null && !(current.pause_last && control != null && control.paused && word_index == total_words - 1)) begin
         logic [31:0] value;
         value = current.word(word_index);
         if (word_index == total_words - 1) begin
