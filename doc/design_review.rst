@@ -395,7 +395,7 @@ written, and these cases were raised against it.
      - The band keeps 22.032 um (section Floorplan), and its pads lie over
        the always-on region.
      - sign-off IR and grid checks
-     - open until the layouts are rebuilt
+     - both pass in ``fourth_signoff`` (VDD_AON 0.21% at the top)
    * - 7
      - The macro rows' offset from the band was stated inconsistently.
      - minor

@@ -25,7 +25,7 @@ second_signoff     top        6_final   0         0           +1.7       --     
 third_signoff      tl_aon     6_final   0         0           +5.7       --                0      1,941
 third_signoff      top        6_final   0         0           +9.5       --                0      14,666
 fourth_signoff     tl_aon     6_final   0         0           +11.2      --                0      1,950
-fourth_signoff     top        6_final   0         0           {TOPHOLD}      --                0      {TOPAREA}
+fourth_signoff     top        6_final   0         0           +10.3      --                0      16,581
 =================  =========  ========  ========  ==========  =========  ================  =====  ============
 
 Setup timing is at the slow corner and hold at the fast one, from the
