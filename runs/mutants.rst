@@ -459,3 +459,16 @@ Four survive, none of which a run can catch from the pins:
        and a path that becomes eligible during one waits up to 7 more cycles
        for its pick. The specification bounds no delay from queueing to the
        lanes, and the line rate is unchanged.
+
+CI at commit 73415c7
+--------------------
+
+CI ran the mutant check of both levels on the per-path RTL and the testbench
+that reads the ready bits mid-cycle, and both met the bars. The band's
+survivors were 1, 18, 91 and 94, the same lines as before. The top's were 9
+(the carry of the share sum in ``rx_credit``), 13 and 14 (traced before as
+equivalent or free) and 27, a new one: the enable of port 0's idle clamp stuck
+at 1, which holds ``pw0_idle`` at 1. No run catches it, because a port that
+reports idle at once only ends STOPPING early, and the runs' ports are idle by
+then. A run that powers down in the middle of a packet and checks that
+isolation waits for the packet's end would catch it; it is not written yet.
