@@ -106,9 +106,9 @@ The band's run and the top's ended as follows:
      gatesim, constrained
    barberry_tl, at the time of this record: lock, size, placement, structure,
      design, grid, equiv, crossings, lvs, macros, power, electrical,
-     parasitics, slack, corners, bench, routing, ir, rtl and drc passed;
-     coverage (error) and gatesim failed on the testbench race below;
-     the mutant, constraint and levels checks were still running
+     parasitics, slack, corners, bench, routing, ir, rtl, drc and mutants
+     passed; coverage (error) and gatesim failed on the testbench race below;
+     the constraint, clock and levels checks were still running
 
 Three faults account for the failures, and each is fixed at commit 73415c7,
 which no sign-off run has judged yet:
@@ -147,7 +147,7 @@ which no sign-off run has judged yet:
      - FAIL (coverage, mutants, gatesim, constrained), setup +77.9 ps, hold +11.2 ps
    * - Top sign-off
      - OPEN (levels only), 28 checks pass
-     - not signed off: coverage and gatesim fail on the testbench race, 20 other checks pass (run still going when recorded)
+     - not signed off: coverage and gatesim fail on the testbench race, 21 other checks pass (run still going when recorded)
    * - Top setup at SS, hold at FF (extracted)
      - +33.9 ps, +9.5 ps
      - sign-off slack passes (63 of 63 items); route check +16.1 ps, +10.3 ps
