@@ -22,7 +22,7 @@ for setting in "$@"; do
 done
 
 # verifier
-rumur --quiet --threads 4 --deadlock-detection off --output "$out/$run.c" "$source" || exit 1
+rumur --quiet --threads "${MODEL_THREADS:-4}" --deadlock-detection off --output "$out/$run.c" "$source" || exit 1
 cc -O2 -mcx16 -o "$out/$run" "$out/$run.c" -lpthread || exit 1
 
 start=$(date +%s)

@@ -8,8 +8,9 @@ const
   PROGRESS: 1;
 
   -- faults allowed, a sum of: 1 transmitter reset, 2 receiver reset,
-  -- 4 transmitter path change, 8 receiver path change, 16 lost packet,
-  -- 32 lost or repeated grant
+  -- 4 transmitter path change, 8 receiver path change, 16 lost packet (with
+  -- HUNT 1 a damaged item, which makes a locked receiver hunt), 32 lost or
+  -- repeated grant, 64 payload images (HUNT 1)
   FAULTS: 63;
 
   -- 0: overruns are dropped as R3 does, to look for progress faults alone
@@ -26,10 +27,20 @@ const
   -- is 0 (the starvation trigger)
   STARVED_ONLY: 1;
 
+  -- framing: 0 items lost while the receiver hunts, 1 the hunt itself, with
+  -- hunt requests on the credit wires, echoes on the lanes and payload images
+  HUNT: 0;
+
+  -- hunt values
+  VALUES: 3;
+
   -- 0: none, 1: sync without O == 0 (RULES 0) or limit without O (RULES 1),
   -- 2: unsynced transmitter takes any grant, 3: no periodic count message,
   -- 4: one slot fewer than the shares, 5: lanes swap two items,
-  -- 6: transmitter sends one packet beyond its credit
+  -- 6: transmitter sends one packet beyond its credit, 7: a hunting receiver
+  -- locks on a count message without its echo, 8: a hunt keeps the value of
+  -- the hunt before, 9: a hunting receiver locks on any header that passes
+  -- its HEC (the first framing rule), 10: a hunt sends one request only
   BREAK: 0;
 
 type
@@ -38,20 +49,30 @@ type
   outstanding_t: 0..SHARE;
   side_t: enum { RUN, FILL };
   rx_path_t: enum { OFF, WAIT, ON };
-  item_kind_t: enum { PACKET, COUNT };
+  item_kind_t: enum { PACKET, COUNT, ECHO };
+  image_t: enum { NO_IMAGE, HEADER_IMAGE, COUNT_IMAGE, ECHO_IMAGE };
+  grant_kind_t: enum { GRANT, REQUEST };
+  frame_t: enum { LOCKED, HUNTING, CONFIRMING };
+  value_t: scalarset(VALUES);
 
+  -- a packet's payload may carry the image of a header, of a count message
+  -- or of an echo with its value
   data_item_t: record
     kind: item_kind_t;
     path: path_t;
     count: count_t;
     request: boolean;
+    image: image_t;
+    value: value_t;
   end;
 
   grant_t: record
+    kind: grant_kind_t;
     path: path_t;
     sync: boolean;
     limit: count_t;
     fresh: boolean;
+    value: value_t;
   end;
 
   tx_path_t: record
@@ -86,6 +107,13 @@ var
   data_count: 0..DEPTH;
   grants: array [0..DEPTH-1] of grant_t;
   grant_count: 0..DEPTH;
+
+  -- receiver framing, and the answer the transmitter owes
+  frame: frame_t;
+  armed: boolean;
+  hunt_value: value_t;
+  answer: boolean;
+  answer_value: value_t;
 
 function plus(a: count_t; b: count_t): count_t;
 begin
@@ -135,6 +163,39 @@ begin
   data_count := data_count + 1;
 end;
 
+procedure push_image(i: image_t; v: value_t);
+begin
+  data[data_count - 1].image := i;
+  if i = ECHO_IMAGE then
+    data[data_count - 1].value := v;
+  end;
+end;
+
+procedure push_echo(v: value_t);
+begin
+  assert data_count < DEPTH "data channel overrun";
+  data[data_count].kind := ECHO;
+  data[data_count].value := v;
+  data_count := data_count + 1;
+end;
+
+-- an echo image that a payload in flight carries
+function in_images(v: value_t): boolean;
+begin
+  for i: 0..DEPTH-1 do
+    if i < data_count then
+      if data[i].kind = PACKET then
+        if data[i].image = ECHO_IMAGE then
+          if data[i].value = v then
+            return true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure pop_data();
 begin
   for i: 0..DEPTH-2 do
@@ -147,12 +208,23 @@ end;
 procedure push_grant(p: path_t; s: boolean; l: count_t);
 begin
   assert grant_count < DEPTH "grant channel overrun";
+  if HUNT = 1 then
+    grants[grant_count].kind := GRANT;
+  end;
   grants[grant_count].path := p;
   grants[grant_count].sync := s;
   grants[grant_count].limit := l;
   if QUIET_SYNC = 1 then
     grants[grant_count].fresh := s & !on_lanes(p);
   end;
+  grant_count := grant_count + 1;
+end;
+
+procedure push_request(v: value_t);
+begin
+  assert grant_count < DEPTH "grant channel overrun";
+  grants[grant_count].kind := REQUEST;
+  grants[grant_count].value := v;
   grant_count := grant_count + 1;
 end;
 
@@ -183,13 +255,17 @@ begin
   end;
   for i: 0..DEPTH-1 do
     if i < data_count then
-      if (data[i].kind = COUNT | RULES = 1) & data[i].path = p then
-        data[i].count := minus(data[i].count, d);
+      if data[i].kind != ECHO then
+        if (data[i].kind = COUNT | RULES = 1) & data[i].path = p then
+          data[i].count := minus(data[i].count, d);
+        end;
       end;
     end;
     if i < grant_count then
-      if grants[i].path = p then
-        grants[i].limit := minus(grants[i].limit, d);
+      if HUNT = 0 | grants[i].kind = GRANT then
+        if grants[i].path = p then
+          grants[i].limit := minus(grants[i].limit, d);
+        end;
       end;
     end;
   end;
@@ -263,6 +339,11 @@ begin
   grant_count := 0;
   undefine data;
   undefine grants;
+  frame := (HUNT = 1 ? HUNTING : LOCKED);
+  armed := false;
+  undefine hunt_value;
+  answer := false;
+  undefine answer_value;
   for p: path_t do
     tx_config[p] := true;
     rx_config[p] := true;
@@ -296,30 +377,61 @@ end;
 
 -- transmitter
 
-ruleset p: path_t do
-  rule "send packet"
-    tx_side = RUN & tx[p].valid & tx[p].synced & offered[p] & data_count < DEPTH
+function may_send(p: path_t): boolean;
+begin
+  return tx_side = RUN & tx[p].valid & tx[p].synced & offered[p] & data_count < DEPTH
     & (minus(tx[p].partner, tx[p].sent) >= 1 | BREAK = 6)
-    & minus(tx[p].partner, tx[p].sent) <= CREDIT_MAX
-  ==>
-  begin
-    push_data(PACKET, p, tx[p].sent, false);
-    tx[p].sent := plus(tx[p].sent, 1);
-    if QUIET_SYNC = 1 then
-      for i: 0..DEPTH-1 do
-        if i < grant_count then
-          if grants[i].path = p then
-            grants[i].fresh := false;
-          end;
+    & minus(tx[p].partner, tx[p].sent) <= CREDIT_MAX;
+end;
+
+procedure send_packet(p: path_t);
+begin
+  push_data(PACKET, p, tx[p].sent, false);
+  tx[p].sent := plus(tx[p].sent, 1);
+  if QUIET_SYNC = 1 then
+    for i: 0..DEPTH-1 do
+      if i < grant_count then
+        if grants[i].path = p then
+          grants[i].fresh := false;
         end;
       end;
     end;
-    if PROGRESS = 1 then
-      offered[p] := false;
+  end;
+  if PROGRESS = 1 then
+    offered[p] := false;
+  end;
+end;
+
+ruleset p: path_t do
+  rule "send packet"
+    may_send(p)
+  ==>
+  begin
+    send_packet(p);
+    if HUNT = 1 then
+      data[data_count - 1].image := NO_IMAGE;
     end;
     normalize();
   end;
+end;
 
+-- While the receiver hunts with a value, no payload carries an image of its
+-- echo, since the value is drawn afresh after the payloads in flight were
+-- made and the payload source never sees it. Once the receiver is locked,
+-- a payload may replay the last echo.
+ruleset p: path_t; image: image_t; v: value_t do
+  rule "send packet with an image"
+    HUNT = 1 & (FAULTS / 64) % 2 = 1 & !calm & may_send(p) & image != NO_IMAGE
+    & (image = ECHO_IMAGE -> (frame = LOCKED | !armed | v != hunt_value))
+  ==>
+  begin
+    send_packet(p);
+    push_image(image, v);
+    normalize();
+  end;
+end;
+
+ruleset p: path_t do
   rule "send count"
     RULES = 1 & tx_side = RUN & tx[p].valid & data_count < DEPTH
     & (BREAK != 3 | !tx[p].synced)
@@ -331,9 +443,30 @@ ruleset p: path_t do
   end;
 end;
 
+-- the answer to a hunt request leaves between items, a later request
+-- replacing the value of one not yet answered
+rule "send echo"
+  HUNT = 1 & tx_side = RUN & answer & data_count < DEPTH
+==>
+begin
+  push_echo(answer_value);
+  answer := false;
+  undefine answer_value;
+  normalize();
+end;
+
 procedure take_grant(g: grant_t);
 var p: path_t;
 begin
+  if HUNT = 1 then
+    if g.kind = REQUEST then
+      if tx_side = RUN then
+        answer := true;
+        answer_value := g.value;
+      end;
+      return;
+    end;
+  end;
   p := g.path;
   if tx_side = FILL | !tx[p].valid then
     return;
@@ -450,28 +583,110 @@ begin
   end;
 end;
 
+-- an echo of a hunt request names no path and is ignored once locked
+procedure take_item(item: data_item_t);
+begin
+  if item.kind = PACKET then
+    take_packet(item.path, item.count);
+  elsif item.kind = COUNT then
+    take_count(item.path, item.count, item.request);
+  end;
+end;
+
+-- a hunting receiver looks for a candidate in the whole item, its header
+-- and then its payload
+function candidate(item: data_item_t): boolean;
+begin
+  if item.kind = ECHO then
+    return BREAK = 7 | BREAK = 9 | (armed & item.value = hunt_value);
+  end;
+  if item.kind = COUNT then
+    return BREAK = 7 | BREAK = 9;
+  end;
+  return BREAK = 9;
+end;
+
+function image_candidate(item: data_item_t): boolean;
+begin
+  if item.kind != PACKET then
+    return false;
+  end;
+  if item.image = ECHO_IMAGE then
+    return BREAK = 7 | BREAK = 9 | (armed & item.value = hunt_value);
+  end;
+  if item.image = COUNT_IMAGE then
+    return BREAK = 7 | BREAK = 9;
+  end;
+  if item.image = HEADER_IMAGE then
+    return BREAK = 9;
+  end;
+  return false;
+end;
+
+-- a packet seen while hunting is discarded, and only its payload can fool
+-- the hunt, since a header in the payload is no boundary
+procedure hunt_payload(item: data_item_t);
+begin
+  if item.kind = PACKET then
+    assert !image_candidate(item) "hunting receiver locks inside a payload";
+    if RULES = 1 then
+      rx[item.path].lost := true;
+    end;
+  end;
+end;
+
 rule "take data"
   data_count > 0
 ==>
 begin
-  if data[0].kind = PACKET then
-    take_packet(data[0].path, data[0].count);
+  if frame = LOCKED then
+    take_item(data[0]);
+  elsif frame = CONFIRMING then
+    -- the header that the candidate's length predicts is this item's own
+    frame := LOCKED;
+    take_item(data[0]);
+  elsif candidate(data[0]) then
+    frame := CONFIRMING;
   else
-    take_count(data[0].path, data[0].count, data[0].request);
+    hunt_payload(data[0]);
   end;
   pop_data();
   normalize();
 end;
 
+-- with HUNT 1 a damaged header: a locked receiver hunts from the payload on
 rule "lose data"
   (FAULTS / 16) % 2 = 1 & data_count > 0 & !calm
 ==>
 begin
-  if RULES = 1 & data[0].kind = PACKET then
+  if HUNT = 1 then
+    if frame = LOCKED & BREAK != 8 then
+      armed := false;
+    end;
+    frame := HUNTING;
+    hunt_payload(data[0]);
+  elsif RULES = 1 & data[0].kind = PACKET then
     rx[data[0].path].lost := true;
   end;
   pop_data();
   normalize();
+end;
+
+-- A hunting receiver that runs asks for an echo with a value drawn at its
+-- first request, which no echo image in flight carries, and asks again with
+-- the same value until it locks.
+ruleset v: value_t do
+  rule "send hunt request"
+    HUNT = 1 & rx_side = RUN & frame != LOCKED & grant_count < DEPTH
+    & (armed -> (v = hunt_value & BREAK != 10))
+    & (!armed -> !in_images(v))
+  ==>
+  begin
+    hunt_value := v;
+    armed := true;
+    push_request(v);
+    normalize();
+  end;
 end;
 
 ruleset p: path_t do
@@ -523,6 +738,8 @@ begin
     tx[p].valid := false;
     tx[p].synced := false;
   end;
+  answer := false;
+  undefine answer_value;
   normalize();
 end;
 
@@ -554,6 +771,10 @@ begin
   for p: path_t do
     rx[p].outstanding := 0;
     rx_close(p);
+  end;
+  if HUNT = 1 then
+    frame := HUNTING;
+    armed := false;
   end;
   normalize();
 end;

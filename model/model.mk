@@ -1,13 +1,14 @@
 # model checks of the credit and copy protocols, outside CI (make model)
 
 MODEL_OUT := $(BUILD)/model
-MODEL_CHECK := bash model/check.sh
+MODEL_CHECK := MODEL_THREADS=$(THREADS) bash model/check.sh
 
 .PHONY: model model-bad
 
 model:
 	$(MODEL_CHECK) pass $(MODEL_OUT) credit_one credit
 	$(MODEL_CHECK) pass $(MODEL_OUT) credit_two credit PATHS=2 SHARE=1 MODULUS=4 PROGRESS=0
+	$(MODEL_CHECK) pass $(MODEL_OUT) credit_hunt credit HUNT=1 FAULTS=127
 	$(MODEL_CHECK) pass $(MODEL_OUT) copy copy
 
 # the specified rules and deliberately broken variants, each of which must fail
@@ -25,6 +26,10 @@ model-bad:
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_break_slots credit BREAK=4
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_break_order credit BREAK=5
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_break_overrun credit BREAK=6
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_hunt_break_echo credit HUNT=1 FAULTS=127 BREAK=7
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_hunt_break_value credit HUNT=1 FAULTS=127 BREAK=8
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_hunt_break_hec credit HUNT=1 FAULTS=127 BREAK=9
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_hunt_break_repeat credit HUNT=1 FAULTS=34 BREAK=10
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified copy RULES=0
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified_fill_hold copy RULES=4
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified_merged_clear copy RULES=4 ACK_CHECK=0
