@@ -276,7 +276,9 @@ module tb_adapter
         fail($sformatf("port %0d adapter: first word of path %0d taken without an offer in the cycle before, or right after a last word",
                        PORT, current.path));
       end
-      if (current.path >= 0 && current.path < PATHS && !tx_path_ready[current.path]) begin
+      // a path whose entry is being written can turn valid in the cycle its word is taken, which drops its
+      // bit in that cycle, and the port admits the word on the invalid path's bit of the cycle before
+      if (current.path >= 0 && current.path < PATHS && !tx_path_ready[current.path] && !model.any_unsettled(PORT, current.path)) begin
         fail($sformatf("port %0d adapter: first word of path %0d taken while its tx_path_ready bit is 0", PORT, current.path));
       end
     end
