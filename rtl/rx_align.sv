@@ -4,6 +4,7 @@ module rx_align
   input  logic        clk,
   input  logic        rst_n,
   input  logic        enable,
+  input  logic        stop,
   input  logic [31:0] lane_data,
   input  logic [3:0]  lane_bvalid,
 
@@ -18,6 +19,10 @@ module rx_align
   output logic        header_valid,
   output logic [23:0] header,
 
+  // hunt request, and the value that the partner's echo must carry
+  output logic        hunt_request,
+  output logic [10:0] hunt_value,
+
   output logic        locked,
   output logic [15:0] hec_errors
 );
@@ -27,8 +32,15 @@ module rx_align
   // entries are enough while the writer pops every cycle
   localparam int QUEUE_DEPTH = 2;
 
+  localparam int REQUEST_PERIOD = 32;
+
+  // count message header, pdf 0, hopid 0, length 4
+  localparam logic [7:0] COUNT_LENGTH = 8'd4;
+  localparam logic [7:0] COUNT_HEC = header_hec(8'h00, 8'h00, COUNT_LENGTH);
+
   typedef enum logic [1:0] {
     HUNT,
+    ECHO,
     PRESYNC,
     LOCK
   } frame_state_t;
@@ -57,13 +69,26 @@ module rx_align
   frame_state_t state_next;
   logic [8:0] distance;
   logic [8:0] distance_next;
+  logic due;
   logic expected;
   logic [1:0] expected_pos;
   logic header_ok;
-  logic hunt_found;
-  logic [1:0] hunt_pos;
+  logic [3:0] image;
+  logic [3:0] echo_match;
+  logic echo_ok;
+  logic image_found;
+  logic [1:0] image_pos;
+  logic [8:0] image_distance;
   logic hec_fault;
   logic hec_fault_q;
+
+  logic running;
+  logic hunting;
+  logic [10:0] lfsr;
+  logic [10:0] lfsr_next;
+  logic [$clog2(REQUEST_PERIOD)-1:0] request_timer;
+  logic request_due;
+  logic hunt_armed;
 
   logic [7:0] tail [3];
   logic [7:0] tail_bytes [3];
@@ -191,40 +216,79 @@ module rx_align
     end
   end
 
-  // framing
-  assign expected = (state != HUNT) && (distance[8:3] == '0) && (distance[2:0] < count);
-  assign expected_pos = distance[1:0];
-  assign header_ok = pass[expected_pos];
-
+  // count message headers that end at each byte of this cycle, the hunt's candidates
   always_comb begin
-    hunt_found = 1'b0;
-    hunt_pos = '0;
-    for (int j = 3; j >= 0; j--) begin
-      if (pass[j]) begin
-        hunt_found = 1'b1;
-        hunt_pos = 2'(j);
-      end
+    for (int j = 0; j < 4; j++) begin
+      image[j] = (window[j] == 8'h00) && (window[j+1] == 8'h00) && (window[j+2] == COUNT_LENGTH) && (window[j+3] == COUNT_HEC)
+                 && (3'(j) < count) && (3'(held_count) + 3'(j) >= 3'd3);
+    end
+  end
+
+  // the echo word of this hunt's request ending at each byte: hopid field value[10:8], value[7:0] in bits 31:24
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      echo_match[k] = (window[k] == {5'd0, hunt_value[10:8]}) && (window[k+1] == 8'h00) && (window[k+2] == 8'h00)
+                      && (window[k+3] == hunt_value[7:0]);
     end
   end
 
   always_comb begin
+    image_found = 1'b0;
+    image_pos = '0;
+    for (int j = 3; j >= 0; j--) begin
+      if (image[j]) begin
+        image_found = 1'b1;
+        image_pos = 2'(j);
+      end
+    end
+  end
+
+  // the echo word of a candidate ends four bytes after its header
+  assign image_distance = 9'(image_pos) + 9'd4 - 9'(count);
+
+  // framing
+  assign due = (distance[8:3] == '0) && (distance[2:0] < count);
+  assign expected = (state == PRESYNC || state == LOCK) && due;
+  assign expected_pos = distance[1:0];
+  assign header_ok = pass[expected_pos];
+  assign echo_ok = hunt_armed && echo_match[expected_pos];
+
+  // A candidate whose echo fails can be followed at once by the true count message, whose header then ends
+  // where the false echo word did, so a failed check looks for a new candidate in the same cycle.
+  always_comb begin
     state_next = state;
     distance_next = distance - 9'(count);
     hec_fault = 1'b0;
-    if (state == HUNT) begin
-      if (hunt_found) begin
-        state_next = PRESYNC;
-        distance_next = span[hunt_pos];
+    case (state)
+      HUNT: begin
+        if (image_found) begin
+          state_next = ECHO;
+          distance_next = image_distance;
+        end
       end
-    end else if (expected) begin
-      if (header_ok) begin
-        state_next = LOCK;
-        distance_next = span[expected_pos];
-      end else begin
-        state_next = HUNT;
-        hec_fault = (state == LOCK);
+      ECHO: begin
+        if (due && echo_ok) begin
+          state_next = PRESYNC;
+          distance_next = distance + 9'd4 - 9'(count);
+        end else if (due && image_found) begin
+          distance_next = image_distance;
+        end else if (due) begin
+          state_next = HUNT;
+        end
       end
-    end
+      default: begin
+        if (expected && header_ok) begin
+          state_next = LOCK;
+          distance_next = span[expected_pos];
+        end else if (expected && state == PRESYNC && image_found) begin
+          state_next = ECHO;
+          distance_next = image_distance;
+        end else if (expected) begin
+          state_next = HUNT;
+          hec_fault = (state == LOCK);
+        end
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -238,6 +302,39 @@ module rx_align
       distance <= distance_next;
       header_valid <= expected && header_ok;
       hec_fault_q <= hec_fault && enable;
+    end
+  end
+
+  // Hunt requests, the first as soon as the port runs and then every 32 cycles until locked. The value is
+  // drawn from a free-running lfsr at the first request of each hunt and differs from the value before, so an
+  // echo image in a payload matches only by chance. The lfsr never holds 0, the value's reset state, and no
+  // echo is taken before the first request arms the hunt.
+  assign running = enable && !stop;
+  assign hunting = (state != LOCK);
+  assign request_due = hunting && running && (request_timer == '0);
+  assign lfsr_next = {lfsr[9:0], lfsr[10] ^ lfsr[8]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lfsr <= 11'd1;
+      request_timer <= '0;
+      hunt_request <= 1'b0;
+    end else begin
+      lfsr <= lfsr_next;
+      request_timer <= (hunting && running) ? request_timer + 1'b1 : '0;
+      hunt_request <= request_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hunt_armed <= 1'b0;
+      hunt_value <= '0;
+    end else if (hec_fault) begin
+      hunt_armed <= 1'b0;
+    end else if (request_due && !hunt_armed) begin
+      hunt_armed <= 1'b1;
+      hunt_value <= (lfsr == hunt_value) ? lfsr_next : lfsr;
     end
   end
 

@@ -20,6 +20,10 @@ module rx_credit
   input  logic        free_valid,
   input  logic [PATH_W-1:0] free_path,
 
+  // hunt request of the framing, sent in place of a path's message
+  input  logic        hunt_request,
+  input  logic [10:0] hunt_value,
+
   output logic [PATHS*4-1:0] outstanding,
   output logic [PATHS-1:0] counted,
 
@@ -63,6 +67,9 @@ module rx_credit
   logic send_counted;
   logic [7:0] send_base;
   logic [3:0] send_held;
+
+  logic hunt_send;
+  logic [10:0] hunt_send_value;
 
   logic [4:0] resend_timer;
   logic resend_armed;
@@ -175,7 +182,9 @@ module rx_credit
   end
 
   assign grant = chosen & ~below;
-  assign pick_found = running && (request != '0);
+
+  // no path is picked in the cycle of a hunt request, which takes the message register in the next
+  assign pick_found = running && (request != '0) && !hunt_request;
 
   always_comb begin
     pick_index = '0;
@@ -237,13 +246,31 @@ module rx_credit
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hunt_send <= 1'b0;
+      hunt_send_value <= '0;
+    end else begin
+      hunt_send <= hunt_request;
+      if (hunt_request) begin
+        hunt_send_value <= hunt_value;
+      end
+    end
+  end
+
   // credit message register, zero when idle
+  // a hunt request is sync 1 with the value in hopid bits 2:0 and the limit, never a path's input hopid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ln_cr_valid <= 1'b0;
       ln_cr_sync <= 1'b0;
       ln_cr_hopid <= '0;
       ln_cr_limit <= '0;
+    end else if (hunt_send && !stop) begin
+      ln_cr_valid <= 1'b1;
+      ln_cr_sync <= 1'b1;
+      ln_cr_hopid <= {8'd0, hunt_send_value[10:8]};
+      ln_cr_limit <= hunt_send_value[7:0];
     end else if (pick_valid && !stop && send_counted) begin
       ln_cr_valid <= 1'b1;
       ln_cr_sync <= send_sync;

@@ -49,6 +49,8 @@ module tl_rx
   logic        word_pop;
   logic        header_valid;
   logic [23:0] header;
+  logic        hunt_request;
+  logic [10:0] hunt_value;
 
   logic        decision_valid;
   logic        decision_accept;
@@ -107,6 +109,7 @@ module tl_rx
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable),
+    .stop(stop),
     .lane_data(lane_data),
     .lane_bvalid(lane_bvalid),
     .word_valid(word_valid),
@@ -116,6 +119,8 @@ module tl_rx
     .word_pop(word_pop),
     .header_valid(header_valid),
     .header(header),
+    .hunt_request(hunt_request),
+    .hunt_value(hunt_value),
     .locked(locked),
     .hec_errors(hec_errors)
   );
@@ -254,6 +259,8 @@ module tl_rx
     .event_path(event_path),
     .free_valid(free_valid),
     .free_path(free_path),
+    .hunt_request(hunt_request),
+    .hunt_value(hunt_value),
     .outstanding(outstanding),
     .counted(counted),
     .ln_cr_valid(ln_cr_valid),

@@ -75,6 +75,13 @@ module tl_tx
   logic count_request;
   logic [7:0] count_sent;
   logic count_take;
+  logic request_valid;
+  logic [2:0] request_hopid;
+  logic [7:0] request_limit;
+  logic echo_valid;
+  logic [2:0] echo_hopid;
+  logic [7:0] echo_limit;
+  logic echo_take;
 
   logic desc_valid;
   logic [2:0] desc_slot;
@@ -178,7 +185,10 @@ module tl_tx
     .synced(synced),
     .sent(sent),
     .room_next(room_next),
-    .room_more_next(room_more_next)
+    .room_more_next(room_more_next),
+    .request_valid(request_valid),
+    .request_hopid(request_hopid),
+    .request_limit(request_limit)
   );
 
   // T3, T4
@@ -233,7 +243,14 @@ module tl_tx
     .count_hopid(count_hopid),
     .count_request(count_request),
     .count_sent(count_sent),
-    .count_take(count_take)
+    .count_take(count_take),
+    .request_valid(request_valid),
+    .request_hopid(request_hopid),
+    .request_limit(request_limit),
+    .echo_valid(echo_valid),
+    .echo_hopid(echo_hopid),
+    .echo_limit(echo_limit),
+    .echo_take(echo_take)
   );
 
   // T5 to T7
@@ -254,6 +271,10 @@ module tl_tx
     .count_request(count_request),
     .count_sent(count_sent),
     .count_take(count_take),
+    .echo_valid(echo_valid),
+    .echo_hopid(echo_hopid),
+    .echo_limit(echo_limit),
+    .echo_take(echo_take),
     .rd_en0(rd_en0),
     .rd_en1(rd_en1),
     .rd_addr(rd_addr),

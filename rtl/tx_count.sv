@@ -19,7 +19,16 @@ module tx_count
   output logic [10:0] count_hopid,
   output logic        count_request,
   output logic [7:0]  count_sent,
-  input  logic        count_take
+  input  logic        count_take,
+
+  // the answer to the partner's hunt request, ahead of every other message and packet
+  input  logic        request_valid,
+  input  logic [2:0]  request_hopid,
+  input  logic [7:0]  request_limit,
+  output logic        echo_valid,
+  output logic [2:0]  echo_hopid,
+  output logic [7:0]  echo_limit,
+  input  logic        echo_take
 );
 
   logic [PATHS-1:0] path_valid;
@@ -223,5 +232,20 @@ module tx_count
   end
 
   assign count_ahead = count_valid && first_q;
+
+  // one answer pending at most, and a later request replaces the value of one not yet sent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      echo_valid <= 1'b0;
+      echo_hopid <= '0;
+      echo_limit <= '0;
+    end else if (request_valid) begin
+      echo_valid <= 1'b1;
+      echo_hopid <= request_hopid;
+      echo_limit <= request_limit;
+    end else if (echo_take) begin
+      echo_valid <= 1'b0;
+    end
+  end
 
 endmodule

@@ -28,13 +28,19 @@ module tx_credit
   output logic [PATHS-1:0] synced,
   output logic [PATHS*8-1:0] sent,
   output logic [PATHS-1:0] room_next,
-  output logic [PATHS-1:0] room_more_next
+  output logic [PATHS-1:0] room_more_next,
+
+  // hunt request of the partner's receiver, to be echoed
+  output logic        request_valid,
+  output logic [2:0]  request_hopid,
+  output logic [7:0]  request_limit
 );
 
   logic grant_valid_q;
   logic grant_sync_q;
   logic [10:0] grant_hopid_q;
   logic [7:0] grant_limit_q;
+  logic reserved;
   logic [PATHS-1:0] match;
   logic [PATHS-1:0] match_q;
   logic match_sync_q;
@@ -66,10 +72,27 @@ module tx_credit
     grant_limit_q <= ln_cg_limit;
   end
 
-  // every valid path with this output hopid takes the grant
+  // every valid path with this output hopid takes the grant, and hopids below 8 name no path
+  assign reserved = grant_hopid_q[10:3] == '0;
+
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
-      match[p] = grant_valid_q && path_table[p*ENTRY_W + E_VALID] && path_table[p*ENTRY_W + E_HOPID_LSB +: 11] == grant_hopid_q;
+      match[p] = grant_valid_q && !reserved && path_table[p*ENTRY_W + E_VALID] && path_table[p*ENTRY_W + E_HOPID_LSB +: 11] == grant_hopid_q;
+    end
+  end
+
+  // a sync on a reserved hopid is a hunt request, and one with sync 0 is ignored
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_hopid <= '0;
+      request_limit <= '0;
+    end else begin
+      request_valid <= grant_valid_q && grant_sync_q && reserved;
+      if (grant_valid_q && grant_sync_q && reserved) begin
+        request_hopid <= grant_hopid_q[2:0];
+        request_limit <= grant_limit_q;
+      end
     end
   end
 

@@ -20,6 +20,11 @@ module tx_read
   input  logic [7:0]  count_sent,
   output logic        count_take,
 
+  input  logic        echo_valid,
+  input  logic [2:0]  echo_hopid,
+  input  logic [7:0]  echo_limit,
+  output logic        echo_take,
+
   output logic        rd_en0,
   output logic        rd_en1,
   output logic [6:0]  rd_addr,
@@ -42,6 +47,11 @@ module tx_read
   logic cur_count_q;
   logic [19:0] cur_fields_q;
   logic take_ready;
+  logic echo_next;
+  logic count_next;
+  logic desc_next;
+  logic message_next;
+  logic start;
   logic [2:0] cur_slot_q;
   logic [7:0] entry_q;
   logic [5:0] index_q;
@@ -65,6 +75,8 @@ module tx_read
   logic [1:0] pipe_bytes1_q [2];
   logic [1:0] pipe_count_q;
   logic [19:0] pipe_fields_q [2];
+  logic [7:0] cur_echo_q;
+  logic [7:0] pipe_echo_q [2];
   logic [31:0] count_payload;
 
   logic [63:0] fifo_data [DEPTH];
@@ -77,13 +89,20 @@ module tx_read
   logic half_q;
   logic pop;
 
-  // next packet between packets only, a count message ahead of every descriptor younger than it
+  // next packet between packets only, an echo first, a count message ahead of every descriptor younger than it
+  // the choice is made from registers, so take_ready, the late term, meets it in one gate
   assign at_last = index_q == last_index_q;
   assign issue = cur_valid_q && (used_q != 3'(DEPTH));
   assign last_issue = issue && at_last;
   assign take_ready = !stop && (!cur_valid_q || last_issue);
-  assign count_take = count_valid && (count_ahead || !desc_valid) && take_ready;
-  assign desc_take = desc_valid && !count_ahead && take_ready;
+  assign echo_next = echo_valid;
+  assign count_next = !echo_valid && count_valid && (count_ahead || !desc_valid);
+  assign desc_next = !echo_valid && desc_valid && !count_ahead;
+  assign message_next = echo_next || count_next;
+  assign start = (message_next || desc_next) && take_ready;
+  assign echo_take = echo_next && take_ready;
+  assign count_take = count_next && take_ready;
+  assign desc_take = desc_next && take_ready;
   assign release_valid = last_issue && !cur_count_q;
   assign release_slot = cur_slot_q;
 
@@ -93,23 +112,23 @@ module tx_read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_valid_q <= 1'b0;
-    end else if (desc_take || count_take) begin
+    end else if (start) begin
       cur_valid_q <= 1'b1;
     end else if (last_issue) begin
       cur_valid_q <= 1'b0;
     end
   end
 
-  // a count message is a single entry with its header and payload word
+  // a count message or an echo is a single entry with its header and payload word
   always_ff @(posedge clk) begin
-    if (desc_take || count_take) begin
-      cur_count_q <= count_take;
+    if (start) begin
+      cur_count_q <= message_next;
       cur_slot_q <= desc_slot;
       entry_q <= 8'(SLOT_ENTRIES) * {5'd0, desc_slot};
       index_q <= '0;
-      last_index_q <= count_take ? 6'd0 : desc_words[6:1];
-      odd_q <= count_take || desc_words[0];
-      tail_bytes_q <= count_take ? 2'd0 : desc_length[1:0];
+      last_index_q <= message_next ? 6'd0 : desc_words[6:1];
+      odd_q <= message_next || desc_words[0];
+      tail_bytes_q <= message_next ? 2'd0 : desc_length[1:0];
     end else if (issue) begin
       entry_q <= entry_q + 8'd1;
       index_q <= index_q + 6'd1;
@@ -117,8 +136,18 @@ module tx_read
   end
 
   always_ff @(posedge clk) begin
-    if (count_take) begin
+    if (echo_take) begin
+      cur_fields_q <= {8'd0, 1'b0, 8'd0, echo_hopid};
+    end else if (count_take) begin
       cur_fields_q <= {count_sent, count_request, count_hopid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_echo_q <= '0;
+    end else if (start) begin
+      cur_echo_q <= echo_next ? echo_limit : 8'd0;
     end
   end
 
@@ -153,8 +182,18 @@ module tx_read
     pipe_fields_q[1] <= pipe_fields_q[0];
   end
 
-  // count payload: hopid in bits 10:0, request in bit 15, sent count in bits 23:16
-  assign count_payload = {8'd0, pipe_fields_q[1][19:11], 4'd0, pipe_fields_q[1][10:0]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_echo_q[0] <= '0;
+      pipe_echo_q[1] <= '0;
+    end else begin
+      pipe_echo_q[0] <= cur_echo_q;
+      pipe_echo_q[1] <= pipe_echo_q[0];
+    end
+  end
+
+  // count payload: hopid in bits 10:0, request in bit 15, sent count in bits 23:16, an echoed limit in bits 31:24
+  assign count_payload = {pipe_echo_q[1], pipe_fields_q[1][19:11], 4'd0, pipe_fields_q[1][10:0]};
 
   // prefetch queue, written with the macro's read data
   for (genvar i = 0; i < DEPTH; i++) begin : g_fifo

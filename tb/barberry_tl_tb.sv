@@ -140,6 +140,7 @@ module barberry_tl_tb;
     tb_link_partner #(.PORT(n)) u_partner (
       .clk(clk_tl),
       .port_down(link_down),
+      .stopping(!pwr_sw_req),
       .judge(judge),
       .rx_data(ln_rx_data[n]),
       .rx_bvalid(ln_rx_bvalid[n]),
@@ -367,10 +368,7 @@ module barberry_tl_tb;
     if (!grants_held) begin
       control.receiver.arm_all();
     end
-    if (control.lossy) begin
-      control.lossy = 0;
-      control.lossy_packets = 3;
-    end
+    control.lossy = 0;
   endtask
 
   task automatic settle_all();

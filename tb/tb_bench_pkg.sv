@@ -63,10 +63,34 @@ package tb_bench_pkg;
     int received;
     bit framing;
     bit cut_allowed;
-    int hunt_loss;
     int count_hops [$];
     longint count_cycles [$];
     bit count_requests [$];
+
+    // the port's receiver as this end sees it: packets are uncertain while it may hunt, until this end
+    // has sent the echo of a request made in that hunt
+    bit port_hunting;
+    longint port_hunt_since;
+    logic [10:0] port_value;
+    longint port_value_since;
+    longint port_request_cycle;
+    bit port_request_seen;
+    longint port_echo_cycle;
+    int port_requests;
+    bit echo_pending;
+    logic [10:0] echo_value;
+    int echoes;
+
+    // this end's receiver, which hunts after the link comes back or when a run asks, and the port's answers
+    bit hunting;
+    bit hunt_wanted;
+    logic [10:0] hunt_value;
+    logic [10:0] hunt_previous;
+    int hunts;
+    longint asked [$];
+    int answers;
+    int answer_worst;
+    int echo_gap;
 
     function new(int port);
       this.port = port;
@@ -91,11 +115,35 @@ package tb_bench_pkg;
       received = 0;
       framing = 0;
       cut_allowed = 0;
-      hunt_loss = 3;
+      port_hunting = 1;
+      port_hunt_since = 0;
+      port_value = 0;
+      port_value_since = 0;
+      port_request_cycle = 0;
+      port_request_seen = 0;
+      port_echo_cycle = -1;
+      port_requests = 0;
+      echo_pending = 0;
+      echo_value = 0;
+      echoes = 0;
+      hunting = 0;
+      hunt_wanted = 0;
+      echo_gap = 0;
+      hunt_value = 0;
+      hunt_previous = 0;
+      hunts = 0;
+      answers = 0;
+      answer_worst = 0;
     endfunction
 
     function bit is_lossy();
       return lossy || lossy_packets > 0 || lossy_bytes > 0 || lossy_mark_after >= 0;
+    endfunction
+
+    // the port's receiver may lose framing from now on
+    function void expect_port_hunt();
+      port_hunting = 1;
+      port_hunt_since = cycle;
     endfunction
 
     function void stop_flows();

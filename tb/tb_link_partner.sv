@@ -6,6 +6,7 @@ module tb_link_partner
 ) (
   input  logic        clk,
   input  logic        port_down,
+  input  logic        stopping,
   input  logic        judge,
 
   output logic [31:0] rx_data,
@@ -23,6 +24,18 @@ module tb_link_partner
   input  logic [10:0] cr_hopid,
   input  logic [7:0]  cr_limit
 );
+
+  // The port answers a hunt request after the packet on its lanes at most, and the answer then needs 16
+  // cycles for the grant's registers, the read pipeline and the lanes. No answer comes sooner than 8 cycles.
+  localparam int ANSWER_CYCLES = 65 + 16;
+  localparam int ANSWER_LEAST = 8;
+
+  // a hunt lasts about one round trip and one packet, and after its echo the port asks at most twice more
+  localparam int HUNT_LIMIT = 600;
+  localparam int ASK_AFTER_ECHO = 200;
+
+  // cycles after the last damage within which the port may still start a hunt of its own
+  localparam int LATE_HUNT = 600;
 
   // transmit state
   logic [7:0] stream_data [$];
@@ -47,6 +60,15 @@ module tb_link_partner
   bit frame_count;
   logic [7:0] path_sent [PATHS];
   tl_packet count_queue [$];
+  longint calm_since;
+  bit hunt_overdue;
+
+  // receive hunt: the stream's last twelve bytes and the request timer
+  logic [7:0] hunt_window [12];
+  int hunt_timer;
+  bit frame_lost;
+  longint last_header;
+  bit echo_between;
   longint release_cycle [$];
   int release_hop [$];
   int held_hop [$];
@@ -54,6 +76,15 @@ module tb_link_partner
   initial begin
     mark_timer = 5;
     filler_cursor = 0;
+    calm_since = 0;
+    hunt_overdue = 0;
+    hunt_timer = 0;
+    frame_lost = 0;
+    last_header = -1;
+    echo_between = 0;
+    for (int i = 0; i < 12; i++) begin
+      hunt_window[i] = 8'hff;
+    end
     last_mark_cycle = 0;
     down_seen = 0;
     recent = '{default: 8'h00};
@@ -189,6 +220,12 @@ module tb_link_partner
     while (stream_data.size() < 8) begin
       tl_packet packet;
       packet = null;
+      if (control.echo_pending) begin
+        control.echo_pending = 0;
+        control.echoes++;
+        append_count(echo_packet(control.echo_value));
+        continue;
+      end
       if (count_queue.size() > 0) begin
         append_count(count_queue.pop_front());
         continue;
@@ -236,6 +273,19 @@ module tb_link_partner
     end
   endfunction
 
+  function automatic tl_packet echo_packet(logic [10:0] value);
+    tl_packet message;
+    logic [31:0] word;
+    message = new(PORT, -1, 11'(COUNT_HOP), 4'h0, COUNT_LENGTH);
+    word = echo_word(value);
+    for (int k = 0; k < 4; k++) begin
+      message.payload[k] = word[8 * k +: 8];
+    end
+    message.echo = 1;
+    message.echo_value = value;
+    return message;
+  endfunction
+
   function automatic tl_packet count_packet(int hop, bit request);
     tl_packet message;
     logic [31:0] word;
@@ -277,6 +327,42 @@ module tb_link_partner
     end
   endfunction
 
+  // The port locks on an echo of its latest value sent after the hunt began, with the lanes aligned, and the
+  // packet behind it is the first it takes.
+  function automatic void echo_left(logic [10:0] value);
+    tb_partner_control control;
+    control = partner[PORT];
+    if (!control.port_request_seen || value != control.port_value || control.lossy_mark_after >= 0) begin
+      return;
+    end
+    if (control.port_echo_cycle < 0) begin
+      control.port_echo_cycle = cycle;
+    end
+    if (control.port_hunting && control.port_value_since > control.port_hunt_since) begin
+      control.port_hunting = 0;
+    end
+  endfunction
+
+  // packets sent since a cycle may have been lost to a hunt that started unseen
+  function automatic void forgive(longint since);
+    for (int path = 0; path < PATHS; path++) begin
+      tl_packet_queue entries;
+      entries = model.rx_expect.list(PORT, path);
+      foreach (entries.items[i]) begin
+        tl_packet packet;
+        packet = entries.items[i];
+        if (packet.start_cycle < 0 || packet.start_cycle > since) begin
+          packet.droppable = 1;
+          packet.corruptible = 1;
+          if (packet.counted) begin
+            packet.counted = 0;
+            model.rx_unsure(PORT, path);
+          end
+        end
+      end
+    end
+  endfunction
+
   // the receive path's verdict on a header that has just reached the pins
   function automatic void header_sent(tl_packet packet);
     tb_partner_control control;
@@ -285,9 +371,12 @@ module tb_link_partner
     control = partner[PORT];
     packet.start_cycle = cycle;
     if (packet.hopid == COUNT_HOP) begin
+      if (packet.echo) begin
+        echo_left(packet.echo_value);
+      end
       return;
     end
-    uncertain = control.is_lossy();
+    uncertain = control.is_lossy() || control.port_hunting;
     if (control.lossy_packets > 0 && control.lossy_bytes == 0) begin
       control.lossy_packets--;
     end
@@ -297,7 +386,7 @@ module tb_link_partner
       end else begin
         model.counters.exact(PORT, ST_RX_HEC_ERRORS);
       end
-      control.lossy_packets = control.hunt_loss;
+      control.expect_port_hunt();
       return;
     end
     verdict = model.rx_verdict(PORT, packet.hopid);
@@ -366,7 +455,7 @@ module tb_link_partner
       if (!partner[PORT].cut_allowed && judge) begin
         fail($sformatf("port %0d: a packet on the lanes was cut off (hop 0x%03h, %0d bytes missing)", PORT, frame_hop, payload_left));
       end
-      if (payload_left > 0 && !frame_broken && !frame_count) begin
+      if (payload_left > 0 && !frame_broken && !frame_count && !frame_lost) begin
         schedule_release(frame_hop);
       end
     end
@@ -380,6 +469,7 @@ module tb_link_partner
     tb_partner_control control;
     logic [7:0] expected_hec;
     control = partner[PORT];
+    frame_lost = control.hunting;
     expected_hec = header_hec(header[0], header[1], header[2]);
     frame_hop = {header[0][2:0], header[1]};
     frame_pdf = header[0][7:4];
@@ -408,12 +498,19 @@ module tb_link_partner
                      PORT, frame_hop, control.receiver.outstanding[frame_hop], control.receiver.share[frame_hop],
                      control.receiver.counted[frame_hop]));
       frame_broken = 1;
-    end else begin
+    end else if (!frame_lost) begin
       control.receiver.accept(frame_hop);
     end
     if (!frame_count) begin
       control.headers.push_back(cycle);
       control.header_paths.push_back(frame_path);
+
+      // the packets around an answer, back to back, are 65 cycles and the answer's two apart
+      if (echo_between && last_header >= 0 && (control.echo_gap == 0 || cycle - last_header < control.echo_gap)) begin
+        control.echo_gap = int'(cycle - last_header);
+      end
+      last_header = cycle;
+      echo_between = 0;
     end
     payload_left = frame_length;
     payload.delete();
@@ -443,9 +540,18 @@ module tb_link_partner
           adapter[PORT].in_flight[match.path]--;
         end
       end
-      schedule_release(frame_hop);
-      control.received_path.push_back(frame_path);
-      control.received++;
+
+      // a packet that reached this end while it hunted left the port, which counted it, and is lost here
+      if (frame_lost) begin
+        if (match != null) begin
+          model.tx_expect.delivered[PORT]--;
+          model.tx_expect.lost[PORT]++;
+        end
+      end else begin
+        schedule_release(frame_hop);
+        control.received_path.push_back(frame_path);
+        control.received++;
+      end
     end
     payload.delete();
   endfunction
@@ -456,6 +562,16 @@ module tb_link_partner
     int hop;
     int path;
     word = {payload[3], payload[2], payload[1], payload[0]};
+
+    // An echo has request 0. A count message with request 1 and a hopid field below 8 comes from a path
+    // cleared as its message was loaded, and names no path.
+    if (word[10:3] == 0 && !word[15]) begin
+      echo_received(word);
+      return;
+    end
+    if (frame_lost) begin
+      return;
+    end
     hop = int'(word[10:0]);
     path = model.out_hop_owner(PORT, hop);
     checks++;
@@ -475,7 +591,83 @@ module tb_link_partner
     void'(partner[PORT].receiver.count_message(hop, word[23:16], word[15]));
   endfunction
 
+  // The port's answer to this end's hunt request: its fields, and its delay from each request it answers.
+  // A request made while the port refills, before its credit settles, is not timed.
+  function automatic void echo_received(logic [31:0] word);
+    tb_partner_control control;
+    logic [10:0] value;
+    control = partner[PORT];
+    value = {word[2:0], word[31:24]};
+    echo_between = 1;
+    checks++;
+    if (word[23:3] != 0) begin
+      fail($sformatf("port %0d lanes: echo word 0x%08h has bits set outside its fields", PORT, word));
+    end
+    if (value != control.hunt_value && value != control.hunt_previous) begin
+      fail($sformatf("port %0d lanes: echo of 0x%03h, which this end never asked for", PORT, value));
+    end
+    while (control.asked.size() > 0 && control.asked[0] <= cycle - ANSWER_LEAST) begin
+      int delay;
+      delay = int'(cycle - control.asked.pop_front());
+      control.answers++;
+      if (delay > control.answer_worst) begin
+        control.answer_worst = delay;
+      end
+    end
+  endfunction
+
+  // this end's receiver starts a hunt with a new value
+  function automatic void start_hunt();
+    tb_partner_control control;
+    logic [10:0] value;
+    control = partner[PORT];
+    do begin
+      value = 11'($urandom);
+    end while (value == control.hunt_value);
+    control.hunt_previous = control.hunt_value;
+    control.hunt_value = value;
+    control.hunting = 1;
+    control.hunts++;
+    hunt_timer = 0;
+    for (int i = 0; i < 12; i++) begin
+      hunt_window[i] = 8'hff;
+    end
+  endfunction
+
+  // locked once the last twelve bytes are a count message echoing the value and a header that passes
+  function automatic void hunt_byte(logic [7:0] value);
+    tb_partner_control control;
+    logic [7:0] image [12];
+    logic [31:0] word;
+    bit found;
+    control = partner[PORT];
+    for (int i = 0; i < 11; i++) begin
+      hunt_window[i] = hunt_window[i + 1];
+    end
+    hunt_window[11] = value;
+    word = echo_word(control.hunt_value);
+    image[0] = 8'h00;
+    image[1] = 8'h00;
+    image[2] = 8'(COUNT_LENGTH);
+    image[3] = header_hec(8'h00, 8'h00, 8'(COUNT_LENGTH));
+    for (int k = 0; k < 4; k++) begin
+      image[4 + k] = word[8 * k +: 8];
+    end
+    found = header_hec(hunt_window[8], hunt_window[9], hunt_window[10]) == hunt_window[11];
+    for (int i = 0; i < 8; i++) begin
+      found &= hunt_window[i] == image[i];
+    end
+    if (found) begin
+      control.hunting = 0;
+    end
+  endfunction
+
+  // The hunt looks at every byte, and the framing behind it follows the true boundaries all along, so that a
+  // packet lost to the hunt is still known.
   function automatic void take_byte(logic [7:0] value);
+    if (partner[PORT].hunting) begin
+      hunt_byte(value);
+    end
     if (payload_left == 0) begin
       header[header_count] = value;
       header_count++;
@@ -492,14 +684,62 @@ module tb_link_partner
     end
   endfunction
 
+  // A hunt request of the port's receiver. Within a hunt the requests are exactly 32 cycles apart, so another
+  // gap starts a new hunt, whose value must differ from the one before. This end's transmitter answers the
+  // latest request after the packet it is sending.
+  function automatic void hunt_request();
+    tb_partner_control control;
+    logic [10:0] value;
+    bit fresh;
+    control = partner[PORT];
+    value = {cr_hopid[2:0], cr_limit};
+    control.port_requests++;
+    if (!cr_sync) begin
+      fail($sformatf("port %0d credit return on hop 0x%03h with sync 0", PORT, cr_hopid));
+      return;
+    end
+    if (value == 0) begin
+      fail($sformatf("port %0d asks for an echo of 0, a value its hunt never draws", PORT));
+    end
+    fresh = !control.port_request_seen || value != control.port_value;
+    if (!fresh && cycle - control.port_request_cycle != RESEND_PERIOD) begin
+      fail($sformatf("port %0d starts a hunt %0d cycles after its last request with the value of the hunt before, 0x%03h",
+                     PORT, cycle - control.port_request_cycle, value));
+    end
+    if (fresh) begin
+      if (!control.port_hunting) begin
+        if (judge && !control.is_lossy() && cycle - calm_since > LATE_HUNT) begin
+          fail($sformatf("port %0d hunts with no damaged header sent to it", PORT));
+        end
+        forgive(cycle - LATE_HUNT);
+        control.expect_port_hunt();
+      end
+      control.port_value = value;
+      control.port_value_since = cycle;
+      control.port_echo_cycle = -1;
+      hunt_overdue = 0;
+    end else if (judge && control.port_echo_cycle >= 0 && cycle - control.port_echo_cycle > ASK_AFTER_ECHO) begin
+      fail($sformatf("port %0d still asks for 0x%03h %0d cycles after its echo left", PORT, value, cycle - control.port_echo_cycle));
+      control.port_echo_cycle = -1;
+    end
+    control.port_request_seen = 1;
+    control.port_request_cycle = cycle;
+    control.echo_pending = 1;
+    control.echo_value = value;
+  endfunction
+
   // credit messages from the port's receive side
   function automatic void credit_return();
     tb_partner_control control;
     int path;
     int value;
     control = partner[PORT];
-    path = model.path_of_input_hop(cr_hopid);
     checks++;
+    if (cr_hopid < 11'(HOPID_BASE)) begin
+      hunt_request();
+      return;
+    end
+    path = model.path_of_input_hop(cr_hopid);
     if (path < 0) begin
       fail($sformatf("port %0d credit return names hop 0x%03h, which is no path's", PORT, cr_hopid));
       return;
@@ -524,6 +764,7 @@ module tb_link_partner
     logic mark;
     int count;
     bit grant;
+    bit request;
     bit sync;
     logic [10:0] hop;
     logic [7:0] limit;
@@ -537,12 +778,45 @@ module tb_link_partner
       control.transmitter.unsync_all();
       control.transmitter.starve_clock = 0;
       control.lossy = 1;
+      control.expect_port_hunt();
+      control.port_request_seen = 0;
+      control.echo_pending = 0;
       for (int path = 0; path < PATHS; path++) begin
         path_sent[path] = 0;
       end
       count_queue.delete();
+      start_hunt();
     end
     down_seen = port_down;
+    if (control.hunt_wanted && !port_down) begin
+      control.hunt_wanted = 0;
+      start_hunt();
+    end
+
+    // the port's hunt: certain again once no request has come in a while, and never endless
+    if (control.is_lossy()) begin
+      calm_since = cycle;
+    end
+    if (control.port_hunting && !control.is_lossy() && cycle - calm_since > 96 && cycle - control.port_hunt_since > 96
+        && !(control.port_request_seen && control.port_value_since > control.port_hunt_since)) begin
+      control.port_hunting = 0;
+    end
+    if (judge && control.port_hunting && !hunt_overdue && control.port_request_seen
+        && control.port_value_since > control.port_hunt_since && cycle - control.port_value_since > HUNT_LIMIT) begin
+      fail($sformatf("port %0d has hunted with value 0x%03h for %0d cycles", PORT, control.port_value, HUNT_LIMIT));
+      hunt_overdue = 1;
+    end
+
+    // every hunt request of this end is answered in time, unless the port stops or goes down
+    if (stopping || port_down) begin
+      control.asked.delete();
+    end
+    while (control.asked.size() > 0 && cycle - control.asked[0] > ANSWER_CYCLES) begin
+      if (judge) begin
+        fail($sformatf("port %0d left a hunt request unanswered for %0d cycles", PORT, ANSWER_CYCLES));
+      end
+      void'(control.asked.pop_front());
+    end
 
     // receive: bytes in stream order, then framing
     order_valid = {tx_bvalid[3], tx_bvalid[1], tx_bvalid[2], tx_bvalid[0]};
@@ -565,15 +839,32 @@ module tb_link_partner
     end
     release_due();
 
-    // grants
-    grant = control.receiver.message(sync, hop, limit);
-    if (grant && !port_down) begin
-      model.tx_grant(PORT, int'(hop), sync, limit, cycle + 1);
+    // grants, or this end's hunt request every 32 cycles while its receiver hunts
+    request = 0;
+    if (control.hunting && !port_down) begin
+      request = hunt_timer == 0;
+      hunt_timer = (hunt_timer + 1) % RESEND_PERIOD;
+    end else begin
+      hunt_timer = 0;
     end
-    cg_valid <= grant;
-    cg_sync <= grant ? sync : 1'($urandom);
-    cg_hopid <= grant ? hop : 11'($urandom);
-    cg_limit <= grant ? limit : 8'($urandom);
+    if (request) begin
+      if (!control.lossy && !stopping) begin
+        control.asked.push_back(cycle + 1);
+      end
+      cg_valid <= 1;
+      cg_sync <= 1;
+      cg_hopid <= {8'd0, control.hunt_value[10:8]};
+      cg_limit <= control.hunt_value[7:0];
+    end else begin
+      grant = control.receiver.message(sync, hop, limit);
+      if (grant && !port_down) begin
+        model.tx_grant(PORT, int'(hop), sync, limit, cycle + 1);
+      end
+      cg_valid <= grant;
+      cg_sync <= grant ? sync : 1'($urandom);
+      cg_hopid <= grant ? hop : 11'($urandom);
+      cg_limit <= grant ? limit : 8'($urandom);
+    end
 
     // transmit: prefix-valid bytes, byte k of the stream cycle to its lane position
     if (!port_down) begin
@@ -616,8 +907,9 @@ module tb_link_partner
       mark_timer = 64 + int'($urandom % 8);
       last_mark_cycle = cycle;
 
-      // The deskew realigns on this mark. A false header image in the damaged bytes before it can
-      // hold the hunt up to 260 bytes past it, and the framing then needs two headers to lock.
+      // The deskew realigns on this mark. A header check that passes by chance in the damaged bytes can
+      // keep the framing on false boundaries up to 260 bytes past it, and the hunt after it ends only
+      // with an echo sent after the mark.
       if (control.lossy_mark_after >= 0 && cycle > control.lossy_mark_after) begin
         control.lossy_mark_after = -1;
         control.lossy_bytes = 264;

@@ -1183,6 +1183,7 @@
     for (int p = 0; p < PORTS; p++) begin
       mark_window(p);
       partner[p].lossy_mark_after = cycle;
+      partner[p].expect_port_hunt();
       partner[p].skew[0] = partner[p].skew[1];
       partner[p].skew[1] = (p + 2) % 4;
       model.counters.high[p][ST_RX_HEC_ERRORS] += 8;
@@ -1733,7 +1734,6 @@
     framing_errors = 0;
     for (int p = 0; p < PORTS; p++) begin
       open_path(p, 0, out_hop(p, 0, 0), 15, 1, 0);
-      partner[p].hunt_loss = LOSS;
       model.rx_expect.strays_allowed[p] = 1;
     end
     settle_all();

@@ -154,6 +154,8 @@ package tl_model_pkg;
     bit counted;
     bit pause_last;
     bit keep_images;
+    bit echo;
+    logic [10:0] echo_value;
     int extra_words;
     int adapter;
     longint start_cycle;
@@ -176,6 +178,8 @@ package tl_model_pkg;
       this.counted = 0;
       this.pause_last = 0;
       this.keep_images = 0;
+      this.echo = 0;
+      this.echo_value = 0;
       this.extra_words = 0;
       this.adapter = -1;
       this.start_cycle = -1;
@@ -453,6 +457,12 @@ package tl_model_pkg;
 
   function automatic logic [31:0] count_word(int hop, bit request, logic [7:0] sent);
     return {8'h00, sent, request, 4'h0, 11'(hop)};
+  endfunction
+
+  // The echo of a hunt request is a count message whose hopid field is the request's hopid, below 8, and
+  // whose bits 31:24 are its limit. Together they carry the 11-bit hunt value.
+  function automatic logic [31:0] echo_word(logic [10:0] value);
+    return {value[7:0], 21'd0, value[10:8]};
   endfunction
 
   // receiver end of the credit protocol, one entry per input hop
