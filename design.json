@@ -88,7 +88,8 @@
       "+test=skew",
       "+test=registers",
       "+test=paths",
-      "+test=hol"
+      "+test=hol",
+      "+test=framing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,11 +7,10 @@ TB_RTL := $(TB_RTL_DIR)/tl_pkg.sv $(filter-out $(TB_RTL_DIR)/tl_pkg.sv,$(sort $(
 TB_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AND2x2_ASAP7_75t_R.sv sim/OR2x2_ASAP7_75t_R.sv
 TB_FILES := tb/tl_model_pkg.sv tb/tb_bench_pkg.sv tb/tb_link_partner.sv tb/tb_adapter.sv \
             tb/tb_cfg_driver.sv tb/tb_power_driver.sv tb/barberry_tl_tb.sv
-TB_RUNS := workload latency linerate reset_tl reset_cfg power config_race errors teardown skew registers paths hol
+TB_RUNS := workload latency linerate reset_tl reset_cfg power config_race errors teardown skew registers paths hol framing
 
-# runs that fail on the current design and stay out of TB_RUNS and the sign-off bench until it changes:
-# framing (the hunt locks on header images that repeat in the payload every 260 bytes)
-TB_FAILING := framing
+# runs that fail on the current design and stay out of TB_RUNS and the sign-off bench until it changes
+TB_FAILING :=
 TB_PERIOD := +period_ns=0.7407
 TB_VFLAGS := --x-initial unique --x-assign unique
 TB_VERILATOR := $(TB_BUILD)/verilator/V$(TB_TOP)

@@ -1677,9 +1677,11 @@
     return header_hec(bytes[last - 3], bytes[last - 2], bytes[last - 1]) == bytes[last];
   endfunction
 
-  // A maximum-size packet whose payload holds a header image at one offset and nothing else that
-  // passes as a header, its own true header and the joint with the next header included.
-  function automatic tl_packet image_packet(int port, int path, int offset, logic [3:0] pdf, logic [7:0] image [4], bit bad);
+  typedef logic [7:0] byte_list_t [];
+
+  // A maximum-size packet whose payload holds an image at one offset and nothing outside it that passes as
+  // a header, its own true header and the joint with the next header included.
+  function automatic tl_packet image_packet(int port, int path, int offset, logic [3:0] pdf, byte_list_t image, bit bad);
     tl_packet packet;
     logic [7:0] bytes [];
     bit clean;
@@ -1688,7 +1690,7 @@
       packet = new(port, path, 11'(HOPID_BASE + path), pdf, 256);
       packet.bad_hec = bad;
       packet.keep_images = 1;
-      for (int k = 0; k < 4; k++) begin
+      foreach (image[k]) begin
         packet.payload[offset + k] = image[k];
       end
       for (int i = 0; i < 260; i++) begin
@@ -1699,7 +1701,9 @@
       end
       clean = 1;
       for (int last = 4; last < 263; last++) begin
-        if (last != offset + 7 && header_passes(bytes, last)) begin
+        bit in_image;
+        in_image = last - 3 >= offset + 4 && last < offset + 4 + image.size();
+        if (!in_image && header_passes(bytes, last)) begin
           clean = 0;
         end
       end
@@ -1707,24 +1711,60 @@
         return packet;
       end
     end
-    fail($sformatf("port %0d: no payload around a header image at byte %0d came out clean", port, offset));
+    fail($sformatf("port %0d: no payload around an image at byte %0d came out clean", port, offset));
     return packet;
   endfunction
 
-  // False framing. The payload of every maximum-size packet carries an image of a valid header of
-  // length 256 at one offset, so images repeat every 260 bytes like the true headers. One true header
-  // then carries a bad HEC. The bad packet and the two after it may be lost to the hunt, and every
-  // later packet must be delivered exactly, with the error counted once. Each port tries its own
-  // offset, and a reset between the two rounds restarts the hunt on true headers.
+  // a valid header of length 256 on path 0's hop
+  function automatic byte_list_t header_image(logic [3:0] pdf);
+    byte_list_t image;
+    image = new[4];
+    image[0] = {pdf, 1'b0, 3'(11'(HOPID_BASE) >> 8)};
+    image[1] = 8'(HOPID_BASE);
+    image[2] = 8'h00;
+    image[3] = header_hec(image[0], image[1], image[2]);
+    return image;
+  endfunction
+
+  // a whole start of framing: an echo of a value, then a header that its length predicts
+  function automatic byte_list_t echo_image(logic [10:0] value, logic [3:0] pdf);
+    byte_list_t image;
+    byte_list_t next;
+    logic [31:0] word;
+    image = new[12];
+    word = echo_word(value);
+    image[0] = 8'h00;
+    image[1] = 8'h00;
+    image[2] = 8'(COUNT_LENGTH);
+    image[3] = header_hec(8'h00, 8'h00, 8'(COUNT_LENGTH));
+    for (int k = 0; k < 4; k++) begin
+      image[4 + k] = word[8 * k +: 8];
+    end
+    next = header_image(pdf);
+    for (int k = 0; k < 4; k++) begin
+      image[8 + k] = next[k];
+    end
+    return image;
+  endfunction
+
+  // False framing. The payload of every maximum-size packet carries an image at one offset, so images
+  // repeat every 260 bytes like the true headers. One true header then carries a bad HEC. Only the bad
+  // packet may be lost, since the far end answers the port's hunt request right after it, and every
+  // later packet must be delivered exactly, with the error counted once. Each port tries its own offset
+  // in each round, and a reset between rounds restarts the hunt. In the first two rounds the image is a
+  // valid header of length 256. In the last two it is a whole start of framing, an echo followed by such
+  // a header, whose value is that of the port's hunt before, which the next hunt never draws again.
   task automatic run_framing();
-    int offsets [8] = '{0, 5, 100, 200, 252, 2, 131, 250};
+    int offsets [16] = '{0, 5, 100, 200, 252, 2, 131, 250, 0, 7, 121, 244, 3, 60, 199, 240};
     localparam int BEFORE = 3;
     localparam int AFTER = 8;
-    localparam int LOSS = 2;
+    localparam int LOSS = 0;
+    localparam int ROUNDS = 4;
     logic [3:0] pdf;
     logic [3:0] image_pdf;
     tl_packet early [PORTS][BEFORE];
     tl_packet late [PORTS][AFTER];
+    byte_list_t images [PORTS];
     logic [31:0] hec_start [PORTS];
     logic [31:0] hec_end [PORTS];
     int strays_start [PORTS];
@@ -1738,13 +1778,15 @@
     end
     settle_all();
 
-    for (int round = 0; round < 2; round++) begin
-      if (round > 0) begin
+    for (int round = 0; round < ROUNDS; round++) begin
+      string kind;
+      kind = round < 2 ? "header" : "echo";
+      if (round % 2 == 1) begin
         tl_reset_pulse(6);
         settle_all();
       end
 
-      // short packets without images first, so that the hunt locks on true headers
+      // short packets without images first, so that the hunt locks
       for (int p = 0; p < PORTS; p++) begin
         add_partner_flow(p, 0, 16, 16, 6);
       end
@@ -1753,19 +1795,15 @@
       clear_flows();
 
       for (int p = 0; p < PORTS; p++) begin
-        logic [7:0] image [4];
         int offset;
         offset = offsets[round * PORTS + p];
-        image[0] = {image_pdf, 1'b0, 3'(11'(HOPID_BASE) >> 8)};
-        image[1] = 8'(HOPID_BASE);
-        image[2] = 8'h00;
-        image[3] = header_hec(image[0], image[1], image[2]);
+        images[p] = round < 2 ? header_image(image_pdf) : echo_image(partner[p].port_value, image_pdf);
         for (int k = 0; k < BEFORE; k++) begin
-          early[p][k] = image_packet(p, 0, offset, pdf, image, 0);
+          early[p][k] = image_packet(p, 0, offset, pdf, images[p], 0);
           partner[p].queue.push_back(early[p][k]);
         end
         for (int k = 0; k < AFTER; k++) begin
-          late[p][k] = image_packet(p, 0, offset, pdf, image, 0);
+          late[p][k] = image_packet(p, 0, offset, pdf, images[p], 0);
         end
       end
       wait_streams_empty(2000);
@@ -1777,13 +1815,9 @@
 
       // the bad header, then the packets behind it, back to back
       for (int p = 0; p < PORTS; p++) begin
-        logic [7:0] image [4];
         int offset;
         offset = offsets[round * PORTS + p];
-        for (int k = 0; k < 4; k++) begin
-          image[k] = late[p][0].payload[offset + k];
-        end
-        partner[p].queue.push_back(image_packet(p, 0, offset, pdf, image, 1));
+        partner[p].queue.push_back(image_packet(p, 0, offset, pdf, images[p], 1));
         for (int k = 0; k < AFTER; k++) begin
           partner[p].queue.push_back(late[p][k]);
         end
@@ -1807,18 +1841,41 @@
           missing_after += late[p][k].done_cycle < 0;
         end
         strays = model.rx_expect.strays[p] - strays_start[p];
-        $display("FIGURE framing_offset_%0d port %0d: %0d of %0d packets after the error delivered, %0d of %0d before, %0d stray packets, rx_hec_errors +%0d",
-                 offset, p, AFTER - LOSS - missing_after, AFTER - LOSS, BEFORE - missing_before, BEFORE, strays, hec_end[p] - hec_start[p]);
+        $display("FIGURE framing_%s_offset_%0d port %0d: %0d of %0d packets after the error delivered, %0d of %0d before, %0d stray packets, rx_hec_errors +%0d",
+                 kind, offset, p, AFTER - LOSS - missing_after, AFTER - LOSS, BEFORE - missing_before, BEFORE, strays, hec_end[p] - hec_start[p]);
         checks++;
         if (missing_before > 0 || missing_after > 0 || strays > 0 || hec_end[p] - hec_start[p] != 1) begin
           framing_errors++;
-          fail($sformatf("framing: image at payload byte %0d on port %0d: %0d of the %0d packets due after the error lost, %0d of %0d before it, %0d packets delivered that were never sent, rx_hec_errors +%0d against +1",
-                         offset, p, missing_after, AFTER - LOSS, missing_before, BEFORE, strays, hec_end[p] - hec_start[p]));
+          fail($sformatf("framing: %s image at payload byte %0d on port %0d: %0d of the %0d packets due after the error lost, %0d of %0d before it, %0d packets delivered that were never sent, rx_hec_errors +%0d against +1",
+                         kind, offset, p, missing_after, AFTER - LOSS, missing_before, BEFORE, strays, hec_end[p] - hec_start[p]));
         end
 
         // what a false lock left behind is not checked again
         model.rx_expect.make_port_droppable(p);
         model.rx_expect.forget_droppable(p);
+      end
+    end
+
+    // The far end's receiver hunts while each port sends maximum-size packets. The port answers after the
+    // packet on its lanes, and each answer takes two lane cycles.
+    for (int p = 0; p < PORTS; p++) begin
+      add_adapter_flow(p, 0, 256, 256, 16);
+    end
+    tl_cycles(400);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].hunt_wanted = 1;
+    end
+    tl_cycles(400);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].hunt_wanted = 1;
+    end
+    wait_flows(6000);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("FIGURE framing_answers port %0d: %0d hunts of the far end, %0d requests answered, the slowest in %0d cycles, %0d cycles between the headers around an echo",
+               p, partner[p].hunts, partner[p].answers, partner[p].answer_worst, partner[p].echo_gap);
+      checks++;
+      if (partner[p].hunting || partner[p].answers < 3) begin
+        fail($sformatf("port %0d: the far end still hunts, or only %0d of its requests were answered", p, partner[p].answers));
       end
     end
 
