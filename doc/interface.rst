@@ -241,14 +241,15 @@ Lanes, per port
      - ``clk_tl``
      - 296 ps
      -
-     - grant is a sync, answering this port's count message
+     - grant is a sync, answering this port's count message, or a hunt
+       request
    * - ``ln<n>_cg_hopid``
      - in
      - 11
      - ``clk_tl``
      - 296 ps
      -
-     - partner's input HopID
+     - partner's input HopID, below 8 in a hunt request
    * - ``ln<n>_cg_limit``
      - in
      - 8
@@ -283,14 +284,15 @@ Lanes, per port
      - ``clk_tl``
      - 296 ps
      - 0
-     - return is a sync, answering the partner's count message
+     - return is a sync, answering the partner's count message, or a hunt
+       request
    * - ``ln<n>_cr_hopid``
      - out
      - 11
      - ``clk_tl``
      - 296 ps
      - 0
-     - input HopID of the path (index + 8)
+     - input HopID of the path (index + 8), below 8 in a hunt request
    * - ``ln<n>_cr_limit``
      - out
      - 8
@@ -562,8 +564,11 @@ A packet on the stream is its 4-byte header followed by its payload. Payload
 byte j is adapter word j/4, byte j mod 4. The header format and HEC are given
 in *Barberry-TL specification*, section Stream and header. The stream also
 carries count messages, which are packets with HopID 0 and one payload word
-(header 0x00 0x00 0x04 0x49). Their fields and rules are given in
-*Barberry-TL specification*, section Credit protocol.
+(header 0x00 0x00 0x04 0x49). A count message whose word has a HopID field
+below 8 and request 0 is an echo, the answer to the receiver's hunt request,
+and is sent only while that receiver hunts. Their fields and rules are given in
+*Barberry-TL specification*, section Credit protocol, and the use of the echo
+in section Framing by HEC.
 
 Deskew
 ~~~~~~
@@ -598,19 +603,26 @@ which valid is 1, and there is no ready.
    * - sync
      - 1
      - the message answers a count message with request 1, and its limit is
-       in the count base of the transmitter that sent it
+       in the count base of the transmitter that sent it, or it is a hunt
+       request
    * - hopid
      - 11
-     - the sending receiver's input HopID (its path index + 8)
+     - the sending receiver's input HopID (its path index + 8), or in a hunt
+       request bits 10:8 of the hunt value
    * - limit
      - 8
-     - that path's cumulative limit, modulo 256
+     - that path's cumulative limit, modulo 256, or in a hunt request bits
+       7:0 of the hunt value
 
 The block sends at most one message per cycle, and grants may arrive in
 every cycle. A receiver path sends nothing until a count message has reached
-it. The rules that send and take these messages, and the count messages that
-travel the other way on the lanes, are in *Barberry-TL specification*,
-section Credit protocol.
+it. A message with a HopID below 8 is a hunt request of the sending
+receiver's framing. It has sync 1 and repeats every 32 cycles with the same
+value until that receiver locks. The transmitter that takes it answers with
+an echo on its lanes, after the packet it is sending. A message with a HopID
+below 8 and sync 0 is ignored. The rules that send and take these messages,
+and the count messages that travel the other way on the lanes, are in
+*Barberry-TL specification*, section Credit protocol.
 
 Register port protocol
 ----------------------
@@ -908,6 +920,34 @@ testbench must accept either.
    * - Several starved paths on one port
      - One count message for starvation every 256 cycles at most, to the
        paths in index order after the last one served.
+   * - A hunt request that arrives while the transmitter is within a packet
+     - The echo leaves after that packet, ahead of count messages and of
+       packets not yet started. The hunting receiver discards the packet.
+   * - Two hunt requests before the echo leaves
+     - One echo leaves, with the value of the later request.
+   * - Both ends of a link hunting at once
+     - Each receiver's requests travel on its own credit wires and each
+       transmitter answers on its own lanes, so the two hunts go on
+       independently and each locks on its own echo. Each echo costs its
+       transmitter 2 lane cycles.
+   * - A hunt request in the same cycle as a path's credit message
+     - The request leaves in that cycle, and the path's message in the next.
+   * - A hunt request at a port that is not filled, is stopping or is in
+       reset
+     - A port in reset or not yet filled ignores it. A stopping port keeps
+       the answer pending but starts no echo, and its reset drops the answer.
+       The partner asks again every 32 cycles and is answered once the port
+       is filled and running.
+   * - An echo of an earlier hunt, or of a request sent before a reset,
+       reaching a hunting receiver
+     - It does not lock the receiver, because a new hunt draws a new value.
+       If the values agree by chance, the receiver locks on a true count
+       message, which is a true boundary.
+   * - An echo reaching a locked receiver
+     - Ignored, like a count message whose HopID field names no valid path.
+   * - A path whose output HopID is below 8
+     - It takes no grant, since grants with a HopID below 8 update no path,
+       so it is never synced and sends nothing.
    * - A path bit of ``ad<n>_rx_path_ready`` falling after its packet was
        chosen
      - The packet is delivered in full, at the pace of ``ad<n>_rx_ready``. The

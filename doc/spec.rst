@@ -85,7 +85,10 @@ sizing run, not from padding:
 The first two steps are the synthesis figures at freeze (88,479) and after the
 clamps moved (88,533); the last is that of the per-path change. The flow's
 outline was fixed at freeze and is not sized again, so the top's utilization
-rises with these cells (section Floorplan).
+rises with these cells (section Floorplan). The framing's hunt (section
+Framing by HEC) adds about 450 cells a port by synthesis of its units alone
+(run ``framing_hunt``), which the table leaves out, since the whole design has
+not been synthesized since.
 
 Port datapath
 -------------
@@ -238,8 +241,9 @@ Receive path
        ``ln<n>_rx_mark``.
    * - R2
      - ``rx_align``
-     - Compacts the valid bytes, finds packet boundaries by the HEC, extracts
-       the header into a per-packet register and realigns payload words.
+     - Compacts the valid bytes, finds packet boundaries by the HEC and the
+       partner's echo (see Framing by HEC), extracts the header into a
+       per-packet register and realigns payload words.
    * - R3
      - ``rx_header``
      - Looks up the path numbered HopID minus 8 in the port's copy, alongside
@@ -258,7 +262,7 @@ Receive path
    * - R6
      - ``rx_credit``
      - Answers count messages and, when a slot's last word leaves, returns
-       the path's credit on ``ln<n>_cr``.
+       the path's credit on ``ln<n>_cr``. Sends R2's hunt requests.
 
 The header is never a word of the internal stream. A packet of n payload bytes
 becomes ceil(n/4) words, which arrive in (n+4)/4 cycles. The receive side
@@ -409,15 +413,51 @@ bit, which the HEC still covers.
 Framing by HEC
 ~~~~~~~~~~~~~~
 
-Framing follows cell delineation by HEC. While hunting, R2 checks the HEC at
-each of the four byte positions of the compacted stream in every cycle. A
-position whose HEC passes is a candidate, and the receiver locks only when the
-header that the candidate's length predicts also passes. The candidate packet
-is discarded, and the packet whose header confirmed the lock is the first one
-received. Once locked, each header is checked, and a bad HEC counts
-``rx_hec_errors`` and restarts the hunt. The receiver hunts after reset, after
-power-up and after each HEC fault. Bytes received while hunting are
-discarded and not counted. The lane mark serves deskew only.
+Once locked, R2 checks the HEC of each header at the place that the length
+of the header before predicts. A bad HEC counts ``rx_hec_errors`` and starts
+a hunt. The receiver hunts after reset, after power-up and after each HEC
+fault. Bytes received while hunting are discarded and not counted. The lane
+mark serves deskew only.
+
+A hunting receiver locks only on the partner's echo of a value that it has
+sent itself. While R2 hunts and the port is filled and not stopping, R6 sends
+a hunt request at once and then every 32 cycles, and the partner's
+transmitter answers each request with an echo between its packets (section
+Credit protocol). In every cycle R2 looks for the count message header
+0x00 0x00 0x04 0x49 at each of the four byte positions of the compacted
+stream. It locks when all of these hold:
+
+- a count message header is found (the candidate),
+- the payload word after it is the echo of the current value,
+- the header that follows the echo, 8 bytes after the candidate's start,
+  passes its HEC.
+
+The echo is discarded, and the packet whose header confirmed the lock is the
+first one received. When the echo does not match, the hunt goes on, and a
+count message header that starts where the false echo word did is taken as
+the next candidate. When the confirming header fails, the hunt goes on with
+the same value.
+
+The value is 11 bits. It is drawn at the first request of each hunt from a
+free-running LFSR (x^11 + x^9 + 1, which never holds 0), and it differs from
+the value of the hunt before. Every request of one hunt carries the same
+value, and no echo is taken before the first request. The value register
+resets to 0, which no draw produces.
+
+A header image in the payload, the image of a count message, or the image of
+an echo with any other value leaves the receiver hunting. The lock can be
+fooled only by a payload that carries, while the receiver hunts, the image
+of the echo of the current value followed by a header that passes. If the
+payload cannot know the value, an image of an echo matches with a
+probability of 1 in 2,047. A hunt lasts one round trip and at most the
+partner's packet in flight (the testbench run ``framing`` measures answers
+within 74 cycles of a request), so only the images that arrive in that time
+can match. Random payload carries such an image with a probability of about
+2^-72 per byte position.
+
+Each echo takes 2 lane cycles of the partner's transmitter and is sent only
+while the receiver hunts. A hunt request takes the credit message slot of its
+cycle, and a path's message due in that cycle leaves one cycle later.
 
 Buffers and slot layout
 -----------------------
@@ -495,6 +535,13 @@ count to the partner's receiver. It travels in band on the lanes, so it stays
 in order with the packets of its path. A grant is matched against the output
 HopID of every valid path, and all matches are updated.
 
+The same two messages carry the framing's hunt (section Framing by HEC). A
+hunt request is a credit message with sync 1 and a HopID below 8, which is
+never a path's input HopID. Its HopID carries bits 10:8 of the hunt value and
+its limit bits 7:0. The answer is an echo, a count message that carries the
+request's HopID and limit back on the lanes. A grant with a HopID below 8
+updates no path, and one with sync 0 is ignored.
+
 The rules below replace the first ones, in which a sync restarted both counts.
 The models in *Barberry-TL protocol models* showed those rules failing in six
 ways (CR1 to CR6), the first in normal operation with no fault, and the count
@@ -515,19 +562,30 @@ The one payload word, little-endian like an adapter word, holds these fields.
    * - Bits
      - Field
    * - 10:0
-     - HopID of the path at the receiver (the transmitter's output HopID)
+     - HopID of the path at the receiver (the transmitter's output HopID), or
+       in an echo the hunt request's HopID, below 8
    * - 15
-     - request, 1 when the transmitter asks for a sync
+     - request, 1 when the transmitter asks for a sync, 0 in an echo
    * - 23:16
-     - the transmitter's sent count S for the path
+     - the transmitter's sent count S for the path, 0 in an echo
+   * - 31:24
+     - 0, or in an echo the hunt request's limit
    * - others
      - 0
 
+An echo is a count message whose HopID field is below 8 and whose request
+bit is 0. Its word is the hunt value v as {v[7:0], 21 zero bits, v[10:8]}. A
+count message with a HopID field below 8 and request 1 comes from a path that
+was cleared as its message was loaded, or from one given an output HopID
+below 8, and names no path.
+
 A count message takes no credit and no RX slot. It is never delivered to the
 adapter and is counted in neither ``tx_packets`` nor ``rx_packets``. One whose
-HopID field names no valid path is ignored and is not counted as a drop. A
-count message takes 2 cycles on the lanes, and it is sent only for a path that
-is unsynced or starved of credit, so it costs nothing in normal traffic.
+HopID field names no valid path, an echo included, is ignored by a locked
+receiver and is not counted as a drop. A count message takes 2 cycles on the
+lanes, and it is sent only for a path that is unsynced or starved of credit,
+or as the answer to a partner that hunts, so it costs nothing in normal
+traffic.
 
 Transmitter rules
 ~~~~~~~~~~~~~~~~~
@@ -563,6 +621,14 @@ flag ``synced``.
   of data packets not yet picked. The S that a count message carries counts
   exactly the packets of its path that leave ahead of it on the lanes. After
   the port sees stop, no new count message is started.
+- A hunt request taken while the port is filled makes an echo pending with
+  the request's HopID and limit. At most one echo is pending, and a later
+  request replaces the value of one not yet sent. The echo leaves between
+  packets, ahead of count messages and of every packet not yet started, so
+  at most the packet on the lanes goes before it. After the port sees stop,
+  no echo is started, and a reset drops a pending one. The partner asks again
+  every 32 cycles, so a request that is lost or not answered is answered
+  later.
 
 Receiver rules
 ~~~~~~~~~~~~~~
@@ -591,7 +657,12 @@ path the transmitter's count.
 - At most one message leaves per cycle, and paths with a message pending are
   served round robin. A pending message carries L as it is when the message
   leaves, and several events of one path before it leaves produce one
-  message. Sync is 1 only in the answer to a count message with request 1.
+  message. Sync is 1 only in the answer to a count message with request 1
+  and in a hunt request.
+- While the framing hunts and the port is filled, a hunt request leaves at
+  once and then every 32 cycles until the receiver locks. It takes the
+  message slot of its cycle, and no path's message is delayed by more than
+  one cycle.
 - After the port sees stop, no new message is started.
 
 Sync and count base
@@ -740,7 +811,17 @@ The credit protocol and the copy protocol are model-checked in Murphi
 their sizes and scope, the counterexamples of the first rules (CR1 to CR6 and
 CP1, CP2) and the runs are described in *Barberry-TL protocol models*. The
 rules of this specification are the ones those models check, and the runs
-``credit_one``, ``credit_two`` and ``copy`` pass with them.
+``credit_one``, ``credit_two``, ``credit_hunt`` and ``copy`` pass with them.
+
+``credit_hunt`` adds the framing's hunt to the credit model: hunt requests on
+the credit wires, echoes on the lanes, damaged headers that make a locked
+receiver hunt, and payloads that carry images of a header, a count message or
+an echo. It checks that a hunting receiver locks only on a true boundary,
+given that no payload in flight carries the echo of a value drawn after it
+was made, and that credit safety, order and progress hold with packets lost
+to the hunt. Locking on a count message without its echo, keeping the value
+of the hunt before, the HEC hunt of the first rule and a single request per
+hunt each fail it.
 
 Clocks and crossings
 --------------------
@@ -858,7 +939,9 @@ falls, which can cut a packet to the adapter. A send of the copy engine that
 was in flight is not served after the reset. The engine abandons it after 16
 ``clk_cfg`` cycles, and the refill sends the entry again. Each port then
 refills its copy, hunts for framing and accepts adapter traffic once the
-refill is answered. Its transmitter sends a count message with request 1 for
+refill is answered. Its first hunt request leaves when the refill is
+answered, and a pending echo for the partner is lost, which the partner's
+next request replaces. Its transmitter sends a count message with request 1 for
 each valid path, and each receiver path waits for the partner's count message.
 A status read in flight is answered after the reset ends, with the counters at
 0.
