@@ -17,15 +17,16 @@ default.
 Running the models
 ------------------
 
-``make model`` runs the three passing checks from ``build/model/`` and fails on
+``make model`` runs the four passing checks from ``build/model/`` and fails on
 any violation. ``make model-bad`` runs the specified rules and the
 deliberately broken variants, and fails if any of them passes. Neither target
 is part of CI. Both need rumur (Debian package ``rumur``) and a C compiler, and
 stop with a message when rumur is missing.
 
 ``model/check.sh`` copies a model into ``build/model/``, sets its constants,
-generates the verifier with 4 threads and deadlock detection off, compiles it
-with ``cc -O2 -mcx16`` and runs it with a 300 s limit. It prints one line per
+generates the verifier with ``THREADS`` threads (4 unless given, as in ``make
+model THREADS=2``) and deadlock detection off, compiles it with ``cc -O2
+-mcx16`` and runs it with a 300 s limit. It prints one line per
 run with the verdict, the first failed check, the state count and the time. A
 time-out, a verifier that ends without a verdict or a constant that the model
 lacks is a failure. Counterexample traces are in ``build/model/RUN.log``.
@@ -57,7 +58,10 @@ resets at both ends covers it.
      - one flag per path, cleared when the packet is sent
    * - lanes T to R
      - FIFO of depth 2 holding packets (and count messages with the proposed
-       rules), with loss of the head item (packets lost while R hunts)
+       rules), with loss of the head item (packets lost while R hunts). With
+       ``HUNT`` at 1 the fault is a damaged header instead, after which a
+       locked R hunts, and the items lost are those that R discards while it
+       hunts.
    * - credit wires R to T
      - FIFO of depth 2 holding grants, with loss of the head and a repeated
        head (taken without being removed)
@@ -77,6 +81,17 @@ resets at both ends covers it.
    * - path clear and set
      - at T and at R independently, including clear and set while the other
        end is busy
+   * - hunt request (``HUNT`` 1)
+     - R, while it hunts and runs, puts a request with its value on the
+       credit wires at any time. The value is drawn at the first request of
+       a hunt and kept until R locks.
+   * - echo (``HUNT`` 1)
+     - T, running, takes a request as one pending answer, a later request
+       replacing the value, and puts the echo on the lanes at any time. A T
+       that refills ignores requests, and a reset drops the answer.
+   * - payload images (``HUNT`` 1)
+     - a packet may carry in its payload the image of a header, of a count
+       message, or of an echo with any value but that of a hunt under way
 
 The checks are these.
 
@@ -100,6 +115,9 @@ The checks are these.
      - assertion at R that a packet carries the next count of its path, or a
        later one after a loss (proposed rules only, where packets carry T's
        count)
+   * - lock only on a true boundary
+     - assertion at R, while it hunts, that no image in a payload would be
+       taken as the start of framing (``HUNT`` 1)
 
 Sizes
 ~~~~~
@@ -126,6 +144,12 @@ Sizes
      - 4
      - 2
      - not checked
+   * - ``credit_hunt``
+     - 1
+     - 2
+     - 8
+     - 2
+     - checked
 
 The eligibility window is 1 to share + 1 (1 to 3 at share 2) in place of 1 to
 15, so that an inflated credit is used and its overflow is seen. Two paths at
@@ -134,6 +158,10 @@ queued), and two paths with the progress check spent most of 300 s in the
 liveness pass. The two-path run therefore checks safety alone, at share 1 and
 modulus 4, where packets and grants of both paths still share the channels
 and the slots.
+
+``credit_hunt`` has three hunt values, a scalarset, so that states that
+differ only by a renaming of the values count once. Without the scalarset it
+passed 20 million states in 300 s and did not finish.
 
 Credit model decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -147,6 +175,19 @@ Credit model decisions
 - With the proposed rules all counts of a path are shifted after every step so
   that T's sent count is 0. The protocol uses only differences of counts, so
   this keeps the meaning and cuts the states by M.
+- An item on the lanes is whole, so an echo always lies between packets, and
+  a candidate that R takes is a true count message. R's checks of the echo
+  word and of the header after it are one step: an echo of the current
+  value makes R confirm, and the next item, if not damaged, locks it.
+- A damaged item has a damaged header and an intact payload, which the hunt
+  still sees. This is how a header image fooled the first rule in the
+  testbench.
+- The payload cannot know the hunt value. A value drawn at a hunt's first
+  request is one that no echo image in flight carries, and no payload made
+  while R hunts with it carries it. A payload made while R is locked may
+  carry R's last value, as the replay of an echo seen on the link.
+- R sends requests and T answers at any time, which covers the 32-cycle
+  repeat and any delay of the answer behind packets.
 
 Findings with the specified credit rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +426,43 @@ Findings with the specified copy rules
        high from the previous refill.
      - the port waits only for ``fill_ack`` == 0 before raising ``fill_req``
 
+Hunt for framing
+~~~~~~~~~~~~~~~~
+
+With ``HUNT`` at 1 the model checks the hunt of *Barberry-TL specification*,
+section Framing by HEC, and four broken variants fail it. A hunt of R uses the
+lanes from T and the credit wires back to T, and shares no state with the
+hunt of the other direction, so both ends hunting at once is covered like the
+rest of the other direction.
+
+.. list-table:: Broken hunt rules
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Run
+     - Trace
+     - Failing check
+   * - ``credit_hunt_break_echo``
+     - A damaged header makes R hunt, and R takes a count message image in
+       that packet's payload as the start of framing, with no echo.
+     - lock only on a true boundary
+   * - ``credit_hunt_break_value``
+     - R locks on an echo of value v. T then sends a packet that replays the
+       echo of v in its payload, and that packet's header is damaged. R
+       hunts with v again and locks on the payload.
+     - lock only on a true boundary
+   * - ``credit_hunt_break_hec``
+     - R hunts by the HEC alone, as the first rule did. A damaged header is
+       followed by its payload, whose header image passes.
+     - lock only on a true boundary
+   * - ``credit_hunt_break_repeat``
+     - R sends one request per hunt. The request is lost on the credit wires,
+       and R hunts for good.
+     - liveness
+
+The hunt takes credit from the packets it discards, which the count messages
+return as before, and ``credit_hunt`` passes every credit check with it.
+
 Proposed copy rules
 ~~~~~~~~~~~~~~~~~~~
 
@@ -418,6 +496,10 @@ the engine drops ``fill_ack`` as soon as it sees ``fill_req`` low.
 Runs
 ----
 
+The runs below are ``make model`` and ``make model-bad`` with two threads
+(``THREADS=2``) on a shared machine, at commit 810bfcd, which added the hunt
+to the credit model.
+
 .. list-table:: Passing runs (``make model``)
    :header-rows: 1
    :widths: 20 40 14 14 12
@@ -431,20 +513,27 @@ Runs
      - 1 path, share 2, modulus 8
      - 137,304
      - 918,322
-     - 1 s
+     - 3 s
    * - ``credit_two``
      - 2 paths, share 1, modulus 4, no progress check
      - 1,955,126
      - 23,005,396
-     - 36 s
+     - 91 s
+   * - ``credit_hunt``
+     - 1 path, share 2, modulus 8, the hunt, all faults and images
+     - 5,282,116
+     - 37,724,476
+     - 121 s
    * - ``copy``
      - 2 entries
      - 5,768,836
      - 33,916,055
-     - 136 s
+     - 173 s
 
-With count messages of synced paths at any time (``STARVED_ONLY=0``), the
-credit runs explore 137,376 and 1,959,214 states and pass as well.
+An earlier run with four threads took 1 s, 36 s and 136 s for ``credit_one``,
+``credit_two`` and ``copy``. With count messages of synced paths at any time
+(``STARVED_ONLY=0``), the credit runs explore 137,376 and 1,959,214 states and
+pass as well.
 
 Each failing variant stops at its first error. The states explored before it
 vary from run to run with the thread timing.
@@ -460,7 +549,7 @@ vary from run to run with the thread timing.
    * - ``credit_specified``
      - specified rules, no fault
      - credit never exceeds the share (CR1)
-     - 407
+     - 809
    * - ``credit_specified_transmitter_reset``
      - specified rules, T reset only
      - liveness (CR2)
@@ -472,11 +561,11 @@ vary from run to run with the thread timing.
    * - ``credit_specified_receiver_reset``
      - specified rules, R reset only
      - credit never exceeds the share (CR3)
-     - 3,945
+     - 7,307
    * - ``credit_specified_receiver_clear``
      - specified rules, R path change only
      - credit never exceeds the share (CR5)
-     - 4,388
+     - 4,775
    * - ``credit_specified_lost_packet``
      - specified rules, lost packets only
      - liveness (CR4)
@@ -484,15 +573,15 @@ vary from run to run with the thread timing.
    * - ``credit_specified_grant_faults``
      - specified rules, lost and repeated grants only
      - credit never exceeds the share (CR6)
-     - 226
+     - 195
    * - ``credit_break_limit``
      - R sets L = S + share, ignoring O
      - credit never exceeds the share
-     - 20,212
+     - 23,983
    * - ``credit_break_unsynced``
      - an unsynced T takes any grant
      - credit never exceeds the share
-     - 2,661
+     - 1,485
    * - ``credit_break_no_count``
      - no count message while synced
      - liveness
@@ -500,39 +589,55 @@ vary from run to run with the thread timing.
    * - ``credit_break_slots``
      - one slot fewer than the shares
      - no free slot
-     - 5,072
+     - 2,831
    * - ``credit_break_order``
      - the lanes swap two items
      - order within a path
-     - 1,855
+     - 3,002
    * - ``credit_break_overrun``
      - T sends one packet beyond its credit
      - share full at R3
-     - 13,410
+     - 12,121
+   * - ``credit_hunt_break_echo``
+     - a hunting R locks on a count message without its echo
+     - lock only on a true boundary
+     - 6,971
+   * - ``credit_hunt_break_value``
+     - a hunt keeps the value of the hunt before
+     - lock only on a true boundary
+     - 9,003
+   * - ``credit_hunt_break_hec``
+     - a hunting R locks on any header that passes its HEC
+     - lock only on a true boundary
+     - 6,421
+   * - ``credit_hunt_break_repeat``
+     - one request per hunt (R reset and lost grants only)
+     - liveness
+     - 111,796
    * - ``copy_specified``
      - specified rules
      - unexpected acknowledge (CP1)
-     - 64,525
+     - 116,057
    * - ``copy_specified_fill_hold``
      - specified rules with the ``fill_req`` hold only
      - unexpected acknowledge (CP1)
-     - 46,547
+     - 65,821
    * - ``copy_specified_merged_clear``
      - as above, the unexpected acknowledge not flagged
      - a clear reaches the port first (CP1)
-     - 2,882,783
+     - 1,872,864
    * - ``copy_specified_armed``
      - specified rules with the first two proposed rules only
      - stale fill_ack (CP2)
-     - 1,240,477
+     - 1,048,835
    * - ``copy_break_merge``
      - a clear does not hold a later write
      - a clear reaches the port first
-     - 832,657
+     - 735,056
    * - ``copy_break_fill``
      - ``fill_ack`` with a send in flight
      - stale fill_ack
-     - 334,133
+     - 322,435
    * - ``copy_break_isolated``
      - ``clear_pending`` kept across isolation (1 entry, power faults only)
      - liveness (a write hangs after power-up)
@@ -540,11 +645,12 @@ vary from run to run with the thread timing.
    * - ``copy_break_dirty``
      - a write to the entry in flight leaves its dirty bit clear
      - copy equals the master
-     - 2,010,297
+     - 1,878,114
 
-Every failing run takes under 10 s. ``copy_break_isolated`` runs at one entry
+Every failing run takes under 12 s. ``copy_break_isolated`` runs at one entry
 with power faults only, because at full size its liveness pass did not end
-within 300 s.
+within 300 s, and ``credit_hunt_break_repeat`` runs with R resets and lost
+grants only, because with every fault its liveness pass takes 134 s.
 
 What the models leave out
 -------------------------
@@ -562,7 +668,14 @@ What the models leave out
   handshakes, and ``rst_tl_n`` resets the ports together.
 - Cycle timing. The refill drain in the credit model, the copy engine's
   time-out and the ``fill_req`` hold are stated as guards, and the RTL must
-  meet them with the counts given above.
+  meet them with the counts given above. The hunt's 32-cycle repeat, the
+  answer after the packet on the lanes and the byte positions of the
+  compacted stream are left out, since items are whole.
+- The chance that a payload carries the echo of the current hunt value. The
+  model rules it out as a guard, and *Barberry-TL specification*, section
+  Framing by HEC, gives the figure.
+- The hunt with two paths. ``credit_hunt`` has one path, because framing
+  belongs to the link and not to a path.
 
 Testbench cases
 ---------------
@@ -611,3 +724,15 @@ Every counterexample is a directed testbench case.
        short enough that the port raises ``fill_req`` again within two
        ``clk_cfg`` cycles. The port must not start before every entry has
        been sent to it again, and its copy must equal the master.
+   * - Hunt, HEC rule
+     - Run ``framing``, first two rounds: a header image of length 256 at one
+       offset of every maximum-size payload, then a bad header. Only the bad
+       packet may be lost, and no false packet may reach the adapter.
+   * - Hunt, no echo or kept value
+     - Run ``framing``, last two rounds: the image is a count message, the
+       echo of the port's previous hunt value and a header that passes. The
+       port must not lock on it.
+   * - Hunt, repeat
+     - Run ``skew``: echoes sent before the realigning mark reach the port
+       damaged, and its later requests must lock it. After every reset the
+       far end's requests go unanswered until the port has refilled.
