@@ -13,6 +13,9 @@ runs are recorded under ``runs/``, and the model runs are those of
 *Barberry-TL protocol models*. The status column gives the state of each
 covering test or run. All twelve testbench runs pass in Verilator at
 testbench commit e32066b, on seeds 1 to 6 and in the sign-off bench check.
+With the framing hunt by the partner's echo, all fourteen runs of the current
+bench, ``hol`` and ``framing`` included, pass on seeds 1 to 3 (run record
+``framing_hunt``), and the sign-off bench check has not been run since.
 The sign-off mutant and coverage checks of the testbench run in CI. Both
 levels meet the mutant bars: the top catches 27 of 30 mutants and 19 of 20 in
 control logic, and the band 28 of 30 and 15 of 20 (*Mutant check of the
@@ -302,15 +305,22 @@ then worked through in the protocol models, whose count message answers cases
      - After a header error, constant payload can lock the receiver to a
        false boundary.
      - serious
-     - Partly answered by the HEC coset 0x55, which rules it out for all-zero
-       payload. Open and listed: a payload that carries a valid header image
-       at the same place in successive packets can still lock falsely.
+     - Fixed by the echo hunt. The HEC coset 0x55 ruled it out for all-zero
+       payload only, and a payload that carried a valid header image at the
+       same place in successive packets still locked the first rule falsely.
+       A hunting receiver now locks only on a count message that echoes the
+       value of its own hunt request, followed by a header that passes
+       (*Barberry-TL specification*, section Framing by HEC). Residual: a
+       payload carrying the echo of the current value, 1 chance in 2,047 per
+       such image during a hunt, listed in *Barberry-TL integration notes*.
      - ``errors`` (a bad header among all-zero maximum-size packets),
-       ``framing`` (a header image at one payload offset in every packet)
-     - ``errors`` passes, and fails with the HEC coset removed. ``framing``
-       fails at all eight offsets tried, from 0 to 252, where the hunt locks
-       on the image, and passes with the image left out. It is kept out of
-       the passing runs.
+       ``framing`` (a header image, and then the image of an echo with the
+       previous value, at one payload offset in every packet), model runs
+       ``credit_hunt`` and ``credit_hunt_break_hec``
+     - ``framing`` failed at all eight offsets from 0 to 252 before the
+       change and passes at all sixteen after it, losing only the bad packet
+       (run record ``framing_hunt``). ``errors`` and ``credit_hunt`` pass,
+       and the first rule fails the model.
 
 Review of the changes after freeze
 ----------------------------------
@@ -418,8 +428,13 @@ written, and these cases were raised against it.
      - Locking only on a count message can still be forged by a payload that
        carries a count message image, and needs the partner's help.
      - serious
-     - Taken as a finding against that fix. The fault is first shown by a
-       run; a robust lock needs a fresh value that the partner echoes, a
-       change of the credit protocol that is model-checked first.
-     - ``framing``
-     - open
+     - Fixed. The hunting receiver's request carries an 11-bit value drawn
+       afresh for each hunt, the partner echoes it between packets, and the
+       receiver locks only on the echo of its current value. The credit
+       protocol changed with it and was model-checked first.
+     - ``framing`` (images of a count message echoing the previous value),
+       model runs ``credit_hunt``, ``credit_hunt_break_echo`` and
+       ``credit_hunt_break_value``
+     - ``framing`` and ``credit_hunt`` pass. Locking on a count message
+       without the echo, or keeping the value of the hunt before, fails the
+       model.

@@ -437,13 +437,21 @@ Known limitations
 - Packets that reach a receiver path before its count message, after a reset
   or a clear and set, are dropped without being counted in any counter. The
   next count message returns their credit.
-- A payload that carries a valid header image at the same place in successive
-  packets locks the receiver to a false boundary after a header error, and
-  false packets then reach the adapter (testbench run ``framing``, which fails
-  at every offset tried). The coset 0x55 rules this out for all-zero payload
-  only. A hunting receiver that locks only on a count message echoing a fresh
-  value from its own request would cure it; that changes the credit protocol
-  and is not built.
+- A hunting receiver locks only on the partner's echo of its own hunt value,
+  so the link partner must answer hunt requests as *Barberry-TL
+  specification*, section Credit protocol, describes. A partner that does not
+  leaves the receiver hunting after its first reset, and nothing is received.
+- The lock can still be fooled by a payload that carries, while the receiver
+  hunts, the echo of the current hunt value followed by a header that passes.
+  A payload that cannot know the 11-bit value matches with a chance of 1 in
+  2,047 for each such image that arrives during a hunt, which lasts one round
+  trip and at most the partner's packet in flight. Header images, count
+  message images and echoes of other values do not fool it (testbench run
+  ``framing``). The value is drawn from a free-running LFSR at the first
+  request of each hunt, so after a reset it depends only on when the refill
+  ends, and a payload source that knows that time could predict it.
+- While a receiver hunts, its partner's transmitter spends 2 lane cycles on
+  each echo, one for every request, which comes every 32 cycles.
 - When a share moves to a newly valid path while packets of the old path are
   still in the RX buffer, the total outstanding can exceed 15 for a time.
   Packets that find no slot are dropped, counted in ``rx_drop_slot``, and
@@ -452,7 +460,8 @@ Known limitations
   status handshake and the register port's own timing. They do not cover a
   change of a path's output HopID (grants of one partner path reaching a
   reused path index), two paths at a share above 1, progress with more than
-  one path, or more than one port per engine. Cycle timing enters them only
+  one path, the hunt with more than one path, or more than one port per
+  engine. Cycle timing enters them only
   as conditions: the refill outlasting the link's round trip, the copy
   time-out of 16 ``clk_cfg`` cycles and the hold of ``fill_req`` for 24
   ``clk_tl`` cycles.

@@ -34,8 +34,10 @@ DRC counts the router's violations left after detailed routing, or after the
 ECO stage where that is the stage shown. Cell area counts standard cells with
 taps, without the register files or the band.
 
-The mutant check (``mutants``) and the coverage check (``coverage``) have no
-timing figures. The band catches 28 of 30 mutants over all modules and 15 of
+The run ``framing_hunt`` records the framing hunt by the partner's echo: the
+model runs, the testbench over seeds 1 to 3 and a synthesis of the changed
+units alone, with no layout. The mutant check (``mutants``) and the coverage
+check (``coverage``) have no timing figures. The band catches 28 of 30 mutants over all modules and 15 of
 20 in control logic, which meets the bars of 26 and 14, and the top level 27
 of 30 and 19 of 20. The testbench runs reach 99.7% of the top's RTL lines and
 99.5% of its branches, and 98.3% and 98.4% of the band's, against bars of
