@@ -197,6 +197,27 @@ The same run passes with every change off. The first failure of each:
      - port 0: the far end still hunts, or only 20 of its requests were
        answered
 
+Simulator
+---------
+
+The fourteen runs were also run in the four-state simulator (``make sim
+THREADS=2``) on seeds 1 to 3. Twelve pass on every seed, ``framing`` with the
+same figures as in Verilator. Two fail, and both fail on the RTL and
+testbench of f4e95f9 as well:
+
+- ``config_race`` fails on every seed, before and after the change, at the
+  same place: port 0: ingress stays closed after the clear of path 5, with
+  7 of its packets offered.
+- ``power`` fails on seeds 1 and 2 (port 1's lanes still busy 69 cycles after
+  it saw stop, allowed 65), and before the change on seed 14 of the seeds
+  1 to 16 tried (68 cycles). The port takes a maximum-size packet in the
+  cycle before it sees stop, while the tail of the packet before is still on
+  the lanes, so the lanes stay busy for more than the 65 cycles that
+  *Barberry-TL specification*, section Power-down and power-up, allows. No
+  echo is involved.
+
+Both are left as they are and listed in ``signoff/pending``.
+
 Synthesis of the changed units
 ------------------------------
 
@@ -258,6 +279,5 @@ Not run
 
 Synthesis of both levels, the layout flow, sign-off, equivalence, the
 gate-level simulations and the mutant and coverage checks were not run on
-this RTL, and the runs in the simulator (``make sim``) were not repeated. The
-layouts, timing and cell counts recorded elsewhere are those of the RTL
-before the change.
+this RTL. The layouts, timing and cell counts recorded elsewhere are those of
+the RTL before the change.
