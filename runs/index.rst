@@ -36,7 +36,10 @@ DRC counts the router's violations left after detailed routing, or after the
 ECO stage where that is the stage shown. Cell area counts standard cells with
 taps, without the register files or the band.
 
-The mutant check (``mutants``) and the coverage check (``coverage``) have no
+The run ``framing_hunt`` records the framing hunt by the partner's echo: the
+model runs, the testbench over seeds 1 to 3 and a synthesis of the changed
+units alone, with no layout. The mutant check (``mutants``) and the coverage
+check (``coverage``) have no
 timing figures. In ``fourth_signoff`` both levels' sign-off failed on the
 testbench and the band's shift constraints (see its record); CI at commit
 73415c7 ran the mutant and coverage checks again on the fixed testbench. The band catches 28 of 30 mutants over all modules and 15 of
