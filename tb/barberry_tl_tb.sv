@@ -310,8 +310,10 @@ module barberry_tl_tb;
     end
   endtask
 
+  // Output HopIDs are 11 bits, so the generations repeat every four. A larger value would index the
+  // testbench's HopID arrays past their end, which Verilator wraps and the four-state simulator ignores.
   function automatic int out_hop(int port, int path, int generation);
-    return 'h100 + port * 'h40 + path + generation * 'h200;
+    return 'h100 + port * 'h40 + path + (generation % 4) * 'h200;
   endfunction
 
   task automatic open_path(input int port, input int path, input int hop, input int share, input int weight, input int prio);
