@@ -895,7 +895,7 @@ scan pins is excluded from ``clk_tl`` timing in ``func``. Isolation closes only
 once every port reports idle, or at the STOPPING time-out (256 ``clk_cfg``
 cycles, 1,382 ``clk_tl`` cycles), which only a port whose clock has stopped
 reaches, and it opens 4 ``clk_cfg`` cycles before the ports' reset is
-released. A port finishes its packet on the lanes within 65 cycles of stop,
+released. A port finishes its packets on the lanes within 71 cycles of stop,
 and receive delivery never holds idle. The lane outputs are therefore static
 at their clamp values whenever isolation changes. The paths from the enables
 through the east clamps to the band's synchronizers stay timed on ``clk_cfg``.
@@ -1088,12 +1088,14 @@ The power controller in ``tl_aon`` runs on ``clk_cfg`` with synchronized
        1, next cycle ``sw_rst_n`` 0, next cycle ``pwr_sw_ack`` 1, to OFF
 
 A port that sees stop drops its adapter ready at once, even within a packet,
-picks no new packet, finishes the packet on its lanes (65 cycles at most),
-drives its lane outputs and credit returns idle and then reports idle.
+picks no new packet, finishes the packets it picked before (71 cycles at
+most), drives its lane outputs and credit returns idle and then reports idle.
+A maximum-size packet picked in the cycle before stop takes its 65 cycles
+behind up to 6 cycles of the packet before it, still in the read queue.
 Delivery to the adapters goes on until the rail is removed. Isolation follows
 idle, so the clamps close on idle outputs and never cut a word. The timeout
-(1,024 ns) covers a port whose clock has stopped and is far longer than the
-65 cycles (48 ns) of a packet.
+(1,024 ns) covers a port whose clock has stopped and is far longer than these
+71 cycles (53 ns).
 
 At power-up the ports are held in reset for 16 ``clk_cfg`` cycles (64 ns, about
 86 ``clk_tl`` cycles) before isolation is released, and 4 more before reset is

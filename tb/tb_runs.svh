@@ -441,9 +441,9 @@
   endtask
 
   // STOPPING gives up after 256 cycles, counted from edge 3 like POWERUP; the lanes finish the
-  // packet on them, 65 cycles at most
+  // packets picked before stop, 71 cycles at most
   localparam int STOP_EDGES = 2 + 1 + 256;
-  localparam int STOP_DRAIN = 65;
+  localparam int STOP_DRAIN = 71;
 
   task automatic run_power();
     int delivered [PORTS];
