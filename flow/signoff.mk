@@ -33,3 +33,8 @@ signoff-$(1): $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds $(CI_VIEWS_$(1
 	signoff run signoff/$(1).toml -j $(THREADS) --record
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
+
+# more draws of the top's sampled DRC windows on the final layout, one folder a seed (make drc-draw-2)
+drc-draw-%: $(BUILD)/barberry_tl/6_final.def $(BUILD)/barberry_tl/6_final.gds
+	signoff run signoff/barberry_tl.toml --only drc --seed $* -j $(THREADS) --out $(BUILD)/signoff_drc_top_s$* \
+	  > $(BUILD)/signoff_drc_top_s$*.log 2>&1; status=$$?; tail -n 8 $(BUILD)/signoff_drc_top_s$*.log; exit $$status
