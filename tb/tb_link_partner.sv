@@ -837,6 +837,8 @@ module tb_link_partner
         credit_return();
       end
     end
+    control.lane_open = header_count > 0 || payload_left > 0;
+    control.lane_left = payload_left;
     release_due();
 
     // grants, or this end's hunt request every 32 cycles while its receiver hunts

@@ -491,6 +491,9 @@
     power_cycle(60, 0);
     tl_cycles(800);
     stopped_clock_power_cycle();
+    for (int p = 0; p < PORTS; p++) begin
+      stop_mid_packet(p);
+    end
     tl_cycles(800);
     drain(12000);
     check_all_counters();
@@ -548,6 +551,130 @@
         fail($sformatf("power-down: port %0d's lanes still busy %0d cycles after it saw stop, allowed %0d", p, busy_cycles[p], STOP_DRAIN));
       end
     end
+  endtask
+
+  // One port sends maximum-size packets and the others short ones, and pwr_sw_req falls just after
+  // one of its headers, so that the port finishes its packet long after the others have gone idle.
+  // Isolation must wait for that packet. If the band took the port for idle too early, the clamps
+  // would close on it within the packet.
+  localparam int LONG_LEFT = 248;
+  localparam int LONG_LEAD = 20;
+  localparam int IDLE_TO_ACK = 8;
+
+  task automatic stop_mid_packet(input int port);
+    int cycles;
+    int waited;
+    bit down_done;
+    int left_at_request;
+    longint last_word [PORTS];
+    int last_edge [PORTS];
+    bit open [PORTS];
+    int left [PORTS];
+    longint others_word;
+    int latest_edge;
+    int ack_edge;
+
+    // long packets on this port, short ones on the others
+    for (int p = 0; p < PORTS; p++) begin
+      adapter[p].stop_flows();
+      add_adapter_flow(p, 0, p == port ? 256 : 1, p == port ? 256 : 16, -1);
+      add_adapter_flow(p, 1, p == port ? 256 : 1, p == port ? 256 : 16, -1);
+      partner[p].cut_allowed = 0;
+    end
+    tl_cycles(400);
+
+    // wait for the header of a maximum-size packet
+    waited = 0;
+    while (partner[port].lane_left < LONG_LEFT && waited < 4000) begin
+      @(negedge clk_tl);
+      waited++;
+    end
+    checks++;
+    if (partner[port].lane_left < LONG_LEFT) begin
+      fail($sformatf("power-down mid-packet: no maximum-size packet on port %0d's lanes in 4000 cycles, the check did not run", port));
+      return;
+    end
+
+    // power down, watching each port's lanes until pwr_sw_ack rises
+    for (int p = 0; p < PORTS; p++) begin
+      last_word[p] = cycle;
+      last_edge[p] = cfg_edge;
+      open[p] = 0;
+      left[p] = 0;
+    end
+    down_done = 0;
+    left_at_request = -1;
+    ack_edge = -1;
+    fork
+      begin
+        u_power.power_down(cycles);
+        down_done = 1;
+      end
+      begin
+        while (!pwr_sw_ack && !down_done) begin
+          @(negedge clk_tl or posedge pwr_sw_ack);
+          if (pwr_sw_ack) begin
+            break;
+          end
+          if (left_at_request < 0 && !pwr_sw_req) begin
+            left_at_request = partner[port].lane_left;
+          end
+          for (int p = 0; p < PORTS; p++) begin
+            if (ln_tx_bvalid[p] != 0) begin
+              last_word[p] = cycle;
+              last_edge[p] = cfg_edge;
+            end
+            open[p] = partner[p].lane_open;
+            left[p] = partner[p].lane_left;
+          end
+        end
+        ack_edge = cfg_edge;
+
+        // no packet may still be on its way when the supply may go
+        for (int p = 0; p < PORTS; p++) begin
+          checks++;
+          if (open[p]) begin
+            fail($sformatf("power-down mid-packet: pwr_sw_ack rose while port %0d still had a packet on its lanes, %0d bytes short; isolation did not wait for its idle",
+                           p, left[p]));
+          end
+        end
+      end
+    join
+
+    // the port under test finished last, late enough that an early isolation would have cut it
+    others_word = -1;
+    latest_edge = last_edge[port];
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != port && last_word[p] > others_word) begin
+        others_word = last_word[p];
+      end
+      if (last_edge[p] > latest_edge) begin
+        latest_edge = last_edge[p];
+      end
+    end
+    $display("power-down mid-packet, port %0d: %0d bytes left as pwr_sw_req fell, lanes quiet %0d cycles after the other ports', pwr_sw_ack %0d clk_cfg edges after the last word",
+             port, left_at_request, last_word[port] - others_word, ack_edge - latest_edge);
+    checks++;
+    if (!open[port] && last_word[port] - others_word < LONG_LEAD) begin
+      fail($sformatf("power-down mid-packet: port %0d's lanes went quiet %0d cycles after the other ports', at least %0d needed, the check did not run",
+                     port, last_word[port] - others_word, LONG_LEAD));
+    end
+
+    // two synchronizer edges, then isolation, sw_rst_n and pwr_sw_ack: 5 or 6 edges, where the timeout takes 256
+    checks++;
+    if (ack_edge - latest_edge > IDLE_TO_ACK) begin
+      fail($sformatf("power-down mid-packet: pwr_sw_ack rose %0d clk_cfg edges after the last lane word, allowed %0d", ack_edge - latest_edge,
+                     IDLE_TO_ACK));
+    end
+
+    // power up again
+    for (int p = 0; p < PORTS; p++) begin
+      model.port_reset(p);
+    end
+    cfg_cycles(20);
+    u_power.power_up(cycles);
+    check_up_latency();
+    settle_all();
   endtask
 
   // With clk_tl stopped the lane registers keep a packet's bytes, so the lane pins show isolation
