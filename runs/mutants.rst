@@ -471,4 +471,44 @@ equivalent or free) and 27, a new one: the enable of port 0's idle clamp stuck
 at 1, which holds ``pw0_idle`` at 1. No run catches it, because a port that
 reports idle at once only ends STOPPING early, and the runs' ports are idle by
 then. A run that powers down in the middle of a packet and checks that
-isolation waits for the packet's end would catch it; it is not written yet.
+isolation waits for the packet's end would catch it.
+
+The ``power`` run now does this. After its other power cycles it powers down
+once more for each port in turn, with that port sending maximum-size packets
+and the others packets of at most 16 bytes, and with ``pwr_sw_req`` falling
+just after one of the port's headers. The port then ends its packet about 35
+cycles after the other ports go quiet, so an isolation that followed their
+idle alone would cut it. When ``pwr_sw_ack`` rises, no port may still have a
+packet open on its lanes, and ``pwr_sw_ack`` must follow the last lane word
+within 8 ``clk_cfg`` edges, which a port whose idle never rises breaks by
+running into the timeout. The run also fails when the port under test did not
+finish at least 20 cycles after the others, since the check would then prove
+nothing. On the RTL, ``pwr_sw_ack`` rises 5 or 6 edges after the last word:
+
+.. code-block:: text
+
+   power-down mid-packet, port 0: 236 bytes left as pwr_sw_req fell, lanes quiet 36 cycles after the other ports', pwr_sw_ack 5 clk_cfg edges after the last word
+   power-down mid-packet, port 1: 248 bytes left as pwr_sw_req fell, lanes quiet 37 cycles after the other ports', pwr_sw_ack 6 clk_cfg edges after the last word
+
+All fourteen runs pass in Verilator (``make bench THREADS=4``) on seeds 1, 2
+and 3. The twelve runs of the sign-off bench took 24.8, 25.9 and 30.0 s
+together, the last with the machine's load average near 11, and ``power`` took
+3.9, 4.0 and 5.7 s of that, against 4.0 s before. The check was seen to fail
+on a scratch copy of the RTL, never committed, with the enable of port 0's
+idle clamp tied to 1, and again with the enable of port 3's (``make verilate
+TEST=power SEED=1``):
+
+.. code-block:: text
+
+   BENCH ERROR cycle 21533: power-down mid-packet: pwr_sw_ack rose while port 0 still had a packet on its lanes, 96 bytes short; isolation did not wait for its idle
+   BENCH ERROR cycle 28332: power-down mid-packet: pwr_sw_ack rose while port 3 still had a packet on its lanes, 100 bytes short; isolation did not wait for its idle
+
+The bound on ``pwr_sw_ack`` was seen to fail on a scratch copy with port 1's
+idle tied to 0 ahead of its clamp, at 250 edges against 8. The first error of
+that run came earlier, from the run's existing bound on the stop, with port
+2's lanes busy 68 cycles after it saw stop against 65. That is the overrun
+already listed as pending for the simulator, which the fault's shifted timing
+brought out in Verilator. The guard on the 20 cycles has not been seen to
+fail, as no input at hand makes the port under test finish early without
+cutting its packet. The mutant check has not been run again with this run, so
+mutant 27 stays a survivor in the figures above.
