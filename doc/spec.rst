@@ -58,8 +58,8 @@ cell counts in the table above are from that run, without scan flops. Each path
 costs about 1,690 cells over both levels. Every path index port is 6 bits wide
 whatever ``PATHS`` is.
 
-The planned size is now the synthesis of the current RTL: 91,167 cells at the
-top and 7,218 in the band, 98,385 in all, 20% over the estimate of 82,000.
+The planned size is now the synthesis of the current RTL: 93,043 cells at the
+top and 7,218 in the band, 100,261 in all, 22% over the estimate of 82,000.
 ``PATHS`` stays at 23, and the growth comes from function added after the
 sizing run, not from padding:
 
@@ -79,16 +79,17 @@ sizing run, not from padding:
    * - Per-path admission and delivery order (admitted counts, the RX slots'
        path and age order, the two-stage choice of the next packet)
      - about +9,850
+   * - Framing hunt (hunt requests, echoes and the hunt value's LFSR, section
+       Framing by HEC)
+     - about +1,880
    * - Current synthesis
-     - 98,385
+     - 100,261
 
 The first two steps are the synthesis figures at freeze (88,479) and after the
-clamps moved (88,533); the last is that of the per-path change. The flow's
-outline was fixed at freeze and is not sized again, so the top's utilization
-rises with these cells (section Floorplan). The framing's hunt (section
-Framing by HEC) adds about 450 cells a port by synthesis of its units alone
-(run ``framing_hunt``), which the table leaves out, since the whole design has
-not been synthesized since.
+clamps moved (88,533), the third that of the per-path change (98,385) and the
+last that of the framing hunt. The flow's outline was fixed at freeze and is
+not sized again, so the top's utilization rises with these cells (section
+Floorplan).
 
 Port datapath
 -------------
