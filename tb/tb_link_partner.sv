@@ -911,8 +911,10 @@ module tb_link_partner
 
       // The deskew realigns on this mark. A header check that passes by chance in the damaged bytes can
       // keep the framing on false boundaries up to 260 bytes past it, and the hunt after it ends only
-      // with an echo sent after the mark.
-      if (control.lossy_mark_after >= 0 && cycle > control.lossy_mark_after) begin
+      // with an echo sent after the mark. A run that changes the skew in the cycle of a mark may do so
+      // before or after this block, and the mark carries the new skew only if the run came first, which
+      // is when the run's cycle is already set here.
+      if (control.lossy_mark_after >= 0 && cycle >= control.lossy_mark_after) begin
         control.lossy_mark_after = -1;
         control.lossy_bytes = 264;
         control.lossy_packets = 3;
