@@ -16,16 +16,16 @@ barberry_tl,timed_endpoints,129521
 barberry_tl,wire_length_um,617784
 tl_aon,bench_packet_cycles,65
 tl_aon,bench_rx_latency_cycles,11
-tl_aon,cell_area_um2,1949.54
+tl_aon,cell_area_um2,1951.18
 tl_aon,core_area_um2,2998.23
 tl_aon,die_area_um2,3176.57
-tl_aon,excepted_endpoints,17985
+tl_aon,excepted_endpoints,14732
 tl_aon,exceptions,16
-tl_aon,hold_slack_ns,0.01115
+tl_aon,hold_slack_ns,0.010697
 tl_aon,max_delays_ns,6.2
 tl_aon,period_ns,4
-tl_aon,power_mw,0.436592
-tl_aon,setup_slack_ns,0.077893
+tl_aon,power_mw,0.447198
+tl_aon,setup_slack_ns,0.077731
 tl_aon,synth_cells,7218
-tl_aon,timed_endpoints,20406
-tl_aon,wire_length_um,66685.1
+tl_aon,timed_endpoints,17738
+tl_aon,wire_length_um,66774.5
