@@ -360,9 +360,12 @@ these limits:
   ports' clock arrival, so the constraints read only where that script is
   installed.
 
-The target has been run only on the layouts of the previous floorplan (die
-238.572 x 151.2 um), without rerunning their layout stages. It has not been
-run on the current floorplan.
+The target was run on the layouts that ``make signoff`` built from an empty
+build folder at commit 11adb53 (run ``fifth_signoff``): the abstract check
+passed, with 1,210 signal pins (581 on M6, 544 on M4, 85 on M5) and 2, 6 and
+7 ports of VDD_AON, VDD_SW and VSS, and it refused the tool's own abstract.
+The trace for register-file arcs above was made on the previous floorplan
+and has not been repeated.
 
 Scan chains
 -----------

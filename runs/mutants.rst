@@ -506,9 +506,48 @@ TEST=power SEED=1``):
 The bound on ``pwr_sw_ack`` was seen to fail on a scratch copy with port 1's
 idle tied to 0 ahead of its clamp, at 250 edges against 8. The first error of
 that run came earlier, from the run's existing bound on the stop, with port
-2's lanes busy 68 cycles after it saw stop against 65. That is the overrun
-already listed as pending for the simulator, which the fault's shifted timing
-brought out in Verilator. The guard on the 20 cycles has not been seen to
+2's lanes busy 68 cycles after it saw stop against 65. That was the drain
+overrun that the four-state simulator had shown, since corrected to a bound
+of 71 cycles in the specification and the testbench (run record
+``framing_hunt``, section Simulator). The guard on the 20 cycles has not been seen to
 fail, as no input at hand makes the port under test finish early without
-cutting its packet. The mutant check has not been run again with this run, so
-mutant 27 stays a survivor in the figures above.
+cutting its packet. The sign-off run at commit 11adb53 (``fifth_signoff``) then caught
+mutant 27 with the run ``power``.
+
+Draw of the fifth sign-off
+--------------------------
+
+The sign-off runs of ``make signoff`` at 11adb53 met the bars on both levels.
+The band's draw is the same as before: 28 of 30 caught over all modules and
+18 of 20 in control logic, with survivors 1, 18, 91 and 94 (the lines traced
+above). The top's draw caught 29 of 30 over all modules and 17 of 20 in
+control logic, counting runs that hung as caught, with one mutant set aside
+by the command's rule and two replaced as equivalent. Its survivors are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - State
+   * - 14
+     - ``rtl/tl_status.sv:75``, ``!loaded`` stuck at 1 in port 1's status
+     - the same line as in the draws above, where it was traced
+   * - 95
+     - ``rtl/tx_sched.sv:179``, ``|eligible_q`` stuck at 1 in port 2's
+       scheduler start
+     - new in this draw; no better test written
+   * - 97
+     - ``rtl/tx_read.sv:150``, ``start`` stuck at 1 as the condition of the
+       echo length in port 1's read stage
+     - new with the framing hunt; no better test written
+   * - 105
+     - ``rtl/tx_count.sv:125``, the starvation index compare inverted in port
+       0's count messages
+     - new in this draw; no better test written
+
+The three new survivors need better tests, which have not been written: a
+scheduler start with nothing eligible, an echo whose length must not be
+reloaded by a later start, and the order in which starved paths get their
+count messages.
