@@ -1,6 +1,9 @@
 include = "signoff/barberry_tl.limits.toml"
 design = "design.json"
 
+# the single-threaded timing audit of the top took over an hour with other runs beside it
+patience = 3
+
 [vars]
 band = "build/tl_aon"
 top = "build/barberry_tl"
