@@ -238,9 +238,11 @@ of the commit that records the band's figures (b227a3c), and passed:
 An earlier ``--release`` run of the band, made before ``make signoff`` had
 written the band's figures, failed its record check on the fourth run's
 figures and found the skew run's failure above. The top's ``--release`` run
-was started from the same clean clone with the band's passing run in place,
-and had passed everything up to routing when this record was written. It
-cannot pass before the top's own run does, and ``v1.0`` is not tagged.
+was started from the same clean clone with the band's passing run in place.
+It passed every check up to routing, and was then stopped: its functional
+audit at SS had run 37 minutes and written about half of what the fourth
+run's audit wrote in 53 minutes, and its clone predates the longer time-out,
+so it was heading for the same error. ``v1.0`` is not tagged.
 
 What failed or went unchecked
 -----------------------------
@@ -252,7 +254,8 @@ What failed or went unchecked
 - The top's DRC ran on ten draws, about 11% of windows expected undrawn.
 - The top's draw of mutants left three new survivors in control logic (95,
   97 and 105) without a better test (``runs/mutants.rst``).
-- The top's ``--release`` run did not finish, and ``v1.0`` is not tagged.
+- The top's ``--release`` run was stopped before its timing checks, and
+  ``v1.0`` is not tagged.
 - CI passed at 11adb53 on a clean clone with ``CI=true`` and an empty
   ``HOME``: 8 of 8 steps in 4,693 s (function checks and mutants of both
   levels, ``hol`` and ``framing``, the route check, early sign-off of both
