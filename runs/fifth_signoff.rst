@@ -172,7 +172,7 @@ DRC draws
 ---------
 
 The top's DRC runs on 80 of its 400 windows in each draw. Besides the
-sign-off run's draw, seeds 2 to 10 were run on the same layout with ``make
+sign-off run's draw, seeds 2 to 12 were run on the same layout with ``make
 drc-draw-N`` (``signoff run --only drc --seed N``) from the build folder in
 which the layouts of this commit's RTL were first built. That folder's DEF
 files equal those of the clean clone, line for line past their headers, and
@@ -216,12 +216,17 @@ with no marker outside the rules that stock blocks break:
    * - 10
      - 2,736 s
      - 157,442 in 16 rules
+   * - 11
+     - 2,124 s
+     - 156,351 in 16 rules
+   * - 12
+     - 2,143 s
+     - 155,676 in 16 rules
 
 The command does not list which windows a draw takes. Taking each draw as 80
-windows chosen at random, ten draws leave about 0.8^10, or 11%, of the
+windows chosen at random, twelve draws leave about 0.8^12, or 7%, of the
 windows expected never to have been drawn. Fourteen draws would bring that
-under 5%. Seeds 11 and 12 were running when this record was written and are
-not counted.
+under 5%.
 
 Release run
 -----------
@@ -251,7 +256,8 @@ What failed or went unchecked
   the time-out of one timing audit and were not run again.
 - The top's utilization, 73.3% final and 69.0% placed, is over the check's
   70% (``signoff/pending``).
-- The top's DRC ran on ten draws, about 11% of windows expected undrawn.
+- The top's DRC ran on twelve draws, about 7% of windows expected undrawn,
+  against 5% aimed at.
 - The top's draw of mutants left three new survivors in control logic (95,
   97 and 105) without a better test (``runs/mutants.rst``).
 - The top's ``--release`` run was stopped before its timing checks, and
