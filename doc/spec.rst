@@ -226,6 +226,52 @@ late for a lookup in front of ready. It costs nothing between packets, since
 the cycle after a last word is the header write. Words after the first are
 taken as before.
 
+Transmit latency
+~~~~~~~~~~~~~~~~
+
+Transmit latency counts from the cycle in which the packet's last word is
+taken at ``ad<n>_tx`` (``ad<n>_tx_valid`` and ``ad<n>_tx_ready`` both 1, cycle
+0) to the cycle in which the header's first byte is at the ``ln<n>_tx_data``
+pins. It holds for a port with no packet, count message or echo queued or
+being sent, and for a path that is valid and synced and has credit. The
+packet's eligibility then waits on nothing but its own header write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles
+   * - Input register, last word written to its slot (T1)
+     - 1
+   * - Header register, header written and slot queued on its path (T2)
+     - 1
+   * - Slot table marks the slot queued
+     - 1
+   * - Eligible-set register
+     - 1
+   * - Best priority (T3) and weighted round-robin choice (T4a to T4c)
+     - 4
+   * - Lookup of the path's oldest slot, commit decided
+     - 1
+   * - Commit, descriptor valid
+     - 1
+   * - Read of the slot's first entry (T5 to T7): descriptor taken, read
+       address register, macro read, prefetch queue
+     - 4
+   * - Packer (T8) and lane register (T9)
+     - 1
+   * - Total
+     - 15
+
+The pick starts in the first cycle in which the eligible set shows the path,
+and no step depends on the packet's length. The figure is therefore exact
+under these conditions. On an idle port the packer's offset is 0, and the
+whole header leaves in that cycle. The testbench run ``latency`` checks 15
+cycles on every port. Packets, count messages or echoes ahead of the packet, a
+pick already under way and a path that waits for credit add their own cycles
+and are outside this figure.
+
 Receive path
 ~~~~~~~~~~~~
 

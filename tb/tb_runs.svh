@@ -121,6 +121,8 @@
     int enough;
     int waited;
     int packets;
+    int answered [PORTS];
+    bit hunting;
     if (!$value$plusargs("packets=%d", packets)) begin
       packets = 60;
     end
@@ -173,14 +175,50 @@
     if (worst > 65.01) begin
       fail($sformatf("sustained rate %0.2f cycles per maximum-size packet, the specification asks 65", worst));
     end
+
+    // The far end's receiver hunts while the lanes still carry maximum-size packets back to back. Each port
+    // answers behind the packet on its lanes, with its read queue full, and the packet after the echo
+    // follows at once, so the headers around the echo are 65 + 2 cycles apart.
+    for (int p = 0; p < PORTS; p++) begin
+      answered[p] = partner[p].answers;
+      partner[p].echo_gap = 0;
+      partner[p].hunt_wanted = 1;
+    end
+    waited = 0;
+    do begin
+      tl_cycles(16);
+      waited += 16;
+      hunting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        hunting |= partner[p].hunt_wanted || partner[p].hunting;
+      end
+    end while (hunting && waited < 400);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d requests of the far end's hunt answered, %0d cycles between the headers around an echo", p,
+               partner[p].answers - answered[p], partner[p].echo_gap);
+      checks++;
+      if (partner[p].hunting) begin
+        fail($sformatf("port %0d: the far end still hunts %0d cycles after it began during traffic, %0d requests answered", p, waited,
+                       partner[p].answers - answered[p]));
+      end else if (partner[p].answers == answered[p] || partner[p].echo_gap != 65 + 2) begin
+        fail($sformatf("port %0d: %0d requests of the far end's hunt answered, %0d cycles between the headers around an echo, expected 67", p,
+                       partner[p].answers - answered[p], partner[p].echo_gap));
+      end
+    end
     drain(8000);
     check_all_counters();
   endtask
+
+  localparam int TX_LATENCY = 15;
 
   task automatic run_latency();
     int lengths [9] = '{1, 2, 3, 4, 5, 8, 64, 255, 256};
     int expected;
     int worst;
+    int tx_least;
+    int tx_most;
+    int waited;
+    bit arrived;
     for (int p = 0; p < PORTS; p++) begin
       open_path(p, 0, out_hop(p, 0, 0), 15, 1, 0);
     end
@@ -225,6 +263,58 @@
     if (worst > 12) begin
       fail($sformatf("receive latency %0d cycles, the specification allows 12", worst));
     end
+
+    // transmit latency, one packet at a time to every idle port
+    tx_least = 0;
+    tx_most = 0;
+    for (int round = 0; round < 16; round++) begin
+      int headers_before [PORTS];
+
+      // each packet of a length starts in another cycle modulo 8, so the last words meet every phase of a pick
+      tl_cycles(24);
+      while (cycle % 8 != round % 8) begin
+        tl_cycles(1);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        tl_packet packet;
+        logic [3:0] pdf;
+        pdf = 4'($urandom);
+        packet = new(p, 0, 11'h0, pdf, round < 8 ? 1 : 64);
+        headers_before[p] = partner[p].headers.size();
+        adapter[p].queue.push_back(packet);
+      end
+      waited = 0;
+      do begin
+        tl_cycles(1);
+        waited++;
+        arrived = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          arrived &= partner[p].headers.size() > headers_before[p];
+        end
+      end while (!arrived && waited < 400);
+      wait_quiet(2000);
+      for (int p = 0; p < PORTS; p++) begin
+        int latency;
+        checks++;
+        if (partner[p].headers.size() != headers_before[p] + 1) begin
+          fail($sformatf("port %0d: %0d headers on the lanes for one packet sent to the idle port", p,
+                         partner[p].headers.size() - headers_before[p]));
+          continue;
+        end
+        latency = int'(partner[p].headers[headers_before[p]] - adapter[p].taken_cycle);
+        if (tx_least == 0 || latency < tx_least) begin
+          tx_least = latency;
+        end
+        if (latency > tx_most) begin
+          tx_most = latency;
+        end
+        if (latency != TX_LATENCY) begin
+          fail($sformatf("port %0d: transmit latency %0d cycles from the last word to the header, the specification gives %0d",
+                         p, latency, TX_LATENCY));
+        end
+      end
+    end
+    $display("transmit latency %0d to %0d cycles over 16 packets per port", tx_least, tx_most);
     drain(4000);
     check_all_counters();
   endtask
@@ -1518,34 +1608,40 @@
     end
   endfunction
 
-  // Count messages of one path on every port: every 32 cycles while unsynced, then, once its credit
-  // has been spent and stays 0, a starvation message 256 cycles on at the earliest and then one per
-  // turn of the port's search, every 256 cycles plus at most one step per path.
-  task automatic count_timers(input int path);
+  // Count messages of two paths on every port: every 32 cycles while unsynced, then, once their credit
+  // has been spent and stays 0, starvation messages. The first leaves 256 cycles after a credit was spent at
+  // the earliest, and the next ones every 256 cycles plus at most one step per path. The search steps from the
+  // last path served in index order, so two paths that stay starved take turns.
+  task automatic count_timers(input int paths [2]);
     int first [PORTS];
     int received_before [PORTS];
     longint taken [PORTS];
-    longint spent [PORTS];
+    longint spent [PORTS][2];
     longint times [$];
+    int served [$];
     int waited;
     bit done;
     grants_held = 1;
     for (int p = 0; p < PORTS; p++) begin
       first[p] = partner[p].count_hops.size();
-      close_path(p, path);
-      open_path(p, path, out_hop(p, path, 1), layout_share(0, path), 1, 0);
+      foreach (paths[k]) begin
+        close_path(p, paths[k]);
+        open_path(p, paths[k], out_hop(p, paths[k], 1), layout_share(0, paths[k]), 1, 0);
+      end
     end
     settle_all();
     tl_cycles(200);
     for (int p = 0; p < PORTS; p++) begin
-      count_times(p, out_hop(p, path, 1), first[p], 1, times);
-      checks++;
-      if (times.size() < 4) begin
-        fail($sformatf("port %0d path %0d: %0d count messages while unsynced, expected one every 32 cycles", p, path, times.size()));
-      end
-      for (int i = 1; i < times.size(); i++) begin
-        if (times[i] - times[i - 1] != 32) begin
-          fail($sformatf("port %0d path %0d: unsynced count messages %0d cycles apart, expected 32", p, path, times[i] - times[i - 1]));
+      foreach (paths[k]) begin
+        count_times(p, out_hop(p, paths[k], 1), first[p], 1, times);
+        checks++;
+        if (times.size() < 4) begin
+          fail($sformatf("port %0d path %0d: %0d count messages while unsynced, expected one every 32 cycles", p, paths[k], times.size()));
+        end
+        for (int i = 1; i < times.size(); i++) begin
+          if (times[i] - times[i - 1] != 32) begin
+            fail($sformatf("port %0d path %0d: unsynced count messages %0d cycles apart, expected 32", p, paths[k], times[i] - times[i - 1]));
+          end
         end
       end
     end
@@ -1553,16 +1649,20 @@
     // synced with the far end's whole share, which the port then spends, and no slot comes back
     grants_held = 0;
     for (int p = 0; p < PORTS; p++) begin
-      partner[p].receiver.arm(out_hop(p, path, 1));
+      foreach (paths[k]) begin
+        partner[p].receiver.arm(out_hop(p, paths[k], 1));
+      end
     end
     tl_cycles(100);
     for (int p = 0; p < PORTS; p++) begin
       partner[p].hold = 1;
       received_before[p] = partner[p].received_path.size();
       for (int i = 0; i < partner[p].receive_share; i++) begin
-        tl_packet packet;
-        packet = new(p, path, 0, 4'(i), 4);
-        adapter[p].queue.push_back(packet);
+        foreach (paths[k]) begin
+          tl_packet packet;
+          packet = new(p, paths[k], 0, 4'(i), 4);
+          adapter[p].queue.push_back(packet);
+        end
       end
     end
     waited = 0;
@@ -1571,42 +1671,71 @@
       waited += 16;
       done = 1;
       for (int p = 0; p < PORTS; p++) begin
-        done &= partner[p].received_path.size() >= received_before[p] + partner[p].receive_share;
+        done &= partner[p].received_path.size() >= received_before[p] + 2 * partner[p].receive_share;
       end
     end while (!done && waited < 2000);
 
-    // one more packet must wait at the adapter, since the path has no credit
+    // one more packet of each path must wait at the adapter, since neither has credit
     for (int p = 0; p < PORTS; p++) begin
-      tl_packet packet;
-      spent[p] = partner[p].headers[partner[p].headers.size() - 1];
+      foreach (paths[k]) begin
+        tl_packet packet;
+        spent[p][k] = -1;
+        for (int i = 0; i < partner[p].headers.size(); i++) begin
+          if (partner[p].header_paths[i] == paths[k]) begin
+            spent[p][k] = partner[p].headers[i];
+          end
+        end
+        packet = new(p, paths[k], 0, 4'hF, 4);
+        adapter[p].queue.push_back(packet);
+      end
       taken[p] = adapter[p].taken_cycle;
       first[p] = partner[p].count_hops.size();
-      packet = new(p, path, 0, 4'hF, 4);
-      adapter[p].queue.push_back(packet);
     end
-    tl_cycles(1000);
+    tl_cycles(1300);
     for (int p = 0; p < PORTS; p++) begin
+      longint latest;
       checks++;
-      if (adapter[p].taken_cycle != taken[p] || ad_tx_path_ready[p][path]) begin
-        fail($sformatf("port %0d path %0d: a packet without credit was taken, or the path's bit is 1", p, path));
+      foreach (paths[k]) begin
+        if (adapter[p].taken_cycle != taken[p] || ad_tx_path_ready[p][paths[k]]) begin
+          fail($sformatf("port %0d path %0d: a packet without credit was taken, or the path's bit is 1", p, paths[k]));
+        end
       end
-      count_times(p, out_hop(p, path, 1), first[p], 0, times);
-      if (times.size() < 2) begin
-        fail($sformatf("port %0d path %0d: %0d count messages in 1000 cycles at credit 0, expected two or more", p, path, times.size()));
+
+      // starvation messages of both paths in the order they arrived
+      times.delete();
+      served.delete();
+      for (int i = first[p]; i < partner[p].count_hops.size(); i++) begin
+        foreach (paths[k]) begin
+          if (partner[p].count_hops[i] == out_hop(p, paths[k], 1) && !partner[p].count_requests[i]) begin
+            times.push_back(partner[p].count_cycles[i]);
+            served.push_back(k);
+          end
+        end
+      end
+      if (times.size() < 3) begin
+        fail($sformatf("port %0d paths %0d and %0d: %0d count messages in 1300 cycles at credit 0, expected three or more",
+                       p, paths[0], paths[1], times.size()));
         continue;
       end
       if (verbose) begin
-        note($sformatf("port %0d path %0d: count messages at credit 0 %0d and %0d cycles after the last packet", p, path,
-                       times[0] - spent[p], times[1] - spent[p]));
+        foreach (times[i]) begin
+          note($sformatf("port %0d: starvation message of path %0d %0d cycles after its last packet", p, paths[served[i]],
+                         times[i] - spent[p][served[i]]));
+        end
       end
-      if (times[0] - spent[p] < STARVE_CYCLES - 16 || times[0] - spent[p] > 2 * STARVE_CYCLES + PATHS + 16) begin
+      latest = spent[p][0] > spent[p][1] ? spent[p][0] : spent[p][1];
+      if (times[0] - spent[p][served[0]] < STARVE_CYCLES - 16 || times[0] - latest > 2 * STARVE_CYCLES + PATHS + 16) begin
         fail($sformatf("port %0d path %0d: first count message %0d cycles after the credit was spent, expected 256 to %0d",
-                       p, path, times[0] - spent[p], 2 * STARVE_CYCLES + PATHS));
+                       p, paths[served[0]], times[0] - spent[p][served[0]], 2 * STARVE_CYCLES + PATHS));
       end
       for (int i = 1; i < times.size(); i++) begin
         if (times[i] - times[i - 1] < STARVE_CYCLES || times[i] - times[i - 1] > STARVE_CYCLES + PATHS + 2) begin
-          fail($sformatf("port %0d path %0d: count messages at credit 0 %0d cycles apart, expected 256 to %0d", p, path,
+          fail($sformatf("port %0d: count messages at credit 0 %0d cycles apart, expected 256 to %0d", p,
                          times[i] - times[i - 1], STARVE_CYCLES + PATHS + 2));
+        end
+        if (served[i] == served[i - 1]) begin
+          fail($sformatf("port %0d: starvation messages to path %0d twice in a row, while path %0d was starved too and the search from path %0d meets it first",
+                         p, paths[served[i]], paths[1 - served[i]], paths[served[i]]));
         end
       end
     end
@@ -1625,7 +1754,7 @@
     drain(8000);
     check_all_counters();
 
-    count_timers(6);
+    count_timers('{0, 6});
 
     // a packet of every credited path waits in its slot and paths 3 and 7 are cleared, which keeps
     // their outstanding and sent counts until a reset pulse that no edge samples clears both
