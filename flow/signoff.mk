@@ -1,13 +1,15 @@
 # make signoff: both levels rebuilt to GDS from the checkout, the sign-off command on each level, and the project's
 # own checks of what it does not measure. Every step runs, each failure is counted, and any failure fails the run.
-# It runs outside CI. The top's run takes about two hours, so it starts beside the band's run and the own checks: it
-# reads the band's record only at its levels check, near its end, long after the band's run of about half an hour.
-# Each step writes its log to build/signoff_STEP.log.
+# It runs outside CI. The band's run comes first: a release run of the top that started beside it found no band report
+# at its levels check, long after the band's had passed. The top's run, over an hour, then goes on beside the own
+# checks. Each step writes its log to build/signoff_STEP.log.
 
 SIGNOFF_LEVELS := tl_aon barberry_tl
+# --record renews runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release bars instead, against the committed record
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_OWN := ci-bench-extra check-route check-floorplan checks flat-timing port-skew check-extra-bad equiv gate-scan \
   gate-reset gate-power gate-bad
-SIGNOFF_STEPS := signoff-tl_aon $(SIGNOFF_OWN)
+SIGNOFF_STEPS := $(SIGNOFF_OWN)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff:
@@ -18,8 +20,9 @@ signoff:
 	  echo "signoff step $$1 $$verdict after $$(( $$(date +%s) - start )) s"; \
 	  [ $$verdict = passed ]; \
 	}; \
-	step signoff-barberry_tl > $(BUILD)/signoff_top.status & top=$$!; \
 	passed=0; failed=0; \
+	if step signoff-tl_aon; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	step signoff-barberry_tl > $(BUILD)/signoff_top.status & top=$$!; \
 	for name in $(SIGNOFF_STEPS); do \
 	  if step $$name; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
@@ -30,7 +33,7 @@ signoff:
 
 define signoff_level
 signoff-$(1): $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds $(CI_VIEWS_$(1))
-	signoff run signoff/$(1).toml -j $(THREADS) --record
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 
