@@ -4,11 +4,15 @@ barberry_tl,bench_rx_latency_cycles,11
 barberry_tl,cell_area_um2,16602.3
 barberry_tl,core_area_um2,34962.1
 barberry_tl,die_area_um2,36057.6
+barberry_tl,excepted_endpoints,93234
+barberry_tl,exceptions,26
 barberry_tl,hold_slack_ns,0.006758
+barberry_tl,max_delays_ns,6.7407
 barberry_tl,period_ns,0.7407
 barberry_tl,power_mw,134.856
 barberry_tl,setup_slack_ns,0.026975
 barberry_tl,synth_cells,93043
+barberry_tl,timed_endpoints,140581
 barberry_tl,wire_length_um,728787
 tl_aon,bench_packet_cycles,65
 tl_aon,bench_rx_latency_cycles,11
