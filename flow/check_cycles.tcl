@@ -20,6 +20,10 @@ foreach line $lines {
   if {![string match "port *" $line]} {
     continue
   }
+  # the far end's hunt during traffic, which the bench judges itself; it is no rate
+  if {[regexp {^port \d+: \d+ requests of the far end's hunt answered, \d+ cycles between the headers around an echo$} $line]} {
+    continue
+  }
   if {![regexp {^port (\d+): ([\d.]+) cycles per packet on the lanes, ([\d.]+) at the adapter$} $line -> port transmit receive]} {
     fault "unparsed line: $line"
     continue
