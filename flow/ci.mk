@@ -1,6 +1,7 @@
 # continuous integration: make ci
 #
-# The steps are the design, testbench, mutant and coverage checks of both levels, the flow at full size through
+# The steps are the design, testbench, mutant and coverage checks of both levels, the testbench's runs beyond the
+# sign-off bench, the cycles check on the workload run (with its bad case), the flow at full size through
 # detailed routing and extraction with the route check of each level, the early sign-off of each placed level, the
 # floorplan check, and the equivalence of each level's last netlist with its RTL. Every step runs, each failure is
 # counted, and any failure fails the run.
@@ -14,7 +15,7 @@ CI_PLACED_tl_aon ?= $(BUILD)/tl_aon/4_place.def
 CI_PLACED_barberry_tl ?= $(BUILD)/barberry_tl/4_place.def
 CI_FLOORPLAN_CHECK ?= check-floorplan
 
-CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) ci-bench-extra check-route $(addprefix ci-early-,$(CI_LEVELS)) \
+CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) ci-bench-extra check-cycles check-route $(addprefix ci-early-,$(CI_LEVELS)) \
   $(CI_FLOORPLAN_CHECK) equiv
 
 # The sign-off command takes at most 12 testbench runs, which design.json lists; the testbench's other runs pass here.
