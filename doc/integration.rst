@@ -361,7 +361,7 @@ these limits:
   installed.
 
 The target was run on the layouts that ``make signoff`` built from an empty
-build folder at commit 11adb53 (run ``fifth_signoff``): the abstract check
+build folder at commit 3b13598, release 1.0 (run ``sixth_signoff``): the abstract check
 passed, with 1,210 signal pins (581 on M6, 544 on M4, 85 on M5) and 2, 6 and
 7 ports of VDD_AON, VDD_SW and VSS, and it refused the tool's own abstract.
 The trace for register-file arcs above was made on the previous floorplan

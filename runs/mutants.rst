@@ -537,17 +537,74 @@ by the command's rule and two replaced as equivalent. Its survivors are:
    * - 95
      - ``rtl/tx_sched.sv:179``, ``|eligible_q`` stuck at 1 in port 2's
        scheduler start
-     - new in this draw; no better test written
+     - caught by ``latency``, which now sends single packets to every idle
+       port and checks the transmit latency of 15 cycles exactly.
    * - 97
      - ``rtl/tx_read.sv:150``, ``start`` stuck at 1 as the condition of the
        echo length in port 1's read stage
-     - new with the framing hunt; no better test written
+     - caught by ``workload``, in which the far end now hunts while the lanes
+       carry maximum-size packets.
    * - 105
      - ``rtl/tx_count.sv:125``, the starvation index compare inverted in port
        0's count messages
-     - new in this draw; no better test written
+     - caught by ``paths``, in which paths 0 and 6 are now starved together
+       and their starvation messages must take turns.
 
-The three new survivors need better tests, which have not been written: a
-scheduler start with nothing eligible, an echo whose length must not be
-reloaded by a later start, and the order in which starved paths get their
-count messages.
+Of the top's survivors only 14 is left, the status load traced above. The
+checks for 95, 97 and 105 were added at commit 263f3d5. Each was seen to fail on a scratch copy of the
+RTL, never committed, with the mutant in its own port alone (``make
+verilate``, seed 1):
+
+.. code-block:: text
+
+   BENCH ERROR cycle 3773: port 2: transmit latency 18 cycles from the last word to the header, the specification gives 15
+   BENCH ERROR cycle 5943: port 1 lanes: echo of 0x500, which this end never asked for
+   BENCH ERROR cycle 9666: port 0: starvation messages to path 6 twice in a row, while path 0 was starved too and the search from path 6 meets it first
+
+Mutant 97 reloads the echo's limit in every cycle after the echo starts. It
+shows only when the echo's entry is issued a cycle late, which happens when
+the packet before it still fills the read queue, and the echo then carries a
+limit of 0. The far end used to hunt only when the link came back after a
+reset or a power-up, before the port carried traffic, and in ``framing``,
+which is outside the sign-off bench. In ``workload`` it now hunts once after
+the rate has been measured. Every port must answer with the value asked for,
+and the headers around the echo must be 67 cycles apart (65 for the packet
+and 2 for the echo). These two conditions were also seen to fail on scratch
+faults of the read stage: a packet held back for a few cycles after an echo
+gave 69 cycles, and echoes stopped after the rate was measured left the far
+end hunting.
+
+Mutant 105 inverts the compare for one index k of the search loop. The
+search then never stops at k, and at an index below k it stops exactly when
+path k is starved, whatever path it is at. On a scratch copy that selects k,
+path 6 starved alone caught k = 6 to 22, and k = 0 to 5 passed ``paths``. With
+path 0 starved beside path 6, every k from 0 to 22 fails on seed 1: k = 0 to
+5 skip path 0, so path 6 is served twice in a row, and k = 6 to 22 send fewer
+than three messages in the 1,300 cycles.
+
+Mutant 95 is the line traced in section Top level above, then at line 181. A
+pick started with nothing eligible commits nothing, and a packet that becomes
+eligible during it waits up to 7 cycles more. One that becomes eligible in
+the pick's first cycle, on a path of priority 0, leaves a cycle early instead,
+because the empty pick found priority 0 best. *Barberry-TL specification*,
+section Transmit latency, now gives 15 cycles from the last word taken at
+``ad<n>_tx`` to the header at the lane pins of an idle port, derived stage by
+stage from the RTL. ``latency`` sends 16 single packets to every idle port,
+of 1 and 64 bytes, and the last words of each length fall in every cycle
+modulo 8, so they meet every phase of the empty picks. It checks 15 cycles for
+each packet. On the RTL every port measures 15 on seeds 1 to 3. With the
+mutant in port 2 alone, 14 of port 2's 16 packets fail at 14 to 21 cycles and
+the other ports pass. With it in all four ports, every port fails the same
+way.
+
+With no mutant on, the twelve runs took 17.0 s together both before and after
+these checks, run one after the other on a loaded machine. ``workload`` grew
+by 81 cycles and ``paths`` by 1,076. All fourteen runs pass in Verilator on
+seeds 1 to 3, and ``workload`` and ``paths`` pass in the four-state simulator
+on seeds 1 to 3.
+
+The transmit latency check adds 1,109 cycles to ``latency`` (6,768 against
+5,659). The twelve runs took 19.3 s on seed 1 before it, with the machine's
+load average near 13, and 16.9, 17.5 and 16.2 s on seeds 1 to 3 after it,
+near 7. All fourteen runs pass in Verilator on seeds 1 to 3, and ``latency``
+passes in the four-state simulator on seeds 1 to 3.
