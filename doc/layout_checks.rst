@@ -41,9 +41,9 @@ By default the checks read the routed netlists ``build/LEVEL/6_final.v`` and
 the SPEF that the layout flow writes beside them
 (``build/LEVEL/6_final.spef``). At an earlier stage the netlist and the
 parasitics are written from the stage's database (``build/LEVEL/STAGE.odb``),
-with the wires estimated from the placement, and where the flow has written
-no SPEF yet, the parasitics alone are. Estimated wires serve for development only. Sign-off figures come
-from the extracted SPEF.
+with the wires estimated from the placement. Estimated wires serve for
+development only. Sign-off figures come from the extracted SPEF, and a
+``6_final`` check without it fails.
 
 The stage is a make variable of each check:
 
@@ -58,9 +58,9 @@ The stage is a make variable of each check:
      - ``6_final``
      - stage of both levels for flat timing
    * - ``SKEW_STAGE``
-     - ``5_cts``
-     - stage of both levels for port skew; ``6_final`` for the routed
-       layout
+     - ``6_final``
+     - stage of both levels for port skew; ``5_cts`` for the tree before
+       routing
    * - ``EQUIV_STAGE``
      - ``6_final``
      - stage of both levels for equivalence

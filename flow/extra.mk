@@ -1,9 +1,8 @@
 # checks beyond sign-off's: make flat-timing, port-skew, equiv, and check-extra-bad for their bad cases
 #
 # The checks read the netlists of both levels, the timing checks with the band linked under u_aon. At 6_final the
-# netlist is the flow's own, and its SPEF is read where the flow has written one; at any other stage, or without a
-# SPEF, both are written from the stage's database, with parasitics estimated from the placement. Results go to
-# build/extra.
+# netlist and the extracted SPEF are the flow's own. At any other stage both are written from the stage's database,
+# with parasitics estimated from the placement, which serves development only. Results go to build/extra.
 
 EXTRA := $(BUILD)/extra
 EXTRA_TOP := barberry_tl
@@ -11,7 +10,7 @@ EXTRA_BAND := tl_aon
 EXTRA_BAND_INSTANCE := u_aon
 
 extra_netlist = $(if $(filter 6_final,$(2)),$(BUILD)/$(1)/6_final.v,$(EXTRA)/$(1)/$(2).v)
-extra_spef = $(or $(wildcard $(BUILD)/$(1)/$(2).spef),$(EXTRA)/$(1)/$(2)_estimated.spef)
+extra_spef = $(if $(filter 6_final,$(2)),$(BUILD)/$(1)/6_final.spef,$(EXTRA)/$(1)/$(2)_estimated.spef)
 extra_tree = $(if $(filter 2_% 3_% 4_%,$(1)),0,1)
 
 # a stage's netlist and estimated parasitics, from its database
@@ -49,9 +48,9 @@ $(FLAT_OUT)/$(1)_$(2).txt: FORCE $(call extra_inputs,$(FLAT_STAGE)) flow/flat_ti
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
-# clock arrival at the port registers of each clock against the clock's mean, in the functional mode, after the
-# tree; the routed layout is judged with SKEW_STAGE=6_final
-SKEW_STAGE ?= 5_cts
+# clock arrival at the port registers of each clock against the clock's mean, in the functional mode, on the routed
+# layout; SKEW_STAGE=5_cts looks at the tree before routing
+SKEW_STAGE ?= 6_final
 SKEW_CORNERS := SS FF
 SKEW_OUT := $(EXTRA)/port_skew
 SKEW_RESULTS := $(foreach corner,$(SKEW_CORNERS),$(SKEW_OUT)/$(corner).txt)
