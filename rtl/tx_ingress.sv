@@ -54,6 +54,9 @@ module tx_ingress
   logic [PATHS-1:0] path_hit;
   logic room_selected;
   logic room_selected_q;
+  logic [PATHS-1:0] path_valid_q;
+  logic valid_selected_q;
+  logic in_first_valid_q;
   logic transfer;
 
   logic in_valid_q;
@@ -119,6 +122,20 @@ module tx_ingress
 
   assign room_selected = (ad_tx_path >= 6'(PATHS)) || ((path_hit & path_room) != '0);
 
+  // the path's valid bit of the cycle in which its room was judged, so that a first word let in as a packet of
+  // an invalid path is dropped even if the path has turned valid by its lookup
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      path_valid_q <= '0;
+      valid_selected_q <= 1'b0;
+    end else begin
+      for (int p = 0; p < PATHS; p++) begin
+        path_valid_q[p] <= path_table[p*ENTRY_W + E_VALID];
+      end
+      valid_selected_q <= (path_hit & path_valid_q) != '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room_q <= '0;
@@ -156,6 +173,7 @@ module tx_ingress
   // gate's early clock; everything behind it reads the register only with in_valid_q
   always_ff @(posedge clk) begin
     in_first_q <= !open_q;
+    in_first_valid_q <= valid_selected_q;
     in_data_q <= ad_tx_data;
     in_last_q <= ad_tx_last;
     in_bytes_q <= ad_tx_bytes;
@@ -185,7 +203,7 @@ module tx_ingress
     packet_valid_q <= alloc_valid ? new_valid : packet_valid;
   end
 
-  assign lookup_valid = in_first_q ? new_valid : packet_valid_q && !cleared_q;
+  assign lookup_valid = in_first_q ? new_valid && in_first_valid_q : packet_valid_q && !cleared_q;
 
   // lowest free slot
   always_comb begin
