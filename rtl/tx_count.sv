@@ -34,6 +34,8 @@ module tx_count
   logic [PATHS-1:0] path_valid;
   logic [PATHS-1:0] unsynced;
   logic [PATHS-1:0] starved;
+  logic [PATHS-1:0] synced_q;
+  logic [PATHS-1:0] needed;
   logic [PATHS-1:0] unsynced_q;
   logic [PATHS-1:0] starved_q;
   logic [PATHS-1:0] lapsed;
@@ -81,16 +83,20 @@ module tx_count
     end
   end
 
+  // credit_ok follows the sync by a cycle, so a path counts as starved only from its second synced cycle
   assign unsynced = {PATHS{enable}} & path_valid & ~synced;
-  assign starved = {PATHS{enable}} & path_valid & synced & ~credit_ok;
+  assign starved = {PATHS{enable}} & path_valid & synced & synced_q & ~credit_ok;
+  assign needed = unsynced | starved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unsynced_q <= '0;
       starved_q <= '0;
+      synced_q <= '0;
     end else begin
       unsynced_q <= unsynced;
       starved_q <= starved;
+      synced_q <= synced;
     end
   end
 
@@ -113,7 +119,7 @@ module tx_count
       end
     end
 
-    assign lapsed[p] = unsynced_q[p] && cycles_q[4:0] == 5'd0;
+    assign lapsed[p] = unsynced[p] && unsynced_q[p] && cycles_q[4:0] == 5'd0;
     assign starved_long[p] = starved_q[p] && cycles_q == 8'hff;
   end
 
@@ -155,7 +161,7 @@ module tx_count
     if (!rst_n) begin
       pending_q <= '0;
     end else begin
-      pending_q <= (unsynced_q | starved_q) & (fire | (pending_q & ~({PATHS{count_take}} & loaded_q)));
+      pending_q <= needed & (fire | (pending_q & ~({PATHS{count_take}} & loaded_q)));
     end
   end
 
@@ -167,7 +173,7 @@ module tx_count
   assign selection = (|choosable_above) ? choosable_above & ~after_above : choosable & ~after_any;
   assign after_selection = (|choosable_above) ? after_above : after_any;
 
-  assign selected_live = |(selected_q & pending_q);
+  assign selected_live = |(selected_q & pending_q & needed);
   assign load = selected_live && !count_valid && enable && !stop;
 
   always_ff @(posedge clk) begin
@@ -222,10 +228,10 @@ module tx_count
   end
 
   // the sent count is sampled at the load, so a descriptor already waiting goes out ahead of the
-  // message and every later one behind it
+  // message and every later one behind it, also when the waiting one is taken in the load cycle
   always_ff @(posedge clk) begin
     if (load) begin
-      first_q <= !desc_valid;
+      first_q <= !desc_valid || desc_take;
     end else if (desc_take) begin
       first_q <= 1'b1;
     end
