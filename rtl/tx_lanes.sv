@@ -22,13 +22,11 @@ module tx_lanes (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ln_tx_bvalid <= '0;
+      ln_tx_data <= '0;
     end else begin
       ln_tx_bvalid <= {stream_valid[3], stream_valid[1], stream_valid[2], stream_valid[0]};
+      ln_tx_data <= {stream_byte[3], stream_byte[1], stream_byte[2], stream_byte[0]};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    ln_tx_data <= {stream_byte[3], stream_byte[1], stream_byte[2], stream_byte[0]};
   end
 
 endmodule
