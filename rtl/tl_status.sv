@@ -64,16 +64,22 @@ module tl_status
     endcase
   end
 
-  // data is taken a cycle ahead of the acknowledge and held through it
+  // Data is taken a cycle ahead of the acknowledge and held through it. The word has no reset, because a reset
+  // during the answer would change it under the band's capture: it changes only at a load, after the band has
+  // dropped and raised its request again.
+  always_ff @(posedge clk) begin
+    if (rst_n && armed && req_sync && !st_ack && !loaded) begin
+      word_hold <= word;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
       st_ack <= 1'b0;
-      word_hold <= '0;
     end else begin
       loaded <= 1'b0;
       if (armed && req_sync && !st_ack && !loaded) begin
-        word_hold <= word;
         loaded <= 1'b1;
       end
       if (loaded) begin
