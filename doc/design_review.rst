@@ -375,8 +375,8 @@ written, and these cases were raised against it.
        still change, if a port cannot go idle within 256 ``clk_cfg`` cycles.
      - serious
      - Rejected. Idle depends only on the transmit lane side, which finishes
-       within 71 ``clk_tl`` cycles of stop (a packet picked in the cycle
-       before stop, behind the tail of the one before), and receive
+       within 71 ``clk_tl`` cycles of stop (a packet whose read began in the
+       cycle before stop, behind the tail of the one before), and receive
        delivery never holds it. The time-out (1,382 ``clk_tl`` cycles) is
        reached only by a port whose clock has stopped, whose outputs are then
        static.

@@ -172,9 +172,14 @@ other and enter as top ports, ``clk_tl`` on the east edge between ports 1 and
 shift. There are no generated or divided clocks in the block.
 
 While a port is powered, the ``clk_cfg`` period must be at most 8 ``clk_tl``
-periods (5.93 ns with ``clk_tl`` at 740.7 ps, against 4.0 ns specified). A
-port holds ``fill_req`` low for 24 ``clk_tl`` cycles after each reset, and the
-band's synchronizer sees that only if it spans 3 ``clk_cfg`` cycles.
+periods (5.93 ns with ``clk_tl`` at 740.7 ps, against 4.0 ns specified) and
+at least 1.5 ``clk_tl`` periods (1.11 ns). A port holds ``fill_req`` low for
+24 ``clk_tl`` cycles after each reset, and the band's synchronizer sees that
+only if it spans 3 ``clk_cfg`` cycles. The copy engine abandons a send after
+16 ``clk_cfg`` cycles, and a port's answer to a clear takes about 11
+``clk_tl`` cycles (its synchronizer, the update and the 4-cycle clear) plus up
+to 3 ``clk_cfg`` cycles in the band's synchronizer, which the lower bound
+keeps well within the time-out.
 ``clk_tl`` must keep running while the ports are out of reset. A port whose
 clock stops cannot answer a copy send, and the engine then abandons the send
 every 16 ``clk_cfg`` cycles and tries it again.
@@ -219,7 +224,12 @@ pair with one partner path. After a reset of this block, the partner must
 answer count messages, and have delivered every message sent before the
 reset, well within a port's refill (at least 23 copy handshakes of several
 ``clk_cfg`` cycles each), because a grant that answers a count message sent
-before the reset is in the old count base.
+before the reset is in the old count base. For the same reason the link's
+round trip, from a count message's first byte at ``ln<n>_tx_data`` to the
+partner's answer at ``ln<n>_cg``, must stay below 240 ``clk_tl`` cycles. A
+port takes no sync for a newly valid path until 255 cycles after its last
+clear, so that a path given an output HopID that another path index used
+never takes an answer to the other index's count messages.
 
 Adapters
 --------
@@ -253,7 +263,8 @@ Pin sides
      - port 0 northmost, in the same quarters as on the west edge
 
 Pin positions and layers are given in *Barberry-TL specification*, section
-Routing and pins. The die is 238.572 x 151.2 um, fixed at RTL freeze. Signals use M2 to M7, and
+Routing and pins. The die is 240.192 x 150.12 um, as *Barberry-TL
+specification*, section Floorplan, gives it. Signals use M2 to M7, and
 M8 and M9 carry the block's power mesh. Chip-level signals must not cross the
 block.
 
@@ -440,6 +451,10 @@ Known limitations
 - Packets that reach a receiver path before its count message, after a reset
   or a clear and set, are dropped without being counted in any counter. The
   next count message returns their credit.
+- A path set valid within 255 cycles of a clear of any path of its port takes
+  its first sync only once those 255 cycles have passed, then within a request
+  period and a round trip. Two valid paths of one port with the same output
+  HopID send nothing until one of them is cleared.
 - A hunting receiver locks only on the partner's echo of its own hunt value,
   so the link partner must answer hunt requests as *Barberry-TL
   specification*, section Credit protocol, describes. A partner that does not

@@ -483,9 +483,14 @@ packet ready stays 1 except in the cycle after a last word is taken, when the
 header is written. The path tag and PDF are sampled on the first word. A packet
 whose path index is ``PATHS`` or more, or whose path is not valid at its first
 word or at its last word, is taken at full rate whatever the credit, dropped
-and counted in ``tx_drop_invalid``. A packet that reaches a 65th word is
-dropped and counted in ``tx_drop_invalid`` at that word, and its remaining
-words are taken and discarded up to its last. On stop, ready falls at once,
+and counted in ``tx_drop_invalid``. A first word taken in cycle t counts as
+valid only if its path was valid in the port's copy in cycles t - 2 and
+t + 1, so a packet taken as its path turns valid is dropped too. A packet
+that reaches a 65th word is dropped and counted in ``tx_drop_invalid`` at
+that word, and its remaining words are taken and discarded up to its last.
+The count changes 2 cycles after the word that decides the drop: the first
+word for a path that is invalid then, the last word for one cleared
+meanwhile, and the 65th word of an oversize packet. On stop, ready falls at once,
 even within a packet.
 
 An adapter should offer a first word only for a path whose bit is 1. A packet
@@ -559,7 +564,10 @@ stream order, and only these ``bvalid`` patterns occur:
      - s0 to s3
 
 The transmitter never sends a gap inside a cycle and drives each byte whose
-valid bit is 0 to 0. An idle lane output is ``bvalid`` 0 and data 0. A
+valid bit is 0 to 0. An idle lane output is ``bvalid`` 0 and data 0. A packet
+can have a cycle with no valid byte inside it, because a last word of fewer
+than 4 bytes waits a cycle for the word that follows it, and the receive side
+accepts such cycles. A
 receiver given a pattern outside the table takes the valid bytes in the stream
 order of their valid bits (bits 0, 2, 1, 3), which is a protocol error of the
 partner and not checked.
@@ -582,8 +590,9 @@ lanes in the same stream cycle at the far transmitter, and at the pins the two
 lanes may be skewed by up to 3 cycles. Marks arrive at least every 64 and at
 most every 4,096 cycles, and a cycle with a mark can also carry data. After
 reset the deskew FIFO discards data until it has seen a mark on both lanes
-within 3 cycles of each other, then passes data with that alignment and
-realigns on every later mark pair. A mark pair more than 3 cycles apart is
+within 3 cycles of each other. The data of the cycle that carries the first
+mark pair is discarded too, and data passes with that alignment from the next
+cycle. The FIFO realigns on every later mark pair. A mark pair more than 3 cycles apart is
 ignored and the current alignment kept. With lanes aligned, deskew adds no
 cycle beyond its fixed two.
 
@@ -722,18 +731,24 @@ Status words and counters
    * - 0
      - port status
      - bit 0 filled, bit 1 shares over 15 (shares of valid paths add up to
-       more than 15), bit 2 receiver locked, bit 3 transmitter idle, bit 4
-       stopping
+       more than 15), bit 2 receiver locked, bit 3 transmitter idle (nothing
+       is being read for the lanes or sent on them, and packets may wait in
+       the buffer), bit 4 stopping
    * - 1
      - ``tx_drop_invalid``
-     - adapter packets dropped for an invalid path or more than 64 words
+     - adapter packets dropped for an invalid path or more than 64 words,
+       counted 2 cycles after the word that decides the drop (section
+       Adapter protocol)
    * - 2
      - ``tx_drop_clear``
      - queued packets dropped by a clear of their path
    * - 3
      - ``tx_packets``
-     - packets whose last byte has left on the lanes, count messages
-       excluded
+     - packets read from the TX buffer for the lanes, counted when the read
+       starts, 4 to 6 cycles before the header's first byte is at the lane
+       pins, count messages excluded. A packet whose read has started is
+       always sent in full unless the port is reset, and the reset clears the
+       counter.
    * - 4
      - ``rx_hec_errors``
      - bad HEC while locked
@@ -819,7 +834,8 @@ testbench must accept either.
    * - A clear, then a rewrite of the same entry
      - The rewrite is held without ``cfg_ack`` until the port acknowledges
        the clear, then stored in full. The port sees the clear and then the
-       new path. Its transmitter asks for a sync with a count message, and its
+       new path. Its transmitter asks for a sync with a count message and
+       takes a sync once 255 cycles have passed since the clear, and its
        receiver waits for the partner's count message. Packets of the old path
        still in the RX buffer are delivered, and their slots count against the
        new path's first limit.
@@ -845,8 +861,10 @@ testbench must accept either.
        keeps the entry dirty, and its ``clear_pending`` bit for a clear. The
        entry is sent again.
    * - A reset of ``clk_tl`` alone during a status read
-     - The read is answered after the reset ends, with the reset values.
-       While ``rst_tl_n`` is held low the register port waits.
+     - The read returns the word loaded before the reset if the band had
+       seen the acknowledge. Otherwise it is answered after the reset ends,
+       with the reset values. The word never changes under the band's
+       capture. While ``rst_tl_n`` is held low the register port waits.
    * - A reset of ``clk_cfg`` alone during any handshake
      - Every request of ``tl_aon`` falls, the ports are reset through
        ``sw_rst_n`` and isolated, and ``cfg_ack`` is 0. Every handshake
@@ -855,9 +873,15 @@ testbench must accept either.
    * - A status read of an off port
      - Answered at once with 0, without a handshake. A read in flight when
        the port is isolated ends with 0.
-   * - A grant matching two paths
-     - Every valid path whose output HopID matches is updated by the same
-       rules, independently.
+   * - Two valid paths with one output HopID
+     - Both are unsynced, so neither is picked, and both send count messages
+       with request 1. A grant for the HopID updates neither. Once one path is
+       cleared, the other takes a sync when the port has settled, 255 cycles
+       after the clear.
+   * - A path set with an output HopID that another path index used
+     - It takes no sync until 255 cycles after the last path of the port
+       turned invalid, so no answer to the other index's count messages,
+       which are in that index's count base, reaches it.
    * - A read of an unmapped or out-of-range address
      - Returns 0 and is acknowledged. A write there is ignored and
        acknowledged. A path of ``PATHS`` or more and a status index of 9 to
@@ -898,7 +922,7 @@ testbench must accept either.
        cycle the word would be taken does not stop it: the packet is admitted
        on the room of the cycle before, which only a clear or a sync that
        lowers the credit can have taken away since, and then waits in the
-       buffer like a packet admitted as its path turned valid.
+       buffer until credit returns.
    * - Two one-word packets of one path back to back
      - The second is taken two cycles after the first at the earliest, and
        only if the path has room for both, which ready counts although the
@@ -911,9 +935,9 @@ testbench must accept either.
        dropped into ``tx_drop_clear`` and leave Q[p] at the clear. While the
        path is invalid its bit is 1.
    * - A path turning valid as a first word of it is offered
-     - The bit seen with the word may still be the invalid path's 1, so the
-       packet can be admitted without credit. It counts in Q[p] and waits in
-       the buffer until the path is synced and has credit.
+     - The bit seen with the word may still be the invalid path's 1. A
+       first word taken on that bit is dropped and counted in
+       ``tx_drop_invalid``, so no packet enters the buffer without credit.
    * - A grant that lowers a path's credit below Q[p]
      - The admitted packets stay queued until credit returns, and the bit is
        0 meanwhile. A pick under way is abandoned at its commit if the credit
@@ -925,10 +949,15 @@ testbench must accept either.
      - One count message for starvation every 256 cycles at most, to the
        paths in index order after the last one served.
    * - A hunt request that arrives while the transmitter is within a packet
-     - The echo leaves after that packet, ahead of count messages and of
-       packets not yet started. The hunting receiver discards the packet.
+     - What the port has started reading by the second cycle after the
+       request is at the pins goes first, one packet or a few count
+       messages, and the echo follows. Nothing started later goes ahead of
+       it. The hunting receiver discards the packet.
    * - Two hunt requests before the echo leaves
-     - One echo leaves, with the value of the later request.
+     - One echo leaves, with the value of the later request, if the later
+       one reaches the pins before the echo's read begins. A request that
+       arrives after that, up to 8 cycles before the echo's first byte, gets
+       an echo of its own.
    * - Both ends of a link hunting at once
      - Each receiver's requests travel on its own credit wires and each
        transmitter answers on its own lanes, so the two hunts go on

@@ -149,7 +149,10 @@ The scheduler works on one pick at a time and overlaps it with the packet on
 the lanes. A pick takes 8 cycles, six stages and two more for the eligible set
 to take in the commit, so a port starts at most one packet every 8 cycles.
 Packets of 28 or more payload bytes leave back to back with no idle byte
-between them, and shorter packets leave with idle bytes between them. Only
+between them, except where a clear reaches the port during the pick, and
+shorter packets leave with idle bytes between them. A pick neither starts nor
+commits while a clear is in progress, so a clear of any path of the port
+restarts it. Only
 maximum-size packets carry a throughput target.
 
 Admission
@@ -186,10 +189,12 @@ other paths.
 A packet that is still arriving when its path is cleared leaves Q[p] at its
 last word. A grant that lowers the credit below Q[p] (a sync with a smaller
 limit) leaves the admitted packets queued until credit returns, which the
-share bounds. A path that turns valid in the cycle in which a first word of it
-is taken, or in the cycle after, has that packet admitted although its bit
-still showed the invalid path. The packet counts in Q[p] and waits in the
-buffer for the path's first credit.
+share bounds. A first word taken in cycle t is admitted only if its path was
+valid in the port's copy in cycle t - 2, when the room that let it in was
+judged, and is still valid in cycle t + 1, when it is looked up. A packet
+taken as its path turns valid was let in as a packet of an invalid path, and
+it is dropped and counted in ``tx_drop_invalid`` like one. A path without
+credit therefore never holds a TX slot.
 
 ``ad<n>_tx_path_ready[p]`` is 1 while the port is filled, not stopping and
 out of reset, has a free TX slot, and path p has room. It is driven from
@@ -555,7 +560,8 @@ is synchronized with the partner, and has credit between 1 and 15. The
 scheduler picks among eligible paths of the best priority (priority 0 is the
 highest). Within a priority it uses weighted round robin. Each path has a
 counter loaded with its weight (weight 0 counts as 1). The pick is the next
-eligible path after the last one picked, in index order with wrap, whose
+eligible path after the last path picked at any priority, in index order
+with wrap, whose
 counter is nonzero, and that counter is decremented. When every eligible path
 of the priority has counter 0, all counters of that priority are reloaded with
 their weights before the pick.
@@ -580,7 +586,8 @@ modulo 256. This port's receiver sends on ``ln<n>_cr`` and grants from the
 partner arrive on ``ln<n>_cg``. A count message carries a transmitter's sent
 count to the partner's receiver. It travels in band on the lanes, so it stays
 in order with the packets of its path. A grant is matched against the output
-HopID of every valid path, and all matches are updated.
+HopID of every valid path, and all matches are updated by the transmitter
+rules below.
 
 The same two messages carry the framing's hunt (section Framing by HEC). A
 hunt request is a credit message with sync 1 and a HopID below 8, which is
@@ -644,7 +651,15 @@ flag ``synced``.
   zeroes it, and a clear, a path becoming valid or a sync leaves it as it is.
 - When the path becomes valid or is cleared, ``synced`` is 0. P is kept and is
   ignored while ``synced`` is 0.
-- A grant with sync 1 sets P to the limit and ``synced`` to 1.
+- A grant with sync 1 sets P to the limit and ``synced`` to 1, if the path
+  is synced already or the port is settled.
+- The port is settled from its reset on, and again once 255 cycles have
+  passed since any of its paths turned invalid in the port's copy or two of
+  its valid paths last had the same output HopID. An unsynced path takes no
+  sync while the port is not settled.
+- While two valid paths of the port have the same output HopID, both are
+  unsynced, so neither is picked and each sends count messages with request
+  1. Once one of them is cleared, the other syncs when the port has settled.
 - A grant with sync 0 sets P to the limit when ``synced`` is 1 and is ignored
   otherwise.
 - Credit is (P - S) modulo 256. The path is eligible only when ``synced`` is 1
@@ -670,9 +685,14 @@ flag ``synced``.
   the port sees stop, no new count message is started.
 - A hunt request taken while the port is filled makes an echo pending with
   the request's HopID and limit. At most one echo is pending, and a later
-  request replaces the value of one not yet sent. The echo leaves between
-  packets, ahead of count messages and of every packet not yet started, so
-  at most the packet on the lanes goes before it. After the port sees stop,
+  request replaces the value of one whose read has not begun. A request that
+  reaches the pins after the echo's read has begun, up to 8 cycles before
+  the echo's first byte, gets an echo of its own. The echo leaves between
+  packets. What the port has started reading by the second cycle after the
+  request is at the ``ln<n>_cg`` pins goes ahead of it, which can be one
+  packet or a few count messages, and nothing after that cycle does. With
+  nothing ahead, its first byte is at the lane pins 9 cycles after the
+  request. After the port sees stop,
   no echo is started, and a reset drops a pending one. The partner asks again
   every 32 cycles, so a request that is lost or not answered is answered
   later.
@@ -726,11 +746,21 @@ credit, a transmitter that restarts asks for a sync itself, and a receiver that
 restarts, or whose path is cleared and set again, takes the transmitter's base
 from the next count message.
 
-One condition remains. After a port's reset its transmitter must take no grant
-that answers a count message sent before the reset, because that grant is in
-the old base. The port's refill, at least ``PATHS`` copy handshakes of several
-``clk_cfg`` cycles each, lasts far longer than a round trip on the link, so
-the lanes and the credit wires have drained when the port leaves it.
+A grant carries no sent count, so it is in the base of the path index whose
+count message it answers. Two conditions keep every grant that a path takes
+in its own base. After a port's reset its transmitter must take no grant that
+answers a count message sent before the reset. The port's refill, at least
+``PATHS`` copy handshakes of several ``clk_cfg`` cycles each, lasts far longer
+than a round trip on the link, so the lanes and the credit wires have drained
+when the port leaves it. A path given an output HopID that another index of
+the port used must take none of the answers to the other index's count
+messages. The port takes no sync for an unsynced path until it has settled,
+255 cycles after the last path turned invalid or the last two valid paths with
+one output HopID, and paths that share an output HopID are unsynced meanwhile.
+The answers to the other index's messages have arrived by then, because the
+link's round trip, from a count message's first byte at ``ln<n>_tx_data`` to
+its answer at ``ln<n>_cg``, must be less than 240 cycles (*Barberry-TL
+integration notes*, section Lane layer).
 
 Events of one path in the same cycle combine as follows. At the receiver, O
 changes by the packets accepted less the slots freed, and L by the slots freed
@@ -804,7 +834,8 @@ sends the current master value of a dirty entry over a four-phase handshake
 request is 1) and clears the dirty bit when it starts the send. A write that
 lands during a send sets the bit again, so the last value always arrives, and
 a repeated send is harmless. The order in which dirty entries of a port are
-sent is free.
+sent is free, and so is the time a write takes to reach the port's copy.
+Every write to port n is in its copy once bit n of the copy register reads 0.
 
 The port synchronizes the request, updates its copy entry and raises
 ``cp_ack``. If the send turns valid from 1 to 0, the port first performs the
@@ -942,8 +973,8 @@ scan pins is excluded from ``clk_tl`` timing in ``func``. Isolation closes only
 once every port reports idle, or at the STOPPING time-out (256 ``clk_cfg``
 cycles, 1,382 ``clk_tl`` cycles), which only a port whose clock has stopped
 reaches, and it opens 4 ``clk_cfg`` cycles before the ports' reset is
-released. A port finishes its packets on the lanes within 71 cycles of stop,
-and receive delivery never holds idle. The lane outputs are therefore static
+released. A port finishes the packet it is reading on the lanes within 71
+cycles of stop, and receive delivery never holds idle. The lane outputs are therefore static
 at their clamp values whenever isolation changes. The paths from the enables
 through the east clamps to the band's synchronizers stay timed on ``clk_cfg``.
 
@@ -959,8 +990,10 @@ Clock trees
 
 ``clk_tl`` enters on the east edge between ports 1 and 2 and is balanced from
 the middle of the logic region to the registers of all four ports and the
-clock gates of the 24 macros. The macro clock pins are hung on the tree about
-40 ps early, for hold (see Budgets). ``clk_cfg`` enters on the north edge over
+clock gates of the 24 macros. Each macro's clock comes from a clock gate one
+level deep on the register tree, like the registers that launch its inputs,
+with no early offset, and hold on the macro inputs is met by the repair after
+the tree (see Budgets). ``clk_cfg`` enters on the north edge over
 the band and serves only ``tl_aon``, whose tree is built inside the hardened
 block. Clock gates sit beside the groups they gate, and the macro clock gates
 in the channels beside the macro pins.
@@ -990,8 +1023,11 @@ refill is answered. Its first hunt request leaves when the refill is
 answered, and a pending echo for the partner is lost, which the partner's
 next request replaces. Its transmitter sends a count message with request 1 for
 each valid path, and each receiver path waits for the partner's count message.
-A status read in flight is answered after the reset ends, with the counters at
-0.
+A status read in flight returns the word that the port loaded before the
+reset if the band had seen the acknowledge, and otherwise is answered after
+the reset ends, with the counters at 0. The status word that the port drives
+has no reset and changes only at a load, which follows a request that the
+port has seen low and then high, so it is stable under the band's capture.
 
 A reset of ``clk_cfg`` alone clears the master table, the dirty and
 ``clear_pending`` bits and the copy engines, and sets the power controller to
@@ -1135,10 +1171,12 @@ The power controller in ``tl_aon`` runs on ``clk_cfg`` with synchronized
        1, next cycle ``sw_rst_n`` 0, next cycle ``pwr_sw_ack`` 1, to OFF
 
 A port that sees stop drops its adapter ready at once, even within a packet,
-picks no new packet, finishes the packets it picked before (71 cycles at
-most), drives its lane outputs and credit returns idle and then reports idle.
-A maximum-size packet picked in the cycle before stop takes its 65 cycles
-behind up to 6 cycles of the packet before it, still in the read queue.
+picks and starts reading no new packet, finishes the packet it is reading (71
+cycles at most), drives its lane outputs and credit returns idle and then
+reports idle. A packet that was picked but whose read had not started stays in
+the buffer and is lost with it at power-off. A maximum-size packet whose read
+began in the cycle before stop takes its 65 cycles behind up to 6 cycles of
+the packet before it, still in the read queue.
 Delivery to the adapters goes on until the rail is removed. Isolation follows
 idle, so the clamps close on idle outputs and never cut a word. The timeout
 (1,024 ns) covers a port whose clock has stopped and is far longer than these
@@ -1458,10 +1496,11 @@ the top 2.1%.
 The macro's hold time, 50 ps (55 ps with the derate), plus 8 ps of uncertainty
 exceeds a flop's clock-to-output at the fast corner (about 32 ps) on every
 input pin, which would need about 3,500 hold buffers (24 macros of about 145
-input pins). The macro clock pins are therefore hung on the tree about 40 ps
-early. The paths from the wrapper registers into the macro are short, with over
-400 ps of slack, and pay for it. The remaining hold buffers are budgeted after
-the clock tree.
+input pins). The macro clock pins have no early offset. Each macro's clock
+comes from a clock gate one level deep on the register tree, like the
+registers that launch its inputs, and the hold repair after the tree meets
+hold on the macro inputs with about 190 buffers there, within the hold buffers
+budgeted after the clock tree (*Barberry-TL design review*, DR18).
 
 Test
 ----
