@@ -53,13 +53,12 @@ module tx_credit
   logic [7:0] pick_sent;
   logic pick_synced;
   logic pick_match;
-  logic pick_shared;
   logic pick_taken;
   logic [7:0] pick_credit;
   logic [PATHS-1:0] path_valid;
   logic [PATHS-1:0] path_valid_q;
-  logic [PATHS-1:0] shared;
-  logic [PATHS-1:0] shared_q;
+  logic [PATHS-1:0] match_before;
+  logic multiple_q;
   logic [7:0] settle_q;
   logic settled;
 
@@ -79,7 +78,7 @@ module tx_credit
     grant_limit_q <= ln_cg_limit;
   end
 
-  // every valid path with this output hopid takes the grant, and hopids below 8 name no path
+  // the valid path with this output hopid takes the grant, and hopids below 8 name no path
   assign reserved = grant_hopid_q[10:3] == '0;
 
   always_comb begin
@@ -103,11 +102,23 @@ module tx_credit
     end
   end
 
+  // a grant that matches two valid paths is in the base of at most one of them, so it updates neither
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      match_before[p] = seen;
+      seen = seen | match[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       match_q <= '0;
+      multiple_q <= 1'b0;
     end else begin
       match_q <= match;
+      multiple_q <= |(match & match_before);
     end
   end
 
@@ -118,31 +129,21 @@ module tx_credit
 
   // Grants carry no sent count, so a grant that answers a count message of one path index is in that index's
   // count base. An unsynced path therefore takes no sync until 255 cycles after any path of the port turned
-  // invalid, or two valid paths last shared an output hopid, which outlasts the link's round trip: a path that
-  // takes over another index's output hopid never sees an answer to the other index's count messages.
+  // invalid, which outlasts the link's round trip: a path given another index's output hopid never sees an
+  // answer to the other index's count messages.
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
       path_valid[p] = path_table[p*ENTRY_W + E_VALID];
-    end
-    for (int p = 0; p < PATHS; p++) begin
-      shared[p] = 1'b0;
-      for (int q = 0; q < PATHS; q++) begin
-        if (q != p && path_valid[q] && path_table[q*ENTRY_W + E_HOPID_LSB +: 11] == path_table[p*ENTRY_W + E_HOPID_LSB +: 11]) begin
-          shared[p] = path_valid[p];
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       path_valid_q <= '0;
-      shared_q <= '0;
       settle_q <= 8'hff;
     end else begin
       path_valid_q <= path_valid;
-      shared_q <= shared;
-      if ((|(path_valid_q & ~path_valid)) || (|shared_q)) begin
+      if (|(path_valid_q & ~path_valid)) begin
         settle_q <= '0;
       end else if (!settled) begin
         settle_q <= settle_q + 8'd1;
@@ -193,7 +194,7 @@ module tx_credit
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(match_q[p] || pick || clear || (synced_q && (!valid || shared_q[p])) || admit || drop || picked_late_q[p] || cleared_q[p]),
+      .enable(match_q[p] || pick || clear || (synced_q && !valid) || admit || drop || picked_late_q[p] || cleared_q[p]),
       .rst_n(rst_n),
       .test_en(test_en),
       .gclk(path_clk)
@@ -208,13 +209,13 @@ module tx_credit
       end
     end
 
-    // an invalid path drops its sync, so a path that becomes valid starts unsynced, and so does a path that
-    // shares its output hopid with another valid path
+    // an invalid path drops its sync, so a path that becomes valid starts unsynced, and so do the paths that a
+    // grant finds sharing one output hopid
     always_ff @(posedge path_clk) begin
       if (!rst_n) begin
         partner_limit_q <= '0;
         synced_q <= 1'b0;
-      end else if (clear || !valid || shared_q[p]) begin
+      end else if (clear || !valid || (match_q[p] && multiple_q)) begin
         synced_q <= 1'b0;
       end else if (match_q[p] && (synced_q || (match_sync_q && settled))) begin
         partner_limit_q <= match_limit_q;
@@ -267,20 +268,18 @@ module tx_credit
     pick_sent = '0;
     pick_synced = 1'b0;
     pick_match = 1'b0;
-    pick_shared = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
       if (pick_path[p]) begin
         pick_limit = pick_limit | limits[p];
         pick_sent = pick_sent | sent[p*8 +: 8];
         pick_synced = pick_synced | synced[p];
         pick_match = pick_match | match_q[p];
-        pick_shared = pick_shared | shared_q[p];
       end
     end
   end
 
-  assign pick_taken = pick_match && (pick_synced || (match_sync_q && settled));
+  assign pick_taken = pick_match && !multiple_q && (pick_synced || (match_sync_q && settled));
   assign pick_credit = (pick_taken ? match_limit_q : pick_limit) - pick_sent;
-  assign pick_credit_ok = (pick_synced || pick_taken) && !pick_shared && pick_credit[7:4] == 4'd0 && pick_credit[3:0] != 4'd0;
+  assign pick_credit_ok = (pick_synced || pick_taken) && !(pick_match && multiple_q) && pick_credit[7:4] == 4'd0 && pick_credit[3:0] != 4'd0;
 
 endmodule
