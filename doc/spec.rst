@@ -654,12 +654,12 @@ flag ``synced``.
 - A grant with sync 1 sets P to the limit and ``synced`` to 1, if the path
   is synced already or the port is settled.
 - The port is settled from its reset on, and again once 255 cycles have
-  passed since any of its paths turned invalid in the port's copy or two of
-  its valid paths last had the same output HopID. An unsynced path takes no
-  sync while the port is not settled.
-- While two valid paths of the port have the same output HopID, both are
-  unsynced, so neither is picked and each sends count messages with request
-  1. Once one of them is cleared, the other syncs when the port has settled.
+  passed since any of its paths turned invalid in the port's copy. An
+  unsynced path takes no sync while the port is not settled.
+- A grant whose HopID matches more than one valid path updates none of them
+  and sets ``synced`` of all of them to 0. While two valid paths of the port
+  have the same output HopID, neither takes a grant. Once one of them is
+  cleared, the other syncs when the port has settled.
 - A grant with sync 0 sets P to the limit when ``synced`` is 1 and is ignored
   otherwise.
 - Credit is (P - S) modulo 256. The path is eligible only when ``synced`` is 1
@@ -755,9 +755,9 @@ than a round trip on the link, so the lanes and the credit wires have drained
 when the port leaves it. A path given an output HopID that another index of
 the port used must take none of the answers to the other index's count
 messages. The port takes no sync for an unsynced path until it has settled,
-255 cycles after the last path turned invalid or the last two valid paths with
-one output HopID, and paths that share an output HopID are unsynced meanwhile.
-The answers to the other index's messages have arrived by then, because the
+255 cycles after the last path turned invalid, and a grant that finds two
+valid paths with its HopID updates neither. The answers to the other index's
+messages have arrived by then, because the
 link's round trip, from a count message's first byte at ``ln<n>_tx_data`` to
 its answer at ``ln<n>_cg``, must be less than 240 cycles (*Barberry-TL
 integration notes*, section Lane layer).
