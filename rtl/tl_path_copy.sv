@@ -14,6 +14,7 @@ module tl_path_copy
   output logic [PATHS*ENTRY_W-1:0] path_table,
   output logic        clear_valid,
   output logic [PATH_W-1:0] clear_index,
+  output logic [PATHS-1:0] hopid_taken,
   input  logic        tx_clear_done
 );
 
@@ -82,6 +83,15 @@ module tl_path_copy
 
   assign update = state == COPY_UPDATE;
   assign clearing = |(valid & hit) && !data[E_VALID];
+
+  // a path set with the output hopid of another valid path takes that path's sync away in the update cycle,
+  // before the new path's first count message can re-base the partner
+  always_comb begin
+    for (int i = 0; i < PATHS; i++) begin
+      hopid_taken[i] = update && data[E_VALID] && !(|(valid & hit)) && valid[i] && !hit[i]
+        && path_table[ENTRY_W*i + E_HOPID_LSB +: 11] == data[E_HOPID_LSB +: 11];
+    end
+  end
 
   // copy table, one clock gate per entry
   for (genvar i = 0; i < PATHS; i++) begin : g_entry

@@ -77,6 +77,7 @@ module tl_port
   logic clear_valid;
   logic [PATH_W-1:0] clear_index;
   logic tx_clear_done;
+  logic [PATHS-1:0] hopid_taken;
   logic tx_idle;
   logic rx_idle;
   logic rx_locked;
@@ -123,6 +124,7 @@ module tl_port
     .path_table(path_table),
     .clear_valid(clear_valid),
     .clear_index(clear_index),
+    .hopid_taken(hopid_taken),
     .tx_clear_done(tx_clear_done)
   );
 
@@ -136,6 +138,7 @@ module tl_port
     .path_table(path_table),
     .clear_valid(clear_valid),
     .clear_index(clear_index),
+    .hopid_taken(hopid_taken),
     .clear_done(tx_clear_done),
     .ad_tx_valid(ad_tx_valid),
     .ad_tx_ready(ad_tx_ready),

@@ -9,6 +9,7 @@ module tl_tx
   input  logic [PATHS*ENTRY_W-1:0] path_table,
   input  logic        clear_valid,
   input  logic [PATH_W-1:0] clear_index,
+  input  logic [PATHS-1:0] hopid_taken,
   output logic        clear_done,
 
   input  logic        ad_tx_valid,
@@ -168,6 +169,7 @@ module tl_tx
     .test_en(test_en),
     .enable(enable),
     .path_table(path_table),
+    .hopid_taken(hopid_taken),
     .ln_cg_valid(ln_cg_valid),
     .ln_cg_sync(ln_cg_sync),
     .ln_cg_hopid(ln_cg_hopid),

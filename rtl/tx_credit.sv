@@ -6,6 +6,7 @@ module tx_credit
   input  logic        test_en,
   input  logic        enable,
   input  logic [PATHS*ENTRY_W-1:0] path_table,
+  input  logic [PATHS-1:0] hopid_taken,
 
   input  logic        ln_cg_valid,
   input  logic        ln_cg_sync,
@@ -53,6 +54,7 @@ module tx_credit
   logic [7:0] pick_sent;
   logic pick_synced;
   logic pick_match;
+  logic pick_taken_away;
   logic pick_taken;
   logic [7:0] pick_credit;
   logic [PATHS-1:0] path_valid;
@@ -194,7 +196,7 @@ module tx_credit
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(match_q[p] || pick || clear || (synced_q && !valid) || admit || drop || picked_late_q[p] || cleared_q[p]),
+      .enable(match_q[p] || pick || clear || (synced_q && (!valid || hopid_taken[p])) || admit || drop || picked_late_q[p] || cleared_q[p]),
       .rst_n(rst_n),
       .test_en(test_en),
       .gclk(path_clk)
@@ -209,13 +211,13 @@ module tx_credit
       end
     end
 
-    // an invalid path drops its sync, so a path that becomes valid starts unsynced, and so do the paths that a
-    // grant finds sharing one output hopid
+    // an invalid path drops its sync, so a path that becomes valid starts unsynced, and so do a path whose output
+    // hopid another path is given and the paths that a grant finds sharing one output hopid
     always_ff @(posedge path_clk) begin
       if (!rst_n) begin
         partner_limit_q <= '0;
         synced_q <= 1'b0;
-      end else if (clear || !valid || (match_q[p] && multiple_q)) begin
+      end else if (clear || !valid || hopid_taken[p] || (match_q[p] && multiple_q)) begin
         synced_q <= 1'b0;
       end else if (match_q[p] && (synced_q || (match_sync_q && settled))) begin
         partner_limit_q <= match_limit_q;
@@ -268,18 +270,20 @@ module tx_credit
     pick_sent = '0;
     pick_synced = 1'b0;
     pick_match = 1'b0;
+    pick_taken_away = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
       if (pick_path[p]) begin
         pick_limit = pick_limit | limits[p];
         pick_sent = pick_sent | sent[p*8 +: 8];
         pick_synced = pick_synced | synced[p];
         pick_match = pick_match | match_q[p];
+        pick_taken_away = pick_taken_away | hopid_taken[p];
       end
     end
   end
 
   assign pick_taken = pick_match && !multiple_q && (pick_synced || (match_sync_q && settled));
   assign pick_credit = (pick_taken ? match_limit_q : pick_limit) - pick_sent;
-  assign pick_credit_ok = (pick_synced || pick_taken) && !(pick_match && multiple_q) && pick_credit[7:4] == 4'd0 && pick_credit[3:0] != 4'd0;
+  assign pick_credit_ok = (pick_synced || pick_taken) && !(pick_match && multiple_q) && !pick_taken_away && pick_credit[7:4] == 4'd0 && pick_credit[3:0] != 4'd0;
 
 endmodule
