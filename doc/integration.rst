@@ -454,8 +454,7 @@ Known limitations
 - A path set valid within 255 cycles of a clear of any path of its port takes
   its first sync only once those 255 cycles have passed, then within a request
   period and a round trip. Two valid paths of one port with the same output
-  HopID send nothing, once a grant for that HopID has reached the port, until
-  one of them is cleared.
+  HopID send nothing until one of them is cleared.
 - A hunting receiver locks only on the partner's echo of its own hunt value,
   so the link partner must answer hunt requests as *Barberry-TL
   specification*, section Credit protocol, describes. A partner that does not

@@ -874,11 +874,11 @@ testbench must accept either.
      - Answered at once with 0, without a handshake. A read in flight when
        the port is isolated ends with 0.
    * - Two valid paths with one output HopID
-     - A grant for the HopID updates neither and leaves both unsynced, so
-       neither is picked after it, and both send count messages with request
-       1. Until such a grant arrives, a path that was synced sends on the
-       credit it had. Once one path is cleared, the other takes a sync when
-       the port has settled, 255 cycles after the clear.
+     - The path that was valid first loses its sync when the second is set,
+       and a grant for the HopID updates neither, so both stay unsynced,
+       neither is picked, and both send count messages with request 1. Once
+       one path is cleared, the other takes a sync when the port has settled,
+       255 cycles after the clear.
    * - A path set with an output HopID that another path index used
      - It takes no sync until 255 cycles after the last path of the port
        turned invalid, so no answer to the other index's count messages,

@@ -656,10 +656,13 @@ flag ``synced``.
 - The port is settled from its reset on, and again once 255 cycles have
   passed since any of its paths turned invalid in the port's copy. An
   unsynced path takes no sync while the port is not settled.
-- A grant whose HopID matches more than one valid path updates none of them
-  and sets ``synced`` of all of them to 0. While two valid paths of the port
-  have the same output HopID, neither takes a grant. Once one of them is
-  cleared, the other syncs when the port has settled.
+- When a path is set valid with the output HopID of another valid path of
+  the port, ``synced`` of the other path is 0 from the cycle of the copy's
+  update, and a pick of it under way is not committed. A grant whose HopID
+  matches more than one valid path updates none of them and sets ``synced``
+  of all of them to 0. While two valid paths of the port have the same output
+  HopID, both are therefore unsynced and neither is picked. Once one of them
+  is cleared, the other syncs when the port has settled.
 - A grant with sync 0 sets P to the limit when ``synced`` is 1 and is ignored
   otherwise.
 - Credit is (P - S) modulo 256. The path is eligible only when ``synced`` is 1
