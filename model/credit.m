@@ -34,17 +34,26 @@ const
   -- hunt values
   VALUES: 3;
 
+  -- 1: every receiver path has two transmitter path indices, between which
+  -- software moves the path, and the transmitter keeps the settle timer
+  -- (RULES 1, HUNT 0)
+  MOVE: 0;
+  INDICES: MOVE + 1;
+
   -- 0: none, 1: sync without O == 0 (RULES 0) or limit without O (RULES 1),
   -- 2: unsynced transmitter takes any grant, 3: no periodic count message,
   -- 4: one slot fewer than the shares, 5: lanes swap two items,
   -- 6: transmitter sends one packet beyond its credit, 7: a hunting receiver
   -- locks on a count message without its echo, 8: a hunt keeps the value of
   -- the hunt before, 9: a hunting receiver locks on any header that passes
-  -- its HEC (the first framing rule), 10: a hunt sends one request only
+  -- its HEC (the first framing rule), 10: a hunt sends one request only,
+  -- 11: an unsynced transmitter index takes a sync while unsettled (MOVE 1),
+  -- 12: indices that share a receiver path stay synced (MOVE 1)
   BREAK: 0;
 
 type
   path_t: scalarset(PATHS);
+  index_t: scalarset(INDICES);
   count_t: 0..MODULUS-1;
   outstanding_t: 0..SHARE;
   side_t: enum { RUN, FILL };
@@ -90,18 +99,25 @@ type
     based: boolean;
     arrived: count_t;
     answer: boolean;
+    answer_old: boolean;
     lost: boolean;
   end;
 
 var
   tx_side: side_t;
   rx_side: side_t;
-  tx: array [path_t] of tx_path_t;
+  tx: array [path_t] of array [index_t] of tx_path_t;
   rx: array [path_t] of rx_state_t;
-  tx_config: array [path_t] of boolean;
+  tx_config: array [path_t] of array [index_t] of boolean;
   rx_config: array [path_t] of boolean;
-  offered: array [path_t] of boolean;
+  offered: array [path_t] of array [index_t] of boolean;
   calm: boolean;
+
+  -- settle state, with the items at the head of each channel that were in
+  -- flight when the transmitter last became unsettled
+  settled: boolean;
+  data_old: 0..DEPTH;
+  grant_old: 0..DEPTH;
 
   data: array [0..DEPTH-1] of data_item_t;
   data_count: 0..DEPTH;
@@ -203,6 +219,9 @@ begin
   end;
   undefine data[DEPTH-1];
   data_count := data_count - 1;
+  if data_old > 0 then
+    data_old := data_old - 1;
+  end;
 end;
 
 procedure push_grant(p: path_t; s: boolean; l: count_t);
@@ -235,17 +254,22 @@ begin
   end;
   undefine grants[DEPTH-1];
   grant_count := grant_count - 1;
+  if grant_old > 0 then
+    grant_old := grant_old - 1;
+  end;
 end;
 
 -- counts of one path move together, so with the count messages every count
 -- of a path is shifted to put the transmitter's sent count at 0
 procedure shift(p: path_t; d: count_t);
 begin
-  if !isundefined(tx[p].partner) then
-    tx[p].partner := minus(tx[p].partner, d);
-  end;
-  if !isundefined(tx[p].sent) then
-    tx[p].sent := minus(tx[p].sent, d);
+  for i: index_t do
+    if !isundefined(tx[p][i].partner) then
+      tx[p][i].partner := minus(tx[p][i].partner, d);
+    end;
+    if !isundefined(tx[p][i].sent) then
+      tx[p][i].sent := minus(tx[p][i].sent, d);
+    end;
   end;
   if !isundefined(rx[p].limit) then
     rx[p].limit := minus(rx[p].limit, d);
@@ -271,13 +295,67 @@ begin
   end;
 end;
 
-procedure normalize();
+-- transmitter settle state
+
+function sharing(p: path_t): boolean;
+var n: 0..INDICES;
 begin
+  n := 0;
+  for i: index_t do
+    if tx[p][i].valid then
+      n := n + 1;
+    end;
+  end;
+  return n > 1;
+end;
+
+-- The timer restarts, and the round trip is shorter than the 255 cycles it
+-- runs, so every item in flight now, and every answer that R owes now, is
+-- gone before the transmitter settles.
+procedure unsettle();
+begin
+  settled := false;
+  data_old := data_count;
+  grant_old := grant_count;
+  for p: path_t do
+    rx[p].answer_old := rx[p].answer;
+  end;
+end;
+
+-- indices that share a receiver path are unsynced and hold the timer at 0
+procedure share_check();
+begin
+  for p: path_t do
+    if sharing(p) then
+      unsettle();
+      if BREAK != 12 then
+        for i: index_t do
+          if tx[p][i].valid then
+            tx[p][i].synced := false;
+            undefine tx[p][i].partner;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure normalize();
+var done: boolean;
+begin
+  if MOVE = 1 then
+    share_check();
+  end;
   if RULES = 1 then
     for p: path_t do
-      if !isundefined(tx[p].sent) then
-        shift(p, tx[p].sent);
-      elsif !isundefined(rx[p].arrived) then
+      done := false;
+      for i: index_t do
+        if !done & !isundefined(tx[p][i].sent) then
+          shift(p, tx[p][i].sent);
+          done := true;
+        end;
+      end;
+      if !done & !isundefined(rx[p].arrived) then
         shift(p, rx[p].arrived);
       end;
     end;
@@ -286,23 +364,26 @@ end;
 
 -- transmitter path state
 
-procedure tx_open(p: path_t; c: count_t);
+procedure tx_open(p: path_t; i: index_t; c: count_t);
 begin
-  tx[p].valid := true;
-  tx[p].synced := false;
-  undefine tx[p].partner;
-  if RULES = 0 | isundefined(tx[p].sent) then
-    tx[p].sent := c;
+  tx[p][i].valid := true;
+  tx[p][i].synced := false;
+  undefine tx[p][i].partner;
+  if RULES = 0 | isundefined(tx[p][i].sent) then
+    tx[p][i].sent := c;
   end;
 end;
 
-procedure tx_close(p: path_t);
+procedure tx_close(p: path_t; i: index_t);
 begin
-  tx[p].valid := false;
-  tx[p].synced := false;
-  undefine tx[p].partner;
+  tx[p][i].valid := false;
+  tx[p][i].synced := false;
+  undefine tx[p][i].partner;
   if RULES = 0 then
-    undefine tx[p].sent;
+    undefine tx[p][i].sent;
+  end;
+  if MOVE = 1 then
+    unsettle();
   end;
 end;
 
@@ -313,6 +394,7 @@ begin
   rx[p].state := WAIT;
   rx[p].based := false;
   rx[p].answer := false;
+  rx[p].answer_old := false;
   undefine rx[p].limit;
   undefine rx[p].arrived;
   rx[p].seen := false;
@@ -324,6 +406,7 @@ begin
   rx[p].state := OFF;
   rx[p].based := false;
   rx[p].answer := false;
+  rx[p].answer_old := false;
   undefine rx[p].limit;
   undefine rx[p].arrived;
   rx[p].seen := false;
@@ -331,12 +414,16 @@ begin
 end;
 
 startstate
+var first: boolean;
 begin
   tx_side := RUN;
   rx_side := RUN;
   calm := false;
+  settled := true;
   data_count := 0;
   grant_count := 0;
+  data_old := 0;
+  grant_old := 0;
   undefine data;
   undefine grants;
   frame := (HUNT = 1 ? HUNTING : LOCKED);
@@ -345,49 +432,61 @@ begin
   answer := false;
   undefine answer_value;
   for p: path_t do
-    tx_config[p] := true;
     rx_config[p] := true;
-    offered[p] := PROGRESS = 0;
-    undefine tx[p];
-    tx_open(p, 0);
     rx[p].outstanding := 0;
     rx_open(p);
+
+    -- one index of each receiver path starts valid, the others cleared
+    first := true;
+    for i: index_t do
+      offered[p][i] := PROGRESS = 0;
+      undefine tx[p][i];
+      tx_config[p][i] := first;
+      if first then
+        tx_open(p, i, 0);
+      else
+        tx[p][i].valid := false;
+        tx[p][i].synced := false;
+        tx[p][i].sent := 0;
+      end;
+      first := false;
+    end;
   end;
 end;
 
 -- credit in the eligibility window
 
-function has_credit(p: path_t): boolean;
+function has_credit(p: path_t; i: index_t): boolean;
 begin
-  return minus(tx[p].partner, tx[p].sent) >= 1
-       & minus(tx[p].partner, tx[p].sent) <= CREDIT_MAX;
+  return minus(tx[p][i].partner, tx[p][i].sent) >= 1
+       & minus(tx[p][i].partner, tx[p][i].sent) <= CREDIT_MAX;
 end;
 
 -- adapter
 
-ruleset p: path_t do
+ruleset p: path_t; i: index_t do
   rule "offer packet"
-    !offered[p] & !calm
+    !offered[p][i] & !calm
   ==>
   begin
-    offered[p] := true;
+    offered[p][i] := true;
     normalize();
   end;
 end;
 
 -- transmitter
 
-function may_send(p: path_t): boolean;
+function may_send(p: path_t; i: index_t): boolean;
 begin
-  return tx_side = RUN & tx[p].valid & tx[p].synced & offered[p] & data_count < DEPTH
-    & (minus(tx[p].partner, tx[p].sent) >= 1 | BREAK = 6)
-    & minus(tx[p].partner, tx[p].sent) <= CREDIT_MAX;
+  return tx_side = RUN & tx[p][i].valid & tx[p][i].synced & offered[p][i] & data_count < DEPTH
+    & (minus(tx[p][i].partner, tx[p][i].sent) >= 1 | BREAK = 6)
+    & minus(tx[p][i].partner, tx[p][i].sent) <= CREDIT_MAX;
 end;
 
-procedure send_packet(p: path_t);
+procedure send_packet(p: path_t; i: index_t);
 begin
-  push_data(PACKET, p, tx[p].sent, false);
-  tx[p].sent := plus(tx[p].sent, 1);
+  push_data(PACKET, p, tx[p][i].sent, false);
+  tx[p][i].sent := plus(tx[p][i].sent, 1);
   if QUIET_SYNC = 1 then
     for i: 0..DEPTH-1 do
       if i < grant_count then
@@ -398,16 +497,16 @@ begin
     end;
   end;
   if PROGRESS = 1 then
-    offered[p] := false;
+    offered[p][i] := false;
   end;
 end;
 
-ruleset p: path_t do
+ruleset p: path_t; i: index_t do
   rule "send packet"
-    may_send(p)
+    may_send(p, i)
   ==>
   begin
-    send_packet(p);
+    send_packet(p, i);
     if HUNT = 1 then
       data[data_count - 1].image := NO_IMAGE;
     end;
@@ -419,26 +518,26 @@ end;
 -- echo, since the value is drawn afresh after the payloads in flight were
 -- made and the payload source never sees it. Once the receiver is locked,
 -- a payload may replay the last echo.
-ruleset p: path_t; image: image_t; v: value_t do
+ruleset p: path_t; i: index_t; image: image_t; v: value_t do
   rule "send packet with an image"
-    HUNT = 1 & (FAULTS / 64) % 2 = 1 & !calm & may_send(p) & image != NO_IMAGE
+    HUNT = 1 & (FAULTS / 64) % 2 = 1 & !calm & may_send(p, i) & image != NO_IMAGE
     & (image = ECHO_IMAGE -> (frame = LOCKED | !armed | v != hunt_value))
   ==>
   begin
-    send_packet(p);
+    send_packet(p, i);
     push_image(image, v);
     normalize();
   end;
 end;
 
-ruleset p: path_t do
+ruleset p: path_t; i: index_t do
   rule "send count"
-    RULES = 1 & tx_side = RUN & tx[p].valid & data_count < DEPTH
-    & (BREAK != 3 | !tx[p].synced)
-    & (STARVED_ONLY = 0 | !tx[p].synced | !has_credit(p))
+    RULES = 1 & tx_side = RUN & tx[p][i].valid & data_count < DEPTH
+    & (BREAK != 3 | !tx[p][i].synced)
+    & (STARVED_ONLY = 0 | !tx[p][i].synced | !has_credit(p, i))
   ==>
   begin
-    push_data(COUNT, p, tx[p].sent, !tx[p].synced);
+    push_data(COUNT, p, tx[p][i].sent, !tx[p][i].synced);
     normalize();
   end;
 end;
@@ -468,31 +567,31 @@ begin
     end;
   end;
   p := g.path;
-  if tx_side = FILL | !tx[p].valid then
+  if tx_side = FILL then
     return;
   end;
 
-  if RULES = 0 then
-    if g.sync & QUIET_SYNC = 1 & !g.fresh then
-      return;
-    end;
-    if g.sync then
-      if !tx[p].synced | tx[p].sent = 0 then
-        tx[p].partner := g.limit;
-        tx[p].sent := 0;
-        tx[p].synced := true;
-      else
-        tx[p].synced := false;
-        undefine tx[p].partner;
+  -- every valid index of the receiver path takes the grant
+  for i: index_t do
+    if !tx[p][i].valid then
+    elsif RULES = 0 then
+      if g.sync & QUIET_SYNC = 1 & !g.fresh then
+      elsif g.sync then
+        if !tx[p][i].synced | tx[p][i].sent = 0 then
+          tx[p][i].partner := g.limit;
+          tx[p][i].sent := 0;
+          tx[p][i].synced := true;
+        else
+          tx[p][i].synced := false;
+          undefine tx[p][i].partner;
+        end;
+      elsif tx[p][i].synced | BREAK = 2 then
+        tx[p][i].partner := g.limit;
+        tx[p][i].synced := true;
       end;
-    elsif tx[p].synced | BREAK = 2 then
-      tx[p].partner := g.limit;
-      tx[p].synced := true;
-    end;
-  else
-    if g.sync | tx[p].synced | BREAK = 2 then
-      tx[p].partner := g.limit;
-      tx[p].synced := true;
+    elsif (g.sync & (settled | BREAK = 11)) | tx[p][i].synced | BREAK = 2 then
+      tx[p][i].partner := g.limit;
+      tx[p][i].synced := true;
     end;
   end;
 end;
@@ -563,7 +662,7 @@ begin
   end;
 end;
 
-procedure take_count(p: path_t; c: count_t; r: boolean);
+procedure take_count(p: path_t; c: count_t; r: boolean; old: boolean);
 begin
   if rx_side = FILL | rx[p].state = OFF then
     return;
@@ -581,6 +680,9 @@ begin
   if r then
     rx[p].answer := true;
   end;
+  if old & rx[p].answer then
+    rx[p].answer_old := true;
+  end;
 end;
 
 -- an echo of a hunt request names no path and is ignored once locked
@@ -589,7 +691,7 @@ begin
   if item.kind = PACKET then
     take_packet(item.path, item.count);
   elsif item.kind = COUNT then
-    take_count(item.path, item.count, item.request);
+    take_count(item.path, item.count, item.request, data_old > 0);
   end;
 end;
 
@@ -720,7 +822,11 @@ ruleset p: path_t do
       push_grant(p, !rx[p].seen, rx[p].limit);
     else
       push_grant(p, rx[p].answer, rx[p].limit);
+      if rx[p].answer_old then
+        grant_old := grant_count;
+      end;
       rx[p].answer := false;
+      rx[p].answer_old := false;
     end;
     normalize();
   end;
@@ -734,12 +840,22 @@ rule "reset transmitter side"
 begin
   tx_side := FILL;
   for p: path_t do
-    undefine tx[p];
-    tx[p].valid := false;
-    tx[p].synced := false;
+    for i: index_t do
+      undefine tx[p][i];
+      tx[p][i].valid := false;
+      tx[p][i].synced := false;
+    end;
   end;
   answer := false;
   undefine answer_value;
+  if MOVE = 1 then
+    settled := true;
+    data_old := 0;
+    grant_old := 0;
+    for p: path_t do
+      rx[p].answer_old := false;
+    end;
+  end;
   normalize();
 end;
 
@@ -755,8 +871,12 @@ ruleset c: count_t do
   begin
     tx_side := RUN;
     for p: path_t do
-      if tx_config[p] then
-        tx_open(p, c);
+      for i: index_t do
+        if tx_config[p][i] then
+          tx_open(p, i, c);
+        elsif MOVE = 1 then
+          tx[p][i].sent := c;
+        end;
       end;
     end;
     normalize();
@@ -792,28 +912,57 @@ begin
   normalize();
 end;
 
-ruleset p: path_t do
+-- With MOVE 1 software writes the master table, and the copy engine sends the
+-- entries in any order. A set waits until the clear of its own entry has
+-- reached the port, and software sets an index only while no other index of
+-- the receiver path is valid in the master table.
+ruleset p: path_t; i: index_t do
   rule "clear transmitter path"
-    (FAULTS / 4) % 2 = 1 & !calm & tx_config[p]
+    (FAULTS / 4) % 2 = 1 & !calm & tx_config[p][i]
   ==>
   begin
-    tx_config[p] := false;
-    if tx_side = RUN then
-      tx_close(p);
+    tx_config[p][i] := false;
+    if MOVE = 0 & tx_side = RUN then
+      tx_close(p, i);
     end;
     normalize();
   end;
 
   rule "set transmitter path"
-    (FAULTS / 4) % 2 = 1 & !calm & !tx_config[p]
+    (FAULTS / 4) % 2 = 1 & !calm & !tx_config[p][i]
+    & (MOVE = 0 | (!tx[p][i].valid & forall j: index_t do !tx_config[p][j] end))
   ==>
   begin
-    tx_config[p] := true;
-    if tx_side = RUN then
-      tx_open(p, 0);
+    tx_config[p][i] := true;
+    if MOVE = 0 & tx_side = RUN then
+      tx_open(p, i, 0);
     end;
     normalize();
   end;
+
+  rule "copy transmitter entry"
+    MOVE = 1 & tx_side = RUN & tx[p][i].valid != tx_config[p][i]
+  ==>
+  begin
+    if tx_config[p][i] then
+      tx_open(p, i, 0);
+    else
+      tx_close(p, i);
+    end;
+    normalize();
+  end;
+end;
+
+rule "settle transmitter side"
+  MOVE = 1 & !settled & data_old = 0 & grant_old = 0
+  & forall p: path_t do !rx[p].answer_old & !sharing(p) end
+==>
+begin
+  settled := true;
+  normalize();
+end;
+
+ruleset p: path_t do
 
   rule "clear receiver path"
     (FAULTS / 8) % 2 = 1 & !calm & rx_config[p]
@@ -860,15 +1009,15 @@ end;
 -- properties
 
 invariant "credit never exceeds the share"
-  SAFETY = 0 | forall p: path_t do
-    (tx[p].valid & tx[p].synced)
-    -> (minus(tx[p].partner, tx[p].sent) <= SHARE
-        | minus(tx[p].partner, tx[p].sent) >= MODULUS - SHARE)
-  end;
+  SAFETY = 0 | forall p: path_t do forall i: index_t do
+    (tx[p][i].valid & tx[p][i].synced)
+    -> (minus(tx[p][i].partner, tx[p][i].sent) <= SHARE
+        | minus(tx[p][i].partner, tx[p][i].sent) >= MODULUS - SHARE)
+  end end;
 
 -- only states after the faults stop need to reach the goal, because that is
 -- irreversible and any state before it can stop the faults
 liveness "offered packet goes"
-  !calm | forall p: path_t do
-    !offered[p] | !tx_config[p] | !rx_config[p]
-  end;
+  !calm | forall p: path_t do forall i: index_t do
+    !offered[p][i] | !tx_config[p][i] | !rx_config[p]
+  end end;

@@ -9,6 +9,7 @@ model:
 	$(MODEL_CHECK) pass $(MODEL_OUT) credit_one credit
 	$(MODEL_CHECK) pass $(MODEL_OUT) credit_two credit PATHS=2 SHARE=1 MODULUS=4 PROGRESS=0
 	$(MODEL_CHECK) pass $(MODEL_OUT) credit_hunt credit HUNT=1 FAULTS=127
+	$(MODEL_CHECK) pass $(MODEL_OUT) credit_move credit MOVE=1 SHARE=1 MODULUS=4
 	$(MODEL_CHECK) pass $(MODEL_OUT) copy copy
 
 # the specified rules and deliberately broken variants, each of which must fail
@@ -30,6 +31,8 @@ model-bad:
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_hunt_break_value credit HUNT=1 FAULTS=127 BREAK=8
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_hunt_break_hec credit HUNT=1 FAULTS=127 BREAK=9
 	$(MODEL_CHECK) fail $(MODEL_OUT) credit_hunt_break_repeat credit HUNT=1 FAULTS=34 BREAK=10
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_move_break_settle credit MOVE=1 SHARE=1 MODULUS=4 BREAK=11
+	$(MODEL_CHECK) fail $(MODEL_OUT) credit_move_break_shared credit MOVE=1 SHARE=1 MODULUS=4 BREAK=12
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified copy RULES=0
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified_fill_hold copy RULES=4
 	$(MODEL_CHECK) fail $(MODEL_OUT) copy_specified_merged_clear copy RULES=4 ACK_CHECK=0
