@@ -573,25 +573,27 @@ begin
 
   -- every valid index of the receiver path takes the grant
   for i: index_t do
-    if !tx[p][i].valid then
-    elsif RULES = 0 then
-      if g.sync & QUIET_SYNC = 1 & !g.fresh then
-      elsif g.sync then
-        if !tx[p][i].synced | tx[p][i].sent = 0 then
+    if tx[p][i].valid then
+      if RULES = 0 then
+        if g.sync then
+          if QUIET_SYNC = 0 | g.fresh then
+            if !tx[p][i].synced | tx[p][i].sent = 0 then
+              tx[p][i].partner := g.limit;
+              tx[p][i].sent := 0;
+              tx[p][i].synced := true;
+            else
+              tx[p][i].synced := false;
+              undefine tx[p][i].partner;
+            end;
+          end;
+        elsif tx[p][i].synced | BREAK = 2 then
           tx[p][i].partner := g.limit;
-          tx[p][i].sent := 0;
           tx[p][i].synced := true;
-        else
-          tx[p][i].synced := false;
-          undefine tx[p][i].partner;
         end;
-      elsif tx[p][i].synced | BREAK = 2 then
+      elsif (g.sync & (settled | BREAK = 11)) | tx[p][i].synced | BREAK = 2 then
         tx[p][i].partner := g.limit;
         tx[p][i].synced := true;
       end;
-    elsif (g.sync & (settled | BREAK = 11)) | tx[p][i].synced | BREAK = 2 then
-      tx[p][i].partner := g.limit;
-      tx[p][i].synced := true;
     end;
   end;
 end;
