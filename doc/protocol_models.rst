@@ -17,7 +17,7 @@ default.
 Running the models
 ------------------
 
-``make model`` runs the four passing checks from ``build/model/`` and fails on
+``make model`` runs the five passing checks from ``build/model/`` and fails on
 any violation. ``make model-bad`` runs the specified rules and the
 deliberately broken variants, and fails if any of them passes. Neither target
 is part of CI. Both need rumur (Debian package ``rumur``) and a C compiler, and
@@ -148,6 +148,12 @@ Sizes
      - 1
      - 2
      - 8
+     - 2
+     - checked
+   * - ``credit_move``
+     - 1 (2 T indices)
+     - 1
+     - 4
      - 2
      - checked
 
@@ -325,6 +331,94 @@ answer to a request of the previous T would be taken in the new base. The
 first run of the proposed rules found this through R's owed answer, and the
 refill guard includes it.
 
+Path moves
+~~~~~~~~~~
+
+A grant names an output HopID and carries no sent count. Every valid path
+index with that HopID takes it, although it is in the count base of the index
+whose count message it answers. With ``MOVE`` at 1 each R path has two T path
+indices, each with its own S, which only a T reset zeroes. Software moves the
+path from one index to the other, and the port's copy can hold both valid for
+a while, because the copy engine sends the entries in any order. The settle
+rule of *Barberry-TL specification*, section Transmitter rules, must keep
+every grant that an index takes in its own base.
+
+.. list-table:: Path move events
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Model
+   * - software write
+     - a clear of an index in the master table, or a set of an index while no
+       index of the R path is valid there and the index's own clear has
+       reached the port
+   * - copy send
+     - any entry whose copy differs from the master, in any order, so the set
+       of the new index can reach the port before the clear of the old one
+   * - grant
+     - taken by every valid index of its R path. An unsynced index takes a
+       sync only while T is settled, and a synced index takes every grant.
+   * - two valid indices of one R path
+     - both are unsynced, and T is not settled
+   * - settle
+     - T is settled after its reset. An index that turns invalid, or two
+       valid indices of one R path, make T unsettled and mark every item in
+       flight on both channels and every answer that R owes. An answer to a
+       marked count message is marked too. T settles once every marked item
+       has been delivered or lost and no two valid indices share an R path.
+
+The marks stand for the 255-cycle settle timer and the bound on the round
+trip, as the refill guard stands for the length of the refill. Both channels
+are FIFOs, so the marked items are always at their heads, and the model keeps
+one count of them per channel.
+
+The checks are those of the credit model, applied to every index. R sees one
+stream per HopID, so the order check also fails when a packet of the old
+index lands behind a count message of the new one. Once faults stop, the
+master table holds at most one valid index per R path, the copy engine brings
+the port to it, and every packet offered on that index must go, so the moved
+index has to settle, sync and send.
+
+``credit_move`` runs one R path with two indices, share 1 and modulus 4, with
+every fault type. The fault needs an answer in one index's base taken by the
+other index at a different S. At share 1 an offset of one packet gives a
+credit of 2, which lies in the eligibility window (1 to 2) and above the
+share, so it is both used and caught. At modulus 4 the offset between the two
+counts takes every value, and the credit that results is 0, negative, within
+the share or above it, as at modulus 256. Depth 2 lets an answer and a new
+count message, or a packet of the old index and a count message of the new
+one, be in flight together. Share 2 at modulus 8 did not finish in 300 s.
+
+Two broken variants fail it, one for each half of the rule.
+
+.. list-table:: Broken move rules
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Run
+     - Trace
+     - Failing check
+   * - ``credit_move_break_settle``
+     - An unsynced index takes a sync while T is unsettled, as release 1.0
+       did. Index A is synced and has sent a packet (S 1), which R has freed.
+       A count message of A sent before the packet is answered after the free
+       with limit 2 and sync 1. Software clears A and sets B (S 0), and the
+       copy engine sends B first. The answer reaches B, which takes it as its
+       own sync with credit 2 at share 1. In the shortest trace the answer is
+       a repeated grant, taken by A before, and R still holds A's packet, so
+       B's first packet carries count 0 where R expects 1 while R's share is
+       full.
+     - credit never exceeds the share, or order within a path
+   * - ``credit_move_break_shared``
+     - Indices of one R path stay synced while both are valid. A is synced
+       with credit, and B is set before A's clear reaches the port. B sends a
+       count message with request 1, A sends a packet behind it, and R counts
+       that packet in B's base.
+     - order within a path, or credit never exceeds the share
+
+The first check to fail depends on the search order of the threads.
+
 Copy model
 ----------
 
@@ -496,9 +590,9 @@ the engine drops ``fill_ack`` as soon as it sees ``fill_req`` low.
 Runs
 ----
 
-The runs below are ``make model`` and ``make model-bad`` with two threads
-(``THREADS=2``) on a shared machine, at commit 810bfcd, which added the hunt
-to the credit model.
+The runs below are ``make model`` and ``make model-bad`` with four threads
+(``THREADS=4``) on a shared machine, at commit 99bc31e, which added the path
+moves to the credit model.
 
 .. list-table:: Passing runs (``make model``)
    :header-rows: 1
@@ -513,30 +607,37 @@ to the credit model.
      - 1 path, share 2, modulus 8
      - 137,304
      - 918,322
-     - 3 s
+     - 2 s
    * - ``credit_two``
      - 2 paths, share 1, modulus 4, no progress check
      - 1,955,126
      - 23,005,396
-     - 91 s
+     - 46 s
    * - ``credit_hunt``
      - 1 path, share 2, modulus 8, the hunt, all faults and images
      - 5,282,116
      - 37,724,476
-     - 121 s
+     - 84 s
+   * - ``credit_move``
+     - 1 path with 2 T indices, share 1, modulus 4, all faults
+     - 2,434,952
+     - 19,433,195
+     - 60 s
    * - ``copy``
      - 2 entries
      - 5,768,836
      - 33,916,055
-     - 173 s
+     - 129 s
 
-An earlier run with four threads took 1 s, 36 s and 136 s for ``credit_one``,
-``credit_two`` and ``copy``. With count messages of synced paths at any time
+The run with two threads at commit 810bfcd, before the moves, explored the
+same states and took 3 s, 91 s, 121 s and 173 s for ``credit_one``,
+``credit_two``, ``credit_hunt`` and ``copy``. With count messages of synced paths at any time
 (``STARVED_ONLY=0``), the credit runs explore 137,376 and 1,959,214 states and
 pass as well.
 
-Each failing variant stops at its first error. The states explored before it
-vary from run to run with the thread timing.
+Each failing variant stops at its first error. The states explored before it,
+and for some variants the first check to fail, vary from run to run with the
+thread timing.
 
 .. list-table:: Failing runs (``make model-bad``)
    :header-rows: 1
@@ -548,8 +649,8 @@ vary from run to run with the thread timing.
      - States
    * - ``credit_specified``
      - specified rules, no fault
-     - credit never exceeds the share (CR1)
-     - 809
+     - share full at R3 (CR1)
+     - 498
    * - ``credit_specified_transmitter_reset``
      - specified rules, T reset only
      - liveness (CR2)
@@ -561,11 +662,11 @@ vary from run to run with the thread timing.
    * - ``credit_specified_receiver_reset``
      - specified rules, R reset only
      - credit never exceeds the share (CR3)
-     - 7,307
+     - 5,462
    * - ``credit_specified_receiver_clear``
      - specified rules, R path change only
      - credit never exceeds the share (CR5)
-     - 4,775
+     - 8,355
    * - ``credit_specified_lost_packet``
      - specified rules, lost packets only
      - liveness (CR4)
@@ -577,11 +678,11 @@ vary from run to run with the thread timing.
    * - ``credit_break_limit``
      - R sets L = S + share, ignoring O
      - credit never exceeds the share
-     - 23,983
+     - 10,572
    * - ``credit_break_unsynced``
      - an unsynced T takes any grant
      - credit never exceeds the share
-     - 1,485
+     - 2,697
    * - ``credit_break_no_count``
      - no count message while synced
      - liveness
@@ -589,55 +690,63 @@ vary from run to run with the thread timing.
    * - ``credit_break_slots``
      - one slot fewer than the shares
      - no free slot
-     - 2,831
+     - 2,589
    * - ``credit_break_order``
      - the lanes swap two items
      - order within a path
-     - 3,002
+     - 3,694
    * - ``credit_break_overrun``
      - T sends one packet beyond its credit
      - share full at R3
-     - 12,121
+     - 9,300
    * - ``credit_hunt_break_echo``
      - a hunting R locks on a count message without its echo
      - lock only on a true boundary
-     - 6,971
+     - 6,162
    * - ``credit_hunt_break_value``
      - a hunt keeps the value of the hunt before
      - lock only on a true boundary
-     - 9,003
+     - 13,077
    * - ``credit_hunt_break_hec``
      - a hunting R locks on any header that passes its HEC
      - lock only on a true boundary
-     - 6,421
+     - 4,792
    * - ``credit_hunt_break_repeat``
      - one request per hunt (R reset and lost grants only)
      - liveness
      - 111,796
+   * - ``credit_move_break_settle``
+     - an unsynced index takes a sync while T is unsettled
+     - credit never exceeds the share
+     - 72,094
+   * - ``credit_move_break_shared``
+     - indices of one R path stay synced while both are valid
+     - order within a path
+     - 350,479
    * - ``copy_specified``
      - specified rules
      - unexpected acknowledge (CP1)
-     - 116,057
+     - 64,769
    * - ``copy_specified_fill_hold``
      - specified rules with the ``fill_req`` hold only
      - unexpected acknowledge (CP1)
-     - 65,821
+     - 55,954
    * - ``copy_specified_merged_clear``
      - as above, the unexpected acknowledge not flagged
      - a clear reaches the port first (CP1)
-     - 1,872,864
+     - 1,716,757
    * - ``copy_specified_armed``
      - specified rules with the first two proposed rules only
      - stale fill_ack (CP2)
-     - 1,048,835
+     - 1,277,846
    * - ``copy_break_merge``
      - a clear does not hold a later write
      - a clear reaches the port first
-     - 735,056
+     - 680,390
    * - ``copy_break_fill``
      - ``fill_ack`` with a send in flight
      - stale fill_ack
-     - 322,435
+     - 1,074
    * - ``copy_break_isolated``
      - ``clear_pending`` kept across isolation (1 entry, power faults only)
      - liveness (a write hangs after power-up)
@@ -645,9 +754,9 @@ vary from run to run with the thread timing.
    * - ``copy_break_dirty``
      - a write to the entry in flight leaves its dirty bit clear
      - copy equals the master
-     - 1,878,114
+     - 2,013
 
-Every failing run takes under 12 s. ``copy_break_isolated`` runs at one entry
+Every failing run takes under 6 s. ``copy_break_isolated`` runs at one entry
 with power faults only, because at full size its liveness pass did not end
 within 300 s, and ``credit_hunt_break_repeat`` runs with R resets and lost
 grants only, because with every fault its liveness pass takes 134 s.
@@ -658,8 +767,11 @@ What the models leave out
 - Scheduling (priority and weighted round robin), the stop phase of
   power-down, the status handshake and the register port's own four-phase
   timing.
-- A change of a path's output HopID. Each T path is joined to one R path, so
-  grants of one partner path reaching a re-used path index are not covered.
+- Moves across R paths and the settle timer's effect on other paths.
+  ``credit_move`` has one R path, so an index that changes between two
+  HopIDs that R answers, and the delay of up to 255 cycles that a clear gives
+  the first sync of the port's other paths, are not covered. Moves run at
+  share 1 and modulus 4 only, and without the hunt.
 - Cross-path effects at share 2. Two paths are run at share 1 and modulus 4
   for safety only.
 - The delivery order at the adapter. Slots free in any order, which
@@ -668,9 +780,13 @@ What the models leave out
   handshakes, and ``rst_tl_n`` resets the ports together.
 - Cycle timing. The refill drain in the credit model, the copy engine's
   time-out and the ``fill_req`` hold are stated as guards, and the RTL must
-  meet them with the counts given above. The hunt's 32-cycle repeat, the
-  answer after the packet on the lanes and the byte positions of the
-  compacted stream are left out, since items are whole.
+  meet them with the counts given above. The settle timer is stated as the
+  drain of the marked items. An index turns unsynced in the step in which
+  another index of its R path turns valid, so the RTL must keep every packet
+  that the old index picked ahead of the new index's first count message on
+  the lanes. The hunt's 32-cycle repeat, the answer after the packet on the
+  lanes and the byte positions of the compacted stream are left out, since
+  items are whole.
 - The chance that a payload carries the echo of the current hunt value. The
   model rules it out as a guard, and *Barberry-TL specification*, section
   Framing by HEC, gives the figure.
