@@ -892,7 +892,10 @@ The credit protocol and the copy protocol are model-checked in Murphi
 their sizes and scope, the counterexamples of the first rules (CR1 to CR6 and
 CP1, CP2) and the runs are described in *Barberry-TL protocol models*. The
 rules of this specification are the ones those models check, and the runs
-``credit_one``, ``credit_two``, ``credit_hunt`` and ``copy`` pass with them.
+``credit_one``, ``credit_two``, ``credit_hunt``, ``credit_move`` and ``copy``
+pass with them. ``credit_move`` moves a path's output HopID between two path
+indices, and the settle wait and the unsync of a path whose HopID another is
+given each keep it from failing.
 
 ``credit_hunt`` adds the framing's hunt to the credit model: hunt requests on
 the credit wires, echoes on the lanes, damaged headers that make a locked

@@ -322,12 +322,12 @@ begin
   end;
 end;
 
--- indices that share a receiver path are unsynced and hold the timer at 0
+-- indices that share a receiver path are unsynced: the one valid first at the
+-- other's set, and both at every grant that matches them both
 procedure share_check();
 begin
   for p: path_t do
     if sharing(p) then
-      unsettle();
       if BREAK != 12 then
         for i: index_t do
           if tx[p][i].valid then
@@ -957,7 +957,7 @@ end;
 
 rule "settle transmitter side"
   MOVE = 1 & !settled & data_old = 0 & grant_old = 0
-  & forall p: path_t do !rx[p].answer_old & !sharing(p) end
+  & forall p: path_t do !rx[p].answer_old end
 ==>
 begin
   settled := true;
