@@ -475,9 +475,10 @@ Known limitations
   Packets that find no slot are dropped, counted in ``rx_drop_slot``, and
   their credit returns at once.
 - The protocol models leave out scheduling, the stop phase of power-down, the
-  status handshake and the register port's own timing. They do not cover a
-  change of a path's output HopID (grants of one partner path reaching a
-  reused path index), two paths at a share above 1, progress with more than
+  status handshake and the register port's own timing. They cover a move of
+  an output HopID between two path indices at share 1 only, without the hunt,
+  and not the delay that a clear gives the first sync of the port's other
+  paths. They do not cover two paths at a share above 1, progress with more than
   one path, the hunt with more than one path, or more than one port per
   engine. Cycle timing enters them only
   as conditions: the refill outlasting the link's round trip, the copy
