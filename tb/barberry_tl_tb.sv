@@ -222,6 +222,24 @@ module barberry_tl_tb;
     end
   end
 
+  // Idle lane bytes are 0 in every judged cycle, the first after a reset and the clamped ones
+  // included. The pins have been held in reset and clamped for four clk_cfg cycles before judge
+  // rises, so an unknown valid bit counts as 0 and an unknown bit in an idle byte fails.
+  always @(posedge clk_tl) begin
+    if (judge) begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [31:0] idle_data;
+        for (int k = 0; k < 4; k++) begin
+          idle_data[8*k +: 8] = ln_tx_bvalid[p][k] === 1'b1 ? 8'h00 : ln_tx_data[p][8*k +: 8];
+        end
+        if (idle_data !== 32'h0) begin
+          fail($sformatf("port %0d lanes: data 0x%08h with bvalid %04b, idle bytes must be 0", p, ln_tx_data[p],
+                         ln_tx_bvalid[p]));
+        end
+      end
+    end
+  end
+
   always @(posedge rst_tl_n) begin
     tl_release_cycle = cycle;
   end

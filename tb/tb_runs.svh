@@ -391,6 +391,7 @@
         fail($sformatf("port %0d: traffic did not resume after rst_tl_n", p));
       end
     end
+    reset_in_long_packet();
 
     // a status read of each port in turn starts while rst_tl_n is low and waits for its end
     for (int p = 0; p < PORTS; p++) begin
@@ -400,6 +401,35 @@
     end
     drain(10000);
     check_all_counters();
+  endtask
+
+  // rst_tl_n falls halfway through a packet of 256 bytes on port 0's lanes, so that the lane
+  // registers hold a payload word at the edge at which the reset acts
+  task automatic reset_in_long_packet();
+    int waited;
+    foreach (adapter[0].flows[i]) begin
+      adapter[0].flows[i].min_length = 256;
+      adapter[0].flows[i].max_length = 256;
+    end
+    waited = 0;
+    while (!(gen_port[0].u_partner.frame_length == 256 && gen_port[0].u_partner.header_count == 0
+             && gen_port[0].u_partner.payload_left inside {[120:136]} && !gen_port[0].u_partner.frame_count)
+           && waited < 4000) begin
+      @(negedge clk_tl);
+      waited++;
+    end
+    checks++;
+    if (waited >= 4000) begin
+      fail("port 0: no packet of 256 bytes on the lanes within 4000 cycles");
+    end else begin
+      note($sformatf("rst_tl_n falls with %0d of 256 payload bytes on port 0's lanes still to come",
+                     gen_port[0].u_partner.payload_left));
+    end
+    tl_reset_pulse(6);
+    foreach (adapter[0].flows[i]) begin
+      adapter[0].flows[i].min_length = 1;
+    end
+    settle_all();
   endtask
 
   // The band drops a request that gets no answer within 16 cycles and raises it again, so the
