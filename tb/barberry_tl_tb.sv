@@ -240,6 +240,37 @@ module barberry_tl_tb;
     end
   end
 
+`ifdef BENCH_RTL
+  // Each band captures a status word two clk_cfg edges after st_ack rises, so the word at its input
+  // must hold from that rise until neither st_ack nor a stage of the acknowledge synchronizer is 1.
+  // Isolation ends the hold, since no capture is made then. The names inside the band exist only in
+  // the RTL, so the block is built only where tb/tb.mk defines BENCH_RTL.
+  for (genvar n = 0; n < PORTS; n++) begin : gen_status_hold
+    bit holding = 0;
+    logic [15:0] held;
+
+    always @(posedge dut.u_aon.g_port[n].u_status.st_ack) begin
+      holding = 1;
+      held = dut.u_aon.g_port[n].u_status.st_data;
+    end
+
+    always @(dut.u_aon.g_port[n].u_status.st_data) begin
+      if (judge && holding && !dut.u_aon.g_port[n].u_status.iso) begin
+        fail($sformatf("port %0d status: st_data changes from 0x%04h to 0x%04h while the band holds st_ack", n, held,
+                       dut.u_aon.g_port[n].u_status.st_data));
+        held = dut.u_aon.g_port[n].u_status.st_data;
+      end
+    end
+
+    always @(negedge clk_cfg) begin
+      if (dut.u_aon.g_port[n].u_status.iso || !dut.u_aon.g_port[n].u_status.st_ack
+          && !dut.u_aon.g_port[n].u_status.u_ack_sync.stage1 && !dut.u_aon.g_port[n].u_status.ack_sync) begin
+        holding = 0;
+      end
+    end
+  end
+`endif
+
   always @(posedge rst_tl_n) begin
     tl_release_cycle = cycle;
   end

@@ -12,7 +12,7 @@ TB_RUNS := workload latency linerate reset_tl reset_cfg power config_race errors
 # runs that fail on the current design and stay out of TB_RUNS and the sign-off bench until it changes
 TB_FAILING :=
 TB_PERIOD := +period_ns=0.7407
-TB_VFLAGS := --x-initial unique --x-assign unique
+TB_VFLAGS := --x-initial unique --x-assign unique +define+BENCH_RTL
 TB_VERILATOR := $(TB_BUILD)/verilator/V$(TB_TOP)
 TEST ?= workload
 SEED ?= 1

@@ -401,6 +401,8 @@
     end
     drain(10000);
     check_all_counters();
+    status_reset_sweep(1);
+    check_all_counters();
   endtask
 
   // rst_tl_n falls halfway through a packet of 256 bytes on port 0's lanes, so that the lane
@@ -429,6 +431,74 @@
     foreach (adapter[0].flows[i]) begin
       adapter[0].flows[i].min_length = 1;
     end
+    settle_all();
+  endtask
+
+  // A rst_tl_n pulse swept across a status read of tx_drop_invalid, two clk_tl periods a step from
+  // before the request reaches the port to after the band's acknowledge has fallen. The band
+  // drops a request that gets no answer within 16 cycles, so a read answered within the plain
+  // bound was captured from the first request and must return the count loaded before the reset,
+  // and a later one must return the cleared 0. Packets of a path that this run never sets valid
+  // are dropped without credit, so each step waits only for the refill that the reset starts.
+  localparam int SWEEP_FIRST = 12;
+  localparam int SWEEP_POINTS = 17;
+  localparam int SWEEP_PATH = 5;
+  localparam int STATUS_BOUND = 18;
+
+  task automatic status_reset_sweep(input int port);
+    logic [31:0] counted;
+    logic [31:0] data;
+    bit ok;
+    int offset;
+    int asked;
+    int answered;
+    int errors_before;
+    int failed;
+    failed = 0;
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      offset = SWEEP_FIRST + 2 * point;
+      add_adapter_flow(port, SWEEP_PATH, 1, 4, 24 + point % 8);
+      wait_flows(2000);
+      wait_quiet(2000);
+      clear_flows();
+      reg_read(status_address(port, ST_TX_DROP_INVALID), counted);
+      model.counters.check(port, ST_TX_DROP_INVALID, counted);
+
+      errors_before = errors;
+      u_cfg.strict_timing = 0;
+      fork
+        begin
+          u_cfg.start(0, status_address(port, ST_TX_DROP_INVALID), 0);
+          u_cfg.complete(data, ok);
+        end
+        begin
+          @(posedge cfg_req);
+          asked = cfg_edge;
+          while (!cfg_ack && u_cfg.busy) begin
+            @(negedge clk_cfg);
+          end
+          answered = cfg_edge - asked;
+        end
+        begin
+          @(posedge cfg_req);
+          repeat (offset - 1) @(negedge clk_tl);
+          tl_reset_pulse(6);
+        end
+      join
+      u_cfg.strict_timing = 1;
+      checks++;
+      if (ok && answered <= STATUS_BOUND && data !== counted) begin
+        fail($sformatf("port %0d: tx_drop_invalid reads 0x%08h at clk_cfg edge %0d of a read cut by rst_tl_n %0d clk_tl cycles after the request, the counter held 0x%08h",
+                       port, data, answered, offset, counted));
+      end else if (ok && answered > STATUS_BOUND && data !== 0) begin
+        fail($sformatf("port %0d: tx_drop_invalid reads 0x%08h at clk_cfg edge %0d of a read asked again after rst_tl_n, expected the cleared 0",
+                       port, data, answered));
+      end
+      if (errors != errors_before) begin
+        failed++;
+      end
+    end
+    $display("status sweep: port %0d, %0d points, %0d failed", port, SWEEP_POINTS, failed);
     settle_all();
   endtask
 
