@@ -222,6 +222,55 @@ module barberry_tl_tb;
     end
   end
 
+  // Idle lane bytes are 0 in every judged cycle, the first after a reset and the clamped ones
+  // included. The pins have been held in reset and clamped for four clk_cfg cycles before judge
+  // rises, so an unknown valid bit counts as 0 and an unknown bit in an idle byte fails.
+  always @(posedge clk_tl) begin
+    if (judge) begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [31:0] idle_data;
+        for (int k = 0; k < 4; k++) begin
+          idle_data[8*k +: 8] = ln_tx_bvalid[p][k] === 1'b1 ? 8'h00 : ln_tx_data[p][8*k +: 8];
+        end
+        if (idle_data !== 32'h0) begin
+          fail($sformatf("port %0d lanes: data 0x%08h with bvalid %04b, idle bytes must be 0", p, ln_tx_data[p],
+                         ln_tx_bvalid[p]));
+        end
+      end
+    end
+  end
+
+`ifdef BENCH_RTL
+  // Each band captures a status word two clk_cfg edges after st_ack rises, so the word at its input
+  // must hold from that rise until neither st_ack nor a stage of the acknowledge synchronizer is 1.
+  // Isolation ends the hold, since no capture is made then. The names inside the band exist only in
+  // the RTL, so the block is built only where tb/tb.mk defines BENCH_RTL.
+  for (genvar n = 0; n < PORTS; n++) begin : gen_status_hold
+    bit holding = 0;
+    logic [15:0] held;
+
+    always @(posedge dut.u_aon.g_port[n].u_status.st_ack) begin
+      holding = 1;
+      held = dut.u_aon.g_port[n].u_status.st_data;
+    end
+
+    always @(dut.u_aon.g_port[n].u_status.st_data) begin
+      if (judge && holding && !dut.u_aon.g_port[n].u_status.iso) begin
+        fail($sformatf("port %0d status: st_data changes from 0x%04h to 0x%04h while the band holds st_ack", n, held,
+                       dut.u_aon.g_port[n].u_status.st_data));
+        held = dut.u_aon.g_port[n].u_status.st_data;
+      end
+    end
+
+    always @(negedge clk_cfg) begin
+      if (dut.u_aon.g_port[n].u_status.iso || !dut.u_aon.g_port[n].u_status.st_ack
+          && !dut.u_aon.g_port[n].u_status.u_ack_sync.stage1 && !dut.u_aon.g_port[n].u_status.ack_sync) begin
+        holding = 0;
+      end
+    end
+  end
+`endif
+
   always @(posedge rst_tl_n) begin
     tl_release_cycle = cycle;
   end
