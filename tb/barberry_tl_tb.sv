@@ -290,6 +290,9 @@ module barberry_tl_tb;
       model.unsettled[port][path] = 1;
     end
     u_cfg.hold_allowed = is_entry && path < PATHS && model.clear_pending[port][path];
+    if (is_entry) begin
+      model.write_start(port, path, data);
+    end
     u_cfg.write_register(address, data);
     u_cfg.hold_allowed = 1;
     if (is_entry) begin

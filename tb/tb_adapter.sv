@@ -164,7 +164,7 @@ module tb_adapter
     entry_t entry;
     control = adapter[PORT];
     entry = model.entry(PORT, current.path);
-    unsure = unsure | model.any_unsettled(PORT, current.path);
+    unsure = unsure | (valid_first && model.any_unsettled(PORT, current.path));
     verdict = model.tx_verdict(PORT, current.path, total_words, valid_first, entry.valid, unsure);
     model.tx_ingressed[PORT]++;
     control.taken_cycle = cycle;
@@ -309,6 +309,10 @@ module tb_adapter
           model.tx_first_word(PORT, current.path);
           valid_first = model.entry(PORT, current.path).valid;
           unsure = model.any_unsettled(PORT, current.path);
+          if (unsure && model.first_word_dropped(PORT, current.path)) begin
+            valid_first = 0;
+            unsure = 0;
+          end
         end
         if (word_index == total_words - 1) begin
           packet_taken();

@@ -12,6 +12,11 @@ package tl_model_pkg;
   localparam int STARVE_CYCLES = 256;
   localparam int ADMIT_LIMIT = 4;
 
+  // a grant at the pins in cycle g is taken as a sync by an unsynced path only from the copy's change in
+  // cycle f plus this many on, and the model leaves the cycles this close to that edge open
+  localparam int SETTLE_GRANT = 254;
+  localparam int SETTLE_MARGIN = 4;
+
   // status word indices
   localparam int ST_PORT = 0;
   localparam int ST_TX_DROP_INVALID = 1;
@@ -752,7 +757,26 @@ package tl_model_pkg;
     logic [7:0] tx_limit [PORTS][PATHS];
     grant_t grant_log [PORTS][PATHS][$];
 
+    // Settle timer. A path turning invalid in the copy, or two valid paths sharing an output HopID there,
+    // restarts it; the copy changes between the start of the register write and the next idle copy engine,
+    // so each event keeps that window. A possible share alone is never taken as certain.
+    longint fall_low [PORTS][$];
+    longint fall_high [PORTS][$];
+    bit fall_maybe [PORTS][$];
+    longint write_started;
+    logic [10:0] valid_hop [PORTS][PATHS];
+
+    // Ingress of a path turning valid. While copy_dead is set the copy was invalid up to the pending
+    // write, which can make it valid no sooner than invalid_until; a sync for its HopID must reach the
+    // pins before a first word can be admitted.
+    bit copy_dead [PORTS][PATHS];
+    bit rising [PORTS][PATHS];
+    longint invalid_until [PORTS][PATHS];
+    logic [10:0] rise_hop [PORTS][PATHS];
+    longint rise_sync [PORTS][PATHS];
+
     function new();
+      write_started = -1;
       tx_expect = new("lanes out");
       rx_expect = new("adapter out");
       counters = new();
@@ -797,6 +821,7 @@ package tl_model_pkg;
         new_entry.weight = data[6:3];
         new_entry.prio = data[2:0];
       end
+      settle_events(port, path, old_entry, new_entry, isolated);
       clear_pending[port][path] = old_entry.valid && !new_entry.valid && !isolated;
       if (old_entry.valid && !new_entry.valid) begin
         repeat (tx_expect.list(port, path).items.size()) begin
@@ -836,6 +861,7 @@ package tl_model_pkg;
         admit_flux[port][i] = 0;
       end
       release_clears(port);
+      copy_settled(port);
     endfunction
 
     function bit any_unsettled(int port, int path);
@@ -875,6 +901,10 @@ package tl_model_pkg;
       rx_used[port] = 0;
       tx_ingressed[port] = 0;
       rx_delivered[port] = 0;
+      fall_low[port].delete();
+      fall_high[port].delete();
+      fall_maybe[port].delete();
+      copy_settled(port);
     endfunction
 
     function int path_of_input_hop(int hop);
@@ -963,14 +993,30 @@ package tl_model_pkg;
       return hop_owner[port][hop];
     endfunction
 
-    // a grant as the port's transmitter takes it, at the pins in cycle time
+    // A grant as the port's transmitter takes it, at the pins in cycle time. Paths sharing the HopID are
+    // unsynced, and an unsynced path takes a sync only while the port is settled. Where the copy may differ
+    // from the master, or the grant falls near the end of the settle time, the grant is taken, since the
+    // checks only need every state the port may be in.
     function void tx_grant(int port, int hop, bit sync, logic [7:0] limit, longint at);
+      int settled;
+      settled = settle_state(port, at);
+      for (int path = 0; path < PATHS; path++) begin
+        if (rising[port][path] && rise_hop[port][path] == 11'(hop) && sync && rise_sync[port][path] < 0) begin
+          rise_sync[port][path] = at;
+        end
+      end
       for (int path = 0; path < PATHS; path++) begin
         grant_t entry;
+        int sharing;
         if (!master[port][path].valid || master[port][path].out_hopid != 11'(hop)) begin
           continue;
         end
-        if (sync) begin
+        sharing = shared_state(port, path);
+        if (sharing == 2) begin
+          tx_synced[port][path] = 0;
+        end else if (sync && !tx_synced[port][path] && settled == 0) begin
+          // lost to the settle time
+        end else if (sync) begin
           tx_limit[port][path] = limit;
           tx_synced[port][path] = 1;
           if (!admit_known[port][path] && request_seen[port][path] && takes_since[port][path] == 0) begin
@@ -1057,6 +1103,140 @@ package tl_model_pkg;
       if (path >= 0 && path < PATHS && admit_known[port][path]) begin
         admitted[port][path]--;
       end
+    endfunction
+
+    // settle timer and ingress window, from the register writes
+
+    function void write_start(int port, int path, logic [31:0] data);
+      entry_t value;
+      if (path < 0 || path >= PATHS) begin
+        return;
+      end
+      write_started = cycle;
+      value = entry_t'(data[28:0]);
+      if (!copy_dead[port][path] || !value.valid) begin
+        return;
+      end
+      if (rising[port][path]) begin
+        copy_dead[port][path] = 0;
+        rising[port][path] = 0;
+        return;
+      end
+      rising[port][path] = 1;
+      invalid_until[port][path] = cycle + 3;
+      rise_hop[port][path] = value.out_hopid;
+      rise_sync[port][path] = -1;
+    endfunction
+
+    function void settle_events(int port, int path, entry_t old_entry, entry_t new_entry, bit isolated);
+      longint started;
+      bit share;
+      started = write_started >= 0 ? write_started : cycle - 64;
+      write_started = -1;
+      if (new_entry.valid && !(copy_dead[port][path] && rising[port][path] && rise_hop[port][path] == new_entry.out_hopid)) begin
+        copy_dead[port][path] = 0;
+        rising[port][path] = 0;
+      end
+      if (isolated) begin
+        return;
+      end
+      if (old_entry.valid && !new_entry.valid) begin
+        fall_low[port].push_back(started);
+        fall_high[port].push_back(-1);
+        fall_maybe[port].push_back(0);
+      end
+      if (new_entry.valid && !old_entry.valid) begin
+        share = 0;
+        for (int other = 0; other < PATHS; other++) begin
+          if (other != path && valid_hop[port][other] == new_entry.out_hopid
+              && (master[port][other].valid || unsettled[port][other])) begin
+            share = 1;
+            admit_known[port][other] = 0;
+            admit_flux[port][other] = 1;
+          end
+        end
+        if (share) begin
+          fall_low[port].push_back(started);
+          fall_high[port].push_back(-1);
+          fall_maybe[port].push_back(1);
+        end
+        valid_hop[port][path] = new_entry.out_hopid;
+      end
+    endfunction
+
+    // the copy engine is idle: every event has happened, and an invalid master entry is invalid in the copy
+    function void copy_settled(int port);
+      foreach (fall_high[port][i]) begin
+        if (fall_high[port][i] < 0) begin
+          fall_high[port][i] = cycle;
+        end
+      end
+      for (int i = 0; i < PATHS; i++) begin
+        copy_dead[port][i] = !master[port][i].valid;
+        rising[port][i] = 0;
+        invalid_until[port][i] = longint'(1) << 62;
+        if (master[port][i].valid) begin
+          valid_hop[port][i] = master[port][i].out_hopid;
+        end
+      end
+    endfunction
+
+    // 2 for a share of the HopID in a settled copy, 1 for one the copy may hold, else 0
+    function int shared_state(int port, int path);
+      int state;
+      state = 0;
+      for (int other = 0; other < PATHS; other++) begin
+        if (other == path || valid_hop[port][other] != master[port][path].out_hopid) begin
+          continue;
+        end
+        if (master[port][other].valid && !unsettled[port][other] && !unsettled[port][path]) begin
+          return 2;
+        end
+        if (master[port][other].valid || unsettled[port][other]) begin
+          state = 1;
+        end
+      end
+      return state;
+    endfunction
+
+    // 2 settled, 0 surely not, 1 open, for a grant at the pins in cycle at
+    function int settle_state(int port, longint at);
+      int state;
+      while (fall_high[port].size() > 0 && fall_high[port][0] >= 0 && at >= fall_high[port][0] + SETTLE_GRANT + SETTLE_MARGIN) begin
+        void'(fall_low[port].pop_front());
+        void'(fall_high[port].pop_front());
+        void'(fall_maybe[port].pop_front());
+      end
+      state = 2;
+      foreach (fall_low[port][i]) begin
+        if (fall_high[port][i] >= 0 && at >= fall_high[port][i] + SETTLE_GRANT + SETTLE_MARGIN) begin
+          continue;
+        end
+        if (!fall_maybe[port][i] && fall_high[port][i] >= 0 && at >= fall_high[port][i]
+            && at < fall_low[port][i] + SETTLE_GRANT - SETTLE_MARGIN) begin
+          return 0;
+        end
+        state = 1;
+      end
+      for (int path = 0; path < PATHS; path++) begin
+        if (master[port][path].valid && shared_state(port, path) == 2) begin
+          state = state < 1 ? state : 1;
+        end
+      end
+      return state;
+    endfunction
+
+    // A first word taken in cycle t is admitted only if its path was valid in the copy in cycles t - 2 and
+    // t + 1. A path turning valid has no credit before a sync, which reaches the room 6 cycles after the
+    // pins, so its first words are dropped until then.
+    function bit first_word_dropped(int port, int path);
+      if (path < 0 || path >= PATHS || !copy_dead[port][path]) begin
+        return 0;
+      end
+      if (cycle - 2 < invalid_until[port][path]) begin
+        return 1;
+      end
+      return rising[port][path] && (rise_sync[port][path] < 0 || rise_sync[port][path] > cycle - 5);
     endfunction
   endclass
 
