@@ -73,6 +73,15 @@ module tb_link_partner
   int release_hop [$];
   int held_hop [$];
 
+  // grants on their way back over a long link
+  typedef struct {
+    longint due;
+    bit sync;
+    logic [10:0] hop;
+    logic [7:0] limit;
+  } returning_t;
+  returning_t returning [$];
+
   initial begin
     mark_timer = 5;
     filler_cursor = 0;
@@ -556,6 +565,21 @@ module tb_link_partner
     payload.delete();
   endfunction
 
+  // While a path takes over the output HopID of another, a count message may come from either, and
+  // only its S tells which.
+  function automatic int count_sender(int hop, logic [7:0] sent, int owner);
+    if (path_sent[owner] == sent) begin
+      return owner;
+    end
+    for (int path = 0; path < PATHS; path++) begin
+      if (path != owner && model.valid_hop[PORT][path] == 11'(hop) && path_sent[path] == sent
+          && (model.master[PORT][path].valid || model.unsettled[PORT][path])) begin
+        return path;
+      end
+    end
+    return owner;
+  endfunction
+
   // a count message carries exactly the packets of its path that left ahead of it
   function automatic void count_received();
     logic [31:0] word;
@@ -581,6 +605,7 @@ module tb_link_partner
     if (path < 0) begin
       return;
     end
+    path = count_sender(hop, word[23:16], path);
     partner[PORT].count_hops.push_back(hop);
     partner[PORT].count_cycles.push_back(cycle);
     partner[PORT].count_requests.push_back(word[15]);
@@ -755,6 +780,32 @@ module tb_link_partner
     end
   endfunction
 
+  // The far end's grants reach the pins answer_delay cycles after they leave its receiver, in order and
+  // one per cycle, so a hunt request on the wires holds back the grant due in its cycle.
+  function automatic bit next_grant(output bit sync, output logic [10:0] hop, output logic [7:0] limit);
+    tb_partner_control control;
+    returning_t entry;
+    control = partner[PORT];
+    if (control.answer_delay == 0 && returning.size() == 0) begin
+      return control.receiver.message(sync, hop, limit);
+    end
+    if (control.receiver.message(entry.sync, entry.hop, entry.limit)) begin
+      entry.due = cycle + longint'(control.answer_delay);
+      returning.push_back(entry);
+    end
+    sync = 0;
+    hop = 0;
+    limit = 0;
+    if (returning.size() == 0 || returning[0].due > cycle) begin
+      return 0;
+    end
+    entry = returning.pop_front();
+    sync = entry.sync;
+    hop = entry.hop;
+    limit = entry.limit;
+    return 1;
+  endfunction
+
   always @(posedge clk) begin
     tb_partner_control control;
     logic [3:0] order_valid;
@@ -785,6 +836,7 @@ module tb_link_partner
         path_sent[path] = 0;
       end
       count_queue.delete();
+      returning.delete();
       start_hunt();
     end
     down_seen = port_down;
@@ -858,7 +910,7 @@ module tb_link_partner
       cg_hopid <= {8'd0, control.hunt_value[10:8]};
       cg_limit <= control.hunt_value[7:0];
     end else begin
-      grant = control.receiver.message(sync, hop, limit);
+      grant = next_grant(sync, hop, limit);
       if (grant && !port_down) begin
         model.tx_grant(PORT, int'(hop), sync, limit, cycle + 1);
       end
