@@ -87,7 +87,8 @@
       "+test=teardown",
       "+test=skew",
       "+test=registers",
-      "+test=paths"
+      "+test=paths",
+      "+test=hopid_move"
     ]
   },
   "spec": "doc/spec.rst",

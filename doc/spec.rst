@@ -743,6 +743,13 @@ and the grant is lost.
 Cases that stay open are listed in *Barberry-TL integration notes*, section
 Known limitations.
 
+The testbench run ``hopid_move`` moves an output HopID of port 0 from path 1
+to path 2 and back, while the partner answers count messages 200 cycles late
+and holds its 3 slots, and then once more with the new path set before the old
+one is cleared. The path that takes the HopID over must send no more than the
+share until the partner frees a slot, and every packet of it must be
+delivered.
+
 Path configuration
 ------------------
 

@@ -760,6 +760,7 @@ module barberry_tl_tb;
       "paths": run_paths();
       "hol": run_hol();
       "framing": run_framing();
+      "hopid_move": run_hopid_move();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -2141,3 +2141,142 @@
       check_all_counters();
     end
   endtask
+
+  // The far end's receiver path that the port's paths take over from one another, with a share of 3.
+  localparam int MOVE_HOP = 'h300;
+  localparam int MOVE_SHARE = 3;
+
+  // Waits for an idle copy engine like settle, but leaves the far end's receiver as it is, because only
+  // the port's path index changes and the far end cannot see that.
+  task automatic copy_idle(input int port);
+    logic [31:0] copy;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_COPY, copy);
+      tries++;
+    end while ((copy[port] || !copy[4 + port]) && tries < 300);
+    if (copy[port] || !copy[4 + port]) begin
+      fail($sformatf("port %0d: copy engine never finished (copy register 0x%08h)", port, copy));
+    end
+    model.settle(port);
+    for (int path = 0; path < PATHS; path++) begin
+      if (model.revalidated[port][path]) begin
+        partner[port].transmitter.unsync(HOPID_BASE + path);
+        model.revalidated[port][path] = 0;
+      end
+    end
+  endtask
+
+  // Port 0 moves MOVE_HOP from one path index to another. The old path is created again, so that it
+  // asks for a sync in its own count base, and the new one is set once the first of those requests is
+  // on the lanes: after the clear of the old one has been acknowledged, or with overlap before the clear
+  // is written, which then waits for the new path's own count message, so that the copy holds both. The
+  // far end answers after delay cycles and keeps its slots, so a path that took an answer meant for the
+  // other index sends more than the share.
+  task automatic move_hop(input int from, input int to, input int count, input int delay, input bit overlap);
+    int first;
+    int first_header;
+    int waited;
+    int sent;
+    bit asked;
+    longint moved;
+    partner[0].answer_delay = delay;
+    first = partner[0].count_hops.size();
+    close_path(0, from);
+    open_path(0, from, MOVE_HOP, 1, 1, 0);
+    waited = 0;
+    do begin
+      tl_cycles(1);
+      waited++;
+      asked = 0;
+      for (int i = first; i < partner[0].count_hops.size(); i++) begin
+        asked |= partner[0].count_hops[i] == MOVE_HOP && partner[0].count_requests[i];
+      end
+    end while (!asked && waited < 400);
+    checks++;
+    if (!asked) begin
+      fail($sformatf("port 0 path %0d: no count message with request 1 within 400 cycles of being set again", from));
+    end
+
+    partner[0].hold = 1;
+    first_header = partner[0].headers.size();
+    if (overlap) begin
+      open_path(0, to, MOVE_HOP, 1, 1, 0);
+      waited = 0;
+      while (!model.request_seen[0][to] && waited < 400) begin
+        tl_cycles(1);
+        waited++;
+      end
+      checks++;
+      if (!model.request_seen[0][to]) begin
+        fail($sformatf("port 0 path %0d: no count message with its own S within 400 cycles of being set beside path %0d", to, from));
+      end
+      close_path(0, from);
+      copy_idle(0);
+    end else begin
+      close_path(0, from);
+      copy_idle(0);
+      open_path(0, to, MOVE_HOP, 1, 1, 0);
+      copy_idle(0);
+    end
+    moved = cycle;
+    for (int i = 0; i < count; i++) begin
+      tl_packet packet;
+      packet = new(0, to, 0, 4'(i % 16), 4);
+      adapter[0].queue.push_back(packet);
+    end
+
+    // the new path syncs in its own base once the port has settled, and sends the share at most
+    waited = 0;
+    do begin
+      tl_cycles(16);
+      waited += 16;
+      sent = 0;
+      for (int i = first_header; i < partner[0].headers.size(); i++) begin
+        sent += partner[0].header_paths[i] == to;
+      end
+    end while (sent < MOVE_SHARE && waited < 2 * STARVE_CYCLES + 3 * delay);
+    tl_cycles(400);
+    sent = 0;
+    for (int i = first_header; i < partner[0].headers.size(); i++) begin
+      sent += partner[0].header_paths[i] == to;
+    end
+    $display("port 0: path %0d took HopID 0x%03h over from path %0d, %0d packets out in %0d cycles with the far end's slots held",
+             to, MOVE_HOP, from, sent, cycle - moved);
+    checks++;
+    if (sent == 0) begin
+      fail($sformatf("port 0 path %0d: no packet out within %0d cycles of taking HopID 0x%03h over from path %0d",
+                     to, cycle - moved, MOVE_HOP, from));
+    end else if (sent > MOVE_SHARE) begin
+      fail($sformatf("port 0 path %0d: %0d packets out on HopID 0x%03h after taking it over from path %0d, with %0d slots at the far end",
+                     to, sent, MOVE_HOP, from, MOVE_SHARE));
+    end
+    partner[0].hold = 0;
+    wait_quiet(6 * count * delay / MOVE_SHARE + 2000);
+  endtask
+
+  task automatic run_hopid_move();
+    int delay;
+    if (!$value$plusargs("move_delay=%d", delay)) begin
+      delay = 200;
+    end
+    partner[0].receive_share = MOVE_SHARE;
+    open_path(0, 1, MOVE_HOP, 1, 1, 0);
+    settle(0);
+    for (int i = 0; i < 9; i++) begin
+      tl_packet packet;
+      packet = new(0, 1, 0, 4'(i), 4);
+      adapter[0].queue.push_back(packet);
+    end
+    wait_quiet(2000);
+
+    // path 2 (S 0) from path 1 (S 9), back to path 1 from path 2 (S 18), then path 2 set while path 1
+    // (S 27) is still valid
+    move_hop(1, 2, 18, delay, 0);
+    move_hop(2, 1, 18, delay, 0);
+    move_hop(1, 2, 12, delay, 1);
+    partner[0].answer_delay = 0;
+    drain(4000);
+    check_counters(0);
+  endtask
