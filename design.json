@@ -88,7 +88,8 @@
       "+test=skew",
       "+test=registers",
       "+test=paths",
-      "+test=hopid_move"
+      "+test=hopid_move",
+      "+test=unsynced_fill"
     ]
   },
   "spec": "doc/spec.rst",

@@ -226,6 +226,12 @@ late for a lookup in front of ready. It costs nothing between packets, since
 the cycle after a last word is the header write. Words after the first are
 taken as before.
 
+The testbench run ``unsynced_fill`` sets paths 1 to 7 of port 0 valid one
+after another, each while the adapter offers one-word packets of it, on output
+HopIDs for which the partner has no receiver path. Every packet of those paths
+must be counted in ``tx_drop_invalid``, and path 0, synced with credit 15, must
+then send 6 packets within 3,000 cycles.
+
 Transmit latency
 ~~~~~~~~~~~~~~~~
 

@@ -761,6 +761,7 @@ module barberry_tl_tb;
       "hol": run_hol();
       "framing": run_framing();
       "hopid_move": run_hopid_move();
+      "unsynced_fill": run_unsynced_fill();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

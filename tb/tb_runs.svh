@@ -2280,3 +2280,90 @@
     drain(4000);
     check_counters(0);
   endtask
+
+  // Port 0 with path 0 synced at credit 15. Paths 1 to 7 are each set valid while the adapter offers
+  // one-word packets of theirs, on output HopIDs that the far end has no receiver for, so they never sync.
+  // Every packet taken around the change must be dropped into tx_drop_invalid, and path 0 must keep
+  // the transmit slots it needs.
+  task automatic run_unsynced_fill();
+    int ingressed;
+    int taken;
+    int received;
+    int waited;
+    logic [31:0] data;
+    partner[0].receive_share = MAX_SHARE;
+    open_path(0, 0, out_hop(0, 0, 0), 1, 1, 0);
+    settle(0);
+    begin
+      tl_packet packet;
+      packet = new(0, 0, 0, 4'h0, 4);
+      adapter[0].queue.push_back(packet);
+    end
+    wait_quiet(2000);
+
+    ingressed = model.tx_ingressed[0];
+    for (int path = 1; path <= TX_SLOTS; path++) begin
+      int tries;
+      bit stuck;
+      no_credit_hop[0][out_hop(0, path, 0)] = 1;
+      tries = 0;
+      do begin
+        add_adapter_flow(0, path, 1, 4, -1);
+        tl_cycles(40);
+        open_path(0, path, out_hop(0, path, 0), 0, 1, 0);
+        settle(0);
+        tl_cycles(16);
+        adapter[0].stop_flows();
+        tl_cycles(16);
+
+        // A word offered in the cycle in which the copy turned valid waits with its bit now 0 and holds
+        // the adapter, so the path is cleared to let it go and set again.
+        stuck = ad_tx_valid[0] && ad_tx_path[0] == 6'(path) && !ad_tx_path_ready[0][path];
+        if (stuck) begin
+          $display("port 0 path %0d: a packet offered as the path turned valid waits on its bit, so the path is set again", path);
+          close_path(0, path);
+          settle(0);
+          tl_cycles(16);
+        end
+        adapter[0].flows.delete();
+        tries++;
+      end while (stuck && tries < 8);
+      if (stuck) begin
+        fail($sformatf("port 0 path %0d: the adapter's offer waited on the path's bit at each of %0d tries", path, tries));
+      end
+    end
+    taken = model.tx_ingressed[0] - ingressed;
+
+    // path 0 keeps sending
+    received = partner[0].received;
+    for (int i = 0; i < 6; i++) begin
+      tl_packet packet;
+      packet = new(0, 0, 0, 4'(i), 64);
+      adapter[0].queue.push_back(packet);
+    end
+    waited = 0;
+    while (partner[0].received < received + 6 && waited < 3000) begin
+      tl_cycles(16);
+      waited += 16;
+    end
+    $display("port 0: %0d packets of paths 1 to %0d taken, path 0 sent %0d of 6 packets in %0d cycles",
+             taken, TX_SLOTS, partner[0].received - received, waited);
+    checks++;
+    if (partner[0].received < received + 6) begin
+      fail($sformatf("port 0 path 0: %0d of 6 packets out in 3000 cycles with paths 1 to %0d valid and unsynced (tx_path_ready 0x%06h)",
+                     partner[0].received - received, TX_SLOTS, ad_tx_path_ready[0]));
+    end
+    reg_read(status_address(0, ST_TX_DROP_INVALID), data);
+    checks++;
+    if (data != 32'(taken)) begin
+      fail($sformatf("port 0: tx_drop_invalid reads %0d, but all %0d packets of paths 1 to %0d were taken before their paths could have credit",
+                     data, taken, TX_SLOTS));
+    end
+
+    for (int path = 1; path <= TX_SLOTS; path++) begin
+      close_path(0, path);
+    end
+    settle(0);
+    drain(4000);
+    check_counters(0);
+  endtask
