@@ -87,7 +87,9 @@
       "+test=teardown",
       "+test=skew",
       "+test=registers",
-      "+test=paths"
+      "+test=paths",
+      "+test=hopid_move",
+      "+test=unsynced_fill"
     ]
   },
   "spec": "doc/spec.rst",

@@ -231,6 +231,12 @@ late for a lookup in front of ready. It costs nothing between packets, since
 the cycle after a last word is the header write. Words after the first are
 taken as before.
 
+The testbench run ``unsynced_fill`` sets paths 1 to 7 of port 0 valid one
+after another, each while the adapter offers one-word packets of it, on output
+HopIDs for which the partner has no receiver path. Every packet of those paths
+must be counted in ``tx_drop_invalid``, and path 0, synced with credit 15, must
+then send 6 packets within 3,000 cycles.
+
 Transmit latency
 ~~~~~~~~~~~~~~~~
 
@@ -775,6 +781,13 @@ and the grant is lost.
 
 Cases that stay open are listed in *Barberry-TL integration notes*, section
 Known limitations.
+
+The testbench run ``hopid_move`` moves an output HopID of port 0 from path 1
+to path 2 and back, while the partner answers count messages 200 cycles late
+and holds its 3 slots, and then once more with the new path set before the old
+one is cleared. The path that takes the HopID over must send no more than the
+share until the partner frees a slot, and every packet of it must be
+delivered.
 
 Path configuration
 ------------------

@@ -339,6 +339,9 @@ module barberry_tl_tb;
       model.unsettled[port][path] = 1;
     end
     u_cfg.hold_allowed = is_entry && path < PATHS && model.clear_pending[port][path];
+    if (is_entry) begin
+      model.write_start(port, path, data);
+    end
     u_cfg.write_register(address, data);
     u_cfg.hold_allowed = 1;
     if (is_entry) begin
@@ -806,6 +809,8 @@ module barberry_tl_tb;
       "paths": run_paths();
       "hol": run_hol();
       "framing": run_framing();
+      "hopid_move": run_hopid_move();
+      "unsynced_fill": run_unsynced_fill();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
