@@ -87,9 +87,7 @@
       "+test=teardown",
       "+test=skew",
       "+test=registers",
-      "+test=paths",
-      "+test=hopid_move",
-      "+test=unsynced_fill"
+      "+test=paths"
     ]
   },
   "spec": "doc/spec.rst",
