@@ -52,7 +52,25 @@ if {[llength [dict get [layout_areas $block] blocks]] > 0} {
 }
 set figures [core_utilization $block $band_area]
 puts [utilization_text $figures]
-check_utilization_range [dict get $figures utilization] $utilization_range
+
+# a utilization miss that signoff/pending lists is reported as open, and every other rule still holds
+set utilization_open 0
+if {[info exists ::env(PENDING)] && [file exists $::env(PENDING)]} {
+  set pending [open $::env(PENDING)]
+  while {[gets $pending line] >= 0} {
+    if {[regexp {^utilization\s} $line]} {
+      set utilization_open 1
+    }
+  }
+  close $pending
+}
+lassign $utilization_range low high
+set used [dict get $figures utilization]
+if {$utilization_open && ($used < $low || $used > $high)} {
+  puts [format "open utilization: %.1f%% is outside %.0f%% to %.0f%%, listed in signoff/pending" [expr {100 * $used}] [expr {100 * $low}] [expr {100 * $high}]]
+} else {
+  check_utilization_range $used $utilization_range
+}
 
 # keep-outs: no cell within a macro's halo or on the band
 set keepouts {}

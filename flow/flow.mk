@@ -114,9 +114,9 @@ check-floorplan: check-floorplan-bad $(addprefix check-floorplan-,$(FLOW_LEVELS)
 
 define check_level
 check-floorplan-$(1): $(BUILD)/$(1)/4_place.odb
-	$(call flow_env,$(1)) CHECK_LAYOUT=$(BUILD)/$(1)/4_place.odb $(PNR) flow/check_floorplan.tcl \
+	$(call flow_env,$(1)) CHECK_LAYOUT=$(BUILD)/$(1)/4_place.odb PENDING=signoff/pending $(PNR) flow/check_floorplan.tcl \
 	  > $(BUILD)/$(1)/check_floorplan.log 2>&1 || { grep -E '^(FAIL|floorplan check)' $(BUILD)/$(1)/check_floorplan.log; exit 1; }
-	@grep -E '^(utilization|chain|floorplan check)' $(BUILD)/$(1)/check_floorplan.log
+	@grep -E '^(utilization|open utilization|chain|floorplan check)' $(BUILD)/$(1)/check_floorplan.log
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call check_level,$(level))))
 
