@@ -144,3 +144,22 @@ The top's setup margin fell from +23.8 ps to +6.8 ps on the route check, and
 the repair after the tree swapped about 8,000 more cells to SLVT than before
 (13.2% of the top's cells, bound 25%). Both follow from the 3,700 added cells
 at the same die, and neither was examined further.
+
+DRC draws
+---------
+
+Seeds 2, 7 and 11 of ``make drc-draw-N`` ran on a layout built from the same
+commits in the working tree, whose final DEF, netlist and SPEF of both levels
+equal this run's line for line apart from date lines. Each passed, with
+151,845, 157,990 and 157,940 markers in the rules that stock blocks break,
+which are not judged. With the sign-off run's own draw, four draws of 80 of
+400 windows leave about 41% of the windows expected undrawn. More draws were
+still running when this record was written.
+
+Not run
+-------
+
+The four-state simulator was not run on the fixed RTL. The new
+``st_data`` hold assertion is compiled only into the project's Verilator
+builds, since the sign-off bench may not reach inside the design. No
+``make handoff`` ran on these layouts.
