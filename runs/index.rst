@@ -30,6 +30,8 @@ fifth_signoff      tl_aon     6_final   0         0           +10.7      --     
 fifth_signoff      top        6_final   0         0           +6.8       --                0      16,602
 sixth_signoff      tl_aon     6_final   0         0           +10.7      --                0      1,951
 sixth_signoff      top        6_final   0         0           +6.8       --                0      16,602
+seventh_signoff    tl_aon     6_final   0         0           +10.7      --                0      --
+seventh_signoff    top        6_final   0         0           +9.9       --                --     --
 =================  =========  ========  ========  ==========  =========  ================  =====  ============
 
 Setup timing is at the slow corner and hold at the fast one, from the
@@ -45,8 +47,10 @@ model runs, the testbench over seeds 1 to 3 and a synthesis of the changed
 units alone, with no layout. ``fifth_signoff`` is ``make signoff`` at commit
 11adb53, the release candidate: the band passes, also with ``--release``, and
 four of the top's checks ended on a time-out (see its record).
-``sixth_signoff`` is ``make signoff SIGNOFF_FLAGS=--release`` at commit
-3b13598, release 1.0: both levels pass with the release bars, on layouts equal
+``seventh_signoff`` is ``make signoff`` at 7f0f6c7 with the port fixes. Its
+top row gives the route check's and flat timing's figures, and its DRC column
+stays open until the top's sign-off run ends. ``sixth_signoff`` is
+``make signoff SIGNOFF_FLAGS=--release`` at commit 3b13598, release 1.0: both levels pass with the release bars, on layouts equal
 to the fifth run's. Its hold
 figures are the sign-off command's at FF; the top's flat timing gives +8.2 ps. The mutant check (``mutants``) and the coverage
 check (``coverage``) have no
