@@ -727,6 +727,24 @@ package tl_model_pkg;
     bit synced;
   } grant_t;
 
+  // grants of one path, back to the newest one 8 cycles before the latest. Each path has its own object
+  // because Verilator 5.046 changes a queue in an array with a dimension that is not a power of two
+  // through a temporary that starts empty, which kept only the latest grant.
+  class tl_grant_log;
+    grant_t items [$];
+
+    function void add(grant_t entry);
+      items.push_back(entry);
+      while (items.size() > 1 && items[1].at <= entry.at - 8) begin
+        void'(items.pop_front());
+      end
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
   // the whole block: master table, copies, expected deliveries, drop rules and counters
 
   class tl_block_model;
@@ -755,7 +773,7 @@ package tl_model_pkg;
     int tx_out [PORTS][PATHS];
     bit tx_synced [PORTS][PATHS];
     logic [7:0] tx_limit [PORTS][PATHS];
-    grant_t grant_log [PORTS][PATHS][$];
+    tl_grant_log grant_log [PORTS][PATHS];
 
     // Settle timer. A path turning invalid in the copy, or two valid paths sharing an output HopID there,
     // restarts it; the copy changes between the start of the register write and the next idle copy engine,
@@ -782,6 +800,9 @@ package tl_model_pkg;
       counters = new();
       reset_master();
       for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < PATHS; i++) begin
+          grant_log[p][i] = new();
+        end
         for (int h = 0; h < HOPS; h++) begin
           hop_owner[p][h] = -1;
         end
@@ -838,7 +859,7 @@ package tl_model_pkg;
         takes_since[port][path] = 0;
         request_seen[port][path] = 0;
         tx_synced[port][path] = 0;
-        grant_log[port][path].delete();
+        grant_log[port][path].clear();
       end
       if (new_entry.valid) begin
         hop_owner[port][new_entry.out_hopid] = path;
@@ -896,7 +917,7 @@ package tl_model_pkg;
         tx_out[port][i] = 0;
         tx_synced[port][i] = 0;
         tx_limit[port][i] = 0;
-        grant_log[port][i].delete();
+        grant_log[port][i].clear();
       end
       rx_used[port] = 0;
       tx_ingressed[port] = 0;
@@ -1029,10 +1050,7 @@ package tl_model_pkg;
         entry.at = at;
         entry.limit = tx_limit[port][path];
         entry.synced = tx_synced[port][path];
-        grant_log[port][path].push_back(entry);
-        while (grant_log[port][path].size() > 1 && grant_log[port][path][1].at <= at - 8) begin
-          void'(grant_log[port][path].pop_front());
-        end
+        grant_log[port][path].add(entry);
       end
     endfunction
 
@@ -1075,7 +1093,7 @@ package tl_model_pkg;
           fail($sformatf("port %0d path %0d: first word taken with %0d packets admitted and only %0d left on the lanes, at most %0d may wait unpicked",
                          port, path, admitted[port][path], tx_out[port][path], ADMIT_LIMIT));
         end
-        states = grant_log[port][path];
+        states = grant_log[port][path].items;
         start = 0;
         foreach (states[i]) begin
           if (states[i].at <= cycle - 5) begin
