@@ -73,6 +73,33 @@ module tb_link_partner
   int release_hop [$];
   int held_hop [$];
 
+  // Request-0 count messages as this end can judge them. A message loaded in cycle t is taken in t + 1 when
+  // the read side is free, and its first byte is at the lane pins in t + 6. It is taken later only behind what
+  // the read side holds at the load, and those bytes then keep the lanes busy up to its own, with idle gaps of
+  // a cycle or two where one item follows another. Its load therefore lies between the header's cycle less 6
+  // and that less the busy stretch just before it. The starvation timer fires at least 2 cycles ahead of the
+  // load, and up to 4 more cycles can pass while the choice among pending paths restarts without a byte on the
+  // lanes. A grant at the pins in cycle g is in the path's credit from g + 4.
+  localparam int LOAD_LANES = 6;
+  localparam int LANE_GAP = 2;
+  localparam int FIRE_LOAD = 2;
+  localparam int FIRE_SLACK = 4;
+  localparam int GRANT_CREDIT = 4;
+
+  typedef struct {
+    longint at;
+    logic [10:0] hop;
+    logic [7:0] limit;
+  } grant_seen_t;
+  grant_seen_t grants_seen [$];
+  int lane_busy;
+  int lane_idle;
+  longint frame_start;
+  int frame_start_busy;
+  longint request_load [PATHS];
+  longint starve_fire;
+  bit starve_seen;
+
   // grants on their way back over a long link
   typedef struct {
     longint due;
@@ -96,6 +123,7 @@ module tb_link_partner
     end
     last_mark_cycle = 0;
     down_seen = 0;
+    forget_counts();
     recent = '{default: 8'h00};
     header_count = 0;
     payload_left = 0;
@@ -121,6 +149,19 @@ module tb_link_partner
     cg_hopid = '0;
     cg_limit = '0;
   end
+
+  function automatic void forget_counts();
+    grants_seen.delete();
+    lane_busy = 0;
+    lane_idle = LANE_GAP + 1;
+    frame_start = 0;
+    frame_start_busy = 0;
+    for (int path = 0; path < PATHS; path++) begin
+      request_load[path] = -(longint'(1) << 40);
+    end
+    starve_fire = 0;
+    starve_seen = 0;
+  endfunction
 
   function automatic bit credited_hop(int hop);
     int path;
@@ -612,8 +653,56 @@ module tb_link_partner
     if (word[23:16] != path_sent[path]) begin
       fail($sformatf("port %0d lanes: count message for path %0d says %0d sent, %0d came out", PORT, path, word[23:16], path_sent[path]));
     end
+    if (word[15]) begin
+      request_load[path] = frame_start - LOAD_LANES - frame_start_busy;
+    end else begin
+      starvation_message(path, hop, word[23:16]);
+    end
     model.tx_count_message(PORT, path, word[23:16], word[15]);
     void'(partner[PORT].receiver.count_message(hop, word[23:16], word[15]));
+  endfunction
+
+  // A request-0 message may only come for a path that was synced and had no credit for 256 cycles up to its
+  // load, and the port starts at most one such message every 256 cycles. While a path is starved it picks
+  // nothing, so its S over those cycles is the one the message carries.
+  function automatic void starvation_message(int path, int hop, logic [7:0] sent);
+    longint load_late;
+    longint load_early;
+    longint fire_late;
+    bit found;
+    load_late = frame_start - LOAD_LANES;
+    load_early = load_late - frame_start_busy;
+    fire_late = load_late - FIRE_LOAD;
+    found = 0;
+    checks++;
+
+    // unsynced when its latest request-1 message was loaded
+    if (request_load[path] > load_late - STARVE_CYCLES) begin
+      fail($sformatf("port %0d lanes: count message with request 0 for path %0d, loaded %0d to %0d cycles after one with request 1",
+                     PORT, path, load_early - request_load[path], load_late - request_load[path]));
+      found = 1;
+    end
+
+    // a grant that gave the path credit within the 256 cycles
+    foreach (grants_seen[i]) begin
+      longint shown;
+      logic [7:0] credit;
+      shown = grants_seen[i].at + GRANT_CREDIT;
+      credit = grants_seen[i].limit - sent;
+      if (!found && grants_seen[i].hop == 11'(hop) && shown > load_late - STARVE_CYCLES && shown <= load_early
+          && credit >= 1 && credit <= 8'(MAX_SHARE)) begin
+        fail($sformatf("port %0d lanes: count message with request 0 for path %0d (S %0d), loaded %0d to %0d cycles after a grant that left %0d credits",
+                       PORT, path, sent, load_early - grants_seen[i].at, load_late - grants_seen[i].at, credit));
+        found = 1;
+      end
+    end
+
+    if (starve_seen && fire_late - starve_fire < STARVE_CYCLES) begin
+      fail($sformatf("port %0d lanes: count message with request 0 for path %0d, started at most %0d cycles after the port's previous one",
+                     PORT, path, fire_late - starve_fire));
+    end
+    starve_fire = load_early - FIRE_LOAD - FIRE_SLACK;
+    starve_seen = 1;
   endfunction
 
   // The port's answer to this end's hunt request: its fields, and its delay from each request it answers.
@@ -694,6 +783,10 @@ module tb_link_partner
       hunt_byte(value);
     end
     if (payload_left == 0) begin
+      if (header_count == 0) begin
+        frame_start = cycle;
+        frame_start_busy = lane_idle <= LANE_GAP ? lane_busy + lane_idle : 0;
+      end
       header[header_count] = value;
       header_count++;
       if (header_count == 4) begin
@@ -837,6 +930,7 @@ module tb_link_partner
       end
       count_queue.delete();
       returning.delete();
+      forget_counts();
       start_hunt();
     end
     down_seen = port_down;
@@ -885,9 +979,18 @@ module tb_link_partner
           take_byte(order_data[k]);
         end
       end
+      if (order_valid != 0) begin
+        lane_busy = (lane_idle <= LANE_GAP ? lane_busy + lane_idle : 0) + 1;
+        lane_idle = 0;
+      end else if (lane_idle <= LANE_GAP) begin
+        lane_idle++;
+      end
       if (cr_valid) begin
         credit_return();
       end
+    end else begin
+      lane_busy = 0;
+      lane_idle = LANE_GAP + 1;
     end
     control.lane_open = header_count > 0 || payload_left > 0;
     control.lane_left = payload_left;
@@ -913,6 +1016,10 @@ module tb_link_partner
       grant = next_grant(sync, hop, limit);
       if (grant && !port_down) begin
         model.tx_grant(PORT, int'(hop), sync, limit, cycle + 1);
+        grants_seen.push_back('{cycle + 1, hop, limit});
+      end
+      while (grants_seen.size() > 0 && grants_seen[0].at < cycle - 2 * STARVE_CYCLES) begin
+        void'(grants_seen.pop_front());
       end
       cg_valid <= grant;
       cg_sync <= grant ? sync : 1'($urandom);

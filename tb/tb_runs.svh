@@ -2467,3 +2467,40 @@
     drain(4000);
     check_counters(0);
   endtask
+
+  // Port 0 with paths 1 to 5 valid. After each rst_tl_n pulse the paths ask for a sync every 32 cycles, and the
+  // far end answers each count message after delay cycles, from 0 to 23, so that for some delays a sync lands in
+  // the cycle in which a path's request timer lapses. No count message with request 0 may follow, which the link
+  // partner's starvation check would flag, and every path must end up synced with credit.
+  task automatic run_count_sync();
+    for (int path = 1; path <= 5; path++) begin
+      open_path(0, path, out_hop(0, path, 0), 1, 1, 0);
+    end
+    settle(0);
+    for (int delay = 0; delay < 24; delay++) begin
+      int first;
+      int requests;
+      int starved;
+      partner[0].answer_delay = delay;
+      first = partner[0].count_hops.size();
+      tl_reset_pulse(6);
+      settle_all();
+      tl_cycles(400);
+      requests = 0;
+      starved = 0;
+      for (int i = first; i < partner[0].count_hops.size(); i++) begin
+        requests += partner[0].count_requests[i];
+        starved += !partner[0].count_requests[i];
+      end
+      $display("port 0: answer delay %0d, %0d count messages with request 1 and %0d with request 0", delay, requests, starved);
+      for (int path = 1; path <= 5; path++) begin
+        checks++;
+        if (!ad_tx_path_ready[0][path]) begin
+          fail($sformatf("port 0 path %0d: no credit 400 cycles after the refill with an answer delay of %0d", path, delay));
+        end
+      end
+    end
+    partner[0].answer_delay = 0;
+    drain(4000);
+    check_counters(0);
+  endtask
