@@ -706,6 +706,14 @@ flag ``synced``.
   every 32 cycles, so a request that is lost or not answered is answered
   later.
 
+The testbench run ``count_ahead`` sets a new path of port 0 valid at priority
+0 while the adapter offers one-word packets of it, and the far end answers the
+path's second request only. A packet of path 0, at priority 1, is offered so
+that its read starts near the cycle in which the path's next request is
+loaded, with the offset swept over 7 cycles, and the sync lands while that
+packet is read. Every count message must carry exactly the packets of its path
+that came out ahead of it.
+
 The link partner of the testbench checks every count message with request 0
 in every run. The message is an error when the path sent a count message with
 request 1, or took a grant that left it credit between 1 and 15 over the S

@@ -19,7 +19,7 @@ CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) ci-bench-extra check-cycles c
   $(CI_FLOORPLAN_CHECK) equiv
 
 # The sign-off command takes at most 12 testbench runs, which design.json lists; the testbench's other runs pass here.
-CI_EXTRA_RUNS := hol framing hopid_move unsynced_fill count_sync
+CI_EXTRA_RUNS := hol framing hopid_move unsynced_fill count_ahead count_sync
 .PHONY: ci-bench-extra
 ci-bench-extra:
 	@for run in $(CI_EXTRA_RUNS); do $(MAKE) --no-print-directory verilate TEST=$$run || exit 1; done

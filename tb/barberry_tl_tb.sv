@@ -811,6 +811,7 @@ module barberry_tl_tb;
       "framing": run_framing();
       "hopid_move": run_hopid_move();
       "unsynced_fill": run_unsynced_fill();
+      "count_ahead": run_count_ahead();
       "count_sync": run_count_sync();
       default: fail($sformatf("no run named %s", test_name));
     endcase

@@ -8,7 +8,7 @@ TB_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AND2x2_ASAP7
 TB_FILES := tb/tl_model_pkg.sv tb/tb_bench_pkg.sv tb/tb_link_partner.sv tb/tb_adapter.sv \
             tb/tb_cfg_driver.sv tb/tb_power_driver.sv tb/barberry_tl_tb.sv
 TB_RUNS := workload latency linerate reset_tl reset_cfg power config_race errors teardown skew registers paths hol framing \
-  hopid_move unsynced_fill count_sync
+  hopid_move unsynced_fill count_ahead count_sync
 
 # runs that fail on the current design and stay out of TB_RUNS and the sign-off bench until it changes
 TB_FAILING :=

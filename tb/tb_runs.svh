@@ -2468,6 +2468,119 @@
     check_counters(0);
   endtask
 
+  // Port 0 with path 0 at priority 1, and for each point a path of its own at priority 0, set valid while the
+  // adapter offers one-word packets of it. A packet taken as the path turns valid may wait for the sync. The far
+  // end answers none of the new path's requests until one has reached it, and answers the next after delay
+  // cycles. A packet of path 0 is offered offset cycles after the request that went unanswered, so that its read
+  // can start in the cycle in which the request after the answered one is loaded, and the sync then lands while
+  // it is read. A waiting packet picked after that load must leave behind the request, which the far end's check
+  // of S against the packets out would otherwise flag.
+  task automatic ahead_point(input int path, input int offset, input int length, input int delay, output bit stuck);
+    int hop;
+    int first;
+    int waited;
+    longint asked;
+    tl_packet packet;
+    hop = out_hop(0, path, 0);
+    partner[0].answer_delay = delay;
+    add_adapter_flow(0, path, 1, 4, -1);
+    tl_cycles(40);
+    open_path(0, path, hop, 0, 1, 0);
+    settle(0);
+    tl_cycles(16);
+    adapter[0].stop_flows();
+    tl_cycles(16);
+
+    // a word offered as the copy turned valid waits on the bit until the path syncs
+    stuck = ad_tx_valid[0] && ad_tx_path[0] == 6'(path) && !ad_tx_path_ready[0][path];
+    adapter[0].flows.delete();
+    if (stuck) begin
+      $display("port 0 path %0d: a packet offered as the path turned valid waits on its bit, so the point moves to the next path", path);
+      partner[0].receiver.arm(hop);
+      wait_quiet(2000);
+      return;
+    end
+
+    first = partner[0].count_hops.size();
+    waited = 0;
+    asked = -1;
+    while (asked < 0 && waited < 200) begin
+      tl_cycles(1);
+      waited++;
+      for (int i = first; i < partner[0].count_hops.size(); i++) begin
+        if (partner[0].count_hops[i] == hop && partner[0].count_requests[i]) begin
+          asked = partner[0].count_cycles[i];
+        end
+      end
+    end
+    checks++;
+    if (asked < 0) begin
+      fail($sformatf("port 0 path %0d: no count message with request 1 within 200 cycles while unsynced", path));
+      partner[0].receiver.arm(hop);
+      return;
+    end
+    partner[0].receiver.arm(hop);
+    while (cycle < asked + offset) begin
+      tl_cycles(1);
+    end
+    packet = new(0, 0, 0, 4'(offset % 16), length);
+    adapter[0].queue.push_back(packet);
+    $display("port 0 path %0d: request at %0d, %0d-byte packet of path 0 offered %0d cycles later, answer delay %0d",
+             path, asked, length, offset, delay);
+    tl_cycles(250);
+  endtask
+
+  task automatic run_count_ahead();
+    int offset_low;
+    int offset_high;
+    int lengths [2];
+    int delays [2];
+    int path;
+    int points;
+    if (!$value$plusargs("ahead_low=%d", offset_low)) begin
+      offset_low = 20;
+    end
+    if (!$value$plusargs("ahead_high=%d", offset_high)) begin
+      offset_high = 26;
+    end
+    if (!$value$plusargs("ahead_length=%d", lengths[0])) begin
+      lengths[0] = 90;
+    end
+    lengths[1] = lengths[0] + 2;
+    if (!$value$plusargs("ahead_delay=%d", delays[0])) begin
+      delays[0] = 24;
+    end
+    delays[1] = delays[0] + 4;
+    grants_held = 1;
+    adapter[0].turn_unsure = 1;
+    open_path(0, 0, out_hop(0, 0, 0), 1, 1, 1);
+    settle(0);
+    partner[0].receiver.arm(out_hop(0, 0, 0));
+    begin
+      tl_packet packet;
+      packet = new(0, 0, 0, 4'h0, 4);
+      adapter[0].queue.push_back(packet);
+    end
+    wait_quiet(2000);
+
+    path = 1;
+    points = 0;
+    for (int offset = offset_low; offset <= offset_high && path < PATHS; offset++) begin
+      bit stuck;
+      do begin
+        ahead_point(path, offset, lengths[points % 2], delays[(points / 2) % 2], stuck);
+        path++;
+      end while (stuck && path < PATHS);
+      points += !stuck;
+    end
+    $display("port 0: %0d points on paths 1 to %0d", points, path - 1);
+    grants_held = 0;
+    adapter[0].turn_unsure = 0;
+    partner[0].answer_delay = 0;
+    drain(4000);
+    check_counters(0);
+  endtask
+
   // Port 0 with paths 1 to 5 valid. After each rst_tl_n pulse the paths ask for a sync every 32 cycles, and the
   // far end answers each count message after delay cycles, from 0 to 23, so that for some delays a sync lands in
   // the cycle in which a path's request timer lapses. No count message with request 0 may follow, which the link
