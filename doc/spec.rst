@@ -706,13 +706,18 @@ flag ``synced``.
   every 32 cycles, so a request that is lost or not answered is answered
   later.
 
-The testbench run ``count_ahead`` sets a new path of port 0 valid at priority
-0 while the adapter offers one-word packets of it, and the far end answers the
-path's second request only. A packet of path 0, at priority 1, is offered so
-that its read starts near the cycle in which the path's next request is
-loaded, with the offset swept over 7 cycles, and the sync lands while that
-packet is read. Every count message must carry exactly the packets of its path
-that came out ahead of it.
+The testbench run ``count_ahead`` keeps path 1 of port 0 synced at credit 0,
+so the port sends it a count message with request 0 once a period, which the
+run measures from two such messages at the lane pins. For each point a
+one-word packet of path 1 waits at the adapter, and a 90-byte packet of path 0
+is offered 37 to 45 cycles before the next message is due at the lanes. The
+far end gives path 1 credit 8 or 4 cycles before that, which reaches the port
+after the message is loaded. At one of these offsets the message is loaded in
+the cycle in which the read of the long packet starts, and the packet of path
+1 is picked while the message waits behind it. The message must still leave
+ahead of that packet, and every count message must carry exactly the packets
+of its path that came out ahead of it. The run also fails when no point puts
+the message between the two packets on the lanes.
 
 The link partner of the testbench checks every count message with request 0
 in every run. The message is an error when the path sent a count message with

@@ -309,7 +309,7 @@ module tb_adapter
           model.tx_first_word(PORT, current.path);
           valid_first = model.entry(PORT, current.path).valid;
           unsure = model.any_unsettled(PORT, current.path);
-          if (unsure && model.first_word_dropped(PORT, current.path) && !control.turn_unsure) begin
+          if (unsure && model.first_word_dropped(PORT, current.path)) begin
             valid_first = 0;
             unsure = 0;
           end

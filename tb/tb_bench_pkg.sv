@@ -174,9 +174,6 @@ package tb_bench_pkg;
     longint first_word_cycle [PATHS];
     bit paused;
 
-    // packets taken as their path turns valid may be admitted or dropped
-    bit turn_unsure;
-
     // receive side, from ad<n>_rx
     int ready_percent;
     bit rx_held [PATHS];
@@ -194,7 +191,6 @@ package tb_bench_pkg;
       accepted = 0;
       taken_cycle = -1;
       paused = 0;
-      turn_unsure = 0;
       for (int i = 0; i < PATHS; i++) begin
         in_flight[i] = 0;
         first_word_cycle[i] = -1;

@@ -2468,115 +2468,155 @@
     check_counters(0);
   endtask
 
-  // Port 0 with path 0 at priority 1, and for each point a path of its own at priority 0, set valid while the
-  // adapter offers one-word packets of it. A packet taken as the path turns valid may wait for the sync. The far
-  // end answers none of the new path's requests until one has reached it, and answers the next after delay
-  // cycles. A packet of path 0 is offered offset cycles after the request that went unanswered, so that its read
-  // can start in the cycle in which the request after the answered one is loaded, and the sync then lands while
-  // it is read. A waiting packet picked after that load must leave behind the request, which the far end's check
-  // of S against the packets out would otherwise flag.
-  task automatic ahead_point(input int path, input int offset, input int length, input int delay, output bit stuck);
-    int hop;
-    int first;
+  // the first starvation message of a hop from a place in port 0's log on, waiting up to limit cycles
+  task automatic next_starvation(input int hop, input int from, input int limit, output longint at, output int index);
     int waited;
-    longint asked;
-    tl_packet packet;
-    hop = out_hop(0, path, 0);
-    partner[0].answer_delay = delay;
-    add_adapter_flow(0, path, 1, 4, -1);
-    tl_cycles(40);
-    open_path(0, path, hop, 0, 1, 0);
-    settle(0);
-    tl_cycles(16);
-    adapter[0].stop_flows();
-    tl_cycles(16);
-
-    // a word offered as the copy turned valid waits on the bit until the path syncs
-    stuck = ad_tx_valid[0] && ad_tx_path[0] == 6'(path) && !ad_tx_path_ready[0][path];
-    adapter[0].flows.delete();
-    if (stuck) begin
-      $display("port 0 path %0d: a packet offered as the path turned valid waits on its bit, so the point moves to the next path", path);
-      partner[0].receiver.arm(hop);
-      wait_quiet(2000);
-      return;
-    end
-
-    first = partner[0].count_hops.size();
+    at = -1;
+    index = -1;
     waited = 0;
-    asked = -1;
-    while (asked < 0 && waited < 200) begin
-      tl_cycles(1);
-      waited++;
-      for (int i = first; i < partner[0].count_hops.size(); i++) begin
-        if (partner[0].count_hops[i] == hop && partner[0].count_requests[i]) begin
-          asked = partner[0].count_cycles[i];
+    forever begin
+      for (int i = from; i < partner[0].count_hops.size() && at < 0; i++) begin
+        if (partner[0].count_hops[i] == hop && !partner[0].count_requests[i]) begin
+          at = partner[0].count_cycles[i];
+          index = i;
         end
       end
-    end
-    checks++;
-    if (asked < 0) begin
-      fail($sformatf("port 0 path %0d: no count message with request 1 within 200 cycles while unsynced", path));
-      partner[0].receiver.arm(hop);
-      return;
-    end
-    partner[0].receiver.arm(hop);
-    while (cycle < asked + offset) begin
+      if (at >= 0 || waited >= limit) begin
+        break;
+      end
       tl_cycles(1);
+      waited++;
     end
-    packet = new(0, 0, 0, 4'(offset % 16), length);
-    adapter[0].queue.push_back(packet);
-    $display("port 0 path %0d: request at %0d, %0d-byte packet of path 0 offered %0d cycles later, answer delay %0d",
-             path, asked, length, offset, delay);
-    tl_cycles(250);
   endtask
 
+  function automatic longint first_header(int path, int from);
+    for (int i = from; i < partner[0].headers.size(); i++) begin
+      if (partner[0].header_paths[i] == path) begin
+        return partner[0].headers[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Port 0 with path 1 synced and held at credit 0 by the far end, so that it gets a starvation message once a
+  // period, which is measured from two of them at the lanes. For each point a one-word packet of path 1 waits at
+  // the adapter, a long packet of path 0 is offered lead cycles before the next message is due at the lanes, and
+  // the far end gives path 1 its credit back 8 or 4 cycles before that, so that the grant lands after the load.
+  // For one lead the message is loaded in the cycle in which the long packet's read starts, and the packet of
+  // path 1, picked while the long packet is read, must leave behind the message, which the far end's check of S
+  // would otherwise flag.
   task automatic run_count_ahead();
-    int offset_low;
-    int offset_high;
-    int lengths [2];
-    int delays [2];
-    int path;
+    int lead_low;
+    int lead_high;
+    int length;
+    int grants [2];
+    int hop;
+    int index;
     int points;
-    if (!$value$plusargs("ahead_low=%d", offset_low)) begin
-      offset_low = 20;
+    int between;
+    longint first_at;
+    longint at;
+    longint period;
+    if (!$value$plusargs("ahead_low=%d", lead_low)) begin
+      lead_low = 37;
     end
-    if (!$value$plusargs("ahead_high=%d", offset_high)) begin
-      offset_high = 26;
+    if (!$value$plusargs("ahead_high=%d", lead_high)) begin
+      lead_high = 45;
     end
-    if (!$value$plusargs("ahead_length=%d", lengths[0])) begin
-      lengths[0] = 90;
+    if (!$value$plusargs("ahead_length=%d", length)) begin
+      length = 90;
     end
-    lengths[1] = lengths[0] + 2;
-    if (!$value$plusargs("ahead_delay=%d", delays[0])) begin
-      delays[0] = 24;
+    if (!$value$plusargs("ahead_grant=%d", grants[0])) begin
+      grants[0] = -8;
     end
-    delays[1] = delays[0] + 4;
-    grants_held = 1;
-    adapter[0].turn_unsure = 1;
-    open_path(0, 0, out_hop(0, 0, 0), 1, 1, 1);
+    grants[1] = grants[0] + 4;
+    hop = out_hop(0, 1, 0);
+    open_path(0, 0, out_hop(0, 0, 0), 8, 1, 0);
+    open_path(0, 1, hop, 8, 1, 0);
     settle(0);
-    partner[0].receiver.arm(out_hop(0, 0, 0));
-    begin
+    for (int path = 0; path < 2; path++) begin
       tl_packet packet;
-      packet = new(0, 0, 0, 4'h0, 4);
+      packet = new(0, path, 0, 4'h0, 4);
       adapter[0].queue.push_back(packet);
     end
     wait_quiet(2000);
+    tl_cycles(16);
 
-    path = 1;
-    points = 0;
-    for (int offset = offset_low; offset <= offset_high && path < PATHS; offset++) begin
-      bit stuck;
-      do begin
-        ahead_point(path, offset, lengths[points % 2], delays[(points / 2) % 2], stuck);
-        path++;
-      end while (stuck && path < PATHS);
-      points += !stuck;
+    // period of the starvation messages
+    freeze_credit(0, 1);
+    next_starvation(hop, partner[0].count_hops.size(), 1000, first_at, index);
+    next_starvation(hop, index + 1, 400, at, index);
+    checks++;
+    if (first_at < 0 || at < 0) begin
+      fail("port 0 path 1: fewer than two count messages with request 0 within 1400 cycles at credit 0");
+      restore_credit(0, 1, partner[0].receive_share);
+      drain(4000);
+      return;
     end
-    $display("port 0: %0d points on paths 1 to %0d", points, path - 1);
-    grants_held = 0;
-    adapter[0].turn_unsure = 0;
-    partner[0].answer_delay = 0;
+    period = at - first_at;
+    $display("port 0 path 1: count messages at credit 0 every %0d cycles", period);
+    if (period < STARVE_CYCLES || period > STARVE_CYCLES + PATHS + 2) begin
+      fail($sformatf("port 0 path 1: count messages at credit 0 %0d cycles apart, expected 256 to %0d", period,
+                     STARVE_CYCLES + PATHS + 2));
+    end
+
+    points = 0;
+    between = 0;
+    for (int lead = lead_low; lead <= lead_high && at >= 0; lead++) begin
+      for (int k = 0; k < 2 && at >= 0; k++) begin
+        tl_packet packet;
+        longint due;
+        longint long_at;
+        longint short_at;
+        longint message_at;
+        int headers_from;
+        int counts_from;
+        packet = new(0, 1, 0, 4'(lead % 16), 4);
+        adapter[0].queue.push_back(packet);
+        due = at + period;
+        while (cycle < due - lead) begin
+          tl_cycles(1);
+        end
+        headers_from = partner[0].headers.size();
+        counts_from = partner[0].count_hops.size();
+        packet = new(0, 0, 0, 4'(lead % 16), length);
+        adapter[0].queue.push_back(packet);
+        while (cycle < due + grants[k]) begin
+          tl_cycles(1);
+        end
+        restore_credit(0, 1, 4);
+        wait_quiet(2000);
+        tl_cycles(16);
+
+        // lane order of the point
+        long_at = first_header(0, headers_from);
+        short_at = first_header(1, headers_from);
+        next_starvation(hop, counts_from, 0, message_at, index);
+        if (message_at < 0) begin
+          $display("port 0: lead %0d, grant %0d: %0d-byte packet at %0d, no message, packet of path 1 at %0d, due %0d",
+                   lead, grants[k], length, long_at - due, short_at - due, due);
+        end else begin
+          $display("port 0: lead %0d, grant %0d: %0d-byte packet at %0d, message at %0d, packet of path 1 at %0d, due %0d",
+                   lead, grants[k], length, long_at - due, message_at - due, short_at - due, due);
+        end
+        points++;
+        between += message_at >= 0 && long_at < message_at && message_at < short_at;
+
+        // starved again, up to the first message
+        freeze_credit(0, 1);
+        next_starvation(hop, partner[0].count_hops.size(), 1000, at, index);
+        checks++;
+        if (at < 0) begin
+          fail("port 0 path 1: no count message with request 0 within 1000 cycles at credit 0");
+        end
+      end
+    end
+    $display("port 0: %0d points, %0d with the message between the long packet and the packet of path 1", points, between);
+    checks++;
+    if (between == 0) begin
+      fail("port 0: no point put the count message of path 1 between the long packet and the packet of path 1");
+    end
+    restore_credit(0, 1, partner[0].receive_share);
     drain(4000);
     check_counters(0);
   endtask
