@@ -32,6 +32,8 @@ sixth_signoff      tl_aon     6_final   0         0           +10.7      --     
 sixth_signoff      top        6_final   0         0           +6.8       --                0      16,602
 seventh_signoff    tl_aon     6_final   0         0           +10.7      --                0      --
 seventh_signoff    top        6_final   0         0           +9.9       --                --     --
+eighth_signoff     tl_aon     6_final   0         0           +10.7      --                0      1,951
+eighth_signoff     top        6_final   0         0           +9.2       --                0      17,018
 =================  =========  ========  ========  ==========  =========  ================  =====  ============
 
 Setup timing is at the slow corner and hold at the fast one, from the
@@ -49,7 +51,9 @@ units alone, with no layout. ``fifth_signoff`` is ``make signoff`` at commit
 four of the top's checks ended on a time-out (see its record).
 ``seventh_signoff`` is ``make signoff`` at 7f0f6c7 with the port fixes. Its
 top row gives the route check's and flat timing's figures, and its DRC column
-stays open until the top's sign-off run ends. ``sixth_signoff`` is
+stayed open, since the top's sign-off run had not ended. ``eighth_signoff``
+is ``make signoff`` at 1050e34, with the same layout inputs: both levels
+pass, and its hold figures are the sign-off command's at FF. ``sixth_signoff`` is
 ``make signoff SIGNOFF_FLAGS=--release`` at commit 3b13598, release 1.0: both levels pass with the release bars, on layouts equal
 to the fifth run's. Its hold
 figures are the sign-off command's at FF; the top's flat timing gives +8.2 ps. The mutant check (``mutants``) and the coverage

@@ -1,0 +1,136 @@
+Eighth full sign-off
+====================
+
+This run signs off both levels with the port fixes. The seventh run's top
+sign-off had not ended when its record was written, so ``make signoff`` ran
+again from an empty build folder in a clean clone at commit 1050e34, with the
+locked limits beside the clone. The sign-off command renewed
+``runs/signoff.csv`` (``--record``). Commit 1050e34 holds the same RTL,
+constraints, flow scripts and settings as 7f0f6c7. The commits between them
+changed the floorplan check's handling of listed items, the pending list and
+documents.
+
+Results
+-------
+
+.. code-block:: text
+
+   signoff step signoff-tl_aon passed after 2268 s
+   SIGNOFF PASS tl_aon: 26 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, goals, faults, record
+   signoff step signoff-barberry_tl passed after 10151 s
+   SIGNOFF PASS barberry_tl: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+   13 passed, 1 failed
+   signoff step checks FAILED after 19 s
+   FAIL utilization 74.5% is outside 58% to 70%
+
+Every other own step passed: the extra testbench runs, route check,
+floorplan check (which reports the placed 70.1% as listed), flat timing,
+port skew, the extra checks' bad cases, equivalence, and the gate-level scan,
+reset, power-down and bad-netlist simulations. The ``checks`` step failed on
+the final utilization alone, which ``signoff/pending`` lists.
+
+The whole run took 224 minutes. The top's sign-off took 10,151 s, of which
+the routing check alone ran until 7,184 s, beside six DRC draws and the
+testbench work below on the same machine.
+
+Every layout figure equals the seventh run's, as the inputs were the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - This run (1050e34)
+   * - Band setup at SS, hold at FF (sign-off)
+     - +77.7 ps, +10.7 ps
+   * - Top setup at SS, hold at FF (sign-off)
+     - +13.2 ps, +9.2 ps (63 of 63 slack items)
+   * - Top mutants caught (all, control)
+     - 28 of 30, 18 of 20 (survivors 7, 14, 105 and 109)
+   * - Top power (sign-off), wire length
+     - 135.4 mW, 769,052 um
+   * - Route check, top and band (setup at SS, hold at FF)
+     - +6.8 / +9.9 ps, +70.5 / +10.8 ps
+   * - Flat timing, setup at SS, hold at FF (shift)
+     - +10.5 ps, +9.9 ps (+297.5 ps, +9.9 ps)
+   * - Port registers off the mean arrival, routed and extracted
+     - ``clk_tl`` 9.1 ps SS, 7.1 ps FF; ``clk_cfg`` 8.4 ps, 4.9 ps
+   * - SLVT share, top and both levels
+     - 13.2%, 12.1%
+   * - Utilization of the top's core, placed and final
+     - 70.1%, 74.5% (listed)
+   * - Power intent, cycles per packet
+     - 328 of 328 crossings clamped, 65.00 on every port and direction
+   * - Gate level: power-down, scan, reset
+     - 3,405 cycles off and 3,260 checks; 25 chains, 1,276 shifts; 34
+       outputs never unknown and 32 read answers
+   * - Equivalence of each final netlist with its RTL
+     - both equivalent
+
+Mutants
+-------
+
+The top's mutant check caught 28 of 30 mutants and 18 of 20 in control
+logic, which meets its bars. Survivor 14 is the status load, traced before
+as free of any output effect. Survivors 7, 105 and 109 are new. Each changes
+the logic that takes the sync from a path whose output HopID a newly set
+path of the same port takes (``hopid_taken`` in ``tl_path_copy``), in port
+3's copy for 7 and 109 and port 0's for 105. Only ``hopid_move`` sets a path
+with another valid path's HopID, and it runs beside the sign-off bench,
+which takes at most 12 runs, so these three are open.
+
+DRC draws
+---------
+
+Beside the sign-off run, ``signoff run --only drc`` drew seeds 3, 4, 5, 6,
+8 and 9 of the top on this run's layout, each in a folder of its own. All
+passed, with 155,000 to 160,000 markers in the rules that stock blocks break,
+which are not judged. Seeds 2, 7 and 11 passed on the seventh run's layout,
+built from the same inputs. With the sign-off run's own draw, ten draws of 80
+of the 400 windows leave about 11% of the windows expected undrawn, against
+41% after four. The command does not say which windows it drew.
+
+Testbench after this run
+------------------------
+
+The commits after 1050e34 change only the testbench and documents:
+
+* The reference model keeps each path's grant log as an object of its own
+  (5abf264). Verilator 5.046 changes a queue in an array whose dimension is
+  not a power of two through a temporary that starts empty, so the array of
+  23 paths a port had kept only the latest grant, and the admission check
+  had judged each first word on that one state.
+* The link partner checks every count message with request 0, in every run,
+  against the path's requests, the grants it sent and the port's previous
+  such message (4273196). Run ``count_sync`` resets port 0 with five paths
+  once for each answer delay from 0 to 23 cycles. On the release RTL it fails
+  with 40 errors at delays 11 to 21, the first being "count message with
+  request 0 for path 5, loaded 32 to 32 cycles after one with request 1".
+* Run ``count_ahead`` (321a6e6) starves path 1 of port 0 and gives its
+  credit back while a 90-byte packet of path 0 is read, with the packet's
+  offset swept over 9 cycles and two grant times. At one offset the
+  starvation message is loaded as the long packet is taken. With the fix of
+  ``first_q`` reverted, and on the release RTL, it fails with "count message
+  for path 1 says 9 sent, 10 came out". The run also fails when no point of
+  its sweep puts the message between the two packets.
+
+All 18 testbench runs pass in Verilator at 321a6e6 (seed 1), and in the
+four-state simulator on seeds 1 to 3. CI at 921bba1 ran the design,
+testbench, mutant and coverage checks of both levels on the new link partner
+and model, and passed them.
+
+Weaknesses of these checks, as found: ``count_ahead`` reaches its cycle
+alignment at one offset of the nine, so a change of the transmit pipeline's
+timing could move the hazard out of the sweep, which the run then reports.
+The request-0 check's grant rule was never seen to fail on its own, because
+on the release RTL the request-1 rule fires first. Its allowance of two idle
+lane cycles between items was taken from observed runs, not derived from the
+RTL.
+
+Not run
+-------
+
+``make handoff`` did not run on these layouts. The ``st_data`` hold assertion
+is compiled only into the project's Verilator builds.
