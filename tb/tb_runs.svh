@@ -1372,6 +1372,11 @@
 
   task automatic run_teardown();
     int first_header;
+    int first;
+    int waited;
+    int requests;
+    int kept;
+    longint asked_at;
     real rate;
     logic [31:0] data;
     int paths [PORTS];
@@ -1436,6 +1441,58 @@
     settle(0);
     add_adapter_flow(0, 0, 1, 256, -1);
     tl_cycles(1500);
+    drain(8000);
+
+    // Path 8 set on the HopID of synced path 0 takes its sync in the copy's update, so both ask at once.
+    // The far end answers 100 cycles late, so a path 0 left synced would ask only after the answer to
+    // path 8. Path 7 keeps its sync.
+    partner[0].answer_delay = 100;
+    first = partner[0].count_hops.size();
+    open_path(0, 8, out_hop(0, 0, 1), 1, 1, 0);
+    copy_idle(0);
+    asked_at = -1;
+    waited = 0;
+    while ((asked_at < 0 || cycle < asked_at + 40) && waited < 400) begin
+      tl_cycles(1);
+      waited++;
+      for (int i = first; i < partner[0].count_hops.size() && asked_at < 0; i++) begin
+        if (partner[0].count_hops[i] == out_hop(0, 0, 1) && partner[0].count_requests[i]) begin
+          asked_at = partner[0].count_cycles[i];
+        end
+      end
+    end
+    requests = 0;
+    kept = 0;
+    for (int i = first; i < partner[0].count_hops.size(); i++) begin
+      if (partner[0].count_requests[i] && partner[0].count_hops[i] == out_hop(0, 0, 1)
+          && partner[0].count_cycles[i] < asked_at + 16) begin
+        requests++;
+      end
+      if (partner[0].count_requests[i] && partner[0].count_hops[i] == out_hop(0, TX_SLOTS, 0)) begin
+        kept++;
+      end
+    end
+    checks += 2;
+    if (kept != 0) begin
+      fail($sformatf("port 0 path %0d: %0d count messages with request 1 after path 8 was set on the HopID of path 0", TX_SLOTS, kept));
+    end
+    if (asked_at < 0) begin
+      fail("port 0: no count message with request 1 within 400 cycles of setting path 8 on the HopID of path 0");
+    end else if (requests != 2) begin
+      fail($sformatf("port 0: %0d count messages with request 1 on HopID 0x%03h within 16 cycles of the first after path 8 took it, expected 2 (paths 0 and 8)",
+                     requests, out_hop(0, 0, 1)));
+    end
+
+    // path 8 keeps the HopID and syncs in its own base once the port has settled
+    partner[0].answer_delay = 0;
+    close_path(0, 0);
+    copy_idle(0);
+    for (int i = 0; i < 6; i++) begin
+      tl_packet packet;
+      packet = new(0, 8, 0, 4'(i), 16);
+      adapter[0].queue.push_back(packet);
+    end
+    wait_quiet(3000);
     drain(8000);
     check_all_counters();
   endtask
