@@ -1370,13 +1370,67 @@
     check_all_counters();
   endtask
 
-  task automatic run_teardown();
-    int first_header;
+  // Path 8 set on the HopID of synced path taken takes its sync in the copy's update, so both ask at once.
+  // The far end answers 100 cycles late, so a path left synced would ask only after the answer to path 8.
+  // Path kept, synced on a HopID of its own, keeps its sync. Path taken is then cleared, and path 8 syncs
+  // in its own base once the port has settled.
+  task automatic hopid_take(int port, int taken, int kept_path, int hop);
     int first;
     int waited;
     int requests;
     int kept;
     longint asked_at;
+    partner[port].answer_delay = 100;
+    first = partner[port].count_hops.size();
+    open_path(port, 8, hop, 1, 1, 0);
+    copy_idle(port);
+    asked_at = -1;
+    waited = 0;
+    while ((asked_at < 0 || cycle < asked_at + 40) && waited < 400) begin
+      tl_cycles(1);
+      waited++;
+      for (int i = first; i < partner[port].count_hops.size() && asked_at < 0; i++) begin
+        if (partner[port].count_hops[i] == hop && partner[port].count_requests[i]) begin
+          asked_at = partner[port].count_cycles[i];
+        end
+      end
+    end
+    requests = 0;
+    kept = 0;
+    for (int i = first; i < partner[port].count_hops.size(); i++) begin
+      if (partner[port].count_requests[i] && partner[port].count_hops[i] == hop && partner[port].count_cycles[i] < asked_at + 16) begin
+        requests++;
+      end
+      if (partner[port].count_requests[i] && partner[port].count_hops[i] == out_hop(port, kept_path, 0)) begin
+        kept++;
+      end
+    end
+    checks += 2;
+    if (kept != 0) begin
+      fail($sformatf("port %0d path %0d: %0d count messages with request 1 after path 8 was set on the HopID of path %0d",
+                     port, kept_path, kept, taken));
+    end
+    if (asked_at < 0) begin
+      fail($sformatf("port %0d: no count message with request 1 within 400 cycles of setting path 8 on the HopID of path %0d", port, taken));
+    end else if (requests != 2) begin
+      fail($sformatf("port %0d: %0d count messages with request 1 on HopID 0x%03h within 16 cycles of the first after path 8 took it, expected 2 (paths %0d and 8)",
+                     port, requests, hop, taken));
+    end
+
+    partner[port].answer_delay = 0;
+    close_path(port, taken);
+    copy_idle(port);
+    for (int i = 0; i < 6; i++) begin
+      tl_packet packet;
+      packet = new(port, 8, 0, 4'(i), 16);
+      adapter[port].queue.push_back(packet);
+    end
+    wait_quiet(3000);
+    drain(8000);
+  endtask
+
+  task automatic run_teardown();
+    int first_header;
     real rate;
     logic [31:0] data;
     int paths [PORTS];
@@ -1443,57 +1497,11 @@
     tl_cycles(1500);
     drain(8000);
 
-    // Path 8 set on the HopID of synced path 0 takes its sync in the copy's update, so both ask at once.
-    // The far end answers 100 cycles late, so a path 0 left synced would ask only after the answer to
-    // path 8. Path 7 keeps its sync.
-    partner[0].answer_delay = 100;
-    first = partner[0].count_hops.size();
-    open_path(0, 8, out_hop(0, 0, 1), 1, 1, 0);
-    copy_idle(0);
-    asked_at = -1;
-    waited = 0;
-    while ((asked_at < 0 || cycle < asked_at + 40) && waited < 400) begin
-      tl_cycles(1);
-      waited++;
-      for (int i = first; i < partner[0].count_hops.size() && asked_at < 0; i++) begin
-        if (partner[0].count_hops[i] == out_hop(0, 0, 1) && partner[0].count_requests[i]) begin
-          asked_at = partner[0].count_cycles[i];
-        end
-      end
+    // on every port, path 8 set on the HopID of a synced path takes that path's sync in the copy's update
+    hopid_take(0, 0, TX_SLOTS, out_hop(0, 0, 1));
+    for (int p = 1; p < PORTS; p++) begin
+      hopid_take(p, 0, 1, out_hop(p, 0, 0));
     end
-    requests = 0;
-    kept = 0;
-    for (int i = first; i < partner[0].count_hops.size(); i++) begin
-      if (partner[0].count_requests[i] && partner[0].count_hops[i] == out_hop(0, 0, 1)
-          && partner[0].count_cycles[i] < asked_at + 16) begin
-        requests++;
-      end
-      if (partner[0].count_requests[i] && partner[0].count_hops[i] == out_hop(0, TX_SLOTS, 0)) begin
-        kept++;
-      end
-    end
-    checks += 2;
-    if (kept != 0) begin
-      fail($sformatf("port 0 path %0d: %0d count messages with request 1 after path 8 was set on the HopID of path 0", TX_SLOTS, kept));
-    end
-    if (asked_at < 0) begin
-      fail("port 0: no count message with request 1 within 400 cycles of setting path 8 on the HopID of path 0");
-    end else if (requests != 2) begin
-      fail($sformatf("port 0: %0d count messages with request 1 on HopID 0x%03h within 16 cycles of the first after path 8 took it, expected 2 (paths 0 and 8)",
-                     requests, out_hop(0, 0, 1)));
-    end
-
-    // path 8 keeps the HopID and syncs in its own base once the port has settled
-    partner[0].answer_delay = 0;
-    close_path(0, 0);
-    copy_idle(0);
-    for (int i = 0; i < 6; i++) begin
-      tl_packet packet;
-      packet = new(0, 8, 0, 4'(i), 16);
-      adapter[0].queue.push_back(packet);
-    end
-    wait_quiet(3000);
-    drain(8000);
     check_all_counters();
   endtask
 
