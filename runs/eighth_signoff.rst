@@ -79,7 +79,21 @@ the logic that takes the sync from a path whose output HopID a newly set
 path of the same port takes (``hopid_taken`` in ``tl_path_copy``), in port
 3's copy for 7 and 109 and port 0's for 105. Only ``hopid_move`` sets a path
 with another valid path's HopID, and it runs beside the sign-off bench,
-which takes at most 12 runs, so these three are open.
+which takes at most 12 runs. And ``hopid_move`` kills none of them, since
+its old path is already unsynced, or shares the HopID, when the new path is
+set.
+
+After this run, ``teardown`` (in the sign-off bench) got a segment on every
+port (72322f7, 5a85fc1). Path 8 is set on the HopID of a synced path while
+the far end answers 100 cycles late, and both paths must then ask for a sync
+within 16 cycles of each other, while a third synced path keeps its sync.
+Scratch copies of the RTL with each mutant in its own port's copy alone fail
+``teardown`` on the new segment. Mutants 7 and 105 give "port 3: 1 count
+messages with request 1 on HopID 0x1c0 within 16 cycles of the first after
+path 8 took it, expected 2" (port 0 for 105). Mutant 109 gives "port 3 path
+1: 2 count messages with request 1 after path 8 was set on the HopID of
+path 0". ``teardown`` grew from 9,924 to about 12,900 cycles. The sign-off
+command's mutant check was not run again on the extended bench.
 
 DRC draws
 ---------
@@ -116,8 +130,10 @@ The commits after 1050e34 change only the testbench and documents:
   for path 1 says 9 sent, 10 came out". The run also fails when no point of
   its sweep puts the message between the two packets.
 
-All 18 testbench runs pass in Verilator at 321a6e6 (seed 1), and in the
-four-state simulator on seeds 1 to 3. CI at 921bba1 ran the design,
+All 18 testbench runs pass at 321a6e6 in Verilator and in the four-state
+simulator, on seeds 1 to 3. With ``teardown`` extended (see Mutants), they pass at
+5a85fc1 in Verilator on seed 1 and in the four-state simulator on seeds 1 to
+3, and the 12 runs of the sign-off bench in Verilator on seeds 2 and 3. CI at 921bba1 ran the design,
 testbench, mutant and coverage checks of both levels on the new link partner
 and model, and passed them.
 
