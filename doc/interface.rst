@@ -744,9 +744,10 @@ Status words and counters
      - queued packets dropped by a clear of their path
    * - 3
      - ``tx_packets``
-     - packets read from the TX buffer for the lanes, counted when the read
-       starts, 4 to 6 cycles before the header's first byte is at the lane
-       pins, count messages excluded. A packet whose read has started is
+     - packets read from the TX buffer for the lanes, counted in the cycle
+       after the read starts (the cycle in which the port takes the packet),
+       4 to 6 cycles before the header's first byte is at the lane pins,
+       count messages excluded. A packet whose read has started is
        always sent in full unless the port is reset, and the reset clears the
        counter.
    * - 4
@@ -950,15 +951,16 @@ testbench must accept either.
      - One count message for starvation every 256 cycles at most, to the
        paths in index order after the last one served.
    * - A hunt request that arrives while the transmitter is within a packet
-     - What the port has started reading by the second cycle after the
-       request is at the pins goes first, one packet or a few count
-       messages, and the echo follows. Nothing started later goes ahead of
-       it. The hunting receiver discards the packet.
+     - For a request at the pins in cycle r, what the port starts reading
+       (takes for the lanes) by cycle r + 2 goes first, one packet or a few
+       count messages, and the echo follows. Nothing started later goes
+       ahead of it. The hunting receiver discards the packet.
    * - Two hunt requests before the echo leaves
      - One echo leaves, with the value of the later request, if the later
-       one reaches the pins before the echo's read begins. A request that
-       arrives after that, up to 8 cycles before the echo's first byte, gets
-       an echo of its own.
+       one is at the pins in cycle r2 and the echo's read has not started
+       by cycle r2 + 2. Otherwise the later request gets an echo of its own,
+       and it can reach the pins up to 9 cycles before the first echo's
+       first byte.
    * - Both ends of a link hunting at once
      - Each receiver's requests travel on its own credit wires and each
        transmitter answers on its own lanes, so the two hunts go on

@@ -692,16 +692,20 @@ flag ``synced``.
   of data packets not yet picked. The S that a count message carries counts
   exactly the packets of its path that leave ahead of it on the lanes. After
   the port sees stop, no new count message is started.
+- A read starts in the cycle in which the port takes a packet, count
+  message or echo for the lanes, and its first byte is at the lane pins 5 to
+  7 cycles later (5 on idle lanes, up to 7 behind the tail of a packet).
 - A hunt request taken while the port is filled makes an echo pending with
-  the request's HopID and limit. At most one echo is pending, and a later
-  request replaces the value of one whose read has not begun. A request that
-  reaches the pins after the echo's read has begun, up to 8 cycles before
-  the echo's first byte, gets an echo of its own. The echo leaves between
-  packets. What the port has started reading by the second cycle after the
-  request is at the ``ln<n>_cg`` pins goes ahead of it, which can be one
-  packet or a few count messages, and nothing after that cycle does. With
-  nothing ahead, its first byte is at the lane pins 9 cycles after the
-  request. After the port sees stop,
+  the request's HopID and limit. A request at the ``ln<n>_cg`` pins in cycle
+  r makes the echo pending in cycle r + 3. What the port starts reading by
+  cycle r + 2 goes ahead of it, which can be one packet or a few count
+  messages, and nothing later does. With nothing ahead, the echo's read
+  starts in cycle r + 3 and its first byte is at the lane pins in cycle
+  r + 8. The echo leaves between packets. At most one echo is pending. A
+  later request, at the pins in cycle r2, replaces the value of the pending
+  echo if the echo's read has not started by cycle r2 + 2, and otherwise
+  gets an echo of its own. Such a request can reach the pins up to 9 cycles
+  before the first echo's first byte. After the port sees stop,
   no echo is started, and a reset drops a pending one. The partner asks again
   every 32 cycles, so a request that is lost or not answered is answered
   later.
