@@ -217,8 +217,10 @@ Findings of the plan review
        uncertainty exceeds a flop's clock-to-output of about 32 ps on every
        input pin, which would need about 3,500 hold buffers.
      - minor
-     - The macro clock pins hang on the tree about 40 ps early, and the
-       remaining hold buffers are budgeted.
+     - Each macro's clock comes from a clock gate one level deep on the
+       register tree, like the registers that launch its inputs, with no
+       early offset, and the hold repair after the tree meets hold on the
+       macro inputs within the budgeted hold buffers.
      - fast-corner hold after the clock tree
      - passed in ``signoff``: each macro clock comes from a clock gate on the
        register tree, one level deep like the registers that launch its
