@@ -68,6 +68,11 @@ Every layout figure equals the seventh run's, as the inputs were the same.
        outputs never unknown and 32 read answers
    * - Equivalence of each final netlist with its RTL
      - both equivalent
+   * - Static IR drop at the peak (sign-off), top and band
+     - top 0.59% on VDD_SW, 0.68% on VSS, 0.21% on VDD_AON (limit 2.1%);
+       band 0.03% on VDD_AON and VSS (limit 0.3%)
+   * - Receive latency, lanes aligned (bench ``latency`` in the sign-off)
+     - 11 cycles, the worst on every port and byte offset
 
 Mutants
 -------
