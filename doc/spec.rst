@@ -726,9 +726,11 @@ the message between the two packets on the lanes.
 The link partner of the testbench checks every count message with request 0
 in every run. The message is an error when the path sent a count message with
 request 1, or took a grant that left it credit between 1 and 15 over the S
-that the message carries, within the 256 cycles before the load. It is also an
-error when the port's previous one was started less than 256 cycles before
-it. The load lies between 6 cycles before the message's first byte at the lane
+that the message carries, within the 256 cycles before the load. A packet is
+picked with credit after its first word is taken at the adapter port, so the
+message is also an error when the last packet that its S counts had its first
+word taken less than 250 cycles before the load. It is also an error when the
+port's previous one was started less than 256 cycles before it. The load lies between 6 cycles before the message's first byte at the lane
 pins and that less the busy stretch of the lanes just before it. The run
 ``count_sync`` resets port 0 with five valid paths once for each answer delay
 of the far end from 0 to 23 cycles, so that syncs land in the cycle in which a

@@ -302,6 +302,7 @@ module tb_adapter
     end else begin
       if (tx_valid && tx_ready && current != null) begin
         if (word_index == 0) begin
+          current.first_word_cycle = cycle;
           if (current.path >= 0 && current.path < PATHS) begin
             first_taken[current.path] = cycle;
             control.first_word_cycle[current.path] = cycle;

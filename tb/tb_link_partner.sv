@@ -59,6 +59,7 @@ module tb_link_partner
   bit frame_broken;
   bit frame_count;
   logic [7:0] path_sent [PATHS];
+  longint path_first_word [PATHS];
   tl_packet count_queue [$];
   longint calm_since;
   bit hunt_overdue;
@@ -79,12 +80,14 @@ module tb_link_partner
   // a cycle or two where one item follows another. Its load therefore lies between the header's cycle less 6
   // and that less the busy stretch just before it. The starvation timer fires at least 2 cycles ahead of the
   // load, and up to 4 more cycles can pass while the choice among pending paths restarts without a byte on the
-  // lanes. A grant at the pins in cycle g is in the path's credit from g + 4.
+  // lanes. A grant at the pins in cycle g is in the path's credit from g + 4. A packet is picked with credit
+  // some cycles after the adapter port takes its first word, and PICK_SLACK covers the credit's register stages.
   localparam int LOAD_LANES = 6;
   localparam int LANE_GAP = 2;
   localparam int FIRE_LOAD = 2;
   localparam int FIRE_SLACK = 4;
   localparam int GRANT_CREDIT = 4;
+  localparam int PICK_SLACK = 8;
 
   typedef struct {
     longint at;
@@ -131,6 +134,7 @@ module tb_link_partner
     frame_count = 0;
     for (int path = 0; path < PATHS; path++) begin
       path_sent[path] = 0;
+      path_first_word[path] = -1;
     end
     frame_hop = 0;
     frame_path = -1;
@@ -585,6 +589,7 @@ module tb_link_partner
         end
         model.counters.exact(PORT, ST_TX_PACKETS);
         path_sent[frame_path]++;
+        path_first_word[frame_path] = match.first_word_cycle;
         model.tx_left(PORT, frame_path);
         if (match.path >= 0 && adapter[PORT].in_flight[match.path] > 0) begin
           adapter[PORT].in_flight[match.path]--;
@@ -664,7 +669,8 @@ module tb_link_partner
 
   // A request-0 message may only come for a path that was synced and had no credit for 256 cycles up to its
   // load, and the port starts at most one such message every 256 cycles. While a path is starved it picks
-  // nothing, so its S over those cycles is the one the message carries.
+  // nothing, so its S over those cycles is the one the message carries, and the last packet that it counts
+  // was picked before them.
   function automatic void starvation_message(int path, int hop, logic [7:0] sent);
     longint load_late;
     longint load_early;
@@ -695,6 +701,12 @@ module tb_link_partner
                        PORT, path, sent, load_early - grants_seen[i].at, load_late - grants_seen[i].at, credit));
         found = 1;
       end
+    end
+
+    // the last packet counted in S, picked after the adapter port took its first word
+    if (!found && path_first_word[path] >= 0 && path_first_word[path] > fire_late - STARVE_CYCLES + PICK_SLACK) begin
+      fail($sformatf("port %0d lanes: count message with request 0 for path %0d (S %0d), loaded %0d to %0d cycles after the first word of a packet it counts",
+                     PORT, path, sent, load_early - path_first_word[path], load_late - path_first_word[path]));
     end
 
     if (starve_seen && fire_late - starve_fire < STARVE_CYCLES) begin
@@ -927,6 +939,7 @@ module tb_link_partner
       control.echo_pending = 0;
       for (int path = 0; path < PATHS; path++) begin
         path_sent[path] = 0;
+        path_first_word[path] = -1;
       end
       count_queue.delete();
       returning.delete();

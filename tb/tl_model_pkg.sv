@@ -165,6 +165,7 @@ package tl_model_pkg;
     int adapter;
     longint start_cycle;
     longint done_cycle;
+    longint first_word_cycle;
 
     function new(int port, int path, logic [10:0] hopid, logic [3:0] pdf, int length);
       this.id = next_id;
@@ -189,6 +190,7 @@ package tl_model_pkg;
       this.adapter = -1;
       this.start_cycle = -1;
       this.done_cycle = -1;
+      this.first_word_cycle = -1;
       payload = new[length];
       for (int j = 0; j < length; j++) begin
         payload[j] = 8'($urandom);
