@@ -134,19 +134,33 @@ The commits after 1050e34 change only the testbench and documents:
   ``first_q`` reverted, and on the release RTL, it fails with "count message
   for path 1 says 9 sent, 10 came out". The run also fails when no point of
   its sweep puts the message between the two packets.
+* The request-0 check also fails when the last packet that the message's S
+  counts had its first word taken at the adapter port less than 250 cycles
+  before the load (0e3e645), because that packet was picked with credit
+  inside the 256 cycles. The grant rule misses this case when the path has
+  spent the credit. With a scratch fault that keeps the starvation timer
+  across a credit return, ``paths`` fails first on the new rule ("count
+  message with request 0 for path 6 (S 15), loaded 76 to 76 cycles after the
+  first word of a packet it counts"), and ``count_ahead`` fails on the grant
+  rule alone ("loaded 241 to 241 cycles after a grant that left 4 credits").
+  Without the fault the closest packet in the 18 runs (four-state simulator,
+  seed 1) was 38 cycles clear of the bound.
 
 All 18 testbench runs pass at 321a6e6 in Verilator and in the four-state
 simulator, on seeds 1 to 3. With ``teardown`` extended (see Mutants), they pass at
 5a85fc1 in Verilator on seed 1 and in the four-state simulator on seeds 1 to
-3, and the 12 runs of the sign-off bench in Verilator on seeds 2 and 3. CI at 921bba1 ran the design,
+3, and the 12 runs of the sign-off bench in Verilator on seeds 2 and 3. With
+the packet rule of the request-0 check, all 18 pass at 0e3e645 in Verilator
+and in the four-state simulator on seeds 1 to 3. CI at 921bba1 ran the design,
 testbench, mutant and coverage checks of both levels on the new link partner
 and model, and passed them.
 
 Weaknesses of these checks, as found: ``count_ahead`` reaches its cycle
 alignment at one offset of the nine, so a change of the transmit pipeline's
 timing could move the hazard out of the sweep, which the run then reports.
-The request-0 check's grant rule was never seen to fail on its own, because
-on the release RTL the request-1 rule fires first. Its allowance of two idle
+On the release RTL the request-1 rule of the request-0 check fires first,
+and its grant rule was first seen to fail on its own on the scratch fault
+above. Its allowance of two idle
 lane cycles between items was taken from observed runs, not derived from the
 RTL.
 
