@@ -1429,6 +1429,105 @@
     drain(8000);
   endtask
 
+  // The copy takes a path's sync through logic of its own for each path index. On every port at once, each
+  // index in turn is taken: the free index is set on its HopID, both must ask for a sync within 16 cycles,
+  // and no other valid path may ask. The taken path is then cleared and its index is the next one set. The
+  // setter of a round syncs during the next, and only its HopID may ask then.
+  task automatic hopid_sweep();
+    int hop_of [PATHS];
+    int first [PORTS];
+    longint asked_at [PORTS];
+    int waited;
+    bit done;
+    int syncing;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int path = 0; path < PATHS; path++) begin
+        if (model.master[p][path].valid) begin
+          close_path(p, path);
+        end
+      end
+      copy_idle(p);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int path = 0; path < PATHS - 1; path++) begin
+        open_path(p, path, out_hop(p, path, 0), 1, 1, 0);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      settle(p);
+    end
+    tl_cycles(200);
+    for (int path = 0; path < PATHS - 1; path++) begin
+      hop_of[path] = path;
+    end
+    syncing = -1;
+
+    for (int taken = 0; taken < PATHS; taken++) begin
+      int setter;
+      setter = taken == 0 ? PATHS - 1 : taken - 1;
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].answer_delay = 100;
+        first[p] = partner[p].count_hops.size();
+        asked_at[p] = -1;
+        open_path(p, setter, out_hop(p, hop_of[taken], 0), 1, 1, 0);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        copy_idle(p);
+      end
+
+      // both paths on the HopID ask at once, and a path left synced would ask only after the late answer
+      waited = 0;
+      do begin
+        tl_cycles(1);
+        waited++;
+        done = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          for (int i = first[p]; i < partner[p].count_hops.size() && asked_at[p] < 0; i++) begin
+            if (partner[p].count_hops[i] == out_hop(p, hop_of[taken], 0) && partner[p].count_requests[i]) begin
+              asked_at[p] = partner[p].count_cycles[i];
+            end
+          end
+          done &= asked_at[p] >= 0 && cycle >= asked_at[p] + 40;
+        end
+      end while (!done && waited < 400);
+
+      for (int p = 0; p < PORTS; p++) begin
+        int hop;
+        int requests;
+        hop = out_hop(p, hop_of[taken], 0);
+        requests = 0;
+        checks += 2;
+        for (int i = first[p]; i < partner[p].count_hops.size(); i++) begin
+          if (partner[p].count_requests[i] && partner[p].count_hops[i] == hop && partner[p].count_cycles[i] < asked_at[p] + 16) begin
+            requests++;
+          end
+          if (partner[p].count_requests[i] && partner[p].count_hops[i] != hop && partner[p].count_hops[i] != out_hop(p, syncing, 0)) begin
+            fail($sformatf("port %0d: count message with request 1 on HopID 0x%03h after path %0d was set on the HopID of path %0d",
+                           p, partner[p].count_hops[i], setter, taken));
+          end
+        end
+        if (asked_at[p] < 0) begin
+          fail($sformatf("port %0d: no count message with request 1 within 400 cycles of setting path %0d on the HopID of path %0d",
+                         p, setter, taken));
+        end else if (requests != 2) begin
+          fail($sformatf("port %0d: %0d count messages with request 1 on HopID 0x%03h within 16 cycles of the first after path %0d took it from path %0d, expected 2",
+                         p, requests, hop, setter, taken));
+        end
+      end
+
+      // the setter syncs in its own base once the taken path is cleared
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].answer_delay = 0;
+        close_path(p, taken);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        copy_idle(p);
+      end
+      hop_of[setter] = hop_of[taken];
+      syncing = hop_of[taken];
+    end
+  endtask
+
   task automatic run_teardown();
     int first_header;
     real rate;
@@ -1502,6 +1601,7 @@
     for (int p = 1; p < PORTS; p++) begin
       hopid_take(p, 0, 1, out_hop(p, 0, 0));
     end
+    hopid_sweep();
     check_all_counters();
   endtask
 
