@@ -97,8 +97,14 @@ Scratch copies of the RTL with each mutant in its own port's copy alone fail
 messages with request 1 on HopID 0x1c0 within 16 cycles of the first after
 path 8 took it, expected 2" (port 0 for 105). Mutant 109 gives "port 3 path
 1: 2 count messages with request 1 after path 8 was set on the HopID of
-path 0". ``teardown`` grew from 9,924 to about 12,900 cycles. The sign-off
-command's mutant check was not run again on the extended bench.
+path 0". ``teardown`` grew from 9,924 to about 12,900 cycles.
+
+Rerun alone on that bench, the command's mutant check still left 7, 105 and
+109, because each changes one path index of one port (22, 12 and 2), and the
+segment takes only index 0. A sweep that takes every index on every port
+(6e496f9) caught all three in a second rerun, 29 of 30 and 20 of 20, with
+survivor 14 left (run record ``mutants``, section Draw of the eighth
+sign-off).
 
 DRC draws
 ---------

@@ -608,3 +608,47 @@ The transmit latency check adds 1,109 cycles to ``latency`` (6,768 against
 load average near 13, and 16.9, 17.5 and 16.2 s on seeds 1 to 3 after it,
 near 7. All fourteen runs pass in Verilator on seeds 1 to 3, and ``latency``
 passes in the four-state simulator on seeds 1 to 3.
+
+Draw of the eighth sign-off
+---------------------------
+
+The top's draw in the eighth sign-off (``eighth_signoff``) left mutants 7,
+105 and 109 as new survivors, all in the logic of ``tl_path_copy`` that takes
+the sync of a path whose output HopID a newly set path takes. The loop over
+the path indices is unrolled, and each mutant changes one index of one port:
+index 22 of port 3 for 7, index 12 of port 0 for 105 and index 2 of port 3
+for 109 (read from the mutated netlist of the command's check). A segment
+added to ``teardown`` at 5a85fc1 took the HopID of path 0 on every port, which
+catches these faults only at index 0. The command's check, rerun alone on
+b8339e5 (``signoff run --only mutants``, 1,225 s), left all three surviving,
+and the mutated bench passes ``teardown`` with each of them.
+
+At 6e496f9 ``teardown`` ends with a sweep over the indices on all four ports
+at once. The free index is set on the HopID of a synced path, both must ask
+for a sync within 16 cycles of each other while the far end answers 100
+cycles late, and no other valid path may ask. The taken path is then cleared
+and its index is the next one set, until all 23 indices have been taken.
+Scratch copies of ``tl_path_copy`` with each fault in its own index alone fail
+the sweep in the four-state simulator:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 25097: port 0: 1 count messages with request 1 on HopID 0x100 within 16 cycles of the first after path 21 took it from path 22, expected 2
+   BENCH ERROR cycle 20503: port 0: 1 count messages with request 1 on HopID 0x10c within 16 cycles of the first after path 11 took it from path 12, expected 2
+   BENCH ERROR cycle 15005: port 0: count message with request 1 on HopID 0x102 after path 22 was set on the HopID of path 0
+
+The command's check, rerun alone on 6e496f9 (930 s), caught all three with
+``teardown``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 930 s
+   all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+   note: survivor 14 (all): rtl/tl_status.sv:82: '!loaded' stuck at 1, in the logic of u_port1.u_status.loaded
+
+``teardown`` grew from 12,924 to 27,049 cycles, 5.1 s in Verilator on a
+loaded machine, and the twelve runs of the sign-off bench took 43.4 s
+together there. All 18 runs pass in Verilator on seed 1 and ``teardown`` on
+seeds 2 and 3, and ``teardown`` passes in the four-state simulator on seeds 1
+to 3. The RTL did not change, so the draw is the eighth run's.
