@@ -173,8 +173,12 @@ RTL.
 Not run
 -------
 
-The ``st_data`` hold assertion is compiled only into the project's Verilator
-builds.
+The ``st_data`` hold assertion was compiled only into the project's Verilator
+builds in this run. Later, ``make sim`` defines it too: a scratch copy whose
+status word loads in every cycle fails ``reset_tl`` there with "port 1
+status: st_data changes from 0x001b to 0x0000 while the band holds st_ack",
+and all 18 runs pass in the four-state simulator on seeds 1 to 3 with it. It
+stays out of the sign-off bench, which may not reach inside the design.
 
 ``make handoff`` ran in the same clone after the sign-off and gathered every
 hand-off view, and the abstract check passed. CI passed at 921bba1 on a clean

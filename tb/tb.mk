@@ -13,7 +13,8 @@ TB_RUNS := workload latency linerate reset_tl reset_cfg power config_race errors
 # runs that fail on the current design and stay out of TB_RUNS and the sign-off bench until it changes
 TB_FAILING :=
 TB_PERIOD := +period_ns=0.7407
-TB_VFLAGS := --x-initial unique --x-assign unique +define+BENCH_RTL
+TB_DEFINES := +define+BENCH_RTL
+TB_VFLAGS := --x-initial unique --x-assign unique $(TB_DEFINES)
 TB_VERILATOR := $(TB_BUILD)/verilator/V$(TB_TOP)
 TEST ?= workload
 SEED ?= 1
@@ -31,7 +32,7 @@ verilate: $(TB_VERILATOR)
 
 sim:
 	mkdir -p $(TB_BUILD)/sim
-	$(SIM) --timescale 1ns/1ps -Itb --top $(TB_TOP) --seed $(SEED) $(TB_MODELS) $(TB_RTL) $(TB_FILES) \
+	$(SIM) --timescale 1ns/1ps -Itb $(TB_DEFINES) --top $(TB_TOP) --seed $(SEED) $(TB_MODELS) $(TB_RTL) $(TB_FILES) \
 	  +test=$(TEST) +seed=$(SEED) $(TB_PERIOD) > $(TB_BUILD)/sim/$(TEST).log 2>&1; \
 	  tail -n 30 $(TB_BUILD)/sim/$(TEST).log; grep -v '^- ' $(TB_BUILD)/sim/$(TEST).log | tail -n 1 | grep -qx 'BENCH PASS'
 
