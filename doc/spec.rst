@@ -731,7 +731,9 @@ picked with credit after its first word is taken at the adapter port, so the
 message is also an error when the last packet that its S counts had its first
 word taken less than 250 cycles before the load. It is also an error when the
 port's previous one was started less than 256 cycles before it. The load lies between 6 cycles before the message's first byte at the lane
-pins and that less the busy stretch of the lanes just before it. The run
+pins and that less the busy stretch of the lanes just before it. That stretch
+runs through single idle cycles, which the packer leaves between two items
+read back to back when the first ends in a short word. The run
 ``count_sync`` resets port 0 with five valid paths once for each answer delay
 of the far end from 0 to 23 cycles, so that syncs land in the cycle in which a
 path's request timer lapses, and no count message with request 0 may follow.

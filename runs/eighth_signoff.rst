@@ -167,8 +167,13 @@ timing could move the hazard out of the sweep, which the run then reports.
 On the release RTL the request-1 rule of the request-0 check fires first,
 and its grant rule was first seen to fail on its own on the scratch fault
 above. Its allowance of two idle
-lane cycles between items was taken from observed runs, not derived from the
-RTL.
+lane cycles between items was taken from observed runs. It is now one cycle,
+derived from the read stage and the packer: an item is taken in the cycle of
+the last entry before it, so the words reach the packer back to back, and
+only a short last word leaves one idle cycle. A probe of the four-state
+simulator on all 18 runs (seed 1) found 2,364 gaps between items read back to
+back, all of one cycle. With no allowance ``count_ahead`` fails on correct RTL,
+and with one cycle all 18 runs pass on seeds 1 to 3.
 
 Not run
 -------

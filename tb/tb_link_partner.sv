@@ -76,14 +76,16 @@ module tb_link_partner
 
   // Request-0 count messages as this end can judge them. A message loaded in cycle t is taken in t + 1 when
   // the read side is free, and its first byte is at the lane pins in t + 6. It is taken later only behind what
-  // the read side holds at the load, and those bytes then keep the lanes busy up to its own, with idle gaps of
-  // a cycle or two where one item follows another. Its load therefore lies between the header's cycle less 6
+  // the read side holds at the load, and those bytes then keep the lanes busy up to its own. The read side takes
+  // each of them in the cycle of the last entry before it, so their words reach the packer back to back, and
+  // the lanes idle for one cycle at most between two items, while the packer holds a short last word until the
+  // next item's first word fills its cycle. Its load therefore lies between the header's cycle less 6
   // and that less the busy stretch just before it. The starvation timer fires at least 2 cycles ahead of the
   // load, and up to 4 more cycles can pass while the choice among pending paths restarts without a byte on the
   // lanes. A grant at the pins in cycle g is in the path's credit from g + 4. A packet is picked with credit
   // some cycles after the adapter port takes its first word, and PICK_SLACK covers the credit's register stages.
   localparam int LOAD_LANES = 6;
-  localparam int LANE_GAP = 2;
+  localparam int LANE_GAP = 1;
   localparam int FIRE_LOAD = 2;
   localparam int FIRE_SLACK = 4;
   localparam int GRANT_CREDIT = 4;
