@@ -117,6 +117,12 @@ built from the same inputs. With the sign-off run's own draw, ten draws of 80
 of the 400 windows leave about 11% of the windows expected undrawn, against
 41% after four. The command does not say which windows it drew.
 
+Later, seeds 10 and 12 to 20 were drawn on this run's layout in the same way,
+two at a time beside other work, in 1,880 to 2,260 s each. All passed with no
+violation, and with 153,000 to 161,000 markers in the rules that stock blocks
+break. The 20 draws leave about 1.2% of the windows expected undrawn
+(0.8 to the power 20).
+
 Testbench after this run
 ------------------------
 
