@@ -194,4 +194,5 @@ stays out of the sign-off bench, which may not reach inside the design.
 ``make handoff`` ran in the same clone after the sign-off and gathered every
 hand-off view, and the abstract check passed. CI passed at 921bba1 on a clean
 clone with ``CI=true`` and an empty ``HOME``, 9 of 9 steps in 5,950 s,
-beside the DRC draws.
+beside the DRC draws. CI passed again at 897a4ce, with the later testbench,
+9 of 9 steps in 5,135 s.
